@@ -1,0 +1,86 @@
+kind = "block"
+kit = "asap7"
+cells = 100000                      # ceiling: twice the planned 50,000 placed cells
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"                    # M8 and M9 carry power only
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeram_256x128 = 1.5
+macro_mw.fakeregfile_128x64 = 0.8
+
+# FUNCTIONAL CLOCKS
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 1.000
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = ["adc_clk"]
+modes = ["func"]
+period_ns = 15.273                  # 65.472 MHz
+uncertainty_ns = [0.010, 0.459]
+
+[[timing.clock]]
+name = ["fab_clk"]
+modes = ["func"]
+period_ns = 2.000
+uncertainty_ns = [0.010, 0.060]
+
+[[timing.clock]]
+name = ["ref_clk"]
+modes = ["func"]
+period_ns = 38.461                  # 26 MHz
+uncertainty_ns = [0.010, 1.154]
+
+# SCAN SHIFT
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.000
+uncertainty_ns = [0.010, 0.300]
+
+# FUNCTIONAL PORTS
+[[timing.port]]
+name = ["adc_data*"]
+modes = ["func"]
+input_ns = [0.3, 7.6]
+against = "pin"                     # data launched with the forwarded adc_clk
+
+[[timing.port]]
+name = ["fab_*"]
+modes = ["func"]
+input_ns = [0.0, 0.9]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = ["time_*"]
+modes = ["func"]
+output_ns = [0.0, 15.0]
+
+# SHIFT PORTS
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# DRIVERS AND LOADS
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+# THROUGHPUT
+[[goal]]
+figure = "bench_acq_cycles_per_period"
+max = 256
+
+[[goal]]
+figure = "bench_track_load_pct"
+max = 79.0
