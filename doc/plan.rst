@@ -1,0 +1,942 @@
+Plan of gnss_baseband
+=====================
+
+``gnss_baseband`` is the BOC(1,1) acquisition and tracking baseband for the 1575.42 MHz band
+(Galileo E1, GPS L1C, BeiDou B1C). It takes 4-bit complex samples at 65.472 MHz, searches with
+partial correlations and a Doppler FFT, tracks 48 time-shared channels and talks to the chip
+fabric in packets. We build it as one flat block in ASAP7 with 13 SRAM macros and sign it off
+at 1.0 GHz at SS (0.63 V, 100 C). At about 50,000 cells one placement sees every path, so we
+keep no hierarchy.
+
+The ports, registers, packets and reset behaviour are specified in the interface note.
+
+Clocks and domains
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 14 58
+
+   * - Domain
+     - Source
+     - Period
+     - Logic
+   * - core
+     - chip PLL
+     - 1.000 ns
+     - front end, ring, acquisition, code memory, tracking, loop filter, control
+   * - adc
+     - RF front end, forwarded
+     - 15.273 ns
+     - input register, sample FIFO write side
+   * - fab
+     - chip fabric
+     - 2.000 ns
+     - stream ports, FIFO fabric sides, packet word counters
+   * - ref
+     - TCXO
+     - 38.461 ns
+     - time base
+
+The four clocks are asynchronous. Each crossing is a wrapper (``sync2``, ``toggle_sync`` or
+``gray_fifo``) and is bounded in the constraints by a maximum delay without clock latency.
+Each reset pin is synchronised in its own domain and used synchronously, because no ASAP7 scan
+flop has an asynchronous reset.
+
+The crossing reset follows one rule on every side A of a crossing with domain B:
+
+- ``close_A = rst_A | sync2_A(rst_B_n pin inverted)``, with the neighbour pin taken through a
+  plain two-flop synchroniser that has no asynchronous clear. A neighbour reset therefore
+  reaches A on an A clock edge, on assertion and on release.
+- The port flops of side A (valid, ready) are forced low while ``close_A`` is high.
+- The pointers or toggles on side A are reset while ``close_A & sync2_A(close_B)`` is high, so
+  they move only after both sides have stopped using them.
+- State behind the crossing is reset only by its own domain.
+
+Closing takes at most 3 edges of the side's clock and the pointer reset needs the far side's
+close as well, so a pulse must cover the round trip through the slowest clock. We therefore
+specify 16 cycles of the slowest clock that a reset touches, which is 615 ns for core and ref
+resets.
+
+Data flow
+---------
+
+#. The adc input register samples ``adc_data`` at the west pins and writes the 8-entry sample
+   FIFO. The core reads one sample a cycle and numbers it (``sample_count``).
+#. The front end mixes each sample with the search carrier, strips the subcarrier at four
+   quarter-chip phases and quantises chip sums to 2 bits. Eight chips make one ring word.
+#. The ring (five ``fakeram_256x128``) holds five 2 ms periods. A search reads a snapshot of four
+   consecutive periods while the front end keeps writing the fifth macro.
+#. ``ACQ_LANES`` PCO lanes correlate each ring word against the local code. A 32-point Doppler
+   transform turns 16 segment sums into 32 bins, and the power unit accumulates four periods in
+   ``ACQ_LANES / 4`` ``fakeregfile_128x64``. The detector keeps the strongest cell.
+#. The tracking engine runs 48 channels in 16-cycle slots on 64-sample blocks, with channel
+   state in two ``fakeregfile_128x64``.
+#. The loop filter takes one dump per slot and returns new rates to the tracking engine.
+#. Code memory (four ``fakeram_256x128``) serves codes, loop filter records and measurement
+   records on a fixed 16-cycle schedule.
+#. The command parser, report arbiter, measurement drain and fabric bridge handle the packets.
+   The time base counts ``ref_clk`` and sends epochs to the core.
+
+Front end and sample ring
+-------------------------
+
+Search carrier
+~~~~~~~~~~~~~~
+
+``fe_phase`` is a 32-bit phase, zero after a core reset, advanced by ``fe_rate`` after every
+sample. The table index of a sample is ``fe_phase[31:28]`` before the add. Mixing uses
+
+.. list-table:: Carrier table (amplitude 7)
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Index
+     - 0 to 15
+   * - cos
+     - 7, 6, 4, 1, -1, -4, -6, -7, -7, -6, -4, -1, 1, 4, 6, 7
+   * - sin
+     - 1, 4, 6, 7, 7, 6, 4, 1, -1, -4, -6, -7, -7, -6, -4, -1
+
+with ``Im = I*cos + Q*sin`` and ``Qm = Q*cos - I*sin``. The largest ``|cos| + |sin|`` in the table
+is 10, so a mixed value never exceeds 80 in magnitude and fits 8 bits signed. Tracking uses the
+same table and formula.
+
+Chip windows
+~~~~~~~~~~~~
+
+Chip c covers samples 64c to 64c + 63 of the sample count. Phase k (0 to 3) of chip c sums the
+64 samples from 64c + 16k with subcarrier +1 on the first 32 and -1 on the last 32. Each phase
+has its own window because the subcarrier period is one chip. With one shared window, phases 2
+and 3 would be the negatives of phases 0 and 1.
+
+A window sum is at most 64 x 80 = 5120 in magnitude, so the accumulators are 14 bits signed.
+At the window end each of I and Q becomes a 2-bit value: sign bit ``acc < 0``, magnitude bit
+``|acc| > fe_threshold``, value +-1 or +-3. ``fe_threshold`` is 13 bits, which covers the whole
+accumulator range.
+
+Ring word
+~~~~~~~~~
+
+.. list-table:: Ring word of period P, word w (chips 2048P + 8w to + 7)
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Bits
+     - Contents
+   * - [16j + 15 : 16j]
+     - chip j of the word, j = 0 to 7
+   * - [16j + 4k + 3 : 16j + 4k]
+     - phase k of chip j as {I sign, I magnitude, Q sign, Q magnitude}
+
+A word is complete when phase 3 of its last chip is complete, at sample 64 x (8w + 8) + 47 of
+the period's chip grid. The front end writes one word every 512 samples (about 7,820 core
+cycles). The period number is ``sample_count[31:17]`` of the period's first chip and the word
+address is ``sample_count[16:9]``. One macro holds one period of 2048 chips, 131,072 samples or
+2.002 ms.
+
+Ring tags and snapshot
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every ring macro carries a tag: period P (15 bits), setting generation, complete flag and mixed
+flag. The generation counts changes of ``fe_rate`` and ``fe_threshold``, and a period that sees a
+change is marked mixed.
+
+- A search takes the newest run of four consecutive complete periods P to P + 3 with none mixed
+  and all written under its setting generation, provided P + 3 completed no more than four
+  periods (4 x 131,072 samples) ago. Otherwise it waits.
+- While a snapshot is held, the front end writes only the macro that the snapshot does not hold.
+  Otherwise it writes the macro with the oldest period.
+- A search at a new centre rate writes ``fe_rate`` and waits for four fresh periods, 8 to 10 ms.
+  Searches that follow each other within the age limit reuse one snapshot.
+
+Acquisition
+-----------
+
+The method follows "B1C navigation signal acquisition algorithm based on PCO+FFT", section 1.1
+(partial correlation of code segments followed by an FFT over the segment sums, with the
+subcarrier stripped in four phases 90 degrees apart) and section 1.2 (choice of segment length
+and FFT size). We take 16 segments of 128 chips per 2 ms period and zero-pad them to 32 points,
+which gives 250 Hz bins over 8 kHz around the search centre. Four periods are then summed
+incoherently.
+
+Pass schedule
+~~~~~~~~~~~~~
+
+A pass reads the 256 words of one snapshot period, one word a cycle, so it takes 256 cycles. A
+lane set takes four passes, one per period q = 0 to 3 of the snapshot, so 1,024 cycles. Lane set
+j covers code phases c0 + ``ACQ_LANES`` x j + l for l = 0 to ``ACQ_LANES`` - 1, each at four
+quarter-chip phases. At ring chip i of pass q, lane l uses code chip
+(c0 + ``ACQ_LANES`` x j + l + 2048q + i) mod code length.
+
+.. list-table:: Search time at ACQ_LANES = 8, snapshot already held
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - System
+     - Code length
+     - Lane sets
+     - Pass time
+   * - E1
+     - 4092
+     - 512
+     - 524,288 cycles (0.52 ms)
+   * - L1C, B1C
+     - 10230
+     - 1279
+     - 1,309,696 cycles (1.31 ms)
+
+A full code search is therefore far shorter than the snapshot age limit of 8 ms.
+
+Partial correlations
+~~~~~~~~~~~~~~~~~~~~
+
+Per lane, phase and word the lane forms the sum over the word's 8 chips of code chip times ring
+value, for I and Q. Sixteen words make a segment of 128 chips. The segment sum is at most
+128 x 3 = 384 in magnitude and is kept exact in 10 bits signed. A pass gives 16 segments for
+each of ``ACQ_LANES`` x 4 sequences.
+
+The acquisition code generator forms 15 code chips per cycle for the lanes (8 new chips and the
+7 that the lane offsets reach beyond them). It reads the code memory in slot cycles 4 to 7.
+
+Doppler transform
+~~~~~~~~~~~~~~~~~
+
+Each sequence x0 to x15, zero-padded to 32 points, goes through a radix-2 decimation-in-frequency
+transform with five stages and natural-order input. At stage s (span h = 16 >> s) the butterfly
+is ``a' = a + b`` and ``b' = round((a - b) * W32^(k * 2^s))`` for k = 0 to h - 1 within the
+group. Twiddles are ``C[m] = floor(4096 cos(2 pi m / 32) + 0.5)`` and
+``S[m] = floor(-4096 sin(2 pi m / 32) + 0.5)``. Each real result of the complex product is
+rounded as ``(x + 2048) >>> 12``. There is no scaling between stages and stage 0 needs no adder,
+because x16 to x31 are zero. Bins leave in bit-reversed order. Bin m is m x 250 Hz from the
+centre for m below 16 and (m - 32) x 250 Hz from 16 up.
+
+The word growth follows from the input bound of 384 per component (543 in magnitude):
+
+.. list-table:: Word growth
+   :header-rows: 1
+   :widths: 20 30 20 30
+
+   * - After stage
+     - Largest component
+     - Bits signed
+     - Note
+   * - input
+     - 384
+     - 10
+     - exact PCO sum
+   * - 0
+     - 543
+     - 11
+     - rotation only
+   * - 1
+     - 1,086
+     - 12
+     -
+   * - 2
+     - 2,172
+     - 13
+     -
+   * - 3
+     - 4,344
+     - 14
+     -
+   * - 4
+     - 8,689
+     - 15
+     - output
+   * - output port
+     -
+     - 16
+     - one bit of margin for rounding
+
+The twiddle product is at most a 14 x 14 bit signed multiply, which takes two pipeline stages.
+
+Power and detector
+~~~~~~~~~~~~~~~~~~
+
+Bin power is ``min(65535, (re^2 + im^2) >> acq_power_shift)``, summed over the four passes with
+saturation at 65535. ``re^2 + im^2`` can reach 2^26.2, so the shift register covers 0 to 15.
+With noise only, a ring value has a mean square of about 5, so a bin has a mean power near
+2 x 16 x 128 x 5 = 20,480 per pass, and about 82,000 over four passes. A power shift of 2 to 3
+keeps the noise floor near 10,000 to 20,000 and leaves room for a peak of 3 to 6 times the floor.
+
+.. list-table:: Power word (64 bits)
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Bits
+     - Contents
+   * - [16 (m mod 4) + 15 : 16 (m mod 4)]
+     - bin m of bin group b (m = 4b to 4b + 3, natural order), one (lane, phase) sequence
+
+A sequence needs 8 words, so a lane set needs ``ACQ_LANES`` x 32 words. At 8 lanes that is 256
+words in two 128-word macros, and one macro serves 4 lanes. The FFT gives ``ACQ_LANES / 2`` bins,
+one word per 4 lanes, each cycle, so one pass is exactly 256 cycles. Each word is read, added
+and written once per pass, 256 cycles apart, so the two-port macros see no read of a word that
+is being written. In the last pass the sums go to the detector instead of back to the macro.
+
+The detector keeps the strongest cell of the whole search (first wins on equal power, in the
+order lane set, lane, phase, natural bin), counts cells with power above ``acq_threshold``, and
+takes the noise figure from the final lane set. Its code phase in quarter chips is
+4 x (c0 + ``ACQ_LANES`` x j + l) - k, reduced mod 4 x code length. Phase k accumulates a window
+that starts k/4 chip after the chip grid, so it matches a code that is k/4 chip earlier, and the
+reported figure is the code position at the snapshot's first sample. A finished result waits in the
+detector until the report path takes it. A following search can run its passes meanwhile but
+does not complete.
+
+``ACQ_LANES`` must be 4, 8 or 12. Other values would split a power word between macros, and the
+RTL asserts it at elaboration.
+
+Code memory
+-----------
+
+The four code macros are shared on a fixed 16-cycle schedule. ``slot_cycle`` counts 0 to 15
+from the core reset, and exactly one client may address the macros in each cycle.
+
+.. list-table:: Code memory slot schedule
+   :header-rows: 1
+   :widths: 18 14 24 44
+
+   * - Slot cycle
+     - Client
+     - Access
+     - Use
+   * - 0 to 3
+     - trk
+     - 4 reads
+     - code words for the channel of the next slot
+   * - 4 to 7
+     - acq
+     - 4 reads
+     - code words for the lanes
+   * - 8
+     - lfr
+     - 1 read
+     - loop filter record, word 160 + ch of macro 3
+   * - 9
+     - lfw
+     - 1 write
+     - loop filter record
+   * - 10
+     - mrd
+     - 1 read
+     - measurement record for the report drain
+   * - 11
+     - mwr
+     - 1 write
+     - measurement record from the tracking slot
+   * - 12 to 15
+     - load
+     - 4 writes
+     - LOAD_CODE words
+
+A client drives request, address {macro[1:0], word[7:0]} and write data from its own flops in
+its cycle, and read data returns registered two cycles later.
+
+- Tracking needs the chips around the code position for five offsets spanning one chip. For the
+  Weil codes it needs L at two positions (t and t + w) and each can straddle a word boundary,
+  so 4 reads per slot cover the worst case.
+- Acquisition consumes 128 chips per 16 cycles. For a Weil code that is two Legendre streams of
+  128 bits, each with one extra read at a code or sequence wrap, so 4 reads suffice.
+- The loop filter and the measurement path each need one read and one write per slot, because
+  at most one dump and one record are handled per slot.
+- Code loads get 4 writes per 16 cycles. A macro word takes 4 fabric words, which arrive at most
+  one per 2 ns, so a load never waits for the schedule.
+
+.. list-table:: Code macro 3
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Words
+     - Contents
+   * - 0 to 159
+     - Legendre sequences, L1C at bit indices 0 to 10222, B1C at 10223 to 20465
+   * - 160 to 207
+     - loop filter record of channel 0 to 47
+   * - 208 to 255
+     - measurement record of channel 0 to 47
+
+Macros 0 to 2 hold eight E1 codes each in 32 words per code. The 20,466 Legendre bits take
+159.9 words, so the two sequences fit in 160 words and leave exactly two words per channel for
+the records.
+
+.. list-table:: Measurement record (word 208 + ch)
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - [13:0]
+     - chip index
+   * - [45:14]
+     - code fraction
+   * - [77:46]
+     - carrier phase
+   * - [85:78]
+     - carrier cycle count
+   * - [117:86]
+     - block sample number
+   * - [121:118]
+     - generation
+   * - [127:122]
+     - zero
+
+.. list-table:: Loop filter record (word 160 + ch)
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - [39:0]
+     - carrier integrator, signed, carrier rate x 2^16
+   * - [57:40]
+     - previous P_I
+   * - [75:58]
+     - previous P_Q
+   * - [79:76]
+     - generation
+   * - [80]
+     - written since reset
+   * - [127:81]
+     - zero
+
+Tracking
+--------
+
+Slot schedule
+~~~~~~~~~~~~~
+
+A block is 64 samples, b = samples 64b to 64b + 63. The sample buffer holds two blocks (2 x 64 x
+8 bits). The engine starts a block when it is complete and all 48 channels have finished the
+previous one. Each channel takes one 16-cycle slot and processes 4 samples a cycle. A block
+therefore keeps the engine busy for 48 x 16 = 768 cycles, while it lasts 64 x 15.273 = 977.5
+cycles at the nominal sample rate. The load is 768 / 977.5 = 78.6%, and the 209 spare cycles per
+block absorb the crossing jitter of the sample stream. If a block completes while two are still
+waiting, it is dropped, the channels do not advance over it, and a STATUS report is sent.
+
+The next channel's state is fetched during the current slot and the previous channel's state is
+written back, so a channel change costs no cycle. The loop filter writes rates in a fixed cycle
+that never addresses the channel being fetched, and a rate takes effect in the first slot of its
+channel whose fetch starts after the write.
+
+Per-sample arithmetic
+~~~~~~~~~~~~~~~~~~~~~
+
+For sample n of the block, with carrier phase theta and code position (chip, fraction):
+
+- the raw sample is mixed with table index ``theta[31:28]``,
+- five replicas at -1/2, -1/4, 0, +1/4 and +1/2 chip (VE, E, P, L, VL) are the code chip at
+  position + offset (a quarter chip is 2^30 on the fraction) times the subcarrier, which is +1
+  when bit 31 of the position's fraction is 0,
+- each correlator accumulates replica x (Im, Qm),
+- theta advances by the sign-extended carrier rate and the carry out of bit 31 steps the cycle
+  count, up for a positive rate and down for a negative one,
+- the code position advances by 2^26 + offset, with the chip index wrapping at the code length.
+
+Per cycle the 4 products that belong to the current accumulation are summed, divided by
+2^s for the channel's input shift s with rounding half away from zero, and added to the 18-bit
+accumulator with saturation. With h = 2^s / 2 the contribution is (sum + h) >> s for a
+non-negative sum and -((h - sum) >> s) for a negative one.
+
+Epochs
+~~~~~~
+
+An epoch falls where the prompt enters chip 0, or where the dump counter reaches ``dump_chips``
+(when not 0). The counter counts prompt chip transitions and restarts at every epoch. The sample
+at which the prompt enters the new chip opens the new accumulation, and the samples before it
+close the dump. The ten values go to the loop filter at the end of the slot. There is at most one
+epoch per block. A block spans slightly more than one chip when the code rate offset is positive,
+so ``dump_chips`` must not be 1 and two epochs must never fall one chip apart (the code length
+modulo ``dump_chips`` must not be 1).
+
+A pull-in channel starts with ``dump_chips`` = 1023 (1 ms, four epochs per E1 period and ten per
+L1C or B1C period). The two-quadrant FLL discriminator then holds +-250 Hz, which covers the
+125 Hz error of a search result half a bin off. With 10 ms epochs it holds only +-25 Hz, so the
+channel is set up again with 0 once the carrier has settled. 1023 divides both code lengths, so
+the counter epochs fall on the code period ends.
+
+Set-up and stop
+~~~~~~~~~~~~~~~
+
+A set-up carries state valid at sample S (a block start) and is applied in the channel's own
+slot of block S / 64, with accumulators and dump counter zeroed and the generation incremented.
+The set-up is late if that block has started or S is more than 2^21 samples ahead. Stop is
+applied in the channel's slot of the next block. The command parser waits for each set-up, so
+only one is pending.
+
+Channel state
+~~~~~~~~~~~~~
+
+Per-slot state is five 64-bit words per channel, 240 of the 256 words of the two state macros.
+The configuration (active, generation, code descriptor, input shift, ``dump_chips``) is in flops.
+
+.. list-table:: Channel state words
+   :header-rows: 1
+   :widths: 10 16 74
+
+   * - Word
+     - Bits
+     - Field
+   * - W0
+     - [31:0]
+     - carrier phase, cycles x 2^32
+   * - W0
+     - [55:32]
+     - carrier rate, signed, cycles per sample x 2^32
+   * - W0
+     - [63:56]
+     - carrier cycle count, wraps
+   * - W1
+     - [31:0]
+     - code fraction, chips x 2^32
+   * - W1
+     - [45:32]
+     - chip index, 0 to code length - 1
+   * - W1
+     - [63:46]
+     - code rate offset, signed, chips per sample x 2^32
+   * - W2
+     - [17:0], [35:18], [53:36]
+     - VE_I, VE_Q, E_I
+   * - W2, W3
+     - [63:54], [7:0]
+     - E_Q (low 10 bits in W2)
+   * - W3
+     - [25:8], [43:26], [61:44]
+     - P_I, P_Q, L_I
+   * - W3, W4
+     - [63:62], [15:0]
+     - L_Q (low 2 bits in W3)
+   * - W4
+     - [33:16], [51:34]
+     - VL_I, VL_Q
+   * - W4
+     - [63:52]
+     - dump counter, chips since the last epoch
+
+The ten accumulators are packed from bit 0 of W2 upward in the order VE_I, VE_Q, E_I, E_Q, P_I,
+P_Q, L_I, L_Q, VL_I, VL_Q, 180 bits in all. A 128-word macro cannot take three words of every
+channel (144), so the words are split with W4 shared out, for example W0, W1 and W4 of channels
+0 to 31 in one macro and W2, W3 and W4 of channels 32 to 47 in the other. The exact addresses
+are internal to the tracking unit.
+
+Accumulator width
+~~~~~~~~~~~~~~~~~
+
+The carrier rate of 24 bits covers +-2^23 / 2^32 cycles per sample, which is +-125 kHz at
+65.472 MHz and well beyond Doppler and oscillator offset. The code rate offset of 18 bits covers
++-2,000 chips per second around the nominal 1.023 MHz, which the carrier aiding needs for
++-125 kHz (a ratio of 1540).
+
+For the correlators we take 55 dB-Hz as the strongest signal, 4-bit samples with the AGC at a
+noise of 2.5 LSB per component, the table gain of 7.1 and a 10 ms epoch of 654,720 samples.
+
+.. list-table:: Prompt sum over a 10 ms epoch
+   :header-rows: 1
+   :widths: 16 16 16 16 16 20
+
+   * - C/N0
+     - Signal sum
+     - Noise (1 sigma)
+     - Peak (signal + 4 sigma)
+     - Bits signed
+     - Input shift for 18 bits
+   * - 45 dB-Hz
+     - 363,000
+     - 14,400
+     - 421,000
+     - 20
+     - 2
+   * - 50 dB-Hz
+     - 646,000
+     - 14,400
+     - 704,000
+     - 21
+     - 3
+   * - 55 dB-Hz
+     - 1,149,000
+     - 14,400
+     - 1,207,000
+     - 22
+     - 4
+
+An 18-bit accumulator with an input shift of 0 to 7 therefore covers the strongest signal at
+shift 4, with three shift steps to spare. Noise alone at shift 0 reaches only 4 x 14,400 in
+magnitude. A full-scale input (every mixed value 80) gives 320 per cycle and 5.2 x 10^7 over
+10 ms, 27 bits, which saturates at every shift, so saturation and not wrap is tested there.
+
+The contribution is rounded to nearest rather than shifted arithmetically. A plain shift rounds
+toward minus infinity and adds a mean of (1 - 2^-s) / 2 LSB per cycle. Over the 163,680 cycles
+of a 10 ms epoch that is 61,000 LSB at s = 2 and 77,000 LSB at s = 4, as large as the signal
+itself, on the I and Q of every correlator. The reference model keeps the plain shift as an
+option only to show this bias in its tests.
+
+Loop filter
+-----------
+
+The loop filter is a pipeline of 16-cycle stages that accepts one dump per slot, so a block in
+which all 48 channels dump needs no queue. It uses an iterative CORDIC and one shared 18 x 18
+multiplier. Angles are in units of 2^-16 cycle.
+
+- PLL discriminator: the two-quadrant arctangent of Q_P / I_P, within +-1/4 cycle, as in
+  "Improving the performance of the carrier tracking loop for GPS receivers in presence of
+  transient errors due to PVT variations", section II, equation (4).
+- FLL discriminator: the two-quadrant arctangent of cross / dot of the previous and current
+  prompt (same paper, section II, equation (3)). The result in angle units per dump is also the
+  rate error in rate units to 0.1% for a 1023-chip dump.
+- Carrier filter: first-order FLL-assisted second-order PLL (same paper, section II, Fig. 2, and
+  the linear form in section III, equation (9)). The 40-bit integrator (16 fraction bits) takes
+  ``(phase_error << 16) >> pll_int_shift`` and ``(frequency_error << 16) >> fll_shift``, and the new
+  carrier rate is ``(integrator + ((phase_error << 16) >> pll_prop_shift)) >> 16``, saturated to
+  24 bits.
+- Code discriminator: the five-correlator combination of "Studies on Unambiguous Tracking of
+  GNSS BOC(1,1) Signals", section 2.5 (Five-Correlator Architecture). With powers
+  VE, E, P, L and VL of the five correlators we use
+
+  ``D = (2 (E - L) + (VE - VL)) / (2 (E + P + L))``
+
+  The very early pair enters with the sign of the early pair, because with the opposite sign the
+  curve crosses zero again near 0.4 and 0.7 chip. The prompt power keeps the slope near zero
+  moderate, because E + L alone is only an eighth of the peak there. The division is
+  sign-magnitude on a 24-bit normalised denominator, D has 13 fraction bits and is limited to
+  +-2.
+- Code loop: carrier-aided first-order DLL. The code rate offset is
+  ``carrier_rate / 1540 - (D >> dll_shift)``, saturated to 18 bits, with the aiding computed as
+  ``((carrier_rate >> 6) x 87154 + 2^20) >> 21``.
+
+A record of another generation, or none since reset, restarts the loop from the channel's rate
+with no frequency error. The gain fields and their reset values are given with the registers in
+the interface note. Short gains suit 1 ms dumps (about 12 Hz PLL bandwidth) and long gains suit
+4 ms and 10 ms periods (about 6 Hz).
+
+Measurement and reports
+-----------------------
+
+When an epoch reaches the core, the next block that the engine starts is the measurement block.
+Every active channel writes its record in slot cycle 11 of its slot. After the block, the drain
+reads the records of the channels that wrote one, in channel order, in slot cycle 10, and
+presents each as a MEASUREMENT packet. A fabric stall delays the records instead of losing them,
+and only an epoch that comes before all are sent overwrites them. At the minimum epoch interval
+of 1 ms the drain has over a thousand blocks to send 48 packets of 4 words.
+
+Report sources present a whole packet of up to 7 words and hold it until the arbiter has copied
+all of it into the report FIFO, so packets never interleave and a waiting source loses nothing.
+
+FIFO depths
+-----------
+
+**Sample FIFO, 8 entries.** The core reads a sample in every cycle in which one is visible. A
+write is seen by the core after at most 3 core cycles (synchroniser and edge alignment), read in
+the next, and the read pointer is seen by the adc side after at most 3 adc cycles. At the
+fastest test rate (1.25 ns) the round trip is 3 + 1 + 3.75 = 7.75 ns, or 6.2 adc cycles, so the
+writer never sees more than 7 entries in use and 8 entries never overflow. At the nominal 15.273
+ns at most one entry is ever occupied.
+
+**Fabric FIFOs, 16 x 32 each way.** The round trip through the core side and back is about 3 +
+1 ns plus 3 fab cycles, 10 ns or 5 fab cycles. Eight entries would already sustain one word per
+fab cycle. We double that for two reasons:
+
+- the longest report is 7 words, so 16 entries hold two whole reports and one can drain while
+  the next is copied,
+- the longest fixed command is 7 words (SETUP), so a SETUP or SEARCH can be taken in one burst
+  behind a command that the parser is still executing.
+
+Gray pointers need a power-of-two depth, so 16 is the next size up. The measurement burst of
+up to 192 words is not held in the FIFO but drained from code macro 3.
+
+Timing budget
+-------------
+
+Core path at SS
+~~~~~~~~~~~~~~~
+
+Flop figures are read from the ASAP7 SEQ Liberty at SS (RVT, 20 ps clock slew, 2.9 fF load, 20
+ps data slew). ``SDFHx1`` has a clock-to-QN of 97 ps (rise) and 99 ps (fall) and a D setup of 36
+ps. The LVT cell has 72 ps.
+
+.. list-table:: 1.000 ns core path at SS
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - ps
+     - Left
+   * - clock period
+     -
+     - 1000
+   * - setup uncertainty, 3%
+     - 30
+     - 970
+   * - capture setup, SDFHx1
+     - 36
+     - 934
+   * - clock OCV, 5% either way on 150 ps of unshared tree
+     - 15
+     - 919
+   * - launch clock-to-QN, 99 ps with 5% late derate
+     - 104
+     - 815
+   * - logic and wire at nominal delay (815 / 1.05)
+     - 776
+     -
+
+A NAND2 at SS drives 2.9 fF in about 25 ps and an XOR2 in about 42 ps. With fanout and wire a
+level costs 45 to 60 ps, so we plan at most 12 levels a stage (about 660 ps) and keep about 100
+ps for placement and routing. The one-cycle loops (correlator and NCO accumulate) are a 32-bit
+add and a select, which fits at this depth with a parallel-prefix adder.
+
+Ports
+~~~~~
+
+- ``adc_data``, 7.6 ns max and 0.3 ns min against ``adc_clk`` at the pin. Setup leaves about 7
+  ns. Hold leaves 0.3 ns less the adc insertion delay, the flop hold and 10 ps of uncertainty, so
+  the adc tree is kept under 100 ps by placing its few flops at the west pins.
+- Fabric ports, 0.9 ns in and 1.0 ns out on a 2 ns clock, counted from the mean clock arrival.
+  The input path has about 1 ns and the output path about 840 ps after the flop, so both are a
+  flop and a buffer with the registers at the east edge.
+- ``time_epoch`` and ``time_mark``, 15 ns out on 38.461 ns. Not critical.
+
+SRAM clock offset
+~~~~~~~~~~~~~~~~~
+
+The fakeram views are typical only: read 218 ps, setup and hold 50 ps on every input, the same
+at every corner. We derate the typical read by 10%, to 240 ps. Every macro output is registered
+within a few microns of its pins before any logic, so the read path is 240 + 36 + 30 ps plus a
+short wire.
+
+Hold on the inputs is the hard side. At FF ``SDFHx1`` has a clock-to-QN of 47 ps (20 ps slew,
+2.9 fF), 45 ps after a 5% early derate. Against 50 ps of hold and 10 ps of uncertainty, a
+macro clocked with its launching flops fails by 15 ps before any skew, on each of 1,818 input
+pins. We therefore take the SRAM clock pins off the tree before clock tree synthesis and hang
+them one level above the leaves, about 60 ps early. The inputs then have 45 + 60 - 60 = 45 ps
+of hold slack, enough for a leaf-level skew of about 40 ps. The read paths gain the 60 ps, and
+the input paths give it up from a budget of 1000 - 30 - 104 - 50 = 816 ps for one flop, one
+select and the wire. This offset is part of the clock specification and is kept out of the
+register skew figure.
+
+Hold budget
+~~~~~~~~~~~
+
+Hold buffers must stay under 10% of standard-cell area, about 1,350 um2 at the estimate below
+(23,000 ``HB1xp67`` at 0.058 um2 each). Each source is fixed at its cause first and then padded
+within its share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 36 20
+
+   * - Source
+     - Endpoints
+     - Fix at the cause
+     - Share of cell area
+   * - macro inputs
+     - 1,818 pins
+     - SRAM clock 60 ps early
+     - 2%
+   * - scan links
+     - about 27,000 flops
+     - stitch by location, lockup latch between trees
+     - 3%
+   * - ports
+     - 8 adc, 34 fab inputs
+     - short adc tree, input flops at the pins
+     - 0.5%
+   * - functional paths
+     - flop to flop
+     - none, padded by repair
+     - 3%
+   * - reserve
+     -
+     -
+     - 1.5%
+
+Floorplan
+---------
+
+Area estimate
+~~~~~~~~~~~~~
+
+.. list-table:: Macros (LEF sizes)
+   :header-rows: 1
+   :widths: 30 14 22 14 20
+
+   * - Macro
+     - Count
+     - Size (um)
+     - um2 each
+     - um2
+   * - ``fakeram_256x128``
+     - 9
+     - 16.72 x 84.00
+     - 1,404.5
+     - 12,640
+   * - ``fakeregfile_128x64``
+     - 4
+     - 8.36 x 33.60
+     - 280.9
+     - 1,124
+   * - total
+     - 13
+     -
+     -
+     - 13,764
+
+.. list-table:: Flop estimate by unit at ACQ_LANES = 8
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Unit
+     - Flops
+     - Largest part
+   * - FFT
+     - 12,000
+     - one pass of segment sums, 512 x 20 bits
+   * - tracking
+     - 5,200
+     - channel configuration (48 x 55) and sample buffer (1,024)
+   * - macro input and output registers
+     - 2,700
+     - nine 128-bit read registers
+   * - control and fabric bridge
+     - 2,500
+     - two 16 x 32 FIFOs
+   * - loop filter
+     - 1,500
+     - CORDIC and divider
+   * - PCO lanes
+     - 1,200
+     - 8 x 4 x 2 10-bit sums
+   * - front end, ring, code generator, power, detector
+     - 1,900
+     -
+   * - total
+     - 27,000
+     -
+
+At 0.36 um2 per scan flop the flops take about 9,800 um2. With about 3,000 um2 of logic and 700
+um2 of tree, buffering and hold cells, the standard cells come to about 13,500 um2. At 56%
+utilization with the macros counted, the core is (13,764 + 13,500) / 0.56 = 48,700 um2, or
+about 270 x 180 um at 1.5:1. The first placed area replaces this estimate, and the outline is
+then fixed.
+
+Macro row and logic band
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The 84 um macro height is about half the core height, so the nine tall macros stand in one
+  row along the south edge. From west to east: ring macros 0 to 4, then code macros 0 to 3.
+- Every fakeram pin is on its west edge on M4, and the macros block M1 to M4. Macros go in
+  back-to-back pairs (FN, then N), so two pin edges face one shared channel. The pairs are
+  ring 0 and 1, ring 2 and 3, ring 4 and code 0, code 1 and 2, with code 3 alone (N) and its own
+  channel to the west. Each channel is kept free of cells by a hard placement blockage and
+  starts at 12 um for two 267-pin edges (6 um for the single one). Signals leave the channel on
+  M5 and cross the macros on M5 to M7. The row is about 150 + 54 = 204 um wide.
+- Above the ring: sample input and front end at the west pins, then the PCO lanes, FFT and power
+  unit, with the two power macros against the north edge above the FFT.
+- Above the code macros: the tracking engine with the two channel-state macros against the north
+  edge, and the loop filter.
+- Control, report arbitration and the fabric bridge at the east edge. The time base at the
+  north edge near its pins.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Edge
+     - Pins
+   * - west
+     - ``adc_clk``, ``adc_rst_n``, ``adc_data``, centred on the logic band and clear of the macro
+       row, because M4 is blocked over the macros
+   * - east
+     - fabric group
+   * - north, centre
+     - ``core_clk``, ``core_rst_n``, over the core tree root
+   * - north, beside the centre
+     - ``ref_clk``, ``ref_rst_n``, ``time_epoch``, ``time_mark``
+   * - south, east end
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, beyond the macro row
+
+Clock plan
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 28 28
+
+   * - Clock
+     - Root
+     - Sinks
+     - Target
+   * - ``core_clk``
+     - centre of the logic band, 40 um below the pin
+     - about 27,000 flops and 13 macros
+     - skew 80 ps, insertion 350 ps
+   * - ``adc_clk``
+     - west edge
+     - about 100 flops at the pins
+     - insertion under 100 ps
+   * - ``fab_clk``
+     - east edge
+     - about 1,200 flops
+     - skew 80 ps, insertion 350 ps
+   * - ``ref_clk``
+     - north edge
+     - about 150 flops
+     - skew 80 ps, insertion 350 ps
+
+With the core pin on the north edge, the feed is 40 um and the longest branch about 180 um,
+which keeps the core insertion under 350 ps. The SRAM clock pins sit one level above the leaves,
+as derived above. Clock gates (``clock_gate`` around ``ICGx1``, test enable on ``scan_en``) cover
+the FFT storage, the tracking sample buffer, the lane accumulators and idle units.
+
+Power plan
+----------
+
+- M1 rails in every row, with M2 follow pins over them.
+- M5 and M6 straps over the logic band, with M5 straps over the M4 supply stripes of every
+  macro.
+- M8 and M9 mesh over the whole block. The block supply pins are on M9 along every M9 strap,
+  because the chip grid feeds the block from above.
+- Signals route on M1 to M7 only.
+
+The static drop limit is 3% per rail, 18.9 mV at 0.63 V, with 1.5 mW per 256 x 128 macro and 0.8
+mW per 128 x 64 macro (16.7 mW for the 13). The strap pitches are set from a drop estimate of
+the placed block before the first grid run.
+
+Vt plan
+-------
+
+Synthesis and repair use RVT and LVT. SLVT is allowed only on paths that fail with LVT and must
+stay at or under 35% of cells, for standby leakage.
+
+Scan plan
+---------
+
+- Every flop except the reset synchronisers is replaced by the mux-D scan flop ``SDFH`` by an
+  OpenDB script after synthesis.
+- Eight chains (``scan_in[7:0]`` to ``scan_out[7:0]``) of about 3,400 flops, stitched by location
+  so that links are short.
+- A chain crosses between clock trees only through a lockup latch, because the core tree has
+  several times the insertion of the three small trees. No chain ends on the first stage of a
+  synchroniser.
+- In shift every clock pin is driven at 100 MHz by the tester, ``test_mode`` is 1 and the reset
+  synchronisers are bypassed.
+
+Figures
+-------
+
+The following figures come from runs and are filled in when those runs exist. No estimate above
+stands in for them.
+
+- cell counts per unit after synthesis,
+- the ``ACQ_LANES`` setting that the area allows,
+- the placed standard-cell area and the outline that follows from it.
+
+Open points
+-----------
+
+- The strongest signal level for the accumulator width is taken as 55 dB-Hz, which the
+  requirements do not state.

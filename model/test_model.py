@@ -1,0 +1,229 @@
+import math
+
+import numpy as np
+import pytest
+
+from acquisition import BINS, dif_transform, search
+from codes import (B1C, B1C_PRIME, E1, L1C, L1C_INSERT, L1C_PRIME, WEIL_LENGTH, CodeDescriptor,
+                   legendre, legendre_image, weil, weil_from_image)
+from frontend import SAMPLES_PER_PERIOD, FrontEnd, chip_accumulators
+from loop_filter import GAINS_LONG, GAINS_SHORT, code_discriminator, cordic_angle
+from synth import STRONGEST_CN0, Satellite, sample_stream, true_position, true_rates
+from tracking import ACCUMULATOR_HIGH, ACCUMULATOR_LOW, Tracking
+
+RATE_HZ = 65.472e6 / 2 ** 32
+
+# Acquisition set-up used by the quarter-chip cases
+FE_THRESHOLD = 140
+POWER_SHIFT = 7
+
+
+# CODES
+
+@pytest.mark.parametrize("prime", [L1C_PRIME, B1C_PRIME])
+def test_legendre_balance(prime):
+    sequence = legendre(prime)
+    assert sequence[0] == 0
+    assert int(sequence.sum()) == (prime - 1) // 2
+
+
+@pytest.mark.parametrize("prime", [L1C_PRIME, B1C_PRIME])
+def test_weil_two_level(prime):
+    # Both primes are 3 mod 4, so every Weil code has one more -1 than +1
+    for index in (1, 17, 2000, prime // 2):
+        chips = 1 - 2 * weil(prime, index).astype(int)
+        assert int(chips.sum()) == -1
+
+
+def test_weil_codes_from_image():
+    image = legendre_image()
+    assert len(image) == 160
+    l1c = CodeDescriptor(L1C, weil_index=5111, point=412)
+    b1c = CodeDescriptor(B1C, weil_index=2678, point=699)
+    assert np.array_equal(weil_from_image(image, L1C, 5111, 412), l1c.bits())
+    assert np.array_equal(weil_from_image(image, B1C, 2678, 699), b1c.bits())
+    bits = l1c.bits()
+    assert len(bits) == WEIL_LENGTH and len(b1c.bits()) == WEIL_LENGTH
+    assert tuple(bits[411:418]) == L1C_INSERT
+    assert np.array_equal(bits[418:], weil(L1C_PRIME, 5111)[411:])
+    assert np.array_equal(b1c.bits()[:5], weil(B1C_PRIME, 2678)[698:703])
+
+
+# DOPPLER TRANSFORM
+
+def test_dif_against_fft():
+    generator = np.random.default_rng(3)
+    x_re = generator.integers(-384, 385, (200, 16))
+    x_im = generator.integers(-384, 385, (200, 16))
+    re, im = dif_transform(x_re, x_im)
+    reference = np.fft.fft(np.pad(x_re + 1j * x_im, ((0, 0), (0, BINS - 16))), axis=1)
+    error = np.abs(re + 1j * im - reference)
+
+    # Five stages of half-LSB rounding and 12-bit twiddles
+    assert error.max() < 3 + 2e-3 * np.abs(reference).max()
+    assert np.abs(re).max() < 2 ** 15 and np.abs(im).max() < 2 ** 15
+
+
+# QUARTER-CHIP ACQUISITION
+
+def quarter_chip_search(delay, doppler=500.0, cn0=47.0, seed=11):
+    code = CodeDescriptor(E1, 0).chips()
+    satellite = Satellite(code, delay, doppler, cn0)
+    data = sample_stream([satellite], 4 * SAMPLES_PER_PERIOD + 64, seed)
+    front = FrontEnd(data, 0, FE_THRESHOLD)
+    periods = [front.period(q) for q in range(4)]
+    position = (-delay) % len(code)
+    lane_phase = int(math.floor(position + 0.5)) % len(code)
+    result, powers = search(code, periods, lane_phase - 8, 3, 8, POWER_SHIFT, 0)
+    return result, powers, lane_phase
+
+
+def test_quarter_chip_delays():
+    peaks = []
+    for k in range(4):
+        delay = 1500 + k / 4
+        result, powers, lane_phase = quarter_chip_search(delay)
+        expected = (4 * (int(round((-delay) % 4092 + k / 4)) % 4092) - k) % (4 * 4092)
+        assert result.code_phase == expected, (k, result.code_phase, expected)
+        assert result.phase == k
+        assert result.bin == 2
+        peaks.append(result.power / result.noise)
+    spread_db = 10 * math.log10(max(peaks) / min(peaks))
+    print("quarter-chip peak to noise", [round(p, 1) for p in peaks], "spread %.2f dB" % spread_db)
+    assert spread_db < 1.0
+
+    # Straddle loss half way between two phases
+    result, _, _ = quarter_chip_search(1500.125)
+    loss_db = 10 * math.log10(np.mean(peaks) / (result.power / result.noise))
+    print("eighth-chip straddle loss %.2f dB" % loss_db)
+    assert 2.5 < loss_db < 6.0
+
+
+def test_phases_not_negatives():
+    code = CodeDescriptor(E1, 1).chips()
+    satellite = Satellite(code, 321.3, -750.0, 50.0)
+    data = sample_stream([satellite], SAMPLES_PER_PERIOD + 64, 5)
+    acc_i, acc_q = chip_accumulators(data)
+    for low in (0, 1):
+        negated = np.mean((acc_i[:, low + 2] == -acc_i[:, low]) & (acc_q[:, low + 2] == -acc_q[:, low]))
+        assert negated < 0.01
+
+
+# TRACKING ACCUMULATORS
+
+def strongest_epoch(shift, scale=1.0, rounding="nearest"):
+    descriptor = CodeDescriptor(L1C, weil_index=1234, point=100)
+    satellite = Satellite(descriptor.chips(), 30.0, 1000.0, STRONGEST_CN0)
+    start = 64
+    count = start + 10230 * 64 + 4096
+    data = sample_stream([satellite], count, 9, scale=scale)
+    carrier_rate, code_offset = true_rates(satellite.doppler)
+    chip, fraction = true_position(satellite, start)
+    tracking = Tracking(rounding=rounding)
+    tracking.setup(0, descriptor, carrier_rate, code_offset, chip, fraction, start, 0, shift)
+    return tracking.run(data)
+
+
+def full_epoch(dumps):
+    full = [dump for dump in dumps if dump.sample - dumps[0].sample > 600000]
+    assert full, "no full 10 ms epoch"
+    return full[0]
+
+
+@pytest.mark.parametrize("rounding", ["floor", "nearest"])
+def test_accumulator_width_at_strongest_signal(rounding):
+    dump = full_epoch(strongest_epoch(4, rounding=rounding))
+    peak = max(abs(value) for value in dump.correlators)
+    print("10 ms epoch at %.0f dB-Hz, shift 4, %s: largest correlator %d of %d, prompt %s"
+          % (STRONGEST_CN0, rounding, peak, ACCUMULATOR_HIGH, dump.correlators[4:6]))
+    assert not dump.saturated
+    assert peak < ACCUMULATOR_HIGH
+
+
+def test_floor_shift_bias():
+    # Floor of each cycle's sum adds close to -1/2 LSB a cycle, 163680 cycles
+    # in 10 ms, which swamps the prompt at the shift that the strongest
+    # signal needs.
+    floor = full_epoch(strongest_epoch(4, rounding="floor"))
+    nearest = full_epoch(strongest_epoch(4, rounding="nearest"))
+    assert abs(nearest.correlators[4]) > 50000 and abs(nearest.correlators[5]) < 10000
+    assert abs(floor.correlators[5]) > 50000
+
+
+def test_saturation_at_full_scale():
+    dump = full_epoch(strongest_epoch(0, scale=400.0))
+    assert dump.saturated
+    assert all(ACCUMULATOR_LOW <= value <= ACCUMULATOR_HIGH for value in dump.correlators)
+    prompt = max(abs(dump.correlators[4]), abs(dump.correlators[5]))
+    assert prompt in (ACCUMULATOR_HIGH, -ACCUMULATOR_LOW)
+
+
+# LOOP FILTER
+
+def test_cordic_accuracy():
+    for degrees in range(-89, 90, 7):
+        angle = math.radians(degrees)
+        for radius in (40, 3000, 100000, 2 ** 35):
+            x = int(radius * math.cos(angle))
+            y = int(radius * math.sin(angle))
+            expected = math.atan2(y, x) / (2 * math.pi) * 65536
+            tolerance = 40 if radius == 40 else 4
+            assert abs(cordic_angle(x, y) - expected) < tolerance
+            folded = abs(cordic_angle(-x, -y) - cordic_angle(x, y)) % 32768
+            assert min(folded, 32768 - folded) <= 2
+
+
+def test_code_discriminator_unambiguous():
+    def boc(offset):
+        offset = abs(offset)
+        return 1 - 3 * offset if offset <= 0.5 else (offset - 1 if offset <= 1 else 0.0)
+
+    for step in range(-18, 19):
+        error = step / 16
+        values = []
+        for offset in (-0.5, -0.25, 0.0, 0.25, 0.5):
+            values += [int(50000 * boc(error + offset)), 0]
+        output = code_discriminator(values)
+        assert np.sign(output) == np.sign(step), (error, output)
+
+
+@pytest.fixture(scope="module")
+def pull_in_stream():
+    descriptor = CodeDescriptor(L1C, weil_index=5111, point=3)
+    satellite = Satellite(descriptor.chips(), 100.3, 1830.0, 45.0, phase=0.7)
+    data = sample_stream([satellite], 64 * 1023 * 140, 5)
+    return descriptor, satellite, data
+
+
+def pull_in(stream, dump_chips):
+    descriptor, satellite, data = stream
+    carrier_rate, code_offset = true_rates(satellite.doppler)
+    start = 640
+    chip, fraction = true_position(satellite, start)
+    tracking = Tracking()
+    tracking.setup(0, descriptor, carrier_rate + int(125 / RATE_HZ), code_offset, chip, fraction,
+                   start, dump_chips, 0)
+    dumps = tracking.run(data)
+    errors = np.array([(dump.new_carrier_rate - carrier_rate) * RATE_HZ for dump in dumps])
+    return dumps, errors
+
+
+def test_pull_in_with_short_dumps(pull_in_stream):
+    dumps, errors = pull_in(pull_in_stream, 1023)
+    last = dumps[-30:]
+    phase = np.array([math.atan(d.correlators[5] / d.correlators[4]) / (2 * math.pi) for d in last])
+    print("1 ms dumps: frequency error after %d dumps %.2f Hz, phase error %.3f cycle rms"
+          % (len(dumps), errors[-30:].mean(), math.sqrt(np.mean(phase ** 2))))
+    assert abs(errors[-30:].mean()) < 2.0
+    assert math.sqrt(np.mean(phase ** 2)) < 0.06
+
+
+def test_pull_in_fails_with_period_dumps(pull_in_stream):
+    dumps, errors = pull_in(pull_in_stream, 0)
+    print("10 ms dumps: frequency error after %d dumps %.1f Hz" % (len(dumps), errors[-5:].mean()))
+    assert abs(errors[-5:].mean()) > 50.0
+
+
+def test_gain_registers():
+    assert GAINS_SHORT != GAINS_LONG
+    assert GAINS_SHORT >> 31 == 0 and GAINS_LONG >> 31 == 0
