@@ -9,7 +9,8 @@ from codes import (B1C, B1C_PRIME, E1, L1C, L1C_INSERT, L1C_PRIME, WEIL_LENGTH, 
 from frontend import SAMPLES_PER_PERIOD, FrontEnd, chip_accumulators
 from loop_filter import GAINS_LONG, GAINS_SHORT, code_discriminator, cordic_angle
 from synth import STRONGEST_CN0, Satellite, sample_stream, true_position, true_rates
-from tracking import ACCUMULATOR_HIGH, ACCUMULATOR_LOW, Tracking
+import tracking
+from tracking import ACCUMULATOR_HIGH, ACCUMULATOR_LOW, Tracking, shift_down
 
 RATE_HZ = 65.472e6 / 2 ** 32
 
@@ -156,6 +157,45 @@ def test_saturation_at_full_scale():
     assert all(ACCUMULATOR_LOW <= value <= ACCUMULATOR_HIGH for value in dump.correlators)
     prompt = max(abs(dump.correlators[4]), abs(dump.correlators[5]))
     assert prompt in (ACCUMULATOR_HIGH, -ACCUMULATOR_LOW)
+
+
+def test_shift_rounds_half_away_from_zero():
+    sums = np.arange(-600, 601)
+    for shift in range(8):
+        half = (1 << shift) >> 1
+        expected = [(value + half) >> shift if value >= 0 else -((half - value) >> shift) for value in sums]
+        assert shift_down(sums, shift, "nearest").tolist() == expected
+    assert shift_down(np.array([-6, -5, 5, 6]), 2, "nearest").tolist() == [-2, -1, 1, 2]
+
+
+def boundary_dumps(monkeypatch, chunk_blocks):
+    # Zero code rate offset and fraction 0 put every prompt transition on a block boundary, and
+    # the loop filter results are dropped to keep it there
+    monkeypatch.setattr(tracking, "CHUNK_BLOCKS", chunk_blocks)
+    descriptor = CodeDescriptor(E1, 2)
+    satellite = Satellite(descriptor.chips(), 500.0, 0.0, 50.0)
+    data = sample_stream([satellite], 64 * 40, 4)
+    model = Tracking()
+    monkeypatch.setattr(model, "apply_rates", lambda state: None)
+    model.setup(0, descriptor, 0, 0, 4080, 0, 64, 3, 0)
+    model.setup(1, descriptor, 0, 0, 4080, 0, 64 * 9, 0, 2)
+    return model.run(data)
+
+
+def test_epochs_on_block_boundaries(monkeypatch):
+    dumps = boundary_dumps(monkeypatch, 256)
+    counted = [dump for dump in dumps if dump.channel == 0]
+    periods = [dump for dump in dumps if dump.channel == 1]
+
+    # The set-up transition at sample 64 is not counted, and every later one closes the block before
+    assert [dump.sample for dump in counted[:3]] == [64 * 4, 64 * 7, 64 * 10]
+    assert all(dump.block == dump.sample // 64 - 1 for dump in dumps)
+    assert [dump.sample for dump in periods] == [64 * 21]
+
+    # Splitting the run at every block boundary loses no transition
+    split = boundary_dumps(monkeypatch, 1)
+    assert [(d.block, d.channel, d.correlators) for d in split] == \
+        [(d.block, d.channel, d.correlators) for d in dumps]
 
 
 # LOOP FILTER

@@ -144,22 +144,23 @@ class Tracking:
     def run_chunk(self, state, sample_i, sample_q, first_block, stop_block):
         first = first_block * BLOCK_SAMPLES
         count = (stop_block - first_block) * BLOCK_SAMPLES
-        steps = np.arange(count, dtype=np.int64)
+        steps = np.arange(count + 1, dtype=np.int64)
 
         # Carrier wipe-off
-        phase = (state.carrier_phase + steps * state.carrier_rate) & 0xFFFFFFFF
+        phase = (state.carrier_phase + steps[:count] * state.carrier_rate) & 0xFFFFFFFF
         mixed_i, mixed_q = mix(sample_i[first:first + count], sample_q[first:first + count], phase >> 28)
 
-        # Code positions and prompt chip transitions
+        # Prompt chip transitions at samples 1 to count
+        # A transition at sample 64 of a block lies between its last sample and the next block's
+        # first, and belongs to the block that ends there. Sample 0 of the chunk is the set-up
+        # position or was counted by the previous chunk, so it never holds a transition.
         length = state.length()
         period = length << 32
         position = state.position + steps * state.code_rate()
         prompt_chip = (position >> 32) % length
-        entered = np.zeros(count, dtype=bool)
-        entered[1:] = (position[1:] >> 32) != (position[:-1] >> 32)
+        transitions = np.flatnonzero((position[1:] >> 32) != (position[:-1] >> 32)) + 1
 
         epoch = None
-        transitions = np.flatnonzero(entered)
         counter = state.dump_counter
         for sample in transitions:
             counter += 1
@@ -170,9 +171,9 @@ class Tracking:
             counter_after = state.dump_counter + len(transitions)
             end = count
         else:
-            end = (epoch // BLOCK_SAMPLES + 1) * BLOCK_SAMPLES
+            end = ((epoch - 1) // BLOCK_SAMPLES + 1) * BLOCK_SAMPLES
             counter_after = 0
-            for sample in transitions[(transitions > epoch) & (transitions < end)]:
+            for sample in transitions[(transitions > epoch) & (transitions <= end)]:
                 counter_after += 1
                 if prompt_chip[sample] == 0 or counter_after == state.dump_chips:
                     raise ValueError("two epochs in one block on channel %d" % state.number)
@@ -188,9 +189,8 @@ class Tracking:
             products[2 * index + 1] = replica * mixed_q[:end]
 
         # Per-cycle sums, split at the epoch sample
-        cycles = end // CYCLE_SAMPLES
         if epoch is None:
-            contributions = shift_down(products.reshape(10, cycles, CYCLE_SAMPLES).sum(axis=2),
+            contributions = shift_down(products.reshape(10, -1, CYCLE_SAMPLES).sum(axis=2),
                                        state.shift, self.rounding)
             state.accumulators, saturated = saturating_sum(state.accumulators, contributions)
             state.saturated |= saturated
@@ -198,24 +198,26 @@ class Tracking:
             before = products.copy()
             before[:, epoch:] = 0
             after = products - before
-            epoch_cycle = epoch // CYCLE_SAMPLES
-            closing = before[:, :(epoch_cycle + 1) * CYCLE_SAMPLES]
-            closing = shift_down(closing.reshape(10, epoch_cycle + 1, CYCLE_SAMPLES).sum(axis=2),
+
+            # An epoch inside a cycle gives that cycle a closing and an opening part
+            closing_cycles = -(-epoch // CYCLE_SAMPLES)
+            closing = before[:, :closing_cycles * CYCLE_SAMPLES]
+            closing = shift_down(closing.reshape(10, -1, CYCLE_SAMPLES).sum(axis=2),
                                  state.shift, self.rounding)
-            opening = after[:, epoch_cycle * CYCLE_SAMPLES:]
+            opening = after[:, (epoch // CYCLE_SAMPLES) * CYCLE_SAMPLES:]
             opening = shift_down(opening.reshape(10, -1, CYCLE_SAMPLES).sum(axis=2),
                                  state.shift, self.rounding)
             dumped, saturated = saturating_sum(state.accumulators, closing)
             state.saturated |= saturated
-            self.dump(state, first_block + epoch // BLOCK_SAMPLES, first + epoch, dumped)
+            self.dump(state, first_block + end // BLOCK_SAMPLES - 1, first + epoch, dumped)
             state.accumulators, state.saturated = saturating_sum(np.zeros(10, dtype=np.int64), opening)
 
-        # Advance the numerically controlled oscillators over the processed samples
+        # Advance the oscillators over the processed samples
         unwrapped = state.carrier_phase + end * state.carrier_rate
         state.carrier_cycles = (state.carrier_cycles + (unwrapped >> 32)) & 255
         state.carrier_phase = unwrapped & 0xFFFFFFFF
         state.position = (state.position + end * state.code_rate()) % period
-        state.dump_counter = counter_after
+        state.dump_counter = counter_after & 0xFFF
         self.apply_rates(state)
         return first_block + end // BLOCK_SAMPLES
 
@@ -233,7 +235,9 @@ class Tracking:
         state.pending_rates = (state.generation, carrier, code)
 
     def apply_rates(self, state):
-        # A filter result takes effect from the block after the dump
+        # The loop filter returns a rate about five slots after the dump, well before the
+        # channel's fetch for the next block 45 slots later, so the rate takes effect from the
+        # block after the dump.
         pending = state.pending_rates
         if pending is None:
             return
