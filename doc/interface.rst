@@ -596,9 +596,8 @@ Reports
 
 Bin m is an offset of m x 250 Hz from the centre for m below 16 and (m - 32) x 250 Hz from 16
 up. On equal power the first cell wins, in the order lane set, lane, phase, bin. The noise
-figure is the sum of the final lane set's cell powers shifted right by floor(log2(cells)), with
-``ACQ_LANES`` x 128 cells per lane set. With 4 and 8 lanes this is the mean. With 12 lanes the
-shift is 10 and the figure is 1.5 times the mean.
+figure is the mean cell power of the final lane set, rounded down, with ``ACQ_LANES`` x 128
+cells per lane set.
 
 .. list-table:: MEASUREMENT payload
    :header-rows: 1

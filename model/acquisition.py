@@ -131,7 +131,7 @@ def search(chips, periods, c0, lane_sets, lanes=8, power_shift=0, threshold=0):
     code_phase = (4 * (c0 + lanes * int(j) + int(lane)) - int(phase)) % (4 * length)
 
     final = powers[-1]
-    noise = int(final.sum()) >> int(math.log2(final.size))
+    noise = int(final.sum()) // final.size
     cells_over = int((powers > threshold).sum())
     result = SearchResult(code_phase=code_phase, bin=int(bin_index), power=int(flat[best]),
                           noise=noise, cells_over=cells_over, lane_set=int(j), lane=int(lane),

@@ -1,6 +1,6 @@
 // BOC(1,1) GNSS acquisition and tracking baseband.
 module gnss_baseband #(
-    parameter int ACQ_LANES = 8
+    parameter int ACQ_LANES = 4
 ) (
     // Each reset pin also feeds the neighbour synchronisers of the crossings as data.
     /* verilator lint_off SYNCASYNCNET */

@@ -1,0 +1,312 @@
+// Doppler bin power, accumulated over the four passes of a lane set in the power macros.
+module power_accumulator #(
+    parameter int ACQ_LANES = 8
+) (
+    input  logic                       clk,
+    input  logic                       rst,
+
+    input  logic                       begin_search,
+    input  logic                       discard,
+    input  logic [15:0]                passes,
+    input  logic [13:0]                first_base,
+    input  logic [13:0]                code_length,
+    input  logic [3:0]                 power_shift,
+    output logic [15:0]                passes_out,
+    output logic                       sweep_done,
+
+    input  logic                       bin_valid,
+    input  logic [3:0]                 bin_sequence,
+    input  logic [4:0]                 bin_pair,
+    input  logic [ACQ_LANES*15/2-1:0]  bin_re,
+    input  logic [ACQ_LANES*15/2-1:0]  bin_im,
+    input  logic                       bin_pass_first,
+    input  logic                       bin_pass_end,
+
+    output logic                       cells_valid,
+    output logic [ACQ_LANES*8-1:0]     cells,
+    output logic [3:0]                 cells_sequence,
+    output logic [4:0]                 cells_pair,
+    output logic [13:0]                cells_base,
+    output logic [13:0]                cells_set,
+    output logic                       cells_final
+);
+
+    localparam int GROUPS = ACQ_LANES / 4;
+    localparam int BINS = ACQ_LANES / 2;
+
+    // PASS TRACKING
+    // Passes come out in issue order, so the lane set and period of every bin follow from a
+    // count. One extra sweep after the last pass reads the final totals.
+    logic [1:0]  period;
+    logic        later_set;
+    logic [13:0] set_base;
+    logic [13:0] detect_base;
+    logic [13:0] set_count;
+    logic [13:0] detect_set;
+    logic        base_wrap;
+    logic        sweeping;
+    logic [7:0]  sweep_cycle;
+    logic        feed_valid;
+    logic        feed_first;
+    logic        feed_detect;
+    logic [3:0]  feed_sequence;
+    logic [4:0]  feed_pair;
+
+    assign feed_valid = (bin_valid && !discard) || sweeping;
+    assign feed_first = sweeping || bin_pass_first;
+    assign feed_detect = sweeping || (bin_pass_first && later_set);
+    assign feed_sequence = sweeping ? sweep_cycle[7:4] : bin_sequence;
+    assign feed_pair = sweeping ? {sweep_cycle[3:0], 1'b0} : bin_pair;
+
+    always_ff @(posedge clk) begin
+        if (rst || begin_search) begin
+            period <= '0;
+            later_set <= 1'b0;
+            passes_out <= '0;
+            sweeping <= 1'b0;
+            sweep_done <= 1'b0;
+            sweep_cycle <= '0;
+            set_base <= first_base;
+            detect_base <= first_base;
+            set_count <= '0;
+            detect_set <= '0;
+            base_wrap <= 1'b0;
+        end else begin
+            if (bin_valid && bin_pass_end) begin
+                passes_out <= passes_out + 16'd1;
+                period <= period + 2'd1;
+                if (period == 2'd3) begin
+                    later_set <= 1'b1;
+                    detect_base <= set_base;
+                    detect_set <= set_count;
+                    set_count <= set_count + 14'd1;
+                    set_base <= set_base + 14'(ACQ_LANES);
+                    base_wrap <= 1'b1;
+                end
+            end
+            if (base_wrap) begin
+                base_wrap <= 1'b0;
+                if (set_base >= code_length) begin
+                    set_base <= set_base - code_length;
+                end
+            end
+            if (!discard && !sweeping && !sweep_done && (passes_out == passes) && (passes != 16'd0)) begin
+                sweeping <= 1'b1;
+            end
+            if (sweeping) begin
+                sweep_cycle <= sweep_cycle + 8'd1;
+                if (sweep_cycle == 8'd255) begin
+                    sweeping <= 1'b0;
+                    sweep_done <= 1'b1;
+                end
+            end
+        end
+    end
+
+    // BIN MAGNITUDES
+    logic        p1_valid;
+    logic [8:0]  p1_slot;                // {sequence, pair}
+    logic        p1_first;
+    logic        p1_detect;
+    logic        p1_final;
+    logic [14:0] p1_magnitude [BINS][2];
+
+    function automatic logic [14:0] magnitude(input logic [14:0] value);
+        return value[14] ? 15'(-value) : value;
+    endfunction
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            p1_valid <= 1'b0;
+        end else begin
+            p1_valid <= feed_valid;
+        end
+        p1_slot <= {feed_sequence, feed_pair};
+        p1_first <= feed_first;
+        p1_detect <= feed_detect;
+        p1_final <= sweeping;
+        for (int b = 0; b < BINS; b++) begin
+            p1_magnitude[b][0] <= sweeping ? 15'd0 : magnitude(bin_re[15 * b +: 15]);
+            p1_magnitude[b][1] <= sweeping ? 15'd0 : magnitude(bin_im[15 * b +: 15]);
+        end
+    end
+
+    // SQUARES
+    // A 15-bit square is split into 8-bit products here and summed in the next stage.
+    logic        p2_valid;
+    logic [8:0]  p2_slot;
+    logic        p2_first;
+    logic        p2_detect;
+    logic        p2_final;
+    logic [13:0] p2_high [BINS][2];
+    logic [14:0] p2_cross [BINS][2];
+    logic [15:0] p2_low [BINS][2];
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            p2_valid <= 1'b0;
+        end else begin
+            p2_valid <= p1_valid;
+        end
+        p2_slot <= p1_slot;
+        p2_first <= p1_first;
+        p2_detect <= p1_detect;
+        p2_final <= p1_final;
+        for (int b = 0; b < BINS; b++) begin
+            for (int part = 0; part < 2; part++) begin
+                p2_high[b][part] <= 14'(p1_magnitude[b][part][14:8] * p1_magnitude[b][part][14:8]);
+                p2_cross[b][part] <= p1_magnitude[b][part][14:8] * p1_magnitude[b][part][7:0];
+                p2_low[b][part] <= p1_magnitude[b][part][7:0] * p1_magnitude[b][part][7:0];
+            end
+        end
+    end
+
+    logic        p3_valid;
+    logic [8:0]  p3_slot;
+    logic        p3_first;
+    logic        p3_detect;
+    logic        p3_final;
+    logic [29:0] p3_square [BINS][2];
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            p3_valid <= 1'b0;
+        end else begin
+            p3_valid <= p2_valid;
+        end
+        p3_slot <= p2_slot;
+        p3_first <= p2_first;
+        p3_detect <= p2_detect;
+        p3_final <= p2_final;
+        for (int b = 0; b < BINS; b++) begin
+            for (int part = 0; part < 2; part++) begin
+                p3_square[b][part] <= {p2_high[b][part], 16'd0} + {6'd0, p2_cross[b][part], 9'd0} +
+                                      {14'd0, p2_low[b][part]};
+            end
+        end
+    end
+
+    logic        p4_valid;
+    logic [8:0]  p4_slot;
+    logic        p4_first;
+    logic        p4_detect;
+    logic        p4_final;
+    logic [30:0] p4_total [BINS];
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            p4_valid <= 1'b0;
+        end else begin
+            p4_valid <= p3_valid;
+        end
+        p4_slot <= p3_slot;
+        p4_first <= p3_first;
+        p4_detect <= p3_detect;
+        p4_final <= p3_final;
+        for (int b = 0; b < BINS; b++) begin
+            p4_total[b] <= 31'(p3_square[b][0]) + 31'(p3_square[b][1]);
+        end
+    end
+
+    // SHIFT AND CLIP
+    logic        p5_valid;
+    logic [8:0]  p5_slot;
+    logic        p5_first;
+    logic        p5_detect;
+    logic        p5_final;
+    logic [15:0] p5_power [BINS];
+    logic [30:0] shifted [BINS];
+
+    always_comb begin
+        for (int b = 0; b < BINS; b++) begin
+            shifted[b] = p4_total[b] >> power_shift;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            p5_valid <= 1'b0;
+        end else begin
+            p5_valid <= p4_valid;
+        end
+        p5_slot <= p4_slot;
+        p5_first <= p4_first;
+        p5_detect <= p4_detect;
+        p5_final <= p4_final;
+        for (int b = 0; b < BINS; b++) begin
+            p5_power[b] <= (shifted[b][30:16] != 15'd0) ? 16'hffff : shifted[b][15:0];
+        end
+    end
+
+    // POWER MACROS
+    // Group g of four lanes lives in macro g at word {sequence, bin/4}. A cycle brings two bins
+    // of one half word, so each write is masked to its own half and the other half of the old
+    // word is never used.
+    logic        read_enable;
+    logic [6:0]  read_address;
+    logic [63:0] macro_read [GROUPS];
+    logic [63:0] macro_read_hold [GROUPS];
+    logic [31:0] old_half [GROUPS];
+    logic [15:0] sum_power [BINS];
+    logic [16:0] wide_sum [BINS];
+    logic        write_enable;
+    logic [6:0]  write_address;
+    logic [63:0] write_word [GROUPS];
+    logic [63:0] write_mask;
+
+    assign read_enable = p3_valid;
+    assign read_address = {p3_slot[8:5], p3_slot[4:2]};
+
+    always_comb begin
+        for (int g = 0; g < GROUPS; g++) begin
+            old_half[g] = p5_slot[1] ? macro_read_hold[g][63:32] : macro_read_hold[g][31:0];
+        end
+        for (int b = 0; b < BINS; b++) begin
+            wide_sum[b] = 17'(old_half[b / 2][16 * (b % 2) +: 16]) + 17'(p5_power[b]);
+            if (p5_first) begin
+                sum_power[b] = p5_power[b];
+            end else begin
+                sum_power[b] = wide_sum[b][16] ? 16'hffff : wide_sum[b][15:0];
+            end
+        end
+    end
+
+
+    always_ff @(posedge clk) begin
+        for (int g = 0; g < GROUPS; g++) begin
+            macro_read_hold[g] <= macro_read[g];
+        end
+        if (rst) begin
+            write_enable <= 1'b0;
+            cells_valid <= 1'b0;
+        end else begin
+            write_enable <= p5_valid && !p5_final;
+            cells_valid <= p5_valid && p5_detect;
+        end
+        write_address <= {p5_slot[8:5], p5_slot[4:2]};
+        write_mask <= p5_slot[1] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+        for (int g = 0; g < GROUPS; g++) begin
+            write_word[g] <= {2{sum_power[2 * g + 1], sum_power[2 * g]}};
+            cells[32 * g +: 32] <= old_half[g];
+        end
+        cells_sequence <= p5_slot[8:5];
+        cells_pair <= p5_slot[4:0];
+        cells_base <= detect_base;
+        cells_set <= detect_set;
+        cells_final <= p5_final;
+    end
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_macro
+        regfile_128x64 u_power (
+            .clk           (clk),
+            .read_enable   (read_enable),
+            .read_address  (read_address),
+            .read_data     (macro_read[g]),
+            .write_enable  (write_enable),
+            .write_address (write_address),
+            .write_data    (write_word[g]),
+            .write_mask    (write_mask)
+        );
+    end
+
+endmodule
