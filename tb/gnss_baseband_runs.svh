@@ -1,0 +1,652 @@
+// SHARED STEPS
+localparam logic [31:0] GAINS_SHORT = 32'h70030965;
+localparam logic [31:0] GAINS_LONG = 32'h70031546;
+
+task automatic send_search(input logic [1:0] system, input int slot, input logic [31:0] centre,
+                           input int c0, input int lane_sets, input logic [11:0] tag);
+    logic [31:0] payload [$];
+    payload.push_back(setup_word1(system, 3'd0, 5'(slot), 12'd0));
+    payload.push_back(system == SYSTEM_L1C ? setup_word2(14'd5111, 14'd412) : setup_word2(14'd3000, 14'd1));
+    payload.push_back(centre);
+    payload.push_back({14'(c0), 4'd0, 14'(lane_sets - 1)});
+    send_packet(CMD_SEARCH, 8'd0, tag, payload);
+endtask
+
+task automatic send_bare(input logic [3:0] kind, input logic [7:0] index, input logic [11:0] tag);
+    logic [31:0] none [$];
+    send_packet(kind, index, tag, none);
+endtask
+
+// Fields of a search result that hold for any input
+function automatic void check_search(packet_t packet, int c0, int lane_sets, int length);
+    int phase;
+    phase = int'(packet.word[2][31:16]);
+    if ((phase - 4 * c0 + 4 * length) % (4 * length) >= 4 * ACQ_LANES * lane_sets) begin
+        fail($sformatf("search code phase %0d quarter chips lies outside the searched range", phase));
+    end
+    if (packet.word[2][15:5] != 0 || packet.word[3][31:16] != 0 || packet.word[4][31:16] != 0) begin
+        fail("search result has bits set in its zero fields");
+    end
+    if (packet.word[4][15:0] > packet.word[3][15:0]) begin
+        fail("search noise above the best power");
+    end
+    if (packet.word[5] > 32'(lane_sets * ACQ_LANES * 128)) begin
+        fail("more cells over the threshold than cells searched");
+    end
+    if (packet.word[6] < 32'(4 * lane_sets * 250)) begin
+        fail($sformatf("search took %0d pass cycles for %0d lane sets", packet.word[6], lane_sets));
+    end
+endfunction
+
+// Tracking overrun is expected while the ring is filled at the fast sample rate
+function automatic void drop_status(logic [7:0] code);
+    for (int i = pending.size() - 1; i >= 0; i--) begin
+        if (header_type(pending[i].word[0]) == REP_STATUS && header_index(pending[i].word[0]) == code) begin
+            pending.delete(i);
+        end
+    end
+endfunction
+
+// Core cycles between two COUNTERS reports, as seen by the bench
+task automatic check_cycle_count(input logic [31:0] reported, input longint measured, input string where);
+    if (longint'(reported) < measured - 200 || longint'(reported) > measured + 200) begin
+        fail($sformatf("%s: COUNTERS gives %0d core cycles, bench counted %0d", where, reported, measured));
+    end
+endtask
+
+task automatic wait_taken(input longint words);
+    while (fabric.words_received < words || !fab_out_valid) begin
+        @(posedge fab_clk);
+    end
+endtask
+
+task automatic wait_sent_words(input longint words);
+    while (fabric.words_sent < words) begin
+        @(posedge fab_clk);
+    end
+endtask
+
+task automatic load_all_slots(input int macro);
+    for (int slot = 0; slot < 8; slot++) begin
+        load_code(macro, 32 * slot, 32, 12'h010);
+    end
+endtask
+
+// Fill the ring quickly, then return to the nominal sample rate
+task automatic fill_ring();
+    wait_sample(4 * PERIOD_SAMPLES + 1024);
+    @(negedge adc_clk);
+    adc_period = 15.273;
+    wait_sample(pin_sample + 256);
+    synchronise(12'hF0F);
+    drop_status(STATUS_TRACK_OVERRUN);
+endtask
+
+// Block of the sample at which the prompt has made a number of chip transitions
+function automatic longint transition_block(int ch, int transitions);
+    longint position;
+    longint rate;
+    longint target;
+    position = longint'(channel_fraction[ch]);
+    rate = (longint'(1) <<< 26) + longint'(segment_offset[ch][0]);
+    target = longint'(transitions) <<< 32;
+    return ((channel_start[ch] + (target - position + rate - 1) / rate) / 64) * 64;
+endfunction
+
+// WORKLOAD
+// The ring is filled from the quarter-chip acquisition case at the fast sample rate. At the nominal
+// rate the searches of the case repeat on the same snapshot while 48 channels track, and then the
+// report stream is held across a measurement epoch.
+initial begin
+    wait (searching);
+    while (searching) begin
+        run_case_searches(32'd0, 12'(12'h100 + (searches % 64) * 4));
+        searches += case_searches.size() / 18;
+    end
+    search_loop_done = 1;
+end
+
+task automatic run_workload();
+    packet_t     packet;
+    bit          found;
+    longint      start_sample;
+    longint      first_cycle;
+    realtime     next_epoch;
+    logic [31:0] cycles;
+    logic [31:0] busy;
+    logic [31:0] overrun;
+    real         load;
+
+    if (!read_case("acq_quarter_chip")) begin
+        return;
+    end
+    start(ADC_FAST_PERIOD, REF_FAST_PERIOD);
+    write_case_registers();
+    write_reg(REG_LOOP_GAINS_SHORT, GAINS_SHORT, 12'h004);
+    write_reg(REG_LOOP_GAINS_LONG, GAINS_LONG, 12'h005);
+    load_case_codes();
+    for (int slot = 4; slot < 8; slot++) begin
+        load_code(0, 32 * slot, 32, 12'h010);
+    end
+    load_all_slots(1);
+    load_all_slots(2);
+    load_legendre(12'h011);
+    synchronise(12'hF01);
+    release_adc();
+    fill_ring();
+    searching = 1;
+
+    // Channels at the nominal rate, one set-up every other block
+    start_sample = next_block(2048);
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+        setup_channel(ch, ch < 24 ? SYSTEM_E1 : (ch < 36 ? SYSTEM_L1C : SYSTEM_B1C), ch % 24,
+                      (ch % 3 == 0) ? 0 : 40 + ch, 24'(ch * 9000 - 200000), 14'(ch * 83), 32'(ch) << 26,
+                      start_sample + 128 * ch, 0);
+    end
+    wait_sample(start_sample + 128 * CHANNELS + 128);
+
+    // Tracking load over whole blocks, read at one phase of the block
+    wait_sample(next_block(0));
+    read_counters(12'hF10, cycles, busy, overrun);
+    first_cycle = core_cycles;
+    wait_sample(next_block(64 * 64));
+    read_counters(12'hF11, cycles, busy, overrun);
+    check_cycle_count(cycles, core_cycles - first_cycle, "workload");
+    load = 100.0 * real'(busy) / real'(cycles);
+    $display("FIGURE track_load_pct %0.2f", load);
+    if (load > 79.0 || load < 77.5) begin
+        fail($sformatf("tracking load %0.2f%%, expected 768 busy cycles a block", load));
+    end
+    searching = 0;
+    wait (search_loop_done);
+    if (searches == 0) begin
+        fail("no search completed");
+    end else begin
+        $display("FIGURE acq_cycles_per_period %0d", pass_cycles / (4 * lane_sets));
+        if (pass_cycles / (4 * lane_sets) > 256) begin
+            fail("acquisition slower than 256 cycles a period");
+        end
+    end
+
+    // The report stream is held from 5 us before the first epoch to 8 us after it, with a search
+    // finishing inside the stall
+    write_reg(REG_TB_DIVIDER, EPOCH_DIVIDER, 12'h006);
+    next_epoch = $realtime + real'(EPOCH_DIVIDER) * ref_period;
+    #(next_epoch - 5000.0 - $realtime);
+    send_search(SYSTEM_E1, 0, 32'd0, 0, 8, 12'h400);
+    fabric.wait_sent();
+    fabric.hold_ready_low = 1;
+    #(next_epoch + 8000.0 - $realtime);
+    if (monitor.epoch_count != 1) begin
+        fail("the stall did not cover the epoch");
+    end
+    fabric.hold_ready_low = 0;
+    epoch_batch_of(0, CHANNELS);
+    wait_report(REP_SEARCH_RESULT, 12'h400, 20000.0, packet, found);
+    if (found) begin
+        check_search(packet, 0, 8, 4092);
+    end
+    read_counters(12'hF12, cycles, busy, overrun);
+    if (overrun != 0) begin
+        fail($sformatf("%0d measurement records lost across the stall", overrun));
+    end
+    expect_quiet("workload");
+endtask
+
+// ACQUISITION CASES
+task automatic run_acquisition(input string name);
+    if (!read_case(name)) begin
+        return;
+    end
+    start(ADC_FAST_PERIOD, ref_period);
+    write_case_registers();
+    load_case_codes();
+    synchronise(12'hF01);
+    release_adc();
+    wait_sample(4 * PERIOD_SAMPLES + 1024);
+    run_case_searches(32'd0, 12'h200);
+    synchronise(12'hF02);
+    drop_status(STATUS_TRACK_OVERRUN);
+    expect_quiet(name);
+endtask
+
+// TRACKING DUMPS
+// The case holds 48 blocks of samples, so the epoch is programmed before the first sample and the
+// channels are followed up to the end of the samples.
+task automatic run_track_dumps();
+    localparam longint CASE_END = 64 * 48;
+
+    if (!read_case("track_dumps")) begin
+        return;
+    end
+    start(15.273, REF_FAST_PERIOD);
+    write_case_registers();
+    load_case_codes();
+    write_reg(REG_TB_DIVIDER, EPOCH_DIVIDER, 12'h001);
+    synchronise(12'hF01);
+    release_adc();
+    send_case_setups(CASE_END);
+    wait_sample(channel_start[0] + 64);
+    while (pin_sample < CASE_END - 64) begin
+        check_channel(0, 12'h010);
+        if (pin_sample > channel_start[1] + 64) begin
+            check_channel(1, 12'h011);
+        end
+        wait_sample(pin_sample + 64);
+    end
+    if (monitor.epoch_count == 0) begin
+        fail("no epoch within the samples of the case");
+    end else begin
+        epoch_batch_of(0, 2);
+    end
+    synchronise(12'hF02);
+    expect_quiet("track_dumps");
+endtask
+
+// ALIGNED EPOCHS
+// Every channel reaches its code period end in the same block. With the loops disabled the dump
+// only moves the code rate offset from 0 to its carrier-aided value, from the next block on.
+task automatic run_epoch_aligned();
+    longint first_sample;
+    longint end_block;
+    longint start_sample;
+    int     rate;
+
+    start(15.273, REF_FAST_PERIOD);
+    synchronise(12'hF01);
+    release_adc();
+    first_sample = next_block(1024);
+    end_block = first_sample / 64 + 2 * CHANNELS + 4;
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+        start_sample = first_sample + 128 * ch;
+        rate = 100000 + 2500 * ch - 60000 * (ch % 2);
+        setup_channel(ch, SYSTEM_E1, ch % 24, 0, 24'(rate), 14'(4092 - (end_block - start_sample / 64)),
+                      32'h8000_0000, start_sample, 1, -carrier_aid(24'(rate)));
+        add_segment(ch, 64 * end_block, 24'(rate), carrier_aid(24'(rate)));
+    end
+    wait_sample(64 * end_block + 256);
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+        check_channel(ch, 12'(12'h100 + ch));
+    end
+    write_reg(REG_TB_DIVIDER, EPOCH_DIVIDER, 12'h001);
+    epoch_batch(CHANNELS);
+    synchronise(12'hF02);
+    expect_quiet("epoch_aligned");
+endtask
+
+// CORE RESET
+task automatic run_reset_core();
+    packet_t     packet;
+    packet_t     abort;
+    packet_t     counters;
+    bit          found;
+    longint      start_sample;
+    longint      words;
+    longint      release_cycle;
+    logic [31:0] detail;
+    int          epochs;
+
+    start(15.273, REF_FAST_PERIOD);
+    write_reg(REG_TB_DIVIDER, EPOCH_DIVIDER, 12'h001);
+    synchronise(12'hF01);
+    release_adc();
+    start_sample = next_block(1024);
+    setup_channel(0, SYSTEM_E1, 0, 0, 24'sd120000, 14'd5, 32'h1234_0000, start_sample);
+    setup_channel(7, SYSTEM_E1, 1, 0, -24'sd310000, 14'd4000, 32'hC000_0000, start_sample + 128);
+    setup_channel(47, SYSTEM_E1, 2, 0, 24'sd7, 14'd2047, 32'h0000_4000, start_sample + 256);
+    synchronise(12'hF02);
+    epoch_batch(3);
+
+    // A status report cut after two words and a code load cut after 40 words
+    words = fabric.words_received;
+    fabric.take_limit = 2;
+    send_bare(CMD_READ_CHANNEL, 8'd7, 12'h301);
+    wait_taken(words + 2);
+    words = fabric.words_sent;
+    load_code(2, 0, 32, 12'h302);
+    wait_sent_words(words + 40);
+    #0.4;
+    core_rst_n = 0;
+    clear_channels();
+    #(RESET_PULSE);
+
+    // The rest of the load follows at once and the counters read must be executed after it
+    send_bare(CMD_READ_COUNTERS, 8'd0, 12'h303);
+    core_rst_n = 1;
+    release_cycle = core_cycles;
+    sample_base = -(adc_edges + 3 - 4);
+    fabric.take_limit = -1;
+
+    wait_report(REP_CHANNEL_STATUS, 12'h301, 20000.0, packet, found);
+    wait_report(REP_STATUS, 12'h000, 20000.0, abort, found);
+    if (found) begin
+        if (header_index(abort.word[0]) != STATUS_ABORT) begin
+            fail("STATUS after the cut report is not a report abort");
+        end
+        if (abort.word[1] != 3 && abort.word[1] != 2) begin
+            fail($sformatf("report abort pads %0d words of a 4-word payload cut after 1", abort.word[1]));
+        end
+        if (packet.word[1] !== 32'(-24'sd310000)) begin
+            fail("cut report lost its first payload word");
+        end
+        if (packet.word[4] != 0 || packet.word[3] != 0 || (abort.word[1] == 3 && packet.word[2] != 0)) begin
+            fail("cut report not padded with zero words");
+        end
+    end
+    wait_report(REP_COUNTERS, 12'h303, 20000.0, counters, found);
+    if (found) begin
+        if (counters.arrival < abort.arrival) begin
+            fail("report of the restarted core ahead of the report abort");
+        end
+        check_cycle_count(counters.word[1], core_cycles - release_cycle, "reset_core");
+        if (counters.word[3] != 0) begin
+            fail("measurement overrun count survived the core reset");
+        end
+    end
+
+    // The time base runs on and the idle core reports no measurement at its next epoch
+    epochs = monitor.epoch_count;
+    while (monitor.epoch_count == epochs) begin
+        @(posedge ref_clk);
+    end
+    #5000.0;
+    if (measurements.size() != 0) begin
+        fail("MEASUREMENT after a core reset without channels");
+    end
+
+    start_sample = next_block(1024);
+    setup_channel(5, SYSTEM_E1, 3, 0, -24'sd45000, 14'd1000, 32'h8000_0000, start_sample);
+    wait_sample(start_sample + 256);
+    check_channel(5, 12'h304);
+    epoch_batch(1);
+    synchronise(12'hF03);
+    expect_quiet("reset_core");
+endtask
+
+// FAB RESET
+task automatic run_reset_fab();
+    packet_t     packet;
+    bit          found;
+    longint      start_sample;
+    longint      words;
+    longint      first_cycle;
+    logic [31:0] cycles;
+    logic [31:0] busy;
+    logic [31:0] overrun;
+
+    start(15.273, ref_period);
+    synchronise(12'hF01);
+    release_adc();
+    start_sample = next_block(1024);
+    setup_channel(0, SYSTEM_E1, 0, 0, 24'sd120000, 14'd5, 32'h1234_0000, start_sample);
+    setup_channel(47, SYSTEM_E1, 1, 0, -24'sd90000, 14'd4000, 32'hC000_0000, start_sample + 128);
+    read_counters(12'hF02, cycles, busy, overrun);
+    first_cycle = core_cycles;
+    check_channel(0, 12'h201);
+
+    // Command cut after 40 words; the fabric side of the bench drops the rest with its own reset
+    words = fabric.words_sent;
+    load_code(1, 64, 32, 12'h202);
+    wait_sent_words(words + 40);
+    @(negedge fab_clk);
+    fab_rst_n = 0;
+    fabric.drop_pending();
+    #(RESET_PULSE);
+    send_bare(CMD_READ_COUNTERS, 8'd0, 12'h203);
+    @(negedge fab_clk);
+    fab_rst_n = 1;
+    read_counters_answer(12'h203, first_cycle);
+    check_channel(0, 12'h204);
+    check_channel(47, 12'h205);
+
+    // Report cut after its header and first payload word
+    words = fabric.words_received;
+    fabric.take_limit = 2;
+    send_bare(CMD_READ_CHANNEL, 8'd0, 12'h206);
+    wait_taken(words + 2);
+    #0.6;
+    fab_rst_n = 0;
+    #(RESET_PULSE);
+    fabric.take_limit = -1;
+    send_bare(CMD_READ_COUNTERS, 8'd0, 12'h207);
+    @(negedge fab_clk);
+    fab_rst_n = 1;
+    wait_report(REP_COUNTERS, 12'h207, 20000.0, packet, found);
+    check_channel(47, 12'h208);
+    synchronise(12'hF03);
+    expect_quiet("reset_fab");
+endtask
+
+task automatic read_counters_answer(input logic [11:0] tag, input longint first_cycle);
+    packet_t packet;
+    bit      found;
+    wait_report(REP_COUNTERS, tag, 20000.0, packet, found);
+    if (found) begin
+        check_cycle_count(packet.word[1], core_cycles - first_cycle, "first command after the reset");
+    end
+endtask
+
+// ADC RESET
+task automatic run_reset_adc();
+    longint      start_sample;
+    longint      last_sample;
+    logic [31:0] detail;
+
+    start(15.273, REF_FAST_PERIOD);
+    synchronise(12'hF01);
+    release_adc();
+    start_sample = next_block(1024);
+    setup_channel(1, SYSTEM_E1, 0, 0, 24'sd250000, 14'd17, 32'h2000_0000, start_sample);
+    setup_channel(20, SYSTEM_E1, 4, 0, -24'sd1, 14'd4091, 32'hF000_0000, start_sample + 128);
+    wait_sample(start_sample + 64 * 20);
+    check_channel(20, 12'h501);
+
+    // Reset with a command in flight, which the fabric side must serve as usual
+    @(negedge adc_clk);
+    last_sample = pin_sample;
+    adc_rst_n = 0;
+    sample_base = last_sample + 1;
+    synchronise(12'hF02);
+    #(RESET_PULSE);
+    adc_rst_n = 1;
+    expect_status(STATUS_SAMPLE_GAP, 20000.0, detail);
+    // Samples still in the input register or the FIFO when it closed are lost without a number
+    if (longint'(detail) < last_sample - 8 || longint'(detail) > last_sample + 4) begin
+        fail($sformatf("sample gap gives %0d as the next sample, the last before the reset was %0d",
+                       detail, last_sample));
+    end
+    sample_base = longint'(detail);
+
+    wait_sample(sample_base + 640);
+    check_channel(1, 12'h502);
+    check_channel(20, 12'h503);
+    write_reg(REG_TB_DIVIDER, EPOCH_DIVIDER, 12'h504);
+    epoch_batch(2);
+    synchronise(12'hF03);
+    expect_quiet("reset_adc");
+endtask
+
+// REF RESET
+task automatic run_reset_ref();
+    longint      start_sample;
+    logic [31:0] detail;
+    int          epochs;
+
+    start(15.273, REF_FAST_PERIOD);
+    write_reg(REG_TB_DIVIDER, EPOCH_DIVIDER, 12'h001);
+    synchronise(12'hF01);
+    release_adc();
+    start_sample = next_block(1024);
+    setup_channel(2, SYSTEM_E1, 0, 0, 24'sd65000, 14'd300, 32'h0000_0000, start_sample);
+    setup_channel(30, SYSTEM_E1, 1, 0, -24'sd65000, 14'd301, 32'h7FFF_C000, start_sample + 128);
+    epoch_batch(2);
+
+    // After one epoch, so that the epoch toggle is high
+    #10000.0;
+    ref_rst_n = 0;
+    expect_status(STATUS_TIME_RESTART, 5000.0, detail);
+    if (detail != 0) begin
+        fail($sformatf("time base restart with detail %h", detail));
+    end
+    #(RESET_PULSE);
+    @(negedge ref_clk);
+    ref_rst_n = 1;
+    write_reg(REG_TB_DIVIDER, EPOCH_DIVIDER, 12'h601);
+
+    epochs = monitor.epoch_count;
+    while (monitor.epoch_count == epochs) begin
+        @(posedge ref_clk);
+        if (measurements.size() != 0) begin
+            fail("MEASUREMENT without an epoch after the ref reset");
+            measurements.delete();
+        end
+    end
+    expect_batch(2, 20000.0, start_sample);
+    check_channel(30, 12'h602);
+    epoch_batch(2);
+    synchronise(12'hF02);
+    expect_quiet("reset_ref");
+endtask
+
+// CHANNEL RE-ASSIGNMENT
+task automatic run_channel_reassign();
+    longint dump_block;
+    longint stop_block;
+    longint start_sample;
+
+    start(15.273, REF_FAST_PERIOD);
+    synchronise(12'hF01);
+    release_adc();
+    start_sample = next_block(2048);
+    setup_channel(5, SYSTEM_E1, 2, 16, 24'sd150000, 14'd10, 32'h8000_0000, start_sample);
+    setup_channel(9, SYSTEM_E1, 3, 16, -24'sd70000, 14'd20, 32'h8000_0000, start_sample + 128);
+    synchronise(12'hF02);
+
+    // Channel 5 starts again in its slot of the block after its first dump, while the loop filter
+    // still holds the dump of the old generation
+    dump_block = transition_block(5, 16);
+    setup_channel(5, SYSTEM_E1, 4, 0, -24'sd200000, 14'd3000, 32'h4000_0000, dump_block + 64);
+    synchronise(12'hF03);
+    wait_sample(dump_block + 64 * 3);
+    check_channel(5, 12'h701);
+    wait_sample(dump_block + 64 * 24);
+    check_channel(5, 12'h702);
+
+    // Channel 9 is stopped after its dump and set up again
+    stop_block = transition_block(9, 16);
+    wait_sample(stop_block + 16);
+    send_bare(CMD_STOP, 8'd9, 12'h703);
+    channel_active[9] = 0;
+    wait_sample(stop_block + 64 * 3);
+    check_channel(9, 12'h704);
+    setup_channel(9, SYSTEM_E1, 3, 0, 24'sd33333, 14'd77, 32'hA000_0000, next_block(256));
+    synchronise(12'hF04);
+    wait_sample(pin_sample + 128);
+    check_channel(9, 12'h705);
+    wait_sample(pin_sample + 64 * 20);
+    check_channel(9, 12'h706);
+
+    write_reg(REG_TB_DIVIDER, EPOCH_DIVIDER, 12'h707);
+    epoch_batch(2);
+    synchronise(12'hF05);
+    expect_quiet("channel_reassign");
+endtask
+
+// ERRORS
+task automatic run_errors();
+    logic [31:0] payload [$];
+    longint      start_sample;
+
+    start(15.273, ref_period);
+    synchronise(12'hF01);
+    release_adc();
+    wait_sample(256);
+
+    // Bad type; the payload looks like commands and must be skipped
+    payload = '{header(CMD_READ_CHANNEL, 8'd0, 8'd0, 12'h1FF), header(CMD_READ_COUNTERS, 8'd0, 8'd0, 12'h1FE)};
+    send_packet(4'h0, 8'd0, 12'h101, payload);
+    expect_error(ERR_BAD_TYPE, 12'h101);
+    send_bare(4'hF, 8'h33, 12'h102);
+    expect_error(ERR_BAD_TYPE, 12'h102);
+    send_bare(4'h9, 8'h00, 12'h10E);
+    expect_error(ERR_BAD_TYPE, 12'h10E);
+
+    // Bad index, checked ahead of the length
+    send_bare(CMD_READ_CHANNEL, 8'd48, 12'h103);
+    expect_error(ERR_BAD_INDEX, 12'h103);
+    write_reg(8'h06, 32'd1, 12'h104);
+    expect_error(ERR_BAD_INDEX, 12'h104);
+    payload = '{32'd0, 32'd1, 32'd2, 32'd3, 32'd4};
+    send_packet(CMD_LOAD_CODE, 8'd4, 12'h105, payload);
+    expect_error(ERR_BAD_INDEX, 12'h105);
+    payload = '{32'd0, 32'd0, 32'd0, 32'd0};
+    send_packet(CMD_SEARCH, 8'd1, 12'h106, payload);
+    expect_error(ERR_BAD_INDEX, 12'h106);
+    payload = '{32'd0};
+    send_packet(CMD_READ_CHANNEL, 8'd50, 12'h107, payload);
+    expect_error(ERR_BAD_INDEX, 12'h107);
+    send_bare(CMD_READ_COUNTERS, 8'd1, 12'h10F);
+    expect_error(ERR_BAD_INDEX, 12'h10F);
+
+    // Bad length
+    payload = '{header(CMD_READ_COUNTERS, 8'd0, 8'd0, 12'h1FD), 32'd0, 32'd0, 32'd0, 32'd0};
+    send_packet(CMD_SETUP, 8'd0, 12'h108, payload);
+    expect_error(ERR_BAD_LENGTH, 12'h108);
+    payload = '{header(CMD_READ_COUNTERS, 8'd0, 8'd0, 12'h1FC)};
+    send_packet(CMD_READ_CHANNEL, 8'd0, 12'h109, payload);
+    expect_error(ERR_BAD_LENGTH, 12'h109);
+    payload = '{32'd5, 32'd6};
+    send_packet(CMD_WRITE_REG, REG_FE_THRESHOLD, 12'h10A, payload);
+    expect_error(ERR_BAD_LENGTH, 12'h10A);
+    load_code(3, 159, 2, 12'h10B);
+    expect_error(ERR_BAD_LENGTH, 12'h10B);
+    payload = '{32'd0, 32'd1, 32'd2, 32'd3, 32'd4, 32'd5};
+    send_packet(CMD_LOAD_CODE, 8'd0, 12'h10C, payload);
+    expect_error(ERR_BAD_LENGTH, 12'h10C);
+    load_code(1, 0, 33, 12'h10D);
+    expect_error(ERR_BAD_LENGTH, 12'h10D);
+    check_channel(0, 12'h110);
+
+    // Code in use by a channel
+    load_code(0, 160, 32, 12'h111);
+    start_sample = next_block(2048);
+    setup_channel(3, SYSTEM_E1, 5, 0, 24'sd40000, 14'd100, 32'h8000_0000, start_sample);
+    load_code(0, 170, 1, 12'h112);
+    expect_error(ERR_CODE_BUSY, 12'h112);
+    load_code(0, 128, 1, 12'h113);
+    load_code(3, 0, 1, 12'h114);
+
+    // Late set-ups, behind and too far ahead
+    send_setup(4, SYSTEM_E1, 4, 0, 24'sd0, 18'sd0, 14'd0, 32'd0, next_block(0) - 6400, 12'h120);
+    expect_error(ERR_SETUP_LATE, 12'h120);
+    send_setup(4, SYSTEM_E1, 4, 0, 24'sd0, 18'sd0, 14'd0, 32'd0, next_block(0) + (1 << 21) + 8192, 12'h121);
+    expect_error(ERR_SETUP_LATE, 12'h121);
+    check_channel(3, 12'h122);
+    check_channel(4, 12'h123);
+
+    // Search busy; the ring is far from full, so the first search keeps waiting
+    send_search(SYSTEM_E1, 6, 32'd0, 0, 1, 12'h130);
+    send_search(SYSTEM_E1, 7, 32'd0, 0, 1, 12'h131);
+    expect_error(ERR_SEARCH_BUSY, 12'h131);
+    load_code(0, 200, 1, 12'h132);
+    expect_error(ERR_CODE_BUSY, 12'h132);
+    send_bare(CMD_ABORT_SEARCH, 8'd0, 12'h133);
+    send_search(SYSTEM_L1C, 0, 32'd0, 0, 1, 12'h134);
+    load_code(3, 10, 1, 12'h135);
+    expect_error(ERR_CODE_BUSY, 12'h135);
+    send_bare(CMD_ABORT_SEARCH, 8'd0, 12'h136);
+    load_code(0, 200, 1, 12'h137);
+    send_bare(CMD_ABORT_SEARCH, 8'd0, 12'h138);
+    synchronise(12'hF02);
+    #5000.0;
+    expect_quiet("errors before the stop");
+
+    // Stop frees the code
+    send_bare(CMD_STOP, 8'd3, 12'h140);
+    channel_active[3] = 0;
+    wait_sample(pin_sample + 3 * 64);
+    load_code(0, 170, 1, 12'h141);
+    check_channel(3, 12'h142);
+    synchronise(12'hF03);
+    expect_quiet("errors");
+endtask
