@@ -16,6 +16,7 @@ module acq_code_generator #(
     input  logic                 stop,
     output logic                 configured,
     output logic                 quiet,
+    output logic                 primed,
     output logic [13:0]          code_length,
     output logic [13:0]          first_base,
 
@@ -33,6 +34,7 @@ module acq_code_generator #(
     localparam int PASS_CHIPS = 2047 + ACQ_LANES;
     localparam int WINDOW = ACQ_LANES + 7;
     localparam int FIFO_CHIPS = 96;
+    localparam int PRIMED_CHIPS = 80;                      // ten words ahead of the first read
     localparam logic [6:0] INSERTED_CHIPS = 7'b0010110;   // 0110100, first chip in bit 0
 
     // CONFIGURATION
@@ -56,7 +58,7 @@ module acq_code_generator #(
     logic [13:0] first_offset;
     logic [13:0] second_offset;
     logic [13:0] weil_reduced;
-    logic [13:0] pair_sum;
+    logic [14:0] pair_sum;
     logic [15:0] stream_passes [2];
     logic        clear;
 
@@ -116,11 +118,11 @@ module acq_code_generator #(
                         end
                     end
                     CONFIG_WEIL: begin
-                        pair_sum <= first_offset + weil_reduced;
+                        pair_sum <= 15'(first_offset) + 15'(weil_reduced);
                         config_state <= CONFIG_PAIR;
                     end
                     CONFIG_PAIR: begin
-                        second_offset <= (pair_sum >= sequence_length) ? pair_sum - sequence_length : pair_sum;
+                        second_offset <= 14'((pair_sum >= 15'(sequence_length)) ? pair_sum - 15'(sequence_length) : pair_sum);
                         config_state <= CONFIG_CLEAR;
                     end
                     CONFIG_CLEAR: begin
@@ -193,7 +195,8 @@ module acq_code_generator #(
                         start_step[start_count[0]] <= start_chip;
                         start_inserted[start_count[0]] <= 3'd0;
                     end else if (within_insertion) begin
-                        start_step[start_count[0]] <= insertion_point;
+                        // With p = 10224 the insertion closes the code, so the step count restarts.
+                        start_step[start_count[0]] <= (insertion_point == code_steps) ? 14'd0 : insertion_point;
                         start_inserted[start_count[0]] <= 3'(insertion_end - start_chip);
                     end else begin
                         start_step[start_count[0]] <= start_chip - 14'd7;
@@ -419,6 +422,7 @@ module acq_code_generator #(
     end
 
     assign window_valid = fifo_count >= 7'(WINDOW);
+    assign primed = fifo_count >= 7'(PRIMED_CHIPS);
     assign window = fifo[WINDOW-1:0];
 
 endmodule

@@ -53,9 +53,10 @@ module acq_code_stream #(
     logic [15:0] fetch_pass;
     logic [13:0] fetch_step_index;
     logic [13:0] fetch_index;
-    logic [13:0] fetch_sum;
+    logic [14:0] fetch_sum;
     logic [12:0] fetch_chips;
     logic [14:0] fetch_address;
+    logic [6:0]  word_offset;
     logic [13:0] to_word_end;
     logic [13:0] to_code_end;
     logic [13:0] to_wrap;
@@ -69,6 +70,8 @@ module acq_code_stream #(
     logic [2:0]  reserved_count;
     logic [2:0]  filled_count;
     logic        pop;
+
+    assign word_offset = fetch_index[6:0] + base[6:0];
 
     // DESCRIPTOR FIFO
     // Descriptors are worked out ahead of the reads, so a stream can take two reads in one
@@ -120,18 +123,20 @@ module acq_code_stream #(
                         fetch_state <= FETCH_IDLE;
                     end else if (start_count > fetch_pass) begin
                         fetch_step_index <= start_step[fetch_pass[0]];
-                        fetch_sum <= start_step[fetch_pass[0]] + offset;
+                        fetch_sum <= 15'(start_step[fetch_pass[0]]) + 15'(offset);
                         fetch_chips <= 13'(start_inserted[fetch_pass[0]]);
                         fetch_state <= FETCH_WRAP;
                     end
                 end
                 FETCH_WRAP: begin
-                    fetch_index <= (fetch_sum >= wrap) ? fetch_sum - wrap : fetch_sum;
+                    fetch_index <= 14'((fetch_sum >= 15'(wrap)) ? fetch_sum - 15'(wrap) : fetch_sum);
                     fetch_state <= FETCH_DISTANCE;
                 end
                 FETCH_DISTANCE: begin
                     fetch_address <= base + 15'(fetch_index);
-                    to_word_end <= 14'd128 - 14'(fetch_index[6:0] + base[6:0]);
+                    // The B1C sequence starts at bit 111 of its word, so the offset within the
+                    // word must wrap at 128 before the distance to the word end is taken.
+                    to_word_end <= 14'd128 - 14'(word_offset);
                     to_code_end <= code_end - fetch_step_index;
                     to_wrap <= wrap - fetch_index;
                     to_insertion <= (insertion && (fetch_step_index < insertion_point)) ?

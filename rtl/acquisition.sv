@@ -61,6 +61,9 @@ module acquisition #(
     logic [15:0]          passes;
     logic                 code_configured;
     logic                 code_quiet;
+    logic                 code_primed;
+    logic                 fft_idle;
+    logic                 fft_abort;
     logic [13:0]          code_length;
     logic [13:0]          first_base;
     logic                 window_valid;
@@ -78,7 +81,6 @@ module acquisition #(
     logic                 lane_pass_last;
     logic                 begin_search;
     logic                 discard;
-    logic [15:0]          passes_out;
     logic                 result_finished;
     logic [11:0]          report_tag;
     logic [31:0]          pass_cycles;
@@ -117,6 +119,7 @@ module acquisition #(
         .passes              (passes),
         .code_configured     (code_configured),
         .code_quiet          (code_quiet),
+        .code_primed         (code_primed),
         .window_valid        (window_valid),
         .window              (window),
         .window_pop          (window_pop),
@@ -129,9 +132,10 @@ module acquisition #(
         .lane_word           (lane_word),
         .lane_pass_first     (lane_pass_first),
         .lane_pass_last      (lane_pass_last),
+        .fft_idle            (fft_idle),
+        .fft_abort           (fft_abort),
         .begin_search        (begin_search),
         .discard             (discard),
-        .passes_out          (passes_out),
         .result_finished     (result_finished),
         .report_tag          (report_tag),
         .pass_cycles         (pass_cycles)
@@ -197,6 +201,7 @@ module acquisition #(
         .stop            (code_stop),
         .configured      (code_configured),
         .quiet           (code_quiet),
+        .primed          (code_primed),
         .code_length     (code_length),
         .first_base      (first_base),
         .acq_code_req    (acq_code_req),
@@ -258,8 +263,8 @@ module acquisition #(
         .in_pass_last   (segment_pass_last),
         .in_re          (segment_re),
         .in_im          (segment_im),
-        .in_abort       (1'b0),
-        .idle           (),
+        .in_abort       (fft_abort),
+        .idle           (fft_idle),
         .out_valid      (bin_valid),
         .out_sequence   (bin_sequence),
         .out_bin        (bin_pair),
@@ -292,7 +297,6 @@ module acquisition #(
         .first_base    (first_base),
         .code_length   (code_length),
         .power_shift   (acq_power_shift),
-        .passes_out    (passes_out),
         .sweep_done    (sweep_done),
         .bin_valid     (bin_valid),
         .bin_sequence  (bin_sequence),

@@ -114,6 +114,26 @@ module doppler_fft #(
         end
     end
 
+    // SEGMENT SPACING CHECK
+    logic [4:0] segment_gap;
+
+    always_ff @(posedge clk) begin
+        if (rst || in_abort) begin
+            segment_gap <= '1;
+        end else if (in_valid) begin
+            segment_gap <= 5'd1;
+        end else if (segment_gap != 5'd31) begin
+            segment_gap <= segment_gap + 5'd1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst && !in_abort && in_valid && ((in_segment != 4'd0) || !idle)) begin
+            assert (segment_gap == 5'd16)
+            else $error("partial correlation segment out of step");
+        end
+    end
+
     // The stores shift one cycle after the request, and the read side
     // changes direction on that same edge.
     always_ff @(posedge clk) begin
@@ -186,6 +206,11 @@ module doppler_fft #(
 
     // GROUPS
     for (genvar g = 0; g < GROUPS; g++) begin : g_group
+        logic [16*9-1:0]    half_re;
+        logic [16*9-1:0]    half_im;
+        logic [15:0]        odd_bits;
+        logic signed [8:0]  stored_re;
+        logic signed [8:0]  stored_im;
         logic signed [9:0]  read_re;
         logic signed [9:0]  read_im;
         logic signed [9:0]  upper_delay_re [2];
@@ -199,21 +224,40 @@ module doppler_fft #(
         logic signed [14:0] odd_re;
         logic signed [14:0] odd_im;
 
+        // Store halves
+        // A partial correlation is a sum of 128 odd terms, so it is always even. The store
+        // keeps x/2 and the zero bit is put back at its output.
+        for (genvar n = 0; n < 16; n++) begin : g_half
+            assign half_re[9*n +: 9] = in_re[g*160 + 10*n + 1 +: 9];
+            assign half_im[9*n +: 9] = in_im[g*160 + 10*n + 1 +: 9];
+            assign odd_bits[n] = in_re[g*160 + 10*n] | in_im[g*160 + 10*n];
+        end
+
+        always_ff @(posedge clk) begin
+            if (!rst && in_valid) begin
+                assert (odd_bits == 16'd0)
+                else $error("odd partial correlation");
+            end
+        end
+
         fft_transpose #(
-            .WIDTH (10)
+            .WIDTH (9)
         ) u_transpose (
-            .clk        (clk),
+            .clk           (clk),
             .scan_en       (scan_en),
             .load          (in_valid),
-            .in_re         (in_re[g*160 +: 160]),
-            .in_im         (in_im[g*160 +: 160]),
+            .in_re         (half_re),
+            .in_im         (half_im),
             .shift         (store_shift),
             .vertical      (store_vertical),
             .read_vertical (read_vertical),
             .read_index    (position),
-            .read_re       (read_re),
-            .read_im       (read_im)
+            .read_re       (stored_re),
+            .read_im       (stored_im)
         );
+
+        assign read_re = {stored_re, 1'b0};
+        assign read_im = {stored_im, 1'b0};
 
         // Span 16 with zero padding: the sum is the input itself
         always_ff @(posedge clk) begin

@@ -11,7 +11,6 @@ module power_accumulator #(
     input  logic [13:0]                first_base,
     input  logic [13:0]                code_length,
     input  logic [3:0]                 power_shift,
-    output logic [15:0]                passes_out,
     output logic                       sweep_done,
 
     input  logic                       bin_valid,
@@ -30,6 +29,8 @@ module power_accumulator #(
     output logic [13:0]                cells_set,
     output logic                       cells_final
 );
+
+    logic [15:0] passes_out;
 
     localparam int GROUPS = ACQ_LANES / 4;
     localparam int BINS = ACQ_LANES / 2;

@@ -242,8 +242,6 @@ module ring_buffer (
     logic [7:0]        macro_address [MACROS];
     logic [127:0]      macro_data [MACROS];
     logic [MACROS-1:0] read_pending;
-    logic [127:0]      read_hold [MACROS];
-    logic [MACROS-1:0] select_hold;
 
     always_comb begin
         for (int m = 0; m < MACROS; m++) begin
@@ -265,29 +263,25 @@ module ring_buffer (
         );
     end
 
-    // READ REGISTERS
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            read_pending <= '0;
-            select_hold <= '0;
-        end else begin
-            read_pending <= macro_enable & ~macro_write;
-            select_hold <= read_pending;
-        end
+    // READ SELECT
+    // The macro outputs are selected by AND-OR straight into one register. A 218 ps read plus
+    // derate and a 5:1 select fit the 1 ns cycle, so no register per macro is needed.
+    logic [127:0] read_select;
+
+    always_comb begin
+        read_select = '0;
         for (int m = 0; m < MACROS; m++) begin
-            if (read_pending[m]) begin
-                read_hold[m] <= macro_data[m];
-            end
+            read_select = read_select | (macro_data[m] & {128{read_pending[m]}});
         end
     end
 
     always_ff @(posedge clk) begin
-        read_data <= '0;
-        for (int m = 0; m < MACROS; m++) begin
-            if (select_hold[m]) begin
-                read_data <= read_hold[m];
-            end
+        if (rst) begin
+            read_pending <= '0;
+        end else begin
+            read_pending <= macro_enable & ~macro_write;
         end
+        read_data <= read_select;
     end
 
 endmodule

@@ -37,6 +37,7 @@ module search_control #(
     output logic [15:0]          passes,
     input  logic                 code_configured,
     input  logic                 code_quiet,
+    input  logic                 code_primed,
     input  logic                 window_valid,
     input  logic [ACQ_LANES+6:0] window,
     output logic                 window_pop,
@@ -52,9 +53,11 @@ module search_control #(
     output logic                 lane_pass_first,
     output logic                 lane_pass_last,
 
+    input  logic                 fft_idle,
+    output logic                 fft_abort,
+
     output logic                 begin_search,
     output logic                 discard,
-    input  logic [15:0]          passes_out,
     input  logic                 result_finished,
     output logic [11:0]          report_tag,
     output logic [31:0]          pass_cycles
@@ -75,6 +78,8 @@ module search_control #(
     logic [7:0]  word_index;
     logic        counting;
     logic        issue;
+    logic        pass_start_allowed;
+    logic [4:0]  flush_count;
 
     assign search_ready = state == SEARCH_IDLE;
     assign search_active = state != SEARCH_IDLE;
@@ -101,7 +106,10 @@ module search_control #(
     // SEQUENCE
     // An abort in the middle of a pass lets that pass run out without waiting for the code, so
     // the Doppler transform always sees whole passes.
-    assign issue = (state == SEARCH_PASSES) && (pass_index != passes) && window_valid ||
+    // The first pass of a search waits for an idle transform and a filled code window. Later
+    // passes follow directly, so their segments keep the 16-cycle spacing across the boundary.
+    assign pass_start_allowed = (pass_index != 16'd0) || (word_index != 8'd0) || (fft_idle && code_primed);
+    assign issue = (state == SEARCH_PASSES) && (pass_index != passes) && window_valid && pass_start_allowed ||
                    (state == SEARCH_DRAIN) && (word_index != 8'd0);
 
     always_ff @(posedge clk) begin
@@ -115,11 +123,14 @@ module search_control #(
             word_index <= '0;
             counting <= 1'b0;
             pass_cycles <= '0;
+            flush_count <= '0;
+            fft_abort <= 1'b0;
         end else begin
             code_configure <= 1'b0;
             code_stop <= 1'b0;
             begin_search <= 1'b0;
             snapshot_release <= 1'b0;
+            fft_abort <= 1'b0;
             case (state)
                 SEARCH_IDLE: begin
                     if (search_start) begin
@@ -168,13 +179,20 @@ module search_control #(
                 end
                 SEARCH_DRAIN: begin
                     if (word_index == 8'd0) begin
+                        flush_count <= '0;
                         snapshot_release <= 1'b1;
                         code_stop <= 1'b1;
                         state <= SEARCH_ABORT;
                     end
                 end
+                // Segments still in the lanes reach the transform within 16 cycles of the last
+                // read. The transform is then cleared, and the power pipeline empties before idle.
                 default: begin
-                    if (code_quiet && (passes_out == pass_index) && !code_stop) begin
+                    if (flush_count != 5'd31) begin
+                        flush_count <= flush_count + 5'd1;
+                    end
+                    fft_abort <= flush_count == 5'd15;
+                    if (code_quiet && (flush_count == 5'd31) && !code_stop) begin
                         state <= SEARCH_IDLE;
                     end
                 end
@@ -186,6 +204,7 @@ module search_control #(
                 end
             end
             if (search_abort && (state != SEARCH_IDLE) && (state != SEARCH_DRAIN) && (state != SEARCH_ABORT)) begin
+                flush_count <= '0;
                 if ((state == SEARCH_PASSES) && (word_index != 8'd0)) begin
                     state <= SEARCH_DRAIN;
                 end else begin
@@ -204,35 +223,33 @@ module search_control #(
     assign ring_word = word_index;
 
     // LANE ALIGNMENT
-    // Ring data comes back three cycles after the read, so the code window waits as long.
-    logic [2:0]           delay_valid;
-    logic [ACQ_LANES+6:0] delay_window [3];
-    logic [7:0]           delay_word [3];
-    logic [2:0]           delay_first;
-    logic [2:0]           delay_last;
+    // Ring data comes back two cycles after the read, so the code window waits as long.
+    logic [1:0]           delay_valid;
+    logic [ACQ_LANES+6:0] delay_window [2];
+    logic [7:0]           delay_word [2];
+    logic [1:0]           delay_first;
+    logic [1:0]           delay_last;
 
     always_ff @(posedge clk) begin
         if (rst) begin
             delay_valid <= '0;
         end else begin
-            delay_valid <= {delay_valid[1:0], issue};
+            delay_valid <= {delay_valid[0], issue};
         end
         delay_window[0] <= window;
         delay_word[0] <= word_index;
         delay_first[0] <= pass_index[1:0] == 2'd0;
         delay_last[0] <= pass_index[1:0] == 2'd3;
-        for (int d = 1; d < 3; d++) begin
-            delay_window[d] <= delay_window[d - 1];
-            delay_word[d] <= delay_word[d - 1];
-            delay_first[d] <= delay_first[d - 1];
-            delay_last[d] <= delay_last[d - 1];
-        end
+        delay_window[1] <= delay_window[0];
+        delay_word[1] <= delay_word[0];
+        delay_first[1] <= delay_first[0];
+        delay_last[1] <= delay_last[0];
     end
 
-    assign lane_valid = delay_valid[2];
-    assign lane_window = delay_window[2];
-    assign lane_word = delay_word[2];
-    assign lane_pass_first = delay_first[2];
-    assign lane_pass_last = delay_last[2];
+    assign lane_valid = delay_valid[1];
+    assign lane_window = delay_window[1];
+    assign lane_word = delay_word[1];
+    assign lane_pass_first = delay_first[1];
+    assign lane_pass_last = delay_last[1];
 
 endmodule
