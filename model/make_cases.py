@@ -5,7 +5,7 @@ import os
 
 import numpy as np
 
-from acquisition import search, snapshot_first_sample
+from acquisition import BIN_HZ, BINS, search, snapshot_first_sample
 from codes import B1C, E1, L1C, CodeDescriptor, e1_slot_image, e1_slot_location, legendre_image
 from frontend import SAMPLES_PER_PERIOD, FrontEnd
 from loop_filter import GAINS_LONG, GAINS_SHORT
@@ -23,13 +23,13 @@ from tracking import Tracking
 #                  code macro image, one 128-bit word a line (32 hex digits,
 #                  bit 0 last), loaded into macro M from word W upward with
 #                  LOAD_CODE (four payload words per macro word, [31:0] first)
-# ring_p0.hex      front end ring words of period 0, word 0 first (acq cases)
+# ring_p0.hex      front end ring words of period 0, word 0 first (acquisition)
 # commands.txt     lines of whitespace-separated fields, first field a keyword:
 #                    reg ADDR VALUE          WRITE_REG, hex, issued before
 #                                            sample 0 reaches the core
 #                    setup CH W1 W2 W3 W4 W5 W6
 #                                            SETUP payload words, hex
-# results.txt      acquisition cases, one line per search and ACQ_LANES value:
+# results.txt      acquisition case, one line per search and ACQ_LANES value:
 #                    search LANES W1 W2 W3 W4 SNAPSHOT WORD2 POWER NOISE CELLS
 #                  W1 to W4 are the SEARCH payload. SNAPSHOT and the rest are
 #                  SEARCH_RESULT payload words 1 to 5, all hex. Each search is
@@ -87,7 +87,13 @@ def register_lines(registers):
     return ["reg %02x %08x" % (address, value) for address, value in registers]
 
 
-# ACQUISITION CASES
+# ACQUISITION CASE
+
+def expected_cell(satellite, descriptor):
+    length = descriptor.length()
+    code_phase = int(round(4 * ((-satellite.delay) % length))) % (4 * length)
+    return code_phase, int(round(satellite.doppler / BIN_HZ)) % BINS
+
 
 def acquisition_case(folder, satellites, descriptors, seed, images):
     os.makedirs(folder, exist_ok=True)
@@ -102,7 +108,8 @@ def acquisition_case(folder, satellites, descriptors, seed, images):
     write_lines(os.path.join(folder, "commands.txt"), register_lines(registers))
 
     lines = []
-    for satellite, descriptor in zip(satellites, descriptors):
+    comments = []
+    for index, (satellite, descriptor) in enumerate(zip(satellites, descriptors)):
         length = descriptor.length()
         position = (-satellite.delay) % length
         phase = int(round((satellite.delay % 1) * 4)) % 4
@@ -120,29 +127,32 @@ def acquisition_case(folder, satellites, descriptors, seed, images):
                 payload = result.payload(snapshot_first_sample(period))
                 lines.append("search %d %08x %08x %08x %08x %s" % (
                     lanes, word1, word2, word3, word4, " ".join("%08x" % value for value in payload)))
-    comments = ["satellite %d: system %d delay %.2f chips, Doppler %.0f Hz, C/N0 %.0f dB-Hz"
-                % (index, descriptor.system, satellite.delay, satellite.doppler, satellite.cn0)
-                for index, (satellite, descriptor) in enumerate(zip(satellites, descriptors))]
+
+                # Only the first snapshot holds the satellite within the searched phases
+                if period == 0:
+                    ratio = 10 * math.log10(result.power / max(result.noise, 1))
+                    if (result.code_phase, result.bin) != expected_cell(satellite, descriptor):
+                        raise SystemExit("satellite %d with %d lanes found at phase %d bin %d" % (
+                            index, lanes, result.code_phase, result.bin))
+                    print("satellite %d, %2d lanes: power %5d, noise %3d, peak %.1f dB over noise"
+                          % (index, lanes, result.power, result.noise, ratio))
+        comments.append("satellite %d: system %d delay %.2f chips, Doppler %.0f Hz, C/N0 %.0f dB-Hz"
+                        % (index, descriptor.system, satellite.delay, satellite.doppler, satellite.cn0))
     write_lines(os.path.join(folder, "results.txt"), lines, comments)
 
 
-def acq_quarter_chip(root):
-    descriptors = [CodeDescriptor(E1, slot) for slot in range(4)]
-    delays = [1000.0, 2000.25, 3000.5, 500.75]
-    dopplers = [-3000.0, -1250.0, 750.0, 2500.0]
-    satellites = [Satellite(d.chips(), delay, doppler, 48.0, phase=0.4 * index)
-                  for index, (d, delay, doppler) in enumerate(zip(descriptors, delays, dopplers))]
-    acquisition_case(os.path.join(root, "acq_quarter_chip"), satellites, descriptors, 101,
-                     lambda folder: write_e1_codes(folder, range(4)))
-
-
-def acq_weil(root):
-    descriptors = [CodeDescriptor(L1C, weil_index=5111, point=412),
-                   CodeDescriptor(B1C, weil_index=2678, point=699)]
-    satellites = [Satellite(descriptors[0].chips(), 7001.25, 1500.0, 48.0, phase=1.0),
-                  Satellite(descriptors[1].chips(), 222.5, -2250.0, 48.0, phase=2.0)]
-    acquisition_case(os.path.join(root, "acq_weil"), satellites, descriptors, 202,
-                     lambda folder: write_image(folder, 3, 0, legendre_image()))
+# Four E1 satellites at every quarter-chip offset, then one L1C and one B1C satellite
+def acquisition(root):
+    descriptors = [CodeDescriptor(E1, slot) for slot in range(4)] \
+        + [CodeDescriptor(L1C, weil_index=5111, point=412), CodeDescriptor(B1C, weil_index=2678, point=699)]
+    delays = [1000.0, 2000.25, 3000.5, 500.75, 7001.25, 222.5]
+    dopplers = [-3000.0, -1250.0, 750.0, 2500.0, 1500.0, -2250.0]
+    phases = [0.0, 0.4, 0.8, 1.2, 1.0, 2.0]
+    satellites = [Satellite(d.chips(), delay, doppler, 48.0, phase=phase)
+                  for d, delay, doppler, phase in zip(descriptors, delays, dopplers, phases)]
+    acquisition_case(os.path.join(root, "acquisition"), satellites, descriptors, 101,
+                     lambda folder: (write_e1_codes(folder, range(4)),
+                                     write_image(folder, 3, 0, legendre_image())))
 
 
 # TRACKING CASES
@@ -231,8 +241,7 @@ def main():
     parser.add_argument("--out", default=default)
     arguments = parser.parse_args()
     root = os.path.normpath(arguments.out)
-    acq_quarter_chip(root)
-    acq_weil(root)
+    acquisition(root)
     track_dumps(root)
     workload(root)
 

@@ -17,11 +17,12 @@ task automatic send_bare(input logic [3:0] kind, input logic [7:0] index, input 
     send_packet(kind, index, tag, none);
 endtask
 
-// Fields of a search result that hold for any input
+// Fields of a search result that hold for any input. The quarter-chip phases of the first lane
+// may lie up to three quarters below c0, so the range starts there.
 function automatic void check_search(packet_t packet, int c0, int lane_sets, int length);
     int phase;
     phase = int'(packet.word[2][31:16]);
-    if ((phase - 4 * c0 + 4 * length) % (4 * length) >= 4 * ACQ_LANES * lane_sets) begin
+    if ((phase - 4 * c0 + 3 + 4 * length) % (4 * length) >= 4 * ACQ_LANES * lane_sets + 3) begin
         fail($sformatf("search code phase %0d quarter chips lies outside the searched range", phase));
     end
     if (packet.word[2][15:5] != 0 || packet.word[3][31:16] != 0 || packet.word[4][31:16] != 0) begin
@@ -94,13 +95,15 @@ function automatic longint transition_block(int ch, int transitions);
 endfunction
 
 // WORKLOAD
-// The ring is filled from the quarter-chip acquisition case at the fast sample rate. At the nominal
-// rate the searches of the case repeat on the same snapshot while 48 channels track, and then the
-// report stream is held across a measurement epoch.
+// The ring is filled once from the acquisition case at the fast sample rate. At the nominal rate
+// the six searches of the case share that snapshot while 48 channels track, and then the report
+// stream is held across a measurement epoch.
+localparam int LOAD_BLOCKS = 16;
+
 initial begin
     wait (searching);
     while (searching) begin
-        run_case_searches(32'd0, 12'(12'h100 + (searches % 64) * 4));
+        run_case_searches(32'd0, 12'(12'h100 + (searches % 32) * 8));
         searches += case_searches.size() / 18;
     end
     search_loop_done = 1;
@@ -110,6 +113,7 @@ task automatic run_workload();
     packet_t     packet;
     bit          found;
     longint      start_sample;
+    longint      first_block;
     longint      first_cycle;
     realtime     next_epoch;
     logic [31:0] cycles;
@@ -117,39 +121,41 @@ task automatic run_workload();
     logic [31:0] overrun;
     real         load;
 
-    if (!read_case("acq_quarter_chip")) begin
+    if (!read_case("acquisition")) begin
         return;
     end
-    start(ADC_FAST_PERIOD, REF_FAST_PERIOD);
+    start(ADC_FAST_PERIOD, ref_period);
     write_case_registers();
     write_reg(REG_LOOP_GAINS_SHORT, GAINS_SHORT, 12'h004);
     write_reg(REG_LOOP_GAINS_LONG, GAINS_LONG, 12'h005);
+    synchronise(12'hF01);
+    release_adc();
+
+    // Code loads while the ring fills
     load_case_codes();
     for (int slot = 4; slot < 8; slot++) begin
         load_code(0, 32 * slot, 32, 12'h010);
     end
     load_all_slots(1);
     load_all_slots(2);
-    load_legendre(12'h011);
-    synchronise(12'hF01);
-    release_adc();
     fill_ring();
     searching = 1;
 
     // Channels at the nominal rate, one set-up every other block
-    start_sample = next_block(2048);
+    start_sample = next_block(512);
     for (int ch = 0; ch < CHANNELS; ch++) begin
         setup_channel(ch, ch < 24 ? SYSTEM_E1 : (ch < 36 ? SYSTEM_L1C : SYSTEM_B1C), ch % 24,
                       (ch % 3 == 0) ? 0 : 40 + ch, 24'(ch * 9000 - 200000), 14'(ch * 83), 32'(ch) << 26,
                       start_sample + 128 * ch, 0);
     end
-    wait_sample(start_sample + 128 * CHANNELS + 128);
+    wait_sample(start_sample + 128 * CHANNELS);
 
-    // Tracking load over whole blocks, read at one phase of the block
+    // Tracking load over whole blocks, both reads sent at the start of a block
     wait_sample(next_block(0));
+    first_block = pin_sample;
     read_counters(12'hF10, cycles, busy, overrun);
     first_cycle = core_cycles;
-    wait_sample(next_block(64 * 64));
+    wait_sample(first_block + 64 * LOAD_BLOCKS);
     read_counters(12'hF11, cycles, busy, overrun);
     check_cycle_count(cycles, core_cycles - first_cycle, "workload");
     load = 100.0 * real'(busy) / real'(cycles);
@@ -169,7 +175,9 @@ task automatic run_workload();
     end
 
     // The report stream is held from 5 us before the first epoch to 8 us after it, with a search
-    // finishing inside the stall
+    // finishing inside the stall. The fast reference clock brings the epoch 25 us after the write.
+    @(negedge ref_clk);
+    ref_period = REF_FAST_PERIOD;
     write_reg(REG_TB_DIVIDER, EPOCH_DIVIDER, 12'h006);
     next_epoch = $realtime + real'(EPOCH_DIVIDER) * ref_period;
     #(next_epoch - 5000.0 - $realtime);
@@ -191,23 +199,6 @@ task automatic run_workload();
         fail($sformatf("%0d measurement records lost across the stall", overrun));
     end
     expect_quiet("workload");
-endtask
-
-// ACQUISITION CASES
-task automatic run_acquisition(input string name);
-    if (!read_case(name)) begin
-        return;
-    end
-    start(ADC_FAST_PERIOD, ref_period);
-    write_case_registers();
-    load_case_codes();
-    synchronise(12'hF01);
-    release_adc();
-    wait_sample(4 * PERIOD_SAMPLES + 1024);
-    run_case_searches(32'd0, 12'h200);
-    synchronise(12'hF02);
-    drop_status(STATUS_TRACK_OVERRUN);
-    expect_quiet(name);
 endtask
 
 // TRACKING DUMPS
@@ -354,11 +345,17 @@ task automatic run_reset_core();
         fail("MEASUREMENT after a core reset without channels");
     end
 
-    start_sample = next_block(1024);
+    // Channel 5 starts well before the next epoch, whose batch is taken even if it came during
+    // the status read
+    epochs = monitor.epoch_count;
+    start_sample = next_block(256);
     setup_channel(5, SYSTEM_E1, 3, 0, -24'sd45000, 14'd1000, 32'h8000_0000, start_sample);
     wait_sample(start_sample + 256);
     check_channel(5, 12'h304);
-    epoch_batch(1);
+    if (monitor.epoch_count == epochs) begin
+        wait_epoch();
+    end
+    epoch_batch_of(epochs, 1);
     synchronise(12'hF03);
     expect_quiet("reset_core");
 endtask

@@ -264,38 +264,6 @@ module gnss_baseband_tb;
         send_packet(CMD_LOAD_CODE, 8'(macro), tag, payload);
     endtask
 
-    task automatic load_legendre(input logic [11:0] tag);
-        bit            residue_l1c [];
-        bit            residue_b1c [];
-        logic [20479:0] bits;
-        logic [31:0]   payload [$];
-        residue_l1c = new[10223];
-        residue_b1c = new[10243];
-        for (longint x = 1; x < 10243; x++) begin
-            if (x < 10223) begin
-                residue_l1c[(x * x) % 10223] = 1;
-            end
-            residue_b1c[(x * x) % 10243] = 1;
-        end
-        bits = '0;
-        for (int t = 1; t < 10223; t++) begin
-            bits[t] = residue_l1c[t];
-        end
-        for (int t = 1; t < 10243; t++) begin
-            bits[10223 + t] = residue_b1c[t];
-        end
-
-        // Five packets of 32 words each
-        for (int packet = 0; packet < 5; packet++) begin
-            payload.delete();
-            payload.push_back(32'(32 * packet));
-            for (int i = 0; i < 32 * 4; i++) begin
-                payload.push_back(bits[32 * (packet * 128 + i) +: 32]);
-            end
-            send_packet(CMD_LOAD_CODE, 8'd3, tag, payload);
-        end
-    endtask
-
     // CHANNEL TABLE
     // The bench follows every channel whose rates it knows block by block: channels of its own
     // keep constant rates, because every loop is disabled and the code rate offset is set to its
@@ -917,8 +885,7 @@ module gnss_baseband_tb;
         string name;
         realtime limit;
         void'($value$plusargs("test=%s", name));
-        limit = (name == "workload" || name == "acq_weil") ? 2000000.0
-              : 1000000.0;
+        limit = (name == "workload") ? 1500000.0 : 1000000.0;
         #(limit);
         fail("watchdog");
         finish_run();
@@ -934,7 +901,6 @@ module gnss_baseband_tb;
 
         case (test_name)
             "workload":         run_workload();
-            "acq_weil":         run_acquisition("acq_weil");
             "track_dumps":      run_track_dumps();
             "epoch_aligned":    run_epoch_aligned();
             "reset_core":       run_reset_core();

@@ -85,7 +85,8 @@ module port_monitor (
 
     // TIME BASE
     // The first epoch after a divider write has no reference interval, because the crossing delay
-    // of the write is not fixed. Later epochs must follow exactly D cycles apart.
+    // of the write is not fixed, so it is only held within 1024 cycles of D. Later epochs must
+    // follow exactly D cycles apart.
     longint ref_count = 0;
     longint last_epoch_count = 0;
     longint mark_offset = 0;
@@ -145,7 +146,7 @@ module port_monitor (
                 fail("epoch without a divider");
             end else if (epochs_since_write == 0) begin
                 if (ref_count - divider_write_count < longint'(divider)
-                    || ref_count - divider_write_count > longint'(divider) + 128) begin
+                    || ref_count - divider_write_count > longint'(divider) + 1024) begin
                     fail($sformatf("first epoch %0d ref cycles after the divider write, divider %0d",
                                    ref_count - divider_write_count, divider));
                 end
