@@ -41,7 +41,12 @@ through a Gray-pointer FIFO or a toggle handshake.
 
 Testbenches may run ``adc_clk`` faster than its nominal period, down to 1.25 ns, to fill the
 sample ring quickly. The core takes one sample a cycle, so the sample FIFO still never fills.
-Tracking cannot keep up at such rates and drops blocks (status code 5).
+The tracking engine processes all 48 slots of every block whether their channels are active or
+not, so it cannot keep up at such rates. It drops blocks and sends STATUS reports with code 5,
+which are merged while one of them waits.
+
+Testbenches may also run ``ref_clk`` faster than its nominal period and use any TB_DIVIDER of 2
+or more.
 
 Each domain has an active-low reset pin. The pin asserts the domain's reset asynchronously and
 a two-flop synchroniser releases it on the domain's own clock. With ``test_mode`` at 1 the
@@ -292,7 +297,8 @@ LOAD_CODE
 
 SETUP
   The set-up gives the code and carrier state of the channel valid at sample S, which must be a
-  block start (S[5:0] are ignored). The carrier phase and the carrier cycle count start at 0.
+  multiple of 64 (bits [5:0] of S are ignored). The carrier phase and the carrier cycle count
+  start at 0.
 
   .. list-table:: SETUP payload
      :header-rows: 1
@@ -417,7 +423,9 @@ SEARCH
 
 ABORT_SEARCH
   Stops the running search, which sends no report. A completed result that is still waiting for
-  the report path is sent as usual. Without a running search the command has no effect.
+  the report path is sent as usual. Without a running search the command has no effect. The
+  aborted search takes a few tens of cycles to stop, and a SEARCH that follows at once waits for
+  it instead of being rejected.
 
 READ_CHANNEL, READ_COUNTERS
   Each is answered by one report with the command's tag.
@@ -451,7 +459,7 @@ Registers are written by WRITE_REG and cannot be read back. All of them except T
    * - 0x03
      - TB_DIVIDER
      - [31:0]
-     - epoch interval D in ``ref_clk`` cycles, 26000 or more. 0 stops the epochs
+     - epoch interval D in ``ref_clk`` cycles, 2 or more. 0 stops the epochs
    * - 0x04
      - LOOP_GAINS_SHORT
      - [31:0]
@@ -462,8 +470,10 @@ Registers are written by WRITE_REG and cannot be read back. All of them except T
      - loop gains for channels that dump only at the code period end
 
 Both loop gain registers have the same fields. Each shift divides its term by a power of two,
-and a cleared enable bit removes the term. With both registers at 0 after reset the loops are
-open and channels keep their set-up rates.
+and a cleared enable bit removes the term. With all three enable bits clear the loops are open.
+The carrier rate then holds its set-up value, and at the first dump the code rate offset is set
+to the carrier-aided value, the carrier rate divided by 1540. This is the case for both
+registers after reset.
 
 .. list-table:: LOOP_GAINS_SHORT and LOOP_GAINS_LONG
    :header-rows: 1
@@ -501,7 +511,9 @@ open and channels keep their set-up rates.
      -
 
 TB_DIVIDER is held by the time base in the ref domain. A core reset leaves the time base
-running with its divider. A ref reset clears it to 0.
+running with its divider. A ref reset clears it to 0. In operation D must be 26000 (1 ms) or
+more, so that the MEASUREMENT reports of 48 channels can be sent between two epochs. This is a
+usage rule and not a limit of the hardware.
 
 Reports
 ~~~~~~~
@@ -723,8 +735,8 @@ only the first failing one is reported.
      - LOAD_CODE into words that an active channel or the running search uses
    * - 5
      - set-up late
-     - SETUP whose block has started when it reaches the tracking engine, or whose S is more
-       than 2^21 samples ahead
+     - SETUP whose sample S has already reached the core when it is passed to the tracking
+       engine, or whose S is more than 2^21 samples ahead
    * - 6
      - search busy
      - SEARCH while a search is running
@@ -735,9 +747,10 @@ of macro 3 for every active channel or running search with system 1 or 2. A sear
 from the moment its SEARCH is accepted, through the wait for fresh periods, until its last pass
 ends or it is aborted.
 
-Set-up timing for code 5 is taken against the sample number that the tracking engine has
-reached. S is late when (S - n) mod 2^32 exceeds 2^21, where n is the start of the block that
-the engine will process next, or when the engine has already started block S/64.
+A set-up is late, error 5, if sample S has already reached the core when the set-up is passed
+to the tracking engine, or S is more than 2^21 samples ahead. With n the number of the next
+sample to reach the core at that moment, S is late when (S - n) mod 2^32 is 2^31 or more, or
+more than 2^21. Note that this also rejects a set-up whose block S/64 is still being filled.
 
 Status codes
 ~~~~~~~~~~~~
@@ -801,10 +814,16 @@ counter value in the cycle of the strobe and holds it until the next epoch. Test
 interval between strobes and the difference of consecutive ``time_mark`` values, which are
 exactly D, because the crossing delay of the write is not specified.
 
-Each epoch also crosses to the core. The measurement block is the next 64-sample block that the
-tracking engine starts after the epoch reaches the core. In its own slot of that block every
-active channel records its code phase, carrier phase and carrier cycle count at the block start,
-and a MEASUREMENT report is sent for each of them in channel order. A channel set up in its slot
+The counter is held at 0 while the reset synchroniser releases. If the rising edge of
+``ref_clk`` at which ``time_epoch`` rises is the k-th rising edge after ``ref_rst_n`` rose,
+``time_mark`` is k - 2. With ``test_mode`` at 1 it is k.
+
+Each epoch also crosses to the core, where it arrives within 6 ``core_clk`` cycles of the
+strobe. The measurement block is the next 64-sample block that the tracking engine starts after
+the epoch reaches the core. At the nominal sample rate its first sample lies no more than 128
+samples before and 64 samples after the sample taken at the adc pins at the strobe. In its own
+slot of that block every active channel records its code phase, carrier phase and carrier cycle
+count at the block start, and a MEASUREMENT report is sent for each of them in channel order. A channel set up in its slot
 of that block reports the set-up values. A channel stopped in that slot reports nothing.
 
 Codes
@@ -911,10 +930,15 @@ closes and reopens on its own clock edge, never asynchronously. The crossing's p
 toggles are reset only once both sides have closed, and the state behind the crossing is reset
 only by its own domain. At the ports this means:
 
-- a port closes by the 3rd rising edge of its own clock after either reset pin falls, and
-  reopens no earlier than the 2nd rising edge after both pins have risen,
+- a port closes by the 3rd rising edge of its own clock after either reset pin falls,
 - no port accepts or presents a transfer while it is closed, and
 - no port changes between clock edges.
+
+For the fabric ports the edges are exact. Counting the rising edges of ``fab_clk`` after
+``core_rst_n`` or ``fab_rst_n`` falls, a transfer at edges 1 to 3 can still be accepted and
+none is accepted from the 4th edge on. When the later of the two pins has risen,
+``fab_in_ready`` and ``fab_out_valid`` stay low up to and including the 2nd rising edge and can
+rise at the 3rd, so the first transfer is at the 4th edge.
 
 Core reset
   All core state is reset: channels become inactive, the running search is dropped, registers
@@ -923,8 +947,11 @@ Core reset
   On the fabric side, words of a command packet that was cut are dropped by count once
   ``fab_in_ready`` returns, so the first word after them is taken as a header. A report that was
   cut is padded with zero words to its length and followed by a STATUS report (report abort),
-  before any report of the restarted core. Command words and whole reports held in the fabric
-  FIFOs are lost. The first sample that enters the sample FIFO after it reopens is sample 0.
+  before any report of the restarted core. The padding starts after the last word that the
+  fabric accepted. A word that was presented but not taken when the port closed is withdrawn and
+  sent as a zero word, so no word of the report is repeated. A report whose header was not taken
+  is lost whole. Command words and whole reports held in the fabric FIFOs are lost. The first
+  sample that enters the sample FIFO after it reopens is sample 0.
 
 adc reset
   The sample FIFO closes and samples are lost while it is closed. The core sends a STATUS report
@@ -959,4 +986,4 @@ them is not specified or tested:
 - a first code phase c0 at or above the code length,
 - a ``dump_chips`` of 1, or one for which the code length modulo ``dump_chips`` is 1, because two
   epochs could then fall in one 64-sample block,
-- TB_DIVIDER values from 1 to 25999.
+- a TB_DIVIDER of 1.

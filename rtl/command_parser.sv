@@ -161,6 +161,7 @@ module command_parser (
     logic [4:0]    last_slot;
     logic [23:0]   touched_slots;
     logic [23:0]   search_slots;
+    logic          search_stopping;   // aborted, still winding down
     logic          e1_busy;
     logic          weil_busy;
     logic          load_busy;
@@ -220,15 +221,13 @@ module command_parser (
     end
 
     // CODE IN USE
-    // Loop filter and measurement records above word 159 of macro 3 are never loadable.
     assign first_slot = {command_index[1:0], load_start_slot};
     assign last_slot = {command_index[1:0], load_end[7:5]};
     assign touched_slots = (24'd1 << first_slot) | (24'd1 << last_slot);
-    assign search_slots = (search_active && search_system_used == 2'd0) ?
+    assign search_slots = (search_active && !search_stopping && search_system_used == 2'd0) ?
                           (24'd1 << search_e1_slot_used) : 24'd0;
     assign e1_busy = (touched_slots & (trk_e1_slots_used | search_slots)) != 24'd0;
-    assign weil_busy = load_end >= FIRST_RECORD_WORD | trk_weil_used |
-                       (search_active & (search_system_used != 2'd0));
+    assign weil_busy = trk_weil_used | (search_active & !search_stopping & (search_system_used != 2'd0));
     assign load_busy = (command_index[1:0] == 2'd3) ? weil_busy : e1_busy;
 
     // PARSER
@@ -262,6 +261,7 @@ module command_parser (
             load_quarter <= 2'd0;
             search_start <= 1'b0;
             search_abort <= 1'b0;
+            search_stopping <= 1'b0;
             fe_threshold <= 13'd0;
             acq_threshold <= 16'd0;
             acq_power_shift <= 4'd0;
@@ -270,6 +270,9 @@ module command_parser (
         end else begin
             search_start <= 1'b0;
             search_abort <= 1'b0;
+            if (!search_active) begin
+                search_stopping <= 1'b0;
+            end
 
             case (state)
                 P_HEADER: begin
@@ -326,10 +329,12 @@ module command_parser (
                         CMD_SETUP: state <= P_SETUP;
                         CMD_STOP: state <= P_STOP;
                         CMD_SEARCH: begin
+                            // An aborted search takes a few cycles to wind down and no longer
+                            // counts as running, so a SEARCH waits for it instead of failing.
                             if (search_ready) begin
                                 search_start <= 1'b1;
                                 state <= P_HEADER;
-                            end else begin
+                            end else if (!search_stopping) begin
                                 error_code <= ERROR_SEARCH_BUSY;
                                 skip_count <= 8'd0;
                                 state <= P_ERROR;
@@ -337,6 +342,7 @@ module command_parser (
                         end
                         CMD_ABORT_SEARCH: begin
                             search_abort <= 1'b1;
+                            search_stopping <= search_active;
                             state <= P_HEADER;
                         end
                         CMD_READ_CHANNEL: begin
@@ -408,7 +414,8 @@ module command_parser (
 
                 P_LOAD_CHECK: begin
                     skip_count <= command_length - 8'd1;
-                    if (load_end > 9'd255) begin
+                    // Loop filter and measurement records above word 159 of macro 3 are never loadable.
+                    if (load_end > 9'd255 || (command_index[1:0] == 2'd3 && load_end >= FIRST_RECORD_WORD)) begin
                         error_code <= ERROR_LENGTH;
                         state <= P_ERROR;
                     end else if (load_busy) begin
@@ -492,7 +499,7 @@ module command_parser (
     assign setup_code_rate = payload[3][17:0];
     assign setup_chip = payload[4][31:18];
     assign setup_fraction = {payload[4][17:0], 14'd0};
-    assign setup_sample = payload[5];
+    assign setup_sample = {payload[5][31:6], 6'd0};
 
     assign stop_valid = state == P_STOP;
     assign stop_ch = command_index[5:0];

@@ -52,9 +52,11 @@ module fabric_bridge (
     logic [31:0] report_read_data;
     logic        report_empty;
     logic        report_pop;
+    logic        out_transfer;
     logic        out_advance;
     out_state_t  out_state;
-    logic [7:0]  report_remaining;
+    logic [7:0]  owed;               // words of the current report not yet accepted
+    logic [7:0]  owed_next;
     logic [7:0]  pad_count;
 
     // CROSSING RESET
@@ -190,65 +192,75 @@ module fabric_bridge (
     );
 
     // REPORT OUTPUT PORT
-    // A report cut by a core reset is padded with zero words to its header length and followed
-    // by a STATUS report whose detail is the number of padded words.
+    // The port drops valid on the edge at which it closes, and a word presented but not taken
+    // is withdrawn. The fabric-side framing counts accepted words, so a report cut by a core
+    // reset is padded with zero words after the last accepted word and followed by a STATUS
+    // report whose detail is the number of padded words.
+    assign out_transfer = fab_out_valid & fab_out_ready;
     assign out_advance = !fab_out_valid | fab_out_ready;
-    assign report_pop = out_advance & (out_state == OUT_FIFO) & !report_empty & !fab_close;
+    assign report_pop = out_advance & (out_state == OUT_FIFO) & !report_empty & !fab_close & !fab_close_next;
+
+    always_comb begin
+        owed_next = owed;
+        if (out_transfer && owed == 8'd0) begin
+            owed_next = fab_out_data[19:12];
+        end else if (out_transfer) begin
+            owed_next = owed - 8'd1;
+        end
+    end
 
     always_ff @(posedge fab_clk) begin
         if (fab_rst) begin
             out_state <= OUT_FIFO;
             fab_out_valid <= 1'b0;
             fab_out_data <= 32'd0;
-            report_remaining <= 8'd0;
+            owed <= 8'd0;
             pad_count <= 8'd0;
         end else begin
-            case (out_state)
-                OUT_FIFO: begin
-                    if (fab_close && report_remaining != 8'd0) begin
-                        out_state <= OUT_PAD;
-                        pad_count <= 8'd0;
-                        if (out_advance) begin
+            owed <= owed_next;
+            if (fab_close_next) begin
+                fab_out_valid <= 1'b0;
+                if (owed_next != 8'd0 && out_state != OUT_PAD) begin
+                    pad_count <= owed_next;
+                end
+                if (owed_next != 8'd0 || out_state != OUT_FIFO) begin
+                    out_state <= OUT_PAD;
+                end
+            end else begin
+                case (out_state)
+                    OUT_FIFO: begin
+                        if (report_pop) begin
+                            fab_out_valid <= 1'b1;
+                            fab_out_data <= report_read_data;
+                        end else if (out_advance) begin
                             fab_out_valid <= 1'b0;
                         end
-                    end else if (report_pop) begin
-                        fab_out_valid <= 1'b1;
-                        fab_out_data <= report_read_data;
-                        if (report_remaining == 8'd0) begin
-                            report_remaining <= report_read_data[19:12];
-                        end else begin
-                            report_remaining <= report_remaining - 8'd1;
+                    end
+
+                    OUT_PAD: begin
+                        if (out_advance && owed_next != 8'd0) begin
+                            fab_out_valid <= 1'b1;
+                            fab_out_data <= 32'd0;
+                        end else if (out_advance) begin
+                            fab_out_valid <= 1'b1;
+                            fab_out_data <= {STATUS_TYPE, STATUS_REPORT_ABORT, 8'd1, 12'd0};
+                            out_state <= OUT_ABORT_DETAIL;
                         end
-                    end else if (out_advance) begin
-                        fab_out_valid <= 1'b0;
                     end
-                end
 
-                OUT_PAD: begin
-                    if (out_advance && report_remaining != 8'd0) begin
-                        fab_out_valid <= 1'b1;
-                        fab_out_data <= 32'd0;
-                        report_remaining <= report_remaining - 8'd1;
-                        pad_count <= pad_count + 8'd1;
-                    end else if (out_advance) begin
-                        fab_out_valid <= 1'b1;
-                        fab_out_data <= {STATUS_TYPE, STATUS_REPORT_ABORT, 8'd1, 12'd0};
-                        out_state <= OUT_ABORT_DETAIL;
+                    OUT_ABORT_DETAIL: begin
+                        if (out_advance) begin
+                            fab_out_valid <= 1'b1;
+                            fab_out_data <= {24'd0, pad_count};
+                            out_state <= OUT_FIFO;
+                        end
                     end
-                end
 
-                OUT_ABORT_DETAIL: begin
-                    if (out_advance) begin
-                        fab_out_valid <= 1'b1;
-                        fab_out_data <= {24'd0, pad_count};
+                    default: begin
                         out_state <= OUT_FIFO;
                     end
-                end
-
-                default: begin
-                    out_state <= OUT_FIFO;
-                end
-            endcase
+                endcase
+            end
         end
     end
 

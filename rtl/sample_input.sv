@@ -30,6 +30,7 @@ module sample_input (
     logic       pop;
     logic [31:0] delivered;
     logic       adc_reset_seen;
+    logic       adc_reset_gap;
     logic       stream_started;
 
     // CROSSING RESET
@@ -107,8 +108,9 @@ module sample_input (
     // CORE DELIVERY
     assign pop = !fifo_empty & !core_close;
 
+    // Numbering runs on through an adc reset and restarts only with the core.
     always_ff @(posedge core_clk) begin
-        if (core_rst || core_pointer_reset) begin
+        if (core_rst) begin
             sample_valid <= 1'b0;
             delivered <= 32'd0;
         end else begin
@@ -130,21 +132,25 @@ module sample_input (
     end
 
     // SAMPLE GAP
-    // An adc reset counts as a gap only once samples have flowed since the core reset.
+    // An adc reset counts as a gap only once samples have flowed since the core reset. It is
+    // flagged one cycle late, because one more sample can be taken in the cycle in which the
+    // reset is seen, and the detail must be the number of the sample after the gap.
     always_ff @(posedge core_clk) begin
         if (core_rst) begin
             adc_reset_seen <= 1'b0;
+            adc_reset_gap <= 1'b0;
             stream_started <= 1'b0;
             sample_gap <= 1'b0;
             gap_detail <= 32'd0;
         end else begin
             adc_reset_seen <= core_adc_reset;
+            adc_reset_gap <= core_adc_reset & !adc_reset_seen & stream_started;
             if (pop) begin
                 stream_started <= 1'b1;
             end else if (core_adc_reset && !adc_reset_seen) begin
                 stream_started <= 1'b0;
             end
-            sample_gap <= (pop & fifo_read_data[8]) | (core_adc_reset & !adc_reset_seen & stream_started);
+            sample_gap <= (pop & fifo_read_data[8]) | adc_reset_gap;
             gap_detail <= delivered;
         end
     end

@@ -23,28 +23,34 @@ module status_source (
 
     logic [3:0]  pending;
     logic [3:0]  pending_next;
-    logic [31:0] detail [4];
+    logic [31:0] gap_detail_held;
+    logic [31:0] overrun_detail;
+    logic [31:0] track_detail;
+    logic [25:0] dropped_block;
     logic [3:0]  events;
+    logic [3:0]  waiting;
     logic [3:0]  pick;
     logic [7:0]  pick_code;
     logic [31:0] pick_detail;
 
     // EVENT CAPTURE
-    // A repeated event while its report waits keeps one report with the newest detail.
+    // A repeated event while its report waits is merged into it. The detail keeps the first
+    // event, except for the overrun count, which keeps the latest.
     assign events = {track_overrun, measurement_overrun, time_restart, sample_gap};
+    // The overrun pulse follows the last sample of the dropped block by one cycle, in which at
+    // most one further sample can arrive.
+    assign dropped_block = sample_count[31:6] - {25'd0, sample_count[5:0] == 6'd0};
+    assign waiting = pending & ~(status_report_valid ? 4'd0 : pick);
 
     always_ff @(posedge clk) begin
-        if (events[0]) begin
-            detail[0] <= gap_detail;
-        end
-        if (events[1]) begin
-            detail[1] <= sample_count;
+        if (events[0] && !waiting[0]) begin
+            gap_detail_held <= gap_detail;
         end
         if (events[2]) begin
-            detail[2] <= overrun_count;
+            overrun_detail <= overrun_count;
         end
-        if (events[3]) begin
-            detail[3] <= sample_count;
+        if (events[3] && !waiting[3]) begin
+            track_detail <= {dropped_block, 6'd0};
         end
     end
 
@@ -53,27 +59,23 @@ module status_source (
 
     always_comb begin
         pick_code = STATUS_SAMPLE_GAP;
-        pick_detail = detail[0];
+        pick_detail = gap_detail_held;
         if (pick[1]) begin
             pick_code = STATUS_TIME_RESTART;
-            pick_detail = detail[1];
+            pick_detail = 32'd0;
         end
         if (pick[2]) begin
             pick_code = STATUS_MEASUREMENT_OVERRUN;
-            pick_detail = detail[2];
+            pick_detail = overrun_detail;
         end
         if (pick[3]) begin
             pick_code = STATUS_TRACK_OVERRUN;
-            pick_detail = detail[3];
+            pick_detail = track_detail;
         end
     end
 
     always_comb begin
-        pending_next = pending;
-        if (!status_report_valid) begin
-            pending_next = pending & ~pick;
-        end
-        pending_next = pending_next | events;
+        pending_next = waiting | events;
     end
 
     // REPORT
