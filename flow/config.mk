@@ -1,0 +1,54 @@
+# DESIGN
+DESIGN        ?= gnss_baseband
+BUILD         ?= build/$(DESIGN)
+DESIGN_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR        = $(PLATFORM_DIR)/lib/NLDM
+THREADS       ?= 4
+
+# LIBRARIES
+# The first Vt gives the flip-flops and the clock buffers.
+VT_LIST       ?= LVT RVT
+vt_tag         = $(patsubst %VT,%,$(1))
+STD_LIBS_SS    = $(foreach vt,$(VT_LIST),\
+                   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+DFF_LIB        = $(LIB_DIR)/asap7sc7p5t_SEQ_$(word 1,$(VT_LIST))_SS_nldm_220123.lib
+MACRO_NAMES    = fakeram_256x128 fakeregfile_128x64
+MACRO_LIBS     = $(foreach m,$(MACRO_NAMES),$(LIB_DIR)/$(m).lib)
+TECH_LEF       = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+STD_LEFS       = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+MACRO_LEFS     = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+
+# SYNTHESIS
+# DFFHQx4 has no scan twin, so flops map to DFFHQN and take SDFH at the scan swap.
+DONT_USE      ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+CLOCK_PERIOD  ?= 1000
+TIE_HI         = TIEHIx1_ASAP7_75t_$(call vt_tag,$(word 1,$(VT_LIST))) H
+TIE_LO         = TIELOx1_ASAP7_75t_$(call vt_tag,$(word 1,$(VT_LIST))) L
+BUFFER_CELL    = BUFx2_ASAP7_75t_$(call vt_tag,$(word 1,$(VT_LIST))) A Y
+TAP_CELL       = TAPCELL_ASAP7_75t_$(call vt_tag,$(word 1,$(VT_LIST)))
+
+# FLOORPLAN
+CORE_UTILIZATION ?= 0.56
+ASPECT_RATIO     ?= 1.5
+CORE_MARGIN      ?= 2.16
+SITE             ?= asap7sc7p5t
+MACRO_HALO       ?= 2.0
+# Two facing columns of 267 pins on M4 (pitch 0.048 um in y) escape sideways on M3 and M5.
+CHANNEL_WIDTH    ?= 17.0
+
+# PLACEMENT
+PLACE_DENSITY    ?= 0.62
+MIN_ROUTING_LAYER ?= M2
+MAX_ROUTING_LAYER ?= M7
+
+# MACRO GROUPS
+RING_MACROS      ?= *u_ring*
+CODE_MACROS      ?= *u_code_memory*
+POWER_MACROS     ?= *power*
+STATE_MACROS     ?= *u_tracking*
+REGFILE_CHANNEL_WIDTH ?= 13.0
