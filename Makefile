@@ -90,6 +90,7 @@ check-floorplan-reject: $(CHECK_ODB)
 	@echo "floorplan check rejects tests/cases/moved_pin.json as it should"
 
 test:
+	cd model && python3 -m pytest -q test_model.py
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 	$(MAKE) $(BUILD)/7_global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/7_global_place.odb

@@ -44,10 +44,11 @@ ring = macros_of("fakeram_256x128", os.environ["RING_MACROS"])
 code = macros_of("fakeram_256x128", os.environ["CODE_MACROS"])
 power = macros_of("fakeregfile_128x64", os.environ["POWER_MACROS"])
 state = macros_of("fakeregfile_128x64", os.environ["STATE_MACROS"])
-expected = {"ring": (ring, 5), "code": (code, 4), "power": (power, 2), "state": (state, 2)}
-for group, (found, count) in expected.items():
-    if len(found) != count:
-        sys.exit("macros: %d %s macros found, %d expected" % (len(found), group, count))
+# ACQ_LANES / 4 power macros, so one to three
+expected = {"ring": (ring, [5]), "code": (code, [4]), "power": (power, [1, 2, 3]), "state": (state, [2])}
+for group, (found, counts) in expected.items():
+    if len(found) not in counts:
+        sys.exit("macros: %d %s macros found, %s expected" % (len(found), group, " or ".join(map(str, counts))))
 placed = set(inst.getName() for inst in ring + code + power + state)
 for inst in block.getInsts():
     if inst.getMaster().isBlock() and inst.getName() not in placed:
@@ -81,18 +82,26 @@ if row_end > core.xMax():
 
 
 # NORTH PAIRS
-# Each register file pair hangs from the north edge above the logic that uses it.
-def north_pair(pair, centre):
-    width = pair[0].getMaster().getWidth()
-    height = pair[0].getMaster().getHeight()
-    left = centre - width - file_channel // 2
-    left = min(max(left, core.xMin()), core.xMax() - 2 * width - file_channel)
+# Each register file pair hangs from the north edge above the logic that uses it. A lone macro keeps
+# its pin channel on its west side.
+def north_pair(group, centre):
+    width = group[0].getMaster().getWidth()
+    height = group[0].getMaster().getHeight()
+    span = len(group) * width + ((len(group) + 1) // 2) * file_channel
+    left = centre - span // 2
+    left = min(max(left, core.xMin()), core.xMax() - span)
     site = block.getRows()[0].getSite().getWidth()
     left -= (left - core.xMin()) % site
     top = core.yMax()
-    place(pair[0], left, top - height, "MY")
-    blockage(left + width, top - height - halo, left + width + file_channel, top)
-    place(pair[1], left + width + file_channel, top - height, "R0")
+    for first in range(0, len(group), 2):
+        if first + 1 < len(group):
+            place(group[first], left, top - height, "MY")
+            blockage(left + width, top - height - halo, left + width + file_channel, top)
+            place(group[first + 1], left + width + file_channel, top - height, "R0")
+            left += 2 * width + file_channel
+        else:
+            blockage(left, top - height - halo, left + file_channel, top)
+            place(group[first], left + file_channel, top - height, "R0")
 
 
 def span_centre(insts):
