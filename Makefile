@@ -20,7 +20,7 @@ LOGS     = $(BUILD)/logs
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SETTINGS = flow/config.mk flow/common.tcl
 
-.PHONY: all synth floorplan place congestion early check-floorplan check-floorplan-reject test signoff clean-flow FORCE
+.PHONY: all synth floorplan place congestion picture early check-floorplan check-floorplan-reject test signoff clean-flow FORCE
 all: place
 
 # SYNTHESIS
@@ -103,3 +103,9 @@ clean-flow:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# PICTURE
+PICTURE_STAGE ?= 9_detail_place
+picture: $(BUILD)/$(PICTURE_STAGE).odb
+	PICTURE_STAGE=$(PICTURE_STAGE) $(OPENROAD) flow/picture.tcl
+	$(PYTHON_EXE) flow/picture.py $(BUILD)/$(PICTURE_STAGE).boxes $(BUILD)/$(PICTURE_STAGE).png
