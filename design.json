@@ -116,7 +116,8 @@
             "+test=reset_adc",
             "+test=reset_ref",
             "+test=channel_reassign",
-            "+test=errors"
+            "+test=errors",
+            "+test=track_pull_in"
         ],
         "timescale": "1ns/1ps"
     },

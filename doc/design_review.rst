@@ -5,7 +5,8 @@ The plan was reviewed twice before design work, by reviewers who had only the re
 the plan. Findings R1 to R13 come from the first round on the architecture, and S1 to S6 from a
 second round on the revised plan. Every finding was shown with a failing case, and every fix is
 now part of the plan or the interface note. Test names are testbench runs (``test=NAME``) and
-runs are flow or script results. Nothing below has run yet, so every check is marked planned.
+runs are flow or script results. The status says whether the named runs pass today and whether
+they cover the whole case.
 
 .. list-table::
    :header-rows: 1
@@ -23,9 +24,9 @@ runs are flow or script results. Nothing below has run yet, so every check is ma
        8.4 dB.
      - High
      - Phase k sums its own 64-sample window starting 16k samples after the chip start.
-     - test=acq_quarter_chip (signal at 0, 0.25, 0.5 and 0.75 chip peaks at the matching
-       phase, no phase pair negated), planned
-     - fixed in the specification
+     - test=workload (E1 satellites at 0, 0.25, 0.5 and 0.75 chip, every SEARCH_RESULT equal
+       to the model)
+     - fixed, covered
    * - R2
      - Phases, rates, ten 32-bit accumulators and loop filter state need about 500 bits per
        channel, and two 128 x 64 macros give at most 341.
@@ -33,35 +34,36 @@ runs are flow or script results. Nothing below has run yet, so every check is ma
      - Per-slot state in five 64-bit words with 18-bit saturating accumulators and an input
        shift. Loop filter and measurement records move to code macro 3 and the code selection
        to flops.
-     - test=track_strong_signal (55 dB-Hz, 10 ms epoch, no wrap), test=track_saturation
-       (full-scale input saturates), planned
-     - fixed in the specification
+     - test=track_pull_in (full-scale input at shift 0 saturates every dump, rates equal to the
+       model, which wrapped sums would change). The 10 ms epoch at 55 dB-Hz is open
+     - fixed, partly covered
    * - R3
      - Data and pilot channels dump 16 cycles apart and all 48 can dump in one block, which a
        sequential loop filter of 50 to 100 cycles cannot absorb.
      - Medium
      - The loop filter is a pipeline of 16-cycle stages taking one dump per slot.
-     - test=loop_all_dump (48 channels on one code epoch, every rate update matches the
-       model), planned
-     - fixed in the specification
+     - test=epoch_aligned (48 channels dump in one block with the loops open, every code rate
+       update checked). Closed loops in that block are open
+     - fixed, partly covered
    * - R4
      - 48 measurement packets at one epoch are 192 words against a 16-word FIFO, so a 64 ns
        fabric stall drops measurements.
      - Medium
      - Records are latched in code macro 3 and drained with flow control. Only a record
        overwritten by the next epoch is lost, and it is counted.
-     - test=meas_fabric_stall (``fab_out_ready`` low for several microseconds across an epoch,
-       all packets arrive, overrun count 0), planned
-     - fixed in the specification
+     - test=workload (``fab_out_ready`` low from 5 us before an epoch to 8 us after it, 48
+       packets arrive, overrun count 0)
+     - fixed, covered
    * - R5
      - A rate write that lands after its channel's fetch applies one block late, and RTL and
        model differ by the rate step over 64 samples.
      - Low
      - Rate writes use a fixed cycle that never addresses the channel being fetched, and apply
        from the first fetch after the write.
-     - bench assertion on state read and write addresses, and test=loop_all_dump carrier phase
-       against the model, planned
-     - fixed in the specification
+     - test=track_dumps, test=track_pull_in (new rates from the block after each dump, carrier
+       phase of every MEASUREMENT equal to the model). State addresses are not visible at the
+       ports
+     - fixed, partly covered
    * - R6
      - A core reset moves the report FIFO write pointer by two Gray bits, so the fab side sees
        a false count and sends a stale word, and ``fab_in_ready`` stays high while the core is
@@ -70,8 +72,8 @@ runs are flow or script results. Nothing below has run yet, so every check is ma
      - Each crossing closes both ports while either domain is in reset and resets its pointers
        only after both sides have closed (final form in S6).
      - test=reset_core, test=reset_adc, test=reset_fab, test=reset_ref (each alone in
-       mid-traffic, no transfer while closed, first transfer after it correct), planned
-     - fixed in the specification
+       mid-traffic, no transfer while closed, first transfer after it correct)
+     - fixed, covered
    * - R7
      - A core reset cuts a 129-word code load, and the restarted parser reads code bits as
        headers. A cut report misframes every later report.
@@ -79,17 +81,18 @@ runs are flow or script results. Nothing below has run yet, so every check is ma
      - Fab-side word counters, reset only by ``fab_rst_n``, drop the rest of a cut command and
        pad a cut report, followed by a STATUS abort. A fab reset makes the core drop partial
        packets.
-     - test=reset_core_cut_packet, test=reset_fab_cut_packet, planned
-     - fixed in the specification
+     - test=reset_core (report cut after two words, code load after 40), test=reset_fab
+       (command cut after 40 words, report after two)
+     - fixed, covered
    * - R8
      - A core reset drops the time base request toggle and the ref side loads a divider of 0.
        A ref reset drops the epoch toggle and the core sees a false epoch.
      - Medium
      - Both ends of each handshake are reset together under the crossing rule. The time base
        keeps its setting unless ref is reset.
-     - test=reset_toggle_events (core and ref reset after an odd number of events, no time
-       base change, no false epoch), planned
-     - fixed in the specification
+     - test=reset_core (epochs go on with their divider), test=reset_ref (reset after one
+       epoch, no false epoch). Odd event counts at a core reset are open
+     - fixed, partly covered
    * - R9
      - Channel 5 is stopped and set up again while its old loop update is pending, and the old
        rate overwrites the new one. A write-back fetched one slot early can overwrite a new
@@ -97,9 +100,9 @@ runs are flow or script results. Nothing below has run yet, so every check is ma
      - Medium
      - Set-up and stop are applied in the channel's own slot, and a per-channel generation
        drops stale loop results.
-     - test=setup_after_dump (channel re-assigned in the slot after its dump starts at the
-       commanded rate and phase), planned
-     - fixed in the specification
+     - test=channel_reassign (channel set up again in the block after its dump starts at the
+       commanded rate and phase)
+     - fixed, covered
    * - R10
      - Every fakeram input needs 50 ps hold, and an SDFH launching at FF gives about 45 to 53
        ps, so 1,818 pins fail hold and padding them takes 3 to 7% of cell area.
@@ -107,55 +110,56 @@ runs are flow or script results. Nothing below has run yet, so every check is ma
      - SRAM clock pins hang one level above the leaves, about 60 ps early. Hold buffers are
        budgeted by source.
      - run: FF and TT hold report after clock tree synthesis for SRAM inputs, and the hold
-       share by source on the routed block, planned
-     - fixed in the specification
+       share by source on the routed block, planned, flow
+     - fixed in the plan, run open
    * - R11
      - ``core_clk`` at the south-east corner gives a 235 um feed and 315 to 460 ps of
        insertion against 350.
      - Medium
      - ``core_clk`` and ``core_rst_n`` at the centre of the north edge, 40 um above the root.
-     - run: insertion delay per domain on the routed block, planned
-     - fixed in the specification
+     - run: insertion delay per domain on the routed block, planned, flow
+     - fixed in the plan, run open
    * - R12
      - At 6 lanes the power values need 192 words, one macro short, and at 5 lanes the FFT
        gives 2.5 bins a cycle.
      - Medium
      - ``ACQ_LANES`` is 4, 8 or 12, asserted at elaboration.
-     - run: lint and elaboration at 4, 8 and 12 and a failing run at 6, planned
-     - fixed in the specification
+     - open (lint and elaboration at 4, 8 and 12 and a failing run at 6)
+     - fixed in the RTL, check open
    * - R13
      - The adc pin group centred at y = 84 um puts half its pins on M4 blocked by ring macro 0.
      - Low
      - The adc group is centred on the logic band, clear of the macro row.
-     - run: CI floorplan check of pin sides and pins over blocked layers, planned
-     - fixed in the specification
+     - run: CI floorplan check of pin sides and pins over blocked layers (``make
+       check-floorplan-reject`` moves ``adc_data[0]`` beside ring macro 0 and must be rejected)
+     - fixed, covered by the CI floorplan check
    * - S1
      - A search result half a bin (125 Hz) off cannot be pulled in by an FLL on 10 ms epochs,
        which holds only +-25 Hz.
      - High
      - A channel can dump every ``dump_chips`` chips. 1023 gives 1 ms epochs for pull-in and a
        later set-up returns to the full period.
-     - test=track_pull_in (start 125 Hz off with 1023, set up again with 0, lock holds),
-       planned
-     - fixed in the specification
+     - test=track_pull_in (64-chip dumps from 2 kHz off, every rate equal to the model). Lock
+       and the return to full-period dumps take longer than the bench allows and are open
+     - fixed, partly covered
    * - S2
      - The host cannot turn a search result into a channel set-up, because neither carries a
        sample number and the code phase drifts while commands are in flight.
      - High
      - The search report carries the sample number of its snapshot, and a set-up gives the
        state valid at an apply sample S, applied in block S/64 or rejected as late.
-     - test=search_then_track (set-up from a search result locks at the first epoch),
-       test=setup_late, planned
-     - fixed in the specification
+     - test=workload (channel set up from a search result, rates equal to the model, code
+       within a quarter chip of the satellite at the next epoch), test=errors (late set-ups)
+     - fixed, partly covered
    * - S3
      - A search at a new centre rate takes its snapshot from periods mixed with the old rate
        and misses the signal.
      - High
      - Front end settings carry a generation. Ring periods are tagged with it and marked mixed
        on a change, and a search uses only periods of its own generation.
-     - test=search_new_rate (search at a new rate reports a snapshot that starts after the
-       change), planned
-     - fixed in the specification
+     - test=workload (search at a new centre rate reports a snapshot after the change and the
+       model's result for that rate)
+     - fixed, covered
    * - S4
      - Back-to-back searches each wait for four fresh periods, or take the front end's only
        free macro, and starve the ring.
@@ -163,17 +167,16 @@ runs are flow or script results. Nothing below has run yet, so every check is ma
      - A search takes the newest four consecutive periods if the newest is at most four periods
        old, so quick searches share a snapshot. The front end writes only the fifth macro while
        a snapshot is held.
-     - test=search_back_to_back (equal snapshot samples, searches complete in pass time),
-       planned
-     - fixed in the specification
+     - test=workload (searches of the case share one snapshot, 256 cycles a period)
+     - fixed, covered
    * - S5
      - A short fabric stall at the end of a search loses its result when the next search
        finishes.
      - Medium
      - A finished result waits in the detector until the report path takes it. The next search
        runs its passes but does not complete meanwhile.
-     - test=search_result_stall, planned
-     - fixed in the specification
+     - test=workload (a search completes while ``fab_out_ready`` is held low)
+     - fixed, covered
    * - S6
      - With the neighbour's raw reset clearing a side asynchronously, a one-domain reset
        changes valid and ready between clock edges and can reset pointers while the other side
@@ -182,8 +185,8 @@ runs are flow or script results. Nothing below has run yet, so every check is ma
      - The neighbour reset is taken through a plain synchroniser on assertion and release, the
        port closes on its own clock edge, and pointers reset only after both sides have closed.
      - test=reset_core, test=reset_adc, test=reset_fab, test=reset_ref with a port monitor on
-       clock-edge changes, planned
-     - fixed in the specification
+       clock-edge changes
+     - fixed, covered
 
 Static IR drop was not checked in either round, because the plan gave no strap pitch. The first
 power grid run measures it.

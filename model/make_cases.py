@@ -5,11 +5,12 @@ import os
 
 import numpy as np
 
-from acquisition import BIN_HZ, BINS, search, snapshot_first_sample
+import tracking as tracking_model
+from acquisition import BIN_HZ, BINS, PASSES, search, snapshot_first_sample
 from codes import B1C, E1, L1C, CodeDescriptor, e1_slot_image, e1_slot_location, legendre_image
-from frontend import SAMPLES_PER_PERIOD, FrontEnd
-from loop_filter import GAINS_LONG, GAINS_SHORT
-from synth import Satellite, sample_stream, true_position, true_rates
+from frontend import CHIPS_PER_PERIOD, PERIOD_TAIL, SAMPLES_PER_PERIOD, FrontEnd, chip_accumulators, ring_values
+from loop_filter import GAINS_LONG, GAINS_SHORT, carrier_aid, pack_gains
+from synth import SAMPLE_RATE, Satellite, sample_stream, true_position, true_rates
 from tracking import Tracking
 
 # FILE FORMATS
@@ -29,6 +30,13 @@ from tracking import Tracking
 #                                            sample 0 reaches the core
 #                    setup CH W1 W2 W3 W4 W5 W6
 #                                            SETUP payload words, hex
+#                    samples COUNT           samples in adc.hex, decimal
+#                    truth CH SAMPLE CHIP FRACTION RATE
+#                                            true code position of the
+#                                            satellite that channel CH
+#                                            tracks, at SAMPLE, and its code
+#                                            rate in chips per sample x 2^32,
+#                                            hex
 # results.txt      acquisition case, one line per search and ACQ_LANES value:
 #                    search LANES W1 W2 W3 W4 SNAPSHOT WORD2 POWER NOISE CELLS
 #                  W1 to W4 are the SEARCH payload. SNAPSHOT and the rest are
@@ -36,7 +44,14 @@ from tracking import Tracking
 #                  listed for the snapshot of periods 0 to 3 (SNAPSHOT 0) and
 #                  of periods 1 to 4 (SNAPSHOT 20000), and the bench picks the
 #                  line by the reported snapshot sample.
-# dumps.txt        tracking cases, one line per epoch dump, decimal:
+#                    rate_search LANES FIRST LAST W1 W2 W3 W4 SNAPSHOT WORD2
+#                         POWER NOISE CELLS
+#                  a search at a new centre rate, sent when sample FIRST + 32
+#                  is at the pins. The line holds for a rate change at any
+#                  sample N from FIRST to LAST, with fe_phase 0 at sample N.
+#                  The setup line of the acquisition case is made from
+#                  that result as the bench makes it, and is sent after it.
+# dumps.txt        set-ups of a case, one line per epoch dump, decimal:
 #                    dump BLOCK CH GENERATION SHORT VE_I VE_Q E_I E_Q P_I P_Q
 #                         L_I L_Q VL_I VL_Q CARRIER CODE NEW_CARRIER NEW_CODE
 #                  BLOCK is the block whose slot sends the dump. An epoch at
@@ -53,6 +68,29 @@ ACQ_POWER_SHIFT = 7
 LANE_SETS = 3
 ACQ_SAMPLES = 5 * SAMPLES_PER_PERIOD + 2048
 
+# Search at a new centre rate. The rate changes in period 4, so periods 5 to 8 are the first
+# four written under it, and a channel is then set up from the result.
+RATE_CENTRE_HZ = -2000.0
+RATE_CHANGE_FIRST = 0x86000 - 32
+RATE_CHANGE_LAST = RATE_CHANGE_FIRST + 224
+RATE_SNAPSHOT_PERIOD = 5
+BIN_RATE = 16400                        # 250 Hz in carrier rate units
+FOLLOW_CHANNEL = 0
+FOLLOW_DUMP_CHIPS = 64
+FOLLOW_SAMPLE = 9 * SAMPLES_PER_PERIOD + 8192
+FOLLOW_END = FOLLOW_SAMPLE + 20480
+
+# Pull-in on 64-chip dumps, 16 times shorter than the 1023 chips that LOOP_GAINS_SHORT suits,
+# so every shift is 4 lower and the start is 16 times half a bin off. The full-scale part of
+# the samples starts between two dumps of channel 0.
+PULL_IN_DUMP_CHIPS = 64
+PULL_IN_GAINS = pack_gains(0, 5, 0, 2)
+PULL_IN_OFFSET_HZ = 2000.0
+PULL_IN_DUMPS = 4
+FULL_SCALE_BLOCK = 2 + 64 * PULL_IN_DUMPS + 16
+SATURATION_BLOCK = FULL_SCALE_BLOCK + 16
+PULL_IN_END = 64 * (SATURATION_BLOCK + 3 * 64 + 10)
+
 
 # WRITERS
 
@@ -61,6 +99,12 @@ def write_lines(path, lines, comments=()):
         handle.write(HEADER)
         for comment in comments:
             handle.write("// %s\n" % comment)
+        for line in lines:
+            handle.write(line + "\n")
+
+
+def append_lines(path, lines):
+    with open(path, "a") as handle:
         for line in lines:
             handle.write(line + "\n")
 
@@ -95,9 +139,8 @@ def expected_cell(satellite, descriptor):
     return code_phase, int(round(satellite.doppler / BIN_HZ)) % BINS
 
 
-def acquisition_case(folder, satellites, descriptors, seed, images):
+def acquisition_case(folder, satellites, descriptors, data, images):
     os.makedirs(folder, exist_ok=True)
-    data = sample_stream(satellites, ACQ_SAMPLES, seed)
     write_adc(folder, data)
     images(folder)
 
@@ -150,9 +193,101 @@ def acquisition(root):
     phases = [0.0, 0.4, 0.8, 1.2, 1.0, 2.0]
     satellites = [Satellite(d.chips(), delay, doppler, 48.0, phase=phase)
                   for d, delay, doppler, phase in zip(descriptors, delays, dopplers, phases)]
-    acquisition_case(os.path.join(root, "acquisition"), satellites, descriptors, 101,
+
+    # The samples after the first five periods come from a longer stream, so that the searches
+    # at rate 0 keep their samples and results
+    data = sample_stream(satellites, FOLLOW_END, 101)
+    data[:ACQ_SAMPLES] = sample_stream(satellites, ACQ_SAMPLES, 101)
+    folder = os.path.join(root, "acquisition")
+    acquisition_case(folder, satellites, descriptors, data,
                      lambda folder: (write_e1_codes(folder, range(4)),
                                      write_image(folder, 3, 0, legendre_image())))
+    rate_search_case(folder, satellites[0], descriptors[0], data)
+
+
+# SEARCH AT A NEW CENTRE RATE
+
+def fresh_periods(data, rate, change, first_period):
+    first = first_period * SAMPLES_PER_PERIOD
+    window = data[first:first + PASSES * SAMPLES_PER_PERIOD + PERIOD_TAIL]
+    acc_i, acc_q = chip_accumulators(window, rate, first - change)
+    value_i, value_q, _ = ring_values(acc_i, acc_q, FE_THRESHOLD)
+    return [(value_i[q * CHIPS_PER_PERIOD:(q + 1) * CHIPS_PER_PERIOD],
+             value_q[q * CHIPS_PER_PERIOD:(q + 1) * CHIPS_PER_PERIOD]) for q in range(PASSES)]
+
+
+def setup_from_result(code_phase, bin_index, centre, snapshot, sample, length):
+    offset = bin_index if bin_index < BINS // 2 else bin_index - BINS
+    carrier = centre + offset * BIN_RATE
+    code = carrier_aid(carrier)
+    position = (code_phase << 30) + (sample - snapshot) * ((1 << 26) + code)
+    position %= length << 32
+    return carrier, code, position >> 32, position & 0xFFFFFFFF
+
+
+def rate_search_case(folder, satellite, descriptor, data):
+    length = descriptor.length()
+    centre = true_rates(RATE_CENTRE_HZ)[0]
+    snapshot = snapshot_first_sample(RATE_SNAPSHOT_PERIOD)
+    position = (snapshot * satellite.code_rate() - satellite.delay) % length
+    first = (int(math.floor(position + 0.5)) - 5) % length
+    words = [descriptor.setup_word1(), descriptor.setup_word2(), centre & 0xFFFFFFFF,
+             first << 18 | (LANE_SETS - 1)]
+    expected = (int(round(4 * position)) % (4 * length),
+                int(round((satellite.doppler - RATE_CENTRE_HZ) / BIN_HZ)) % BINS)
+
+    # One line for every run of change samples that gives the same result
+    runs = {lanes: [] for lanes in (4, 8, 12)}
+    previous = None
+    for change in range(RATE_CHANGE_FIRST, RATE_CHANGE_LAST + 1):
+        periods = fresh_periods(data, centre, change, RATE_SNAPSHOT_PERIOD)
+        key = b"".join(values.tobytes() for pair in periods for values in pair)
+        if key != previous:
+            previous = key
+            results = {lanes: search(descriptor.chips(), periods, first, LANE_SETS, lanes,
+                                     ACQ_POWER_SHIFT, ACQ_THRESHOLD)[0] for lanes in runs}
+        for lanes, result in results.items():
+            if (result.code_phase, result.bin) != expected:
+                raise SystemExit("search at the new rate with %d lanes found phase %d bin %d"
+                                 % (lanes, result.code_phase, result.bin))
+            payload = result.payload(snapshot)
+            if runs[lanes] and runs[lanes][-1][2] == payload:
+                runs[lanes][-1][1] = change
+            else:
+                runs[lanes].append([change, change, payload])
+    lines = []
+    for lanes, entries in runs.items():
+        for change_first, change_last, payload in entries:
+            lines.append("rate_search %d %08x %08x %s %s" % (
+                lanes, change_first, change_last, " ".join("%08x" % word for word in words),
+                " ".join("%08x" % value for value in payload)))
+    print("search at %.0f Hz: %d result lines for %d change samples"
+          % (RATE_CENTRE_HZ, len(lines), RATE_CHANGE_LAST - RATE_CHANGE_FIRST + 1))
+    append_lines(os.path.join(folder, "results.txt"), lines)
+
+    # Set-up from the result, as the bench makes it, and the model's dumps after it
+    carrier, code, chip, fraction = setup_from_result(expected[0], expected[1], centre, snapshot,
+                                                      FOLLOW_SAMPLE, length)
+    fraction &= 0xFFFFC000
+    tracking = Tracking()
+    tracking.setup(FOLLOW_CHANNEL, descriptor, carrier, code, chip, fraction, FOLLOW_SAMPLE,
+                   FOLLOW_DUMP_CHIPS, 0)
+    dumps = tracking.run(data)
+    write_dumps(folder, dumps)
+
+    true_chip, true_fraction = true_position(satellite, FOLLOW_SAMPLE)
+    true_rate = int(round(satellite.code_rate() * 2 ** 32))
+    setup = setup_words(descriptor, FOLLOW_DUMP_CHIPS, 0, carrier, code, chip, fraction, FOLLOW_SAMPLE)
+    append_lines(os.path.join(folder, "commands.txt"), [
+        "reg 04 %08x" % GAINS_SHORT,
+        "reg 05 %08x" % GAINS_LONG,
+        "setup %d %s" % (FOLLOW_CHANNEL, " ".join("%08x" % word for word in setup)),
+        "truth %d %08x %08x %08x %08x" % (FOLLOW_CHANNEL, FOLLOW_SAMPLE, true_chip, true_fraction, true_rate),
+        "samples %d" % len(data)])
+
+    rate_hz = SAMPLE_RATE / 2 ** 32
+    print("set-up from the search: carrier after each dump %s Hz from the search's Doppler" % " ".join(
+        "%+.1f" % ((dump.new_carrier_rate - carrier) * rate_hz) for dump in dumps))
 
 
 # TRACKING CASES
@@ -163,14 +298,13 @@ def setup_words(descriptor, dump_chips, shift, carrier_rate, code_offset, chip, 
             (chip & 0x3FFF) << 18 | (fraction >> 14) & 0x3FFFF, sample]
 
 
-def tracking_case(folder, satellites, channels, samples, seed, images):
+def tracking_case(folder, data, channels, images, gains_short=GAINS_SHORT):
     os.makedirs(folder, exist_ok=True)
-    data = sample_stream(satellites, samples, seed)
     write_adc(folder, data)
     images(folder)
 
-    tracking = Tracking()
-    lines = register_lines([(0x04, GAINS_SHORT), (0x05, GAINS_LONG)])
+    tracking = Tracking(gains_short=gains_short)
+    lines = register_lines([(0x04, gains_short), (0x05, GAINS_LONG)])
     for channel, (descriptor, dump_chips, shift, carrier, code, chip, fraction, sample) in enumerate(channels):
         if descriptor is None:
             continue
@@ -180,16 +314,21 @@ def tracking_case(folder, satellites, channels, samples, seed, images):
         tracking.setup(channel, descriptor, carrier, code, chip, fraction, sample, dump_chips, shift)
         words = setup_words(descriptor, dump_chips, shift, carrier, code, chip, fraction, sample)
         lines.append("setup %d %s" % (channel, " ".join("%08x" % word for word in words)))
+    lines.append("samples %d" % len(data))
     write_lines(os.path.join(folder, "commands.txt"), lines)
 
     dumps = tracking.run(data)
+    write_dumps(folder, dumps)
+    return dumps
+
+
+def write_dumps(folder, dumps):
     lines = []
     for dump in dumps:
         fields = [dump.block, dump.channel, dump.generation, int(dump.short)] + dump.correlators \
             + [dump.carrier_rate, dump.code_rate, dump.new_carrier_rate, dump.new_code_rate]
         lines.append("dump " + " ".join(str(field) for field in fields))
     write_lines(os.path.join(folder, "dumps.txt"), lines)
-    return dumps
 
 
 def channel_fields(satellite, descriptor, sample, dump_chips, shift, carrier_error=0, code_error=0.0):
@@ -208,9 +347,9 @@ def track_dumps(root):
     l1c_satellite = Satellite(l1c.chips(), 3333.3, -2100.0, 50.0, phase=1.1)
     channels = [channel_fields(e1_satellite, e1, 128, 8, 0, 300, 0.05),
                 channel_fields(l1c_satellite, l1c, 384, 16, 0, -200, -0.1)]
-    tracking_case(os.path.join(root, "track_dumps"), [e1_satellite, l1c_satellite], channels,
-                  64 * 48, 303, lambda folder: (write_e1_codes(folder, [0]),
-                                                write_image(folder, 3, 0, legendre_image())))
+    data = sample_stream([e1_satellite, l1c_satellite], 64 * 48, 303)
+    tracking_case(os.path.join(root, "track_dumps"), data, channels,
+                  lambda folder: (write_e1_codes(folder, [0]), write_image(folder, 3, 0, legendre_image())))
 
 
 def workload(root):
@@ -230,9 +369,58 @@ def workload(root):
         sample = 64 * (4 + 2 * channel)
         channels.append(channel_fields(satellites[index], descriptors[index], sample, 16, 1,
                                        40 * (channel % 5) - 80, 0.02 * (channel % 3)))
-    tracking_case(os.path.join(root, "workload"), satellites, channels, 64 * 160, 405,
-                  lambda folder: (write_e1_codes(folder, range(4)),
-                                  write_image(folder, 3, 0, legendre_image())))
+    data = sample_stream(satellites, 64 * 160, 405)
+    tracking_case(os.path.join(root, "workload"), data, channels,
+                  lambda folder: (write_e1_codes(folder, range(4)), write_image(folder, 3, 0, legendre_image())))
+
+
+# Channel 0 starts off in frequency at input shift 2. Channel 1 starts at input shift 0 once the
+# input is full scale, and its correlators saturate in every dump.
+def track_pull_in(root):
+    e1 = CodeDescriptor(E1, 0)
+    satellite = Satellite(e1.chips(), 700.3, 1800.0, 55.0, phase=0.4)
+    data = sample_stream([satellite], PULL_IN_END, 707)
+    data[64 * FULL_SCALE_BLOCK:] = sample_stream([satellite], PULL_IN_END, 707, scale=400.0)[64 * FULL_SCALE_BLOCK:]
+    channels = [channel_fields(satellite, e1, 128, PULL_IN_DUMP_CHIPS, 2, true_rates(PULL_IN_OFFSET_HZ)[0], 0.1),
+                channel_fields(satellite, e1, 64 * SATURATION_BLOCK, PULL_IN_DUMP_CHIPS, 0, 0, 0.0)]
+    folder = os.path.join(root, "track_pull_in")
+    dumps = tracking_case(folder, data, channels, lambda folder: write_e1_codes(folder, [0]), PULL_IN_GAINS)
+
+    # Wrapped accumulators must give other rates, or the ports would not tell the difference
+    saturated = [dump for dump in dumps if dump.channel == 1]
+    pulled = [dump for dump in dumps if dump.channel == 0]
+    if not saturated or not all(dump.saturated for dump in saturated) or any(d.saturated for d in pulled):
+        raise SystemExit("only channel 1 must saturate in the pull-in case")
+    saturating_sum = tracking_model.saturating_sum
+    tracking_model.saturating_sum = wrapping_sum
+    try:
+        wrapped = replay(channels, data, PULL_IN_GAINS)
+    finally:
+        tracking_model.saturating_sum = saturating_sum
+    wrapped = [dump for dump in wrapped if dump.channel == 1]
+    rates = [(dump.new_carrier_rate, dump.new_code_rate) for dump in saturated]
+    if rates[0] == (wrapped[0].new_carrier_rate, wrapped[0].new_code_rate):
+        raise SystemExit("the first saturated dump gives the same rates when wrapped")
+
+    true_carrier = true_rates(satellite.doppler)[0]
+    rate_hz = SAMPLE_RATE / 2 ** 32
+    print("pull-in carrier error after each dump (Hz): %s" % " ".join(
+        "%.0f" % ((dump.new_carrier_rate - true_carrier) * rate_hz) for dump in pulled))
+    print("saturated dumps: prompt %s, wrapped %s" % (
+        [dump.correlators[4:6] for dump in saturated], [dump.correlators[4:6] for dump in wrapped]))
+
+
+def wrapping_sum(start, contributions):
+    total = np.asarray(start) + contributions.sum(axis=-1)
+    half = 1 << (tracking_model.ACCUMULATOR_BITS - 1)
+    return (total + half) % (2 * half) - half, False
+
+
+def replay(channels, data, gains_short):
+    tracking = Tracking(gains_short=gains_short)
+    for channel, (descriptor, dump_chips, shift, carrier, code, chip, fraction, sample) in enumerate(channels):
+        tracking.setup(channel, descriptor, carrier, code, chip, fraction & 0xFFFFC000, sample, dump_chips, shift)
+    return tracking.run(data)
 
 
 def main():
@@ -244,6 +432,7 @@ def main():
     acquisition(root)
     track_dumps(root)
     workload(root)
+    track_pull_in(root)
 
 
 if __name__ == "__main__":

@@ -199,7 +199,199 @@ task automatic run_workload();
         fail($sformatf("%0d measurement records lost across the stall", overrun));
     end
     expect_quiet("workload");
+    search_new_rate();
 endtask
+
+// SEARCH AT A NEW CENTRE RATE
+// The ring now holds periods 0 to 4 written at rate 0. A search at another centre rate must wait
+// for periods 5 to 8 and match the model for a rate change between its command and the answer
+// to the next one. Channel 0 is then set up from its result and followed through three dumps.
+localparam int BIN_RATE = 16400;         // 250 Hz in carrier rate units
+localparam int FOLLOW_DUMPS = 3;
+localparam int QUARTER_BIN_RATE = 4100;
+
+task automatic search_new_rate();
+    packet_t            packet;
+    bit                 found;
+    bit                 matched;
+    logic [31:0]        words [$];
+    longint             change_first;
+    longint             change_last;
+    longint             window_last;
+    longint             snapshot;
+    longint             start_sample;
+    longint             position;
+    int                 offset;
+    logic signed [23:0] carrier;
+    logic signed [17:0] code;
+    logic [31:0]        derived [1:6];
+
+    if (case_rate_searches.size() == 0 || case_setups.size() != 7 || case_truth.size() != 5) begin
+        fail("acquisition case without a search at a new centre rate");
+        return;
+    end
+
+    // Epochs stop right after one, so that no strobe meets the divider write
+    wait_epoch();
+    epoch_batch_of(monitor.epoch_count - 1, CHANNELS);
+    write_reg(REG_TB_DIVIDER, 32'd0, 12'h007);
+    @(negedge ref_clk);
+    ref_period = 38.461;
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+        send_bare(CMD_STOP, 8'(ch), 12'h008);
+        channel_active[ch] = 0;
+    end
+    synchronise(12'hF13);
+    wait_sample(pin_sample + 128);
+    check_channel(47, 12'h009);
+    @(negedge adc_clk);
+    adc_period = ADC_FAST_PERIOD;
+
+    // Rate change inside the window that the case lists
+    window_last = longint'(case_rate_searches[case_rate_searches.size() - 10]);
+    if (pin_sample > longint'(case_rate_searches[0]) + 16) begin
+        fail($sformatf("sample %0d is past the rate change window of the case", pin_sample));
+        return;
+    end
+    wait_sample(longint'(case_rate_searches[0]) + 32);
+    words = '{case_rate_searches[2], case_rate_searches[3], case_rate_searches[4], case_rate_searches[5]};
+    send_packet(CMD_SEARCH, 8'd0, 12'h410, words);
+    fabric.wait_sent();
+    change_first = pin_sample - 16;
+    synchronise(12'hF14);
+    change_last = pin_sample + 2;
+    if (change_first < longint'(case_rate_searches[0]) || change_last > window_last) begin
+        fail($sformatf("rate change between samples %0d and %0d, outside the case", change_first, change_last));
+    end
+
+    // Tracking overrun reports are dropped as they come, because the pending list would otherwise
+    // grow by thousands and slow every look-up.
+    for (int i = 0; i < 1000 && !found; i++) begin
+        #1000.0;
+        drop_status(STATUS_TRACK_OVERRUN);
+        found = take_report(REP_SEARCH_RESULT, 12'h410, packet);
+    end
+    if (!found) begin
+        fail("no result of the search at the new centre rate");
+        return;
+    end
+    check_search(packet, int'(words[3][31:18]), int'(words[3][13:0]) + 1, code_length(words[0][31:30]));
+    snapshot = longint'(packet.word[1]);
+    if (snapshot <= change_last) begin
+        fail($sformatf("search at the new rate took snapshot %0d, before the change at %0d", snapshot,
+                       change_last));
+    end
+    matched = 0;
+    for (int i = 0; i < case_rate_searches.size(); i += 11) begin
+        if (longint'(case_rate_searches[i]) <= change_last && longint'(case_rate_searches[i + 1]) >= change_first
+            && packet.word[1] === case_rate_searches[i + 6] && packet.word[2] === case_rate_searches[i + 7]
+            && packet.word[3] === case_rate_searches[i + 8] && packet.word[4] === case_rate_searches[i + 9]
+            && packet.word[5] === case_rate_searches[i + 10]) begin
+            matched = 1;
+        end
+    end
+    if (!matched) begin
+        fail($sformatf("search at the new rate reports %h %h %h %h %h, which the model gives for no change sample",
+                       packet.word[1], packet.word[2], packet.word[3], packet.word[4], packet.word[5]));
+    end
+
+    // Set-up from the result at the apply sample of the case
+    start_sample = longint'(case_setups[6]);
+    offset = int'(packet.word[2][4:0]);
+    offset = (offset < 16) ? offset : offset - 32;
+    carrier = 24'(int'(words[2]) + offset * BIN_RATE);
+    code = carrier_aid(carrier);
+    position = (longint'(packet.word[2][31:16]) <<< 30) + (start_sample - snapshot) * ((longint'(1) <<< 26) + longint'(code));
+    position = position % (longint'(code_length(words[0][31:30])) <<< 32);
+    derived[1] = {words[0][31:30], 3'd0, words[0][26:22], 10'd0, case_setups[1][11:0]};
+    derived[2] = words[1];
+    derived[3] = 32'(carrier);
+    derived[4] = 32'(code);
+    derived[5] = code_word(position[45:32], position[31:0]);
+    derived[6] = 32'(start_sample);
+    for (int k = 1; k <= 6; k++) begin
+        if (derived[k] !== case_setups[k]) begin
+            fail($sformatf("set-up word %0d from the search is %h, the case has %h", k, derived[k], case_setups[k]));
+        end
+    end
+
+    for (int i = 0; i < case_registers.size(); i += 2) begin
+        if (case_registers[i] == 32'(REG_LOOP_GAINS_SHORT) || case_registers[i] == 32'(REG_LOOP_GAINS_LONG)) begin
+            write_reg(8'(case_registers[i]), case_registers[i + 1], 12'h411);
+        end
+    end
+    follow_case(case_samples);
+    send_case_setup(0);
+
+    // Blocks are dropped until the backlog of the fast rate has gone
+    wait_sample(start_sample - 1024);
+    @(negedge adc_clk);
+    adc_period = 15.273;
+    wait_sample(start_sample + 256);
+    synchronise(12'hF15);
+    drop_status(STATUS_TRACK_OVERRUN);
+    check_channel(0, 12'h412);
+    for (int i = 0; i < FOLLOW_DUMPS && i < case_dump_blocks.size(); i++) begin
+        wait_sample(64 * longint'(case_dump_blocks[i] + 1) + 320);
+        check_channel(0, 12'(12'h413 + i));
+    end
+
+    // The loop holds the carrier near the search's Doppler
+    read_channel(0, 12'h420, packet);
+    if (int'(packet.word[1]) < int'(carrier) - QUARTER_BIN_RATE || int'(packet.word[1]) > int'(carrier) + QUARTER_BIN_RATE) begin
+        fail($sformatf("carrier rate %0d after %0d dumps, search Doppler %0d", int'(packet.word[1]),
+                       FOLLOW_DUMPS, carrier));
+    end
+
+    // Measured code phase against the satellite
+    @(negedge ref_clk);
+    ref_period = REF_FAST_PERIOD;
+    write_reg(REG_TB_DIVIDER, EPOCH_DIVIDER, 12'h421);
+    wait_epoch();
+    while (measurements.size() == 0) begin
+        @(posedge fab_clk);
+    end
+    check_truth(measurements[0]);
+    epoch_batch_of(monitor.epoch_count - 1, 1);
+    synchronise(12'hF16);
+    drop_status(STATUS_TRACK_OVERRUN);
+    expect_quiet("search at a new centre rate");
+endtask
+
+function automatic bit take_report(logic [3:0] kind, logic [11:0] tag, output packet_t packet);
+    foreach (pending[i]) begin
+        if (header_type(pending[i].word[0]) == kind && header_tag(pending[i].word[0]) == tag) begin
+            packet = pending[i];
+            pending.delete(i);
+            return 1;
+        end
+    end
+    return 0;
+endfunction
+
+// Code phase of a MEASUREMENT within a quarter chip of the satellite's own
+function automatic void check_truth(packet_t packet);
+    int     ch;
+    longint block_sample;
+    longint truth;
+    longint measured;
+    longint period;
+    longint error;
+    ch = int'(header_index(packet.word[0]));
+    block_sample = longint'(packet.word[3]);
+    if (ch != int'(case_truth[0])) begin
+        fail($sformatf("first MEASUREMENT of the epoch is channel %0d", ch));
+        return;
+    end
+    period = longint'(code_length(channel_system[ch])) <<< 32;
+    truth = (longint'(case_truth[2]) <<< 32) + longint'(case_truth[3])
+          + (block_sample - longint'(case_truth[1])) * longint'(case_truth[4]);
+    measured = (longint'(packet.word[1][31:18]) <<< 32) + (longint'(packet.word[1][17:0]) <<< 14);
+    error = ((measured - truth) % period + period + period / 2) % period - period / 2;
+    if (error > (longint'(1) <<< 30) || error < -(longint'(1) <<< 30)) begin
+        fail($sformatf("channel %0d measures its code %0d/2^32 chips from the satellite", ch, error));
+    end
+endfunction
 
 // TRACKING DUMPS
 // The case holds 48 blocks of samples, so the epoch is programmed before the first sample and the
@@ -646,4 +838,50 @@ task automatic run_errors();
     check_channel(3, 12'h142);
     synchronise(12'hF03);
     expect_quiet("errors");
+endtask
+
+// PULL-IN ON SHORT DUMPS
+// Channel 0 starts off in frequency on 64-chip dumps. Channel 1 is set up at input shift 0 once
+// the samples turn full scale, so its correlators saturate in every dump. Each channel is read
+// after each of its dumps and must follow the rates of the model exactly.
+localparam realtime REF_TENFOLD_PERIOD = 3.8461;
+localparam logic [31:0] SHORT_DIVIDER = 32'd50000;
+
+task automatic run_track_pull_in();
+    longint late_start;
+    int     count;
+
+    if (!read_case("track_pull_in")) begin
+        return;
+    end
+    start(15.273, REF_TENFOLD_PERIOD);
+    write_case_registers();
+    load_case_codes();
+    write_reg(REG_TB_DIVIDER, SHORT_DIVIDER, 12'h001);
+    synchronise(12'hF01);
+    release_adc();
+    follow_case(case_samples);
+    send_case_setup(0);
+
+    // The second set-up holds the command stream until it applies, so it is sent just before
+    late_start = channel_start[int'(case_setups[7])];
+    for (int i = 0; i < case_dump_blocks.size(); i++) begin
+        if (late_start > 0 && 64 * longint'(case_dump_blocks[i]) > late_start) begin
+            wait_sample(late_start - 512);
+            send_case_setup(1);
+            late_start = 0;
+        end
+        wait_sample(64 * longint'(case_dump_blocks[i] + 1) + 320);
+        check_channel(case_dump_channels[i], 12'(12'h100 + i));
+    end
+
+    for (int epoch = 0; epoch < monitor.epoch_count; epoch++) begin
+        count = (monitor.epoch_samples[epoch] > channel_start[int'(case_setups[7])]) ? 2 : 1;
+        epoch_batch_of(epoch, count);
+    end
+    if (monitor.epoch_count < 2) begin
+        fail("fewer than two epochs within the samples of the case");
+    end
+    synchronise(12'hF02);
+    expect_quiet("track_pull_in");
 endtask

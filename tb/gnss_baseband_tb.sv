@@ -171,7 +171,7 @@ module gnss_baseband_tb;
     // SAMPLE SOURCE
     // Sample n of the core count is driven before the rising edge that the core numbers n. After a
     // reset the bench moves sample_base to the number that the block reports or implies.
-    localparam int SAMPLE_DEPTH = 1 << 20;
+    localparam int SAMPLE_DEPTH = 1 << 21;
     localparam int SOURCE_NOISE = 0;
     localparam int SOURCE_FILE = 1;
 
@@ -680,6 +680,11 @@ module gnss_baseband_tb;
     logic [31:0] case_registers [$];
     logic [31:0] case_setups [$];
     logic [31:0] case_searches [$];
+    logic [31:0] case_rate_searches [$];
+    logic [31:0] case_truth [$];
+    longint      case_samples = 0;
+    int          case_dump_blocks [$];
+    int          case_dump_channels [$];
 
     function automatic bit file_exists(string name);
         int handle;
@@ -714,7 +719,7 @@ module gnss_baseband_tb;
         string line;
         string keyword;
         int    lanes;
-        logic [31:0] field [0:9];
+        logic [31:0] field [0:10];
         case_folder = {"tests/cases/", name, "/"};
         if (!file_exists({case_folder, "adc.hex"}) || !file_exists({case_folder, "commands.txt"})) begin
             fail($sformatf("case %s is missing", name));
@@ -728,6 +733,8 @@ module gnss_baseband_tb;
 
         case_registers.delete();
         case_setups.delete();
+        case_truth.delete();
+        case_samples = 0;
         handle = $fopen({case_folder, "commands.txt"}, "r");
         while ($fgets(line, handle) > 0) begin
             if ($sscanf(line, "reg %h %h", field[0], field[1]) == 2) begin
@@ -738,11 +745,19 @@ module gnss_baseband_tb;
                 for (int i = 0; i < 7; i++) begin
                     case_setups.push_back(field[i]);
                 end
+            end else if ($sscanf(line, "truth %d %h %h %h %h", field[0], field[1], field[2], field[3],
+                                 field[4]) == 5) begin
+                for (int i = 0; i < 5; i++) begin
+                    case_truth.push_back(field[i]);
+                end
+            end else if ($sscanf(line, "samples %d", field[0]) == 1) begin
+                case_samples = longint'(field[0]);
             end
         end
         $fclose(handle);
 
         case_searches.delete();
+        case_rate_searches.delete();
         if (file_exists({case_folder, "results.txt"})) begin
             handle = $fopen({case_folder, "results.txt"}, "r");
             while ($fgets(line, handle) > 0) begin
@@ -751,6 +766,12 @@ module gnss_baseband_tb;
                     && lanes == ACQ_LANES) begin
                     for (int i = 0; i < 9; i++) begin
                         case_searches.push_back(field[i]);
+                    end
+                end else if ($sscanf(line, "rate_search %d %h %h %h %h %h %h %h %h %h %h %h", lanes, field[0],
+                                     field[1], field[2], field[3], field[4], field[5], field[6], field[7],
+                                     field[8], field[9], field[10]) == 12 && lanes == ACQ_LANES) begin
+                    for (int i = 0; i < 11; i++) begin
+                        case_rate_searches.push_back(field[i]);
                     end
                 end
             end
@@ -792,6 +813,21 @@ module gnss_baseband_tb;
 
     // Set-ups of a tracking case, followed through the dumps that the model lists
     task automatic send_case_setups(input longint known_until);
+        follow_case(known_until);
+        for (int i = 0; i < case_setups.size() / 7; i++) begin
+            send_case_setup(i);
+        end
+    endtask
+
+    task automatic send_case_setup(input int index);
+        logic [31:0] payload [$];
+        for (int k = 1; k <= 6; k++) begin
+            payload.push_back(case_setups[7 * index + k]);
+        end
+        send_packet(CMD_SETUP, 8'(case_setups[7 * index]), 12'(case_setups[7 * index]), payload);
+    endtask
+
+    task automatic follow_case(input longint known_until);
         int          handle;
         string       line;
         int          block;
@@ -803,19 +839,15 @@ module gnss_baseband_tb;
         int          code;
         int          new_carrier;
         int          new_code;
-        logic [31:0] payload [$];
         for (int i = 0; i < case_setups.size(); i += 7) begin
             ch = int'(case_setups[i]);
             track_setup(ch, case_setups[i + 1], case_setups[i + 3], case_setups[i + 4], case_setups[i + 5],
                         longint'(case_setups[i + 6]), 1);
             channel_known_until[ch] = known_until;
-            payload.delete();
-            for (int k = 1; k <= 6; k++) begin
-                payload.push_back(case_setups[i + k]);
-            end
-            send_packet(CMD_SETUP, 8'(ch), 12'(ch), payload);
         end
 
+        case_dump_blocks.delete();
+        case_dump_channels.delete();
         handle = $fopen({case_folder, "dumps.txt"}, "r");
         while (handle != 0 && $fgets(line, handle) > 0) begin
             if ($sscanf(line, "dump %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d", block, ch,
@@ -823,6 +855,8 @@ module gnss_baseband_tb;
                         correlator[4], correlator[5], correlator[6], correlator[7], correlator[8],
                         correlator[9], carrier, code, new_carrier, new_code) == 18) begin
                 add_segment(ch, 64 * longint'(block + 1), 24'(new_carrier), 18'(new_code));
+                case_dump_blocks.push_back(block);
+                case_dump_channels.push_back(ch);
             end
         end
         if (handle == 0) begin
@@ -885,7 +919,7 @@ module gnss_baseband_tb;
         string name;
         realtime limit;
         void'($value$plusargs("test=%s", name));
-        limit = (name == "workload") ? 1500000.0 : 1000000.0;
+        limit = (name == "workload") ? 2500000.0 : 1000000.0;
         #(limit);
         fail("watchdog");
         finish_run();
@@ -909,6 +943,7 @@ module gnss_baseband_tb;
             "reset_ref":        run_reset_ref();
             "channel_reassign": run_channel_reassign();
             "errors":           run_errors();
+            "track_pull_in":    run_track_pull_in();
             default:            fail({"unknown run ", test_name});
         endcase
         finish_run();
