@@ -59,11 +59,19 @@ module acq_code_generator #(
     logic [13:0] second_offset;
     logic [13:0] weil_reduced;
     logic [14:0] pair_sum;
+    logic [13:0] length_complement;      // ~code_length
+    logic [14:0] base_excess;            // first_base - code_length, borrow inverted in bit 14
+    logic [14:0] weil_excess;
     logic [15:0] stream_passes [2];
     logic        clear;
 
     assign configured = config_state == CONFIG_DONE;
     assign clear = config_state == CONFIG_CLEAR;
+
+    // Subtractions by the code length run on a private complemented copy with the carry as
+    // the compare, to keep the load on code_length low.
+    assign base_excess = {1'b0, first_base} + {1'b0, length_complement} + 15'd1;
+    assign weil_excess = {1'b0, weil_reduced} - {1'b0, sequence_length};
 
     always_ff @(posedge clk) begin
         if (rst || stop) begin
@@ -86,6 +94,7 @@ module acq_code_generator #(
                         sequence_length <= 14'd10223;
                         code_steps <= 14'd10223;
                         code_length <= 14'd10230;
+                        length_complement <= ~14'd10230;
                         first_offset <= 14'd0;
                     end
                     2'd2: begin
@@ -94,6 +103,7 @@ module acq_code_generator #(
                         sequence_length <= 14'd10243;
                         code_steps <= 14'd10230;
                         code_length <= 14'd10230;
+                        length_complement <= ~14'd10230;
                         first_offset <= point_p - 14'd1;
                     end
                     default: begin
@@ -102,6 +112,7 @@ module acq_code_generator #(
                         sequence_length <= 14'd4092;
                         code_steps <= 14'd4092;
                         code_length <= 14'd4092;
+                        length_complement <= ~14'd4092;
                         first_offset <= 14'd0;
                     end
                 endcase
@@ -109,10 +120,10 @@ module acq_code_generator #(
             end else begin
                 case (config_state)
                     CONFIG_REDUCE: begin
-                        if (first_base >= code_length) begin
-                            first_base <= first_base - code_length;
-                        end else if (weil_reduced >= sequence_length) begin
-                            weil_reduced <= weil_reduced - sequence_length;
+                        if (base_excess[14]) begin
+                            first_base <= base_excess[13:0];
+                        end else if (!weil_excess[14]) begin
+                            weil_reduced <= weil_excess[13:0];
                         end else begin
                             config_state <= CONFIG_WEIL;
                         end
@@ -159,8 +170,12 @@ module acq_code_generator #(
     logic        before_insertion;
     logic        within_insertion;
     logic [13:0] insertion_end;
+    logic [14:0] chip_excess;            // start_chip - code_length, borrow inverted in bit 14
+    logic [14:0] set_excess;
 
     assign insertion_end = insertion_point + 14'd7;
+    assign chip_excess = {1'b0, start_chip} + {1'b0, length_complement} + 15'd1;
+    assign set_excess = {1'b0, set_base} + {1'b0, length_complement} + 15'd1;
 
     always_ff @(posedge clk) begin
         if (rst || clear || stop) begin
@@ -180,8 +195,8 @@ module acq_code_generator #(
                     start_state <= START_MOD;
                 end
                 START_MOD: begin
-                    if (start_chip >= code_length) begin
-                        start_chip <= start_chip - code_length;
+                    if (chip_excess[14]) begin
+                        start_chip <= chip_excess[13:0];
                     end
                     start_state <= START_MAP;
                 end
@@ -211,8 +226,8 @@ module acq_code_generator #(
                     start_state <= START_LANES_MOD;
                 end
                 default: begin
-                    if (set_base >= code_length) begin
-                        set_base <= set_base - code_length;
+                    if (set_excess[14]) begin
+                        set_base <= set_excess[13:0];
                     end
                     start_state <= START_WAIT;
                 end

@@ -55,6 +55,8 @@ module acq_code_stream #(
     logic [13:0] fetch_index;
     logic [14:0] fetch_sum;
     logic [12:0] fetch_chips;
+    logic [12:0] chips_plain;            // fetch_chips + step
+    logic [12:0] chips_inserted;         // fetch_chips + step + 7
     logic [14:0] fetch_address;
     logic [6:0]  word_offset;
     logic [13:0] to_word_end;
@@ -157,6 +159,8 @@ module acq_code_stream #(
                                       (step != to_insertion);
                     step_inserts <= insertion && ((step == to_insertion) ||
                                                   ((step == to_code_end) && (insertion_point == 14'd0)));
+                    chips_plain <= fetch_chips + 13'(step);
+                    chips_inserted <= fetch_chips + 13'(step) + 13'd7;
                     if (step == to_code_end) begin
                         fetch_step_index <= '0;
                         fetch_index <= offset;
@@ -170,8 +174,8 @@ module acq_code_stream #(
                     fetch_state <= FETCH_COUNT;
                 end
                 FETCH_COUNT: begin
-                    fetch_chips <= fetch_chips + 13'(step) + (step_inserts ? 13'd7 : 13'd0);
-                    step_last <= (fetch_chips + 13'(step) + (step_inserts ? 13'd7 : 13'd0)) >= 13'(PASS_CHIPS);
+                    fetch_chips <= step_inserts ? chips_inserted : chips_plain;
+                    step_last <= (step_inserts ? chips_inserted : chips_plain) >= 13'(PASS_CHIPS);
                     fetch_state <= FETCH_PUSH;
                 end
                 FETCH_PUSH: begin
@@ -244,7 +248,6 @@ module acq_code_stream #(
             for (int i = 0; i < DEPTH; i++) begin
                 if (pop) begin
                     if (i < DEPTH - 1) begin
-                        entry_data[i] <= entry_data[i + 1];
                         entry_offset[i] <= entry_offset[i + 1];
                         entry_remaining[i] <= entry_remaining[i + 1];
                         entry_continues[i] <= entry_continues[i + 1];
@@ -261,7 +264,6 @@ module acq_code_stream #(
                     entry_inserts[i] <= ready_inserts[0];
                 end
                 if (fill_valid && (3'(i) == filled_count - 3'(pop))) begin
-                    entry_data[i] <= fill_data;
                     entry_filled[i] <= 1'b1;
                 end
             end
@@ -271,6 +273,19 @@ module acq_code_stream #(
             end else if (spill && !take_pass_end) begin
                 entry_offset[0] <= 7'(spill_chips);
                 entry_remaining[0] <= entry_remaining[1] - spill_chips;
+            end
+        end
+    end
+
+    // Word data is left out of the reset, so the wide enable does not wait for the reset net.
+    // Entries beyond entry_filled are never read.
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < DEPTH; i++) begin
+            if (pop && (i < DEPTH - 1)) begin
+                entry_data[i] <= entry_data[i + 1];
+            end
+            if (fill_valid && (3'(i) == filled_count - 3'(pop))) begin
+                entry_data[i] <= fill_data;
             end
         end
     end

@@ -457,9 +457,13 @@ module command_parser (
 
     // CODE LOAD WRITES
     // A macro word waits in the load client flops until the next load cycle of the slot.
+    // Every quarter has a decoded enable. Yosys writes a store through a variable part-select
+    // as a select at a negative offset, which Verilator evaluates wrongly.
     always_ff @(posedge clk) begin
-        if (state == P_LOAD_DATA && take && load_quarter != 2'd3) begin
-            load_assembly[32*load_quarter +: 32] <= command_data;
+        for (int q = 0; q < 3; q++) begin
+            if (state == P_LOAD_DATA && take && load_quarter == 2'(q)) begin
+                load_assembly[32*q +: 32] <= command_data;
+            end
         end
     end
 

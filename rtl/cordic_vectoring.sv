@@ -8,24 +8,11 @@ module cordic_vectoring (
     output logic signed [15:0] angle
 );
 
-    function automatic logic [15:0] arctangent(input logic [3:0] i);
-        case (i)
-            4'd0:    arctangent = 16'd8192;
-            4'd1:    arctangent = 16'd4836;
-            4'd2:    arctangent = 16'd2555;
-            4'd3:    arctangent = 16'd1297;
-            4'd4:    arctangent = 16'd651;
-            4'd5:    arctangent = 16'd326;
-            4'd6:    arctangent = 16'd163;
-            4'd7:    arctangent = 16'd81;
-            4'd8:    arctangent = 16'd41;
-            4'd9:    arctangent = 16'd20;
-            4'd10:   arctangent = 16'd10;
-            4'd11:   arctangent = 16'd5;
-            4'd12:   arctangent = 16'd3;
-            default: arctangent = 16'd1;
-        endcase
-    endfunction
+    // Arctangent of 2^-i in 2^-16 cycle, held at 1 past the last iteration
+    localparam logic [15:0] ARCTANGENT [16] = '{
+        16'd8192, 16'd4836, 16'd2555, 16'd1297, 16'd651, 16'd326, 16'd163, 16'd81,
+        16'd41, 16'd20, 16'd10, 16'd5, 16'd3, 16'd1, 16'd1, 16'd1
+    };
 
     logic signed [19:0] x;
     logic signed [19:0] y;
@@ -33,14 +20,70 @@ module cordic_vectoring (
     logic        [3:0]  index;
     logic               zero;
     logic               running;
-    logic signed [19:0] x_shifted;
-    logic signed [19:0] y_shifted;
+    logic        [15:0] step;            // arctangent(index)
+    logic signed [19:0] x_next;
+    logic signed [19:0] y_next;
 
-    assign x_shifted = x >>> index;
-    assign y_shifted = y >>> index;
+    // SHIFT AND DIRECTION COPIES
+    // The shift amount and the rotation direction each drive a whole datapath,
+    // so every datapath has its own copy. The keep attribute stops synthesis
+    // from merging the copies back into one high-fanout register.
+    logic        [3:0]  x_shift;         // shift applied to x, feeds y
+    logic        [3:0]  y_shift;         // shift applied to y, feeds x
+    logic               x_up;            // y >= 0, for the x update
+    logic               y_up;            // y >= 0, for the y update
+    logic               sum_up;          // y >= 0, for the angle update
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        if (load) begin
+            x_shift <= 4'd0;
+            x_up    <= ~y_in[18];
+        end else if (running) begin
+            x_shift <= x_shift + 4'd1;
+            x_up    <= ~y_next[19];
+        end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        if (load) begin
+            y_shift <= 4'd0;
+            y_up    <= ~y_in[18];
+        end else if (running) begin
+            y_shift <= y_shift + 4'd1;
+            y_up    <= ~y_next[19];
+        end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        if (load) begin
+            sum_up <= ~y_in[18];
+        end else if (running) begin
+            sum_up <= ~y_next[19];
+        end
+    end
+
+    // ANGLE STEP
+    always_ff @(posedge clk) begin
+        if (load) begin
+            step <= ARCTANGENT[0];
+        end else if (running) begin
+            step <= ARCTANGENT[index + 4'd1];
+        end
+    end
 
     // ITERATIONS
     // The load cycle only copies the vector, and the 14 iterations follow.
+    logic signed [19:0] x_shifted;
+    logic signed [19:0] y_shifted;
+
+    assign x_shifted = x >>> x_shift;
+    assign y_shifted = y >>> y_shift;
+    assign x_next    = x_up ? x + y_shifted : x - y_shifted;
+    assign y_next    = y_up ? y - x_shifted : y + x_shifted;
+
     always_ff @(posedge clk) begin
         if (load) begin
             x       <= 20'(x_in);
@@ -50,15 +93,9 @@ module cordic_vectoring (
             zero    <= zero_in;
             running <= 1'b1;
         end else if (running) begin
-            if (y >= 0) begin
-                x   <= x + y_shifted;
-                y   <= y - x_shifted;
-                sum <= sum + arctangent(index);
-            end else begin
-                x   <= x - y_shifted;
-                y   <= y + x_shifted;
-                sum <= sum - arctangent(index);
-            end
+            x       <= x_next;
+            y       <= y_next;
+            sum     <= sum_up ? sum + step : sum - step;
             index   <= index + 4'd1;
             running <= index != 4'd13;
         end

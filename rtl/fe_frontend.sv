@@ -256,9 +256,16 @@ module fe_frontend (
     logic [127:0] assembly_next;
     logic         word_end;
 
+    // The nibble store is decoded. Yosys writes a store through a variable part-select
+    // as a select at a negative offset, which Verilator evaluates wrongly.
     always_comb begin
-        assembly_next = assembly;
-        assembly_next[{s5_chip[2:0], s5_phase, 2'b00} +: 4] = s5_nibble;
+        for (int n = 0; n < 32; n++) begin
+            if ({s5_chip[2:0], s5_phase} == 5'(n)) begin
+                assembly_next[4*n +: 4] = s5_nibble;
+            end else begin
+                assembly_next[4*n +: 4] = assembly[4*n +: 4];
+            end
+        end
     end
 
     assign word_end = s5_valid && (s5_phase == 2'd3) && (s5_chip[2:0] == 3'd7);

@@ -133,7 +133,14 @@ module loop_filter (
     logic signed [17:0] square_operand;
     logic signed [35:0] square;
 
-    assign square_operand = (slot_cycle < 4'd10) ? s1_corr[18*slot_cycle +: 18] : 18'sd0;
+    always_comb begin
+        square_operand = 18'sd0;
+        for (int k = 0; k < 10; k++) begin
+            if (at[k]) begin
+                square_operand = s1_corr[18*k +: 18];
+            end
+        end
+    end
 
     lf_multiply u_square (
         .clk     (clk),
@@ -271,32 +278,28 @@ module loop_filter (
     logic signed [23:0] s4_carrier;
 
     always_comb begin
-        case (slot_cycle)
-            4'd0: begin
-                shared_a = s2_previous_i;
-                shared_b = s2_prompt_i;
-            end
-            4'd1: begin
-                shared_a = s2_previous_q;
-                shared_b = s2_prompt_q;
-            end
-            4'd2: begin
-                shared_a = s2_previous_i;
-                shared_b = s2_prompt_q;
-            end
-            4'd3: begin
-                shared_a = s2_prompt_i;
-                shared_b = s2_previous_q;
-            end
-            4'd4: begin
-                shared_a = s4_carrier[23:6];
-                shared_b = AID_MULTIPLIER;
-            end
-            default: begin
-                shared_a = 18'sd0;
-                shared_b = 18'sd0;
-            end
-        endcase
+        shared_a = 18'sd0;
+        shared_b = 18'sd0;
+        if (at[0]) begin
+            shared_a = s2_previous_i;
+            shared_b = s2_prompt_i;
+        end
+        if (at[1]) begin
+            shared_a = s2_previous_q;
+            shared_b = s2_prompt_q;
+        end
+        if (at[2]) begin
+            shared_a = s2_previous_i;
+            shared_b = s2_prompt_q;
+        end
+        if (at[3]) begin
+            shared_a = s2_prompt_i;
+            shared_b = s2_previous_q;
+        end
+        if (at[4]) begin
+            shared_a = s4_carrier[23:6];
+            shared_b = AID_MULTIPLIER;
+        end
     end
 
     lf_multiply u_shared (
@@ -306,25 +309,32 @@ module loop_filter (
         .product (shared_product)
     );
 
+    // Products are held a cycle before the dot and cross sums, so that the
+    // multiplier output drives only this register and the aid rounding.
+    logic signed [35:0] product_held;
     logic signed [36:0] dot_product;
     logic signed [36:0] cross_product;
 
     always_ff @(posedge clk) begin
-        if (at[4]) begin
-            dot_product <= 37'(shared_product);
-        end
+        product_held <= shared_product;
+    end
+
+    always_ff @(posedge clk) begin
         if (at[5]) begin
-            dot_product <= dot_product + 37'(shared_product);
+            dot_product <= 37'(product_held);
         end
         if (at[6]) begin
-            cross_product <= 37'(shared_product);
+            dot_product <= dot_product + 37'(product_held);
         end
         if (at[7]) begin
-            cross_product <= cross_product - 37'(shared_product);
+            cross_product <= 37'(product_held);
+        end
+        if (at[8]) begin
+            cross_product <= cross_product - 37'(product_held);
         end
     end
 
-    // Cross and dot scaled for the frequency CORDIC, ready by cycle 12
+    // Cross and dot scaled for the frequency CORDIC, ready by cycle 13
     logic signed [18:0] frequency_x;
     logic signed [18:0] frequency_y;
     logic               frequency_zero;
@@ -410,6 +420,12 @@ module loop_filter (
     logic signed [31:0] proportional_step;
     logic signed [14:0] code_step;
     logic signed [40:0] partial_integrator;
+    logic        [24:0] partial_low;       // carry and low 24 bits
+    logic signed [15:0] integrator_high;
+    logic signed [7:0]  step_high;
+
+    assign integrator_high = s3_integrator[39:24];
+    assign step_high       = integral_step[31:24];
 
     assign phase_term     = pll_enable ? {s3_phase_error, 16'd0} : 32'sd0;
     assign frequency_term = (fll_enable && !s3_fresh) ? {frequency_angle, 16'd0} : 32'sd0;
@@ -419,11 +435,13 @@ module loop_filter (
             integral_step     <= phase_term >>> integral_shift;
             proportional_step <= phase_term >>> proportional_shift;
         end
+        // Integrator sum split at bit 24 over two cycles
         if (at[1]) begin
-            partial_integrator <= 41'(s3_integrator) + 41'(integral_step);
+            partial_low <= 25'(s3_integrator[23:0]) + 25'(integral_step[23:0]);
         end
         if (at[2]) begin
-            code_step <= dll_enable ? (s3_code_error >>> code_shift) : 15'sd0;
+            partial_integrator <= {17'(integrator_high) + 17'(step_high) + 17'(partial_low[24]), partial_low[23:0]};
+            code_step          <= dll_enable ? (s3_code_error >>> code_shift) : 15'sd0;
         end
     end
 

@@ -212,7 +212,6 @@ module power_accumulator #(
     // SHIFT AND CLIP
     logic        p5_valid;
     logic [8:0]  p5_slot;
-    logic        p5_first;
     logic        p5_detect;
     logic        p5_final;
     logic [15:0] p5_power [BINS];
@@ -231,7 +230,6 @@ module power_accumulator #(
             p5_valid <= p4_valid;
         end
         p5_slot <= p4_slot;
-        p5_first <= p4_first;
         p5_detect <= p4_detect;
         p5_final <= p4_final;
         for (int b = 0; b < BINS; b++) begin
@@ -248,6 +246,9 @@ module power_accumulator #(
     logic [63:0] macro_read [GROUPS];
     logic [63:0] macro_read_hold [GROUPS];
     logic [31:0] old_half [GROUPS];
+    logic [31:0] old_addend [GROUPS];
+    logic        add_upper;              // upper half of a later pass
+    logic        add_lower;              // lower half of a later pass
     logic [15:0] sum_power [BINS];
     logic [16:0] wide_sum [BINS];
     logic        write_enable;
@@ -261,14 +262,12 @@ module power_accumulator #(
     always_comb begin
         for (int g = 0; g < GROUPS; g++) begin
             old_half[g] = p5_slot[1] ? macro_read_hold[g][63:32] : macro_read_hold[g][31:0];
+            old_addend[g] = (macro_read_hold[g][63:32] & {32{add_upper}}) |
+                            (macro_read_hold[g][31:0] & {32{add_lower}});
         end
         for (int b = 0; b < BINS; b++) begin
-            wide_sum[b] = 17'(old_half[b / 2][16 * (b % 2) +: 16]) + 17'(p5_power[b]);
-            if (p5_first) begin
-                sum_power[b] = p5_power[b];
-            end else begin
-                sum_power[b] = wide_sum[b][16] ? 16'hffff : wide_sum[b][15:0];
-            end
+            wide_sum[b] = 17'(old_addend[b / 2][16 * (b % 2) +: 16]) + 17'(p5_power[b]);
+            sum_power[b] = wide_sum[b][16] ? 16'hffff : wide_sum[b][15:0];
         end
     end
 
@@ -277,6 +276,11 @@ module power_accumulator #(
         for (int g = 0; g < GROUPS; g++) begin
             macro_read_hold[g] <= macro_read[g];
         end
+
+        // The half select and the first-pass zero are decoded a stage early, so only an AND-OR
+        // sits ahead of the adders.
+        add_upper <= p4_slot[1] && !p4_first;
+        add_lower <= !p4_slot[1] && !p4_first;
         if (rst) begin
             write_enable <= 1'b0;
             cells_valid <= 1'b0;

@@ -145,7 +145,9 @@ module ring_buffer (
     logic        tags_changed;
     logic [MACROS-1:0] good;
     logic [14:0] period_difference;
+    logic [14:0] newest_period;
     logic [14:0] candidate_age;
+    logic [31:0] age_offset;             // -{best_period + 1, 17'd47}
     logic [31:0] elapsed;
 
     always_comb begin
@@ -155,7 +157,7 @@ module ring_buffer (
     end
 
     assign period_difference = tag_period[scan_newest] - tag_period[scan_other];
-    assign candidate_age = sample_count[31:17] - tag_period[scan_newest];
+    assign candidate_age = sample_count[31:17] - newest_period;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -182,6 +184,8 @@ module ring_buffer (
                     end
                 end
                 SCAN_PAIR: begin
+                    // A tag written now also sets tags_changed, so a stale copy is never committed.
+                    newest_period <= tag_period[scan_newest];
                     if (good[scan_other] && (period_difference >= 15'd1) && (period_difference <= 15'd3)) begin
                         found[period_difference[1:0]] <= 1'b1;
                         found_macro[period_difference[1:0]] <= scan_other;
@@ -195,7 +199,8 @@ module ring_buffer (
                     if (good[scan_newest] && (found == 3'b111) && (!best_valid || (candidate_age < best_age))) begin
                         best_valid <= 1'b1;
                         best_age <= candidate_age;
-                        best_period <= tag_period[scan_newest];
+                        best_period <= newest_period;
+                        age_offset <= {15'(~newest_period - 15'd1), 17'h1ffd1};
                         best_macro[3] <= scan_newest;
                         best_macro[2] <= found_macro[1];
                         best_macro[1] <= found_macro[2];
@@ -211,7 +216,7 @@ module ring_buffer (
                     scan_newest <= scan_newest + 3'd1;
                 end
                 SCAN_AGE: begin
-                    elapsed <= sample_count - {best_period + 15'd1, 17'd47};
+                    elapsed <= sample_count + age_offset;
                     scan_state <= SCAN_COMMIT;
                 end
                 default: begin

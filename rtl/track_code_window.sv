@@ -29,7 +29,8 @@ module track_code_window (
     // CHIP NUMBERS
     // The window starts one chip early when the block starts in the first half of a chip,
     // so three chips always cover every replica of the 64 samples.
-    logic [14:0] length_1;
+    logic [14:0] last_1;            // code length minus one
+    logic [14:0] rest_1;            // code length minus two
     logic [14:0] prime_1;
     logic [1:0]  system_1;
     logic [4:0]  slot_1;
@@ -42,7 +43,8 @@ module track_code_window (
         slot_1 <= lead_e1_slot;
         weil_w_1 <= lead_weil_w;
         point_m1_1 <= {1'b0, lead_point_p} - 15'd1;
-        length_1 <= (lead_system == 2'd0) ? E1_LENGTH : WEIL_LENGTH;
+        last_1 <= ((lead_system == 2'd0) ? E1_LENGTH : WEIL_LENGTH) - 15'd1;
+        rest_1 <= ((lead_system == 2'd0) ? E1_LENGTH : WEIL_LENGTH) - 15'd2;
         prime_1 <= (lead_system == 2'd1) ? L1C_PRIME : B1C_PRIME;
         if (lead_half) begin
             base_1 <= {1'b0, lead_chip};
@@ -67,8 +69,8 @@ module track_code_window (
         weil_w_2 <= weil_w_1;
         point_m1_2 <= point_m1_1;
         chip_2[0] <= base_1;
-        chip_2[1] <= (base_1 + 15'd1 == length_1) ? 15'd0 : base_1 + 15'd1;
-        chip_2[2] <= (base_1 + 15'd2 >= length_1) ? base_1 + 15'd2 - length_1 : base_1 + 15'd2;
+        chip_2[1] <= (base_1 == last_1) ? 15'd0 : base_1 + 15'd1;
+        chip_2[2] <= (base_1 >= rest_1) ? base_1 - rest_1 : base_1 + 15'd2;
     end
 
     // SEQUENCE INDICES

@@ -3,10 +3,9 @@ module track_config (
     input  logic        clk,
     input  logic        rst,
 
-    // set-up and stop, applied in the lead slot of the channel
-    input  logic        setup_apply,
-    input  logic        stop_apply,
-    input  logic [5:0]  update_ch,
+    // set-up and stop of the lead channel, a cycle before they are applied
+    input  logic        setup_soon,
+    input  logic        stop_soon,
     input  logic [1:0]  setup_system,
     input  logic [4:0]  setup_e1_slot,
     input  logic [13:0] setup_weil_w,
@@ -14,6 +13,7 @@ module track_config (
     input  logic [11:0] setup_dump_chips,
     input  logic [2:0]  setup_shift,
 
+    // lead channel read, two cycles behind lead_ch
     input  logic [5:0]  lead_ch,
     output logic        lead_active,
     output logic [3:0]  lead_generation,
@@ -47,22 +47,33 @@ module track_config (
     logic [11:0]         dump_chips [CHANNELS];
     logic [2:0]          shift [CHANNELS];
 
+    // WRITE ENABLES
+    logic [CHANNELS-1:0] setup_write;
+    logic [CHANNELS-1:0] stop_write;
+
+    always_ff @(posedge clk) begin
+        for (int ch = 0; ch < CHANNELS; ch++) begin
+            setup_write[ch] <= setup_soon && (lead_ch == 6'(ch));
+            stop_write[ch] <= stop_soon && (lead_ch == 6'(ch));
+        end
+    end
+
     // UPDATE
     for (genvar ch = 0; ch < CHANNELS; ch++) begin : g_channel
         always_ff @(posedge clk) begin
             if (rst) begin
                 active[ch] <= 1'b0;
                 generation[ch] <= 4'd0;
-            end else if (setup_apply && update_ch == ch) begin
+            end else if (setup_write[ch]) begin
                 active[ch] <= 1'b1;
                 generation[ch] <= generation[ch] + 4'd1;
-            end else if (stop_apply && update_ch == ch) begin
+            end else if (stop_write[ch]) begin
                 active[ch] <= 1'b0;
             end
         end
 
         always_ff @(posedge clk) begin
-            if (setup_apply && update_ch == ch) begin
+            if (setup_write[ch]) begin
                 system[ch] <= setup_system;
                 e1_slot[ch] <= setup_e1_slot;
                 weil_w[ch] <= setup_weil_w;
@@ -73,16 +84,33 @@ module track_config (
         end
     end
 
-    // READ PORTS
-    assign lead_active = active[lead_ch];
-    assign lead_generation = generation[lead_ch];
-    assign lead_system = system[lead_ch];
-    assign lead_e1_slot = e1_slot[lead_ch];
-    assign lead_weil_w = weil_w[lead_ch];
-    assign lead_point_p = point_p[lead_ch];
-    assign lead_dump_chips = dump_chips[lead_ch];
-    assign lead_shift = shift[lead_ch];
+    // LEAD READ
+    // The select is split over two registered stages, a 16:1 on the low channel bits and a 3:1
+    // on the high ones. A channel is written only in its own lead slot, after the read.
+    localparam int WORD = 55;
 
+    logic [WORD-1:0] word [CHANNELS];
+    logic [WORD-1:0] part [3];
+    logic [1:0]      part_select;
+    logic [WORD-1:0] lead_word;
+
+    for (genvar ch = 0; ch < CHANNELS; ch++) begin : g_word
+        assign word[ch] = {active[ch], generation[ch], system[ch], e1_slot[ch], weil_w[ch], point_p[ch],
+                           dump_chips[ch], shift[ch]};
+    end
+
+    always_ff @(posedge clk) begin
+        for (int high = 0; high < 3; high++) begin
+            part[high] <= word[16 * high + int'(lead_ch[3:0])];
+        end
+        part_select <= lead_ch[5:4];
+        lead_word <= part_select[1] ? part[2] : (part_select[0] ? part[1] : part[0]);
+    end
+
+    assign {lead_active, lead_generation, lead_system, lead_e1_slot, lead_weil_w, lead_point_p,
+            lead_dump_chips, lead_shift} = lead_word;
+
+    // RATE AND STATUS READS
     assign rate_active = active[rate_ch];
     assign rate_generation = generation[rate_ch];
     assign status_active = active[status_ch];

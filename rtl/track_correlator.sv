@@ -12,7 +12,7 @@ module track_correlator (
 
     // accumulate stage
     input  logic               valid,
-    input  logic               first,
+    input  logic               load,        // cycle before the first of the channel
     input  logic               last,
     input  logic               epoch,
     input  logic               end_epoch,
@@ -77,28 +77,33 @@ module track_correlator (
 
     // ACCUMULATE
     logic signed [17:0] accumulator;
-    logic signed [17:0] base;
     logic signed [18:0] total_wide;
     logic signed [17:0] total;
     logic signed [17:0] restart;
 
-    assign base = first ? start : accumulator;
-    assign total_wide = 19'(base) + 19'(closing_shifted) + {18'd0, closing_round};
+    assign total_wide = 19'(accumulator) + 19'(closing_shifted) + {18'd0, closing_round};
     assign restart = 18'(opening_shifted) + {17'd0, opening_round};
 
+    // The sum always fits in 19 bits, so the two top bits differ exactly when it is out of range.
     always_comb begin
-        if (total_wide > HIGH) begin
-            total = HIGH[17:0];
-        end else if (total_wide < LOW) begin
+        if (total_wide[18] == total_wide[17]) begin
+            total = total_wide[17:0];
+        end else if (total_wide[18]) begin
             total = LOW[17:0];
         end else begin
-            total = total_wide[17:0];
+            total = HIGH[17:0];
         end
     end
 
+    // The start value is loaded over the last sum of the previous channel, which is only
+    // needed in the final and dump registers, to keep the start select off the add path.
     always_ff @(posedge clk) begin
-        if (valid) begin
+        if (load) begin
+            accumulator <= start;
+        end else if (valid) begin
             accumulator <= epoch ? restart : total;
+        end
+        if (valid) begin
             if (epoch || (last && end_epoch)) begin
                 dump_value <= total;
             end

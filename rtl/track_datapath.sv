@@ -44,7 +44,6 @@ module track_datapath (
     logic u_first;
     logic u_last;
     logic a_valid;
-    logic a_first;
     logic a_last;
 
     always_ff @(posedge clk) begin
@@ -69,7 +68,6 @@ module track_datapath (
         t_last <= m_last;
         u_first <= t_first;
         u_last <= t_last;
-        a_first <= u_first;
         a_last <= u_last;
     end
 
@@ -276,7 +274,7 @@ module track_datapath (
             .opening     (t_opening),
             .shift       (u_shift),
             .valid       (a_valid),
-            .first       (a_first),
+            .load        (u_first),
             .last        (a_last),
             .epoch       (a_epoch),
             .end_epoch   (a_end_epoch),

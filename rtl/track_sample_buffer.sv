@@ -40,8 +40,8 @@ module track_sample_buffer (
     logic       block_last;
     logic       free_found;
     logic       free_buffer;
-    logic       write_enable;
-    logic       write_buffer;
+    logic [1:0] first_enable;
+    logic [1:0] fill_enable;
 
     assign sample_index = sample_count[5:0];
     assign block_first = sample_valid && (sample_index == 6'd0);
@@ -64,8 +64,12 @@ module track_sample_buffer (
         end
     end
 
-    assign write_enable = block_first ? free_found : (sample_valid && filling);
-    assign write_buffer = block_first ? free_buffer : fill_buffer;
+    // Only row 0 can take the first sample of a block, so the other rows skip the
+    // first-sample decode on the way to their clock gate enable.
+    for (genvar b = 0; b < 2; b++) begin : g_enable
+        assign first_enable[b] = free_found && (free_buffer == b[0]);
+        assign fill_enable[b] = sample_valid && filling && (fill_buffer == b[0]);
+    end
 
     always_ff @(posedge clk) begin
         overrun <= 1'b0;
@@ -127,7 +131,12 @@ module track_sample_buffer (
             logic [31:0] row;
             logic [31:0] row_next;
 
-            assign row_enable = write_enable && (write_buffer == b[0]) && (sample_index[5:2] == g[3:0]);
+            if (g == 0) begin : g_first_row
+                assign row_enable = (sample_index[5:2] == 4'd0)
+                                 && ((sample_index[1:0] == 2'd0) ? (sample_valid && first_enable[b]) : fill_enable[b]);
+            end else begin : g_later_row
+                assign row_enable = (sample_index[5:2] == g[3:0]) && fill_enable[b];
+            end
 
             clock_gate u_gate (
                 .clk         (clk),
@@ -136,9 +145,16 @@ module track_sample_buffer (
                 .gated_clk   (row_clk)
             );
 
+            // The byte store is decoded. Yosys writes a store through a variable part-select
+            // as a select at a negative offset, which Verilator evaluates wrongly.
             always_comb begin
-                row_next = row;
-                row_next[8 * sample_index[1:0] +: 8] = sample_data;
+                for (int k = 0; k < 4; k++) begin
+                    if (sample_index[1:0] == 2'(k)) begin
+                        row_next[8*k +: 8] = sample_data;
+                    end else begin
+                        row_next[8*k +: 8] = row[8*k +: 8];
+                    end
+                end
             end
 
             always_ff @(posedge row_clk) begin

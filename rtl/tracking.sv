@@ -94,9 +94,32 @@ module tracking (
     localparam logic [13:0] E1_LENGTH = 14'd4092;
     localparam logic [13:0] WEIL_LENGTH = 14'd10230;
 
-    logic slot_last;
+    // SLOT DECODE
+    // Local copies of slot_cycle, so the global counter drives only these flops and the wide
+    // enables below start from a flop of their own. Both are reset like the slot timer.
+    logic [3:0]  cycle;         // equal to slot_cycle
+    // Some cycles have no use here, and synthesis removes their flops.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [15:0] at_cycle;      // one-hot slot_cycle
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [3:0]  cycle_next;
+    logic        slot_last;
 
-    assign slot_last = (slot_cycle == 4'd15);
+    assign cycle_next = slot_cycle + 4'd1;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            cycle <= 4'd0;
+            at_cycle <= 16'd1;
+        end else begin
+            cycle <= cycle_next;
+            for (int k = 0; k < 16; k++) begin
+                at_cycle[k] <= (cycle_next == 4'(k));
+            end
+        end
+    end
+
+    assign slot_last = at_cycle[15];
 
     // SAMPLE BUFFER
     logic        buffer_ready;
@@ -141,7 +164,7 @@ module tracking (
         .release_valid  (round_release),
         .release_buffer (proc_buffer),
         .read_buffer    (proc_buffer),
-        .read_group     (slot_cycle),
+        .read_group     (cycle),
         .read_data      (buffer_samples),
         .overrun        (track_overrun)
     );
@@ -200,7 +223,7 @@ module tracking (
     assign track_busy = proc_valid;
 
     // SET-UP AND STOP REQUESTS
-    logic [31:0] next_sample;
+    logic [31:0] last_sample;
     logic        setup_accepted;
     logic [25:0] setup_block;
     logic        setup_guard;
@@ -211,22 +234,47 @@ module tracking (
     logic        stop_guard;
     logic        stop_hit;
     logic        lead_apply;
-
     logic        setup_block_reached;
+    logic        setup_match;
+    logic        stop_match;
+    logic        setup_soon;
+    logic        stop_soon;
+    logic        setup_now;
+    logic        stop_now;
 
-    assign setup_ahead = setup_sample - next_sample;
-    assign setup_block_reached = ($signed(lead_block - setup_block) >= 26'sd0);
-    assign lead_apply = lead_valid && (slot_cycle == 4'd6);
-    assign setup_hit = lead_apply && setup_accepted && (setup_ch == lead_ch) && setup_block_reached;
-    assign stop_hit = lead_apply && stop_armed && (stop_ch == lead_ch) && !setup_hit;
-
+    // S + ~last equals S - (last + 1), the distance from the next sample, without an incrementer.
     always_ff @(posedge clk) begin
         if (rst) begin
-            next_sample <= 32'd0;
+            last_sample <= 32'hFFFF_FFFF;
         end else if (sample_valid) begin
-            next_sample <= sample_count + 32'd1;
+            last_sample <= sample_count;
         end
     end
+
+    assign setup_ahead = setup_sample + ~last_sample;
+    assign setup_block_reached = ($signed(lead_block - setup_block) >= 26'sd0);
+
+    // Set-up and stop are decided from the state of cycle 4 and applied in cycle 6. Nothing they
+    // depend on changes in between, because a set-up accepted in a round is never due in it.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            setup_match <= 1'b0;
+            stop_match <= 1'b0;
+            setup_now <= 1'b0;
+            stop_now <= 1'b0;
+        end else begin
+            setup_match <= lead_valid && setup_accepted && (setup_ch == lead_ch) && setup_block_reached;
+            stop_match <= lead_valid && stop_armed && (stop_ch == lead_ch);
+            setup_now <= setup_soon;
+            stop_now <= stop_soon;
+        end
+    end
+
+    assign setup_soon = at_cycle[5] && setup_match;
+    assign stop_soon = at_cycle[5] && stop_match;
+    assign lead_apply = lead_valid && at_cycle[6];
+    assign setup_hit = setup_now;
+    assign stop_hit = stop_now && !setup_now;
 
     // A set-up is late once sample S has arrived, because its block may then be running.
     always_ff @(posedge clk) begin
@@ -245,8 +293,14 @@ module tracking (
                 setup_guard <= 1'b1;
             end else begin
                 setup_accepted <= 1'b1;
-                setup_block <= setup_sample[31:6];
             end
+        end
+    end
+
+    // The block is read only while a set-up is accepted, so it follows the request until then.
+    always_ff @(posedge clk) begin
+        if (!setup_accepted) begin
+            setup_block <= setup_sample[31:6];
         end
     end
 
@@ -289,9 +343,8 @@ module tracking (
     track_config u_config (
         .clk               (clk),
         .rst               (rst),
-        .setup_apply       (setup_hit),
-        .stop_apply        (stop_hit),
-        .update_ch         (lead_ch),
+        .setup_soon        (setup_soon),
+        .stop_soon         (stop_soon),
         .setup_system      (setup_system),
         .setup_e1_slot     (setup_e1_slot),
         .setup_weil_w      (setup_weil_w),
@@ -377,7 +430,7 @@ module tracking (
     track_code_window u_code_window (
         .clk             (clk),
         .rst             (rst),
-        .slot_cycle      (slot_cycle),
+        .slot_cycle      (cycle),
         .lead_fetch      (lead_valid && lead_active),
         .lead_chip       (lead_chip),
         .lead_half       (lead_fraction[31]),
@@ -443,25 +496,25 @@ module tracking (
     assign fetch_length = (fetch_system == 2'd0) ? E1_LENGTH : WEIL_LENGTH;
 
     always_ff @(posedge clk) begin
-        if (slot_cycle == 4'd0) begin
+        if (at_cycle[0]) begin
             fetch_code_rate_1 <= 32'h0400_0000 + {{14{fetch_code_rate[17]}}, fetch_code_rate};
         end
-        if (slot_cycle == 4'd1) begin
+        if (at_cycle[1]) begin
             fetch_code_rate_3 <= fetch_code_rate_1 + {fetch_code_rate_1[30:0], 1'b0};
         end
-        if (slot_cycle == 4'd3) begin
+        if (at_cycle[3]) begin
             fetch_phase <= fetch_setup ? 32'd0 : fetch_w0[31:0];
             fetch_cycles <= fetch_setup ? 8'd0 : fetch_w0[63:56];
             fetch_carrier_rate <= fetch_setup ? fetch_setup_carrier_rate : fetch_w0[55:32];
         end
-        if (slot_cycle == 4'd4) begin
+        if (at_cycle[4]) begin
             fetch_rate_3 <= fetch_rate_1 + {fetch_rate_1[30:0], 1'b0};
         end
-        if (slot_cycle == 4'd5) begin
+        if (at_cycle[5]) begin
             fetch_counter <= fetch_setup ? 12'd0 : fetch_w4[63:52];
             fetch_high_correlators <= fetch_setup ? 52'd0 : fetch_w4[51:0];
         end
-        if (slot_cycle == 4'd6) begin
+        if (at_cycle[6]) begin
             fetch_epoch_next <= ((fetch_dump_chips != 12'd0) && ({1'b0, fetch_counter} + 13'd1 == {1'b0, fetch_dump_chips}))
                              || (fetch_chip == fetch_length - 14'd1);
             fetch_epoch_after <= ((fetch_dump_chips != 12'd0) && ({1'b0, fetch_counter} + 13'd2 == {1'b0, fetch_dump_chips}))
@@ -531,7 +584,7 @@ module tracking (
         .clk               (clk),
         .rst               (rst),
         .scan_en           (scan_en),
-        .slot_cycle        (slot_cycle),
+        .slot_cycle        (cycle),
         .load_enable       (fetch_valid),
         .start_phase       (fetch_phase),
         .start_fraction    (fetch_fraction),
@@ -595,7 +648,7 @@ module tracking (
 
     // The carrier phase moves less than a quarter cycle per block, so one compare gives the wrap.
     always_ff @(posedge clk) begin
-        if (slot_cycle == 4'd0) begin
+        if (at_cycle[0]) begin
             wb_chip_sum <= {1'b0, wb_chip} + {13'd0, end_step};
             if (wb_carrier_rate[23]) begin
                 wb_end_cycles <= wb_cycles - {7'd0, (end_phase > wb_phase)};
@@ -608,7 +661,7 @@ module tracking (
                 wb_end_counter <= wb_counter + {10'd0, end_step};
             end
         end
-        if (slot_cycle == 4'd1) begin
+        if (at_cycle[1]) begin
             wb_end_chip <= (wb_chip_sum >= {1'b0, wb_length}) ? 14'(wb_chip_sum - {1'b0, wb_length}) : wb_chip_sum[13:0];
         end
     end
@@ -618,7 +671,7 @@ module tracking (
         if (rst) begin
             dump_valid <= 1'b0;
         end else begin
-            dump_valid <= (slot_cycle == 4'd4) && wb_valid && wb_active && wb_epoch;
+            dump_valid <= at_cycle[4] && wb_valid && wb_active && wb_epoch;
         end
     end
 
@@ -637,7 +690,7 @@ module tracking (
     logic [17:0] rate_pending_code;
     logic        rate_write;
 
-    assign rate_write = rate_pending && (slot_cycle == 4'd3) && rate_active
+    assign rate_write = rate_pending && at_cycle[3] && rate_active
                      && (rate_channel_generation == rate_pending_generation);
 
     always_ff @(posedge clk) begin
@@ -645,7 +698,7 @@ module tracking (
             rate_pending <= 1'b0;
         end else if (rate_valid) begin
             rate_pending <= 1'b1;
-        end else if (slot_cycle == 4'd3) begin
+        end else if (at_cycle[3]) begin
             rate_pending <= 1'b0;
         end
         if (rate_valid) begin
@@ -700,113 +753,91 @@ module tracking (
     logic wb_store;
 
     assign wb_store = wb_valid && wb_active;
-    assign status_start = (slot_cycle == 4'd4) && status_valid && !status_issue && !status_done;
+    assign status_start = at_cycle[4] && status_valid && !status_issue && !status_done;
 
     always_ff @(posedge clk) begin
         file_a_read <= 1'b0;
         file_b_read <= 1'b0;
-        case (slot_cycle)
-            4'd0: begin
-                file_a_read <= fetch_valid;
-                file_a_read_address <= {1'b0, fetch_ch};
-                file_b_read <= proc_valid;
-                file_b_read_address <= {1'b1, proc_ch};
-            end
-            4'd1: begin
-                file_a_read <= proc_valid;
-                file_a_read_address <= {1'b1, proc_ch};
-            end
-            4'd2: begin
-                file_a_read <= fetch_valid && !fetch_ch[5];
-                file_a_read_address <= {fetch_ch[4], 2'b11, fetch_ch[3:0]};
-                file_b_read <= fetch_valid && fetch_ch[5];
-                file_b_read_address <= {1'b0, 2'b11, fetch_ch[3:0]};
-            end
-            4'd4: begin
-                file_a_read <= status_start;
-                file_a_read_address <= {1'b0, status_ch};
-                file_b_read <= status_start;
-                file_b_read_address <= {1'b0, status_ch};
-            end
-            4'd5: begin
-                file_b_read <= lead_valid;
-                file_b_read_address <= {1'b0, lead_ch};
-            end
-            default: begin
-            end
-        endcase
+        if (at_cycle[0]) begin
+            file_a_read <= fetch_valid;
+            file_a_read_address <= {1'b0, fetch_ch};
+            file_b_read <= proc_valid;
+            file_b_read_address <= {1'b1, proc_ch};
+        end else if (at_cycle[1]) begin
+            file_a_read <= proc_valid;
+            file_a_read_address <= {1'b1, proc_ch};
+        end else if (at_cycle[2]) begin
+            file_a_read <= fetch_valid && !fetch_ch[5];
+            file_a_read_address <= {fetch_ch[4], 2'b11, fetch_ch[3:0]};
+            file_b_read <= fetch_valid && fetch_ch[5];
+            file_b_read_address <= {1'b0, 2'b11, fetch_ch[3:0]};
+        end else if (at_cycle[4]) begin
+            file_a_read <= status_start;
+            file_a_read_address <= {1'b0, status_ch};
+            file_b_read <= status_start;
+            file_b_read_address <= {1'b0, status_ch};
+        end else if (at_cycle[5]) begin
+            file_b_read <= lead_valid;
+            file_b_read_address <= {1'b0, lead_ch};
+        end
     end
 
     // Read data, registered before use
     always_ff @(posedge clk) begin
-        case (slot_cycle)
-            4'd2: begin
-                fetch_w0 <= file_a_read_data;
-                proc_w3 <= proc_setup ? 64'd0 : file_b_read_data;
-            end
-            4'd3: begin
-                proc_w2 <= proc_setup ? 64'd0 : file_a_read_data;
-            end
-            4'd4: begin
-                fetch_w4_a <= file_a_read_data;
-                fetch_w4_b <= file_b_read_data;
-            end
-            4'd7: begin
-                lead_w1 <= file_b_read_data;
-            end
-            default: begin
-            end
-        endcase
+        if (at_cycle[2]) begin
+            fetch_w0 <= file_a_read_data;
+            proc_w3 <= proc_setup ? 64'd0 : file_b_read_data;
+        end else if (at_cycle[3]) begin
+            proc_w2 <= proc_setup ? 64'd0 : file_a_read_data;
+        end else if (at_cycle[4]) begin
+            fetch_w4_a <= file_a_read_data;
+            fetch_w4_b <= file_b_read_data;
+        end else if (at_cycle[7]) begin
+            lead_w1 <= file_b_read_data;
+        end
     end
 
     // Write requests. Outside a set-up the write-back leaves the rate fields to the loop filter.
     always_ff @(posedge clk) begin
         file_a_write <= 1'b0;
         file_b_write <= 1'b0;
-        case (slot_cycle)
-            4'd3: begin
-                file_a_write <= rate_write;
-                file_a_write_address <= {1'b0, rate_pending_ch};
-                file_a_write_data <= {8'd0, rate_pending_carrier, 32'd0};
-                file_a_write_mask <= {8'h00, 24'hFF_FFFF, 32'h0000_0000};
-                file_b_write <= rate_write;
-                file_b_write_address <= {1'b0, rate_pending_ch};
-                file_b_write_data <= {rate_pending_code, 46'd0};
-                file_b_write_mask <= {18'h3_FFFF, 46'd0};
-            end
-            4'd5: begin
-                file_a_write <= wb_store;
-                file_a_write_address <= {1'b0, wb_ch};
-                file_a_write_data <= {wb_end_cycles, wb_carrier_rate, end_phase};
-                file_a_write_mask <= {8'hFF, {24{wb_setup}}, 32'hFFFF_FFFF};
-                file_b_write <= wb_store;
-                file_b_write_address <= {1'b0, wb_ch};
-                file_b_write_data <= {wb_code_rate, wb_end_chip, end_fraction};
-                file_b_write_mask <= {{18{wb_setup}}, 46'h3FFF_FFFF_FFFF};
-            end
-            4'd6: begin
-                file_a_write <= wb_store;
-                file_a_write_address <= {1'b1, wb_ch};
-                file_a_write_data <= final_correlators[63:0];
-                file_a_write_mask <= {64{1'b1}};
-                file_b_write <= wb_store;
-                file_b_write_address <= {1'b1, wb_ch};
-                file_b_write_data <= final_correlators[127:64];
-                file_b_write_mask <= {64{1'b1}};
-            end
-            4'd7: begin
-                file_a_write <= wb_store && !wb_ch[5];
-                file_a_write_address <= {wb_ch[4], 2'b11, wb_ch[3:0]};
-                file_a_write_data <= {wb_end_counter, final_correlators[179:128]};
-                file_a_write_mask <= {64{1'b1}};
-                file_b_write <= wb_store && wb_ch[5];
-                file_b_write_address <= {1'b0, 2'b11, wb_ch[3:0]};
-                file_b_write_data <= {wb_end_counter, final_correlators[179:128]};
-                file_b_write_mask <= {64{1'b1}};
-            end
-            default: begin
-            end
-        endcase
+        if (at_cycle[3]) begin
+            file_a_write <= rate_write;
+            file_a_write_address <= {1'b0, rate_pending_ch};
+            file_a_write_data <= {8'd0, rate_pending_carrier, 32'd0};
+            file_a_write_mask <= {8'h00, 24'hFF_FFFF, 32'h0000_0000};
+            file_b_write <= rate_write;
+            file_b_write_address <= {1'b0, rate_pending_ch};
+            file_b_write_data <= {rate_pending_code, 46'd0};
+            file_b_write_mask <= {18'h3_FFFF, 46'd0};
+        end else if (at_cycle[5]) begin
+            file_a_write <= wb_store;
+            file_a_write_address <= {1'b0, wb_ch};
+            file_a_write_data <= {wb_end_cycles, wb_carrier_rate, end_phase};
+            file_a_write_mask <= {8'hFF, {24{wb_setup}}, 32'hFFFF_FFFF};
+            file_b_write <= wb_store;
+            file_b_write_address <= {1'b0, wb_ch};
+            file_b_write_data <= {wb_code_rate, wb_end_chip, end_fraction};
+            file_b_write_mask <= {{18{wb_setup}}, 46'h3FFF_FFFF_FFFF};
+        end else if (at_cycle[6]) begin
+            file_a_write <= wb_store;
+            file_a_write_address <= {1'b1, wb_ch};
+            file_a_write_data <= final_correlators[63:0];
+            file_a_write_mask <= {64{1'b1}};
+            file_b_write <= wb_store;
+            file_b_write_address <= {1'b1, wb_ch};
+            file_b_write_data <= final_correlators[127:64];
+            file_b_write_mask <= {64{1'b1}};
+        end else if (at_cycle[7]) begin
+            file_a_write <= wb_store && !wb_ch[5];
+            file_a_write_address <= {wb_ch[4], 2'b11, wb_ch[3:0]};
+            file_a_write_data <= {wb_end_counter, final_correlators[179:128]};
+            file_a_write_mask <= {64{1'b1}};
+            file_b_write <= wb_store && wb_ch[5];
+            file_b_write_address <= {1'b0, 2'b11, wb_ch[3:0]};
+            file_b_write_data <= {wb_end_counter, final_correlators[179:128]};
+            file_b_write_mask <= {64{1'b1}};
+        end
     end
 
     // CHANNEL STATUS
@@ -816,11 +847,11 @@ module tracking (
             status_issue <= 1'b0;
         end else if (status_start) begin
             status_issue <= 1'b1;
-        end else if (slot_cycle == 4'd6 && status_issue) begin
+        end else if (at_cycle[6] && status_issue) begin
             status_issue <= 1'b0;
             status_done <= 1'b1;
         end
-        if (slot_cycle == 4'd6) begin
+        if (at_cycle[6]) begin
             status_carrier_rate <= file_a_read_data[55:32];
             status_code_rate <= file_b_read_data[63:46];
             status_chip <= file_b_read_data[45:32];
@@ -839,7 +870,7 @@ module tracking (
         if (rst) begin
             measure_mask <= 48'd0;
         end else begin
-            if (slot_cycle == 4'd10 && proc_valid && proc_measure) begin
+            if (at_cycle[10] && proc_valid && proc_measure) begin
                 mwr_req <= proc_active;
                 if (proc_ch == 6'd0) begin
                     measure_mask <= {47'd0, proc_active};
@@ -851,7 +882,7 @@ module tracking (
                 meas_block_done <= 1'b1;
             end
         end
-        if (slot_cycle == 4'd10) begin
+        if (at_cycle[10]) begin
             mwr_addr <= {2'd3, 8'd208 + {2'd0, proc_ch}};
             mwr_wdata <= {6'd0, proc_generation, proc_block, 6'd0, proc_cycles, proc_phase, proc_fraction, proc_chip};
         end
