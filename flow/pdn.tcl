@@ -2,18 +2,33 @@ source flow/common.tcl
 load_stage 5_pins
 
 # ROWS
-# Rows are cut around the macros with a small halo, and the rows left inside the hard channel
-# blockages, or reaching into them, are removed, so no tap or end cap stands where no cell may go.
+# Rows are cut around the macros with a small halo. A row that reaches into a hard channel blockage
+# is cut back to the blockage's edges, so no tap or end cap stands where no cell may go.
 cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
 set block [ord::get_db_block]
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    foreach blockage [$block getBlockages] {
-        set blocked [$blockage getBBox]
-        if {[$box xMin] >= [$blocked xMin] && [$box xMax] <= [$blocked xMax]
-            && [$box yMin] < [$blocked yMax] && [$box yMax] > [$blocked yMin]} {
-            odb::dbRow_destroy $row
-            break
+foreach blockage [$block getBlockages] {
+    set blocked [$blockage getBBox]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= [$blocked yMax] || [$box yMax] <= [$blocked yMin]
+            || [$box xMin] >= [$blocked xMax] || [$box xMax] <= [$blocked xMin]} {
+            continue
+        }
+        set site [$row getSite]
+        set pitch [$row getSpacing]
+        set name [$row getName]
+        set orient [$row getOrient]
+        set y [$box yMin]
+        set west [expr {([$blocked xMin] - [$box xMin]) / $pitch}]
+        set east_start [expr {[$box xMin] + (([$blocked xMax] - [$box xMin] + $pitch - 1) / $pitch) * $pitch}]
+        set east [expr {([$box xMax] - $east_start) / $pitch}]
+        set origin [$box xMin]
+        odb::dbRow_destroy $row
+        if {$west > 0} {
+            odb::dbRow_create $block ${name}_w $site $origin $y $orient HORIZONTAL $west $pitch
+        }
+        if {$east > 0} {
+            odb::dbRow_create $block ${name}_e $site $east_start $y $orient HORIZONTAL $east $pitch
         }
     }
 }
