@@ -4,7 +4,7 @@ Plan of gnss_baseband
 ``gnss_baseband`` is the BOC(1,1) acquisition and tracking baseband for the 1575.42 MHz band
 (Galileo E1, GPS L1C, BeiDou B1C). It takes 4-bit complex samples at 65.472 MHz, searches with
 partial correlations and a Doppler FFT, tracks 48 time-shared channels and talks to the chip
-fabric in packets. We build it as one flat block in ASAP7 with 13 SRAM macros and sign it off
+fabric in packets. We build it as one flat block in ASAP7 with 12 SRAM macros at ``ACQ_LANES`` = 4 and sign it off
 at 1.0 GHz at SS (0.63 V, 100 C). At about 50,000 cells one placement sees every path, so we
 keep no hierarchy.
 
@@ -826,13 +826,15 @@ Macro row and logic band
 - The 84 um macro height is about half the core height, so the nine tall macros stand in one
   row along the south edge. From west to east: ring macros 0 to 4, then code macros 0 to 3.
 - Every fakeram pin is on its west edge on M4, and the macros block M1 to M4. Macros go in
-  back-to-back pairs (FN, then N), so two pin edges face one shared channel. The pairs are
-  ring 0 and 1, ring 2 and 3, ring 4 and code 0, code 1 and 2, with code 3 alone (N) and its own
-  channel to the west. Each channel is kept free of cells by a hard placement blockage and
-  starts at 12 um for two 267-pin edges (6 um for the single one). Signals leave the channel on
-  M5 and cross the macros on M5 to M7. The row is about 150 + 54 = 204 um wide.
+  facing pairs, the first of each pair flipped (FN) so that both pin edges face one shared
+  channel, and the pairs stand back to back. The pairs are ring 0 and 1, ring 2 and 3, ring 4
+  and code 0, code 1 and 2. Code 3 is flipped and stands last, with its pins facing the logic
+  east of the row. Each channel is 17 um wide, enough for two 267-pin edges escaping on M3 and
+  M5, and is kept free of cells by a hard placement blockage. The row is 9 x 16.72 + 4 x 17 =
+  218.5 um wide.
 - Above the ring: sample input and front end at the west pins, then the PCO lanes, FFT and power
-  unit, with the two power macros against the north edge above the FFT.
+  unit, with the power macros (``ACQ_LANES`` / 4 of them) against the north edge above the FFT.
+  A pair faces one channel like the south row. A lone macro has its channel on its west side.
 - Above the code macros: the tracking engine with the two channel-state macros against the north
   edge, and the loop filter.
 - Control, report arbitration and the fabric bridge at the east edge. The time base at the
@@ -928,12 +930,47 @@ Scan plan
 Figures
 -------
 
-The following figures come from runs and are filled in when those runs exist. No estimate above
-stands in for them.
+The first synthesis (run R01 in ``runs/``) counted 226,254 cells at ``ACQ_LANES`` = 8, 4.5 times
+the planned 50,000, and the FFT alone took about 88,000. We therefore set ``ACQ_LANES`` to 4, the
+allowed value nearest the planned size. The block then has 12 macros (one power macro) and
+searches four code phases per pass.
 
-- cell counts per unit after synthesis,
-- the ``ACQ_LANES`` setting that the area allows,
-- the placed standard-cell area and the outline that follows from it.
+.. list-table:: Cells after synthesis at ACQ_LANES = 4 (run R02)
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Unit
+     - Cells
+     - Area (um2)
+   * - acquisition (front end, ring, code generator, lanes, FFT, power, detector)
+     - 82,499
+     - 17,639
+   * - tracking
+     - 49,416
+     - 6,854
+   * - loop filter
+     - 21,286
+     - 2,684
+   * - fabric bridge
+     - 6,630
+     - 835
+   * - command parser, report arbiter, measurement drain, time base, others
+     - 11,128
+     - 1,380
+   * - code memory (with its four macros)
+     - 2,123
+     - 5,711
+   * - total
+     - 173,082
+     - 35,103
+
+The synthesized netlist holds 26,741 flip-flops. The flow sizes the core from these cells, with
+flip-flops counted at their scan size (23,849 um2), and the 13,483 um2 of macros at 56%: the core
+is 316.2 x 210.9 um and the die 320.5 x 215.2 um. Note that 173,082 cells exceed the
+specification's ceiling of 150,000 for the synthesized netlist, so the size check fails until the
+units are made smaller. The largest contributors are the FFT's transpose store and twiddle
+products, the tracking engine's per-channel configuration and pipeline contexts, and the loop
+filter's two multipliers.
 
 Open points
 -----------
