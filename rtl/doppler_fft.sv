@@ -161,12 +161,12 @@ module doppler_fft #(
 
     // Read position restarts with the first sequence of every held pass and
     // otherwise runs freely, so the pipeline drains after the last pass.
+    logic [3:0] next_position;
+
+    assign next_position = (rst || (store_shift && store_round_end)) ? 4'd0 : position + 4'd1;
+
     always_ff @(posedge clk) begin
-        if (rst || (store_shift && store_round_end)) begin
-            position <= 4'd0;
-        end else begin
-            position <= position + 4'd1;
-        end
+        position <= next_position;
     end
 
     // PIPELINE CONTROL
@@ -180,10 +180,9 @@ module doppler_fft #(
     logic        [2:0]  index_twiddle4;
     logic        [3:0]  index_twiddle8;
     logic        [3:0]  index_out;
-    logic signed [13:0] cosine_span16;
-    logic signed [13:0] sine_span16;
-    logic signed [13:0] cosine_span8;
-    logic signed [13:0] sine_span8;
+    logic signed [13:0] cosine_lookup16;
+    logic signed [13:0] sine_lookup16;
+    logic        [2:0]  rotation_span8;
     logic        [1:0]  quarter_span4;
 
     assign half_span8     = 4'(position - 4'd3) >= 4'd8;
@@ -193,15 +192,13 @@ module doppler_fft #(
     assign index_twiddle4 = position[2:0] - 3'd3;
     assign index_twiddle8 = position - 4'd11;
     assign index_out      = position - 4'd9;
+    assign rotation_span8 = index_twiddle8[3] ? index_twiddle8[2:0] : 3'd0;
     assign quarter_span4  = index_twiddle4[2] ? index_twiddle4[1:0] : 2'd0;
 
+    // The span-16 twiddle is looked up a cycle ahead and copied in every
+    // multiplier, because a table output register would be merged with its twins.
     always_ff @(posedge clk) begin
-        {cosine_span16, sine_span16} <= twiddle(position);
-        if (index_twiddle8[3]) begin
-            {cosine_span8, sine_span8} <= twiddle({index_twiddle8[2:0], 1'b0});
-        end else begin
-            {cosine_span8, sine_span8} <= twiddle(4'd0);
-        end
+        {cosine_lookup16, sine_lookup16} <= twiddle(next_position);
     end
 
     // GROUPS
@@ -223,6 +220,18 @@ module doppler_fft #(
         logic signed [14:0] even_im;
         logic signed [14:0] odd_re;
         logic signed [14:0] odd_im;
+        logic        [2:0]  even_rotation_span8;
+        logic        [2:0]  odd_rotation_span8;
+
+        // Twiddle copies
+        // Every half has its own span-8 twiddle register to avoid one register
+        // driving all the multipliers. The keep attribute stops synthesis from
+        // merging the copies again.
+        (* keep *)
+        always_ff @(posedge clk) begin
+            even_rotation_span8 <= rotation_span8;
+            odd_rotation_span8  <= rotation_span8;
+        end
 
         // Store halves
         // A partial correlation is a sum of 128 odd terms, so it is always even. The store
@@ -277,42 +286,40 @@ module doppler_fft #(
             .clk    (clk),
             .in_re  (read_re),
             .in_im  (read_im),
-            .cosine (cosine_span16),
-            .sine   (sine_span16),
+            .cosine (cosine_lookup16),
+            .sine   (sine_lookup16),
             .out_re (lower_re),
             .out_im (lower_im)
         );
 
         fft_half_transform u_even (
-            .clk           (clk),
-            .half_span8    (half_span8),
-            .cosine_span8  (cosine_span8),
-            .sine_span8    (sine_span8),
-            .half_span4    (half_span4),
-            .quarter_span4 (quarter_span4),
-            .half_span2    (index_span2[1]),
-            .rotate_span2  (index_span2[1:0] == 2'd3),
-            .half_span1    (half_span1),
-            .in_re         (upper_re),
-            .in_im         (upper_im),
-            .out_re        (even_re),
-            .out_im        (even_im)
+            .clk            (clk),
+            .half_span8     (half_span8),
+            .rotation_span8 (even_rotation_span8),
+            .half_span4     (half_span4),
+            .quarter_span4  (quarter_span4),
+            .half_span2     (index_span2[1]),
+            .rotate_span2   (index_span2[1:0] == 2'd3),
+            .half_span1     (half_span1),
+            .in_re          (upper_re),
+            .in_im          (upper_im),
+            .out_re         (even_re),
+            .out_im         (even_im)
         );
 
         fft_half_transform u_odd (
-            .clk           (clk),
-            .half_span8    (half_span8),
-            .cosine_span8  (cosine_span8),
-            .sine_span8    (sine_span8),
-            .half_span4    (half_span4),
-            .quarter_span4 (quarter_span4),
-            .half_span2    (index_span2[1]),
-            .rotate_span2  (index_span2[1:0] == 2'd3),
-            .half_span1    (half_span1),
-            .in_re         (lower_re),
-            .in_im         (lower_im),
-            .out_re        (odd_re),
-            .out_im        (odd_im)
+            .clk            (clk),
+            .half_span8     (half_span8),
+            .rotation_span8 (odd_rotation_span8),
+            .half_span4     (half_span4),
+            .quarter_span4  (quarter_span4),
+            .half_span2     (index_span2[1]),
+            .rotate_span2   (index_span2[1:0] == 2'd3),
+            .half_span1     (half_span1),
+            .in_re          (lower_re),
+            .in_im          (lower_im),
+            .out_re         (odd_re),
+            .out_im         (odd_im)
         );
 
         assign out_re[30*g +: 15]      = even_re;

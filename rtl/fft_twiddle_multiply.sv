@@ -6,7 +6,7 @@ module fft_twiddle_multiply #(
     input  logic                        clk,
     input  logic signed [WIDTH_IN-1:0]  in_re,
     input  logic signed [WIDTH_IN-1:0]  in_im,
-    input  logic signed [13:0]          cosine,
+    input  logic signed [13:0]          cosine,     // one cycle ahead of in_re and in_im
     input  logic signed [13:0]          sine,
     output logic signed [WIDTH_OUT-1:0] out_re,
     output logic signed [WIDTH_OUT-1:0] out_im
@@ -16,18 +16,43 @@ module fft_twiddle_multiply #(
     localparam int LOW  = WIDTH_IN + 8;
     localparam int SUM  = WIDTH_IN + 16;
 
+    // Twiddle copies
+    // The real and imaginary products each register their own copy of the
+    // twiddle to halve its fanout. The keep attribute stops synthesis from
+    // merging the copies.
+    logic signed [13:0] real_cosine;
+    logic signed [13:0] real_sine;
+    logic signed [13:0] imaginary_cosine;
+    logic signed [13:0] imaginary_sine;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        real_cosine      <= cosine;
+        real_sine        <= sine;
+        imaginary_cosine <= cosine;
+        imaginary_sine   <= sine;
+    end
+
     // Twiddle halves
     // The twiddle is split at bit 7 so that each product in the first stage
     // has only four Booth rows.
-    logic signed [6:0] cosine_high;
-    logic signed [6:0] sine_high;
-    logic signed [7:0] cosine_low;
-    logic signed [7:0] sine_low;
+    logic signed [6:0] real_cosine_high;
+    logic signed [6:0] real_sine_high;
+    logic signed [6:0] imaginary_cosine_high;
+    logic signed [6:0] imaginary_sine_high;
+    logic signed [7:0] real_cosine_low;
+    logic signed [7:0] real_sine_low;
+    logic signed [7:0] imaginary_cosine_low;
+    logic signed [7:0] imaginary_sine_low;
 
-    assign cosine_high = cosine[13:7];
-    assign sine_high   = sine[13:7];
-    assign cosine_low  = {1'b0, cosine[6:0]};
-    assign sine_low    = {1'b0, sine[6:0]};
+    assign real_cosine_high      = real_cosine[13:7];
+    assign real_sine_high        = real_sine[13:7];
+    assign imaginary_cosine_high = imaginary_cosine[13:7];
+    assign imaginary_sine_high   = imaginary_sine[13:7];
+    assign real_cosine_low       = {1'b0, real_cosine[6:0]};
+    assign real_sine_low         = {1'b0, real_sine[6:0]};
+    assign imaginary_cosine_low  = {1'b0, imaginary_cosine[6:0]};
+    assign imaginary_sine_low    = {1'b0, imaginary_sine[6:0]};
 
     // PARTIAL PRODUCTS
     logic signed [HIGH-1:0] re_cosine_high;
@@ -40,14 +65,14 @@ module fft_twiddle_multiply #(
     logic signed [LOW-1:0]  im_cosine_low;
 
     always_ff @(posedge clk) begin
-        re_cosine_high <= in_re * cosine_high;
-        im_sine_high   <= in_im * sine_high;
-        re_sine_high   <= in_re * sine_high;
-        im_cosine_high <= in_im * cosine_high;
-        re_cosine_low  <= in_re * cosine_low;
-        im_sine_low    <= in_im * sine_low;
-        re_sine_low    <= in_re * sine_low;
-        im_cosine_low  <= in_im * cosine_low;
+        re_cosine_high <= in_re * real_cosine_high;
+        im_sine_high   <= in_im * real_sine_high;
+        re_sine_high   <= in_re * imaginary_sine_high;
+        im_cosine_high <= in_im * imaginary_cosine_high;
+        re_cosine_low  <= in_re * real_cosine_low;
+        im_sine_low    <= in_im * real_sine_low;
+        re_sine_low    <= in_re * imaginary_sine_low;
+        im_cosine_low  <= in_im * imaginary_cosine_low;
     end
 
     // SUM AND ROUND
