@@ -343,8 +343,11 @@ module acq_code_generator #(
     logic [6:0]  fifo_count;
     logic [6:0]  fifo_count_next;
     logic [FIFO_CHIPS-1:0] fifo;
-    logic [4:0]  pop_chips;
+    logic [4:0]  take_mask;
+    logic [4:0]  pass_left_is;           // bit i: pass_left == 2**i
 
+    // Every size limit holds for all smaller sizes too, so size_allowed is a thermometer code
+    // and the largest size is found without a priority chain.
     always_comb begin
         for (int i = 0; i < 5; i++) begin
             size_allowed[i] = (pass_left >= 12'(1 << i)) && (fifo_free >= 7'(1 << i));
@@ -354,21 +357,15 @@ module acq_code_generator #(
                 size_allowed[i] = size_allowed[i] && available[0][i] && (available[1][i] || !weil);
             end
         end
-        take_size = '0;
-        for (int i = 0; i < 5; i++) begin
-            if (size_allowed[i]) begin
-                take_size = 5'(1 << i);
-            end
-        end
-        take = pass_active && (stream_busy == 2'b00) && (take_size != 5'd0);
+        take_size = size_allowed & ~{1'b0, size_allowed[4:1]};
+        take = pass_active && (stream_busy == 2'b00) && size_allowed[0];
         take_from_streams = take && (insertion_left == 3'd0);
-        chunk_chips = '0;
+        take_mask = take ? take_size : 5'd0;
+        chunk_chips = take_size;
         for (int i = 0; i < 5; i++) begin
-            if (take_size[i]) begin
-                chunk_chips = 5'(1 << i);
-            end
+            pass_left_is[i] = pass_left == 12'(1 << i);
         end
-        take_pass_end = take && (pass_left == 12'(chunk_chips));
+        take_pass_end = (take_mask & pass_left_is) != 5'd0;
         if (insertion_left != 3'd0) begin
             chunk_bits = 16'(INSERTED_CHIPS >> insertion_position);
         end else begin
@@ -417,8 +414,34 @@ module acq_code_generator #(
     end
 
     // CHIP FIFO
-    assign pop_chips = window_pop ? (window_pass_end ? 5'(WINDOW) : 5'd8) : 5'd0;
-    assign fifo_count_next = fifo_count - 7'(pop_chips) + (chunk_valid ? 7'(chunk_count) : 7'd0);
+    // fifo_free counts the chips in flight as used. The pop arrives late, so every count is
+    // worked out for the three pop sizes from registers and the pop only selects. The chunk
+    // lands below bit 96 because fifo_free never lets the FIFO overfill.
+    localparam logic [6:0] POP_CHIPS [3] = '{7'd0, 7'd8, 7'(WINDOW)};
+
+    logic [6:0]  count_merged;
+    logic [6:0]  count_options [3];
+    logic [6:0]  free_options [3];
+    logic [FIFO_CHIPS-1:0] fifo_merged;
+    logic [FIFO_CHIPS-1:0] fifo_options [3];
+    logic [1:0]  pop_select;
+
+    assign count_merged = fifo_count + (chunk_valid ? 7'(chunk_count) : 7'd0);
+    assign fifo_merged = chunk_valid ? fifo | (FIFO_CHIPS'(chunk_data) << fifo_count) : fifo;
+
+    always_comb begin
+        for (int j = 0; j < 3; j++) begin
+            count_options[j] = count_merged - POP_CHIPS[j];
+            fifo_options[j] = fifo_merged >> POP_CHIPS[j];
+            free_options[j] = (fifo_free + POP_CHIPS[j]) & {7{!take}};
+            for (int i = 0; i < 5; i++) begin
+                free_options[j] = free_options[j] | ((fifo_free + POP_CHIPS[j] - 7'(1 << i)) & {7{take_mask[i]}});
+            end
+        end
+    end
+
+    assign pop_select = window_pop ? (window_pass_end ? 2'd2 : 2'd1) : 2'd0;
+    assign fifo_count_next = count_options[pop_select];
 
     always_ff @(posedge clk) begin
         if (rst || clear || stop) begin
@@ -427,12 +450,8 @@ module acq_code_generator #(
             fifo <= '0;
         end else begin
             fifo_count <= fifo_count_next;
-            fifo_free <= 7'(FIFO_CHIPS) - fifo_count_next - (take ? 7'(chunk_chips) : 7'd0);
-            if (chunk_valid) begin
-                fifo <= (fifo >> pop_chips) | (FIFO_CHIPS'(chunk_data) << (fifo_count - 7'(pop_chips)));
-            end else begin
-                fifo <= fifo >> pop_chips;
-            end
+            fifo_free <= free_options[pop_select];
+            fifo <= fifo_options[pop_select];
         end
     end
 

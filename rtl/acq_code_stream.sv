@@ -208,6 +208,7 @@ module acq_code_stream #(
     logic         spill;
     logic         drop_pending;
     logic [7:0]   spill_chips;
+    logic [4:0]   head_fits;             // bit i: the head segment ends within 2**i chips
 
     always_comb begin
         take_chips = '0;
@@ -215,12 +216,13 @@ module acq_code_stream #(
             if (take_size[i]) begin
                 take_chips = 8'(1 << i);
             end
+            head_fits[i] = entry_remaining[0] <= 8'(1 << i);
         end
     end
 
     assign spill = take && (take_chips > entry_remaining[0]);
     assign spill_chips = take_chips - entry_remaining[0];
-    assign pop = drop_pending || (take && (take_pass_end || (take_chips >= entry_remaining[0])));
+    assign pop = drop_pending || (take && (take_pass_end || ((take_size & head_fits) != 5'd0)));
     assign busy = drop_pending;
     assign head_insertion = entry_inserts[0];
     assign chips = 16'({entry_data[1], entry_data[0]} >> entry_offset[0]);

@@ -113,6 +113,9 @@ module detector #(
     logic [13:0] best_base;
     logic [13:0] best_set;
     logic [31:0] over_total;
+    logic [7:0]  over_low;
+    logic [23:0] over_high;
+    logic        over_carry;
     logic [26:0] noise_sum;
 
     // Lane sets arrive in order, so a later lane set wins only on strictly higher power.
@@ -123,7 +126,6 @@ module detector #(
             best_cell <= '0;
             best_base <= '0;
             best_set <= '0;
-            over_total <= '0;
             noise_sum <= '0;
         end else if (tree_valid[LEVELS]) begin
             if (!best_valid || wins(tree_power[LEVELS][0], tree_cell[LEVELS][0], best_power, best_cell) &&
@@ -134,12 +136,30 @@ module detector #(
                 best_base <= tree_base[LEVELS];
                 best_set <= tree_set[LEVELS];
             end
-            over_total <= over_total + 32'(tree_count[LEVELS]);
             if (tree_final[LEVELS]) begin
                 noise_sum <= noise_sum + 27'(tree_sum[LEVELS][0]);
             end
         end
     end
+
+    // OVER-THRESHOLD COUNT
+    // The carry out of the low byte is added one cycle late. The total is read long after the
+    // last cells, so the carry has always settled by then.
+    always_ff @(posedge clk) begin
+        if (rst || begin_search) begin
+            over_low <= '0;
+            over_high <= '0;
+            over_carry <= 1'b0;
+        end else begin
+            over_high <= over_high + 24'(over_carry);
+            over_carry <= 1'b0;
+            if (tree_valid[LEVELS]) begin
+                {over_carry, over_low} <= 9'(over_low) + 9'(tree_count[LEVELS]);
+            end
+        end
+    end
+
+    assign over_total = {over_high, over_low};
 
     // RESULT
     // The mean over 128*ACQ_LANES cells is (sum >> 9) / (ACQ_LANES/4), so a short restoring

@@ -31,7 +31,10 @@ module ring_buffer (
     logic [MACROS-1:0] tag_complete;
     logic [MACROS-1:0] tag_mixed;
     logic [2:0]  current_macro;
-    logic [7:0]  last_word;
+    logic        current_valid;          // copies of the current macro's tag
+    logic [14:0] current_period;
+    logic [7:0]  current_generation;
+    logic [7:0]  expected_word;
     logic [2:0]  victim_macro;
     logic [2:0]  free_macro;
     logic [2:0]  snapshot_macro [4];
@@ -48,7 +51,7 @@ module ring_buffer (
 
     assign word_period = word_number[22:8];
     assign word_index = word_number[7:0];
-    assign same_period = tag_valid[current_macro] && (tag_period[current_macro] == word_period);
+    assign same_period = current_valid && (current_period == word_period);
     assign target_macro = same_period ? current_macro : (snapshot_held ? free_macro : victim_macro);
 
     always_ff @(posedge clk) begin
@@ -57,24 +60,27 @@ module ring_buffer (
             tag_complete <= '0;
             tag_mixed <= '0;
             current_macro <= '0;
-            last_word <= '0;
+            current_valid <= 1'b0;
+            expected_word <= 8'd1;
             write_pending <= 1'b0;
         end else begin
             write_pending <= word_valid;
             if (word_valid) begin
                 current_macro <= target_macro;
-                last_word <= word_index;
+                current_valid <= 1'b1;
+                current_period <= word_period;
+                expected_word <= word_index + 8'd1;
                 tag_period[target_macro] <= word_period;
                 tag_valid[target_macro] <= 1'b1;
                 if (same_period) begin
                     if (word_index == 8'd255) begin
-                        tag_complete[target_macro] <= 1'b1;
+                        tag_complete[current_macro] <= 1'b1;
                     end
-                    if (word_dirty || (word_generation != tag_generation[target_macro]) ||
-                        (word_index != last_word + 8'd1)) begin
-                        tag_mixed[target_macro] <= 1'b1;
+                    if (word_dirty || (word_generation != current_generation) || (word_index != expected_word)) begin
+                        tag_mixed[current_macro] <= 1'b1;
                     end
                 end else begin
+                    current_generation <= word_generation;
                     tag_generation[target_macro] <= word_generation;
                     tag_complete[target_macro] <= word_index == 8'd255;
                     tag_mixed[target_macro] <= word_dirty || (word_index != 8'd0);

@@ -80,6 +80,12 @@ module search_control #(
     logic        issue;
     logic        pass_start_allowed;
     logic [4:0]  flush_count;
+    logic        pass_open;          // pass_index != passes
+    logic        started;            // a word was read in this search
+    logic        word_zero;          // word_index == 0
+    logic        word_last;          // word_index == 255
+    logic        first_ready;
+    logic [7:0]  generation_plus;    // generation + 1
 
     assign search_ready = state == SEARCH_IDLE;
     assign search_active = state != SEARCH_IDLE;
@@ -92,13 +98,16 @@ module search_control #(
             fe_rate <= '0;
             front_threshold <= '0;
             generation <= '0;
+            generation_plus <= 8'd1;
         end else begin
             if (search_start && search_ready && (search_rate != fe_rate)) begin
                 fe_rate <= search_rate;
-                generation <= generation + 8'd1;
+                generation <= generation_plus;
+                generation_plus <= generation_plus + 8'd1;
             end else if (fe_threshold != front_threshold) begin
                 front_threshold <= fe_threshold;
-                generation <= generation + 8'd1;
+                generation <= generation_plus;
+                generation_plus <= generation_plus + 8'd1;
             end
         end
     end
@@ -108,9 +117,16 @@ module search_control #(
     // the Doppler transform always sees whole passes.
     // The first pass of a search waits for an idle transform and a filled code window. Later
     // passes follow directly, so their segments keep the 16-cycle spacing across the boundary.
-    assign pass_start_allowed = (pass_index != 16'd0) || (word_index != 8'd0) || (fft_idle && code_primed);
-    assign issue = (state == SEARCH_PASSES) && (pass_index != passes) && window_valid && pass_start_allowed ||
-                   (state == SEARCH_DRAIN) && (word_index != 8'd0);
+    // The idle and primed flags are registered here because the issue decision feeds the chip
+    // FIFO count in the same cycle. Both stay high from the moment they rise until the first
+    // read of a search, so the extra cycle can only delay that read.
+    always_ff @(posedge clk) begin
+        first_ready <= fft_idle && code_primed;
+    end
+
+    assign pass_start_allowed = started || first_ready;
+    assign issue = (state == SEARCH_PASSES) && pass_open && window_valid && pass_start_allowed ||
+                   (state == SEARCH_DRAIN) && !word_zero;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -119,8 +135,6 @@ module search_control #(
             code_stop <= 1'b0;
             begin_search <= 1'b0;
             snapshot_release <= 1'b0;
-            pass_index <= '0;
-            word_index <= '0;
             counting <= 1'b0;
             pass_cycles <= '0;
             flush_count <= '0;
@@ -144,6 +158,10 @@ module search_control #(
                         code_configure <= 1'b1;
                         pass_index <= '0;
                         word_index <= '0;
+                        pass_open <= search_lane_sets_m1 != 14'h3fff;
+                        started <= 1'b0;
+                        word_zero <= 1'b1;
+                        word_last <= 1'b0;
                         counting <= 1'b0;
                         pass_cycles <= '0;
                         state <= SEARCH_CONFIGURE;
@@ -165,7 +183,7 @@ module search_control #(
                         counting <= 1'b1;
                         pass_cycles <= pass_cycles + 32'd1;
                     end
-                    if (pass_index == passes) begin
+                    if (!pass_open) begin
                         counting <= 1'b0;
                         pass_cycles <= pass_cycles;
                         snapshot_release <= 1'b1;
@@ -178,7 +196,7 @@ module search_control #(
                     end
                 end
                 SEARCH_DRAIN: begin
-                    if (word_index == 8'd0) begin
+                    if (word_zero) begin
                         flush_count <= '0;
                         snapshot_release <= 1'b1;
                         code_stop <= 1'b1;
@@ -199,13 +217,17 @@ module search_control #(
             endcase
             if (issue) begin
                 word_index <= word_index + 8'd1;
-                if (word_index == 8'd255) begin
+                started <= 1'b1;
+                word_zero <= word_last;
+                word_last <= word_index == 8'd254;
+                if (word_last) begin
                     pass_index <= pass_index + 16'd1;
+                    pass_open <= (pass_index + 16'd1) != passes;
                 end
             end
             if (search_abort && (state != SEARCH_IDLE) && (state != SEARCH_DRAIN) && (state != SEARCH_ABORT)) begin
                 flush_count <= '0;
-                if ((state == SEARCH_PASSES) && (word_index != 8'd0)) begin
+                if ((state == SEARCH_PASSES) && !word_zero) begin
                     state <= SEARCH_DRAIN;
                 end else begin
                     snapshot_release <= 1'b1;
@@ -217,7 +239,7 @@ module search_control #(
     end
 
     assign window_pop = issue && (state == SEARCH_PASSES);
-    assign window_pass_end = word_index == 8'd255;
+    assign window_pass_end = word_last;
     assign ring_read = issue;
     assign ring_period = pass_index[1:0];
     assign ring_word = word_index;
