@@ -83,8 +83,11 @@ south = sorted((inst for inst in macros if inst.getBBox().yMin() == core.yMin())
 north = sorted((inst for inst in macros if inst.getBBox().yMax() == core.yMax()), key=lambda inst: inst.getBBox().xMin())
 if len(south) != 9 or any(inst.getMaster().getName() != "fakeram_256x128" for inst in south):
     fail("the south edge holds %d macros, not the nine 256x128 SRAMs" % len(south))
-if len(north) != 4 or any(inst.getMaster().getName() != "fakeregfile_128x64" for inst in north):
-    fail("the north edge holds %d macros, not the four register files" % len(north))
+power = [inst for inst in north if "power" in inst.getName()]
+state = [inst for inst in north if "u_tracking" in inst.getName()]
+if any(inst.getMaster().getName() != "fakeregfile_128x64" for inst in north) or len(state) != 2 \
+        or len(power) not in (1, 2, 3) or len(power) + len(state) != len(north):
+    fail("the north edge holds %d power and %d state register files, not one to three and two" % (len(power), len(state)))
 if sorted(south + north, key=lambda inst: inst.getName()) != sorted(macros, key=lambda inst: inst.getName()):
     fail("some macros stand on neither the south nor the north edge")
 ring = [inst for inst in south if "ring" in inst.getName()]
@@ -113,9 +116,23 @@ def check_pairs(row, width):
                 fail("%s and %s should stand back to back, %.1f um apart" % (inst.getName(), row[index + 1].getName(), um(gap)))
 
 
+# A lone register file faces its own channel on its west side.
+def check_group(group, width):
+    paired = group[:len(group) - len(group) % 2]
+    check_pairs(paired, width)
+    if len(group) % 2:
+        inst = group[-1]
+        box = inst.getBBox()
+        if inst.getOrient() != "R0":
+            fail("%s stands alone and is %s, its pins must face west (R0)" % (inst.getName(), inst.getOrient()))
+        if not any(contains(blocked, box.xMin() - width, max(box.yMin(), core.yMin()), box.xMin(), min(box.yMax(), core.yMax()))
+                   for blocked in blockages):
+            fail("channel west of %s has no hard placement blockage" % inst.getName())
+
+
 check_pairs(south, channel)
-check_pairs(north[:2], file_channel)
-check_pairs(north[2:], file_channel)
+check_group(power, file_channel)
+check_group(state, file_channel)
 
 # KEEP-OUTS
 for inst in macros:
