@@ -23,6 +23,7 @@ module fabric_driver
 
     // REPORT STREAM
     packet_t     received [$];
+    event        packet_arrived;
     longint      words_received = 0;
     int          protocol_errors = 0;
     packet_t     current;
@@ -109,6 +110,7 @@ module fabric_driver
             end
             if (remaining == 0) begin
                 received.push_back(current);
+                -> packet_arrived;
             end
             if (take_limit > 0) begin
                 take_limit--;

@@ -39,10 +39,21 @@ function automatic void check_search(packet_t packet, int c0, int lane_sets, int
     end
 endfunction
 
-// Tracking overrun is expected while the ring is filled at the fast sample rate
-function automatic void drop_status(logic [7:0] code);
+// Tracking overrun is expected from a switch to the fast sample rate until the backlog has gone
+task automatic fast_samples();
+    @(negedge adc_clk);
+    adc_period = ADC_FAST_PERIOD;
+    overrun_expected = 1;
+    overrun_reports = 0;
+endtask
+
+function automatic void end_overrun();
+    if (overrun_expected && overrun_reports == 0) begin
+        fail("no tracking overrun while samples came at the fast rate");
+    end
+    overrun_expected = 0;
     for (int i = pending.size() - 1; i >= 0; i--) begin
-        if (header_type(pending[i].word[0]) == REP_STATUS && header_index(pending[i].word[0]) == code) begin
+        if (is_overrun(pending[i])) begin
             pending.delete(i);
         end
     end
@@ -80,7 +91,7 @@ task automatic fill_ring();
     adc_period = 15.273;
     wait_sample(pin_sample + 256);
     synchronise(12'hF0F);
-    drop_status(STATUS_TRACK_OVERRUN);
+    end_overrun();
 endtask
 
 // Block of the sample at which the prompt has made a number of chip transitions
@@ -125,6 +136,7 @@ task automatic run_workload();
         return;
     end
     start(ADC_FAST_PERIOD, ref_period);
+    overrun_expected = 1;
     write_case_registers();
     write_reg(REG_LOOP_GAINS_SHORT, GAINS_SHORT, 12'h004);
     write_reg(REG_LOOP_GAINS_LONG, GAINS_LONG, 12'h005);
@@ -244,8 +256,7 @@ task automatic search_new_rate();
     synchronise(12'hF13);
     wait_sample(pin_sample + 128);
     check_channel(47, 12'h009);
-    @(negedge adc_clk);
-    adc_period = ADC_FAST_PERIOD;
+    fast_samples();
 
     // Rate change inside the window that the case lists
     window_last = longint'(case_rate_searches[case_rate_searches.size() - 10]);
@@ -264,15 +275,8 @@ task automatic search_new_rate();
         fail($sformatf("rate change between samples %0d and %0d, outside the case", change_first, change_last));
     end
 
-    // Tracking overrun reports are dropped as they come, because the pending list would otherwise
-    // grow by thousands and slow every look-up.
-    for (int i = 0; i < 1000 && !found; i++) begin
-        #1000.0;
-        drop_status(STATUS_TRACK_OVERRUN);
-        found = take_report(REP_SEARCH_RESULT, 12'h410, packet);
-    end
+    wait_report(REP_SEARCH_RESULT, 12'h410, 1000000.0, packet, found);
     if (!found) begin
-        fail("no result of the search at the new centre rate");
         return;
     end
     check_search(packet, int'(words[3][31:18]), int'(words[3][13:0]) + 1, code_length(words[0][31:30]));
@@ -329,7 +333,7 @@ task automatic search_new_rate();
     adc_period = 15.273;
     wait_sample(start_sample + 256);
     synchronise(12'hF15);
-    drop_status(STATUS_TRACK_OVERRUN);
+    end_overrun();
     check_channel(0, 12'h412);
     for (int i = 0; i < FOLLOW_DUMPS && i < case_dump_blocks.size(); i++) begin
         wait_sample(64 * longint'(case_dump_blocks[i] + 1) + 320);
@@ -349,25 +353,14 @@ task automatic search_new_rate();
     write_reg(REG_TB_DIVIDER, EPOCH_DIVIDER, 12'h421);
     wait_epoch();
     while (measurements.size() == 0) begin
-        @(posedge fab_clk);
+        @(report_queued);
     end
     check_truth(measurements[0]);
     epoch_batch_of(monitor.epoch_count - 1, 1);
     synchronise(12'hF16);
-    drop_status(STATUS_TRACK_OVERRUN);
+    end_overrun();
     expect_quiet("search at a new centre rate");
 endtask
-
-function automatic bit take_report(logic [3:0] kind, logic [11:0] tag, output packet_t packet);
-    foreach (pending[i]) begin
-        if (header_type(pending[i].word[0]) == kind && header_tag(pending[i].word[0]) == tag) begin
-            packet = pending[i];
-            pending.delete(i);
-            return 1;
-        end
-    end
-    return 0;
-endfunction
 
 // Code phase of a MEASUREMENT within a quarter chip of the satellite's own
 function automatic void check_truth(packet_t packet);

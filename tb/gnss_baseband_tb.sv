@@ -385,6 +385,9 @@ module gnss_baseband_tb;
     packet_t pending [$];
     packet_t measurements [$];
     int      measurement_count = 0;
+    event    report_queued;
+    bit      overrun_expected = 0;     // tracking overrun reports are dropped as they arrive
+    int      overrun_reports = 0;
 
     function automatic int expected_length(logic [3:0] kind);
         case (kind)
@@ -428,10 +431,18 @@ module gnss_baseband_tb;
         end
     endfunction
 
+    function automatic bit is_overrun(packet_t packet);
+        return header_type(packet.word[0]) == REP_STATUS && header_index(packet.word[0]) == STATUS_TRACK_OVERRUN;
+    endfunction
+
+    // Report sorting
+    // While the ring fills at the fast sample rate the tracking engine sends a STATUS report for
+    // nearly every block. They are counted and dropped here, because a pending list of thousands
+    // would be scanned at every look-up.
     initial begin
         packet_t packet;
         forever begin
-            @(posedge fab_clk);
+            @(fabric.packet_arrived);
             while (fabric.received.size() != 0) begin
                 packet = fabric.received.pop_front();
                 if (expected_length(header_type(packet.word[0])) != packet.length) begin
@@ -443,31 +454,48 @@ module gnss_baseband_tb;
                     measurement_count++;
                     check_measurement(packet);
                     measurements.push_back(packet);
+                end else if (overrun_expected && is_overrun(packet)) begin
+                    overrun_reports++;
                 end else begin
                     pending.push_back(packet);
                 end
             end
+            -> report_queued;
         end
     end
+
+    // Waits for the next report or the time limit, whichever comes first
+    task automatic wait_queued(input realtime limit);
+        if ($realtime >= limit) begin
+            return;
+        end
+        fork
+            @(report_queued);
+            #(limit - $realtime);
+        join_any
+        disable fork;
+    endtask
+
+    function automatic bit take_report(logic [3:0] kind, logic [11:0] tag, output packet_t packet);
+        foreach (pending[i]) begin
+            if (header_type(pending[i].word[0]) == kind && header_tag(pending[i].word[0]) == tag) begin
+                packet = pending[i];
+                pending.delete(i);
+                return 1;
+            end
+        end
+        return 0;
+    endfunction
 
     // Take the first waiting report of a type and tag
     task automatic wait_report(input logic [3:0] kind, input logic [11:0] tag, input realtime timeout,
                                output packet_t packet, output bit found);
         realtime limit;
         limit = $realtime + timeout;
-        found = 0;
+        found = take_report(kind, tag, packet);
         while (!found && $realtime < limit) begin
-            foreach (pending[i]) begin
-                if (!found && header_type(pending[i].word[0]) == kind
-                    && header_tag(pending[i].word[0]) == tag) begin
-                    packet = pending[i];
-                    pending.delete(i);
-                    found = 1;
-                end
-            end
-            if (!found) begin
-                @(posedge fab_clk);
-            end
+            wait_queued(limit);
+            found = take_report(kind, tag, packet);
         end
         if (!found) begin
             fail($sformatf("no report of type %h with tag %h", kind, tag));
@@ -581,7 +609,7 @@ module gnss_baseband_tb;
         int      ch;
         limit = $realtime + timeout;
         while (measurements.size() < count && $realtime < limit) begin
-            @(posedge fab_clk);
+            wait_queued(limit);
         end
         block_sample = -1;
         if (measurements.size() < count) begin
