@@ -935,7 +935,7 @@ the planned 50,000, and the FFT alone took about 88,000. We therefore set ``ACQ_
 allowed value nearest the planned size. The block then has 12 macros (one power macro) and
 searches four code phases per pass.
 
-.. list-table:: Cells after synthesis at ACQ_LANES = 4 (run R02)
+.. list-table:: Cells after synthesis at ACQ_LANES = 4 (run R05)
    :header-rows: 1
    :widths: 40 20 20
 
@@ -943,30 +943,30 @@ searches four code phases per pass.
      - Cells
      - Area (um2)
    * - acquisition (front end, ring, code generator, lanes, FFT, power, detector)
-     - 82,499
-     - 17,639
+     - 78,070
+     - 17,162
    * - tracking
-     - 49,416
-     - 6,854
+     - 49,568
+     - 6,909
    * - loop filter
-     - 21,286
-     - 2,684
+     - 21,685
+     - 2,755
    * - fabric bridge
-     - 6,630
-     - 835
+     - 6,620
+     - 834
    * - command parser, report arbiter, measurement drain, time base, others
-     - 11,128
-     - 1,380
+     - 11,102
+     - 1,383
    * - code memory (with its four macros)
      - 2,123
      - 5,711
    * - total
-     - 173,082
-     - 35,103
+     - 169,168
+     - 34,754
 
-The synthesized netlist holds 26,741 flip-flops. The flow sizes the core from these cells, with
-flip-flops counted at their scan size (23,849 um2), and the 13,483 um2 of macros at 56%: the core
-is 316.2 x 210.9 um and the die 320.5 x 215.2 um. Note that 173,082 cells exceed the
+The synthesized netlist holds 27,432 flip-flops. The flow sizes the core from these cells, with
+flip-flops counted at their scan size (23,544 um2), and the 13,483 um2 of macros at 56%: the core
+is 315.0 x 210.1 um and the die 319.3 x 214.4 um. Note that 169,168 cells exceed the
 specification's ceiling of 150,000 for the synthesized netlist, so the size check fails until the
 units are made smaller. The largest contributors are the FFT's transpose store and twiddle
 products, the tracking engine's per-channel configuration and pipeline contexts, and the loop

@@ -46,5 +46,16 @@ global route and DRC need stages that do not exist yet.
      - not run
      - 38,040
 
+   * - R05
+     - 0452ce3
+     - detailed placement
+     - -0.7
+     - -0.0007
+     - not run
+     - placer reverted, 0.216
+     - not run
+     - 37,581
+
 Area is the standard cells and macros after repair. The records are ``r01_place_8_lanes.rst``,
-``r02_place_4_lanes.rst`` and ``r03_place_timing_fixes.rst``.
+``r02_place_4_lanes.rst``, ``r03_place_timing_fixes.rst`` and ``r05_place_timing_met.rst``. R04
+was stopped after synthesis (see R05).
