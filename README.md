@@ -7,7 +7,7 @@
 correlators each and an FLL-assisted PLL, and talks to the chip fabric in 32-bit packets. It is
 one flat block with four clock domains (core, adc, fab, ref) and two modes (func, shift).
 
-![Placed layout of run R03: macro row on the south edge, power and channel-state macros on the north edge, M9 supply pins in orange](doc/images/placed_r03.png)
+![Placed layout of run R05: macro row on the south edge, power and channel-state macros on the north edge, M9 supply pins in orange](doc/images/placed_r05.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the port and packet specification is
 [doc/interface.rst](doc/interface.rst), and the review table is
@@ -17,33 +17,33 @@ The specification is [doc/plan.rst](doc/plan.rst), the port and packet specifica
 
 The block is **not signed off**. The RTL, the reference model, the testbench and the flow
 through detailed placement exist at full size; clock trees, routing, GDS and the full sign-off
-run do not yet. `signoff run signoff/gnss_baseband.toml --only lock,design,bench` passes with
-all ten bench runs. Placed timing at SS misses the 1 ns clock by 166 ps (run R03), the
-synthesized netlist is over its size ceiling, and the mutants check does not yet finish in CI
-time. Every miss stands in `signoff/pending`. The figures below come from commit 92a16ad
-(runs R02 and R03 in `runs/`) and from the bench at commit 54a21a5.
+run do not yet. `signoff run signoff/gnss_baseband.toml --only lock,design,bench,mutants` passes
+with all ten bench runs and the mutant bars. Placed timing at SS misses the 1 ns clock by 0.7 ps
+on one endpoint with ideal clocks (run R05), and the synthesized netlist is over its size
+ceiling. Every miss stands in `signoff/pending`. The placed figures below come from commit
+0452ce3 (run R05 in `runs/`), the bench and mutant figures from commit ec9f2e1.
 
 `ACQ_LANES` is 4: the first synthesis at 8 lanes gave 226,254 cells against a planned 50,000,
 so the smallest allowed value is the nearest (run R01). The block then has 12 macros.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, `core_clk`, SS, 5% OCV, 3% uncertainty | slack >= 0 (placed: >= -50 ps) | -166.4 ps, TNS -3.3 ns, after detailed placement with ideal clocks | R03 |
-| Setup, `fab_clk`, `adc_clk`, `ref_clk` | slack >= 0 | +455, +766, +546 ps | R03 |
+| Setup, `core_clk`, SS, 5% OCV, 3% uncertainty | slack >= 0 (placed: >= -50 ps) | -0.7 ps on one endpoint, TNS -0.7 ps, after detailed placement with ideal clocks | R05 |
+| Setup, `fab_clk`, `adc_clk`, `ref_clk` | slack >= 0 | +511, +810, +544 ps | R05 |
 | Hold at SS, FF and TT, both modes | slack >= 0 | not run: no clock tree yet | |
 | Clock skew per domain | 80 ps | not run | |
 | Insertion delay per domain | 350 ps | not run | |
 | Hold buffers, share of standard-cell area | under 10% | not run | |
-| SLVT share of cells | at most 35% | 0% (LVT and RVT only) | R03 |
-| Starting utilization | 56% | 55.9% at floorplan, 57% after repair | R03 |
-| Outline | rectangle, 1.5:1 | core 316.2 x 210.9 um, die 320.5 x 215.2 um | R03 |
-| Routing layers | signals M1 to M7, M8 and M9 power | signals limited to M2 to M7 in the flow, supply mesh to M9; not routed yet | R03 |
+| SLVT share of cells | at most 35% | 0% (LVT and RVT only) | R05 |
+| Starting utilization | 56% | 56.0% at floorplan, 57% after repair | R05 |
+| Outline | rectangle, 1.5:1 | core 315.0 x 210.1 um, die 319.3 x 214.4 um | R05 |
+| Routing layers | signals M1 to M7, M8 and M9 power | signals limited to M2 to M7 in the flow, supply mesh to M9; not routed yet | R05 |
 | Static IR drop per rail | 3% | not run | |
 | `bench_acq_cycles_per_period` | at most 256 | 256 | bench, `test=workload` |
 | `bench_track_load_pct` | at most 79.0 | 78.57 | bench, `test=workload` |
-| Size | about 50,000 placed cells, synthesized at most 150,000 | 173,082 synthesized | R02 |
+| Size | about 50,000 placed cells, synthesized at most 150,000 | 169,168 synthesized | R05 |
 | Bench | every run passes | 10 of 10 | `signoff --only lock,design,bench` |
-| Mutants | 26 of 30 and 14 of 20 caught | not finished: too slow for CI so far | |
+| Mutants | 26 of 30 and 14 of 20 caught | 26 of 30 and 17 of 20, in 26 minutes on 8 cores | `signoff --only mutants` |
 
 ## Build and test
 
@@ -53,7 +53,7 @@ folder.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: model tests, `signoff run signoff/gnss_baseband.toml --only lock,design,bench`, the flow through global placement, `signoff run --early` on the placed database and the floorplan check with its rejection case |
+| `make test` | the test command: model tests, `signoff run signoff/gnss_baseband.toml --only lock,design,bench,mutants`, the flow through global placement, `signoff run --early` on the placed database and the floorplan check with its rejection case |
 | `make place` | synthesis through detailed placement, one database per stage in `build/gnss_baseband/` |
 | `make early` | `signoff run --early` on the detailed-placement database |
 | `make picture` | draws the layout picture of a stage's database |
