@@ -26,6 +26,20 @@ ceiling. Every miss stands in `signoff/pending`. The placed figures below come f
 `ACQ_LANES` is 4: the first synthesis at 8 lanes gave 226,254 cells against a planned 50,000,
 so the smallest allowed value is the nearest (run R01). The block then has 12 macros.
 
+Known weaknesses, besides the pending list:
+
+- Seven mutants survive the bench (`signoff --only mutants`): the ring's snapshot request
+  condition, the L1C insertion end, one correlator's rounding bit, the sample buffer's
+  `second_older` flag, a fab-side close synchroniser stuck at 1, the code generator's
+  `configure` condition and the tracking datapath's `m_valid`. None has a better test yet.
+- The ten bench runs take about 74 s together, over the 40 s that keeps gate simulation and
+  mutants quick. CI takes close to an hour (synthesis 10 minutes, mutants 28), over its
+  20-minute aim.
+- Loop lock after pull-in is not shown in bench time; the pull-in trajectory is checked against
+  the model dump by dump.
+- No trial global route has finished: before the clock tree `core_clk` and `scan_en` are
+  single nets of 19,019 and 27,333 pins.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Setup, `core_clk`, SS, 5% OCV, 3% uncertainty | slack >= 0 (placed: >= -50 ps) | -0.7 ps on one endpoint, TNS -0.7 ps, after detailed placement with ideal clocks | R05 |
