@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, by reviewers who had only the requirements and
-the plan. Findings R1 to R13 come from the first round on the architecture, and S1 to S6 from a
-second round on the revised plan. Every finding was shown with a failing case, and every fix is
+The plan was checked in two rounds before design work, each working from the requirements and
+the plan alone. Findings R1 to R13 come from the first round on the architecture, and S1 to S6
+from the second round on the revised plan. Every finding was shown with a failing case, and every fix is
 now part of the plan or the interface note. Test names are testbench runs (``test=NAME``) and
 runs are flow or script results. The status says whether the named runs pass today and whether
 they cover the whole case.
