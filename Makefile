@@ -6,10 +6,18 @@ export TIE_HI TIE_LO BUFFER_CELL TAP_CELL TECH_LEF STD_LEFS MACRO_LEFS PLATFORM_
 export CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN MACRO_HALO CHANNEL_WIDTH REGFILE_CHANNEL_WIDTH
 export RING_MACROS CODE_MACROS POWER_MACROS STATE_MACROS
 export PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+export CTS_INPUT CTS_ROOT_BUFFER CTS_BUFFERS CTS_SRAM_LEVELS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER SETUP_MARGIN HOLD_MARGIN
+export GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER DROUTE_END_ITER DROUTE_THREADS
 export STD_LIBS = $(STD_LIBS_SS)
-export STAGE_ENV = DESIGN DESIGN_FILES THREADS VT_LIST DONT_USE CLOCK_PERIOD CORE_UTILIZATION ASPECT_RATIO \
-  CORE_MARGIN MACRO_HALO CHANNEL_WIDTH REGFILE_CHANNEL_WIDTH RING_MACROS CODE_MACROS POWER_MACROS STATE_MACROS \
-  PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+# Each stage's stamp holds the settings that its own script reads; upstream settings reach it
+# through the content of the database it loads.
+BASE_ENV      = DESIGN THREADS VT_LIST DONT_USE CLOCK_PERIOD
+SYNTH_ENV     = $(BASE_ENV) DESIGN_FILES
+FLOORPLAN_ENV = $(BASE_ENV) CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN SITE MACRO_HALO CHANNEL_WIDTH \
+  REGFILE_CHANNEL_WIDTH RING_MACROS CODE_MACROS POWER_MACROS STATE_MACROS
+PLACE_ENV     = $(BASE_ENV) PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+CTS_ENV       = $(PLACE_ENV) CTS_INPUT CTS_ROOT_BUFFER CTS_BUFFERS CTS_SRAM_LEVELS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER SETUP_MARGIN HOLD_MARGIN
+ROUTE_ENV     = $(PLACE_ENV) GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER DROUTE_END_ITER DROUTE_THREADS
 export SDC_FILE = constraints/func.sdc
 export SHIFT_SDC_FILE = constraints/shift.sdc
 
@@ -18,55 +26,87 @@ OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 ODBPY    = openroad -python -no_splash -exit
 LOGS     = $(BUILD)/logs
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
-SETTINGS = flow/config.mk flow/common.tcl
+SETTINGS = flow/common.tcl
 
-.PHONY: all synth floorplan place congestion picture early check-floorplan check-floorplan-reject test signoff clean-flow FORCE
+.PHONY: all synth floorplan place cts route congestion picture early check-floorplan check-floorplan-reject test signoff clean-flow FORCE
 all: place
 
 # SYNTHESIS
 synth: $(BUILD)/1_synth.v
 $(BUILD)/1_synth.v: FORCE
 	@mkdir -p $(BUILD)/reports
-	@$(STAGE) $@ $(LOGS)/1_synth.log $(DESIGN_FILES) flow/synth.tcl flow/config.mk -- \
+	@STAGE_ENV="$(SYNTH_ENV)" $(STAGE) $@ $(LOGS)/1_synth.log $(DESIGN_FILES) flow/synth.tcl -- \
 	  yosys -c flow/synth.tcl
 
 # FLOORPLAN
 $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v FORCE
-	@$(STAGE) $@ $(LOGS)/2_floorplan.log $< flow/floorplan.tcl $(SETTINGS) $(SDC_FILE) -- \
+	@STAGE_ENV="$(FLOORPLAN_ENV)" $(STAGE) $@ $(LOGS)/2_floorplan.log $< flow/floorplan.tcl $(SETTINGS) $(SDC_FILE) -- \
 	  $(OPENROAD) flow/floorplan.tcl
 
 $(BUILD)/3_scan.odb: $(BUILD)/2_floorplan.odb FORCE
-	@$(STAGE) $@ $(LOGS)/3_scan.log $< flow/scan_swap.py flow/config.mk -- \
+	@STAGE_ENV="$(FLOORPLAN_ENV)" $(STAGE) $@ $(LOGS)/3_scan.log $< flow/scan_swap.py -- \
 	  $(ODBPY) flow/scan_swap.py $< $@
 
 $(BUILD)/4_macros.odb: $(BUILD)/3_scan.odb FORCE
-	@$(STAGE) $@ $(LOGS)/4_macros.log $< flow/macros.py flow/config.mk -- \
+	@STAGE_ENV="$(FLOORPLAN_ENV)" $(STAGE) $@ $(LOGS)/4_macros.log $< flow/macros.py -- \
 	  $(ODBPY) flow/macros.py $< $@
 
 $(BUILD)/5_pins.odb: $(BUILD)/4_macros.odb FORCE
-	@$(STAGE) $@ $(LOGS)/5_pins.log $< flow/pins.py flow/config.mk -- \
+	@STAGE_ENV="$(FLOORPLAN_ENV)" $(STAGE) $@ $(LOGS)/5_pins.log $< flow/pins.py -- \
 	  $(ODBPY) flow/pins.py $< $@
 
 $(BUILD)/6_pdn.odb: $(BUILD)/5_pins.odb FORCE
-	@$(STAGE) $@ $(LOGS)/6_pdn.log $< flow/pdn.tcl $(SETTINGS) -- \
+	@STAGE_ENV="$(FLOORPLAN_ENV)" $(STAGE) $@ $(LOGS)/6_pdn.log $< flow/pdn.tcl $(SETTINGS) -- \
 	  $(OPENROAD) flow/pdn.tcl
 
 floorplan: $(BUILD)/6_pdn.odb
 
 # PLACEMENT
 $(BUILD)/7_global_place.odb: $(BUILD)/6_pdn.odb FORCE
-	@$(STAGE) $@ $(LOGS)/7_global_place.log $< flow/global_place.tcl $(SETTINGS) $(SDC_FILE) -- \
+	@STAGE_ENV="$(PLACE_ENV)" $(STAGE) $@ $(LOGS)/7_global_place.log $< flow/global_place.tcl $(SETTINGS) $(SDC_FILE) -- \
 	  $(OPENROAD) flow/global_place.tcl
 
 $(BUILD)/8_repair.odb: $(BUILD)/7_global_place.odb FORCE
-	@$(STAGE) $@ $(LOGS)/8_repair.log $< flow/repair.tcl $(SETTINGS) $(SDC_FILE) -- \
+	@STAGE_ENV="$(PLACE_ENV)" $(STAGE) $@ $(LOGS)/8_repair.log $< flow/repair.tcl $(SETTINGS) $(SDC_FILE) -- \
 	  $(OPENROAD) flow/repair.tcl
 
 $(BUILD)/9_detail_place.odb: $(BUILD)/8_repair.odb FORCE
-	@$(STAGE) $@ $(LOGS)/9_detail_place.log $< flow/detail_place.tcl $(SETTINGS) $(SDC_FILE) $(SHIFT_SDC_FILE) -- \
+	@STAGE_ENV="$(PLACE_ENV)" $(STAGE) $@ $(LOGS)/9_detail_place.log $< flow/detail_place.tcl $(SETTINGS) $(SDC_FILE) $(SHIFT_SDC_FILE) -- \
 	  $(OPENROAD) flow/detail_place.tcl
 
 place: $(BUILD)/9_detail_place.odb
+
+# SCAN CHAINS
+SCAN_REPORT = $(BUILD)/reports/scan_chains.txt
+$(BUILD)/10_scan_stitch.odb: $(BUILD)/9_detail_place.odb FORCE
+	@STAGE_ENV="$(PLACE_ENV)" $(STAGE) $@ $(LOGS)/10_scan_stitch.log $< flow/scan_stitch.py -- \
+	  $(ODBPY) flow/scan_stitch.py $< $@ $(SCAN_REPORT)
+
+# CLOCK TREE
+$(BUILD)/11_cts.odb: $(BUILD)/$(CTS_INPUT).odb FORCE
+	@STAGE_ENV="$(CTS_ENV)" $(STAGE) $@ $(LOGS)/11_cts.log $< flow/cts.tcl $(SETTINGS) $(SDC_FILE) -- \
+	  $(OPENROAD) flow/cts.tcl
+
+$(BUILD)/12_cts_repair.odb: $(BUILD)/11_cts.odb FORCE
+	@STAGE_ENV="$(CTS_ENV)" $(STAGE) $@ $(LOGS)/12_cts_repair.log $< flow/cts_repair.tcl $(SETTINGS) $(SDC_FILE) -- \
+	  env CORNERS="slow fast" $(OPENROAD) flow/cts_repair.tcl
+
+$(BUILD)/13_shift_repair.odb: $(BUILD)/12_cts_repair.odb FORCE
+	@STAGE_ENV="$(CTS_ENV)" $(STAGE) $@ $(LOGS)/13_shift_repair.log $< flow/shift_repair.tcl $(SETTINGS) $(SHIFT_SDC_FILE) -- \
+	  env CORNERS="slow fast" $(OPENROAD) flow/shift_repair.tcl
+
+cts: $(BUILD)/13_shift_repair.odb
+
+# ROUTING
+$(BUILD)/14_global_route.odb: $(BUILD)/13_shift_repair.odb FORCE
+	@STAGE_ENV="$(ROUTE_ENV)" $(STAGE) $@ $(LOGS)/14_global_route.log $< flow/global_route.tcl $(SETTINGS) $(SDC_FILE) -- \
+	  env CORNERS="slow fast" $(OPENROAD) flow/global_route.tcl
+
+$(BUILD)/15_detail_route.odb: $(BUILD)/14_global_route.odb FORCE
+	@STAGE_ENV="$(ROUTE_ENV)" $(STAGE) $@ $(LOGS)/15_detail_route.log $< flow/detail_route.tcl $(SETTINGS) -- \
+	  openroad -no_init -no_splash -threads $(DROUTE_THREADS) -exit flow/detail_route.tcl
+
+route: $(BUILD)/15_detail_route.odb
 
 congestion: $(BUILD)/9_detail_place.odb
 	$(OPENROAD) flow/congestion.tcl 2>&1 | tee $(LOGS)/congestion.log | grep -E "GRT-|overflow|Total"
@@ -103,6 +143,109 @@ clean-flow:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# OWN CHECKS
+# Figures that signoff does not measure, on the final database.
+FINAL_ODB ?= $(BUILD)/final.odb
+CTS_ODB   ?= $(FINAL_ODB)
+ROUTE_ODB ?= $(FINAL_ODB)
+CLOCK_CORNERS = slow fast typical
+REJECT     = $(BUILD)/reject
+# HOLD_FLAGS=--allow-unrouted measures a block that is not routed yet.
+HOLD_FLAGS ?=
+.PHONY: measure measure-reject scan-shift scan-shift-reject check-clock check-clock-reject check-hold check-hold-reject
+.PHONY: check-vt check-vt-reject check-utilization check-utilization-reject xcheck xcheck-reject
+
+measure: check-clock check-hold check-vt check-utilization xcheck scan-shift
+measure-reject: check-clock-reject check-hold-reject check-vt-reject check-utilization-reject xcheck-reject scan-shift-reject
+
+# Each corner runs in its own OpenROAD, because pin arrivals are read for one corner at a time.
+check-clock: $(CTS_ODB)
+	@mkdir -p $(LOGS) $(BUILD)/reports
+	@status=0; for corner in $(CLOCK_CORNERS); do \
+	  CHECK_ODB=$(CTS_ODB) CLOCK_CORNER=$$corner CLOCK_REPORT=$(BUILD)/reports/clock_$$corner.txt \
+	    $(OPENROAD) scripts/clock_report.tcl >$(LOGS)/clock_$$corner.log 2>&1 || status=1; \
+	  grep -E "^clock" $(LOGS)/clock_$$corner.log || { tail -n 20 $(LOGS)/clock_$$corner.log; status=1; }; \
+	done; exit $$status
+
+# The report must reject a tree with one time base register moved 150 um east and 150 um south of its leaf.
+check-clock-reject: $(CTS_ODB)
+	@mkdir -p $(REJECT)
+	@if CHECK_ODB=$(CTS_ODB) CLOCK_CORNER=slow CLOCK_REPORT=$(REJECT)/clock_moved.txt MOVE_REGISTER="u_time_base.time_epoch* 150 -150" \
+	  $(OPENROAD) scripts/clock_report.tcl >$(REJECT)/clock_moved.log 2>&1; then \
+	  echo "clock report accepted a moved ref_clk register"; exit 1; fi
+	@grep -q "^clock slow ref_clk registers: .* skew .* MISS" $(REJECT)/clock_moved.log || \
+	  { echo "clock report rejected the moved register for another reason"; tail -n 20 $(REJECT)/clock_moved.log; exit 1; }
+	@echo "clock report rejects a moved ref_clk register as it should"
+
+check-hold: $(ROUTE_ODB)
+	@$(ODBPY) scripts/hold_share.py --odb $(ROUTE_ODB) --report $(BUILD)/reports/hold_share.txt $(HOLD_FLAGS)
+
+# The check must reject a block with a chain of hold buffers of 15% of the cell area added.
+check-hold-reject: $(ROUTE_ODB)
+	@mkdir -p $(REJECT)
+	@if $(ODBPY) scripts/hold_share.py --odb $(ROUTE_ODB) --report $(REJECT)/hold_chain.txt --add-hold-share 15 $(HOLD_FLAGS) \
+	  >$(REJECT)/hold_chain.log 2>&1; then echo "hold share accepted 15% more hold buffers"; exit 1; fi
+	@grep -q "^hold share: total .* MISS" $(REJECT)/hold_chain.log || \
+	  { echo "hold share rejected the added chain for another reason"; cat $(REJECT)/hold_chain.log; exit 1; }
+	@echo "hold share rejects 15% more hold buffers as it should"
+
+check-vt: $(FINAL_ODB)
+	@$(ODBPY) scripts/vt_share.py --odb $(FINAL_ODB) --report $(BUILD)/reports/vt_share.txt
+
+# The check must reject a block with half of its cells moved to SLVT.
+check-vt-reject: $(FINAL_ODB)
+	@mkdir -p $(REJECT)
+	@if $(ODBPY) scripts/vt_share.py --odb $(FINAL_ODB) --report $(REJECT)/vt_slvt.txt --swap-to-slvt 50 \
+	  --slvt-lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef >$(REJECT)/vt_slvt.log 2>&1; then \
+	  echo "vt share accepted half of the cells at SLVT"; exit 1; fi
+	@grep -q "^vt share: SLVT .* MISS" $(REJECT)/vt_slvt.log || \
+	  { echo "vt share rejected the SLVT block for another reason"; cat $(REJECT)/vt_slvt.log; exit 1; }
+	@echo "vt share rejects half of the cells at SLVT as it should"
+
+check-utilization: $(FINAL_ODB)
+	@$(ODBPY) scripts/utilization.py --odb $(FINAL_ODB) --config flow/config.mk --report $(BUILD)/reports/utilization.txt
+
+# The check must fail on a copy of the settings without the starting utilization.
+check-utilization-reject: $(FINAL_ODB)
+	@mkdir -p $(REJECT)
+	@grep -v "^CORE_UTILIZATION" flow/config.mk >$(REJECT)/config_no_utilization.mk
+	@if $(ODBPY) scripts/utilization.py --odb $(FINAL_ODB) --config $(REJECT)/config_no_utilization.mk \
+	  --report $(REJECT)/utilization.txt >$(REJECT)/utilization.log 2>&1; then \
+	  echo "utilization accepted settings without CORE_UTILIZATION"; exit 1; fi
+	@grep -q "^utilization: FAILED, .* sets no CORE_UTILIZATION" $(REJECT)/utilization.log || \
+	  { echo "utilization failed for another reason"; cat $(REJECT)/utilization.log; exit 1; }
+	@echo "utilization rejects settings without CORE_UTILIZATION as it should"
+
+xcheck:
+	@python3 scripts/xcheck.py --work $(BUILD)/xcheck
+
+# The check must reject a copy of the time base whose time_mark register has lost its reset.
+xcheck-reject:
+	@mkdir -p $(REJECT)/xcheck
+	@sed "/time_mark <= 32'd0;/d" rtl/time_base.sv >$(REJECT)/xcheck/time_base.sv
+	@test $$(( $$(wc -l <rtl/time_base.sv) - $$(wc -l <$(REJECT)/xcheck/time_base.sv) )) -eq 1 || \
+	  { echo "the time_mark reset line was not found in rtl/time_base.sv"; exit 1; }
+	@if python3 scripts/xcheck.py --work $(REJECT)/xcheck --replace rtl/time_base.sv=$(REJECT)/xcheck/time_base.sv \
+	  >$(REJECT)/xcheck.log 2>&1; then echo "xcheck accepted time_mark without reset"; exit 1; fi
+	@grep -q "X or Z on time_mark=" $(REJECT)/xcheck.log || \
+	  { echo "xcheck rejected the time base copy for another reason"; cat $(REJECT)/xcheck.log; exit 1; }
+	@echo "xcheck rejects time_mark without reset as it should"
+
+# The chains are pushed through the netlist written from the final database.
+SCAN_SIM = python3 scripts/scan_shift_sim.py --odb $(FINAL_ODB) --report $(SCAN_REPORT)
+
+scan-shift: $(FINAL_ODB)
+	$(SCAN_SIM) --work $(BUILD)/scan_shift
+
+# The simulation must reject a netlist with one link of chain 3 cut.
+scan-shift-reject: $(FINAL_ODB)
+	@mkdir -p $(BUILD)/reports
+	@if $(SCAN_SIM) --work $(BUILD)/scan_shift_cut --cut 3 >$(BUILD)/reports/scan_shift_cut.txt 2>&1; then \
+	  echo "scan shift simulation accepted a cut chain"; exit 1; fi
+	@grep -q "^chain 3: [0-9]* of [0-9]* bits wrong" $(BUILD)/reports/scan_shift_cut.txt || \
+	  { echo "scan shift simulation rejected the cut chain for another reason"; cat $(BUILD)/reports/scan_shift_cut.txt; exit 1; }
+	@echo "scan shift simulation rejects the cut chain as it should"
 
 # PICTURE
 PICTURE_STAGE ?= 9_detail_place

@@ -1,7 +1,19 @@
 # LIBRARIES
+# Stages from the clock tree on time the slow and fast corners in one session. The SRAMs have one
+# view only, which both corners take.
 suppress_message STA 1212
-foreach lib [concat $::env(STD_LIBS) $::env(MACRO_LIBS)] {
-    read_liberty $lib
+if {[info exists ::env(CORNERS)] && $::env(CORNERS) eq "slow fast"} {
+    define_corners slow fast
+    foreach lib [concat $::env(STD_LIBS) $::env(MACRO_LIBS)] {
+        read_liberty -corner slow $lib
+    }
+    foreach lib [concat [string map {_SS_ _FF_} $::env(STD_LIBS)] $::env(MACRO_LIBS)] {
+        read_liberty -corner fast $lib
+    }
+} else {
+    foreach lib [concat $::env(STD_LIBS) $::env(MACRO_LIBS)] {
+        read_liberty $lib
+    }
 }
 
 proc load_stage {name} {
@@ -42,16 +54,29 @@ proc check_constraints {name} {
     }
 }
 
-proc report_stage {name} {
+proc report_stage {name {delays max}} {
     set report [file join $::env(BUILD) reports $name.txt]
     tee -file $report {report_design_area}
     tee -file $report -append {report_worst_slack -max}
     tee -file $report -append {report_tns}
+    foreach delay $delays {
+        report_slack_by_clock $report $delay
+    }
+    tee -file $report -append {report_checks -path_delay max -group_path_count 5 -format end}
+    tee -file $report -append {report_checks -path_delay max -fields {slew cap fanout} -digits 1}
+    if {"min" in $delays} {
+        tee -file $report -append {report_worst_slack -min}
+        tee -file $report -append {report_checks -path_delay min -group_path_count 5 -format end}
+        tee -file $report -append {report_checks -path_delay min -fields {slew cap fanout} -digits 1}
+    }
+}
 
-    # Worst and total negative setup slack by capture clock
+# Worst and total negative slack by capture clock
+proc report_slack_by_clock {report delay} {
+    set kind [expr {$delay eq "max" ? "SLACK" : "HOLD"}]
     set worst {}
     set total {}
-    foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+    foreach path [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1] {
         set clock [get_property $path endpoint_clock]
         set clock [expr {$clock in {"" NULL} ? "unclocked" : [get_name $clock]}]
         set slack [get_property $path slack]
@@ -63,9 +88,7 @@ proc report_stage {name} {
     }
     set handle [open $report a]
     dict for {clock slack} $worst {
-        puts $handle [format "SLACK %-10s worst %10.1f ps  total negative %12.1f ps" $clock $slack [dict get $total $clock]]
+        puts $handle [format "%s %-10s worst %10.1f ps  total negative %12.1f ps" $kind $clock $slack [dict get $total $clock]]
     }
     close $handle
-    tee -file $report -append {report_checks -path_delay max -group_path_count 5 -format end}
-    tee -file $report -append {report_checks -path_delay max -fields {slew cap fanout} -digits 1}
 }

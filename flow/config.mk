@@ -52,3 +52,22 @@ CODE_MACROS      ?= *u_code_memory*
 POWER_MACROS     ?= *power*
 STATE_MACROS     ?= *u_tracking*
 REGFILE_CHANNEL_WIDTH ?= 13.0
+
+# CLOCK TREE
+CTS_INPUT            ?= 10_scan_stitch
+CTS_ROOT_BUFFER      ?= BUFx12f_ASAP7_75t_$(call vt_tag,$(word 1,$(VT_LIST)))
+CTS_BUFFERS          ?= $(foreach size,8 12f 16f,BUFx$(size)_ASAP7_75t_$(call vt_tag,$(word 1,$(VT_LIST))))
+CTS_CLUSTER_SIZE     ?= 40
+CTS_CLUSTER_DIAMETER ?= 80
+CTS_SRAM_LEVELS      ?= 2
+
+# REPAIR AFTER THE TREE
+SETUP_MARGIN  ?= 0
+HOLD_MARGIN   ?= 10
+
+# ROUTING
+GRT_ADJUST_M2    ?= 0.5
+GRT_ADJUST_M3    ?= 0.3
+GRT_ADJUST_UPPER ?= 0.15
+DROUTE_END_ITER  ?= 64
+DROUTE_THREADS   ?= 12
