@@ -63,6 +63,11 @@ from = ["*config_hold*"]
 reason = "the time base divider is held in the core until the acknowledge toggle returns, and the ref side samples it after the request toggle"
 
 # SCAN
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches hold the chain for half a test clock wherever a chain passes from one clock tree to another"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
