@@ -28,7 +28,7 @@ LOGS     = $(BUILD)/logs
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SETTINGS = flow/common.tcl
 
-.PHONY: all synth floorplan place cts route congestion picture early check-floorplan check-floorplan-reject test signoff clean-flow FORCE
+.PHONY: all synth floorplan place cts route final gds handoff congestion picture early check-floorplan check-floorplan-reject test signoff clean-flow FORCE
 all: place
 
 # SYNTHESIS
@@ -108,6 +108,57 @@ $(BUILD)/15_detail_route.odb: $(BUILD)/14_global_route.odb FORCE
 
 route: $(BUILD)/15_detail_route.odb
 
+# FINAL STAGE
+# Fill, supply connections and the database, DEF and netlist that sign-off and streaming read.
+ROUTED_STAGE ?= 15_detail_route
+HANDOFF       = $(BUILD)/handoff
+FINAL_ENV     = $(BASE_ENV) ROUTED_STAGE
+
+$(BUILD)/final.odb: $(BUILD)/$(ROUTED_STAGE).odb FORCE
+	@STAGE_ENV="$(FINAL_ENV)" ROUTED_STAGE=$(ROUTED_STAGE) $(STAGE) $@ $(LOGS)/16_final.log $< flow/final.tcl $(SETTINGS) -- \
+	  $(OPENROAD) flow/final.tcl
+
+$(BUILD)/final.def $(BUILD)/final.v $(HANDOFF)/$(DESIGN).lef: $(BUILD)/final.odb
+	@test -f $@ || { echo "final: $@ was not written"; exit 1; }
+
+final: $(BUILD)/final.odb
+
+# GDS
+# The SRAM macros have no layout and stay empty cells, which sign-off takes as black boxes.
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+STD_GDS      = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+
+$(BUILD)/final.gds: $(BUILD)/final.def FORCE
+	@STAGE_ENV="$(BASE_ENV)" $(STAGE) $@ $(LOGS)/17_gds.log $< flow/gds.py $(KLAYOUT_TECH) $(TECH_LEF) $(STD_LEFS) $(MACRO_LEFS) $(STD_GDS) -- \
+	  $(PYTHON_EXE) flow/gds.py --def $< --top $(DESIGN) --out $@ --tech $(KLAYOUT_TECH) \
+	    --lef $(TECH_LEF) $(STD_LEFS) $(MACRO_LEFS) --gds $(STD_GDS) --black-box $(MACRO_NAMES)
+
+gds: $(BUILD)/final.gds
+
+# HAND-OFF VIEWS
+# Each corner has a session of its own with only its libraries loaded, and each mode's constraints
+# are written in a session of their own.
+VIEW_CORNERS   = slow fast
+VIEW_MODES     = func shift
+STD_LIBS_slow  = $(STD_LIBS_SS)
+STD_LIBS_fast  = $(subst _SS_,_FF_,$(STD_LIBS_SS))
+
+$(HANDOFF)/$(DESIGN)_%.lib: $(BUILD)/final.odb FORCE
+	@STAGE_ENV="$(BASE_ENV)" $(STAGE) $@ $(LOGS)/18_views_$*.log $< flow/views.tcl $(SETTINGS) $(SDC_FILE) -- \
+	  env CORNERS= STD_LIBS="$(STD_LIBS_$*)" VIEW_CORNER=$* $(OPENROAD) flow/views.tcl
+
+$(HANDOFF)/$(DESIGN)_%.spef: $(HANDOFF)/$(DESIGN)_%.lib
+	@test -f $@ || { echo "views: $@ was not written"; exit 1; }
+
+$(HANDOFF)/$(DESIGN)_%.sdc: $(BUILD)/final.odb constraints/%.sdc FORCE
+	@STAGE_ENV="$(BASE_ENV)" $(STAGE) $@ $(LOGS)/18_views_$*.log $< flow/views.tcl $(SETTINGS) constraints/$*.sdc -- \
+	  env CORNERS= VIEW_SDC=constraints/$*.sdc $(OPENROAD) flow/views.tcl
+
+handoff: $(HANDOFF)/$(DESIGN).lef $(BUILD)/final.v \
+  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc)
+
+
 congestion: $(BUILD)/9_detail_place.odb
 	$(OPENROAD) flow/congestion.tcl 2>&1 | tee $(LOGS)/congestion.log | grep -E "GRT-|overflow|Total"
 
@@ -136,8 +187,15 @@ test:
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/7_global_place.odb
 	$(MAKE) check-floorplan check-floorplan-reject CHECK_ODB=$(BUILD)/7_global_place.odb
 
-signoff: place early check-floorplan check-floorplan-reject
-	signoff run $(SIGNOFF_CONFIG)
+# The full sign-off rebuilds what changed, runs signoff in both modes and every corner, and then the
+# project's own checks, each with its rejection case. A failing part does not stop the others.
+SIGNOFF_JOBS ?= 8
+signoff: $(BUILD)/final.gds handoff
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) check-floorplan check-floorplan-reject CHECK_ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) measure measure-reject || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(BUILD)

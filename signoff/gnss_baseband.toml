@@ -1,4 +1,5 @@
 include = "signoff/gnss_baseband.limits.toml"
+patience = 4
 design = "design.json"
 
 [files]
