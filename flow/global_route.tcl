@@ -17,6 +17,19 @@ pin_access
 set reports [file join $::env(BUILD) reports]
 global_route -congestion_iterations 50 -congestion_report_file [file join $reports 14_congestion.rpt] -verbose
 
+# REPAIR ON ROUTED PARASITICS
+# The global routes give longer wires than the placement estimate, so setup and hold are repaired
+# again, and the changed nets are routed again incrementally.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_passes 3
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
+detailed_placement -max_displacement {500 400}
+check_placement -verbose
+global_route -end_incremental -congestion_report_file [file join $reports 14_congestion_incremental.rpt]
+
 # REPORTS
 estimate_parasitics -global_routing
 save_stage 14_global_route
