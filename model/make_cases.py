@@ -82,14 +82,17 @@ FOLLOW_END = FOLLOW_SAMPLE + 20480
 
 # Pull-in on 64-chip dumps, 16 times shorter than the 1023 chips that LOOP_GAINS_SHORT suits,
 # so every shift is 4 lower and the start is 16 times half a bin off. The full-scale part of
-# the samples starts between two dumps of channel 0.
+# the samples starts between two dumps of channel 0. The saturating channel dumps every 40
+# chips, 640 cycles at shift 0, which the full-scale input takes about 15% over the
+# accumulator range from the first dump on.
 PULL_IN_DUMP_CHIPS = 64
+SATURATION_DUMP_CHIPS = 40
 PULL_IN_GAINS = pack_gains(0, 5, 0, 2)
 PULL_IN_OFFSET_HZ = 2000.0
 PULL_IN_DUMPS = 4
 FULL_SCALE_BLOCK = 2 + 64 * PULL_IN_DUMPS + 16
 SATURATION_BLOCK = FULL_SCALE_BLOCK + 16
-PULL_IN_END = 64 * (SATURATION_BLOCK + 3 * 64 + 10)
+PULL_IN_END = 64 * (SATURATION_BLOCK + 3 * SATURATION_DUMP_CHIPS + 10)
 
 
 # WRITERS
@@ -382,7 +385,7 @@ def track_pull_in(root):
     data = sample_stream([satellite], PULL_IN_END, 707)
     data[64 * FULL_SCALE_BLOCK:] = sample_stream([satellite], PULL_IN_END, 707, scale=400.0)[64 * FULL_SCALE_BLOCK:]
     channels = [channel_fields(satellite, e1, 128, PULL_IN_DUMP_CHIPS, 2, true_rates(PULL_IN_OFFSET_HZ)[0], 0.1),
-                channel_fields(satellite, e1, 64 * SATURATION_BLOCK, PULL_IN_DUMP_CHIPS, 0, 0, 0.0)]
+                channel_fields(satellite, e1, 64 * SATURATION_BLOCK, SATURATION_DUMP_CHIPS, 0, 0, 0.0)]
     folder = os.path.join(root, "track_pull_in")
     dumps = tracking_case(folder, data, channels, lambda folder: write_e1_codes(folder, [0]), PULL_IN_GAINS)
 

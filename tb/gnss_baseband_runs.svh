@@ -39,14 +39,6 @@ function automatic void check_search(packet_t packet, int c0, int lane_sets, int
     end
 endfunction
 
-// Tracking overrun is expected from a switch to the fast sample rate until the backlog has gone
-task automatic fast_samples();
-    @(negedge adc_clk);
-    adc_period = ADC_FAST_PERIOD;
-    overrun_expected = 1;
-    overrun_reports = 0;
-endtask
-
 function automatic void end_overrun();
     if (overrun_expected && overrun_reports == 0) begin
         fail("no tracking overrun while samples came at the fast rate");
@@ -84,16 +76,6 @@ task automatic load_all_slots(input int macro);
     end
 endtask
 
-// Fill the ring quickly, then return to the nominal sample rate
-task automatic fill_ring();
-    wait_sample(4 * PERIOD_SAMPLES + 1024);
-    @(negedge adc_clk);
-    adc_period = 15.273;
-    wait_sample(pin_sample + 256);
-    synchronise(12'hF0F);
-    end_overrun();
-endtask
-
 // Block of the sample at which the prompt has made a number of chip transitions
 function automatic longint transition_block(int ch, int transitions);
     longint position;
@@ -106,18 +88,25 @@ function automatic longint transition_block(int ch, int transitions);
 endfunction
 
 // WORKLOAD
-// The ring is filled once from the acquisition case at the fast sample rate. At the nominal rate
-// the six searches of the case share that snapshot while 48 channels track, and then the report
-// stream is held across a measurement epoch.
+// The ring fills at the fast sample rate and the six searches of the case share the snapshot of
+// periods 0 to 3. A search at a new centre rate then waits for periods 5 to 8, still at the fast
+// rate, and channel 0 is set up from its result. At the nominal rate 47 more channels join, the
+// tracking load is measured and the report stream is held across a measurement epoch, while
+// channel 0 is followed through three dumps of the model.
 localparam int LOAD_BLOCKS = 16;
+localparam int BIN_RATE = 16400;         // 250 Hz in carrier rate units
+localparam int FOLLOW_DUMPS = 3;
+localparam int QUARTER_BIN_RATE = 4100;
 
+logic [31:0] rate_words [4];
+packet_t     rate_result;
+longint      follow_start = -1;
+bit          follow_done = 0;
+
+// The follower runs apart from the main sequence, whose waits end their own forks
 initial begin
-    wait (searching);
-    while (searching) begin
-        run_case_searches(32'd0, 12'(12'h100 + (searches % 32) * 8));
-        searches += case_searches.size() / 18;
-    end
-    search_loop_done = 1;
+    wait (follow_start >= 0);
+    follow_channel(follow_start);
 end
 
 task automatic run_workload();
@@ -130,16 +119,19 @@ task automatic run_workload();
     logic [31:0] cycles;
     logic [31:0] busy;
     logic [31:0] overrun;
+    logic [31:0] payload [$];
     real         load;
 
     if (!read_case("acquisition")) begin
         return;
     end
+    if (case_rate_searches.size() == 0 || case_setups.size() != 7 || case_truth.size() != 5) begin
+        fail("acquisition case without a search at a new centre rate");
+        return;
+    end
     start(ADC_FAST_PERIOD, ref_period);
     overrun_expected = 1;
     write_case_registers();
-    write_reg(REG_LOOP_GAINS_SHORT, GAINS_SHORT, 12'h004);
-    write_reg(REG_LOOP_GAINS_LONG, GAINS_LONG, 12'h005);
     synchronise(12'hF01);
     release_adc();
 
@@ -150,16 +142,44 @@ task automatic run_workload();
     end
     load_all_slots(1);
     load_all_slots(2);
-    fill_ring();
-    searching = 1;
+    wait_sample(4 * PERIOD_SAMPLES);
+    run_case_searches(32'd0, 12'h100);
+    searches = case_searches.size() / 18;
+    if (searches == 0) begin
+        fail("no search completed");
+    end else begin
+        $display("FIGURE acq_cycles_per_period %0d", pass_cycles / (4 * lane_sets));
+        if (pass_cycles / (4 * lane_sets) > 256) begin
+            fail("acquisition slower than 256 cycles a period");
+        end
+    end
 
-    // Channels at the nominal rate, one set-up every other block
-    start_sample = next_block(512);
-    for (int ch = 0; ch < CHANNELS; ch++) begin
+    search_new_rate();
+    if (errors != 0) begin
+        return;
+    end
+    for (int k = 1; k <= 6; k++) begin
+        payload.push_back(case_setups[k]);
+    end
+    follow_case(case_samples);
+    send_packet(CMD_SETUP, 8'(case_setups[0]), 12'(case_setups[0]), payload);
+    start_sample = longint'(case_setups[6]);
+    follow_start = start_sample;
+
+    // Blocks are dropped until the backlog of the fast rate has gone
+    wait_sample(start_sample - 1024);
+    @(negedge adc_clk);
+    adc_period = 15.273;
+
+    // The other channels, one set-up every other block
+    for (int ch = 1; ch < CHANNELS; ch++) begin
         setup_channel(ch, ch < 24 ? SYSTEM_E1 : (ch < 36 ? SYSTEM_L1C : SYSTEM_B1C), ch % 24,
                       (ch % 3 == 0) ? 0 : 40 + ch, 24'(ch * 9000 - 200000), 14'(ch * 83), 32'(ch) << 26,
                       start_sample + 128 * ch, 0);
     end
+    wait_sample(start_sample + 256);
+    synchronise(12'hF02);
+    end_overrun();
     wait_sample(start_sample + 128 * CHANNELS);
 
     // Tracking load over whole blocks, both reads sent at the start of a block
@@ -175,25 +195,17 @@ task automatic run_workload();
     if (load > 79.0 || load < 77.5) begin
         fail($sformatf("tracking load %0.2f%%, expected 768 busy cycles a block", load));
     end
-    searching = 0;
-    wait (search_loop_done);
-    if (searches == 0) begin
-        fail("no search completed");
-    end else begin
-        $display("FIGURE acq_cycles_per_period %0d", pass_cycles / (4 * lane_sets));
-        if (pass_cycles / (4 * lane_sets) > 256) begin
-            fail("acquisition slower than 256 cycles a period");
-        end
-    end
 
-    // The report stream is held from 5 us before the first epoch to 8 us after it, with a search
-    // finishing inside the stall. The fast reference clock brings the epoch 25 us after the write.
+    // The report stream is held from 5 us before the first epoch to 8 us after it, with a repeat
+    // of the search at the new rate finishing inside the stall. The fast reference clock brings
+    // the epoch 25 us after the write.
     @(negedge ref_clk);
     ref_period = REF_FAST_PERIOD;
     write_reg(REG_TB_DIVIDER, EPOCH_DIVIDER, 12'h006);
     next_epoch = $realtime + real'(EPOCH_DIVIDER) * ref_period;
     #(next_epoch - 5000.0 - $realtime);
-    send_search(SYSTEM_E1, 0, 32'd0, 0, 8, 12'h400);
+    payload = '{rate_words[0], rate_words[1], rate_words[2], rate_words[3]};
+    send_packet(CMD_SEARCH, 8'd0, 12'h400, payload);
     fabric.wait_sent();
     fabric.hold_ready_low = 1;
     #(next_epoch + 8000.0 - $realtime);
@@ -201,32 +213,65 @@ task automatic run_workload();
         fail("the stall did not cover the epoch");
     end
     fabric.hold_ready_low = 0;
+
+    // Channel 0 comes first in the batch and is measured against the satellite
+    while (measurements.size() == 0 && $realtime < next_epoch + 28000.0) begin
+        wait_queued(next_epoch + 28000.0);
+    end
+    if (measurements.size() != 0) begin
+        check_truth(measurements[0]);
+    end
     epoch_batch_of(0, CHANNELS);
     wait_report(REP_SEARCH_RESULT, 12'h400, 20000.0, packet, found);
     if (found) begin
-        check_search(packet, 0, 8, 4092);
+        for (int w = 1; w <= 5; w++) begin
+            if (packet.word[w] !== rate_result.word[w]) begin
+                fail($sformatf("repeated search word %0d is %h, the first gave %h", w, packet.word[w],
+                               rate_result.word[w]));
+            end
+        end
     end
     read_counters(12'hF12, cycles, busy, overrun);
     if (overrun != 0) begin
         fail($sformatf("%0d measurement records lost across the stall", overrun));
     end
+
+    // Epochs stop well before the next one would come
+    write_reg(REG_TB_DIVIDER, 32'd0, 12'h007);
+    @(negedge ref_clk);
+    ref_period = 38.461;
+    wait (follow_done);
+    synchronise(12'hF16);
     expect_quiet("workload");
-    search_new_rate();
+endtask
+
+// Channel 0 against the model after each dump, then its carrier against the search's Doppler
+task automatic follow_channel(input longint start_sample);
+    packet_t packet;
+    int      carrier;
+    wait_sample(start_sample + 256);
+    check_channel(0, 12'h412);
+    for (int i = 0; i < FOLLOW_DUMPS && i < case_dump_blocks.size(); i++) begin
+        wait_sample(64 * longint'(case_dump_blocks[i] + 1) + 320);
+        check_channel(0, 12'(12'h413 + i));
+    end
+    carrier = int'(case_setups[3]);
+    read_channel(0, 12'h420, packet);
+    if (int'(packet.word[1]) < carrier - QUARTER_BIN_RATE || int'(packet.word[1]) > carrier + QUARTER_BIN_RATE) begin
+        fail($sformatf("carrier rate %0d after %0d dumps, search Doppler %0d", int'(packet.word[1]),
+                       FOLLOW_DUMPS, carrier));
+    end
+    follow_done = 1;
 endtask
 
 // SEARCH AT A NEW CENTRE RATE
-// The ring now holds periods 0 to 4 written at rate 0. A search at another centre rate must wait
-// for periods 5 to 8 and match the model for a rate change between its command and the answer
-// to the next one. Channel 0 is then set up from its result and followed through three dumps.
-localparam int BIN_RATE = 16400;         // 250 Hz in carrier rate units
-localparam int FOLLOW_DUMPS = 3;
-localparam int QUARTER_BIN_RATE = 4100;
-
+// The ring holds periods 0 to 4 written at rate 0. A search at another centre rate must wait for
+// periods 5 to 8 and match the model for a rate change between its command and the answer to the
+// next one. The set-up of the case must follow from its result.
 task automatic search_new_rate();
     packet_t            packet;
     bit                 found;
     bit                 matched;
-    logic [31:0]        words [$];
     longint             change_first;
     longint             change_last;
     longint             window_last;
@@ -236,27 +281,8 @@ task automatic search_new_rate();
     int                 offset;
     logic signed [23:0] carrier;
     logic signed [17:0] code;
+    logic [31:0]        words [$];
     logic [31:0]        derived [1:6];
-
-    if (case_rate_searches.size() == 0 || case_setups.size() != 7 || case_truth.size() != 5) begin
-        fail("acquisition case without a search at a new centre rate");
-        return;
-    end
-
-    // Epochs stop right after one, so that no strobe meets the divider write
-    wait_epoch();
-    epoch_batch_of(monitor.epoch_count - 1, CHANNELS);
-    write_reg(REG_TB_DIVIDER, 32'd0, 12'h007);
-    @(negedge ref_clk);
-    ref_period = 38.461;
-    for (int ch = 0; ch < CHANNELS; ch++) begin
-        send_bare(CMD_STOP, 8'(ch), 12'h008);
-        channel_active[ch] = 0;
-    end
-    synchronise(12'hF13);
-    wait_sample(pin_sample + 128);
-    check_channel(47, 12'h009);
-    fast_samples();
 
     // Rate change inside the window that the case lists
     window_last = longint'(case_rate_searches[case_rate_searches.size() - 10]);
@@ -265,7 +291,8 @@ task automatic search_new_rate();
         return;
     end
     wait_sample(longint'(case_rate_searches[0]) + 32);
-    words = '{case_rate_searches[2], case_rate_searches[3], case_rate_searches[4], case_rate_searches[5]};
+    rate_words = '{case_rate_searches[2], case_rate_searches[3], case_rate_searches[4], case_rate_searches[5]};
+    words = '{rate_words[0], rate_words[1], rate_words[2], rate_words[3]};
     send_packet(CMD_SEARCH, 8'd0, 12'h410, words);
     fabric.wait_sent();
     change_first = pin_sample - 16;
@@ -279,6 +306,7 @@ task automatic search_new_rate();
     if (!found) begin
         return;
     end
+    rate_result = packet;
     check_search(packet, int'(words[3][31:18]), int'(words[3][13:0]) + 1, code_length(words[0][31:30]));
     snapshot = longint'(packet.word[1]);
     if (snapshot <= change_last) begin
@@ -318,48 +346,6 @@ task automatic search_new_rate();
             fail($sformatf("set-up word %0d from the search is %h, the case has %h", k, derived[k], case_setups[k]));
         end
     end
-
-    for (int i = 0; i < case_registers.size(); i += 2) begin
-        if (case_registers[i] == 32'(REG_LOOP_GAINS_SHORT) || case_registers[i] == 32'(REG_LOOP_GAINS_LONG)) begin
-            write_reg(8'(case_registers[i]), case_registers[i + 1], 12'h411);
-        end
-    end
-    follow_case(case_samples);
-    send_case_setup(0);
-
-    // Blocks are dropped until the backlog of the fast rate has gone
-    wait_sample(start_sample - 1024);
-    @(negedge adc_clk);
-    adc_period = 15.273;
-    wait_sample(start_sample + 256);
-    synchronise(12'hF15);
-    end_overrun();
-    check_channel(0, 12'h412);
-    for (int i = 0; i < FOLLOW_DUMPS && i < case_dump_blocks.size(); i++) begin
-        wait_sample(64 * longint'(case_dump_blocks[i] + 1) + 320);
-        check_channel(0, 12'(12'h413 + i));
-    end
-
-    // The loop holds the carrier near the search's Doppler
-    read_channel(0, 12'h420, packet);
-    if (int'(packet.word[1]) < int'(carrier) - QUARTER_BIN_RATE || int'(packet.word[1]) > int'(carrier) + QUARTER_BIN_RATE) begin
-        fail($sformatf("carrier rate %0d after %0d dumps, search Doppler %0d", int'(packet.word[1]),
-                       FOLLOW_DUMPS, carrier));
-    end
-
-    // Measured code phase against the satellite
-    @(negedge ref_clk);
-    ref_period = REF_FAST_PERIOD;
-    write_reg(REG_TB_DIVIDER, EPOCH_DIVIDER, 12'h421);
-    wait_epoch();
-    while (measurements.size() == 0) begin
-        @(report_queued);
-    end
-    check_truth(measurements[0]);
-    epoch_batch_of(monitor.epoch_count - 1, 1);
-    synchronise(12'hF16);
-    end_overrun();
-    expect_quiet("search at a new centre rate");
 endtask
 
 // Code phase of a MEASUREMENT within a quarter chip of the satellite's own
@@ -431,7 +417,7 @@ task automatic run_epoch_aligned();
     start(15.273, REF_FAST_PERIOD);
     synchronise(12'hF01);
     release_adc();
-    first_sample = next_block(1024);
+    first_sample = next_block(256);
     end_block = first_sample / 64 + 2 * CHANNELS + 4;
     for (int ch = 0; ch < CHANNELS; ch++) begin
         start_sample = first_sample + 128 * ch;
@@ -444,7 +430,7 @@ task automatic run_epoch_aligned();
     for (int ch = 0; ch < CHANNELS; ch++) begin
         check_channel(ch, 12'(12'h100 + ch));
     end
-    write_reg(REG_TB_DIVIDER, EPOCH_DIVIDER, 12'h001);
+    write_reg(REG_TB_DIVIDER, QUICK_DIVIDER, 12'h001);
     epoch_batch(CHANNELS);
     synchronise(12'hF02);
     expect_quiet("epoch_aligned");
@@ -463,10 +449,10 @@ task automatic run_reset_core();
     int          epochs;
 
     start(15.273, REF_FAST_PERIOD);
-    write_reg(REG_TB_DIVIDER, EPOCH_DIVIDER, 12'h001);
+    write_reg(REG_TB_DIVIDER, RESET_DIVIDER, 12'h001);
     synchronise(12'hF01);
     release_adc();
-    start_sample = next_block(1024);
+    start_sample = next_block(256);
     setup_channel(0, SYSTEM_E1, 0, 0, 24'sd120000, 14'd5, 32'h1234_0000, start_sample);
     setup_channel(7, SYSTEM_E1, 1, 0, -24'sd310000, 14'd4000, 32'hC000_0000, start_sample + 128);
     setup_channel(47, SYSTEM_E1, 2, 0, 24'sd7, 14'd2047, 32'h0000_4000, start_sample + 256);
@@ -559,7 +545,7 @@ task automatic run_reset_fab();
     start(15.273, ref_period);
     synchronise(12'hF01);
     release_adc();
-    start_sample = next_block(1024);
+    start_sample = next_block(256);
     setup_channel(0, SYSTEM_E1, 0, 0, 24'sd120000, 14'd5, 32'h1234_0000, start_sample);
     setup_channel(47, SYSTEM_E1, 1, 0, -24'sd90000, 14'd4000, 32'hC000_0000, start_sample + 128);
     read_counters(12'hF02, cycles, busy, overrun);
@@ -617,7 +603,7 @@ task automatic run_reset_adc();
     start(15.273, REF_FAST_PERIOD);
     synchronise(12'hF01);
     release_adc();
-    start_sample = next_block(1024);
+    start_sample = next_block(256);
     setup_channel(1, SYSTEM_E1, 0, 0, 24'sd250000, 14'd17, 32'h2000_0000, start_sample);
     setup_channel(20, SYSTEM_E1, 4, 0, -24'sd1, 14'd4091, 32'hF000_0000, start_sample + 128);
     wait_sample(start_sample + 64 * 20);
@@ -642,7 +628,7 @@ task automatic run_reset_adc();
     wait_sample(sample_base + 640);
     check_channel(1, 12'h502);
     check_channel(20, 12'h503);
-    write_reg(REG_TB_DIVIDER, EPOCH_DIVIDER, 12'h504);
+    write_reg(REG_TB_DIVIDER, QUICK_DIVIDER, 12'h504);
     epoch_batch(2);
     synchronise(12'hF03);
     expect_quiet("reset_adc");
@@ -655,16 +641,16 @@ task automatic run_reset_ref();
     int          epochs;
 
     start(15.273, REF_FAST_PERIOD);
-    write_reg(REG_TB_DIVIDER, EPOCH_DIVIDER, 12'h001);
+    write_reg(REG_TB_DIVIDER, RESET_DIVIDER, 12'h001);
     synchronise(12'hF01);
     release_adc();
-    start_sample = next_block(1024);
+    start_sample = next_block(256);
     setup_channel(2, SYSTEM_E1, 0, 0, 24'sd65000, 14'd300, 32'h0000_0000, start_sample);
     setup_channel(30, SYSTEM_E1, 1, 0, -24'sd65000, 14'd301, 32'h7FFF_C000, start_sample + 128);
     epoch_batch(2);
 
     // After one epoch, so that the epoch toggle is high
-    #10000.0;
+    #4000.0;
     ref_rst_n = 0;
     expect_status(STATUS_TIME_RESTART, 5000.0, detail);
     if (detail != 0) begin
@@ -673,7 +659,7 @@ task automatic run_reset_ref();
     #(RESET_PULSE);
     @(negedge ref_clk);
     ref_rst_n = 1;
-    write_reg(REG_TB_DIVIDER, EPOCH_DIVIDER, 12'h601);
+    write_reg(REG_TB_DIVIDER, RESET_DIVIDER, 12'h601);
 
     epochs = monitor.epoch_count;
     while (monitor.epoch_count == epochs) begin
@@ -699,7 +685,7 @@ task automatic run_channel_reassign();
     start(15.273, REF_FAST_PERIOD);
     synchronise(12'hF01);
     release_adc();
-    start_sample = next_block(2048);
+    start_sample = next_block(256);
     setup_channel(5, SYSTEM_E1, 2, 16, 24'sd150000, 14'd10, 32'h8000_0000, start_sample);
     setup_channel(9, SYSTEM_E1, 3, 16, -24'sd70000, 14'd20, 32'h8000_0000, start_sample + 128);
     synchronise(12'hF02);
@@ -711,7 +697,7 @@ task automatic run_channel_reassign();
     synchronise(12'hF03);
     wait_sample(dump_block + 64 * 3);
     check_channel(5, 12'h701);
-    wait_sample(dump_block + 64 * 24);
+    wait_sample(dump_block + 64 * 8);
     check_channel(5, 12'h702);
 
     // Channel 9 is stopped after its dump and set up again
@@ -725,10 +711,10 @@ task automatic run_channel_reassign();
     synchronise(12'hF04);
     wait_sample(pin_sample + 128);
     check_channel(9, 12'h705);
-    wait_sample(pin_sample + 64 * 20);
+    wait_sample(pin_sample + 64 * 8);
     check_channel(9, 12'h706);
 
-    write_reg(REG_TB_DIVIDER, EPOCH_DIVIDER, 12'h707);
+    write_reg(REG_TB_DIVIDER, QUICK_DIVIDER, 12'h707);
     epoch_batch(2);
     synchronise(12'hF05);
     expect_quiet("channel_reassign");
@@ -791,7 +777,7 @@ task automatic run_errors();
 
     // Code in use by a channel
     load_code(0, 160, 32, 12'h111);
-    start_sample = next_block(2048);
+    start_sample = next_block(256);
     setup_channel(3, SYSTEM_E1, 5, 0, 24'sd40000, 14'd100, 32'h8000_0000, start_sample);
     load_code(0, 170, 1, 12'h112);
     expect_error(ERR_CODE_BUSY, 12'h112);

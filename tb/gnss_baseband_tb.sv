@@ -11,6 +11,8 @@ module gnss_baseband_tb;
     localparam realtime REF_FAST_PERIOD = 0.9615;  // forty times the TCXO, so that epochs come every 25 us
     localparam realtime RESET_PULSE = 1000.0;
     localparam logic [31:0] EPOCH_DIVIDER = 32'd26000;
+    localparam logic [31:0] QUICK_DIVIDER = 32'd8000;   // 7.7 us at the fast reference, for runs that end at their epoch
+    localparam logic [31:0] RESET_DIVIDER = 32'd13000;  // 12.5 us, for the reset runs that follow several epochs
 
     logic core_clk = 0;
     logic adc_clk = 0;
@@ -698,8 +700,6 @@ module gnss_baseband_tb;
     endtask
 
     // CASES FROM THE MODEL
-    bit          searching = 0;
-    bit          search_loop_done = 0;
     int          searches = 0;
     int          lane_sets = 0;
     longint      pass_cycles = 0;
@@ -947,7 +947,7 @@ module gnss_baseband_tb;
         string name;
         realtime limit;
         void'($value$plusargs("test=%s", name));
-        limit = (name == "workload") ? 2500000.0 : 1000000.0;
+        limit = (name == "workload") ? 2000000.0 : 1000000.0;
         #(limit);
         fail("watchdog");
         finish_run();
