@@ -66,6 +66,7 @@ FE_THRESHOLD = 140
 ACQ_THRESHOLD = 3000
 ACQ_POWER_SHIFT = 7
 LANE_SETS = 3
+INSERTION_LANE_SETS = 2
 ACQ_SAMPLES = 5 * SAMPLES_PER_PERIOD + 2048
 
 # Search at a new centre rate. The rate changes in period 4, so periods 5 to 8 are the first
@@ -184,6 +185,24 @@ def acquisition_case(folder, satellites, descriptors, data, images):
                           % (index, lanes, result.power, result.noise, ratio))
         comments.append("satellite %d: system %d delay %.2f chips, Doppler %.0f Hz, C/N0 %.0f dB-Hz"
                         % (index, descriptor.system, satellite.delay, satellite.doppler, satellite.cn0))
+
+    # Passes that start on the L1C insertion, at its first chip and inside it, in every lane set
+    for descriptor in descriptors:
+        if descriptor.system != L1C:
+            continue
+        first = descriptor.point - 1
+        word4 = first << 18 | (INSERTION_LANE_SETS - 1)
+        for lanes in (4, 8, 12):
+            for period in (0, 1):
+                periods = [front.period(period + q) for q in range(4)]
+                result, _ = search(descriptor.chips(), periods, first, INSERTION_LANE_SETS, lanes,
+                                   ACQ_POWER_SHIFT, ACQ_THRESHOLD)
+                payload = result.payload(snapshot_first_sample(period))
+                lines.append("search %d %08x %08x %08x %08x %s" % (
+                    lanes, descriptor.setup_word1(), descriptor.setup_word2(), 0, word4,
+                    " ".join("%08x" % value for value in payload)))
+        comments.append("search from chip %d, the first of the L1C insertion, with %d lane sets"
+                        % (first, INSERTION_LANE_SETS))
     write_lines(os.path.join(folder, "results.txt"), lines, comments)
 
 
@@ -308,9 +327,10 @@ def tracking_case(folder, data, channels, images, gains_short=GAINS_SHORT):
 
     tracking = Tracking(gains_short=gains_short)
     lines = register_lines([(0x04, gains_short), (0x05, GAINS_LONG)])
-    for channel, (descriptor, dump_chips, shift, carrier, code, chip, fraction, sample) in enumerate(channels):
-        if descriptor is None:
+    for channel, fields in enumerate(channels):
+        if fields is None:
             continue
+        descriptor, dump_chips, shift, carrier, code, chip, fraction, sample = fields
 
         # SETUP carries fraction bits 31:14 only
         fraction &= 0xFFFFC000
@@ -341,6 +361,12 @@ def channel_fields(satellite, descriptor, sample, dump_chips, shift, carrier_err
     return (descriptor, dump_chips, shift, carrier + carrier_error, code, chip, fraction, sample)
 
 
+# The L1C channel takes the last slot of the block and input shift 2, so its dumps pass through
+# the end of the round and the rounding of the opening part. The DLL shift of 2 lets a change of
+# one LSB in a very late correlator reach the code rate.
+DUMPS_GAINS = pack_gains(4, 9, 4, 2)
+
+
 def track_dumps(root):
     e1 = CodeDescriptor(E1, 0)
     l1c = CodeDescriptor(L1C, weil_index=5111, point=412)
@@ -348,11 +374,13 @@ def track_dumps(root):
     # The E1 channel starts 2 chips before its code period end
     e1_satellite = Satellite(e1.chips(), 4.0, 1200.0, 50.0, phase=0.3)
     l1c_satellite = Satellite(l1c.chips(), 3333.3, -2100.0, 50.0, phase=1.1)
-    channels = [channel_fields(e1_satellite, e1, 128, 8, 0, 300, 0.05),
-                channel_fields(l1c_satellite, l1c, 384, 16, 0, -200, -0.1)]
+    channels = [None] * 48
+    channels[0] = channel_fields(e1_satellite, e1, 128, 8, 0, 300, 0.05)
+    channels[47] = channel_fields(l1c_satellite, l1c, 384, 16, 2, -200, -0.1)
     data = sample_stream([e1_satellite, l1c_satellite], 64 * 48, 303)
     tracking_case(os.path.join(root, "track_dumps"), data, channels,
-                  lambda folder: (write_e1_codes(folder, [0]), write_image(folder, 3, 0, legendre_image())))
+                  lambda folder: (write_e1_codes(folder, [0]), write_image(folder, 3, 0, legendre_image())),
+                  DUMPS_GAINS)
 
 
 def workload(root):

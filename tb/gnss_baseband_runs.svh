@@ -240,9 +240,40 @@ task automatic run_workload();
     write_reg(REG_TB_DIVIDER, 32'd0, 12'h007);
     @(negedge ref_clk);
     ref_period = 38.461;
+    search_after_search();
     wait (follow_done);
     synchronise(12'hF16);
     expect_quiet("workload");
+endtask
+
+// SEARCH RIGHT AFTER A SEARCH
+// A one-lane-set search at the centre of the search at the new rate reuses its snapshot. A search
+// at another centre, sent as soon as the first has reported and before the next ring word, must
+// still wait for fresh periods. It is aborted after 10 us.
+task automatic search_after_search();
+    packet_t     packet;
+    bit          found;
+    logic [31:0] words [$];
+
+    // Ring words complete at sample 47 of every 512
+    while (pin_sample % 512 != 64) begin
+        @(posedge adc_clk);
+    end
+    words = '{rate_words[0], rate_words[1], rate_words[2], {rate_words[3][31:14], 14'd0}};
+    send_packet(CMD_SEARCH, 8'd0, 12'h430, words);
+    wait_report(REP_SEARCH_RESULT, 12'h430, 20000.0, packet, found);
+    if (found && packet.word[1] !== rate_result.word[1]) begin
+        fail($sformatf("search at an unchanged centre took snapshot %h, the one before was %h", packet.word[1],
+                       rate_result.word[1]));
+    end
+    words[2] = rate_words[2] + 32'(BIN_RATE);
+    send_packet(CMD_SEARCH, 8'd0, 12'h431, words);
+    #10000.0;
+    if (take_report(REP_SEARCH_RESULT, 12'h431, packet)) begin
+        fail($sformatf("search at a new centre right after another search reports snapshot %h", packet.word[1]));
+    end
+    send_bare(CMD_ABORT_SEARCH, 8'd0, 12'h432);
+    synchronise(12'hF17);
 endtask
 
 // Channel 0 against the model after each dump, then its carrier against the search's Doppler
@@ -374,13 +405,20 @@ endfunction
 
 // TRACKING DUMPS
 // The case holds 48 blocks of samples, so the epoch is programmed before the first sample and the
-// channels are followed up to the end of the samples.
+// channels are followed up to the end of the samples. The second channel of the case is the last
+// of the round.
 task automatic run_track_dumps();
     localparam longint CASE_END = 64 * 48;
+    int last;
 
     if (!read_case("track_dumps")) begin
         return;
     end
+    if (case_setups.size() != 14) begin
+        fail("tracking dumps case without two set-ups");
+        return;
+    end
+    last = int'(case_setups[7]);
     start(15.273, REF_FAST_PERIOD);
     write_case_registers();
     load_case_codes();
@@ -391,8 +429,8 @@ task automatic run_track_dumps();
     wait_sample(channel_start[0] + 64);
     while (pin_sample < CASE_END - 64) begin
         check_channel(0, 12'h010);
-        if (pin_sample > channel_start[1] + 64) begin
-            check_channel(1, 12'h011);
+        if (pin_sample > channel_start[last] + 64) begin
+            check_channel(last, 12'h011);
         end
         wait_sample(pin_sample + 64);
     end
