@@ -70,16 +70,17 @@ INSERTION_LANE_SETS = 2
 ACQ_SAMPLES = 5 * SAMPLES_PER_PERIOD + 2048
 
 # Search at a new centre rate. The rate changes in period 4, so periods 5 to 8 are the first
-# four written under it, and a channel is then set up from the result.
+# four written under it, and a channel is then set up from the result. Its 48-chip dumps keep
+# three of them within the part of the workload that runs at the nominal sample rate anyway.
 RATE_CENTRE_HZ = -2000.0
 RATE_CHANGE_FIRST = 0x86000 - 32
 RATE_CHANGE_LAST = RATE_CHANGE_FIRST + 224
 RATE_SNAPSHOT_PERIOD = 5
 BIN_RATE = 16400                        # 250 Hz in carrier rate units
 FOLLOW_CHANNEL = 0
-FOLLOW_DUMP_CHIPS = 64
+FOLLOW_DUMP_CHIPS = 48
 FOLLOW_SAMPLE = 9 * SAMPLES_PER_PERIOD + 8192
-FOLLOW_END = FOLLOW_SAMPLE + 20480
+FOLLOW_END = FOLLOW_SAMPLE + 16384
 
 # Pull-in on 64-chip dumps, 16 times shorter than the 1023 chips that LOOP_GAINS_SHORT suits,
 # so every shift is 4 lower and the start is 16 times half a bin off. The full-scale part of
