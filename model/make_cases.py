@@ -86,7 +86,8 @@ FOLLOW_END = FOLLOW_SAMPLE + 16384
 # so every shift is 4 lower and the start is 16 times half a bin off. The full-scale part of
 # the samples starts between two dumps of channel 0. The saturating channel dumps every 40
 # chips, 640 cycles at shift 0, which the full-scale input takes about 15% over the
-# accumulator range from the first dump on.
+# accumulator range from the first dump on. After that first dump the full-scale signal turns
+# half a cycle, as at a data bit, so the later dumps saturate in the other direction.
 PULL_IN_DUMP_CHIPS = 64
 SATURATION_DUMP_CHIPS = 40
 PULL_IN_GAINS = pack_gains(0, 5, 0, 2)
@@ -94,6 +95,7 @@ PULL_IN_OFFSET_HZ = 2000.0
 PULL_IN_DUMPS = 4
 FULL_SCALE_BLOCK = 2 + 64 * PULL_IN_DUMPS + 16
 SATURATION_BLOCK = FULL_SCALE_BLOCK + 16
+TURN_BLOCK = SATURATION_BLOCK + SATURATION_DUMP_CHIPS
 PULL_IN_END = 64 * (SATURATION_BLOCK + 3 * SATURATION_DUMP_CHIPS + 10)
 
 
@@ -413,6 +415,7 @@ def track_pull_in(root):
     satellite = Satellite(e1.chips(), 700.3, 1800.0, 55.0, phase=0.4)
     data = sample_stream([satellite], PULL_IN_END, 707)
     data[64 * FULL_SCALE_BLOCK:] = sample_stream([satellite], PULL_IN_END, 707, scale=400.0)[64 * FULL_SCALE_BLOCK:]
+    data[64 * TURN_BLOCK:] = sample_stream([satellite], PULL_IN_END, 707, scale=-400.0)[64 * TURN_BLOCK:]
     channels = [channel_fields(satellite, e1, 128, PULL_IN_DUMP_CHIPS, 2, true_rates(PULL_IN_OFFSET_HZ)[0], 0.1),
                 channel_fields(satellite, e1, 64 * SATURATION_BLOCK, SATURATION_DUMP_CHIPS, 0, 0, 0.0)]
     folder = os.path.join(root, "track_pull_in")
@@ -423,6 +426,9 @@ def track_pull_in(root):
     pulled = [dump for dump in dumps if dump.channel == 0]
     if not saturated or not all(dump.saturated for dump in saturated) or any(d.saturated for d in pulled):
         raise SystemExit("only channel 1 must saturate in the pull-in case")
+    limits = {value for dump in saturated for value in dump.correlators if abs(value) >= 131071}
+    if limits != {131071, -131072}:
+        raise SystemExit("the saturated dumps must reach both ends of the accumulator range")
     saturating_sum = tracking_model.saturating_sum
     tracking_model.saturating_sum = wrapping_sum
     try:
