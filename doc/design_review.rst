@@ -158,7 +158,8 @@ they cover the whole case.
      - Front end settings carry a generation. Ring periods are tagged with it and marked mixed
        on a change, and a search uses only periods of its own generation.
      - test=workload (search at a new centre rate reports a snapshot after the change and the
-       model's result for that rate)
+       model's result for that rate, and a search at another centre sent as soon as a search has
+       reported does not take its snapshot)
      - fixed, covered
    * - S4
      - Back-to-back searches each wait for four fresh periods, or take the front end's only
@@ -175,7 +176,8 @@ they cover the whole case.
      - Medium
      - A finished result waits in the detector until the report path takes it. The next search
        runs its passes but does not complete meanwhile.
-     - test=workload (a search completes while ``fab_out_ready`` is held low)
+     - test=workload (a repeat of the search at the new centre rate completes while
+       ``fab_out_ready`` is held low and reports the same result)
      - fixed, covered
    * - S6
      - With the neighbour's raw reset clearing a side asynchronously, a one-domain reset

@@ -28,13 +28,29 @@ so the smallest allowed value is the nearest (run R01). The block then has 12 ma
 
 Known weaknesses, besides the pending list:
 
-- Seven mutants survive the bench (`signoff --only mutants`): the ring's snapshot request
-  condition, the L1C insertion end, one correlator's rounding bit, the sample buffer's
-  `second_older` flag, a fab-side close synchroniser stuck at 1, the code generator's
-  `configure` condition and the tracking datapath's `m_valid`. None has a better test yet.
-- The ten bench runs take about 74 s together, over the 40 s that keeps gate simulation and
-  mutants quick. CI takes close to an hour (synthesis 10 minutes, mutants 28), over its
-  20-minute aim.
+- Four mutants survive the bench (`signoff --only mutants`, 29 of 30 and 17 of 20 caught), and
+  none of them can change a port:
+  - `second_older` inverted in the sample buffer. Both buffers are full only if a block
+    completes while the other waits untaken, but an idle engine takes a waiting block at the
+    next slot end and a busy one takes it two slots before it releases its own. The coverage
+    run never reaches that select.
+  - The fab side's far-close synchroniser stuck at 1, which resets the fab-side pointers as
+    soon as that side closes. This differs only in a fab reset, and there the core side closes
+    by its 3rd core edge, at least one core cycle before the reset pointer can pass the core's
+    pointer synchroniser at the 1 ns and 2 ns clock periods.
+  - `configure` stuck at 1 for `first_offset` in the code generator. Its inputs are registers
+    of the search control that change only when a search starts, so it is reloaded with the
+    value it already holds.
+  - `m_valid` stuck at 1 in the tracking datapath. The correlators then also run after the
+    last slot of a block, but the write-back and the dump capture have taken that slot's
+    values before the first extra update, as they must before a following slot, and every
+    slot starts from a load.
+- The ten bench runs take 2.46 ms of simulated time, 21 to 26 s together on a shared 15-core
+  machine (32.6 s and 3.05 ms before, same machine). The two ring fills of the workload at the
+  fastest allowed sample rate are 1.48 ms of it and cannot shrink while the search at a new
+  centre rate has to skip four complete periods of the old setting. The mutants check takes
+  19 minutes on 5 cores of that machine. CI took close to an hour (synthesis 10 minutes,
+  mutants 28), over its 20-minute aim, and has not been timed again.
 - Loop lock after pull-in is not shown in bench time; the pull-in trajectory is checked against
   the model dump by dump.
 - No trial global route has finished: before the clock tree `core_clk` and `scan_en` are
