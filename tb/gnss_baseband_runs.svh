@@ -103,7 +103,8 @@ packet_t     rate_result;
 longint      follow_start = -1;
 bit          follow_done = 0;
 
-// The follower runs apart from the main sequence, whose waits end their own forks
+// The follower has a process of its own, because every timed wait of the main sequence ends
+// with disable fork, which would end the follower too.
 initial begin
     wait (follow_start >= 0);
     follow_channel(follow_start);

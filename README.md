@@ -49,7 +49,7 @@ Known weaknesses, besides the pending list:
   machine (32.6 s and 3.05 ms before, same machine). The two ring fills of the workload at the
   fastest allowed sample rate are 1.48 ms of it and cannot shrink while the search at a new
   centre rate has to skip four complete periods of the old setting. The mutants check takes
-  19 minutes on 5 cores of that machine. CI took close to an hour (synthesis 10 minutes,
+  16 to 19 minutes on 5 cores of that machine. CI took close to an hour (synthesis 10 minutes,
   mutants 28), over its 20-minute aim, and has not been timed again.
 - Loop lock after pull-in is not shown in bench time; the pull-in trajectory is checked against
   the model dump by dump.
