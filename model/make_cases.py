@@ -66,30 +66,37 @@ FE_THRESHOLD = 140
 ACQ_THRESHOLD = 3000
 ACQ_POWER_SHIFT = 7
 LANE_SETS = 3
+INSERTION_LANE_SETS = 2
 ACQ_SAMPLES = 5 * SAMPLES_PER_PERIOD + 2048
 
 # Search at a new centre rate. The rate changes in period 4, so periods 5 to 8 are the first
-# four written under it, and a channel is then set up from the result.
+# four written under it, and a channel is then set up from the result. Its 48-chip dumps keep
+# three of them within the part of the workload that runs at the nominal sample rate anyway.
 RATE_CENTRE_HZ = -2000.0
 RATE_CHANGE_FIRST = 0x86000 - 32
 RATE_CHANGE_LAST = RATE_CHANGE_FIRST + 224
 RATE_SNAPSHOT_PERIOD = 5
 BIN_RATE = 16400                        # 250 Hz in carrier rate units
 FOLLOW_CHANNEL = 0
-FOLLOW_DUMP_CHIPS = 64
+FOLLOW_DUMP_CHIPS = 48
 FOLLOW_SAMPLE = 9 * SAMPLES_PER_PERIOD + 8192
-FOLLOW_END = FOLLOW_SAMPLE + 20480
+FOLLOW_END = FOLLOW_SAMPLE + 16384
 
 # Pull-in on 64-chip dumps, 16 times shorter than the 1023 chips that LOOP_GAINS_SHORT suits,
 # so every shift is 4 lower and the start is 16 times half a bin off. The full-scale part of
-# the samples starts between two dumps of channel 0.
+# the samples starts between two dumps of channel 0. The saturating channel dumps every 40
+# chips, 640 cycles at shift 0, which the full-scale input takes about 15% over the
+# accumulator range from the first dump on. After that first dump the full-scale signal turns
+# half a cycle, as at a data bit, so the later dumps saturate in the other direction.
 PULL_IN_DUMP_CHIPS = 64
+SATURATION_DUMP_CHIPS = 40
 PULL_IN_GAINS = pack_gains(0, 5, 0, 2)
 PULL_IN_OFFSET_HZ = 2000.0
 PULL_IN_DUMPS = 4
 FULL_SCALE_BLOCK = 2 + 64 * PULL_IN_DUMPS + 16
 SATURATION_BLOCK = FULL_SCALE_BLOCK + 16
-PULL_IN_END = 64 * (SATURATION_BLOCK + 3 * 64 + 10)
+TURN_BLOCK = SATURATION_BLOCK + SATURATION_DUMP_CHIPS
+PULL_IN_END = 64 * (SATURATION_BLOCK + 3 * SATURATION_DUMP_CHIPS + 10)
 
 
 # WRITERS
@@ -181,6 +188,24 @@ def acquisition_case(folder, satellites, descriptors, data, images):
                           % (index, lanes, result.power, result.noise, ratio))
         comments.append("satellite %d: system %d delay %.2f chips, Doppler %.0f Hz, C/N0 %.0f dB-Hz"
                         % (index, descriptor.system, satellite.delay, satellite.doppler, satellite.cn0))
+
+    # Passes that start on the L1C insertion, at its first chip and inside it, in every lane set
+    for descriptor in descriptors:
+        if descriptor.system != L1C:
+            continue
+        first = descriptor.point - 1
+        word4 = first << 18 | (INSERTION_LANE_SETS - 1)
+        for lanes in (4, 8, 12):
+            for period in (0, 1):
+                periods = [front.period(period + q) for q in range(4)]
+                result, _ = search(descriptor.chips(), periods, first, INSERTION_LANE_SETS, lanes,
+                                   ACQ_POWER_SHIFT, ACQ_THRESHOLD)
+                payload = result.payload(snapshot_first_sample(period))
+                lines.append("search %d %08x %08x %08x %08x %s" % (
+                    lanes, descriptor.setup_word1(), descriptor.setup_word2(), 0, word4,
+                    " ".join("%08x" % value for value in payload)))
+        comments.append("search from chip %d, the first of the L1C insertion, with %d lane sets"
+                        % (first, INSERTION_LANE_SETS))
     write_lines(os.path.join(folder, "results.txt"), lines, comments)
 
 
@@ -305,9 +330,10 @@ def tracking_case(folder, data, channels, images, gains_short=GAINS_SHORT):
 
     tracking = Tracking(gains_short=gains_short)
     lines = register_lines([(0x04, gains_short), (0x05, GAINS_LONG)])
-    for channel, (descriptor, dump_chips, shift, carrier, code, chip, fraction, sample) in enumerate(channels):
-        if descriptor is None:
+    for channel, fields in enumerate(channels):
+        if fields is None:
             continue
+        descriptor, dump_chips, shift, carrier, code, chip, fraction, sample = fields
 
         # SETUP carries fraction bits 31:14 only
         fraction &= 0xFFFFC000
@@ -338,6 +364,12 @@ def channel_fields(satellite, descriptor, sample, dump_chips, shift, carrier_err
     return (descriptor, dump_chips, shift, carrier + carrier_error, code, chip, fraction, sample)
 
 
+# The L1C channel takes the last slot of the block and input shift 2, so its dumps pass through
+# the end of the round and the rounding of the opening part. The DLL shift of 2 lets a change of
+# one LSB in a very late correlator reach the code rate.
+DUMPS_GAINS = pack_gains(4, 9, 4, 2)
+
+
 def track_dumps(root):
     e1 = CodeDescriptor(E1, 0)
     l1c = CodeDescriptor(L1C, weil_index=5111, point=412)
@@ -345,11 +377,13 @@ def track_dumps(root):
     # The E1 channel starts 2 chips before its code period end
     e1_satellite = Satellite(e1.chips(), 4.0, 1200.0, 50.0, phase=0.3)
     l1c_satellite = Satellite(l1c.chips(), 3333.3, -2100.0, 50.0, phase=1.1)
-    channels = [channel_fields(e1_satellite, e1, 128, 8, 0, 300, 0.05),
-                channel_fields(l1c_satellite, l1c, 384, 16, 0, -200, -0.1)]
+    channels = [None] * 48
+    channels[0] = channel_fields(e1_satellite, e1, 128, 8, 0, 300, 0.05)
+    channels[47] = channel_fields(l1c_satellite, l1c, 384, 16, 2, -200, -0.1)
     data = sample_stream([e1_satellite, l1c_satellite], 64 * 48, 303)
     tracking_case(os.path.join(root, "track_dumps"), data, channels,
-                  lambda folder: (write_e1_codes(folder, [0]), write_image(folder, 3, 0, legendre_image())))
+                  lambda folder: (write_e1_codes(folder, [0]), write_image(folder, 3, 0, legendre_image())),
+                  DUMPS_GAINS)
 
 
 def workload(root):
@@ -381,8 +415,9 @@ def track_pull_in(root):
     satellite = Satellite(e1.chips(), 700.3, 1800.0, 55.0, phase=0.4)
     data = sample_stream([satellite], PULL_IN_END, 707)
     data[64 * FULL_SCALE_BLOCK:] = sample_stream([satellite], PULL_IN_END, 707, scale=400.0)[64 * FULL_SCALE_BLOCK:]
+    data[64 * TURN_BLOCK:] = sample_stream([satellite], PULL_IN_END, 707, scale=-400.0)[64 * TURN_BLOCK:]
     channels = [channel_fields(satellite, e1, 128, PULL_IN_DUMP_CHIPS, 2, true_rates(PULL_IN_OFFSET_HZ)[0], 0.1),
-                channel_fields(satellite, e1, 64 * SATURATION_BLOCK, PULL_IN_DUMP_CHIPS, 0, 0, 0.0)]
+                channel_fields(satellite, e1, 64 * SATURATION_BLOCK, SATURATION_DUMP_CHIPS, 0, 0, 0.0)]
     folder = os.path.join(root, "track_pull_in")
     dumps = tracking_case(folder, data, channels, lambda folder: write_e1_codes(folder, [0]), PULL_IN_GAINS)
 
@@ -391,6 +426,9 @@ def track_pull_in(root):
     pulled = [dump for dump in dumps if dump.channel == 0]
     if not saturated or not all(dump.saturated for dump in saturated) or any(d.saturated for d in pulled):
         raise SystemExit("only channel 1 must saturate in the pull-in case")
+    limits = {value for dump in saturated for value in dump.correlators if abs(value) >= 131071}
+    if limits != {131071, -131072}:
+        raise SystemExit("the saturated dumps must reach both ends of the accumulator range")
     saturating_sum = tracking_model.saturating_sum
     tracking_model.saturating_sum = wrapping_sum
     try:
