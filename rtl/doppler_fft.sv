@@ -78,6 +78,7 @@ module doppler_fft #(
     logic       store_round_end;
     logic       vertical;
     logic       store_vertical;
+    logic       store_horizontal;
     logic       read_vertical;
 
     // A segment 0 with no pass held drops any partial pass and starts afresh
@@ -152,7 +153,8 @@ module doppler_fft #(
 
     always_ff @(posedge clk) begin
         if (shift) begin
-            store_vertical <= vertical;
+            store_vertical   <= vertical;
+            store_horizontal <= ~vertical;
         end
         if (store_shift && store_round_end) begin
             read_vertical <= vertical;
@@ -259,6 +261,7 @@ module doppler_fft #(
             .in_im         (half_im),
             .shift         (store_shift),
             .vertical      (store_vertical),
+            .horizontal    (store_horizontal),
             .read_vertical (read_vertical),
             .read_index    (position),
             .read_re       (stored_re),

@@ -9,6 +9,7 @@ module fft_transpose #(
     input  logic [16*WIDTH-1:0]     in_im,
     input  logic                    shift,
     input  logic                    vertical,
+    input  logic                    horizontal,
     input  logic                    read_vertical,
     input  logic [3:0]              read_index,
     output logic signed [WIDTH-1:0] read_re,
@@ -35,6 +36,12 @@ module fft_transpose #(
     // Rows shift up when vertical is set and columns shift left otherwise. The
     // direction alternates every pass, so a pass written as columns is read
     // back as rows and the store never needs a second copy.
+    //
+    // Cells with an odd row plus column hold the complement. Both neighbours of
+    // a cell have the other polarity, so every shift inverts, and the kit's flop
+    // with only an inverted output then drives the next cell with no inverter.
+    // Vertical and horizontal are separate one-hot flops, so a cell input is a
+    // plain and-or gate.
     for (genvar row = 0; row < 16; row++) begin : g_row
         clock_gate u_gate (
             .clk         (clk),
@@ -51,18 +58,20 @@ module fft_transpose #(
             logic [2*WIDTH-1:0] from_right;
 
             if (row == 15) begin : g_bottom
-                assign from_below = {held_re[column*WIDTH +: WIDTH], held_im[column*WIDTH +: WIDTH]};
+                assign from_below = {held_re[column*WIDTH +: WIDTH], held_im[column*WIDTH +: WIDTH]}
+                                  ^ {2*WIDTH{(row + column) % 2 == 0}};
             end else begin : g_inner_row
                 assign from_below = store[row+1][column];
             end
 
             if (column == 15) begin : g_right
-                assign from_right = {held_re[row*WIDTH +: WIDTH], held_im[row*WIDTH +: WIDTH]};
+                assign from_right = {held_re[row*WIDTH +: WIDTH], held_im[row*WIDTH +: WIDTH]}
+                                  ^ {2*WIDTH{(row + column) % 2 == 0}};
             end else begin : g_inner_column
                 assign from_right = store[row][column+1];
             end
 
-            assign next_cells[column] = vertical ? from_below : from_right;
+            assign next_cells[column] = (~from_below & {2*WIDTH{vertical}}) | (~from_right & {2*WIDTH{horizontal}});
             assign store[row][column] = cells[column];
         end
 
@@ -72,8 +81,9 @@ module fft_transpose #(
     end
 
     // READ PORT
+    // Border cell i has the polarity of i
     for (genvar i = 0; i < 16; i++) begin : g_border
-        assign border[i] = read_vertical ? store[0][i] : store[i][0];
+        assign border[i] = (read_vertical ? store[0][i] : store[i][0]) ^ {2*WIDTH{i % 2 == 1}};
     end
 
     always_ff @(posedge clk) begin
