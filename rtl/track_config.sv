@@ -2,6 +2,7 @@
 module track_config (
     input  logic        clk,
     input  logic        rst,
+    input  logic        scan_en,
 
     // set-up and stop of the lead channel, a cycle before they are applied
     input  logic        setup_soon,
@@ -59,7 +60,18 @@ module track_config (
     end
 
     // UPDATE
+    // The set-up fields of a channel are clocked only by its own gate, so they need no hold select.
     for (genvar ch = 0; ch < CHANNELS; ch++) begin : g_channel
+        logic        channel_clk;
+        logic [49:0] fields;
+
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (setup_write[ch]),
+            .test_enable (scan_en),
+            .gated_clk   (channel_clk)
+        );
+
         always_ff @(posedge clk) begin
             if (rst) begin
                 active[ch] <= 1'b0;
@@ -72,16 +84,11 @@ module track_config (
             end
         end
 
-        always_ff @(posedge clk) begin
-            if (setup_write[ch]) begin
-                system[ch] <= setup_system;
-                e1_slot[ch] <= setup_e1_slot;
-                weil_w[ch] <= setup_weil_w;
-                point_p[ch] <= setup_point_p;
-                dump_chips[ch] <= setup_dump_chips;
-                shift[ch] <= setup_shift;
-            end
+        always_ff @(posedge channel_clk) begin
+            fields <= {setup_system, setup_e1_slot, setup_weil_w, setup_point_p, setup_dump_chips, setup_shift};
         end
+
+        assign {system[ch], e1_slot[ch], weil_w[ch], point_p[ch], dump_chips[ch], shift[ch]} = fields;
     end
 
     // LEAD READ

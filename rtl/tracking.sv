@@ -343,6 +343,7 @@ module tracking (
     track_config u_config (
         .clk               (clk),
         .rst               (rst),
+        .scan_en           (scan_en),
         .setup_soon        (setup_soon),
         .stop_soon         (stop_soon),
         .setup_system      (setup_system),
