@@ -577,7 +577,10 @@ Loop filter
 
 The loop filter is a pipeline of 16-cycle stages that accepts one dump per slot, so a block in
 which all 48 channels dump needs no queue. It uses an iterative CORDIC and one shared 18 x 18
-multiplier. Angles are in units of 2^-16 cycle.
+multiplier, which takes the ten correlator squares in slot cycles 0 to 9, the carrier aid in
+cycle 10 and the dot and cross products of the prompts in cycles 11 to 14. The new rates leave
+in cycle 0 of the following slot, and the tracking unit writes them to the channel state in
+cycle 4 of that slot. Angles are in units of 2^-16 cycle.
 
 - PLL discriminator: the two-quadrant arctangent of Q_P / I_P, within +-1/4 cycle, as in
   "Improving the performance of the carrier tracking loop for GPS receivers in presence of

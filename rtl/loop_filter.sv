@@ -46,11 +46,11 @@ module loop_filter (
     localparam logic signed [17:0] AID_MULTIPLIER = 18'sd87154;
 
     // Slot cycle decoded a cycle early, at[k] is high in slot cycle k
-    logic [9:0] at;
-    logic       stage_end;
+    logic [15:0] at;
+    logic        stage_end;
 
     always_ff @(posedge clk) begin
-        at        <= 10'(16'd1 << (slot_cycle + 4'd1));
+        at        <= 16'd1 << (slot_cycle + 4'd1);
         stage_end <= slot_cycle == 4'd14;
     end
 
@@ -129,24 +129,47 @@ module loop_filter (
         lfr_addr <= {2'd3, RECORD_BASE + {2'd0, s1_ch}};
     end
 
-    // Squares of the ten correlators, issued in cycles 0 to 9
-    logic signed [17:0] square_operand;
-    logic signed [35:0] square;
+    // SHARED MULTIPLIER
+    // One multiplier serves three stages, issued in fixed slot cycles:
+    //   0 to 9:   squares of the ten correlators of stage 1
+    //   10:       carrier aid of stage 4
+    //   11 to 14: dot and cross of the previous and current prompt of stage 1
+    // The record read returns in cycle 10, so the dot and cross operands are ready in cycle 11.
+    logic signed [17:0] previous_i;
+    logic signed [17:0] previous_q;
+    logic signed [17:0] prompt_i;
+    logic signed [17:0] prompt_q;
+    logic signed [23:0] s4_carrier;
+    logic signed [17:0] multiply_a;
+    logic signed [17:0] multiply_b;
+    logic signed [35:0] product;
 
+    assign previous_i = s1_record[57:40];
+    assign previous_q = s1_record[75:58];
+    assign prompt_i   = s1_corr[89:72];
+    assign prompt_q   = s1_corr[107:90];
+
+    // The slot decode is one-hot, so the operand select is a plain and-or
     always_comb begin
-        square_operand = 18'sd0;
+        multiply_a = 18'sd0;
+        multiply_b = 18'sd0;
         for (int k = 0; k < 10; k++) begin
-            if (at[k]) begin
-                square_operand = s1_corr[18*k +: 18];
-            end
+            multiply_a = multiply_a | (s1_corr[18*k +: 18] & {18{at[k]}});
+            multiply_b = multiply_b | (s1_corr[18*k +: 18] & {18{at[k]}});
         end
+        multiply_a = multiply_a | (s4_carrier[23:6] & {18{at[10]}});
+        multiply_b = multiply_b | (AID_MULTIPLIER & {18{at[10]}});
+        multiply_a = multiply_a | (previous_i & {18{at[11] | at[13]}}) | (previous_q & {18{at[12]}})
+                   | (prompt_i & {18{at[14]}});
+        multiply_b = multiply_b | (prompt_i & {18{at[11]}}) | (prompt_q & {18{at[12] | at[13]}})
+                   | (previous_q & {18{at[14]}});
     end
 
-    lf_multiply u_square (
+    lf_multiply u_multiply (
         .clk     (clk),
-        .a       (square_operand),
-        .b       (square_operand),
-        .product (square)
+        .a       (multiply_a),
+        .b       (multiply_b),
+        .product (product)
     );
 
     // Discriminator sums, one square a cycle from cycle 4
@@ -159,7 +182,7 @@ module loop_filter (
     logic signed [37:0] numerator;
     logic        [37:0] denominator;
 
-    assign square_wide = 38'(square);
+    assign square_wide = 38'(product);
 
     always_ff @(posedge clk) begin
         square_pair <= 3'((slot_cycle - 4'd3) >> 1);
@@ -213,8 +236,6 @@ module loop_filter (
     logic [22:0]        s2_gains;
     logic signed [17:0] s2_prompt_i;
     logic signed [17:0] s2_prompt_q;
-    logic signed [17:0] s2_previous_i;
-    logic signed [17:0] s2_previous_q;
     logic               s2_fresh;
     logic signed [39:0] s2_integrator;
     logic [47:0]        record_present;
@@ -237,10 +258,8 @@ module loop_filter (
             s2_ch         <= s1_ch;
             s2_generation <= s1_generation;
             s2_gains      <= s1_gains;
-            s2_prompt_i   <= s1_corr[89:72];
-            s2_prompt_q   <= s1_corr[107:90];
-            s2_previous_i <= s1_record[57:40];
-            s2_previous_q <= s1_record[75:58];
+            s2_prompt_i   <= prompt_i;
+            s2_prompt_q   <= prompt_q;
             s2_fresh      <= s1_fresh;
             if (s1_fresh) begin
                 s2_integrator <= {s1_carrier_rate, 16'd0};
@@ -271,70 +290,33 @@ module loop_filter (
         .quotient    (code_quotient)
     );
 
-    // Shared multiplier: cross and dot in cycles 0 to 3, carrier aid in cycle 4
-    logic signed [17:0] shared_a;
-    logic signed [17:0] shared_b;
-    logic signed [35:0] shared_product;
-    logic signed [23:0] s4_carrier;
-
-    always_comb begin
-        shared_a = 18'sd0;
-        shared_b = 18'sd0;
-        if (at[0]) begin
-            shared_a = s2_previous_i;
-            shared_b = s2_prompt_i;
-        end
-        if (at[1]) begin
-            shared_a = s2_previous_q;
-            shared_b = s2_prompt_q;
-        end
-        if (at[2]) begin
-            shared_a = s2_previous_i;
-            shared_b = s2_prompt_q;
-        end
-        if (at[3]) begin
-            shared_a = s2_prompt_i;
-            shared_b = s2_previous_q;
-        end
-        if (at[4]) begin
-            shared_a = s4_carrier[23:6];
-            shared_b = AID_MULTIPLIER;
-        end
-    end
-
-    lf_multiply u_shared (
-        .clk     (clk),
-        .a       (shared_a),
-        .b       (shared_b),
-        .product (shared_product)
-    );
-
-    // Products are held a cycle before the dot and cross sums, so that the
-    // multiplier output drives only this register and the aid rounding.
+    // Dot and cross products arrive in cycles 15 to 2 and are held a cycle before
+    // the sums, which are complete in cycle 4 of stage 2.
     logic signed [35:0] product_held;
     logic signed [36:0] dot_product;
     logic signed [36:0] cross_product;
 
     always_ff @(posedge clk) begin
-        product_held <= shared_product;
+        product_held <= product;
     end
 
     always_ff @(posedge clk) begin
-        if (at[5]) begin
+        if (at[0]) begin
             dot_product <= 37'(product_held);
         end
-        if (at[6]) begin
+        if (at[1]) begin
             dot_product <= dot_product + 37'(product_held);
         end
-        if (at[7]) begin
+        if (at[2]) begin
             cross_product <= 37'(product_held);
         end
-        if (at[8]) begin
+        if (at[3]) begin
             cross_product <= cross_product - 37'(product_held);
         end
     end
 
-    // Cross and dot scaled for the frequency CORDIC, ready by cycle 13
+    // Cross and dot scaled for the frequency CORDIC, ready by cycle 8 and held until
+    // the next stage starts
     logic signed [18:0] frequency_x;
     logic signed [18:0] frequency_y;
     logic               frequency_zero;
@@ -486,7 +468,7 @@ module loop_filter (
     logic signed [14:0] aid_rounded;
 
     assign total_rate  = 25'(s4_total >>> 16);
-    assign aid_rounded = 15'((shared_product + 36'sd1048576) >>> 21);
+    assign aid_rounded = 15'((product + 36'sd1048576) >>> 21);
 
     always_ff @(posedge clk) begin
         if (at[0]) begin
@@ -513,7 +495,7 @@ module loop_filter (
                 s4_carrier <= 24'(total_rate);
             end
         end
-        if (at[8]) begin
+        if (at[14]) begin
             s4_aid <= aid_rounded;
         end
     end
@@ -527,7 +509,7 @@ module loop_filter (
             lfw_req        <= 1'b0;
             record_present <= '0;
         end else begin
-            rate_valid <= s4_valid && at[9];
+            rate_valid <= s4_valid && at[15];
             lfw_req    <= s4_valid && at[8];
             if (s4_valid && at[8]) begin
                 record_present[s4_ch] <= 1'b1;
@@ -540,7 +522,7 @@ module loop_filter (
             lfw_addr  <= {2'd3, RECORD_BASE + {2'd0, s4_ch}};
             lfw_wdata <= {47'd0, 1'b1, s4_generation, s4_prompt_q, s4_prompt_i, s4_integrator};
         end
-        if (at[9]) begin
+        if (at[15]) begin
             rate_ch         <= s4_ch;
             rate_generation <= s4_generation;
             rate_carrier    <= s4_carrier;
