@@ -577,6 +577,7 @@ module gnss_baseband #(
     loop_filter u_loop_filter (
         .clk               (core_clk),
         .rst               (core_rst),
+        .scan_en           (scan_en),
         .slot_cycle        (slot_cycle),
         .dump_valid        (dump_valid),
         .dump_ch           (dump_ch),

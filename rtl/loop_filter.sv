@@ -2,6 +2,7 @@
 module loop_filter (
     input  logic         clk,
     input  logic         rst,
+    input  logic         scan_en,
     input  logic [3:0]   slot_cycle,
 
     // Dumps from tracking
@@ -54,6 +55,38 @@ module loop_filter (
         stage_end <= slot_cycle == 4'd14;
     end
 
+    // CLOCK GATES
+    // Registers that load in a single cycle are clocked through a gate enabled by a
+    // registered strobe, so they need no hold select.
+    localparam int GATES = 10;
+
+    logic [GATES-1:0] gate_enable;
+    logic [GATES-1:0] gate_clk;
+    logic             capture_clk;
+    logic             record_clk;
+    logic             stage_clk;
+    logic             cycle0_clk;
+    logic             cycle1_clk;
+    logic             cycle2_clk;
+    logic             cycle3_clk;
+    logic             cycle8_clk;
+    logic             cycle14_clk;
+    logic             cycle15_clk;
+
+    assign gate_enable = {at[15], at[14], at[8], at[3], at[2], at[1], at[0], stage_end, lfr_rvalid, dump_valid};
+
+    for (genvar g = 0; g < GATES; g++) begin : g_gate
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (gate_enable[g]),
+            .test_enable (scan_en),
+            .gated_clk   (gate_clk[g])
+        );
+    end
+
+    assign {cycle15_clk, cycle14_clk, cycle8_clk, cycle3_clk, cycle2_clk, cycle1_clk, cycle0_clk,
+            stage_clk, record_clk, capture_clk} = gate_clk;
+
     // DUMP CAPTURE
     // A dump may arrive in any slot cycle and waits here for the next slot.
     logic         capture_pending;
@@ -73,14 +106,12 @@ module loop_filter (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (dump_valid) begin
-            capture_ch           <= dump_ch;
-            capture_generation   <= dump_generation;
-            capture_short        <= dump_short;
-            capture_corr         <= dump_corr;
-            capture_carrier_rate <= dump_carrier_rate;
-        end
+    always_ff @(posedge capture_clk) begin
+        capture_ch           <= dump_ch;
+        capture_generation   <= dump_generation;
+        capture_short        <= dump_short;
+        capture_corr         <= dump_corr;
+        capture_carrier_rate <= dump_carrier_rate;
     end
 
     // STAGE 1: POWERS AND RECORD READ
@@ -100,21 +131,20 @@ module loop_filter (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (stage_end) begin
-            s1_ch           <= capture_ch;
-            s1_generation   <= capture_generation;
-            if (capture_short) begin
-                s1_gains <= {loop_gains_short[30:28], loop_gains_short[19:0]};
-            end else begin
-                s1_gains <= {loop_gains_long[30:28], loop_gains_long[19:0]};
-            end
-            s1_corr         <= capture_corr;
-            s1_carrier_rate <= capture_carrier_rate;
+    always_ff @(posedge stage_clk) begin
+        s1_ch           <= capture_ch;
+        s1_generation   <= capture_generation;
+        if (capture_short) begin
+            s1_gains <= {loop_gains_short[30:28], loop_gains_short[19:0]};
+        end else begin
+            s1_gains <= {loop_gains_long[30:28], loop_gains_long[19:0]};
         end
-        if (lfr_rvalid) begin
-            s1_record <= lfr_rdata[80:0];
-        end
+        s1_corr         <= capture_corr;
+        s1_carrier_rate <= capture_carrier_rate;
+    end
+
+    always_ff @(posedge record_clk) begin
+        s1_record <= lfr_rdata[80:0];
     end
 
     always_ff @(posedge clk) begin
@@ -253,19 +283,17 @@ module loop_filter (
 
     assign s1_fresh = ~record_present[s1_ch] | ~s1_record[80] | (s1_record[79:76] != s1_generation);
 
-    always_ff @(posedge clk) begin
-        if (stage_end) begin
-            s2_ch         <= s1_ch;
-            s2_generation <= s1_generation;
-            s2_gains      <= s1_gains;
-            s2_prompt_i   <= prompt_i;
-            s2_prompt_q   <= prompt_q;
-            s2_fresh      <= s1_fresh;
-            if (s1_fresh) begin
-                s2_integrator <= {s1_carrier_rate, 16'd0};
-            end else begin
-                s2_integrator <= s1_record[39:0];
-            end
+    always_ff @(posedge stage_clk) begin
+        s2_ch         <= s1_ch;
+        s2_generation <= s1_generation;
+        s2_gains      <= s1_gains;
+        s2_prompt_i   <= prompt_i;
+        s2_prompt_q   <= prompt_q;
+        s2_fresh      <= s1_fresh;
+        if (s1_fresh) begin
+            s2_integrator <= {s1_carrier_rate, 16'd0};
+        end else begin
+            s2_integrator <= s1_record[39:0];
         end
     end
 
@@ -352,20 +380,19 @@ module loop_filter (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (stage_end) begin
-            s3_ch          <= s2_ch;
-            s3_generation  <= s2_generation;
-            s3_gains       <= s2_gains;
-            s3_prompt_i    <= s2_prompt_i;
-            s3_prompt_q    <= s2_prompt_q;
-            s3_fresh       <= s2_fresh;
-            s3_integrator  <= s2_integrator;
-            s3_phase_error <= phase_angle;
-        end
-        if (at[1]) begin
-            s3_code_error <= code_quotient;
-        end
+    always_ff @(posedge stage_clk) begin
+        s3_ch          <= s2_ch;
+        s3_generation  <= s2_generation;
+        s3_gains       <= s2_gains;
+        s3_prompt_i    <= s2_prompt_i;
+        s3_prompt_q    <= s2_prompt_q;
+        s3_fresh       <= s2_fresh;
+        s3_integrator  <= s2_integrator;
+        s3_phase_error <= phase_angle;
+    end
+
+    always_ff @(posedge cycle1_clk) begin
+        s3_code_error <= code_quotient;
     end
 
     logic signed [15:0] frequency_angle;
@@ -412,19 +439,19 @@ module loop_filter (
     assign phase_term     = pll_enable ? {s3_phase_error, 16'd0} : 32'sd0;
     assign frequency_term = (fll_enable && !s3_fresh) ? {frequency_angle, 16'd0} : 32'sd0;
 
-    always_ff @(posedge clk) begin
-        if (at[0]) begin
-            integral_step     <= phase_term >>> integral_shift;
-            proportional_step <= phase_term >>> proportional_shift;
-        end
-        // Integrator sum split at bit 24 over two cycles
-        if (at[1]) begin
-            partial_low <= 25'(s3_integrator[23:0]) + 25'(integral_step[23:0]);
-        end
-        if (at[2]) begin
-            partial_integrator <= {17'(integrator_high) + 17'(step_high) + 17'(partial_low[24]), partial_low[23:0]};
-            code_step          <= dll_enable ? (s3_code_error >>> code_shift) : 15'sd0;
-        end
+    always_ff @(posedge cycle0_clk) begin
+        integral_step     <= phase_term >>> integral_shift;
+        proportional_step <= phase_term >>> proportional_shift;
+    end
+
+    // Integrator sum split at bit 24 over two cycles
+    always_ff @(posedge cycle1_clk) begin
+        partial_low <= 25'(s3_integrator[23:0]) + 25'(integral_step[23:0]);
+    end
+
+    always_ff @(posedge cycle2_clk) begin
+        partial_integrator <= {17'(integrator_high) + 17'(step_high) + 17'(partial_low[24]), partial_low[23:0]};
+        code_step          <= dll_enable ? (s3_code_error >>> code_shift) : 15'sd0;
     end
 
     // STAGE 4: RATES AND RECORD WRITE
@@ -450,17 +477,15 @@ module loop_filter (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (stage_end) begin
-            s4_ch             <= s3_ch;
-            s4_generation     <= s3_generation;
-            s4_prompt_i       <= s3_prompt_i;
-            s4_prompt_q       <= s3_prompt_q;
-            s4_partial        <= partial_integrator;
-            s4_frequency_step <= frequency_term >>> frequency_shift;
-            s4_proportional   <= proportional_step;
-            s4_code_step      <= code_step;
-        end
+    always_ff @(posedge stage_clk) begin
+        s4_ch             <= s3_ch;
+        s4_generation     <= s3_generation;
+        s4_prompt_i       <= s3_prompt_i;
+        s4_prompt_q       <= s3_prompt_q;
+        s4_partial        <= partial_integrator;
+        s4_frequency_step <= frequency_term >>> frequency_shift;
+        s4_proportional   <= proportional_step;
+        s4_code_step      <= code_step;
     end
 
     // Integrator saturation, carrier rate, carrier aid
@@ -470,34 +495,36 @@ module loop_filter (
     assign total_rate  = 25'(s4_total >>> 16);
     assign aid_rounded = 15'((product + 36'sd1048576) >>> 21);
 
-    always_ff @(posedge clk) begin
-        if (at[0]) begin
-            s4_sum <= 42'(s4_partial) + 42'(s4_frequency_step);
+    always_ff @(posedge cycle0_clk) begin
+        s4_sum <= 42'(s4_partial) + 42'(s4_frequency_step);
+    end
+
+    always_ff @(posedge cycle1_clk) begin
+        if (s4_sum > 42'sh7F_FFFF_FFFF) begin
+            s4_integrator <= 40'sh7F_FFFF_FFFF;
+        end else if (s4_sum < -42'sh80_0000_0000) begin
+            s4_integrator <= -40'sh80_0000_0000;
+        end else begin
+            s4_integrator <= 40'(s4_sum);
         end
-        if (at[1]) begin
-            if (s4_sum > 42'sh7F_FFFF_FFFF) begin
-                s4_integrator <= 40'sh7F_FFFF_FFFF;
-            end else if (s4_sum < -42'sh80_0000_0000) begin
-                s4_integrator <= -40'sh80_0000_0000;
-            end else begin
-                s4_integrator <= 40'(s4_sum);
-            end
+    end
+
+    always_ff @(posedge cycle2_clk) begin
+        s4_total <= 41'(s4_integrator) + 41'(s4_proportional);
+    end
+
+    always_ff @(posedge cycle3_clk) begin
+        if (total_rate > 25'sh7F_FFFF) begin
+            s4_carrier <= 24'sh7F_FFFF;
+        end else if (total_rate < -25'sh80_0000) begin
+            s4_carrier <= -24'sh80_0000;
+        end else begin
+            s4_carrier <= 24'(total_rate);
         end
-        if (at[2]) begin
-            s4_total <= 41'(s4_integrator) + 41'(s4_proportional);
-        end
-        if (at[3]) begin
-            if (total_rate > 25'sh7F_FFFF) begin
-                s4_carrier <= 24'sh7F_FFFF;
-            end else if (total_rate < -25'sh80_0000) begin
-                s4_carrier <= -24'sh80_0000;
-            end else begin
-                s4_carrier <= 24'(total_rate);
-            end
-        end
-        if (at[14]) begin
-            s4_aid <= aid_rounded;
-        end
+    end
+
+    always_ff @(posedge cycle14_clk) begin
+        s4_aid <= aid_rounded;
     end
 
     // OUTPUTS
@@ -517,17 +544,16 @@ module loop_filter (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (at[8]) begin
-            lfw_addr  <= {2'd3, RECORD_BASE + {2'd0, s4_ch}};
-            lfw_wdata <= {47'd0, 1'b1, s4_generation, s4_prompt_q, s4_prompt_i, s4_integrator};
-        end
-        if (at[15]) begin
-            rate_ch         <= s4_ch;
-            rate_generation <= s4_generation;
-            rate_carrier    <= s4_carrier;
-            rate_code       <= 18'(s4_aid) - 18'(s4_code_step);
-        end
+    always_ff @(posedge cycle8_clk) begin
+        lfw_addr  <= {2'd3, RECORD_BASE + {2'd0, s4_ch}};
+        lfw_wdata <= {47'd0, 1'b1, s4_generation, s4_prompt_q, s4_prompt_i, s4_integrator};
+    end
+
+    always_ff @(posedge cycle15_clk) begin
+        rate_ch         <= s4_ch;
+        rate_generation <= s4_generation;
+        rate_carrier    <= s4_carrier;
+        rate_code       <= 18'(s4_aid) - 18'(s4_code_step);
     end
 
 endmodule
