@@ -121,6 +121,42 @@ module tracking (
 
     assign slot_last = at_cycle[15];
 
+    // CLOCK GATES
+    // Registers that load in a single slot cycle are clocked through a gate enabled by a
+    // registered strobe, so they need no hold select.
+    localparam int GATES = 12;
+
+    logic             lead_load;    // lead slot valid, in cycle 6
+    logic [GATES-1:0] gate_enable;
+    logic [GATES-1:0] gate_clk;
+    logic             slot_clk;
+    logic             lead_clk;
+    logic             rate_clk;
+    logic             cycle0_clk;
+    logic             cycle1_clk;
+    logic             cycle2_clk;
+    logic             cycle3_clk;
+    logic             cycle4_clk;
+    logic             cycle5_clk;
+    logic             cycle6_clk;
+    logic             cycle7_clk;
+    logic             cycle10_clk;
+
+    assign gate_enable = {at_cycle[10], at_cycle[7], at_cycle[6], at_cycle[5], at_cycle[4], at_cycle[3],
+                          at_cycle[2], at_cycle[1], at_cycle[0], rate_valid, lead_load, slot_last};
+
+    for (genvar g = 0; g < GATES; g++) begin : g_gate
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (gate_enable[g]),
+            .test_enable (scan_en),
+            .gated_clk   (gate_clk[g])
+        );
+    end
+
+    assign {cycle10_clk, cycle7_clk, cycle6_clk, cycle5_clk, cycle4_clk, cycle3_clk, cycle2_clk, cycle1_clk,
+            cycle0_clk, rate_clk, lead_clk, slot_clk} = gate_clk;
+
     // SAMPLE BUFFER
     logic        buffer_ready;
     logic        buffer_ready_index;
@@ -198,25 +234,23 @@ module tracking (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (slot_last) begin
-            wb_ch <= proc_ch;
-            proc_ch <= fetch_ch;
-            proc_buffer <= fetch_buffer;
-            proc_block <= fetch_block;
-            proc_measure <= fetch_measure;
-            fetch_ch <= lead_ch;
-            fetch_buffer <= lead_buffer;
-            fetch_block <= lead_block;
-            fetch_measure <= lead_measure;
-            if (round_take) begin
-                lead_ch <= 6'd0;
-                lead_buffer <= buffer_ready_index;
-                lead_block <= buffer_ready_block;
-                lead_measure <= measure_pending || meas_epoch;
-            end else begin
-                lead_ch <= lead_ch + 6'd1;
-            end
+    always_ff @(posedge slot_clk) begin
+        wb_ch <= proc_ch;
+        proc_ch <= fetch_ch;
+        proc_buffer <= fetch_buffer;
+        proc_block <= fetch_block;
+        proc_measure <= fetch_measure;
+        fetch_ch <= lead_ch;
+        fetch_buffer <= lead_buffer;
+        fetch_block <= lead_block;
+        fetch_measure <= lead_measure;
+        if (round_take) begin
+            lead_ch <= 6'd0;
+            lead_buffer <= buffer_ready_index;
+            lead_block <= buffer_ready_block;
+            lead_measure <= measure_pending || meas_epoch;
+        end else begin
+            lead_ch <= lead_ch + 6'd1;
         end
     end
 
@@ -233,7 +267,6 @@ module tracking (
     logic        stop_armed;
     logic        stop_guard;
     logic        stop_hit;
-    logic        lead_apply;
     logic        setup_block_reached;
     logic        setup_match;
     logic        stop_match;
@@ -272,9 +305,17 @@ module tracking (
 
     assign setup_soon = at_cycle[5] && setup_match;
     assign stop_soon = at_cycle[5] && stop_match;
-    assign lead_apply = lead_valid && at_cycle[6];
     assign setup_hit = setup_now;
     assign stop_hit = stop_now && !setup_now;
+
+    // The lead slot is valid for a whole slot, so its apply strobe is registered in cycle 5
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            lead_load <= 1'b0;
+        end else begin
+            lead_load <= lead_valid && at_cycle[5];
+        end
+    end
 
     // A set-up is late once sample S has arrived, because its block may then be running.
     always_ff @(posedge clk) begin
@@ -387,32 +428,30 @@ module tracking (
     logic [31:0] lead_setup_fraction;
     logic [63:0] lead_w1;
 
-    always_ff @(posedge clk) begin
-        if (lead_apply) begin
-            lead_setup <= setup_hit;
-            lead_setup_carrier_rate <= setup_carrier_rate;
-            lead_setup_code_rate <= setup_code_rate;
-            lead_setup_chip <= setup_chip;
-            lead_setup_fraction <= setup_fraction;
-            if (setup_hit) begin
-                lead_active <= 1'b1;
-                lead_generation <= config_generation + 4'd1;
-                lead_system <= setup_system;
-                lead_e1_slot <= setup_e1_slot;
-                lead_weil_w <= setup_weil_w;
-                lead_point_p <= setup_point_p;
-                lead_dump_chips <= setup_dump_chips;
-                lead_shift <= setup_shift;
-            end else begin
-                lead_active <= config_active && !stop_hit;
-                lead_generation <= config_generation;
-                lead_system <= config_system;
-                lead_e1_slot <= config_e1_slot;
-                lead_weil_w <= config_weil_w;
-                lead_point_p <= config_point_p;
-                lead_dump_chips <= config_dump_chips;
-                lead_shift <= config_shift;
-            end
+    always_ff @(posedge lead_clk) begin
+        lead_setup <= setup_hit;
+        lead_setup_carrier_rate <= setup_carrier_rate;
+        lead_setup_code_rate <= setup_code_rate;
+        lead_setup_chip <= setup_chip;
+        lead_setup_fraction <= setup_fraction;
+        if (setup_hit) begin
+            lead_active <= 1'b1;
+            lead_generation <= config_generation + 4'd1;
+            lead_system <= setup_system;
+            lead_e1_slot <= setup_e1_slot;
+            lead_weil_w <= setup_weil_w;
+            lead_point_p <= setup_point_p;
+            lead_dump_chips <= setup_dump_chips;
+            lead_shift <= setup_shift;
+        end else begin
+            lead_active <= config_active && !stop_hit;
+            lead_generation <= config_generation;
+            lead_system <= config_system;
+            lead_e1_slot <= config_e1_slot;
+            lead_weil_w <= config_weil_w;
+            lead_point_p <= config_point_p;
+            lead_dump_chips <= config_dump_chips;
+            lead_shift <= config_shift;
         end
     end
 
@@ -462,19 +501,17 @@ module tracking (
     logic [63:0] fetch_w4_b;
     logic [63:0] fetch_w4;
 
-    always_ff @(posedge clk) begin
-        if (slot_last) begin
-            fetch_active <= lead_active;
-            fetch_generation <= lead_generation;
-            fetch_system <= lead_system;
-            fetch_dump_chips <= lead_dump_chips;
-            fetch_shift <= lead_shift;
-            fetch_setup <= lead_setup;
-            fetch_setup_carrier_rate <= lead_setup_carrier_rate;
-            fetch_fraction <= lead_fraction;
-            fetch_chip <= lead_chip;
-            fetch_code_rate <= lead_code_rate;
-        end
+    always_ff @(posedge slot_clk) begin
+        fetch_active <= lead_active;
+        fetch_generation <= lead_generation;
+        fetch_system <= lead_system;
+        fetch_dump_chips <= lead_dump_chips;
+        fetch_shift <= lead_shift;
+        fetch_setup <= lead_setup;
+        fetch_setup_carrier_rate <= lead_setup_carrier_rate;
+        fetch_fraction <= lead_fraction;
+        fetch_chip <= lead_chip;
+        fetch_code_rate <= lead_code_rate;
     end
 
     // Oscillator steps for one, three and four samples
@@ -496,31 +533,34 @@ module tracking (
     assign fetch_w4 = fetch_ch[5] ? fetch_w4_b : fetch_w4_a;
     assign fetch_length = (fetch_system == 2'd0) ? E1_LENGTH : WEIL_LENGTH;
 
-    always_ff @(posedge clk) begin
-        if (at_cycle[0]) begin
-            fetch_code_rate_1 <= 32'h0400_0000 + {{14{fetch_code_rate[17]}}, fetch_code_rate};
-        end
-        if (at_cycle[1]) begin
-            fetch_code_rate_3 <= fetch_code_rate_1 + {fetch_code_rate_1[30:0], 1'b0};
-        end
-        if (at_cycle[3]) begin
-            fetch_phase <= fetch_setup ? 32'd0 : fetch_w0[31:0];
-            fetch_cycles <= fetch_setup ? 8'd0 : fetch_w0[63:56];
-            fetch_carrier_rate <= fetch_setup ? fetch_setup_carrier_rate : fetch_w0[55:32];
-        end
-        if (at_cycle[4]) begin
-            fetch_rate_3 <= fetch_rate_1 + {fetch_rate_1[30:0], 1'b0};
-        end
-        if (at_cycle[5]) begin
-            fetch_counter <= fetch_setup ? 12'd0 : fetch_w4[63:52];
-            fetch_high_correlators <= fetch_setup ? 52'd0 : fetch_w4[51:0];
-        end
-        if (at_cycle[6]) begin
-            fetch_epoch_next <= ((fetch_dump_chips != 12'd0) && ({1'b0, fetch_counter} + 13'd1 == {1'b0, fetch_dump_chips}))
-                             || (fetch_chip == fetch_length - 14'd1);
-            fetch_epoch_after <= ((fetch_dump_chips != 12'd0) && ({1'b0, fetch_counter} + 13'd2 == {1'b0, fetch_dump_chips}))
-                              || (fetch_chip == fetch_length - 14'd2);
-        end
+    always_ff @(posedge cycle0_clk) begin
+        fetch_code_rate_1 <= 32'h0400_0000 + {{14{fetch_code_rate[17]}}, fetch_code_rate};
+    end
+
+    always_ff @(posedge cycle1_clk) begin
+        fetch_code_rate_3 <= fetch_code_rate_1 + {fetch_code_rate_1[30:0], 1'b0};
+    end
+
+    always_ff @(posedge cycle3_clk) begin
+        fetch_phase <= fetch_setup ? 32'd0 : fetch_w0[31:0];
+        fetch_cycles <= fetch_setup ? 8'd0 : fetch_w0[63:56];
+        fetch_carrier_rate <= fetch_setup ? fetch_setup_carrier_rate : fetch_w0[55:32];
+    end
+
+    always_ff @(posedge cycle4_clk) begin
+        fetch_rate_3 <= fetch_rate_1 + {fetch_rate_1[30:0], 1'b0};
+    end
+
+    always_ff @(posedge cycle5_clk) begin
+        fetch_counter <= fetch_setup ? 12'd0 : fetch_w4[63:52];
+        fetch_high_correlators <= fetch_setup ? 52'd0 : fetch_w4[51:0];
+    end
+
+    always_ff @(posedge cycle6_clk) begin
+        fetch_epoch_next <= ((fetch_dump_chips != 12'd0) && ({1'b0, fetch_counter} + 13'd1 == {1'b0, fetch_dump_chips}))
+                         || (fetch_chip == fetch_length - 14'd1);
+        fetch_epoch_after <= ((fetch_dump_chips != 12'd0) && ({1'b0, fetch_counter} + 13'd2 == {1'b0, fetch_dump_chips}))
+                          || (fetch_chip == fetch_length - 14'd2);
     end
 
     assign fetch_epoch_step = fetch_epoch_next ? 2'd1 : (fetch_epoch_after ? 2'd2 : 2'd3);
@@ -549,29 +589,27 @@ module tracking (
     logic [63:0] proc_w2;
     logic [63:0] proc_w3;
 
-    always_ff @(posedge clk) begin
-        if (slot_last) begin
-            proc_active <= fetch_active;
-            proc_generation <= fetch_generation;
-            proc_system <= fetch_system;
-            proc_dump_chips <= fetch_dump_chips;
-            proc_shift <= fetch_shift;
-            proc_setup <= fetch_setup;
-            proc_phase <= fetch_phase;
-            proc_cycles <= fetch_cycles;
-            proc_carrier_rate <= fetch_carrier_rate;
-            proc_fraction <= fetch_fraction;
-            proc_chip <= fetch_chip;
-            proc_code_rate <= fetch_code_rate;
-            proc_rate_1 <= fetch_rate_1;
-            proc_rate_3 <= fetch_rate_3;
-            proc_code_rate_1 <= fetch_code_rate_1;
-            proc_code_rate_3 <= fetch_code_rate_3;
-            proc_counter <= fetch_counter;
-            proc_high_correlators <= fetch_high_correlators;
-            proc_epoch_step <= fetch_epoch_step;
-            proc_window <= code_window;
-        end
+    always_ff @(posedge slot_clk) begin
+        proc_active <= fetch_active;
+        proc_generation <= fetch_generation;
+        proc_system <= fetch_system;
+        proc_dump_chips <= fetch_dump_chips;
+        proc_shift <= fetch_shift;
+        proc_setup <= fetch_setup;
+        proc_phase <= fetch_phase;
+        proc_cycles <= fetch_cycles;
+        proc_carrier_rate <= fetch_carrier_rate;
+        proc_fraction <= fetch_fraction;
+        proc_chip <= fetch_chip;
+        proc_code_rate <= fetch_code_rate;
+        proc_rate_1 <= fetch_rate_1;
+        proc_rate_3 <= fetch_rate_3;
+        proc_code_rate_1 <= fetch_code_rate_1;
+        proc_code_rate_3 <= fetch_code_rate_3;
+        proc_counter <= fetch_counter;
+        proc_high_correlators <= fetch_high_correlators;
+        proc_epoch_step <= fetch_epoch_step;
+        proc_window <= code_window;
     end
 
     // DATAPATH
@@ -627,44 +665,41 @@ module tracking (
     logic [7:0]  wb_end_cycles;
     logic [11:0] wb_end_counter;
 
-    always_ff @(posedge clk) begin
-        if (slot_last) begin
-            wb_active <= proc_active;
-            wb_generation <= proc_generation;
-            wb_system <= proc_system;
-            wb_short <= (proc_dump_chips != 12'd0);
-            wb_setup <= proc_setup;
-            wb_phase <= proc_phase;
-            wb_cycles <= proc_cycles;
-            wb_carrier_rate <= proc_carrier_rate;
-            wb_chip <= proc_chip;
-            wb_code_rate <= proc_code_rate;
-            wb_counter <= proc_counter;
-            wb_epoch_step <= proc_epoch_step;
-        end
+    always_ff @(posedge slot_clk) begin
+        wb_active <= proc_active;
+        wb_generation <= proc_generation;
+        wb_system <= proc_system;
+        wb_short <= (proc_dump_chips != 12'd0);
+        wb_setup <= proc_setup;
+        wb_phase <= proc_phase;
+        wb_cycles <= proc_cycles;
+        wb_carrier_rate <= proc_carrier_rate;
+        wb_chip <= proc_chip;
+        wb_code_rate <= proc_code_rate;
+        wb_counter <= proc_counter;
+        wb_epoch_step <= proc_epoch_step;
     end
 
     assign wb_epoch = (end_step >= wb_epoch_step);
     assign wb_length = (wb_system == 2'd0) ? E1_LENGTH : WEIL_LENGTH;
 
     // The carrier phase moves less than a quarter cycle per block, so one compare gives the wrap.
-    always_ff @(posedge clk) begin
-        if (at_cycle[0]) begin
-            wb_chip_sum <= {1'b0, wb_chip} + {13'd0, end_step};
-            if (wb_carrier_rate[23]) begin
-                wb_end_cycles <= wb_cycles - {7'd0, (end_phase > wb_phase)};
-            end else begin
-                wb_end_cycles <= wb_cycles + {7'd0, (end_phase < wb_phase)};
-            end
-            if (wb_epoch) begin
-                wb_end_counter <= {10'd0, end_step - wb_epoch_step};
-            end else begin
-                wb_end_counter <= wb_counter + {10'd0, end_step};
-            end
+    always_ff @(posedge cycle0_clk) begin
+        wb_chip_sum <= {1'b0, wb_chip} + {13'd0, end_step};
+        if (wb_carrier_rate[23]) begin
+            wb_end_cycles <= wb_cycles - {7'd0, (end_phase > wb_phase)};
+        end else begin
+            wb_end_cycles <= wb_cycles + {7'd0, (end_phase < wb_phase)};
         end
-        if (at_cycle[1]) begin
-            wb_end_chip <= (wb_chip_sum >= {1'b0, wb_length}) ? 14'(wb_chip_sum - {1'b0, wb_length}) : wb_chip_sum[13:0];
+        if (wb_epoch) begin
+            wb_end_counter <= {10'd0, end_step - wb_epoch_step};
+        end else begin
+            wb_end_counter <= wb_counter + {10'd0, end_step};
         end
+    end
+
+    always_ff @(posedge cycle1_clk) begin
+        wb_end_chip <= (wb_chip_sum >= {1'b0, wb_length}) ? 14'(wb_chip_sum - {1'b0, wb_length}) : wb_chip_sum[13:0];
     end
 
     // DUMP
@@ -702,12 +737,13 @@ module tracking (
         end else if (at_cycle[3]) begin
             rate_pending <= 1'b0;
         end
-        if (rate_valid) begin
-            rate_pending_ch <= rate_ch;
-            rate_pending_generation <= rate_generation;
-            rate_pending_carrier <= rate_carrier;
-            rate_pending_code <= rate_code;
-        end
+    end
+
+    always_ff @(posedge rate_clk) begin
+        rate_pending_ch <= rate_ch;
+        rate_pending_generation <= rate_generation;
+        rate_pending_carrier <= rate_carrier;
+        rate_pending_code <= rate_code;
     end
 
     // STATE REGISTER FILES
@@ -784,18 +820,22 @@ module tracking (
     end
 
     // Read data, registered before use
-    always_ff @(posedge clk) begin
-        if (at_cycle[2]) begin
-            fetch_w0 <= file_a_read_data;
-            proc_w3 <= proc_setup ? 64'd0 : file_b_read_data;
-        end else if (at_cycle[3]) begin
-            proc_w2 <= proc_setup ? 64'd0 : file_a_read_data;
-        end else if (at_cycle[4]) begin
-            fetch_w4_a <= file_a_read_data;
-            fetch_w4_b <= file_b_read_data;
-        end else if (at_cycle[7]) begin
-            lead_w1 <= file_b_read_data;
-        end
+    always_ff @(posedge cycle2_clk) begin
+        fetch_w0 <= file_a_read_data;
+        proc_w3 <= proc_setup ? 64'd0 : file_b_read_data;
+    end
+
+    always_ff @(posedge cycle3_clk) begin
+        proc_w2 <= proc_setup ? 64'd0 : file_a_read_data;
+    end
+
+    always_ff @(posedge cycle4_clk) begin
+        fetch_w4_a <= file_a_read_data;
+        fetch_w4_b <= file_b_read_data;
+    end
+
+    always_ff @(posedge cycle7_clk) begin
+        lead_w1 <= file_b_read_data;
     end
 
     // Write requests. Outside a set-up the write-back leaves the rate fields to the loop filter.
@@ -852,14 +892,15 @@ module tracking (
             status_issue <= 1'b0;
             status_done <= 1'b1;
         end
-        if (at_cycle[6]) begin
-            status_carrier_rate <= file_a_read_data[55:32];
-            status_code_rate <= file_b_read_data[63:46];
-            status_chip <= file_b_read_data[45:32];
-            status_fraction <= file_b_read_data[31:0];
-            status_active <= status_config_active;
-            status_generation <= status_config_generation;
-        end
+    end
+
+    always_ff @(posedge cycle6_clk) begin
+        status_carrier_rate <= file_a_read_data[55:32];
+        status_code_rate <= file_b_read_data[63:46];
+        status_chip <= file_b_read_data[45:32];
+        status_fraction <= file_b_read_data[31:0];
+        status_active <= status_config_active;
+        status_generation <= status_config_generation;
     end
 
     // MEASUREMENT
@@ -883,10 +924,11 @@ module tracking (
                 meas_block_done <= 1'b1;
             end
         end
-        if (at_cycle[10]) begin
-            mwr_addr <= {2'd3, 8'd208 + {2'd0, proc_ch}};
-            mwr_wdata <= {6'd0, proc_generation, proc_block, 6'd0, proc_cycles, proc_phase, proc_fraction, proc_chip};
-        end
+    end
+
+    always_ff @(posedge cycle10_clk) begin
+        mwr_addr <= {2'd3, 8'd208 + {2'd0, proc_ch}};
+        mwr_wdata <= {6'd0, proc_generation, proc_block, 6'd0, proc_cycles, proc_phase, proc_fraction, proc_chip};
     end
 
     assign meas_active_mask = measure_mask;
