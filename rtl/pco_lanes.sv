@@ -34,27 +34,40 @@ module pco_lanes #(
     logic [3:0] a_negative [SEQUENCES][2];
     logic [3:0] a_negative_large [SEQUENCES][2];
 
+    // Each stage is clocked through a gate enabled by the valid flag of its input, so the
+    // data registers need no hold select.
+    logic count_clk;
+    logic sum_clk;
+
+    clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (word_valid),
+        .test_enable (scan_en),
+        .gated_clk   (count_clk)
+    );
+
     always_ff @(posedge clk) begin
         if (rst) begin
             a_valid <= 1'b0;
         end else begin
             a_valid <= word_valid;
         end
-        if (word_valid) begin
-            a_index <= word_index;
-            a_pass_first <= pass_first;
-            a_pass_last <= pass_last;
+    end
+
+    always_ff @(posedge count_clk) begin
+        a_index <= word_index;
+        a_pass_first <= pass_first;
+        a_pass_last <= pass_last;
+        for (int k = 0; k < 4; k++) begin
+            for (int part = 0; part < 2; part++) begin
+                a_large[k][part] <= large_count(word_data, k, part);
+            end
+        end
+        for (int l = 0; l < ACQ_LANES; l++) begin
             for (int k = 0; k < 4; k++) begin
                 for (int part = 0; part < 2; part++) begin
-                    a_large[k][part] <= large_count(word_data, k, part);
-                end
-            end
-            for (int l = 0; l < ACQ_LANES; l++) begin
-                for (int k = 0; k < 4; k++) begin
-                    for (int part = 0; part < 2; part++) begin
-                        a_negative[4 * l + k][part] <= negative_count(word_data, window[l +: 8], k, part, 1'b0);
-                        a_negative_large[4 * l + k][part] <= negative_count(word_data, window[l +: 8], k, part, 1'b1);
-                    end
+                    a_negative[4 * l + k][part] <= negative_count(word_data, window[l +: 8], k, part, 1'b0);
+                    a_negative_large[4 * l + k][part] <= negative_count(word_data, window[l +: 8], k, part, 1'b1);
                 end
             end
         end
@@ -92,21 +105,29 @@ module pco_lanes #(
     logic              b_pass_last;
     logic signed [5:0] b_sum [SEQUENCES][2];
 
+    clock_gate u_sum_gate (
+        .clk         (clk),
+        .enable      (a_valid),
+        .test_enable (scan_en),
+        .gated_clk   (sum_clk)
+    );
+
     always_ff @(posedge clk) begin
         if (rst) begin
             b_valid <= 1'b0;
         end else begin
             b_valid <= a_valid;
         end
-        if (a_valid) begin
-            b_index <= a_index;
-            b_pass_first <= a_pass_first;
-            b_pass_last <= a_pass_last;
-            for (int s = 0; s < SEQUENCES; s++) begin
-                for (int part = 0; part < 2; part++) begin
-                    b_sum[s][part] <= 6'sd8 + 6'({a_large[s % 4][part], 1'b0}) -
-                                      6'({a_negative[s][part], 1'b0}) - 6'({a_negative_large[s][part], 2'b00});
-                end
+    end
+
+    always_ff @(posedge sum_clk) begin
+        b_index <= a_index;
+        b_pass_first <= a_pass_first;
+        b_pass_last <= a_pass_last;
+        for (int s = 0; s < SEQUENCES; s++) begin
+            for (int part = 0; part < 2; part++) begin
+                b_sum[s][part] <= 6'sd8 + 6'({a_large[s % 4][part], 1'b0}) -
+                                  6'({a_negative[s][part], 1'b0}) - 6'({a_negative_large[s][part], 2'b00});
             end
         end
     end
@@ -141,11 +162,12 @@ module pco_lanes #(
         end else begin
             segment_valid <= b_valid && (b_index[3:0] == 4'd15);
         end
-        if (b_valid) begin
-            segment <= b_index[7:4];
-            segment_pass_first <= b_pass_first;
-            segment_pass_last <= b_pass_last;
-        end
+    end
+
+    always_ff @(posedge gated_clk) begin
+        segment <= b_index[7:4];
+        segment_pass_first <= b_pass_first;
+        segment_pass_last <= b_pass_last;
     end
 
     always_comb begin
