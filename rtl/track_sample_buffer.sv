@@ -121,7 +121,10 @@ module track_sample_buffer (
     assign ready_block = buffer_block[ready_buffer];
 
     // SAMPLE ROWS
-    // One gate per row of four samples, so a write clocks only 32 flops.
+    // One gate per row of four samples, so a write clocks only 32 flops. A sample shifts in
+    // at the top byte, and the four samples of a full row arrive in order, so sample k of the
+    // row ends in byte k. Bytes 1 and 3 hold the complement, so every shift inverts and the
+    // kit's flop with only an inverted output drives the next byte with no inverter.
     logic [31:0] rows [2][16];
 
     for (genvar b = 0; b < 2; b++) begin : g_buffer
@@ -129,7 +132,6 @@ module track_sample_buffer (
             logic        row_enable;
             logic        row_clk;
             logic [31:0] row;
-            logic [31:0] row_next;
 
             if (g == 0) begin : g_first_row
                 assign row_enable = (sample_index[5:2] == 4'd0)
@@ -145,23 +147,11 @@ module track_sample_buffer (
                 .gated_clk   (row_clk)
             );
 
-            // The byte store is decoded. Yosys writes a store through a variable part-select
-            // as a select at a negative offset, which Verilator evaluates wrongly.
-            always_comb begin
-                for (int k = 0; k < 4; k++) begin
-                    if (sample_index[1:0] == 2'(k)) begin
-                        row_next[8*k +: 8] = sample_data;
-                    end else begin
-                        row_next[8*k +: 8] = row[8*k +: 8];
-                    end
-                end
-            end
-
             always_ff @(posedge row_clk) begin
-                row <= row_next;
+                row <= ~{sample_data, row[31:8]};
             end
 
-            assign rows[b][g] = row;
+            assign rows[b][g] = row ^ 32'hFF00_FF00;
         end
     end
 
