@@ -151,6 +151,7 @@ module acquisition #(
     fe_frontend u_frontend (
         .clk             (clk),
         .rst             (rst),
+        .scan_en         (scan_en),
         .sample_valid    (sample_valid),
         .sample_data     (sample_data),
         .sample_count    (sample_count),

@@ -2,6 +2,7 @@
 module fe_frontend (
     input  logic         clk,
     input  logic         rst,
+    input  logic         scan_en,
     input  logic         sample_valid,
     input  logic [7:0]   sample_data,
     input  logic [31:0]  sample_count,
@@ -52,8 +53,30 @@ module fe_frontend (
         end
     end
 
+    // STAGE GATES
+    // The data registers of every stage load only with the valid flag of their input, so they
+    // are clocked through a gate enabled by that flag and need no hold select.
+    logic       s1_valid;
+    logic       s2_valid;
+    logic       s3_valid;
+    logic       s4_valid;
+    logic       s5_valid;
+    logic       word_end;
+    logic [6:0] stage_enable;
+    logic [6:0] stage_clk;
+
+    assign stage_enable = {word_end, s5_valid, s4_valid, s3_valid, s2_valid, s1_valid, sample_valid};
+
+    for (genvar g = 0; g < 7; g++) begin : g_stage_gate
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (stage_enable[g]),
+            .test_enable (scan_en),
+            .gated_clk   (stage_clk[g])
+        );
+    end
+
     // INPUT REGISTER
-    logic              s1_valid;
     logic signed [3:0] s1_i;
     logic signed [3:0] s1_q;
     logic [3:0]        s1_index;
@@ -67,18 +90,18 @@ module fe_frontend (
         end else begin
             s1_valid <= sample_valid;
         end
-        if (sample_valid) begin
-            s1_i <= sample_data[7:4];
-            s1_q <= sample_data[3:0];
-            s1_index <= fe_phase[31:28];
-            s1_count <= sample_count;
-            s1_generation <= generation;
-            s1_threshold <= fe_threshold;
-        end
+    end
+
+    always_ff @(posedge stage_clk[0]) begin
+        s1_i <= sample_data[7:4];
+        s1_q <= sample_data[3:0];
+        s1_index <= fe_phase[31:28];
+        s1_count <= sample_count;
+        s1_generation <= generation;
+        s1_threshold <= fe_threshold;
     end
 
     // PRODUCTS
-    logic              s2_valid;
     logic signed [7:0] s2_i_cos;
     logic signed [7:0] s2_q_sin;
     logic signed [7:0] s2_q_cos;
@@ -104,20 +127,20 @@ module fe_frontend (
                 last_generation <= s1_generation;
             end
         end
-        if (s1_valid) begin
-            s2_i_cos <= 8'(s1_i * cos_value);
-            s2_q_sin <= 8'(s1_q * sin_value);
-            s2_q_cos <= 8'(s1_q * cos_value);
-            s2_i_sin <= 8'(s1_i * sin_value);
-            s2_count <= s1_count;
-            s2_generation <= s1_generation;
-            s2_threshold <= s1_threshold;
-            s2_change <= s1_generation != last_generation;
-        end
+    end
+
+    always_ff @(posedge stage_clk[1]) begin
+        s2_i_cos <= 8'(s1_i * cos_value);
+        s2_q_sin <= 8'(s1_q * sin_value);
+        s2_q_cos <= 8'(s1_q * cos_value);
+        s2_i_sin <= 8'(s1_i * sin_value);
+        s2_count <= s1_count;
+        s2_generation <= s1_generation;
+        s2_threshold <= s1_threshold;
+        s2_change <= s1_generation != last_generation;
     end
 
     // MIXED SAMPLE AND WINDOW FLAGS
-    logic              s3_valid;
     logic signed [7:0] s3_mixed_i;
     logic signed [7:0] s3_mixed_q;
     logic [3:0]        s3_start;
@@ -135,20 +158,21 @@ module fe_frontend (
         end else begin
             s3_valid <= s2_valid;
         end
-        if (s2_valid) begin
-            s3_mixed_i <= s2_i_cos + s2_q_sin;
-            s3_mixed_q <= s2_q_cos - s2_i_sin;
-            for (int k = 0; k < 4; k++) begin
-                s3_start[k] <= 6'(s2_count[5:0] - 6'(16 * k)) == 6'd0;
-                s3_negative[k] <= 6'(s2_count[5:0] - 6'(16 * k)) >= 6'd32;
-                s3_finish[k] <= 6'(s2_count[5:0] - 6'(16 * k)) == 6'd63;
-            end
-            s3_chip <= s2_count[31:6];
-            s3_word_start <= s2_count[8:0] == 9'd0;
-            s3_generation <= s2_generation;
-            s3_threshold <= s2_threshold;
-            s3_change <= s2_change;
+    end
+
+    always_ff @(posedge stage_clk[2]) begin
+        s3_mixed_i <= s2_i_cos + s2_q_sin;
+        s3_mixed_q <= s2_q_cos - s2_i_sin;
+        for (int k = 0; k < 4; k++) begin
+            s3_start[k] <= 6'(s2_count[5:0] - 6'(16 * k)) == 6'd0;
+            s3_negative[k] <= 6'(s2_count[5:0] - 6'(16 * k)) >= 6'd32;
+            s3_finish[k] <= 6'(s2_count[5:0] - 6'(16 * k)) == 6'd63;
         end
+        s3_chip <= s2_count[31:6];
+        s3_word_start <= s2_count[8:0] == 9'd0;
+        s3_generation <= s2_generation;
+        s3_threshold <= s2_threshold;
+        s3_change <= s2_change;
     end
 
     // PHASE ACCUMULATORS
@@ -157,7 +181,6 @@ module fe_frontend (
     logic signed [13:0] next_i [4];
     logic signed [13:0] next_q [4];
     logic [1:0]         dirty;              // per word parity
-    logic               s4_valid;
     logic signed [13:0] s4_final_i;
     logic signed [13:0] s4_final_q;
     logic [1:0]         s4_phase;
@@ -207,19 +230,19 @@ module fe_frontend (
                 end
             end
         end
-        if (s3_valid) begin
-            s4_final_i <= next_i[finish_phase];
-            s4_final_q <= next_q[finish_phase];
-            s4_phase <= finish_phase;
-            s4_chip <= finish_chip;
-            s4_generation <= s3_generation;
-            s4_threshold <= s3_threshold;
-            s4_dirty <= dirty[finish_chip[3]] | s3_change;
-        end
+    end
+
+    always_ff @(posedge stage_clk[3]) begin
+        s4_final_i <= next_i[finish_phase];
+        s4_final_q <= next_q[finish_phase];
+        s4_phase <= finish_phase;
+        s4_chip <= finish_chip;
+        s4_generation <= s3_generation;
+        s4_threshold <= s3_threshold;
+        s4_dirty <= dirty[finish_chip[3]] | s3_change;
     end
 
     // QUANTISER
-    logic              s5_valid;
     logic [3:0]        s5_nibble;
     logic [1:0]        s5_phase;
     logic [25:0]       s5_chip;
@@ -233,28 +256,31 @@ module fe_frontend (
     assign wide_q = 15'(s4_final_q);
     assign wide_threshold = {2'b00, s4_threshold};
 
+    // The word end is decoded with the quantiser, so its gate enable comes from a flop
     always_ff @(posedge clk) begin
         if (rst) begin
             s5_valid <= 1'b0;
+            word_end <= 1'b0;
         end else begin
             s5_valid <= s4_valid;
+            word_end <= s4_valid && (s4_phase == 2'd3) && (s4_chip[2:0] == 3'd7);
         end
-        if (s4_valid) begin
-            s5_nibble[3] <= s4_final_i[13];
-            s5_nibble[2] <= s4_final_i[13] ? (wide_i < -wide_threshold) : (wide_i > wide_threshold);
-            s5_nibble[1] <= s4_final_q[13];
-            s5_nibble[0] <= s4_final_q[13] ? (wide_q < -wide_threshold) : (wide_q > wide_threshold);
-            s5_phase <= s4_phase;
-            s5_chip <= s4_chip;
-            s5_generation <= s4_generation;
-            s5_dirty <= s4_dirty;
-        end
+    end
+
+    always_ff @(posedge stage_clk[4]) begin
+        s5_nibble[3] <= s4_final_i[13];
+        s5_nibble[2] <= s4_final_i[13] ? (wide_i < -wide_threshold) : (wide_i > wide_threshold);
+        s5_nibble[1] <= s4_final_q[13];
+        s5_nibble[0] <= s4_final_q[13] ? (wide_q < -wide_threshold) : (wide_q > wide_threshold);
+        s5_phase <= s4_phase;
+        s5_chip <= s4_chip;
+        s5_generation <= s4_generation;
+        s5_dirty <= s4_dirty;
     end
 
     // WORD PACKING
     logic [127:0] assembly;
     logic [127:0] assembly_next;
-    logic         word_end;
 
     // The nibble store is decoded. Yosys writes a store through a variable part-select
     // as a select at a negative offset, which Verilator evaluates wrongly.
@@ -268,23 +294,23 @@ module fe_frontend (
         end
     end
 
-    assign word_end = s5_valid && (s5_phase == 2'd3) && (s5_chip[2:0] == 3'd7);
-
     always_ff @(posedge clk) begin
         if (rst) begin
             word_valid <= 1'b0;
         end else begin
             word_valid <= word_end;
         end
-        if (s5_valid) begin
-            assembly <= assembly_next;
-        end
-        if (word_end) begin
-            word_data <= assembly_next;
-            word_number <= s5_chip[25:3];
-            word_generation <= s5_generation;
-            word_dirty <= s5_dirty;
-        end
+    end
+
+    always_ff @(posedge stage_clk[5]) begin
+        assembly <= assembly_next;
+    end
+
+    always_ff @(posedge stage_clk[6]) begin
+        word_data <= assembly_next;
+        word_number <= s5_chip[25:3];
+        word_generation <= s5_generation;
+        word_dirty <= s5_dirty;
     end
 
 endmodule
