@@ -25,11 +25,18 @@ module fft_transpose #(
     // INPUT REGISTER
     // The cells shift one cycle after the load from this register, so no
     // signal sampled on a gated clock edge changes on that same edge.
-    always_ff @(posedge clk) begin
-        if (load) begin
-            held_re <= in_re;
-            held_im <= in_im;
-        end
+    logic load_clk;
+
+    clock_gate u_load_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (scan_en),
+        .gated_clk   (load_clk)
+    );
+
+    always_ff @(posedge load_clk) begin
+        held_re <= in_re;
+        held_im <= in_im;
     end
 
     // CELL ARRAY
