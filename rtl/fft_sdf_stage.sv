@@ -22,8 +22,10 @@ module fft_sdf_stage #(
     logic signed [WIDTH_OUT-1:0] feed_re;
     logic signed [WIDTH_OUT-1:0] feed_im;
 
-    assign tail_re = delay_re[SPAN-1];
-    assign tail_im = delay_im[SPAN-1];
+    // Odd delay taps hold the complement, so every tap inverts and the kit's flop with only
+    // an inverted output drives the next tap with no inverter.
+    assign tail_re = (SPAN % 2 == 0) ? ~delay_re[SPAN-1] : delay_re[SPAN-1];
+    assign tail_im = (SPAN % 2 == 0) ? ~delay_im[SPAN-1] : delay_im[SPAN-1];
     assign wide_re = WIDTH_OUT'(in_re);
     assign wide_im = WIDTH_OUT'(in_im);
 
@@ -48,8 +50,8 @@ module fft_sdf_stage #(
         delay_re[0] <= feed_re;
         delay_im[0] <= feed_im;
         for (int i = 1; i < SPAN; i++) begin
-            delay_re[i] <= delay_re[i-1];
-            delay_im[i] <= delay_im[i-1];
+            delay_re[i] <= ~delay_re[i-1];
+            delay_im[i] <= ~delay_im[i-1];
         end
     end
 
