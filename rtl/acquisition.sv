@@ -168,6 +168,7 @@ module acquisition #(
     ring_buffer u_ring (
         .clk                   (clk),
         .rst                   (rst),
+        .scan_en               (scan_en),
         .word_valid            (word_valid),
         .word_data             (word_data),
         .word_number           (word_number),

@@ -2,6 +2,7 @@
 module ring_buffer (
     input  logic         clk,
     input  logic         rst,
+    input  logic         scan_en,
 
     input  logic         word_valid,
     input  logic [127:0] word_data,
@@ -87,11 +88,22 @@ module ring_buffer (
                 end
             end
         end
-        if (word_valid) begin
-            write_macro <= target_macro;
-            write_address <= word_index;
-            write_data <= word_data;
-        end
+    end
+
+    // The write register loads only with a new word, so it is clocked through a gate
+    logic write_clk;
+
+    clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (word_valid),
+        .test_enable (scan_en),
+        .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+        write_macro <= target_macro;
+        write_address <= word_index;
+        write_data <= word_data;
     end
 
     // OLDEST PERIOD
