@@ -2,6 +2,7 @@
 module code_memory (
     input  logic         clk,
     input  logic         rst,
+    input  logic         scan_en,
     input  logic [3:0]   slot_cycle,
     input  logic         trk_req,
     input  logic [9:0]   trk_addr,
@@ -43,6 +44,8 @@ module code_memory (
     logic [127:0] macro_rdata [4];
     logic [3:0]   read_client;
     logic [1:0]   read_macro;
+    logic         read_return;     // read_client is not zero
+    logic         read_clk;
     logic [127:0] read_data;
 
     // SLOT SCHEDULE
@@ -110,9 +113,11 @@ module code_memory (
         if (rst) begin
             read_client <= 4'd0;
             read_macro <= 2'd0;
+            read_return <= 1'b0;
         end else begin
             read_client <= (access_req & !access_write) ? access_client : 4'd0;
             read_macro <= access_addr[9:8];
+            read_return <= access_req & !access_write;
         end
     end
 
@@ -130,10 +135,16 @@ module code_memory (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (read_client != 4'd0) begin
-            read_data <= macro_rdata[read_macro];
-        end
+    // Every read cycle has a client, so the return flag is the gate enable of the data register
+    clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read_return),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+        read_data <= macro_rdata[read_macro];
     end
 
     assign trk_rdata = read_data;

@@ -285,6 +285,7 @@ module gnss_baseband #(
     code_memory u_code_memory (
         .clk        (core_clk),
         .rst        (core_rst),
+        .scan_en    (scan_en),
         .slot_cycle (slot_cycle),
         .trk_req    (trk_req),
         .trk_addr   (trk_addr),
