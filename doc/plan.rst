@@ -895,7 +895,10 @@ Clock plan
 With the core pin on the north edge, the feed is 40 um and the longest branch about 180 um,
 which keeps the core insertion under 350 ps. The SRAM clock pins sit one level above the leaves,
 as derived above. Clock gates (``clock_gate`` around ``ICGx1``, test enable on ``scan_en``) cover
-the FFT storage, the tracking sample buffer, the lane accumulators and idle units.
+the FFT storage, the tracking sample buffer, the lane accumulators and idle units. They also clock
+the per-channel set-up fields, the tracking slot registers, the loop filter stages and the front
+end and lane stages. Each of these banks loads in a single known cycle and takes the registered
+strobe of that cycle as its enable, so it needs no hold select.
 
 Power plan
 ----------
@@ -969,11 +972,52 @@ searches four code phases per pass.
 
 The synthesized netlist holds 27,432 flip-flops. The flow sizes the core from these cells, with
 flip-flops counted at their scan size (23,544 um2), and the 13,483 um2 of macros at 56%: the core
-is 315.0 x 210.1 um and the die 319.3 x 214.4 um. Note that 169,168 cells exceed the
-specification's ceiling of 150,000 for the synthesized netlist, so the size check fails until the
-units are made smaller. The largest contributors are the FFT's transpose store and twiddle
-products, the tracking engine's per-channel configuration and pipeline contexts, and the loop
-filter's two multipliers.
+is 315.0 x 210.1 um and the die 319.3 x 214.4 um. Note that 169,168 cells exceeded the
+specification's ceiling of 150,000 for the synthesized netlist. The largest contributors were the
+FFT's transpose store and twiddle products, the tracking engine's per-channel configuration and
+pipeline contexts, and the loop filter's two multipliers.
+
+We then made the units smaller without changing any value or cycle seen at the block ports:
+
+- register banks that load in a single known cycle are clocked through gates instead of
+  holding through a select on every flop,
+- the loop filter serves its squares, dot and cross products and carrier aid from one
+  multiplier,
+- the corner turn, the FFT delay lines and the tracking sample rows hold alternate taps in
+  complement, so every shift is driven straight from the inverted output of the kit's flop,
+- the tracking sample rows shift samples in rather than decoding a byte store.
+
+The same synthesis flow then gives the counts below, with 27,126 flip-flops and 132 clock gates
+(50 before). The core size above is still the one derived from run R05.
+
+.. list-table:: Cells after synthesis at ACQ_LANES = 4, run R05 and reduced units
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Unit
+     - R05
+     - Reduced
+   * - acquisition
+     - 78,070
+     - 65,156
+   * - tracking
+     - 49,568
+     - 39,906
+   * - loop filter
+     - 21,685
+     - 15,972
+   * - fabric bridge
+     - 6,620
+     - 6,622
+   * - command parser, report arbiter, measurement drain, time base, others
+     - 11,102
+     - 11,149
+   * - code memory (with its four macros)
+     - 2,123
+     - 1,965
+   * - total
+     - 169,168
+     - 140,770
 
 Open points
 -----------
