@@ -151,6 +151,7 @@ module acquisition #(
     fe_frontend u_frontend (
         .clk             (clk),
         .rst             (rst),
+        .scan_en         (scan_en),
         .sample_valid    (sample_valid),
         .sample_data     (sample_data),
         .sample_count    (sample_count),
@@ -167,6 +168,7 @@ module acquisition #(
     ring_buffer u_ring (
         .clk                   (clk),
         .rst                   (rst),
+        .scan_en               (scan_en),
         .word_valid            (word_valid),
         .word_data             (word_data),
         .word_number           (word_number),
