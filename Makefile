@@ -184,7 +184,7 @@ check-floorplan-reject: $(CHECK_ODB)
 
 test:
 	cd model && python3 -m pytest -q test_model.py
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 8
 	$(MAKE) $(BUILD)/7_global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/7_global_place.odb
 	$(MAKE) check-floorplan check-floorplan-reject CHECK_ODB=$(BUILD)/7_global_place.odb

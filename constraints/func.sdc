@@ -91,15 +91,18 @@ set_max_delay 1000 -ignore_clock_latency -from [get_cells {u_time_base.config_ho
 set_false_path -hold -from [get_cells {u_time_base.config_hold*}] -to [get_clocks ref_clk]
 
 # SCAN PORTS
-# The scan inputs are held low and the scan outputs are not read in functional operation. The shift
-# mode times both against the test clock.
+# The scan inputs are held low in functional operation, and the shift mode times them against the
+# test clock.
 set_case_analysis 0 [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
 
-# A chain passes from one clock domain to another only through a lockup latch, and carries data there
-# only in shift, where one test clock drives every domain. Functional timing bounds these links like
-# any other crossing. The latches exist once the chains are stitched after placement.
+# The chains are stitched after placement, and until then tie cells drive scan_out.
 if {[llength [get_cells -quiet scan_lockup_*]]} {
+    # The scan outputs are not read in functional operation. The shift mode times them.
+    set_false_path -to [get_ports {scan_out[*]}]
+
+    # A chain passes from one clock domain to another only through a lockup latch, and carries data
+    # there only in shift, where one test clock drives every domain. Functional timing bounds these
+    # links like any other crossing.
     set_max_delay 1000 -ignore_clock_latency -from [get_cells scan_lockup_*]
     set_false_path -hold -from [get_cells scan_lockup_*]
 }
