@@ -37,10 +37,11 @@ set_output_delay {*}$outside -max 5000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
 # CROSSINGS
-# The tester clocks every domain together, but each crossing still samples through a synchroniser,
-# or reads a FIFO word only after the pointer that announced it, as in functional operation. The
-# synchroniser first stages are on no chain and their captures are masked in test, so these paths
-# carry no hold relation in this mode either. Setup stays timed at the test clock.
+# The tester clocks every domain together, so the functional crossings become paths of one clock.
+# In shift every scan flop loads its scan input, so a D input that these paths reach is not
+# selected, and the synchroniser stages are on no chain. Their hold therefore cannot change a
+# shifted bit. The chain links that leave a FIFO word or the held divider keep their hold check in
+# the functional mode, on the same trees. Setup stays timed at the test clock.
 set_false_path -hold -to [get_pins {*meta_sync_reg*/D}]
 set_false_path -hold -from [get_cells {u_sample_input.u_fifo.storage* u_fabric_bridge.u_command_fifo.storage* u_fabric_bridge.u_report_fifo.storage*}]
 set_false_path -hold -from [get_cells {u_time_base.config_hold*}]

@@ -894,7 +894,19 @@ Clock plan
 
 With the core pin on the north edge, the feed is 40 um and the longest branch about 180 um,
 which keeps the core insertion under 350 ps. The SRAM clock pins sit one level above the leaves,
-as derived above. Clock gates (``clock_gate`` around ``ICGx1``, test enable on ``scan_en``) cover
+as derived above.
+
+The tree is built as follows (``flow/cts.tcl``):
+
+- Each clock port drives one ``BUFx12f`` root buffer placed right under its pin, because the
+  specification drives every port with a ``BUFx2``. The tree starts at the root buffer's output.
+- The SRAM clock pins are disconnected before the tree is built. Afterwards each joins the input
+  net of the buffer two levels above the nearest register leaf of its former tree, which puts it
+  one buffer stage ahead of the leaf nets.
+- The tree builder clusters up to 40 sinks within 80 um under one leaf buffer and uses ``BUFx8``,
+  ``BUFx12f`` and ``BUFx16f`` in LVT. The clock gates form their own branch, which the builder
+  pads with delay buffers to meet the register branch.
+- Clock wires are estimated at the M5 resistance, because the tree routes on M4 to M7. Clock gates (``clock_gate`` around ``ICGx1``, test enable on ``scan_en``) cover
 the FFT storage, the tracking sample buffer, the lane accumulators and idle units. They also clock
 the per-channel set-up fields, the tracking slot registers, the loop filter stages and the front
 end and lane stages. Each of these banks loads in a single known cycle and takes the registered
@@ -932,6 +944,29 @@ Scan plan
   synchroniser.
 - In shift every clock pin is driven at 100 MHz by the tester, ``test_mode`` is 1 and the reset
   synchronisers are bypassed.
+
+The chains are stitched after detailed placement by ``flow/scan_stitch.py``. Each chain visits its
+flops in location order, and every chain starts and ends on ``core_clk``, so that the registers
+on the scan ports sit on the core tree. The three small domains are visited in the middle of
+chains 1, 3 and 7, each with a ``DLLx1`` lockup latch on the way in and on the way out (six in
+all). The latch is clocked by the tree of the flop before it and is open while that clock is
+low, so it holds the bit for half a test clock. The latches add no shift cycle. Every ``SDFH``
+stores its input inverted, so the flop at chain position p holds the ``scan_in`` bit inverted
+when p is even, and a chain of n flops returns the bit after n test clocks, inverted when n is
+odd.
+
+``scan_en`` reaches about 27,000 scan inputs and the clock gates' test enables. The functional
+mode holds it low, so the shift repair stage buffers it as a placed tree: the loads are split by
+location into groups of 16, each group gets a ``BUFx4f`` at its centre, the buffers are grouped
+again, and a root buffer under the pin drives the top (four levels, about 2,200 buffers).
+
+In shift the tester clocks every domain together, so the functional crossings become paths of
+one clock. ``constraints/shift.sdc`` takes hold off them for the following reason. With
+``scan_en`` high every scan flop loads its scan input, so a D input that these paths reach is not
+selected, and the synchroniser stages are on no chain. A hold miss there cannot change a shifted
+bit. The chain links that leave a FIFO word or the held divider run between flops of one tree,
+and the functional mode checks their hold on the same tree. This is an argument from the
+structure, and no tool proves it yet.
 
 Figures
 -------
