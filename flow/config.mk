@@ -59,7 +59,7 @@ CTS_ROOT_BUFFER      ?= BUFx12f_ASAP7_75t_$(call vt_tag,$(word 1,$(VT_LIST)))
 CTS_BUFFERS          ?= $(foreach size,8 12f 16f,BUFx$(size)_ASAP7_75t_$(call vt_tag,$(word 1,$(VT_LIST))))
 CTS_CLUSTER_SIZE     ?= 40
 CTS_CLUSTER_DIAMETER ?= 80
-CTS_SRAM_LEVELS      ?= 2
+CTS_SRAM_LEAD        ?= 60
 
 # SCAN ENABLE TREE
 SCAN_ENABLE_BUFFER ?= BUFx4f_ASAP7_75t_$(call vt_tag,$(word 1,$(VT_LIST)))

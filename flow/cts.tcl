@@ -68,43 +68,42 @@ clock_tree_synthesis \
     -repair_clock_nets
 
 # SRAM CLOCK TAPS
-# Each pin takes the input net of a buffer CTS_SRAM_LEVELS above the nearest leaf buffer in the tree
-# of its former net.
-proc leaf_buffers {net} {
-    set leaves {}
+# Each SRAM pin joins the net of the tree buffer, among those below its former net, whose arrival
+# comes nearest to CTS_SRAM_LEAD before the mean arrival of the registers around the macro, with
+# 0.5 ps added for each micron of distance. The root buffer and the port net are left out.
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+estimate_parasitics -placement
+set microns [$block getDbUnitsPerMicron]
+
+proc tree_buffers {net} {
+    set found {}
     set pending [list $net]
     while {[llength $pending]} {
         set pending [lassign $pending current]
         foreach iterm [$current getITerms] {
-            if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} {
-                continue
-            }
             set inst [$iterm getInst]
-            if {![string match "BUFx*" [[$inst getMaster] getName]]} {
+            if {[$iterm getIoType] ne "INPUT" || ![string match "BUFx*" [[$inst getMaster] getName]]} {
                 continue
             }
-            set output [lindex [lmap term [$inst getITerms] {
-                expr {[$term isOutputSignal] ? $term : ""}
-            }] end]
-            set below [$output getNet]
-            if {$below eq "NULL"} {
-                continue
-            }
-            set drives_register 0
-            foreach sink [$below getITerms] {
-                set master [[[$sink getInst] getMaster] getName]
-                if {[$sink isInputSignal] && ![string match "ICG*" $master] && ![string match "BUF*" $master]} {
-                    set drives_register 1
-                }
-            }
-            if {$drives_register} {
-                lappend leaves $inst
-            } else {
+            lappend found $inst
+            set below [[$inst findITerm Y] getNet]
+            if {$below ne "NULL"} {
                 lappend pending $below
             }
         }
     }
-    return $leaves
+    return $found
+}
+
+set registers {}
+foreach pin [get_pins -of_objects [all_registers -cells] -filter "is_clock == 1"] {
+    # The SRAM pins are off the tree here and carry no arrival.
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || $arrival < 0 || $arrival > 1e5} {
+        continue
+    }
+    lappend registers [list {*}[[[sta::sta_to_db_pin $pin] getInst] getLocation] $arrival]
 }
 
 foreach entry $macro_clocks {
@@ -112,32 +111,42 @@ foreach entry $macro_clocks {
     set pin [$iterm getBBox]
     set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
     set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set total 0.0
+    set count 0
+    foreach register $registers {
+        lassign $register register_x register_y arrival
+        if {abs($register_x - $x) + abs($register_y - $y) < 60 * $microns} {
+            set total [expr {$total + $arrival}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "SRAM pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no register within 60 um"
+    }
+    set target [expr {$total / $count - $::env(CTS_SRAM_LEAD)}]
     set best ""
-    set best_distance 1e18
-    foreach leaf [leaf_buffers $net] {
-        set distance [expr {abs([[$leaf getBBox] xMin] - $x) + abs([[$leaf getBBox] yMin] - $y)}]
-        if {$distance < $best_distance} {
-            set best $leaf
+    set best_cost 1e18
+    foreach buffer [tree_buffers $net] {
+        set arrival [get_property [get_pins [$buffer getName]/Y] arrival_max_rise]
+        if {![string is double -strict $arrival] || $arrival > 1e5} {
+            continue
+        }
+        set box [$buffer getBBox]
+        set distance [expr {(abs([$box xMin] - $x) + abs([$box yMin] - $y)) / double($microns)}]
+        set cost [expr {abs($arrival - $target) + 0.5 * $distance}]
+        if {$cost < $best_cost} {
+            set best $buffer
+            set best_cost $cost
+            set best_arrival $arrival
             set best_distance $distance
         }
     }
     if {$best eq ""} {
-        $iterm connect $net
-        puts "CTS [[$iterm getInst] getName]/[[$iterm getMTerm] getName] keeps its net [$net getName]: no leaf buffer"
-        continue
+        error "SRAM pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] finds no tree buffer below [$net getName]"
     }
-    for {set level 1} {$level < $::env(CTS_SRAM_LEVELS)} {incr level} {
-        set input [lindex [lmap term [$best getITerms] { expr {[$term isInputSignal] ? $term : ""} }] 0]
-        set driver [[$input getNet] getFirstOutput]
-        if {$driver eq "NULL" || ![string match "BUFx*" [[[$driver getInst] getMaster] getName]]} {
-            break
-        }
-        set best [$driver getInst]
-    }
-    set input [lindex [lmap term [$best getITerms] { expr {[$term isInputSignal] ? $term : ""} }] 0]
-    $iterm connect [$input getNet]
-    puts [format "CTS %s/%s on %s, input of %s at %.1f um from the nearest leaf" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-        [[$input getNet] getName] [$best getName] [expr {$best_distance / 1000.0}]]
+    $iterm connect [[$best findITerm Y] getNet]
+    puts [format "CTS %s/%s on the output of %s: %.0f ps against a target of %.0f ps, %.0f um away" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] $best_arrival $target $best_distance]
 }
 
 # LEGALISATION
@@ -145,8 +154,6 @@ detailed_placement -max_displacement {500 400}
 check_placement -verbose
 
 # REPORTS
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
 estimate_parasitics -placement
 report_cts -out_file [file join $::env(BUILD) reports 11_cts_tree.txt]
 tee -file [file join $::env(BUILD) reports 11_cts_skew.txt] {report_clock_skew}
