@@ -19,7 +19,8 @@ FLOORPLAN_ENV = $(BASE_ENV) CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN SITE MACRO
 PLACE_ENV     = $(BASE_ENV) PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 CTS_ENV       = $(PLACE_ENV) CTS_INPUT CTS_ROOT_BUFFER CTS_BUFFERS CTS_SRAM_LEAD CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER SETUP_MARGIN HOLD_MARGIN
 SHIFT_ENV     = $(PLACE_ENV) HOLD_MARGIN SCAN_ENABLE_BUFFER SCAN_ENABLE_ROOT SCAN_ENABLE_GROUP
-ROUTE_ENV     = $(PLACE_ENV) SETUP_MARGIN HOLD_MARGIN GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER DROUTE_END_ITER DROUTE_THREADS
+GRT_ENV       = $(PLACE_ENV) SETUP_MARGIN HOLD_MARGIN GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER
+DRT_ENV       = $(PLACE_ENV) DROUTE_END_ITER DROUTE_THREADS
 export SDC_FILE = constraints/func.sdc
 export SHIFT_SDC_FILE = constraints/shift.sdc
 
@@ -101,11 +102,11 @@ cts: $(BUILD)/13_shift_repair.odb
 
 # ROUTING
 $(BUILD)/14_global_route.odb: $(BUILD)/13_shift_repair.odb FORCE
-	@STAGE_ENV="$(ROUTE_ENV)" $(STAGE) $@ $(LOGS)/14_global_route.log $< flow/global_route.tcl $(SETTINGS) $(SDC_FILE) -- \
+	@STAGE_ENV="$(GRT_ENV)" $(STAGE) $@ $(LOGS)/14_global_route.log $< flow/global_route.tcl $(SETTINGS) $(SDC_FILE) -- \
 	  env CORNERS="slow fast" $(OPENROAD) flow/global_route.tcl
 
 $(BUILD)/15_detail_route.odb: $(BUILD)/14_global_route.odb FORCE
-	@STAGE_ENV="$(ROUTE_ENV)" $(STAGE) $@ $(LOGS)/15_detail_route.log $< flow/detail_route.tcl $(SETTINGS) -- \
+	@STAGE_ENV="$(DRT_ENV)" $(STAGE) $@ $(LOGS)/15_detail_route.log $< flow/detail_route.tcl $(SETTINGS) -- \
 	  openroad -no_init -no_splash -threads $(DROUTE_THREADS) -exit flow/detail_route.tcl
 
 route: $(BUILD)/15_detail_route.odb

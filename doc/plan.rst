@@ -1023,7 +1023,7 @@ We then made the units smaller without changing any value or cycle seen at the b
 - the tracking sample rows shift samples in rather than decoding a byte store.
 
 The same synthesis flow then gives the counts below, with 27,126 flip-flops and 132 clock gates
-(50 before). The core size above is still the one derived from run R05.
+(50 before). The flow sizes the core from these cells in the same way: 304.9 x 203.3 um.
 
 .. list-table:: Cells after synthesis at ACQ_LANES = 4, run R05 and reduced units
    :header-rows: 1
@@ -1053,6 +1053,27 @@ The same synthesis flow then gives the counts below, with 27,126 flip-flops and 
    * - total
      - 169,168
      - 140,770
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 6f5a3e9, the merge of the reduced units. The first full pass (run
+R07, on the earlier RTL) called for one RTL change, the size: 156,190 cells without buffers and
+ties against the ceiling of 150,000, which the reduced units bring to 130,083. From here on an
+RTL change needs a reason from a report, a review or a failing test, named in its commit.
+
+Die area
+~~~~~~~~
+
+The area goal is 56% utilization with the macros counted, on a 1.5:1 rectangle. The frozen RTL
+after its clock tree, functional and shift repair (build of commit abc6e92, stage 13) holds
+37,479 um2 of cells and macros. At 56% that is a core of 66,927 um2, 316.8 x 211.2 um, and with
+the 2.16 um margin a die of 321.2 x 215.5 um (69,227 um2). This die area is the goal that the
+frozen design is held to. Routing repair and the ECOs still add cells, so the final figure is
+measured again on the routed block. The floorplan stage still sizes the core at 56% of the
+synthesized area (304.9 x 203.3 um), which ends at 60% after the tree and repair, so the next
+pass sets the core from this goal instead. For comparison, run R07 on the earlier RTL ended global
+routing at 39,131 um2, which would give a die of 328.1 x 220.2 um.
 
 Open points
 -----------
