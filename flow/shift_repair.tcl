@@ -46,7 +46,7 @@ proc build_fanout_tree {port buffer root_buffer size} {
         foreach group [split_by_location $loads $size] {
             set name ${port}_tree_${level}_$index
             set inst [odb::dbInst_create $block $master $name]
-            set output [odb::dbNet_create $block $name]
+            set output [odb::dbNet_create $block ${name}_net]
             set x 0
             set y 0
             foreach load $group {

@@ -1,9 +1,10 @@
 Runs
 ====
 
-Every run below stops after detailed placement. Slacks are core_clk setup at SS with 5% derates
-and 30 ps uncertainty, on ideal clocks with placement parasitics. Hold, overflow from a trial
-global route and DRC need stages that do not exist yet.
+Slacks are core_clk setup at SS with 5% derates and 30 ps uncertainty. Up to detailed placement
+the clocks are ideal with placement parasitics; from the clock tree on they are propagated, with
+placement or global-route parasitics as the stage gives, and hold is the worst of the slow and
+fast corners. R06 to R08 reach the clock tree and beyond.
 
 .. list-table::
    :header-rows: 1
@@ -56,6 +57,35 @@ global route and DRC need stages that do not exist yet.
      - not run
      - 37,581
 
+   * - R06
+     - de28120
+     - clock tree trials, repair
+     - -20.7
+     - -0.04
+     - met, 2,512 buffers
+     - not run
+     - not run
+     - 38,493
+   * - R07
+     - f521aff (pre-freeze RTL)
+     - global route
+     - -69.6
+     - -0.28
+     - met, 8,511 buffers
+     - 0
+     - not run
+     - 39,131
+   * - R08
+     - abc6e92 (frozen RTL)
+     - clock tree and repairs
+     - -18.4
+     - -0.08
+     - -67.0 ps, TNS -4.1 ns
+     - not run
+     - not run
+     - 37,479
+
 Area is the standard cells and macros after repair. The records are ``r01_place_8_lanes.rst``,
-``r02_place_4_lanes.rst``, ``r03_place_timing_fixes.rst`` and ``r05_place_timing_met.rst``. R04
-was stopped after synthesis (see R05).
+``r02_place_4_lanes.rst``, ``r03_place_timing_fixes.rst``, ``r05_place_timing_met.rst``,
+``r06_clock_tree_trials.rst``, ``r07_first_full_pass.rst`` and ``r08_frozen_rtl_clock_tree.rst``.
+R04 was stopped after synthesis (see R05).

@@ -15,21 +15,23 @@ The specification is [doc/plan.rst](doc/plan.rst), the port and packet specifica
 
 ## Status
 
-The block is **not signed off**. The RTL, the reference model, the testbench and the flow
-through detailed placement exist at full size; clock trees, routing, GDS and the full sign-off
-run do not yet. `signoff run signoff/gnss_baseband.toml --only lock,design,bench,mutants` passes
-with all ten bench runs and the mutant bars. Placed timing at SS misses the 1 ns clock by 0.7 ps
-on one endpoint with ideal clocks (run R05), and the synthesized netlist is over its size
-ceiling. Every miss stands in `signoff/pending`. The placed figures below come from commit
-0452ce3 (run R05 in `runs/`), the bench and mutant figures from commit ec9f2e1.
+The block is **not signed off**. The RTL is frozen at commit 6f5a3e9 (140,770 cells at
+`ACQ_LANES` = 4, 27,126 flip-flops, 132 clock gates). The model, the bench, coverage and the
+mutant bars pass on it, and the flow takes it through placement, scan stitching, the clock trees
+and both repair stages (run R08). The first full pass to GDS and sign-off (run R07) ran on the
+earlier, larger RTL, before the freeze; its figures show what the next pass must fix, and the
+frozen design has not yet been routed. Every miss stands in `signoff/pending`.
 
 `ACQ_LANES` is 4: the first synthesis at 8 lanes gave 226,254 cells against a planned 50,000,
 so the smallest allowed value is the nearest (run R01). The block then has 12 macros.
 
+The block is flat, so sign-off's timing is already flat timing; no separate flat-timing script
+exists.
+
 Known weaknesses, besides the pending list:
 
-- Four mutants survive the bench (`signoff --only mutants`, 29 of 30 and 17 of 20 caught), and
-  none of them can change a port:
+- Four mutants survive the bench (`signoff --only mutants`, 29 of 30 and 17 of 20 caught on the
+  frozen RTL), and none of them can change a port:
   - `second_older` inverted in the sample buffer. Both buffers are full only if a block
     completes while the other waits untaken, but an idle engine takes a waiting block at the
     next slot end and a busy one takes it two slots before it releases its own. The coverage
@@ -46,34 +48,47 @@ Known weaknesses, besides the pending list:
     values before the first extra update, as they must before a following slot, and every
     slot starts from a load.
 - The ten bench runs take 2.46 ms of simulated time, 21 to 26 s together on a shared 15-core
-  machine (32.6 s and 3.05 ms before, same machine). The two ring fills of the workload at the
-  fastest allowed sample rate are 1.48 ms of it and cannot shrink while the search at a new
-  centre rate has to skip four complete periods of the old setting. The mutants check takes
-  16 to 19 minutes on 5 cores of that machine. CI took close to an hour (synthesis 10 minutes,
-  mutants 28), over its 20-minute aim, and has not been timed again.
+  machine. The two ring fills of the workload at the fastest allowed sample rate are 1.48 ms of
+  it and cannot shrink while the search at a new centre rate has to skip four complete periods
+  of the old setting. CI runs the mutants and coverage too and takes about 40 minutes, over its
+  20-minute aim.
 - Loop lock after pull-in is not shown in bench time; the pull-in trajectory is checked against
   the model dump by dump.
-- No trial global route has finished: before the clock tree `core_clk` and `scan_en` are
-  single nets of 19,019 and 27,333 pins.
+- Hold repair on the frozen RTL stops with 15,161 endpoints found and 374 buffers inserted
+  (RSZ-0064, run R08). The misses are scan chain links between flops on different clock
+  branches, because the chains are ordered by location before the tree exists.
+- The shift SDC takes hold off the crossings, on an argument from the structure given in the
+  plan's scan section. No tool proves it, and signoff asks for a proof of false paths inside one
+  clock.
+- The scan shift simulation runs without delays, so it shows chain order and polarity, not shift
+  timing.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, `core_clk`, SS, 5% OCV, 3% uncertainty | slack >= 0 (placed: >= -50 ps) | -0.7 ps on one endpoint, TNS -0.7 ps, after detailed placement with ideal clocks | R05 |
-| Setup, `fab_clk`, `adc_clk`, `ref_clk` | slack >= 0 | +511, +810, +544 ps | R05 |
-| Hold at SS, FF and TT, both modes | slack >= 0 | not run: no clock tree yet | |
-| Clock skew per domain | 80 ps | not run | |
-| Insertion delay per domain | 350 ps | not run | |
-| Hold buffers, share of standard-cell area | under 10% | not run | |
-| SLVT share of cells | at most 35% | 0% (LVT and RVT only) | R05 |
-| Starting utilization | 56% | 56.0% at floorplan, 57% after repair | R05 |
-| Outline | rectangle, 1.5:1 | core 315.0 x 210.1 um, die 319.3 x 214.4 um | R05 |
-| Routing layers | signals M1 to M7, M8 and M9 power | signals limited to M2 to M7 in the flow, supply mesh to M9; not routed yet | R05 |
-| Static IR drop per rail | 3% | not run | |
+| Setup, `core_clk`, SS, 5% OCV, 3% uncertainty | slack >= 0 | frozen RTL: -18.4 ps after the tree and repair (placement parasitics); pre-freeze RTL routed: R07_SETUP | R08, R07 |
+| Setup, `fab_clk`, `adc_clk`, `ref_clk` | slack >= 0 | +518, +827, +533 ps after the tree and repair | R08 |
+| Hold at SS, FF and TT, both modes | slack >= 0 | frozen RTL: -67.0 ps (TNS -4.1 ns) at the fast corner, repair stopped; shift met; pre-freeze RTL routed: R07_HOLD | R08, R07 |
+| Clock skew per domain | 80 ps | slow corner: core 141.9, adc 37.0, fab 16.1, ref 15.1 ps | R08 |
+| Insertion delay per domain | 350 ps (adc 100 ps in the plan) | slow corner: core 404 to 546, adc 135 to 172, fab 125 to 141, ref 92 to 107 ps | R08 |
+| SRAM clock lead | about 60 ps (plan) | 22.7 ps mean at the slow corner | R08 |
+| Hold buffers, share of standard-cell area | under 10% | R07_HOLDSHARE | R07 |
+| SLVT share of cells | at most 35% | R07_VT | R07 |
+| Starting utilization | 56% | 56% at floorplan, 60% after the tree and repairs | R08 |
+| Outline | rectangle, 1.5:1 | core 304.9 x 203.3 um; goal at 56% on the frozen cells: die 321.2 x 215.5 um | R08 |
+| Routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, supply mesh to M9; R07_ROUTE | R07 |
+| Static IR drop per rail | 3% | R07_IR | R07 |
 | `bench_acq_cycles_per_period` | at most 256 | 256 | bench, `test=workload` |
-| `bench_track_load_pct` | at most 79.0 | 78.57 | bench, `test=workload` |
-| Size | about 50,000 placed cells, synthesized at most 150,000 | 169,168 synthesized | R05 |
-| Bench | every run passes | 10 of 10 | `signoff --only lock,design,bench` |
-| Mutants | 26 of 30 and 14 of 20 caught | 26 of 30 and 17 of 20, in 26 minutes on 8 cores | `signoff --only mutants` |
+| `bench_track_load_pct` | at most 79.0 | 78.56 | bench, `test=workload` |
+| Size | about 50,000 placed cells, synthesized at most 150,000 without buffers and ties | 140,770 synthesized, 130,083 without buffers and ties | `signoff --only size` |
+| Bench | every run passes, under 40 s | 10 of 10, 21 to 26 s | `signoff --only bench` |
+| Coverage | 90% of lines and branches | 97.71% of lines, 96.20% of branches | `signoff --only coverage` |
+| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 17 of 20 | `signoff --only mutants` |
+| Four-state outputs after each reset | none unknown | 6 outputs defined after each of five resets (Yosys netlist of the RTL in Icarus) | `make xcheck` |
+| Scan shift | every chain shifts | R07_SCAN | R07 |
+
+The frozen-RTL figures come from commits 6f5a3e9 (RTL) and abc6e92 (flow), run R08; the
+bench, coverage and mutant figures from commit 59bf33c. R07 ran on commit f521aff with the
+pre-freeze RTL.
 
 ## Build and test
 
@@ -83,8 +98,11 @@ folder.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: model tests, `signoff run signoff/gnss_baseband.toml --only lock,design,bench,mutants`, the flow through global placement, `signoff run --early` on the placed database and the floorplan check with its rejection case |
+| `make test` | the test command: model tests, `signoff run signoff/gnss_baseband.toml --only lock,design,bench,mutants,coverage`, the flow through global placement, `signoff run --early` on the placed database and the floorplan check with its rejection case |
 | `make place` | synthesis through detailed placement, one database per stage in `build/gnss_baseband/` |
+| `make cts`, `make route`, `make gds`, `make handoff` | scan stitching, clock trees and repairs; global and detailed routing; fill, final database and GDS; the hand-off views (LEF, Liberty and SPEF per corner, SDC per mode, netlist) |
+| `make signoff` | everything through GDS and the views, then `signoff run` in both modes and every corner, the floorplan check and the own measurements, each with its rejection case |
+| `make measure`, `make measure-reject` | clock skew and insertion per domain and corner, hold-buffer share, threshold shares, utilization, the four-state check and the scan shift simulation, and their rejection cases |
 | `make early` | `signoff run --early` on the detailed-placement database |
 | `make picture` | draws the layout picture of a stage's database |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, scan flops and layers of a placed database |
