@@ -31,7 +31,7 @@ LOGS     = $(BUILD)/logs
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SETTINGS = flow/common.tcl
 
-.PHONY: all synth floorplan place cts route final gds handoff congestion picture early check-floorplan check-floorplan-reject test signoff clean-flow FORCE
+.PHONY: all synth floorplan place cts route final gds handoff routed-picture congestion picture early check-floorplan check-floorplan-reject test signoff clean-flow FORCE
 all: place
 
 # SYNTHESIS
@@ -196,7 +196,7 @@ SIGNOFF_JOBS ?= 8
 signoff: $(BUILD)/final.gds handoff
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) check-floorplan check-floorplan-reject CHECK_ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) check-floorplan check-floorplan-reject CHECK_ODB=$(BUILD)/10_scan_stitch.odb || status=1; \
 	$(MAKE) measure measure-reject || status=1; \
 	exit $$status
 
@@ -313,3 +313,7 @@ PICTURE_STAGE ?= 9_detail_place
 picture: $(BUILD)/$(PICTURE_STAGE).odb
 	PICTURE_STAGE=$(PICTURE_STAGE) $(OPENROAD) flow/picture.tcl
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/$(PICTURE_STAGE).boxes $(BUILD)/$(PICTURE_STAGE).png
+
+# The routed picture shows the signal layers of the final GDS.
+routed-picture: $(BUILD)/final.gds
+	$(PYTHON_EXE) flow/render_gds.py $< $(BUILD)/final_routing.png

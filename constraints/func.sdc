@@ -95,6 +95,11 @@ set_false_path -hold -from [get_cells {u_time_base.config_hold*}] -to [get_clock
 # test clock.
 set_case_analysis 0 [get_ports {scan_in[*]}]
 
+# The scan outputs get an output delay like every output, so that they count as constrained.
+set outside [at_mean_arrival core_clk]
+set_output_delay {*}$outside -max 500 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
 # The chains are stitched after placement, and until then tie cells drive scan_out.
 if {[llength [get_cells -quiet scan_lockup_*]]} {
     # The scan outputs are not read in functional operation. The shift mode times them.

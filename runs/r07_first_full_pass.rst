@@ -142,3 +142,57 @@ of the power macro (388), and the logic right above ring macros 3 and 4 (385). T
 next pass needs wider channels at the 128 x 64 macros, or their pins facing open logic, before
 it routes again. The first route's iterations were identical to this one's up to iteration 5,
 so the limit, not the settings, decided the count.
+
+Sign-off
+--------
+
+Fill, the final database and the GDS took 90 s. Sign-off ran in four groups side by side, each
+with its own output folder, so that each group's figures stand even if another does not end in
+time: timing, layout, decks (DRC and LVS) and the netlist checks. It ran from the R07 checkout, so
+its verdict lines count that checkout's pending rows, several of which were stale ("nothing fails
+under the pending row"); the table gives what each check found.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - 41 of 45 items pass. Func SS setup -30.2 ps on 8 of 56,496 endpoints (FFT twiddle into
+       ``lower_im``), func and shift FF hold -1.1 ps on 3 scan links, shift FF output hold
+       -8.6 ps on 5 ``fab_out_data`` ports. SS and TT hold are met; shift SS setup +3.59 ns.
+   * - clocks
+     - 14 of 16 pass. Clock pin slew at TT 139 ps against 60 ps on 93 of 27,438 pins, behind
+       tracking datapath clock gates.
+   * - electrical
+     - 7 of 13 pass. 115 pins over the 320 ps slew limit at SS, worst 824 ps, on the
+       ``test_mode`` net and what it feeds. Both modes hold ``test_mode`` constant, so repair
+       never buffered it.
+   * - parasitics
+     - Fails: the 2,184 ``scan_en`` tree nets had the names of their buffers, and lost their
+       parasitics in sign-off's netlist (fixed in commit 4377ee1).
+   * - constrained, exceptions
+     - The functional SDC of that checkout gave ``scan_out`` no output delay, so the false path
+       to it matched no path. The SDC now gives the outputs a delay.
+   * - corners, sdc, placement, macros, grid, antenna, structure
+     - pass (only their stale pending rows failed)
+   * - equiv
+     - passes on the netlist with the tree nets renamed
+   * - crossings
+     - 10 of 11 pass. One crossing had no entry: the core side's command close flop, which
+       synthesis names after the ``command_abort`` output. The entry now names it.
+   * - lvs
+     - 6 of 7 pass. 79 shorts, from the router markers.
+   * - size
+     - fails, 156,190 cells without buffers and ties (the pre-freeze RTL)
+
+The netlist checks, power and IR drop failed at first because Yosys refused sign-off's netlist
+(``final.v:684752: Cannot add cell scan_en_tree_0_0 because a signal with the same name was
+already created``). They were run again on a copy of the final database with those nets renamed.
+
+Own checks on the final database: the hold-buffer share is 3.41% of the standard-cell area
+(8,511 cells, of which scan links 2.75%), SLVT 0% of cells, and utilization 59.1%. Clock skew at
+SS is 136.1 ps over the 26,529 core registers, with insertion 443 to 579 ps; adc, fab and ref
+skews are 21, 33 and 14 ps. The SRAM clock lead is 49.3 ps on average but spreads from -19.6 to
+115.4 ps. The floorplan check refuses a routed database, so ``make signoff`` now runs it on the
+stitched placement.

@@ -227,7 +227,7 @@ if scan == 0:
 # RESULT
 print("floorplan check: utilization at floorplan %.1f%%, %d macros, %d ports, %d scan flops"
       % (100 * utilization, len(macros), len(pin_boxes), scan))
-print("floorplan check: scan chains are not stitched yet, so chain order and lockups were not checked")
+print("floorplan check: chain order and lockups are not checked here; flow/scan_stitch.py checks them as it stitches")
 for message in failures:
     print("FAIL " + message)
 print("floorplan check: %s" % ("FAILED, %d problems" % len(failures) if failures else "passed"))

@@ -150,23 +150,30 @@ if arguments.cut is not None:
 
 # MODELS
 # The kit ships RVT models only. Other flavours are the same functions under another suffix, so
-# their modules are renamed into the scratch folder.
+# their modules are renamed into the scratch folder. Every flop and latch output changes 50 ps
+# after its clock: with zero-delay clock buffers, a flop on a deeper branch of the tree would
+# otherwise take its neighbour's new value in the same time step and the chain would lose a bit.
 kit_files = sorted(glob.glob(os.path.join(kit_models, "asap7sc7p5t_*_RVT_*.v"))) + \
     [os.path.join(kit_models, "empty.v")]
 if len(kit_files) < 6:
     fail("no ASAP7 cell models in %s" % kit_models)
-model_files = list(kit_files)
 flavours = sorted({match.group(1) for match in (re.search(r"_ASAP7_75t_(\w+)$", master) for master in masters)
-                   if match and match.group(1) != "R"})
+                   if match})
+model_files = []
+delayed = 0
 for flavour in flavours:
     for path in kit_files:
         renamed = os.path.join(work, os.path.basename(path).replace("RVT", flavour + "VT").replace(
             "empty", "empty_" + flavour))
         with open(path) as handle:
             content = re.sub(r"_ASAP7_75t_R\b", "_ASAP7_75t_" + flavour, handle.read())
+        content, count = re.subn(r"\bbuf \((QN?), ", r"buf #0.05 (\1, ", content)
+        delayed += count
         with open(renamed, "w") as handle:
             handle.write(content)
         model_files.append(renamed)
+if delayed == 0:
+    fail("no flop output found to delay in the kit's models")
 for macro in design["macros"]:
     path = os.path.join(arguments.models, macro + ".sv")
     if not os.path.isfile(path):

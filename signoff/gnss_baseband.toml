@@ -50,8 +50,8 @@ reason = "event toggles of the handshakes"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*_close"]
-reason = "port close flops of the other side of a crossing, which gate the pointer reset"
+from = ["*_close", "*command_abort"]
+reason = "port close flops of the other side of a crossing, which gate the pointer reset; synthesis names the core side's command close flop after the command_abort output that it also drives"
 
 [[crossing]]
 scheme = "qualified"

@@ -7,7 +7,7 @@
 correlators each and an FLL-assisted PLL, and talks to the chip fabric in 32-bit packets. It is
 one flat block with four clock domains (core, adc, fab, ref) and two modes (func, shift).
 
-![Placed layout of run R05: macro row on the south edge, power and channel-state macros on the north edge, M9 supply pins in orange](doc/images/placed_r05.png)
+![Routed signal layers M2 to M7 of run R07 (pre-freeze RTL): macro row on the south edge, power and channel-state macros on the north edge](doc/images/routed_r07.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the port and packet specification is
 [doc/interface.rst](doc/interface.rst), and the review table is
@@ -65,17 +65,17 @@ Known weaknesses, besides the pending list:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, `core_clk`, SS, 5% OCV, 3% uncertainty | slack >= 0 | frozen RTL: -18.4 ps after the tree and repair (placement parasitics); pre-freeze RTL routed: R07_SETUP | R08, R07 |
+| Setup, `core_clk`, SS, 5% OCV, 3% uncertainty | slack >= 0 | frozen RTL: -18.4 ps after the tree and repair (placement parasitics); pre-freeze RTL routed: -30.2 ps on 8 of 56,496 endpoints, extracted, func SS | R08, R07 |
 | Setup, `fab_clk`, `adc_clk`, `ref_clk` | slack >= 0 | +518, +827, +533 ps after the tree and repair | R08 |
-| Hold at SS, FF and TT, both modes | slack >= 0 | frozen RTL: -67.0 ps (TNS -4.1 ns) at the fast corner, repair stopped; shift met; pre-freeze RTL routed: R07_HOLD | R08, R07 |
+| Hold at SS, FF and TT, both modes | slack >= 0 | frozen RTL: -67.0 ps (TNS -4.1 ns) at the fast corner, repair stopped; shift met; pre-freeze RTL routed: -1.1 ps on 3 scan links at FF in both modes and -8.6 ps on 5 `fab_out_data` outputs in shift at FF; SS and TT met | R08, R07 |
 | Clock skew per domain | 80 ps | slow corner: core 141.9, adc 37.0, fab 16.1, ref 15.1 ps | R08 |
 | Insertion delay per domain | 350 ps (adc 100 ps in the plan) | slow corner: core 404 to 546, adc 135 to 172, fab 125 to 141, ref 92 to 107 ps | R08 |
 | SRAM clock lead | about 60 ps (plan) | 22.7 ps mean at the slow corner | R08 |
-| Hold buffers, share of standard-cell area | under 10% | R07_HOLDSHARE | R07 |
-| SLVT share of cells | at most 35% | R07_VT | R07 |
+| Hold buffers, share of standard-cell area | under 10% | 3.41% (8,511 cells: scan links 2.75%, functional 0.43%, ports 0.11%, SRAM inputs 0.11%) | R07 |
+| SLVT share of cells | at most 35% | 0% (RVT 69.5%, LVT 30.5% of cells) | R07 |
 | Starting utilization | 56% | 56% at floorplan, 60% after the tree and repairs | R08 |
 | Outline | rectangle, 1.5:1 | core 304.9 x 203.3 um; goal at 56% on the frozen cells: die 321.2 x 215.5 um | R08 |
-| Routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, supply mesh to M9; R07_ROUTE | R07 |
+| Routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, supply mesh to M9; routed with 1,623 router markers left after seven iterations, at the pin columns of the 128 x 64 macros | R07 |
 | Static IR drop per rail | 3% | R07_IR | R07 |
 | `bench_acq_cycles_per_period` | at most 256 | 256 | bench, `test=workload` |
 | `bench_track_load_pct` | at most 79.0 | 78.56 | bench, `test=workload` |
