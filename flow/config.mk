@@ -74,5 +74,7 @@ HOLD_MARGIN   ?= 10
 GRT_ADJUST_M2    ?= 0.5
 GRT_ADJUST_M3    ?= 0.3
 GRT_ADJUST_UPPER ?= 0.15
-DROUTE_END_ITER  ?= 64
+# On R07 the router gained under 100 of 1,400 markers an iteration after the 8th, at 4 to 7 minutes
+# each, so the limit bounds the stage instead of the stock 64.
+DROUTE_END_ITER  ?= 20
 DROUTE_THREADS   ?= 12

@@ -183,6 +183,10 @@ under the pending row"); the table gives what each check found.
        synthesis names after the ``command_abort`` output. The entry now names it.
    * - lvs
      - 6 of 7 pass. 79 shorts, from the router markers.
+   * - drc
+     - 3 of 6 pass. 28 markers in M4.S.2, M5.S.2 and V4.S.1-2-3 on the 141 of 704 windows that
+       the deck drew, all near (87, 95) um, where the router left markers above ring macro 3.
+       73,474 markers in 21 rules that stock blocks also break were not judged.
    * - size
      - fails, 156,190 cells without buffers and ties (the pre-freeze RTL)
 
@@ -196,3 +200,17 @@ SS is 136.1 ps over the 26,529 core registers, with insertion 443 to 579 ps; adc
 skews are 21, 33 and 14 ps. The SRAM clock lead is 49.3 ps on average but spreads from -19.6 to
 115.4 ps. The floorplan check refuses a routed database, so ``make signoff`` now runs it on the
 stitched placement.
+
+The scan shift simulation first failed on the routed netlist: chains 1 to 7 lost bits from the
+first one out (chain 1: 33 of 66 wrong). With zero-delay cell models, a flop on a deeper branch of
+the clock tree took its neighbour's new value in the same time step. With flop and latch outputs
+delayed by 50 ps in the simulation's copies of the models, all eight chains pass:
+
+.. code-block:: text
+
+   chain  flops  lockups  polarity  bits checked  errors
+       0   3420        0  true                65       0
+       1   3419        2  inverted            66       0
+       ...
+       7   3419        2  inverted            66       0
+   SCAN SHIFT PASS: 8 chains, 3484 shift clocks, every bit out with its polarity after exactly its chain length

@@ -60,8 +60,12 @@ Known weaknesses, besides the pending list:
 - The shift SDC takes hold off the crossings, on an argument from the structure given in the
   plan's scan section. No tool proves it, and signoff asks for a proof of false paths inside one
   clock.
-- The scan shift simulation runs without delays, so it shows chain order and polarity, not shift
-  timing.
+- The scan shift simulation gives flop and latch outputs 50 ps and every other cell and wire no
+  delay, so it shows chain order and polarity, not shift timing; sign-off's shift mode times the
+  chains.
+- Clock pin slew reaches 139 ps at TT on 93 pins behind the tracking datapath gates (limit 60 ps),
+  and the `test_mode` net, constant in both modes, is never buffered (824 ps of slew), both in run
+  R07.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -84,7 +88,7 @@ Known weaknesses, besides the pending list:
 | Coverage | 90% of lines and branches | 97.71% of lines, 96.20% of branches | `signoff --only coverage` |
 | Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 17 of 20 | `signoff --only mutants` |
 | Four-state outputs after each reset | none unknown | 6 outputs defined after each of five resets (Yosys netlist of the RTL in Icarus) | `make xcheck` |
-| Scan shift | every chain shifts | R07_SCAN | R07 |
+| Scan shift | every chain shifts | 8 of 8 chains return every bit with its polarity after exactly their length (3,419 and 3,420 flops), on the routed netlist with 50 ps flop outputs and no wire delays | R07 |
 
 The frozen-RTL figures come from commits 6f5a3e9 (RTL) and abc6e92 (flow), run R08; the
 bench, coverage and mutant figures from commit 59bf33c. R07 ran on commit f521aff with the
