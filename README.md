@@ -80,7 +80,7 @@ Known weaknesses, besides the pending list:
 | Starting utilization | 56% | 56% at floorplan, 60% after the tree and repairs | R08 |
 | Outline | rectangle, 1.5:1 | core 304.9 x 203.3 um; goal at 56% on the frozen cells: die 321.2 x 215.5 um | R08 |
 | Routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, supply mesh to M9; routed with 1,623 router markers left after seven iterations, at the pin columns of the 128 x 64 macros | R07 |
-| Static IR drop per rail | 3% | R07_IR | R07 |
+| Static IR drop per rail | 3% | not measured: the power check needs the workload at the signed-off adc and ref periods, and the bench runs them faster | R07 |
 | `bench_acq_cycles_per_period` | at most 256 | 256 | bench, `test=workload` |
 | `bench_track_load_pct` | at most 79.0 | 78.56 | bench, `test=workload` |
 | Size | about 50,000 placed cells, synthesized at most 150,000 without buffers and ties | 140,770 synthesized, 130,083 without buffers and ties | `signoff --only size` |
