@@ -117,7 +117,8 @@
             "+test=reset_ref",
             "+test=channel_reassign",
             "+test=errors",
-            "+test=track_pull_in"
+            "+test=track_pull_in",
+            "+test=power"
         ],
         "timescale": "1ns/1ps"
     },

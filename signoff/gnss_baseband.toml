@@ -16,6 +16,14 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# POWER
+# The run "power" keeps every clock at its signed-off period and tracks 48 channels; its window
+# between two figures that it prints gives the activity.
+[power]
+workload = "test=power"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
 # MACROS
 [[macro]]
 name = "fakeram_256x128"

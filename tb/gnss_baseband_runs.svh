@@ -247,6 +247,59 @@ task automatic run_workload();
     expect_quiet("workload");
 endtask
 
+// POWER
+// Every clock at its signed-off period from reset on: 48 channels of the three systems are set up
+// one a block apart and then tracked over LOAD_BLOCKS whole blocks on noise samples, while the ring
+// buffer is written. The window between the figures power_from_ns and power_to_ns gives sign-off's
+// power its activity. No search runs in it: a snapshot needs four ring periods, 8 ms at the signed-off
+// sample period, which is beyond a gate-level run.
+task automatic run_power();
+    longint      start_sample;
+    longint      first_block;
+    longint      first_cycle;
+    logic [31:0] cycles;
+    logic [31:0] busy;
+    logic [31:0] overrun;
+    real         load;
+
+    start(15.273, ref_period);
+    synchronise(12'hF01);
+    release_adc();
+    load_all_slots(0);
+    load_all_slots(1);
+    load_all_slots(2);
+    synchronise(12'hF02);
+    start_sample = next_block(1024);
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+        setup_channel(ch, ch < 24 ? SYSTEM_E1 : (ch < 36 ? SYSTEM_L1C : SYSTEM_B1C), ch % 24,
+                      (ch % 3 == 0) ? 0 : 40 + ch, 24'(ch * 9000 - 200000), 14'(ch * 83), 32'(ch) << 26,
+                      start_sample + 128 * ch, 0);
+    end
+    // Each set-up waits in the command queue for its apply sample, so the queue drains only here.
+    wait_sample(start_sample + 128 * CHANNELS);
+    synchronise(12'hF03);
+
+    wait_sample(next_block(0));
+    first_block = pin_sample;
+    read_counters(12'hF10, cycles, busy, overrun);
+    first_cycle = core_cycles;
+    $display("FIGURE power_from_ns %0d", longint'($realtime));
+    wait_sample(first_block + 64 * LOAD_BLOCKS);
+    $display("FIGURE power_to_ns %0d", longint'($realtime));
+    read_counters(12'hF11, cycles, busy, overrun);
+    check_cycle_count(cycles, core_cycles - first_cycle, "power");
+    load = 100.0 * real'(busy) / real'(cycles);
+    $display("FIGURE power_track_load_pct %0.2f", load);
+    if (load > 79.0 || load < 77.5) begin
+        fail($sformatf("power: tracking load %0.2f%%, expected 768 busy cycles a block", load));
+    end
+    if (overrun != 0) begin
+        fail($sformatf("power: %0d tracking overruns at the signed-off sample period", overrun));
+    end
+    synchronise(12'hF12);
+    expect_quiet("power");
+endtask
+
 // SEARCH RIGHT AFTER A SEARCH
 // A one-lane-set search at the centre of the search at the new rate reuses its snapshot. A search
 // at another centre, sent as soon as the first has reported and before the next ring word, must

@@ -972,6 +972,7 @@ module gnss_baseband_tb;
             "channel_reassign": run_channel_reassign();
             "errors":           run_errors();
             "track_pull_in":    run_track_pull_in();
+            "power":            run_power();
             default:            fail({"unknown run ", test_name});
         endcase
         finish_run();
