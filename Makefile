@@ -7,7 +7,7 @@ export CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN MACRO_HALO CHANNEL_WIDTH REGFIL
 export RING_MACROS CODE_MACROS POWER_MACROS STATE_MACROS
 export PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export SCAN_ENABLE_BUFFER SCAN_ENABLE_ROOT SCAN_ENABLE_GROUP
-export CTS_INPUT CTS_ROOT_BUFFER CTS_BUFFERS CTS_SRAM_LEAD CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER SETUP_MARGIN HOLD_MARGIN
+export CTS_ROOT_BUFFER CTS_BUFFERS CTS_SRAM_LEAD CTS_SRAM_BUFFER_DELAY CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER SETUP_MARGIN HOLD_MARGIN
 export GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER DROUTE_END_ITER DROUTE_THREADS
 export STD_LIBS = $(STD_LIBS_SS)
 # Each stage's stamp holds the settings that its own script reads; upstream settings reach it
@@ -17,7 +17,7 @@ SYNTH_ENV     = $(BASE_ENV) DESIGN_FILES
 FLOORPLAN_ENV = $(BASE_ENV) CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN SITE MACRO_HALO CHANNEL_WIDTH \
   REGFILE_CHANNEL_WIDTH RING_MACROS CODE_MACROS POWER_MACROS STATE_MACROS
 PLACE_ENV     = $(BASE_ENV) PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-CTS_ENV       = $(PLACE_ENV) CTS_INPUT CTS_ROOT_BUFFER CTS_BUFFERS CTS_SRAM_LEAD CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER SETUP_MARGIN HOLD_MARGIN
+CTS_ENV       = $(PLACE_ENV) CTS_ROOT_BUFFER CTS_BUFFERS CTS_SRAM_LEAD CTS_SRAM_BUFFER_DELAY CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER SETUP_MARGIN HOLD_MARGIN
 SHIFT_ENV     = $(PLACE_ENV) HOLD_MARGIN SCAN_ENABLE_BUFFER SCAN_ENABLE_ROOT SCAN_ENABLE_GROUP
 GRT_ENV       = $(PLACE_ENV) SETUP_MARGIN HOLD_MARGIN GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER
 DRT_ENV       = $(PLACE_ENV) DROUTE_END_ITER DROUTE_THREADS
@@ -79,18 +79,20 @@ $(BUILD)/9_detail_place.odb: $(BUILD)/8_repair.odb FORCE
 
 place: $(BUILD)/9_detail_place.odb
 
-# SCAN CHAINS
-SCAN_REPORT = $(BUILD)/reports/scan_chains.txt
-$(BUILD)/10_scan_stitch.odb: $(BUILD)/9_detail_place.odb FORCE
-	@STAGE_ENV="$(PLACE_ENV)" $(STAGE) $@ $(LOGS)/10_scan_stitch.log $< flow/scan_stitch.py -- \
-	  $(ODBPY) flow/scan_stitch.py $< $@ $(SCAN_REPORT)
-
 # CLOCK TREE
-$(BUILD)/11_cts.odb: $(BUILD)/$(CTS_INPUT).odb FORCE
-	@STAGE_ENV="$(CTS_ENV)" $(STAGE) $@ $(LOGS)/11_cts.log $< flow/cts.tcl $(SETTINGS) $(SDC_FILE) -- \
+$(BUILD)/10_cts.odb: $(BUILD)/9_detail_place.odb FORCE
+	@STAGE_ENV="$(CTS_ENV)" $(STAGE) $@ $(LOGS)/10_cts.log $< flow/cts.tcl $(SETTINGS) $(SDC_FILE) -- \
 	  $(OPENROAD) flow/cts.tcl
 
-$(BUILD)/12_cts_repair.odb: $(BUILD)/11_cts.odb FORCE
+# SCAN CHAINS
+# The chains are stitched on the built tree, so that each chain walks one leaf net's registers
+# before it moves to the next leaf, and most links join registers of one clock arrival.
+SCAN_REPORT = $(BUILD)/reports/scan_chains.txt
+$(BUILD)/11_scan_stitch.odb: $(BUILD)/10_cts.odb FORCE
+	@STAGE_ENV="$(PLACE_ENV)" $(STAGE) $@ $(LOGS)/11_scan_stitch.log $< flow/scan_stitch.py -- \
+	  $(ODBPY) flow/scan_stitch.py $< $@ $(SCAN_REPORT)
+
+$(BUILD)/12_cts_repair.odb: $(BUILD)/11_scan_stitch.odb FORCE
 	@STAGE_ENV="$(CTS_ENV)" $(STAGE) $@ $(LOGS)/12_cts_repair.log $< flow/cts_repair.tcl $(SETTINGS) $(SDC_FILE) -- \
 	  env CORNERS="slow fast" $(OPENROAD) flow/cts_repair.tcl
 
@@ -196,7 +198,7 @@ SIGNOFF_JOBS ?= 8
 signoff: $(BUILD)/final.gds handoff
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) check-floorplan check-floorplan-reject CHECK_ODB=$(BUILD)/10_scan_stitch.odb || status=1; \
+	$(MAKE) check-floorplan check-floorplan-reject CHECK_ODB=$(BUILD)/11_scan_stitch.odb || status=1; \
 	$(MAKE) measure measure-reject || status=1; \
 	exit $$status
 

@@ -51,15 +51,18 @@ RING_MACROS      ?= *u_ring*
 CODE_MACROS      ?= *u_code_memory*
 POWER_MACROS     ?= *power*
 STATE_MACROS     ?= *u_tracking*
-REGFILE_CHANNEL_WIDTH ?= 13.0
+# Run R07 left 1,623 router markers at the facing pin columns of the 13 um register file channels.
+REGFILE_CHANNEL_WIDTH ?= 20.0
 
 # CLOCK TREE
-CTS_INPUT            ?= 10_scan_stitch
 CTS_ROOT_BUFFER      ?= BUFx12f_ASAP7_75t_$(call vt_tag,$(word 1,$(VT_LIST)))
 CTS_BUFFERS          ?= $(foreach size,8 12f 16f,BUFx$(size)_ASAP7_75t_$(call vt_tag,$(word 1,$(VT_LIST))))
-CTS_CLUSTER_SIZE     ?= 40
-CTS_CLUSTER_DIAMETER ?= 80
+# Run R08's leaves of 41 registers over up to 80 um gave 100 ps of clock slew at TT (limit 60).
+CTS_CLUSTER_SIZE     ?= 30
+CTS_CLUSTER_DIAMETER ?= 60
 CTS_SRAM_LEAD        ?= 60
+# Delay of the buffer beside each macro's clock pins (BUFx8 at SS driving one macro)
+CTS_SRAM_BUFFER_DELAY ?= 20
 
 # SCAN ENABLE TREE
 SCAN_ENABLE_BUFFER ?= BUFx4f_ASAP7_75t_$(call vt_tag,$(word 1,$(VT_LIST)))

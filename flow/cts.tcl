@@ -1,5 +1,5 @@
 source flow/common.tcl
-load_stage $::env(CTS_INPUT)
+load_stage 9_detail_place
 read_constraints $::env(SDC_FILE)
 set_wire_parasitics
 set_dont_use $::env(DONT_USE)
@@ -71,6 +71,9 @@ clock_tree_synthesis \
 # Each SRAM pin joins the net of the tree buffer, among those below its former net, whose arrival
 # comes nearest to CTS_SRAM_LEAD before the mean arrival of the registers around the macro, with
 # 0.5 ps added for each micron of distance. The root buffer and the port net are left out.
+# The taps lie up to tens of microns from the macro, and on run R08 the wire alone gave the macro
+# clock pins up to 181 ps of slew at TT (limit 60). So each macro gets a buffer of its own beside its
+# pins, fed from the tap, and the tap is chosen CTS_SRAM_BUFFER_DELAY earlier to allow for it.
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 estimate_parasitics -placement
@@ -106,8 +109,15 @@ foreach pin [get_pins -of_objects [all_registers -cells] -filter "is_clock == 1"
     lappend registers [list {*}[[[sta::sta_to_db_pin $pin] getInst] getLocation] $arrival]
 }
 
+set sram_buffers [dict create]
+set sram_buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 0]]
 foreach entry $macro_clocks {
     lassign $entry iterm net
+    set key "[[$iterm getInst] getName] [$net getName]"
+    if {[dict exists $sram_buffers $key]} {
+        $iterm connect [dict get $sram_buffers $key]
+        continue
+    }
     set pin [$iterm getBBox]
     set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
     set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
@@ -123,10 +133,14 @@ foreach entry $macro_clocks {
     if {$count == 0} {
         error "SRAM pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no register within 60 um"
     }
-    set target [expr {$total / $count - $::env(CTS_SRAM_LEAD)}]
+    set target [expr {$total / $count - $::env(CTS_SRAM_LEAD) - $::env(CTS_SRAM_BUFFER_DELAY)}]
     set best ""
     set best_cost 1e18
     foreach buffer [tree_buffers $net] {
+        # Another macro's own buffer is no tap.
+        if {[string match sram_clock_buffer_* [$buffer getName]]} {
+            continue
+        }
         set arrival [get_property [get_pins [$buffer getName]/Y] arrival_max_rise]
         if {![string is double -strict $arrival] || $arrival > 1e5} {
             continue
@@ -144,7 +158,16 @@ foreach entry $macro_clocks {
     if {$best eq ""} {
         error "SRAM pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] finds no tree buffer below [$net getName]"
     }
-    $iterm connect [[$best findITerm Y] getNet]
+    set index [dict size $sram_buffers]
+    set local [odb::dbInst_create $block $sram_buffer_master sram_clock_buffer_$index]
+    set local_net [odb::dbNet_create $block sram_clock_$index]
+    $local_net setSigType CLOCK
+    [$local findITerm A] connect [[$best findITerm Y] getNet]
+    [$local findITerm Y] connect $local_net
+    $local setLocation $x $y
+    $local setPlacementStatus PLACED
+    $iterm connect $local_net
+    dict set sram_buffers $key $local_net
     puts [format "CTS %s/%s on the output of %s: %.0f ps against a target of %.0f ps, %.0f um away" \
         [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] $best_arrival $target $best_distance]
 }
@@ -155,8 +178,8 @@ check_placement -verbose
 
 # REPORTS
 estimate_parasitics -placement
-report_cts -out_file [file join $::env(BUILD) reports 11_cts_tree.txt]
-tee -file [file join $::env(BUILD) reports 11_cts_skew.txt] {report_clock_skew}
-tee -file [file join $::env(BUILD) reports 11_cts_latency.txt] {report_clock_latency}
-save_stage 11_cts
-report_stage 11_cts {max min}
+report_cts -out_file [file join $::env(BUILD) reports 10_cts_tree.txt]
+tee -file [file join $::env(BUILD) reports 10_cts_skew.txt] {report_clock_skew}
+tee -file [file join $::env(BUILD) reports 10_cts_latency.txt] {report_clock_latency}
+save_stage 10_cts
+report_stage 10_cts {max min}

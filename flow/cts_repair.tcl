@@ -1,5 +1,5 @@
 source flow/common.tcl
-load_stage 11_cts
+load_stage 11_scan_stitch
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_wire_parasitics

@@ -259,34 +259,70 @@ for strip, chain in enumerate(sorted(range(CHAINS), key=lambda index: (pin_point
 
 
 # ORDER
-# A segment is walked in bands across the strip, serpentine inside each band. A large segment goes
-# out along one half of its strip and comes back along the other, so both ends of the chain stay
-# near the pins.
+# The chains are stitched on the built clock tree. The registers of one leaf net share a clock arrival,
+# so a segment walks its leaf groups in bands across the strip, serpentine inside each band, and each
+# group's registers in turn from the nearest one. A link between two leaf nets can carry the skew of
+# the two branches, and only those links then need hold delay.
+leaf = {inst.getName(): inst.findITerm("CLK").getNet().getName() for inst in flops}
+
+
+def band_order(items, point, from_high):
+    """Items in bands across the strip, serpentine inside each band."""
+    if not items:
+        return []
+    low = min(point(item)[along] for item in items)
+    high = max(point(item)[along] for item in items)
+    wide = max(1, max(point(item)[across] for item in items) - min(point(item)[across] for item in items))
+    # This band count minimises the walks across the bands plus the zig-zag inside them, which comes
+    # to about a third of the band height for each item.
+    bands = max(1, int(round(math.sqrt(len(items) * max(1, high - low) / (3.0 * wide)))))
+    size = (high - low) / bands + 1
+
+    def band(item):
+        index = int((point(item)[along] - low) / size)
+        return bands - 1 - index if from_high else index
+
+    ordered_items = []
+    rows = {}
+    for item in items:
+        rows.setdefault(band(item), []).append(item)
+    for number in sorted(rows):
+        row = sorted(rows[number], key=lambda item: (point(item)[across], str(item)))
+        if number % 2:
+            row.reverse()
+        ordered_items += row
+    return ordered_items
+
+
 def serpentine(names, from_high):
     if not names:
         return []
-    low = min(points[name][along] for name in names)
-    high = max(points[name][along] for name in names)
-    wide = max(1, max(points[name][across] for name in names) - min(points[name][across] for name in names))
-    # This band count minimises the walks across the bands plus the zig-zag inside them, which comes
-    # to about a third of the band height for each flop.
-    bands = max(1, int(round(math.sqrt(len(names) * max(1, high - low) / (3.0 * wide)))))
-    size = (high - low) / bands + 1
-
-    def band(name):
-        index = int((points[name][along] - low) / size)
-        return bands - 1 - index if from_high else index
-
-    ordered_names = []
-    rows = {}
+    groups = {}
     for name in names:
-        rows.setdefault(band(name), []).append(name)
-    for number in sorted(rows):
-        row = sorted(rows[number], key=lambda name: (points[name][across], name))
-        if number % 2:
-            row.reverse()
-        ordered_names += row
+        groups.setdefault(leaf[name], []).append(name)
+    centres = {net: (sum(points[name][0] for name in members) // len(members),
+                     sum(points[name][1] for name in members) // len(members))
+               for net, members in groups.items()}
+    ordered_names = []
+    here = None
+    for net in band_order(sorted(groups), lambda item: centres[item], from_high):
+        rest = sorted(groups[net])
+        if here is None:
+            # The walk enters the first group at its register nearest the segment's starting band.
+            here = band_order(rest, lambda item: points[item], from_high)[0]
+            ordered_names.append(here)
+            rest.remove(here)
+            here = points[here]
+        while rest:
+            nearest = min(rest, key=lambda name: (wire(points[name], here), name))
+            rest.remove(nearest)
+            ordered_names.append(nearest)
+            here = points[nearest]
     return ordered_names
+
+
+def wire(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
 
 def segment_order(names, entry):
@@ -304,10 +340,6 @@ def segment_order(names, entry):
     if entry[across] >= split:
         first, second = second, first
     return serpentine(first, from_high) + serpentine(second, not from_high), len(first)
-
-
-def wire(a, b):
-    return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
 
 # Both ends of a chain lie in the largest domain, so that the registers on every scan port path hang
@@ -611,6 +643,10 @@ for item in lockups:
 stages = sum(1 for inst in flops if first_stage(inst))
 lines.append("SYNCHRONISER first stages on chains %d, at a chain end %d" %
              (stages, sum(1 for item in walked if item[2] is not None and first_stage(item[2]))))
+crossing = sum(1 for chain in chains for first, second in zip(chain["order"], chain["order"][1:])
+               if leaf[first] != leaf[second])
+lines.append("LINKS %d between leaf nets of %d, %d leaf nets" %
+             (crossing, sum(len(chain["order"]) - 1 for chain in chains), len(set(leaf.values()))))
 lengths = [item[0] for item in walked]
 lines.append("LENGTH min %d max %d, Manhattan wire %.0f um" % (min(lengths), max(lengths), total_wire))
 for error in errors:

@@ -88,6 +88,9 @@ proc build_fanout_tree {port buffer root_buffer size} {
 
 # Functional mode holds scan enable constant, so its net is buffered here, in the mode that uses it.
 build_fanout_tree scan_en $::env(SCAN_ENABLE_BUFFER) $::env(SCAN_ENABLE_ROOT) $::env(SCAN_ENABLE_GROUP)
+# Both modes hold test_mode constant, so no repair buffers it; run R07's sign-off read 824 ps of slew
+# on its unbuffered net. It gets the same placed tree.
+build_fanout_tree test_mode $::env(SCAN_ENABLE_BUFFER) $::env(SCAN_ENABLE_ROOT) $::env(SCAN_ENABLE_GROUP)
 detailed_placement -max_displacement {500 400}
 estimate_parasitics -placement
 repair_design
