@@ -218,9 +218,11 @@ REJECT     = $(BUILD)/reject
 HOLD_FLAGS ?=
 .PHONY: measure measure-reject scan-shift scan-shift-reject check-clock check-clock-reject check-hold check-hold-reject
 .PHONY: check-vt check-vt-reject check-utilization check-utilization-reject xcheck xcheck-reject
+.PHONY: check-exceptions check-exceptions-reject
 
-measure: check-clock check-hold check-vt check-utilization xcheck scan-shift
-measure-reject: check-clock-reject check-hold-reject check-vt-reject check-utilization-reject xcheck-reject scan-shift-reject
+measure: check-clock check-hold check-vt check-utilization xcheck scan-shift check-exceptions
+measure-reject: check-clock-reject check-hold-reject check-vt-reject check-utilization-reject xcheck-reject scan-shift-reject \
+  check-exceptions-reject
 
 # Each corner runs in its own OpenROAD, because pin arrivals are read for one corner at a time.
 check-clock: $(CTS_ODB)
@@ -309,6 +311,25 @@ scan-shift-reject: $(FINAL_ODB)
 	@grep -q "^chain 3: [0-9]* of [0-9]* bits wrong" $(BUILD)/reports/scan_shift_cut.txt || \
 	  { echo "scan shift simulation rejected the cut chain for another reason"; cat $(BUILD)/reports/scan_shift_cut.txt; exit 1; }
 	@echo "scan shift simulation rejects the cut chain as it should"
+
+# The hold exceptions of the shift mode, proved on the stitched chains: none ends on a scan input
+# or a lockup latch, and every chain link that one cuts stays in one domain and is hold-checked in func.
+EXCEPTIONS_CHECK = python3 scripts/shift_exceptions.py --shift-sdc $(SHIFT_SDC_FILE) --func-sdc $(SDC_FILE) \
+  --chains $(SCAN_REPORT)
+
+check-exceptions: $(FINAL_ODB)
+	@mkdir -p $(BUILD)/reports
+	@$(EXCEPTIONS_CHECK) --report $(BUILD)/reports/shift_exceptions.txt
+
+# The proof must reject a shift exception that cuts hold into the scan inputs of the held divider.
+check-exceptions-reject: $(FINAL_ODB)
+	@mkdir -p $(REJECT)
+	@if $(EXCEPTIONS_CHECK) --report $(REJECT)/shift_exceptions.txt \
+	  --extra-exception 'set_false_path -hold -to [get_pins {u_time_base.config_hold*/SI}]' >$(REJECT)/shift_exceptions.log 2>&1; then \
+	  echo "shift exception proof accepted a cut into scan inputs"; exit 1; fi
+	@grep -q "config_hold\*/SI reaches chain state" $(REJECT)/shift_exceptions.log || \
+	  { echo "shift exception proof rejected the cut for another reason"; cat $(REJECT)/shift_exceptions.log; exit 1; }
+	@echo "shift exception proof rejects a cut into scan inputs as it should"
 
 # PICTURE
 PICTURE_STAGE ?= 9_detail_place

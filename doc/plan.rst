@@ -739,7 +739,7 @@ within its share.
      - 2%
    * - scan links
      - about 27,000 flops
-     - stitch by location, lockup latch between trees
+     - stitch on the built tree, leaf net by leaf net; lockup latch between trees
      - 3%
    * - ports
      - 8 adc, 34 fab inputs
@@ -926,6 +926,15 @@ The static drop limit is 3% per rail, 18.9 mV at 0.63 V, with 1.5 mW per 256 x 1
 mW per 128 x 64 macro (16.7 mW for the 13). The strap pitches are set from a drop estimate of
 the placed block before the first grid run.
 
+Sign-off takes power, and the drop from it, from the bench run ``test=power`` on the final
+netlist, between the figures ``power_from_ns`` and ``power_to_ns`` that the run prints. That run
+keeps every clock at its signed-off period (the workload run drives ``adc_clk`` at 1.25 ns and
+``ref_clk`` at 0.96 ns to fill the ring quickly, and sign-off refuses a workload faster than the
+SDC). In its window 48 channels of the three systems track noise samples over 16 blocks (78.57%
+tracking load) while the ring is written. No search runs in the window: a snapshot needs four
+ring periods, 8 ms at the signed-off sample period, which is beyond a gate-level run. The power
+figure therefore leaves out the FFT, power unit and detector activity of a search.
+
 Vt plan
 -------
 
@@ -937,16 +946,21 @@ Scan plan
 
 - Every flop except the reset synchronisers is replaced by the mux-D scan flop ``SDFH`` by an
   OpenDB script after synthesis.
-- Eight chains (``scan_in[7:0]`` to ``scan_out[7:0]``) of about 3,400 flops, stitched by location
-  so that links are short.
+- Eight chains (``scan_in[7:0]`` to ``scan_out[7:0]``) of about 3,400 flops, stitched on the
+  built clock tree so that most links join flops of one leaf net and are short.
 - A chain crosses between clock trees only through a lockup latch, because the core tree has
   several times the insertion of the three small trees. No chain ends on the first stage of a
   synchroniser.
 - In shift every clock pin is driven at 100 MHz by the tester, ``test_mode`` is 1 and the reset
   synchronisers are bypassed.
 
-The chains are stitched after detailed placement by ``flow/scan_stitch.py``. Each chain visits its
-flops in location order, and every chain starts and ends on ``core_clk``, so that the registers
+The chains are stitched after the clock tree by ``flow/scan_stitch.py`` (stage 11). A chain walks
+the leaf nets of its strip in bands, serpentine inside each band, and the flops of each leaf net
+from the nearest one, so that a link joins two leaf nets only where the walk moves on (2,206 of
+27,039 links in run R09's trial). A link between two leaf nets carries the skew between their
+branches, and only those need hold delay. Run R08 stitched by location before the tree, so that
+neighbouring flops of different clock-gate branches followed each other, and hold repair stopped
+at -67 ps on 15,161 endpoints. Every chain starts and ends on ``core_clk``, so that the registers
 on the scan ports sit on the core tree. The three small domains are visited in the middle of
 chains 1, 3 and 7, each with a ``DLLx1`` lockup latch on the way in and on the way out (six in
 all). The latch is clocked by the tree of the flop before it and is open while that clock is
@@ -959,14 +973,21 @@ odd.
 mode holds it low, so the shift repair stage buffers it as a placed tree: the loads are split by
 location into groups of 16, each group gets a ``BUFx4f`` at its centre, the buffers are grouped
 again, and a root buffer under the pin drives the top (four levels, about 2,200 buffers).
+``test_mode`` is constant in both modes, so no repair buffers it either, and it gets the same
+tree (run R07's sign-off read 824 ps of slew on its unbuffered net).
 
 In shift the tester clocks every domain together, so the functional crossings become paths of
 one clock. ``constraints/shift.sdc`` takes hold off them for the following reason. With
 ``scan_en`` high every scan flop loads its scan input, so a D input that these paths reach is not
 selected, and the synchroniser stages are on no chain. A hold miss there cannot change a shifted
 bit. The chain links that leave a FIFO word or the held divider run between flops of one tree,
-and the functional mode checks their hold on the same tree. This is an argument from the
-structure, and no tool proves it yet.
+and the functional mode checks their hold on the same tree. ``scripts/shift_exceptions.py``
+(``make check-exceptions``) proves this on the stitched chains of each build: it reads the hold
+exceptions of both constraint files and the chain order, and fails if a path that a shift
+exception cuts ends on a scan input or a lockup latch, or if a chain link that one cuts changes
+clock domain or is cut for hold in the functional mode too. On run R09's trial chains the three
+exceptions cut 1,128 chain links, each inside one domain, and reach no scan input. The check fails
+on an added cut into the scan inputs of the held divider (``make check-exceptions-reject``).
 
 Figures
 -------
