@@ -957,7 +957,7 @@ Scan plan
 The chains are stitched after the clock tree by ``flow/scan_stitch.py`` (stage 11). A chain walks
 the leaf nets of its strip in bands, serpentine inside each band, and the flops of each leaf net
 from the nearest one, so that a link joins two leaf nets only where the walk moves on (2,206 of
-27,039 links in run R09's trial). A link between two leaf nets carries the skew between their
+27,039 links in run R09). A link between two leaf nets carries the skew between their
 branches, and only those need hold delay. Run R08 stitched by location before the tree, so that
 neighbouring flops of different clock-gate branches followed each other, and hold repair stopped
 at -67 ps on 15,161 endpoints. Every chain starts and ends on ``core_clk``, so that the registers
@@ -985,7 +985,7 @@ and the functional mode checks their hold on the same tree. ``scripts/shift_exce
 (``make check-exceptions``) proves this on the stitched chains of each build: it reads the hold
 exceptions of both constraint files and the chain order, and fails if a path that a shift
 exception cuts ends on a scan input or a lockup latch, or if a chain link that one cuts changes
-clock domain or is cut for hold in the functional mode too. On run R09's trial chains the three
+clock domain or is cut for hold in the functional mode too. On run R09's chains the three
 exceptions cut 1,128 chain links, each inside one domain, and reach no scan input. The check fails
 on an added cut into the scan inputs of the held divider (``make check-exceptions-reject``).
 

@@ -4,7 +4,8 @@ BUILD         ?= build/$(DESIGN)
 DESIGN_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR        = $(PLATFORM_DIR)/lib/NLDM
-THREADS       ?= 4
+# Flow stages run on eight threads; results repeat at a fixed count.
+THREADS       ?= 8
 
 # LIBRARIES
 # The first Vt gives the flip-flops and the clock buffers.
@@ -73,6 +74,10 @@ SCAN_ENABLE_GROUP  ?= 16
 SETUP_MARGIN  ?= 0
 HOLD_MARGIN   ?= 10
 
+# ECO AFTER DETAILED ROUTING
+# Hold margin of the timing ECO on the routed block
+ECO_HOLD_MARGIN  ?= 5
+
 # ROUTING
 GRT_ADJUST_M2    ?= 0.5
 GRT_ADJUST_M3    ?= 0.3
@@ -80,4 +85,4 @@ GRT_ADJUST_UPPER ?= 0.15
 # On R07 the router gained under 100 of 1,400 markers an iteration after the 8th, at 4 to 7 minutes
 # each, so the limit bounds the stage instead of the stock 64.
 DROUTE_END_ITER  ?= 20
-DROUTE_THREADS   ?= 12
+DROUTE_THREADS   ?= 14

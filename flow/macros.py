@@ -39,6 +39,14 @@ def blockage(x1, y1, x2, y2):
         odb.dbBlockage_create(block, x1, y1, x2, y2)
 
 
+# M4 TRACKS
+# Horizontal M4 tracks run at this pitch from the die origin, and the macro pins sit on them when
+# the macro origin is a multiple of it.
+m4_grid = block.findTrackGrid(db.getTech().findLayer("M4"))
+if m4_grid is None or m4_grid.getNumGridPatternsY() != 1:
+    sys.exit("macros: M4 has no single horizontal track pattern")
+m4_pitch = m4_grid.getGridPatternY(0)[2]
+
 # MACRO GROUPS
 ring = macros_of("fakeram_256x128", os.environ["RING_MACROS"])
 code = macros_of("fakeram_256x128", os.environ["CODE_MACROS"])
@@ -92,7 +100,11 @@ def north_pair(group, centre):
     left = min(max(left, core.xMin()), core.xMax() - span)
     site = block.getRows()[0].getSite().getWidth()
     left -= (left - core.xMin()) % site
+    # The macros' M4 pins lie on the M4 track pitch from their origin, so the origin snaps down
+    # onto that pitch. At the core's top edge (171.87 um) the pins fell between tracks, and the
+    # detailed router of run R09 stopped on them (DRT-0255).
     top = core.yMax()
+    top -= (top - height) % m4_pitch
     for first in range(0, len(group), 2):
         if first + 1 < len(group):
             place(group[first], left, top - height, "MY")
@@ -112,6 +124,20 @@ def span_centre(insts):
 north_pair(power, span_centre(ring[2:]))
 # The state pair keeps east of the middle of the edge, where core_clk enters.
 north_pair(state, span_centre(code[2:]))
+
+# PIN TRACKS
+# Every M4 pin of every macro must lie on an M4 track.
+tracks = set(m4_grid.getGridY())
+for inst in ring + code + power + state:
+    for iterm in inst.getITerms():
+        layers = set(shape.getTechLayer().getName() for mpin in iterm.getMTerm().getMPins()
+                     for shape in mpin.getGeometry() if shape.getTechLayer() is not None)
+        if layers != {"M4"} or iterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        box = iterm.getBBox()
+        if (box.yMin() + box.yMax()) // 2 not in tracks:
+            sys.exit("macros: pin %s/%s at y %.3f um is off the M4 tracks" %
+                     (inst.getName(), iterm.getMTerm().getName(), (box.yMin() + box.yMax()) / 2.0 / block.getDbUnitsPerMicron()))
 
 # KEEP-OUTS
 for inst in ring + code + power + state:

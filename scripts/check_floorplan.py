@@ -80,7 +80,10 @@ if abs(utilization - target) > 0.02:
 
 # MACRO ROW AND ORIENTATIONS
 south = sorted((inst for inst in macros if inst.getBBox().yMin() == core.yMin()), key=lambda inst: inst.getBBox().xMin())
-north = sorted((inst for inst in macros if inst.getBBox().yMax() == core.yMax()), key=lambda inst: inst.getBBox().xMin())
+# A north macro stands on the core's north edge, at most one M4 track pitch (48 nm) below it, since
+# its origin snaps onto the M4 tracks.
+north = sorted((inst for inst in macros if 0 <= core.yMax() - inst.getBBox().yMax() < 48 * block.getDbUnitsPerMicron() // 1000),
+               key=lambda inst: inst.getBBox().xMin())
 if len(south) != 9 or any(inst.getMaster().getName() != "fakeram_256x128" for inst in south):
     fail("the south edge holds %d macros, not the nine 256x128 SRAMs" % len(south))
 power = [inst for inst in north if "power" in inst.getName()]

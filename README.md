@@ -54,12 +54,13 @@ Known weaknesses, besides the pending list:
   20-minute aim.
 - Loop lock after pull-in is not shown in bench time; the pull-in trajectory is checked against
   the model dump by dump.
-- Hold repair on the frozen RTL stops with 15,161 endpoints found and 374 buffers inserted
-  (RSZ-0064, run R08). The misses are scan chain links between flops on different clock
-  branches, because the chains are ordered by location before the tree exists.
-- The shift SDC takes hold off the crossings, on an argument from the structure given in the
-  plan's scan section. No tool proves it, and signoff asks for a proof of false paths inside one
-  clock.
+- After the clock tree repair, hold misses by -9.6 ps on four functional endpoints in the ring
+  buffer's age registers (TNS -28.8 ps, run R09): hold repair reports them fixed and
+  legalisation undoes it, in both rounds.
+- The shift SDC takes hold off the crossings. `make check-exceptions` proves on the stitched
+  chains of each build that no path it cuts ends on a scan input or lockup latch and that the
+  chain links it cuts stay in one domain, hold-checked in func. The proof leans on the stitch
+  script's check that every scan flop's enable comes from `scan_en`.
 - The scan shift simulation gives flop and latch outputs 50 ps and every other cell and wire no
   delay, so it shows chain order and polarity, not shift timing; sign-off's shift mode times the
   chains.
