@@ -84,8 +84,18 @@ fast corners. R06 to R08 reach the clock tree and beyond.
      - not run
      - not run
      - 37,479
+   * - R09
+     - 18821be (frozen RTL)
+     - global route; detailed route stopped (DRT-0255)
+     - -8.7
+     - -0.02
+     - met, 4,458 buffers
+     - 0
+     - not run
+     - 36,827
 
 Area is the standard cells and macros after repair. The records are ``r01_place_8_lanes.rst``,
 ``r02_place_4_lanes.rst``, ``r03_place_timing_fixes.rst``, ``r05_place_timing_met.rst``,
-``r06_clock_tree_trials.rst``, ``r07_first_full_pass.rst`` and ``r08_frozen_rtl_clock_tree.rst``.
+``r06_clock_tree_trials.rst``, ``r07_first_full_pass.rst``, ``r08_frozen_rtl_clock_tree.rst`` and
+``r09_clean_signoff.rst``.
 R04 was stopped after synthesis (see R05).
