@@ -8,7 +8,7 @@ export RING_MACROS CODE_MACROS POWER_MACROS STATE_MACROS
 export PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export SCAN_ENABLE_BUFFER SCAN_ENABLE_ROOT SCAN_ENABLE_GROUP
 export CTS_ROOT_BUFFER CTS_BUFFERS CTS_SRAM_LEAD CTS_SRAM_BUFFER_DELAY CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER SETUP_MARGIN HOLD_MARGIN
-export GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER DROUTE_END_ITER DROUTE_THREADS
+export GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER DROUTE_END_ITER DROUTE_THREADS ECO_HOLD_MARGIN
 export STD_LIBS = $(STD_LIBS_SS)
 # Each stage's stamp holds the settings that its own script reads; upstream settings reach it
 # through the content of the database it loads.
@@ -21,6 +21,7 @@ CTS_ENV       = $(PLACE_ENV) CTS_ROOT_BUFFER CTS_BUFFERS CTS_SRAM_LEAD CTS_SRAM_
 SHIFT_ENV     = $(PLACE_ENV) HOLD_MARGIN SCAN_ENABLE_BUFFER SCAN_ENABLE_ROOT SCAN_ENABLE_GROUP
 GRT_ENV       = $(PLACE_ENV) SETUP_MARGIN HOLD_MARGIN GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER
 DRT_ENV       = $(PLACE_ENV) DROUTE_END_ITER DROUTE_THREADS
+ECO_ENV       = $(PLACE_ENV) SETUP_MARGIN ECO_HOLD_MARGIN GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER DROUTE_END_ITER DROUTE_THREADS
 export SDC_FILE = constraints/func.sdc
 export SHIFT_SDC_FILE = constraints/shift.sdc
 
@@ -31,7 +32,7 @@ LOGS     = $(BUILD)/logs
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SETTINGS = flow/common.tcl
 
-.PHONY: all synth floorplan place cts route final gds handoff routed-picture congestion picture early check-floorplan check-floorplan-reject test signoff clean-flow FORCE
+.PHONY: all synth floorplan place cts route eco final gds handoff routed-picture congestion picture early check-floorplan check-floorplan-reject test signoff clean-flow FORCE
 all: place
 
 # SYNTHESIS
@@ -112,6 +113,15 @@ $(BUILD)/15_detail_route.odb: $(BUILD)/14_global_route.odb FORCE
 	  openroad -no_init -no_splash -threads $(DROUTE_THREADS) -exit flow/detail_route.tcl
 
 route: $(BUILD)/15_detail_route.odb
+
+# TIMING ECO
+# Setup and hold repair on the routed block with extracted parasitics; 'make final ROUTED_STAGE=16_eco'
+# then takes its database.
+$(BUILD)/16_eco.odb: $(BUILD)/15_detail_route.odb FORCE
+	@STAGE_ENV="$(ECO_ENV)" $(STAGE) $@ $(LOGS)/16_eco.log $< flow/eco.tcl $(SETTINGS) $(SDC_FILE) -- \
+	  env CORNERS="slow fast" openroad -no_init -no_splash -threads $(DROUTE_THREADS) -exit flow/eco.tcl
+
+eco: $(BUILD)/16_eco.odb
 
 # FINAL STAGE
 # Fill, supply connections and the database, DEF and netlist that sign-off and streaming read.
