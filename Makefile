@@ -209,7 +209,7 @@ signoff: $(BUILD)/final.gds handoff
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) check-floorplan check-floorplan-reject CHECK_ODB=$(BUILD)/11_scan_stitch.odb || status=1; \
-	$(MAKE) measure measure-reject || status=1; \
+	$(MAKE) -k measure measure-reject || status=1; \
 	exit $$status
 
 clean-flow:

@@ -4,7 +4,8 @@ Runs
 Slacks are core_clk setup at SS with 5% derates and 30 ps uncertainty. Up to detailed placement
 the clocks are ideal with placement parasitics; from the clock tree on they are propagated, with
 placement or global-route parasitics as the stage gives, and hold is the worst of the slow and
-fast corners. R06 to R08 reach the clock tree and beyond.
+fast corners. R06 to R08 reach the clock tree and beyond. R10's slacks are sign-off's, on its
+extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -93,9 +94,19 @@ fast corners. R06 to R08 reach the clock tree and beyond.
      - 0
      - not run
      - 36,827
+   * - R10
+     - ff35382 (frozen RTL)
+     - sign-off, from a clean checkout
+     - -41.5 (extracted)
+     - -1.71
+     - -12.7 ps at FF (67 endpoints)
+     - 0
+     - 0 router violations; sign-off DRC and LVS pass
+     - 36,871
 
 Area is the standard cells and macros after repair. The records are ``r01_place_8_lanes.rst``,
 ``r02_place_4_lanes.rst``, ``r03_place_timing_fixes.rst``, ``r05_place_timing_met.rst``,
-``r06_clock_tree_trials.rst``, ``r07_first_full_pass.rst``, ``r08_frozen_rtl_clock_tree.rst`` and
-``r09_clean_signoff.rst``.
+``r06_clock_tree_trials.rst``, ``r07_first_full_pass.rst``, ``r08_frozen_rtl_clock_tree.rst``,
+``r09_clean_signoff.rst`` and ``r10_clean_signoff.rst``; ``e01_eco_trial.rst`` records the first
+trial of the timing ECO stage.
 R04 was stopped after synthesis (see R05).

@@ -102,7 +102,7 @@ macros lay 0.030 um off its track. The south row stands at y = 2.16 um, a multip
 and its pins are on the tracks. R07's core, of another height, happened to place the north
 macros differently.
 
-Fix (commit after 18821be): ``flow/macros.py`` snaps the origin of the north macros down onto
+Fix (commit ff35382): ``flow/macros.py`` snaps the origin of the north macros down onto
 the M4 pitch (171.84 um) and fails if any macro signal pin on M4 is off a track; with the snap
 taken out it fails on ``u_power.g_macro[0]/rdata_out[0]`` at 171.930 um, as it should. The
 floorplan check accepts a north macro up to one M4 pitch below the core's edge.

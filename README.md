@@ -7,7 +7,7 @@
 correlators each and an FLL-assisted PLL, and talks to the chip fabric in 32-bit packets. It is
 one flat block with four clock domains (core, adc, fab, ref) and two modes (func, shift).
 
-![Routed signal layers M2 to M7 of run R07 (pre-freeze RTL): macro row on the south edge, power and channel-state macros on the north edge](doc/images/routed_r07.png)
+![Routed signal layers M2 to M7 of run R10 (frozen RTL): macro row on the south edge, power and channel-state register files on the north edge](doc/images/routed_r10.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the port and packet specification is
 [doc/interface.rst](doc/interface.rst), and the review table is
@@ -16,11 +16,15 @@ The specification is [doc/plan.rst](doc/plan.rst), the port and packet specifica
 ## Status
 
 The block is **not signed off**. The RTL is frozen at commit 6f5a3e9 (140,770 cells at
-`ACQ_LANES` = 4, 27,126 flip-flops, 132 clock gates). The model, the bench, coverage and the
-mutant bars pass on it, and the flow takes it through placement, scan stitching, the clock trees
-and both repair stages (run R08). The first full pass to GDS and sign-off (run R07) ran on the
-earlier, larger RTL, before the freeze; its figures show what the next pass must fix, and the
-frozen design has not yet been routed. Every miss stands in `signoff/pending`.
+`ACQ_LANES` = 4, 27,126 flip-flops, 132 clock gates). Run R10 took it from a clean checkout
+(commit ff35382, empty build folder) through `make signoff`: synthesis, placement, clock trees,
+scan chains, repairs, global and detailed routing, GDS, the hand-off views, sign-off in both
+modes at every corner and the project's own checks. Detailed routing ended with no violation,
+and sign-off passes routing, DRC, LVS, equivalence, gate-level simulation, crossings, power and
+IR drop. What it does not pass is setup by 41.5 ps and hold by 12.7 ps, 88 pins over the slew
+limit at SS, 7 clock pins over the clock slew limit at TT, and the register comparison of its
+RTL check; these, and the clock skew, insertion and SRAM lead of the own clock report, stand in
+`signoff/pending` with their figures. The record of the run is `runs/r10_clean_signoff.rst`.
 
 `ACQ_LANES` is 4: the first synthesis at 8 lanes gave 226,254 cells against a planned 50,000,
 so the smallest allowed value is the nearest (run R01). The block then has 12 macros.
@@ -47,16 +51,22 @@ Known weaknesses, besides the pending list:
     last slot of a block, but the write-back and the dump capture have taken that slot's
     values before the first extra update, as they must before a following slot, and every
     slot starts from a load.
-- The ten bench runs take 2.46 ms of simulated time, 21 to 26 s together on a shared 15-core
+- The eleven bench runs take 2.93 ms of simulated time, 29 s together on a loaded 15-core
   machine. The two ring fills of the workload at the fastest allowed sample rate are 1.48 ms of
   it and cannot shrink while the search at a new centre rate has to skip four complete periods
   of the old setting. CI runs the mutants and coverage too and takes about 40 minutes, over its
   20-minute aim.
+- Sign-off's power and IR drop take their activity from the run `test=power`, which keeps every
+  clock at its signed-off period and tracks 48 channels while the ring is written. No search
+  runs in its window (a snapshot needs 8 ms at the signed-off sample period), so the figure
+  leaves out the FFT, power unit and detector activity of a search.
 - Loop lock after pull-in is not shown in bench time; the pull-in trajectory is checked against
   the model dump by dump.
-- After the clock tree repair, hold misses by -9.6 ps on four functional endpoints in the ring
-  buffer's age registers (TNS -28.8 ps, run R09): hold repair reports them fixed and
-  legalisation undoes it, in both rounds.
+- The timing ECO stage (`make eco`, `flow/eco.tcl`) is a draft and not part of `make signoff`:
+  its one trial stopped in detailed routing, which took every net as unrouted
+  (`runs/e01_eco_trial.rst`). R10's last setup and hold misses are therefore not repaired.
+- The clock tree gives the ring buffer's age comparison 118 ps of skew against it (launch at the
+  west edge, far from the core clock root), and the flow has no useful-skew step.
 - The shift SDC takes hold off the crossings. `make check-exceptions` proves on the stitched
   chains of each build that no path it cuts ends on a scan input or lockup latch and that the
   chain links it cuts stay in one domain, hold-checked in func. The proof leans on the stitch
@@ -64,36 +74,43 @@ Known weaknesses, besides the pending list:
 - The scan shift simulation gives flop and latch outputs 50 ps and every other cell and wire no
   delay, so it shows chain order and polarity, not shift timing; sign-off's shift mode times the
   chains.
-- Clock pin slew reaches 139 ps at TT on 93 pins behind the tracking datapath gates (limit 60 ps),
-  and the `test_mode` net, constant in both modes, is never buffered (824 ps of slew), both in run
-  R07.
+- DRC ran on 131 of the die's 651 windows, which sign-off draws; the others were not checked.
+- Sign-off's RTL comparison proves every output and register clock equal to the RTL, but finds
+  3,344 registers whose next states differ over random cycles, with 984 RTL and 472 netlist
+  registers it cannot pair. The cause is not traced yet; the gate-level bench passes on both
+  netlists.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, `core_clk`, SS, 5% OCV, 3% uncertainty | slack >= 0 | frozen RTL: -18.4 ps after the tree and repair (placement parasitics); pre-freeze RTL routed: -30.2 ps on 8 of 56,496 endpoints, extracted, func SS | R08, R07 |
-| Setup, `fab_clk`, `adc_clk`, `ref_clk` | slack >= 0 | +518, +827, +533 ps after the tree and repair | R08 |
-| Hold at SS, FF and TT, both modes | slack >= 0 | frozen RTL: -67.0 ps (TNS -4.1 ns) at the fast corner, repair stopped; shift met; pre-freeze RTL routed: -1.1 ps on 3 scan links at FF in both modes and -8.6 ps on 5 `fab_out_data` outputs in shift at FF; SS and TT met | R08, R07 |
-| Clock skew per domain | 80 ps | slow corner: core 141.9, adc 37.0, fab 16.1, ref 15.1 ps | R08 |
-| Insertion delay per domain | 350 ps (adc 100 ps in the plan) | slow corner: core 404 to 546, adc 135 to 172, fab 125 to 141, ref 92 to 107 ps | R08 |
-| SRAM clock lead | about 60 ps (plan) | 22.7 ps mean at the slow corner | R08 |
-| Hold buffers, share of standard-cell area | under 10% | 3.41% (8,511 cells: scan links 2.75%, functional 0.43%, ports 0.11%, SRAM inputs 0.11%) | R07 |
-| SLVT share of cells | at most 35% | 0% (RVT 69.5%, LVT 30.5% of cells) | R07 |
-| Starting utilization | 56% | 56% at floorplan, 60% after the tree and repairs | R08 |
-| Outline | rectangle, 1.5:1 | core 304.9 x 203.3 um; goal at 56% on the frozen cells: die 321.2 x 215.5 um | R08 |
-| Routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, supply mesh to M9; routed with 1,623 router markers left after seven iterations, at the pin columns of the 128 x 64 macros | R07 |
-| Static IR drop per rail | 3% | not measured: the power check needs the workload at the signed-off adc and ref periods, and the bench runs them faster | R07 |
+| Setup, `core_clk`, SS, 5% OCV, 3% uncertainty | slack >= 0 | -41.5 ps on 80 of 55,952 endpoints (TNS -1.71 ns), extracted; +241.8 ps at TT | R10 |
+| Setup, `fab_clk`, `adc_clk`, `ref_clk` | slack >= 0 | met (+246, +786, +521 ps at global route) | R10 |
+| Setup, shift | slack >= 0 | +3,549 ps at SS | R10 |
+| Hold at SS, TT and FF, both modes | slack >= 0 | -5.8 ps (5 endpoints) at SS, -4.3 ps (5) at TT, -12.7 ps (67, TNS -0.46 ns) at FF, the same in both modes | R10 |
+| Clock skew per domain (own script, final database) | 80 ps | slow corner: core 121.0, adc 44.3, fab 17.9, ref 16.2 ps | R10 |
+| Insertion delay per domain | 350 ps (adc 100 ps in the plan) | slow corner: core 407 to 528, adc 139 to 183, fab 123 to 141, ref 96 to 112 ps | R10 |
+| SRAM clock lead | 40 to 80 ps (plan: about 60) | 9.0 ps mean at the slow corner, -20.4 to 37.3 ps | R10 |
+| Clock pin slew at TT (sign-off) | 60 ps | 71.7 ps on 7 of 27,132 pins | R10 |
+| Slew, capacitance (sign-off) | Liberty's 320 ps | 88 pins over at SS (worst 451 ps), 6 at TT and FF | R10 |
+| Hold buffers, share of standard-cell area | under 10% | 2.78% (6,345 cells: functional 1.52%, scan links 0.73%, SRAM inputs 0.39%, ports 0.14%) | R10 |
+| SLVT share of cells | at most 35% | 0% (RVT 62.3%, LVT 37.7% of cells) | R10 |
+| Starting utilization | 56% | 56% at floorplan, 59.5% routed (23,388 um2 of cells and 13,483 um2 of macros in a 61,997 um2 core) | R10 |
+| Outline | rectangle, 1.5:1 | core 304.9 x 203.3 um; goal at 56% on the frozen cells: die 321.2 x 215.5 um | R10 |
+| Routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, supply mesh to M9; global route without overflow (23.6%), detailed route without violation after four iterations; sign-off routing, DRC and LVS pass | R10 |
+| Static IR drop per rail | 3% | VDD 1.91%, VSS 1.87%, fed at the M9 block pins, with the macro powers of the specification | R10 |
+| Power | figure only | 101.1 mW at TT over the `test=power` window (macros 57.9, internal 69.4, switching 14.2, leakage 1.7, clock 12.0 mW) | R10, `test=power` |
 | `bench_acq_cycles_per_period` | at most 256 | 256 | bench, `test=workload` |
 | `bench_track_load_pct` | at most 79.0 | 78.56 | bench, `test=workload` |
-| Size | about 50,000 placed cells, synthesized at most 150,000 without buffers and ties | 140,770 synthesized, 130,083 without buffers and ties | `signoff --only size` |
-| Bench | every run passes, under 40 s | 10 of 10, 21 to 26 s | `signoff --only bench` |
-| Coverage | 90% of lines and branches | 97.71% of lines, 96.20% of branches | `signoff --only coverage` |
-| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 17 of 20 | `signoff --only mutants` |
-| Four-state outputs after each reset | none unknown | 6 outputs defined after each of five resets (Yosys netlist of the RTL in Icarus) | `make xcheck` |
-| Scan shift | every chain shifts | 8 of 8 chains return every bit with its polarity after exactly their length (3,419 and 3,420 flops), on the routed netlist with 50 ps flop outputs and no wire delays | R07 |
+| Size | about 50,000 placed cells, synthesized at most 150,000 without buffers and ties | 140,770 synthesized, 130,083 without buffers and ties | R10 (`size`) |
+| Bench | every run passes, under 40 s | 11 of 11, 29 s | R10 (`bench`) |
+| Coverage | 90% of lines and branches | 97.71% of lines, 96.20% of branches | R10 (`coverage`) |
+| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 17 of 20 | R10 (`mutants`) |
+| Gate-level bench | every run passes on both netlists | 11 of 11 runs on the synthesized and the final netlist, from three random starts and all ones | R10 (`gatesim`) |
+| Four-state outputs after each reset | none unknown | 6 outputs defined after each of five resets (Yosys netlist of the RTL in Icarus) | R10, `make xcheck` |
+| Scan shift | every chain shifts | 8 of 8 chains (3,380 and 3,381 flops) return every bit with its polarity after exactly their length, on the routed netlist with 50 ps flop outputs and no wire delays | R10, `make scan-shift` |
+| Shift-mode hold exceptions | proof or assertion | proved on the chains: 1,128 cut links inside one domain, none into a scan input | R10, `make check-exceptions` |
 
-The frozen-RTL figures come from commits 6f5a3e9 (RTL) and abc6e92 (flow), run R08; the
-bench, coverage and mutant figures from commit 59bf33c. R07 ran on commit f521aff with the
-pre-freeze RTL.
+Every figure above comes from run R10 (commit ff35382, RTL 6f5a3e9) unless the row names
+another.
 
 ## Build and test
 
@@ -105,9 +122,10 @@ folder.
 |---|---|
 | `make test` | the test command: model tests, `signoff run signoff/gnss_baseband.toml --only lock,design,bench,mutants,coverage`, the flow through global placement, `signoff run --early` on the placed database and the floorplan check with its rejection case |
 | `make place` | synthesis through detailed placement, one database per stage in `build/gnss_baseband/` |
-| `make cts`, `make route`, `make gds`, `make handoff` | scan stitching, clock trees and repairs; global and detailed routing; fill, final database and GDS; the hand-off views (LEF, Liberty and SPEF per corner, SDC per mode, netlist) |
+| `make cts`, `make route`, `make gds`, `make handoff` | clock trees, scan stitching on the built trees and repairs; global and detailed routing; fill, final database and GDS; the hand-off views (LEF, Liberty and SPEF per corner, SDC per mode, netlist) |
+| `make eco` | draft timing ECO on the routed database (stage 16); not yet working, and not part of `make signoff` |
 | `make signoff` | everything through GDS and the views, then `signoff run` in both modes and every corner, the floorplan check and the own measurements, each with its rejection case |
-| `make measure`, `make measure-reject` | clock skew and insertion per domain and corner, hold-buffer share, threshold shares, utilization, the four-state check and the scan shift simulation, and their rejection cases |
+| `make measure`, `make measure-reject` | clock skew and insertion per domain and corner, hold-buffer share, threshold shares, utilization, the four-state check, the scan shift simulation and the proof of the shift-mode hold exceptions, and their rejection cases |
 | `make early` | `signoff run --early` on the detailed-placement database |
 | `make picture` | draws the layout picture of a stage's database |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, scan flops and layers of a placed database |
