@@ -71,8 +71,12 @@ SCAN_ENABLE_ROOT   ?= BUFx12f_ASAP7_75t_$(call vt_tag,$(word 1,$(VT_LIST)))
 SCAN_ENABLE_GROUP  ?= 16
 
 # REPAIR AFTER THE TREE
+# Run R10 ended global route with hold met at the 10 ps margin in every domain, and sign-off then
+# read -12.7 ps at FF on extracted parasitics: a gap of 22.7 ps. The margin covers that gap with
+# about 10 ps to spare. Sign-off's setup was 17.6 ps better than the flow's at global route, so the
+# setup margin stays 0.
 SETUP_MARGIN  ?= 0
-HOLD_MARGIN   ?= 10
+HOLD_MARGIN   ?= 35
 
 # ECO AFTER DETAILED ROUTING
 # Hold margin of the timing ECO on the routed block
