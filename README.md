@@ -110,7 +110,8 @@ Known weaknesses, besides the pending list:
 | Shift-mode hold exceptions | proof or assertion | proved on the chains: 1,128 cut links inside one domain, none into a scan input | R10, `make check-exceptions` |
 
 Every figure above comes from run R10 (commit ff35382, RTL 6f5a3e9) unless the row names
-another.
+another. After R10 the flow's hold margin went from 10 to 35 ps, from R10's measured gap of
+22.7 ps between the flow's hold at global route and sign-off's; no run has used it yet.
 
 ## Build and test
 
