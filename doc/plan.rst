@@ -1096,6 +1096,12 @@ synthesized area (304.9 x 203.3 um), which ends at 60% after the tree and repair
 pass sets the core from this goal instead. For comparison, run R07 on the earlier RTL ended global
 routing at 39,131 um2, which would give a die of 328.1 x 220.2 um.
 
+Run R10, the routed frozen RTL, ended at 36,871 um2 (23,388 um2 of cells and 13,483 um2 of
+macros, 59.5% of its 61,997 um2 core). At 56% that is a core of 65,841 um2, 314.3 x 209.5 um,
+and a die of 318.6 x 213.8 um, inside the goal. R10's floorplan still sized the core from the
+synthesized area, so its die (309.3 x 207.6 um) is smaller than the goal and its utilization
+higher than 56%.
+
 Open points
 -----------
 
