@@ -54,8 +54,8 @@ Known weaknesses, besides the pending list:
 - The eleven bench runs take 2.93 ms of simulated time, 29 s together on a loaded 15-core
   machine. The two ring fills of the workload at the fastest allowed sample rate are 1.48 ms of
   it and cannot shrink while the search at a new centre rate has to skip four complete periods
-  of the old setting. CI runs the mutants and coverage too and takes about 40 minutes, over its
-  20-minute aim.
+  of the old setting. CI runs the mutants and coverage too; its last run took 27 minutes, over
+  its 20-minute aim.
 - Sign-off's power and IR drop take their activity from the run `test=power`, which keeps every
   clock at its signed-off period and tracks 48 channels while the ring is written. No search
   runs in its window (a snapshot needs 8 ms at the signed-off sample period), so the figure
