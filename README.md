@@ -78,7 +78,12 @@ Known weaknesses, besides the pending list:
 - Sign-off's RTL comparison proves every output and register clock equal to the RTL, but finds
   3,344 registers whose next states differ over random cycles, with 984 RTL and 472 netlist
   registers it cannot pair. The cause is not traced yet; the gate-level bench passes on both
-  netlists.
+  netlists. One candidate, looked at but not tested: synthesis removes registers that hold a
+  constant, such as the position bits of the detector's `tree_cell` pipeline (written from
+  `c / 2`), and no register of the synthesized netlist carries the name of a later level of
+  `tree_count`, so the comparison may start those
+  registers from random values that the netlist cannot take. Sign-off's `[[retimed]]` setting
+  may be the way to declare them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
