@@ -135,3 +135,22 @@ sign-off's extraction):
 
 ``make measure`` stopped at the failing clock report, so the other checks ran by hand with
 ``make -k`` on the same build; ``make signoff`` now calls ``make -k measure``.
+
+Sign-off again on the same build
+--------------------------------
+
+The checkout was moved to commit 7d72bd4, which changed only the pending list, the documents and
+the Makefile's call of the own checks (``make -k measure``), and ``make signoff`` ran again. Every
+stage from synthesis to the views was up to date, so only sign-off and the own checks ran:
+
+.. code-block:: text
+
+   stage: build/gnss_baseband/15_detail_route.odb is up to date
+   stage: build/gnss_baseband/final.gds is up to date
+   PASS  lvs, parasitics, routing, drc, power, ir, gatesim (as in the first run, now without stale rows)
+   OPEN  rtl          4 of 6 items passed, 2874 s
+   OPEN  record       0 of 1 items passed, 0 s
+   SIGNOFF OPEN gnss_baseband (not signed off): 23 passed; open: rtl, slack, clocks, electrical, record;
+   not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Every figure equals the first run's: setup -0.041544 ns, hold -0.012691 ns, 101.12 mW, 1.91%.
