@@ -24,7 +24,10 @@ and sign-off passes routing, DRC, LVS, equivalence, gate-level simulation, cross
 IR drop. What it does not pass is setup by 41.5 ps and hold by 12.7 ps, 88 pins over the slew
 limit at SS, 7 clock pins over the clock slew limit at TT, and the register comparison of its
 RTL check; these, and the clock skew, insertion and SRAM lead of the own clock report, stand in
-`signoff/pending` with their figures. The record of the run is `runs/r10_clean_signoff.rst`.
+`signoff/pending` with their figures. The first verdict was FAIL only because the pending list
+still held rows of run R07 for checks that now pass; with the list renewed from R10, `make
+signoff` on the same build (every stage up to date) gives SIGNOFF OPEN. The record of the run is
+`runs/r10_clean_signoff.rst`.
 
 `ACQ_LANES` is 4: the first synthesis at 8 lanes gave 226,254 cells against a planned 50,000,
 so the smallest allowed value is the nearest (run R01). The block then has 12 macros.
