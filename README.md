@@ -26,7 +26,8 @@ limit at SS, 7 clock pins over the clock slew limit at TT, and the register comp
 RTL check; these, and the clock skew, insertion and SRAM lead of the own clock report, stand in
 `signoff/pending` with their figures. The first verdict was FAIL only because the pending list
 still held rows of run R07 for checks that now pass; with the list renewed from R10, `make
-signoff` on the same build (every stage up to date) gives SIGNOFF OPEN. The record of the run is
+signoff` on the same build (every stage up to date) gives SIGNOFF OPEN. A third sign-off of that
+build with `--record` wrote `runs/signoff.csv`. The record of the run is
 `runs/r10_clean_signoff.rst`.
 
 `ACQ_LANES` is 4: the first synthesis at 8 lanes gave 226,254 cells against a planned 50,000,
