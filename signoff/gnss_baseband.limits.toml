@@ -84,3 +84,11 @@ max = 256
 [[goal]]
 figure = "bench_track_load_pct"
 max = 79.0
+
+# OUTLINE
+# Starting utilization of 56% with the macros counted, on the frozen synthesized netlist, in a
+# 1.5:1 rectangle: core 304.9 x 203.3 um and die 309.3 x 207.6 um (64,211 um2), with a little
+# room for rounding to the site grid.
+[[goal]]
+figure = "die_area_um2"
+max = 64300
