@@ -195,11 +195,34 @@ check-floorplan-reject: $(CHECK_ODB)
 	  { echo "floorplan check rejected tests/cases/moved_pin.json for another reason"; cat $(BUILD)/reports/moved_pin.txt; exit 1; }
 	@echo "floorplan check rejects tests/cases/moved_pin.json as it should"
 
+# TESTS
+# The parts share no file, so they run side by side, each into its own log. A failed part fails the
+# test, and $(TEST_LOGS)/results.txt holds one line for each part, which CI counts.
+TEST_PARTS = model function flow
+TEST_LOGS  = $(BUILD)/test
+# The function checks take the cores that the flow's threads leave of the machine's 15.
+TEST_JOBS ?= 7
+.PHONY: test test-model test-function test-flow
+
 test:
+	@rm -rf $(TEST_LOGS) && mkdir -p $(TEST_LOGS)
+	@for part in $(TEST_PARTS); do \
+	  { start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory test-$$part >$(TEST_LOGS)/$$part.log 2>&1; then result=PASS; else result=FAIL; fi; \
+	    sed "s/^/$$part: /" $(TEST_LOGS)/$$part.log; \
+	    echo "$$part $$result $$(( $$(date +%s) - start )) s" | tee -a $(TEST_LOGS)/results.txt; } & \
+	done; wait
+	@test $$(grep -c " PASS " $(TEST_LOGS)/results.txt) -eq $(words $(TEST_PARTS))
+
+test-model:
 	cd model && python3 -m pytest -q test_model.py
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 8
+
+test-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(TEST_JOBS)
+
+test-flow:
 	$(MAKE) $(BUILD)/7_global_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/7_global_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/7_global_place.odb -j $(THREADS)
 	$(MAKE) check-floorplan check-floorplan-reject CHECK_ODB=$(BUILD)/7_global_place.odb
 
 # The full sign-off rebuilds what changed, runs signoff in both modes and every corner, and then the
