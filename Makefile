@@ -157,6 +157,13 @@ VIEW_CORNERS   = slow fast
 VIEW_MODES     = func shift
 STD_LIBS_slow  = $(STD_LIBS_SS)
 STD_LIBS_fast  = $(subst _SS_,_FF_,$(STD_LIBS_SS))
+# The final stage's own abstract blocks every layer, M9 over the supply pins too, so the hand-off
+# takes this one.
+ABSTRACT         = $(HANDOFF)/$(DESIGN)_abstract.lef
+
+$(ABSTRACT): $(BUILD)/final.odb FORCE
+	@STAGE_ENV="$(BASE_ENV) MAX_ROUTING_LAYER" $(STAGE) $@ $(LOGS)/18_views_abstract.log $< flow/abstract.py -- \
+	  $(ODBPY) flow/abstract.py --odb $< --lef $@ --signal-top $(MAX_ROUTING_LAYER)
 
 $(HANDOFF)/$(DESIGN)_%.lib: $(BUILD)/final.odb FORCE
 	@STAGE_ENV="$(BASE_ENV)" $(STAGE) $@ $(LOGS)/18_views_$*.log $< flow/views.tcl $(SETTINGS) $(SDC_FILE) -- \
@@ -169,7 +176,7 @@ $(HANDOFF)/$(DESIGN)_%.sdc: $(BUILD)/final.odb constraints/%.sdc FORCE
 	@STAGE_ENV="$(BASE_ENV)" $(STAGE) $@ $(LOGS)/18_views_$*.log $< flow/views.tcl $(SETTINGS) constraints/$*.sdc -- \
 	  env CORNERS= VIEW_SDC=constraints/$*.sdc $(OPENROAD) flow/views.tcl
 
-handoff: $(HANDOFF)/$(DESIGN).lef $(BUILD)/final.v \
+handoff: $(BUILD)/final.gds $(ABSTRACT) $(BUILD)/final.v \
   $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc)
 
