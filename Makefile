@@ -153,10 +153,11 @@ gds: $(BUILD)/final.gds
 # HAND-OFF VIEWS
 # Each corner has a session of its own with only its libraries loaded, and each mode's constraints
 # are written in a session of their own.
-VIEW_CORNERS   = slow fast
-VIEW_MODES     = func shift
-STD_LIBS_slow  = $(STD_LIBS_SS)
-STD_LIBS_fast  = $(subst _SS_,_FF_,$(STD_LIBS_SS))
+VIEW_CORNERS     = slow typical fast
+VIEW_MODES       = func shift
+STD_LIBS_slow    = $(STD_LIBS_SS)
+STD_LIBS_typical = $(subst _SS_,_TT_,$(STD_LIBS_SS))
+STD_LIBS_fast    = $(subst _SS_,_FF_,$(STD_LIBS_SS))
 # The final stage's own abstract blocks every layer, M9 over the supply pins too, so the hand-off
 # takes this one.
 ABSTRACT         = $(HANDOFF)/$(DESIGN)_abstract.lef

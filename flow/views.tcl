@@ -32,8 +32,10 @@ read_spef $spef
 
 # TIMING MODEL
 # write_timing_model adds a port's driving cell to every arc, the clock port's too, so the model
-# is written from the functional constraints without set_driving_cell.
-regsub -all -line {^\s*set_driving_cell\s.*$} [read_text $::env(SDC_FILE)] "" constraints
+# is written from the functional constraints without set_driving_cell. It sets the output loads
+# aside, but each net keeps the reduced wire model that it was first timed with, load included,
+# and the output arcs would count set_load twice (93 ps on fab_out_valid at SS), so set_load goes too.
+regsub -all -line {^\s*(set_driving_cell|set_load)\s.*$} [read_text $::env(SDC_FILE)] "" constraints
 set model_sdc [file join $::env(BUILD) reports views_$corner.sdc]
 set handle [open $model_sdc w]
 puts $handle $constraints
