@@ -151,13 +151,14 @@ $(BUILD)/final.gds: $(BUILD)/final.def FORCE
 gds: $(BUILD)/final.gds
 
 # HAND-OFF VIEWS
-# Each corner has a session of its own with only its libraries loaded, and each mode's constraints
-# are written in a session of their own.
+# Each corner has a session of its own with only its libraries loaded. Each mode's constraints are
+# written in a session of their own, at the slow corner with its parasitics.
 VIEW_CORNERS     = slow typical fast
 VIEW_MODES       = func shift
 STD_LIBS_slow    = $(STD_LIBS_SS)
 STD_LIBS_typical = $(subst _SS_,_TT_,$(STD_LIBS_SS))
 STD_LIBS_fast    = $(subst _SS_,_FF_,$(STD_LIBS_SS))
+SLOW_SPEF        = $(HANDOFF)/$(DESIGN)_slow.spef
 # The final stage's own abstract blocks every layer, M9 over the supply pins too, so the hand-off
 # takes this one.
 ABSTRACT         = $(HANDOFF)/$(DESIGN)_abstract.lef
@@ -173,9 +174,9 @@ $(HANDOFF)/$(DESIGN)_%.lib: $(BUILD)/final.odb FORCE
 $(HANDOFF)/$(DESIGN)_%.spef: $(HANDOFF)/$(DESIGN)_%.lib
 	@test -f $@ || { echo "views: $@ was not written"; exit 1; }
 
-$(HANDOFF)/$(DESIGN)_%.sdc: $(BUILD)/final.odb constraints/%.sdc FORCE
-	@STAGE_ENV="$(BASE_ENV)" $(STAGE) $@ $(LOGS)/18_views_$*.log $< flow/views.tcl $(SETTINGS) constraints/$*.sdc -- \
-	  env CORNERS= VIEW_SDC=constraints/$*.sdc $(OPENROAD) flow/views.tcl
+$(HANDOFF)/$(DESIGN)_%.sdc: $(BUILD)/final.odb $(SLOW_SPEF) constraints/%.sdc FORCE
+	@STAGE_ENV="$(BASE_ENV)" $(STAGE) $@ $(LOGS)/18_views_$*.log $< $(SLOW_SPEF) flow/views.tcl $(SETTINGS) constraints/$*.sdc -- \
+	  env CORNERS= VIEW_CORNER=slow VIEW_SDC=constraints/$*.sdc $(OPENROAD) flow/views.tcl
 
 handoff: $(BUILD)/final.gds $(ABSTRACT) $(BUILD)/final.v \
   $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef) \
