@@ -182,6 +182,37 @@ handoff: $(BUILD)/final.gds $(ABSTRACT) $(BUILD)/final.v \
   $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc)
 
+# READ-BACK
+# The views are read as the chip reads them: the LEF macro and its slow model in a wrapper with the
+# block's ports, under the functional constraints for integration. Each port's slacks are set against
+# the routed block's, timed flat with the same parasitics.
+.PHONY: handoff-check handoff-check-reject
+FLAT_TABLE = $(BUILD)/reports/handoff_flat.txt
+READ_BACK  = env CORNERS= HANDOFF_CORNER=SS HANDOFF_SPEF=$(SLOW_SPEF) FLAT_TABLE=$(FLAT_TABLE)
+
+$(FLAT_TABLE): $(BUILD)/final.odb $(SLOW_SPEF) FORCE
+	@STAGE_ENV="$(BASE_ENV)" $(STAGE) $@ $(LOGS)/19_handoff_flat.log $< $(SLOW_SPEF) scripts/handoff_check.tcl $(SETTINGS) $(SDC_FILE) -- \
+	  $(READ_BACK) CHECK_SIDE=flat $(OPENROAD) scripts/handoff_check.tcl
+
+READ_MODEL = $(READ_BACK) CHECK_SIDE=model MACRO_LIBS= HANDOFF_LIB=$(HANDOFF)/$(DESIGN)_slow.lib \
+  HANDOFF_SDC=$(HANDOFF)/$(DESIGN)_func.sdc $(OPENROAD) scripts/handoff_check.tcl
+
+handoff-check: handoff $(FLAT_TABLE)
+	@HANDOFF_LEF=$(ABSTRACT) HANDOFF_REPORT=$(BUILD)/reports/handoff_check.txt $(READ_MODEL) \
+	  >$(LOGS)/handoff_check.log 2>&1 || { tail -n 30 $(LOGS)/handoff_check.log; exit 1; }
+	@cat $(BUILD)/reports/handoff_check.txt
+
+# The read-back must reject a LEF that has lost the pin fab_out_valid.
+handoff-check-reject: handoff $(FLAT_TABLE)
+	@mkdir -p $(REJECT)
+	@sed '/^  PIN fab_out_valid$$/,/^  END fab_out_valid$$/d' $(ABSTRACT) >$(REJECT)/no_pin.lef
+	@grep -q "PIN fab_out_valid$$" $(ABSTRACT) && ! grep -q "PIN fab_out_valid$$" $(REJECT)/no_pin.lef || \
+	  { echo "the pin fab_out_valid was not found in $(ABSTRACT)"; exit 1; }
+	@if HANDOFF_LEF=$(REJECT)/no_pin.lef HANDOFF_REPORT=$(REJECT)/handoff_no_pin.txt $(READ_MODEL) \
+	  >$(REJECT)/handoff_no_pin.log 2>&1; then echo "hand-off read-back accepted a LEF without fab_out_valid"; exit 1; fi
+	@grep -q "^FAIL port fab_out_valid is missing from $(REJECT)/no_pin.lef" $(REJECT)/handoff_no_pin.txt || \
+	  { echo "hand-off read-back rejected the LEF for another reason"; tail -n 20 $(REJECT)/handoff_no_pin.log; exit 1; }
+	@echo "hand-off read-back rejects a LEF without fab_out_valid as it should"
 
 congestion: $(BUILD)/9_detail_place.odb
 	$(OPENROAD) flow/congestion.tcl 2>&1 | tee $(LOGS)/congestion.log | grep -E "GRT-|overflow|Total"
