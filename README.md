@@ -58,8 +58,10 @@ Known weaknesses, besides the pending list:
 - The eleven bench runs take 2.93 ms of simulated time, 29 s together on a loaded 15-core
   machine. The two ring fills of the workload at the fastest allowed sample rate are 1.48 ms of
   it and cannot shrink while the search at a new centre rate has to skip four complete periods
-  of the old setting. CI runs the mutants and coverage too; its last run took 27 minutes, over
-  its 20-minute aim.
+  of the old setting. CI runs the mutants and coverage too, side by side with the flow to global
+  placement. `.ci/run` in a clean clone of commit c775a31 with an empty build folder took 743 s
+  (12.4 minutes, aim 20), with the function checks on 7 cores and the flow on 8 threads. The
+  function checks were its longest part at 739 s, and the flow part took 587 s.
 - Sign-off's power and IR drop take their activity from the run `test=power`, which keeps every
   clock at its signed-off period and tracks 48 channels while the ring is written. No search
   runs in its window (a snapshot needs 8 ms at the signed-off sample period), so the figure
@@ -130,9 +132,10 @@ folder.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: model tests, `signoff run signoff/gnss_baseband.toml --only lock,design,bench,mutants,coverage`, the flow through global placement, `signoff run --early` on the placed database and the floorplan check with its rejection case |
+| `make test` | the test command, three parts side by side with a log each in `build/gnss_baseband/test/`: the model tests; `signoff run signoff/gnss_baseband.toml --only lock,design,bench,mutants,coverage` on 7 cores; the flow through global placement, `signoff run --early` on the placed database and the floorplan check with its rejection case |
 | `make place` | synthesis through detailed placement, one database per stage in `build/gnss_baseband/` |
-| `make cts`, `make route`, `make gds`, `make handoff` | clock trees, scan stitching on the built trees and repairs; global and detailed routing; fill, final database and GDS; the hand-off views (LEF, Liberty and SPEF per corner, SDC per mode, netlist) |
+| `make cts`, `make route`, `make gds`, `make handoff` | clock trees, scan stitching on the built trees and repairs; global and detailed routing; fill, final database and GDS; the hand-off views (GDS, netlist, LEF abstract, Liberty and SPEF at SS, TT and FF, SDC per mode) |
+| `make handoff-check`, `make handoff-check-reject` | reads the LEF, the SS model and the functional SDC back as the chip reads them and compares every port's slacks with the routed block's at SS; and its rejection case |
 | `make eco` | draft timing ECO on the routed database (stage 16); not yet working, and not part of `make signoff` |
 | `make signoff` | everything through GDS and the views, then `signoff run` in both modes and every corner, the floorplan check and the own measurements, each with its rejection case |
 | `make measure`, `make measure-reject` | clock skew and insertion per domain and corner, hold-buffer share, threshold shares, utilization, the four-state check, the scan shift simulation and the proof of the shift-mode hold exceptions, and their rejection cases |
@@ -142,6 +145,82 @@ folder.
 | `python3 model/make_cases.py` | regenerates the bench cases in `tests/cases/` from the reference model |
 
 `.ci/run` installs what it uses and runs `make test` in an empty build folder.
+
+## Hand-off views
+
+`make handoff` writes the views of the routed block from `final.odb`. The GDS and the netlist
+are `final.gds` and `final.v` in `build/gnss_baseband/`, and the others are in
+`build/gnss_baseband/handoff/`.
+
+| File | Contents |
+|---|---|
+| `final.gds` | layout, with the 9 `fakeram_256x128` and 3 `fakeregfile_128x64` as empty cells |
+| `final.v` | netlist without fill, decap and tap cells |
+| `gnss_baseband_abstract.lef` | outline, 135 signal pins, VDD and VSS on M9, obstructions per layer |
+| `gnss_baseband_slow.lib`, `_typical.lib`, `_fast.lib` | timing models at SS, TT and FF |
+| `gnss_baseband_slow.spef`, `_typical.spef`, `_fast.spef` | extracted parasitics |
+| `gnss_baseband_func.sdc`, `_shift.sdc` | constraints at the ports, one file per mode |
+
+- The SRAMs have no layout in the kit, so the GDS keeps each as an empty cell named after its
+  master and placed as in the DEF. The chip merges the memory layouts at its own stream-out by
+  reading their GDS into the same layout, where the cells of the same name take the memory's
+  shapes; its DRC and LVS then see them. Sign-off here takes them as black boxes.
+- The final stage also writes `gnss_baseband.lef` with `write_abstract_lef
+  -bloat_occupied_layers`, which blocks every layer that holds a shape over the whole block, M8
+  and M9 over the supply pins included, and the implant layers too. That file is not handed off.
+  `flow/abstract.py` writes the same pins (R10: 70 east and 10 west on M4, 37 north and 18 south
+  on M5), VDD and VSS as their 14 M9 straps each, M1 to M7 blocked whole, M8 blocked only at the
+  block's 20 straps and V8 at its 280 via arrays, and nothing on M9 besides the pins. The chip
+  can therefore route M8 and M9 between the straps.
+- Each corner's model is written in an OpenROAD session with only that corner's libraries (the
+  SRAMs keep their typical view), from `func.sdc` without `set_driving_cell` and `set_load`.
+  write_timing_model sets the port loads aside, but a net keeps the load that it was first timed
+  with, so the R10 model written with `set_load` counted the 10 fF twice and was 93 ps slow on
+  `fab_out_valid`. OpenSTA also sets the derates aside, so the models carry none. The func
+  constraints hold `scan_en`, `scan_in` and `test_mode` at 0, so the models have no arcs from
+  these ports: the shift SDC reads on them, but no scan input is timed. Shift at the chip needs a
+  model written from `shift.sdc`, which the flow does not write yet.
+- The kit has one set of extraction rules, so the three SPEF files hold the same extraction. For
+  R10 the slow one equals sign-off's `parasitics/SS.spef` except for its date line.
+- A mode's SDC keeps the clocks, uncertainties, case analysis, drivers, loads, derates and the
+  exceptions on ports. A port delay that counts from the mean register arrival
+  (`at_mean_arrival`) becomes a delay from the clock port with the reference register's arrival
+  at SS added (R10, `fab_clk`: 116.6 ps early, 140.3 ps late). The fast model's `fab_clk` tree
+  is 66 to 80 ps, so at FF these delays put the fabric inputs 40 to 50 ps later than they are,
+  which is optimistic for a chip that times their hold at FF with this SDC.
+
+`make handoff-check` reads the technology LEF, the abstract and the slow model into OpenROAD,
+places the block in a wrapper with the same ports and reads `gnss_baseband_func.sdc` on the
+wrapper. It compares every port's worst setup and hold slack with the routed block's, timed flat
+from `final.odb`, the slow SPEF and `constraints/func.sdc`, and writes
+`build/gnss_baseband/reports/handoff_check.txt`. It fails if a view cannot be read, if a port of
+the block is missing from the LEF or the model, if a pin lies on another layer or side, or if a
+check is timed on one side only. `make handoff-check-reject` shows it failing on a copy of the LEF
+without `fab_out_valid`. On R10's views (worst bit of each bus, in ps; the clock ports, the
+ports that the func mode holds constant, the `scan_out` outputs and the reset ports' hold are
+untimed on both sides):
+
+| Port | Check | Model | Flat | Model - flat |
+|---|---|---|---|---|
+| `adc_data[*]` | setup / hold | 7,312.5 / 153.9 | 7,304.7 / 141.6 | 7.8 / 12.3 |
+| `fab_in_data[*]` | setup / hold | 851.8 / 109.5 | 840.1 / 93.0 | 11.7 / 16.5 |
+| `fab_in_valid` | setup / hold | 836.4 / 131.0 | 823.9 / 113.4 | 12.5 / 17.6 |
+| `fab_out_ready` | setup / hold | 576.8 / 66.4 | 550.8 / 51.4 | 26.0 / 15.0 |
+| `fab_in_ready` | setup / hold | 384.0 / 500.6 | 376.3 / 482.1 | 7.7 / 18.5 |
+| `fab_out_valid` | setup / hold | 339.8 / 529.3 | 332.2 / 500.2 | 7.6 / 29.1 |
+| `fab_out_data[*]` | setup / hold | 289.8 / 561.6 | 281.8 / 536.3 | 8.0 / 25.3 |
+| `time_epoch` | setup / hold | 21,707.8 / 529.0 | 21,700.3 / 505.7 | 7.5 / 23.3 |
+| `time_mark[*]` | setup / hold | 21,636.2 / 538.4 | 21,628.6 / 512.7 | 7.6 / 25.7 |
+| `core_rst_n` | setup | 845.2 | 720.3 | 124.9 |
+| `fab_rst_n` | setup | 1,052.9 | 918.8 | 134.1 |
+| `ref_rst_n` | setup | 1,024.9 | 912.2 | 112.7 |
+| `adc_rst_n` | setup | 1,022.2 | 836.4 | 185.8 |
+
+The model is optimistic on every port. The reset ports' bound of one core period counts without
+the clock latency inside the block (`set_max_delay -ignore_clock_latency`), and a model's setup
+arc always takes that latency off, so these ports read 113 to 186 ps better. On the other ports
+the 8 to 29 ps come from the derates that the models lack inside the block, and at the outputs'
+hold also from the single clock-to-output table of OpenSTA's models, which holds the late delay.
 
 ## Layout of the repository
 
