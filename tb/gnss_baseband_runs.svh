@@ -300,6 +300,100 @@ task automatic run_power();
     expect_quiet("power");
 endtask
 
+// POWER WITH A SEARCH
+// The ring fills at the fast sample rate, with core_clk, fab_clk and ref_clk at their signed-off
+// periods from reset on. From then on adc_clk is at its signed-off period too, the 48 channels of
+// the power run are set up, and a search of SEARCH_LANE_SETS lane sets runs on the stored periods.
+// The window between the figures power_search_from_ns and power_search_to_ns lies inside its
+// passes, which the run proves from the pass cycles that the result reports.
+localparam int SEARCH_LANE_SETS = 32;
+
+task automatic run_power_search();
+    packet_t     packet;
+    bit          found;
+    longint      start_sample;
+    longint      first_block;
+    longint      first_cycle;
+    realtime     command_time;
+    realtime     from_time;
+    realtime     to_time;
+    realtime     pass_time;
+    logic [31:0] cycles;
+    logic [31:0] busy;
+    logic [31:0] overrun;
+    real         load;
+
+    start(ADC_FAST_PERIOD, ref_period);
+    overrun_expected = 1;
+    write_reg(REG_FE_THRESHOLD, 32'h8C, 12'h001);
+    write_reg(REG_ACQ_THRESHOLD, 32'd3000, 12'h002);
+    write_reg(REG_ACQ_POWER_SHIFT, 32'd7, 12'h003);
+    synchronise(12'hF01);
+    release_adc();
+    load_all_slots(0);
+    load_all_slots(1);
+    load_all_slots(2);
+    wait_sample(4 * PERIOD_SAMPLES + 64);
+
+    // Blocks of the fast rate drain before the first set-up
+    @(negedge adc_clk);
+    adc_period = 15.273;
+    wait_sample(pin_sample + 2048);
+    synchronise(12'hF02);
+    end_overrun();
+
+    start_sample = next_block(1024);
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+        setup_channel(ch, ch < 24 ? SYSTEM_E1 : (ch < 36 ? SYSTEM_L1C : SYSTEM_B1C), ch % 24,
+                      (ch % 3 == 0) ? 0 : 40 + ch, 24'(ch * 9000 - 200000), 14'(ch * 83), 32'(ch) << 26,
+                      start_sample + 128 * ch, 0);
+    end
+    wait_sample(start_sample + 128 * CHANNELS);
+    synchronise(12'hF03);
+
+    send_search(SYSTEM_E1, 0, 32'd0, 0, SEARCH_LANE_SETS, 12'h500);
+    fabric.wait_sent();
+    command_time = $realtime;
+    wait_sample(next_block(64));
+    first_block = pin_sample;
+    read_counters(12'hF10, cycles, busy, overrun);
+    first_cycle = core_cycles;
+    from_time = $realtime;
+    $display("FIGURE power_search_from_ns %0d", longint'(from_time));
+    wait_sample(first_block + 64 * LOAD_BLOCKS);
+    to_time = $realtime;
+    $display("FIGURE power_search_to_ns %0d", longint'(to_time));
+    read_counters(12'hF11, cycles, busy, overrun);
+    check_cycle_count(cycles, core_cycles - first_cycle, "power_search");
+    load = 100.0 * real'(busy) / real'(cycles);
+    $display("FIGURE power_search_track_load_pct %0.2f", load);
+    if (load > 79.0 || load < 77.5) begin
+        fail($sformatf("power_search: tracking load %0.2f%%, expected 768 busy cycles a block", load));
+    end
+    if (overrun != 0) begin
+        fail($sformatf("power_search: %0d tracking overruns at the signed-off sample period", overrun));
+    end
+
+    // The passes start after the command and end before the result arrives, so they cover the
+    // window if both bounds that the pass count gives lie outside it.
+    wait_report(REP_SEARCH_RESULT, 12'h500, 200000.0, packet, found);
+    if (found) begin
+        check_search(packet, 0, SEARCH_LANE_SETS, code_length(SYSTEM_E1));
+        pass_time = real'(packet.word[6]) * core_period;
+        $display("FIGURE power_search_pass_cycles %0d", packet.word[6]);
+        if (packet.arrival - pass_time > from_time) begin
+            fail($sformatf("power_search: passes may start after the window, result at %0.0f ns after %0d pass cycles",
+                           packet.arrival, packet.word[6]));
+        end
+        if (command_time + pass_time < to_time) begin
+            fail($sformatf("power_search: passes may end inside the window, command at %0.0f ns, %0d pass cycles",
+                           command_time, packet.word[6]));
+        end
+    end
+    synchronise(12'hF12);
+    expect_quiet("power_search");
+endtask
+
 // SEARCH RIGHT AFTER A SEARCH
 // A one-lane-set search at the centre of the search at the new rate reuses its snapshot. A search
 // at another centre, sent as soon as the first has reported and before the next ring word, must

@@ -947,7 +947,7 @@ module gnss_baseband_tb;
         string name;
         realtime limit;
         void'($value$plusargs("test=%s", name));
-        limit = (name == "workload") ? 2000000.0 : 1000000.0;
+        limit = (name == "workload" || name == "power_search") ? 2000000.0 : 1000000.0;
         #(limit);
         fail("watchdog");
         finish_run();
@@ -973,6 +973,7 @@ module gnss_baseband_tb;
             "errors":           run_errors();
             "track_pull_in":    run_track_pull_in();
             "power":            run_power();
+            "power_search":     run_power_search();
             default:            fail({"unknown run ", test_name});
         endcase
         finish_run();
