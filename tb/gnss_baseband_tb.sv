@@ -26,15 +26,17 @@ module gnss_baseband_tb;
     realtime ref_rise_time = 0;
     longint core_cycles = 0;
 
-    // Each clock starts at its own offset so that no two domains share an edge
-    initial begin
-        #0.5;
-        forever begin
-            core_clk = 1;
-            #(core_period / 2);
-            core_clk = 0;
-            #(core_period / 2);
+    // Each clock starts at its own offset so that no two domains share an edge. The core clock
+    // loops in an always block, because Verilator 5.046 fails on a traced build with it in an
+    // initial loop.
+    always begin
+        if ($realtime == 0) begin
+            #0.5;
         end
+        core_clk = 1;
+        #(core_period / 2);
+        core_clk = 0;
+        #(core_period / 2);
     end
 
     initial begin
