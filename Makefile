@@ -350,3 +350,25 @@ picture: $(BUILD)/$(PICTURE_STAGE).odb
 # The routed picture shows the signal layers of the final GDS.
 routed-picture: $(BUILD)/final.gds
 	$(PYTHON_EXE) flow/render_gds.py $< $(BUILD)/final_routing.png
+
+# SEARCH POWER
+# Power and static IR drop at TT with the activity of a search (bench run test=power_search on the
+# netlist of the database), with the specification's macro powers and the supply fed at the M9
+# block pins. An estimate beside sign-off, whose own power run keeps the acquisition engine idle.
+POWER_ODB    ?= $(FINAL_ODB)
+POWER_SPEF   ?= build/signoff/$(DESIGN)/parasitics/TT.spef
+POWER_SEARCH  = python3 scripts/power_search.py --odb $(POWER_ODB) --spef $(POWER_SPEF) --threads 3 \
+  --bench-work $(BUILD)/power_search/bench
+.PHONY: power-search power-search-reject
+
+power-search: $(POWER_ODB)
+	@$(POWER_SEARCH) --work $(BUILD)/power_search --report $(BUILD)/reports/power_search.txt
+
+# The estimate must reject a bench run that prints no activity window, here test=errors.
+power-search-reject: $(POWER_ODB)
+	@mkdir -p $(REJECT)
+	@if $(POWER_SEARCH) --test errors --work $(REJECT)/power_search --report $(REJECT)/power_search.txt \
+	  >$(REJECT)/power_search.log 2>&1; then echo "search power accepted a run without a window"; exit 1; fi
+	@grep -q "empty activity window: the run test=errors prints no figure errors_from_ns" $(REJECT)/power_search.log || \
+	  { echo "search power rejected test=errors for another reason"; cat $(REJECT)/power_search.log; exit 1; }
+	@echo "search power rejects a run without an activity window as it should"
