@@ -16,12 +16,25 @@ read_slang --keep-hierarchy --ignore-assertions --top $::env(DESIGN) {*}$::env(D
 hierarchy -check -top $::env(DESIGN)
 setattr -unset init
 
+# REGISTER ARRAYS
+# Arrays are mapped to flip-flops word by word before coarse synthesis. Its memory passes would
+# join neighbouring words into one wide register named after the first word, and the sign-off's
+# RTL comparison would then pair those bits with the wrong words. A read beyond the last word
+# (a 6-bit channel number into 48 channels) is X in the RTL, so the read-mux inputs that it
+# selects are tied to X rather than left undriven.
+yosys proc
+memory_collect
+memory_map
+setundef -undriven -undef {w:$memory*}
+
 # COARSE SYNTHESIS
 # Units under the top keep their boundary through mapping, so the cell count can be read per unit.
-# Booth encoding keeps the FFT twiddle and loop filter products within one stage.
-synth -top $::env(DESIGN) -booth -run :fine
+# Booth encoding keeps the FFT twiddle and loop filter products within one stage. State machines
+# keep the RTL's encoding, because a recoded state register pairs with no RTL register in the
+# sign-off's RTL comparison.
+synth -top $::env(DESIGN) -booth -nofsm -run :fine
 setattr -mod -set keep_hierarchy 1 {*}[tee -q -s result.string select -list-mod $::env(DESIGN)/t:* %M a:liberty_cell %d]
-synth -top $::env(DESIGN) -flatten -booth -run coarse:fine
+synth -top $::env(DESIGN) -flatten -booth -nofsm -run coarse:fine
 synth -top $::env(DESIGN) -noabc -run fine:
 
 # REGISTER NAMES
