@@ -288,7 +288,7 @@ module acq_code_generator #(
     // cycles 4 to 7. Data returns in request order, so the stream number is simply delayed.
     logic       read_window;
     logic       priority_second;
-    logic [2:0] read_delay;
+    logic [1:0] read_delay;              // acq_code_req is its first stage
     logic [2:0] stream_delay;
     logic [2:0] reads_outstanding;
 
@@ -316,7 +316,7 @@ module acq_code_generator #(
             if (request_issue != 2'b00) begin
                 priority_second <= request_issue[0];
             end
-            read_delay <= {read_delay[1:0], request_issue != 2'b00};
+            read_delay <= {read_delay[0], acq_code_req};
             reads_outstanding <= reads_outstanding + 3'(request_issue != 2'b00) - 3'(acq_code_rvalid);
         end
         acq_code_addr <= {code_macro, request_issue[1] ? request_word[1] : request_word[0]};
@@ -325,7 +325,7 @@ module acq_code_generator #(
 
     assign fill_valid[0] = acq_code_rvalid && !stream_delay[2];
     assign fill_valid[1] = acq_code_rvalid && stream_delay[2];
-    assign quiet = (reads_outstanding == 3'd0) && (read_delay == 3'd0);
+    assign quiet = (reads_outstanding == 3'd0) && !acq_code_req && (read_delay == 2'd0);
 
     // CHUNK ENGINE
     logic        pass_active;
