@@ -53,13 +53,14 @@ module acq_code_generator #(
     logic [14:0] stream_base;
     logic [13:0] sequence_length;
     logic [13:0] code_steps;
+    logic        long_code;              // set for L1C and B1C (10,230 chips), clear for E1 (4,092)
     logic        insertion;
     logic [13:0] insertion_point;
     logic [13:0] first_offset;
     logic [13:0] second_offset;
     logic [13:0] weil_reduced;
     logic [14:0] pair_sum;
-    logic [13:0] length_complement;      // ~code_length
+    logic [13:0] length_complement;
     logic [14:0] base_excess;            // first_base - code_length, borrow inverted in bit 14
     logic [14:0] weil_excess;
     logic [15:0] stream_passes [2];
@@ -68,8 +69,12 @@ module acq_code_generator #(
     assign configured = config_state == CONFIG_DONE;
     assign clear = config_state == CONFIG_CLEAR;
 
-    // Subtractions by the code length run on a private complemented copy with the carry as
-    // the compare, to keep the load on code_length low.
+    // Only the kind of code is stored, because a register for each length bit would hold a
+    // constant in most bits. Subtractions by the code length add its complement, with the
+    // carry as the compare.
+    assign code_length = long_code ? 14'd10230 : 14'd4092;
+    assign length_complement = ~code_length;
+    assign code_steps = insertion ? 14'd10223 : code_length;
     assign base_excess = {1'b0, first_base} + {1'b0, length_complement} + 15'd1;
     assign weil_excess = {1'b0, weil_reduced} - {1'b0, sequence_length};
 
@@ -92,27 +97,21 @@ module acq_code_generator #(
                         code_macro <= 2'd3;
                         stream_base <= 15'd0;
                         sequence_length <= 14'd10223;
-                        code_steps <= 14'd10223;
-                        code_length <= 14'd10230;
-                        length_complement <= ~14'd10230;
+                        long_code <= 1'b1;
                         first_offset <= 14'd0;
                     end
                     2'd2: begin
                         code_macro <= 2'd3;
                         stream_base <= 15'd10223;
                         sequence_length <= 14'd10243;
-                        code_steps <= 14'd10230;
-                        code_length <= 14'd10230;
-                        length_complement <= ~14'd10230;
+                        long_code <= 1'b1;
                         first_offset <= point_p - 14'd1;
                     end
                     default: begin
                         code_macro <= e1_slot[4:3];
                         stream_base <= {e1_slot[2:0], 12'd0};
                         sequence_length <= 14'd4092;
-                        code_steps <= 14'd4092;
-                        code_length <= 14'd4092;
-                        length_complement <= ~14'd4092;
+                        long_code <= 1'b0;
                         first_offset <= 14'd0;
                     end
                 endcase

@@ -181,8 +181,13 @@ module detector #(
     logic [1:0]  remainder;
     logic [4:0]  divide_count;
     logic [2:0]  trial;
+    logic [11:0] packet_tag;
+    logic [191:0] packet_body;
 
     assign trial = {remainder, quotient[17]};
+
+    // The header's kind and length fields are constants, so only its tag is stored.
+    assign search_report_words = {packet_body, 4'h8, 8'd0, 8'd6, packet_tag};
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -244,13 +249,13 @@ module detector #(
                 RESULT_WAIT: begin
                     if (!search_report_valid) begin
                         search_report_valid <= 1'b1;
-                        search_report_words[31:0] <= {4'h8, 8'd0, 8'd6, report_tag};
-                        search_report_words[63:32] <= report_first_sample;
-                        search_report_words[95:64] <= {code_chip[13:0], 2'd0 - best_cell[6:5], 11'd0, best_cell[4:0]};
-                        search_report_words[127:96] <= {16'd0, best_power};
-                        search_report_words[159:128] <= {14'd0, quotient};
-                        search_report_words[191:160] <= over_total;
-                        search_report_words[223:192] <= report_pass_cycles;
+                        packet_tag <= report_tag;
+                        packet_body[31:0] <= report_first_sample;
+                        packet_body[63:32] <= {code_chip[13:0], 2'd0 - best_cell[6:5], 11'd0, best_cell[4:0]};
+                        packet_body[95:64] <= {16'd0, best_power};
+                        packet_body[127:96] <= {14'd0, quotient};
+                        packet_body[159:128] <= over_total;
+                        packet_body[191:160] <= report_pass_cycles;
                         finished <= 1'b1;
                         result_state <= RESULT_DONE;
                     end

@@ -544,10 +544,18 @@ module loop_filter (
         end
     end
 
+    // Only the record's own fields are stored. The macro select, bit 7 of the word (RECORD_BASE
+    // plus a channel stays below 256) and the valid flag are constants.
+    logic [6:0]  write_word;
+    logic [79:0] write_record;
+
     always_ff @(posedge cycle8_clk) begin
-        lfw_addr  <= {2'd3, RECORD_BASE + {2'd0, s4_ch}};
-        lfw_wdata <= {47'd0, 1'b1, s4_generation, s4_prompt_q, s4_prompt_i, s4_integrator};
+        write_word   <= 7'(RECORD_BASE + {2'd0, s4_ch});
+        write_record <= {s4_generation, s4_prompt_q, s4_prompt_i, s4_integrator};
     end
+
+    assign lfw_addr  = {3'b111, write_word};
+    assign lfw_wdata = {47'd0, 1'b1, write_record};
 
     always_ff @(posedge cycle15_clk) begin
         rate_ch         <= s4_ch;

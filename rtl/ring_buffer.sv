@@ -165,7 +165,7 @@ module ring_buffer (
     logic [14:0] period_difference;
     logic [14:0] newest_period;
     logic [14:0] candidate_age;
-    logic [31:0] age_offset;             // -{best_period + 1, 17'd47}
+    logic [14:0] age_offset;             // upper bits of -{best_period + 1, 17'd47}
     logic [31:0] elapsed;
 
     always_comb begin
@@ -218,7 +218,7 @@ module ring_buffer (
                         best_valid <= 1'b1;
                         best_age <= candidate_age;
                         best_period <= newest_period;
-                        age_offset <= {15'(~newest_period - 15'd1), 17'h1ffd1};
+                        age_offset <= 15'(~newest_period - 15'd1);
                         best_macro[3] <= scan_newest;
                         best_macro[2] <= found_macro[1];
                         best_macro[1] <= found_macro[2];
@@ -234,7 +234,7 @@ module ring_buffer (
                     scan_newest <= scan_newest + 3'd1;
                 end
                 SCAN_AGE: begin
-                    elapsed <= sample_count + age_offset;
+                    elapsed <= sample_count + {age_offset, 17'h1ffd1};
                     scan_state <= SCAN_COMMIT;
                 end
                 default: begin

@@ -926,11 +926,15 @@ module tracking (
         end
     end
 
+    // The macro select of the record address is a constant, so only the word is stored.
+    logic [7:0] measurement_word;
+
     always_ff @(posedge cycle10_clk) begin
-        mwr_addr <= {2'd3, 8'd208 + {2'd0, proc_ch}};
+        measurement_word <= 8'd208 + {2'd0, proc_ch};
         mwr_wdata <= {6'd0, proc_generation, proc_block, 6'd0, proc_cycles, proc_phase, proc_fraction, proc_chip};
     end
 
+    assign mwr_addr = {2'd3, measurement_word};
     assign meas_active_mask = measure_mask;
 
 endmodule
