@@ -32,7 +32,7 @@ LOGS     = $(BUILD)/logs
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SETTINGS = flow/common.tcl
 
-.PHONY: all synth floorplan place cts route eco final gds handoff routed-picture congestion picture early check-floorplan check-floorplan-reject test signoff clean-flow FORCE
+.PHONY: all synth synth-odb floorplan place cts route eco final gds handoff routed-picture congestion picture early check-floorplan check-floorplan-reject test signoff clean-flow FORCE
 all: place
 
 # SYNTHESIS
@@ -183,6 +183,11 @@ FLOORPLAN_CHECK = $(ODBPY) scripts/check_floorplan.py --floorplan $(BUILD)/3_sca
 
 early: $(BUILD)/9_detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $<
+
+# Sign-off's logic checks on a synthesis alone: the netlist goes where the routed database belongs,
+# and the next make final overwrites it.
+synth-odb: $(BUILD)/1_synth.v
+	$(OPENROAD) scripts/synth_odb.tcl
 
 check-floorplan: $(CHECK_ODB)
 	$(FLOORPLAN_CHECK) --placed $(CHECK_ODB)
