@@ -15,7 +15,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the port and packet specifica
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen at commit 6f5a3e9 (140,770 cells at
+The block is **not signed off**. The RTL was frozen at commit 6f5a3e9 (140,770 cells at
 `ACQ_LANES` = 4, 27,126 flip-flops, 132 clock gates). Run R10 took it from a clean checkout
 (commit ff35382, empty build folder) through `make signoff`: synthesis, placement, clock trees,
 scan chains, repairs, global and detailed routing, GDS, the hand-off views, sign-off in both
@@ -23,12 +23,13 @@ modes at every corner and the project's own checks. Detailed routing ended with 
 and sign-off passes routing, DRC, LVS, equivalence, gate-level simulation, crossings, power and
 IR drop. What it does not pass is setup by 41.5 ps and hold by 12.7 ps, 88 pins over the slew
 limit at SS, 7 clock pins over the clock slew limit at TT, and the register comparison of its
-RTL check; these, and the clock skew, insertion and SRAM lead of the own clock report, stand in
-`signoff/pending` with their figures. The first verdict was FAIL only because the pending list
-still held rows of run R07 for checks that now pass; with the list renewed from R10, `make
-signoff` on the same build (every stage up to date) gives SIGNOFF OPEN. A third sign-off of that
-build with `--record` wrote `runs/signoff.csv`. The record of the run is
-`runs/r10_clean_signoff.rst`.
+RTL check. All but the last, and the clock skew, insertion and SRAM lead of the own clock
+report, stand in `signoff/pending` with their figures. The first verdict was FAIL only because
+the pending list still held rows of run R07 for checks that now pass; with the list renewed from
+R10, `make signoff` on the same build (every stage up to date) gives SIGNOFF OPEN. A third
+sign-off of that build with `--record` wrote `runs/signoff.csv`. The record of the run is
+`runs/r10_clean_signoff.rst`. After R10 the synthesis script and the RTL changed so that the RTL
+check passes on a fresh synthesis (`runs/rtl_check.rst`). No layout of them has been built yet.
 
 `ACQ_LANES` is 4: the first synthesis at 8 lanes gave 226,254 cells against a planned 50,000,
 so the smallest allowed value is the nearest (run R01). The block then has 12 macros.
@@ -79,15 +80,10 @@ Known weaknesses, besides the pending list:
   delay, so it shows chain order and polarity, not shift timing; sign-off's shift mode times the
   chains.
 - DRC ran on 131 of the die's 651 windows, which sign-off draws; the others were not checked.
-- Sign-off's RTL comparison proves every output and register clock equal to the RTL, but finds
-  3,344 registers whose next states differ over random cycles, with 984 RTL and 472 netlist
-  registers it cannot pair. The cause is not traced yet; the gate-level bench passes on both
-  netlists. One candidate, looked at but not tested: synthesis removes registers that hold a
-  constant, such as the position bits of the detector's `tree_cell` pipeline (written from
-  `c / 2`), and no register of the synthesized netlist carries the name of a later level of
-  `tree_count`, so the comparison may start those
-  registers from random values that the netlist cannot take. Sign-off's `[[retimed]]` setting
-  may be the way to declare them.
+- Sign-off's RTL check fails on R10, whose synthesis joined array words and recoded state
+  machines, and whose RTL held a copied register and constant register bits. With those fixed it
+  passes on a fresh synthesis (`runs/rtl_check.rst`), but it has not run on a routed layout of
+  the changed RTL. Seven RTL registers that nothing reads stay without a partner there.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -137,6 +133,7 @@ folder.
 | `make signoff` | everything through GDS and the views, then `signoff run` in both modes and every corner, the floorplan check and the own measurements, each with its rejection case |
 | `make measure`, `make measure-reject` | clock skew and insertion per domain and corner, hold-buffer share, threshold shares, utilization, the four-state check, the scan shift simulation and the proof of the shift-mode hold exceptions, and their rejection cases |
 | `make early` | `signoff run --early` on the detailed-placement database |
+| `make synth-odb` | links the synthesized netlist into `final.odb`, so sign-off's logic checks (`--only rtl`) can judge a synthesis before any layout; `make final` overwrites it |
 | `make picture` | draws the layout picture of a stage's database |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, scan flops and layers of a placed database |
 | `python3 model/make_cases.py` | regenerates the bench cases in `tests/cases/` from the reference model |
