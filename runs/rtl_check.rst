@@ -157,7 +157,11 @@ Not checked
 -----------
 
 - No layout of the new netlist was built, so the check has not run on a routed netlist, and
-  setup and hold of the new netlist are not known. R10's six scan lockup latches had
-  no partner either, and the synthesized netlist does not have them.
+  setup and hold of the new netlist are not known. R10's six scan lockup latches had no partner
+  either, and the synthesized netlist does not have them.
 - The RTL changes were checked with the bench (``--only design,bench``, 11 of 11 runs after each
-  change), not proved equal to the RTL before them. Gate-level simulation was not run.
+  change), not proved equal to the RTL before them. On the final RTL, ``--only coverage,mutants``
+  gives 97.71% of lines and 96.21% of branches, and 29 of 30 and 17 of 20 mutants caught, with
+  the four survivors that the README names. ``--only gatesim`` passes all 11 runs from three
+  random starts and from all ones on the new synthesized netlist, which here is also the final
+  netlist, so no routed netlist was simulated.
