@@ -44,12 +44,12 @@ register were left without a partner, and four next states differed outright::
    differs registers u_acquisition.u_search_control.state[0]
    differs registers u_acquisition.u_code.read_delay
 
-In the code generator, ``read_delay[0]`` loaded the same value as ``acq_code_req`` under the same
-reset, and synthesis merged the two. The check took the rest of ``read_delay`` for a recoded
-state register, that guess failed its proof, and the check then dropped all its other guesses.
-The 576 registers that it would otherwise pair as constants or copies (write masks with equal
-bits, sign extensions, the detector's padding cells) stayed unpaired. ``read_delay`` now takes
-``acq_code_req`` as its first stage (commit ac35293).
+In the code generator, ``read_delay[0]`` loaded the same value as ``acq_code_req`` under the
+same reset, and synthesis merged the two. The check took the rest of ``read_delay`` for a
+recoded state register, that guess failed its proof, and the check then dropped all its other
+guesses, so all 576 stayed unpaired. Once ``read_delay`` took ``acq_code_req`` as its first
+stage (commit ac35293), the check paired most of them as constants or copies (write masks with
+equal bits, sign extensions, the detector's padding cells).
 
 **Constant bits without a reset.** The next run left 47 RTL registers unpaired, and every
 difference came through them. 39 are bits that every write loads with the same constant and that
