@@ -53,13 +53,14 @@ module acq_code_generator #(
     logic [14:0] stream_base;
     logic [13:0] sequence_length;
     logic [13:0] code_steps;
+    logic        long_code;              // set for L1C and B1C (10,230 chips), clear for E1 (4,092)
     logic        insertion;
     logic [13:0] insertion_point;
     logic [13:0] first_offset;
     logic [13:0] second_offset;
     logic [13:0] weil_reduced;
     logic [14:0] pair_sum;
-    logic [13:0] length_complement;      // ~code_length
+    logic [13:0] length_complement;
     logic [14:0] base_excess;            // first_base - code_length, borrow inverted in bit 14
     logic [14:0] weil_excess;
     logic [15:0] stream_passes [2];
@@ -68,8 +69,12 @@ module acq_code_generator #(
     assign configured = config_state == CONFIG_DONE;
     assign clear = config_state == CONFIG_CLEAR;
 
-    // Subtractions by the code length run on a private complemented copy with the carry as
-    // the compare, to keep the load on code_length low.
+    // Only the kind of code is stored, because a register for each length bit would hold a
+    // constant in most bits. Subtractions by the code length add its complement, with the
+    // carry as the compare.
+    assign code_length = long_code ? 14'd10230 : 14'd4092;
+    assign length_complement = ~code_length;
+    assign code_steps = insertion ? 14'd10223 : code_length;
     assign base_excess = {1'b0, first_base} + {1'b0, length_complement} + 15'd1;
     assign weil_excess = {1'b0, weil_reduced} - {1'b0, sequence_length};
 
@@ -92,27 +97,21 @@ module acq_code_generator #(
                         code_macro <= 2'd3;
                         stream_base <= 15'd0;
                         sequence_length <= 14'd10223;
-                        code_steps <= 14'd10223;
-                        code_length <= 14'd10230;
-                        length_complement <= ~14'd10230;
+                        long_code <= 1'b1;
                         first_offset <= 14'd0;
                     end
                     2'd2: begin
                         code_macro <= 2'd3;
                         stream_base <= 15'd10223;
                         sequence_length <= 14'd10243;
-                        code_steps <= 14'd10230;
-                        code_length <= 14'd10230;
-                        length_complement <= ~14'd10230;
+                        long_code <= 1'b1;
                         first_offset <= point_p - 14'd1;
                     end
                     default: begin
                         code_macro <= e1_slot[4:3];
                         stream_base <= {e1_slot[2:0], 12'd0};
                         sequence_length <= 14'd4092;
-                        code_steps <= 14'd4092;
-                        code_length <= 14'd4092;
-                        length_complement <= ~14'd4092;
+                        long_code <= 1'b0;
                         first_offset <= 14'd0;
                     end
                 endcase
@@ -288,7 +287,7 @@ module acq_code_generator #(
     // cycles 4 to 7. Data returns in request order, so the stream number is simply delayed.
     logic       read_window;
     logic       priority_second;
-    logic [2:0] read_delay;
+    logic [1:0] read_delay;              // acq_code_req is its first stage
     logic [2:0] stream_delay;
     logic [2:0] reads_outstanding;
 
@@ -316,7 +315,7 @@ module acq_code_generator #(
             if (request_issue != 2'b00) begin
                 priority_second <= request_issue[0];
             end
-            read_delay <= {read_delay[1:0], request_issue != 2'b00};
+            read_delay <= {read_delay[0], acq_code_req};
             reads_outstanding <= reads_outstanding + 3'(request_issue != 2'b00) - 3'(acq_code_rvalid);
         end
         acq_code_addr <= {code_macro, request_issue[1] ? request_word[1] : request_word[0]};
@@ -325,7 +324,7 @@ module acq_code_generator #(
 
     assign fill_valid[0] = acq_code_rvalid && !stream_delay[2];
     assign fill_valid[1] = acq_code_rvalid && stream_delay[2];
-    assign quiet = (reads_outstanding == 3'd0) && (read_delay == 3'd0);
+    assign quiet = (reads_outstanding == 3'd0) && !acq_code_req && (read_delay == 2'd0);
 
     // CHUNK ENGINE
     logic        pass_active;
