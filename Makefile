@@ -7,19 +7,21 @@ export CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN MACRO_HALO CHANNEL_WIDTH REGFIL
 export RING_MACROS CODE_MACROS POWER_MACROS STATE_MACROS
 export PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export SCAN_ENABLE_BUFFER SCAN_ENABLE_ROOT SCAN_ENABLE_GROUP
-export CTS_ROOT_BUFFER CTS_BUFFERS CTS_SRAM_LEAD CTS_SRAM_BUFFER_DELAY CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER SETUP_MARGIN HOLD_MARGIN
+export TREE_CLOCKS TREE_ROOT_BUFFER TREE_BUFFER TREE_LEAF_BUFFER TREE_GATE TREE_LEAF_SIZE TREE_GATE_SIZE TREE_BRANCHING TREE_LEAF_FANOUT TREE_LEAF_SPAN TREE_DISPLACEMENT TREE_DELAY_BUFFER TREE_BALANCE_STEP
+export CTS_BUFFERS CTS_SRAM_LEAD CTS_SRAM_BUFFER_DELAY SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN
 export GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER DROUTE_END_ITER DROUTE_THREADS ECO_HOLD_MARGIN
 export STD_LIBS = $(STD_LIBS_SS)
 # Each stage's stamp holds the settings that its own script reads; upstream settings reach it
 # through the content of the database it loads.
-BASE_ENV      = DESIGN THREADS VT_LIST DONT_USE CLOCK_PERIOD
+BASE_ENV      = DESIGN THREADS VT_LIST FLOW_VT_LIST DONT_USE CLOCK_PERIOD
 SYNTH_ENV     = $(BASE_ENV) DESIGN_FILES
 FLOORPLAN_ENV = $(BASE_ENV) CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN SITE MACRO_HALO CHANNEL_WIDTH \
   REGFILE_CHANNEL_WIDTH RING_MACROS CODE_MACROS POWER_MACROS STATE_MACROS
 PLACE_ENV     = $(BASE_ENV) PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-CTS_ENV       = $(PLACE_ENV) CTS_ROOT_BUFFER CTS_BUFFERS CTS_SRAM_LEAD CTS_SRAM_BUFFER_DELAY CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER SETUP_MARGIN HOLD_MARGIN
+TREE_ENV      = $(PLACE_ENV) TREE_CLOCKS TREE_ROOT_BUFFER TREE_BUFFER TREE_LEAF_BUFFER TREE_GATE TREE_LEAF_SIZE TREE_GATE_SIZE TREE_BRANCHING TREE_LEAF_FANOUT TREE_LEAF_SPAN
+CTS_ENV       = $(PLACE_ENV) TREE_CLOCKS TREE_DISPLACEMENT TREE_DELAY_BUFFER TREE_BALANCE_STEP CTS_BUFFERS CTS_SRAM_LEAD CTS_SRAM_BUFFER_DELAY SETUP_MARGIN HOLD_MARGIN
 SHIFT_ENV     = $(PLACE_ENV) HOLD_MARGIN SCAN_ENABLE_BUFFER SCAN_ENABLE_ROOT SCAN_ENABLE_GROUP
-GRT_ENV       = $(PLACE_ENV) SETUP_MARGIN HOLD_MARGIN GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER
+GRT_ENV       = $(PLACE_ENV) SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER
 DRT_ENV       = $(PLACE_ENV) DROUTE_END_ITER DROUTE_THREADS
 ECO_ENV       = $(PLACE_ENV) SETUP_MARGIN ECO_HOLD_MARGIN GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER DROUTE_END_ITER DROUTE_THREADS
 export SDC_FILE = constraints/func.sdc
@@ -40,7 +42,7 @@ synth: $(BUILD)/1_synth.v
 $(BUILD)/1_synth.v: FORCE
 	@mkdir -p $(BUILD)/reports
 	@STAGE_ENV="$(SYNTH_ENV)" $(STAGE) $@ $(LOGS)/1_synth.log $(DESIGN_FILES) flow/synth.tcl -- \
-	  yosys -c flow/synth.tcl
+	  env STD_LIBS="$(SYNTH_LIBS_SS)" yosys -c flow/synth.tcl
 
 # FLOORPLAN
 $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v FORCE
@@ -81,7 +83,11 @@ $(BUILD)/9_detail_place.odb: $(BUILD)/8_repair.odb FORCE
 place: $(BUILD)/9_detail_place.odb
 
 # CLOCK TREE
-$(BUILD)/10_cts.odb: $(BUILD)/9_detail_place.odb FORCE
+$(BUILD)/10_tree.odb: $(BUILD)/9_detail_place.odb FORCE
+	@STAGE_ENV="$(TREE_ENV)" $(STAGE) $@ $(LOGS)/10_tree.log $< flow/clock_tree.py -- \
+	  $(ODBPY) flow/clock_tree.py $< $@ $(BUILD)/reports/10_tree.txt
+
+$(BUILD)/10_cts.odb: $(BUILD)/10_tree.odb FORCE
 	@STAGE_ENV="$(CTS_ENV)" $(STAGE) $@ $(LOGS)/10_cts.log $< flow/cts.tcl $(SETTINGS) $(SDC_FILE) -- \
 	  $(OPENROAD) flow/cts.tcl
 
@@ -141,7 +147,7 @@ final: $(BUILD)/final.odb
 # GDS
 # The SRAM macros have no layout and stay empty cells, which sign-off takes as black boxes.
 KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
-STD_GDS      = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+STD_GDS      = $(foreach vt,$(FLOW_VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 
 $(BUILD)/final.gds: $(BUILD)/final.def FORCE
 	@STAGE_ENV="$(BASE_ENV)" $(STAGE) $@ $(LOGS)/17_gds.log $< flow/gds.py $(KLAYOUT_TECH) $(TECH_LEF) $(STD_LEFS) $(MACRO_LEFS) $(STD_GDS) -- \
@@ -302,16 +308,20 @@ measure: check-clock check-hold check-vt check-utilization xcheck scan-shift che
 measure-reject: check-clock-reject check-hold-reject check-vt-reject check-utilization-reject xcheck-reject scan-shift-reject \
   check-exceptions-reject
 
-# Each corner runs in its own OpenROAD, because pin arrivals are read for one corner at a time.
+# Each corner runs in its own OpenROAD, because pin arrivals are read for one corner at a time. The
+# figures are claimed for the routed block, so they come from sign-off's extracted parasitics.
+CLOCK_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
 check-clock: $(CTS_ODB)
 	@mkdir -p $(LOGS) $(BUILD)/reports
 	@status=0; for corner in $(CLOCK_CORNERS); do \
-	  CHECK_ODB=$(CTS_ODB) CLOCK_CORNER=$$corner CLOCK_REPORT=$(BUILD)/reports/clock_$$corner.txt \
+	  spef=$(CLOCK_SPEF_DIR)/$$(case $$corner in slow) echo SS;; fast) echo FF;; *) echo TT;; esac).spef; \
+	  CHECK_ODB=$(CTS_ODB) CLOCK_CORNER=$$corner CLOCK_REPORT=$(BUILD)/reports/clock_$$corner.txt SPEF=$$spef \
 	    $(OPENROAD) scripts/clock_report.tcl >$(LOGS)/clock_$$corner.log 2>&1 || status=1; \
 	  grep -E "^clock" $(LOGS)/clock_$$corner.log || { tail -n 20 $(LOGS)/clock_$$corner.log; status=1; }; \
 	done; exit $$status
 
-# The report must reject a tree with one time base register moved 150 um east and 150 um south of its leaf.
+# The report must reject a tree with one time base register moved 150 um east and 150 um south of its
+# leaf. A moved register keeps its extracted wire, so this case reads placement estimates.
 check-clock-reject: $(CTS_ODB)
 	@mkdir -p $(REJECT)
 	@if CHECK_ODB=$(CTS_ODB) CLOCK_CORNER=slow CLOCK_REPORT=$(REJECT)/clock_moved.txt MOVE_REGISTER="u_time_base.time_epoch* 150 -150" \

@@ -874,39 +874,100 @@ Clock plan
    * - Clock
      - Root
      - Sinks
-     - Target
+     - Target at SS
    * - ``core_clk``
-     - centre of the logic band, 40 um below the pin
-     - about 27,000 flops and 13 macros
+     - root buffer under the north pin, first tree buffer at the centre of its registers
+     - about 27,000 flops behind 132 clock gates or none, and 13 macros
      - skew 80 ps, insertion 350 ps
    * - ``adc_clk``
      - west edge
      - about 100 flops at the pins
-     - insertion under 100 ps
+     - skew 80 ps, insertion 350 ps
    * - ``fab_clk``
      - east edge
-     - about 1,200 flops
+     - about 650 flops
      - skew 80 ps, insertion 350 ps
    * - ``ref_clk``
      - north edge
      - about 150 flops
      - skew 80 ps, insertion 350 ps
 
-With the core pin on the north edge, the feed is 40 um and the longest branch about 180 um,
-which keeps the core insertion under 350 ps. The SRAM clock pins sit one level above the leaves,
-as derived above.
+Clock-pin slew must stay under 60 ps at TT on every register and macro. Skew and insertion are
+counted over the registers of a domain, and the SRAM pins are reported apart from them.
 
-The tree is built as follows (``flow/cts.tcl``):
+Tree structure
+~~~~~~~~~~~~~~
 
-- Each clock port drives one ``BUFx12f`` root buffer placed right under its pin, because the
-  specification drives every port with a ``BUFx2``. The tree starts at the root buffer's output.
-- The SRAM clock pins are disconnected before the tree is built. Afterwards each joins the input
-  net of the buffer two levels above the nearest register leaf of its former tree, which puts it
-  one buffer stage ahead of the leaf nets.
-- The tree builder clusters up to 40 sinks within 80 um under one leaf buffer and uses ``BUFx8``,
-  ``BUFx12f`` and ``BUFx16f`` in LVT. The clock gates form their own branch, which the builder
-  pads with delay buffers to meet the register branch.
-- Clock wires are estimated at the M5 resistance, because the tree routes on M4 to M7. Clock gates (``clock_gate`` around ``ICGx1``, test enable on ``scan_en``) cover
+The tree is our own, built by ``flow/clock_tree.py`` and balanced by ``flow/cts.tcl``. The stock
+tree builder balanced the gated branches by padding the free ones, which gave run R10 407 to 528
+ps of insertion and 121 ps of skew. Every register now sits exactly one stage below a top tree of
+equal depth, so that gated and free registers see the same number of stages.
+
+- Each clock port drives one ``BUFx16f`` root buffer under its pin, because the specification
+  drives every port with a ``BUFx2``.
+- Leaf drivers. Free registers are cut into clusters of at most 24 within a 40 um box, each
+  under a ``BUFx12f`` at its centre. A clock gate with more registers than that is cloned, one
+  ``ICGx4`` copy at the centre of each cluster of its registers, with the enable and test enable
+  of the original. All gate inputs then sit at the same tree level as the leaf buffers.
+- Top tree. The leaf drivers are cut four ways, by equal count across the longer side of their
+  box, down to a fixed depth that leaves at most eight drivers under a bottom buffer. Each part
+  gets a ``BUFx16f`` at the centre of its children. For ``core_clk`` this gives five levels of 1,
+  4, 16, 64 and 256 buffers over about 1,600 leaf drivers; the small domains take two levels.
+- Balancing. Branches over sparse parts of the core have longer wires and come late. From the
+  first level down, each node whose latest register is more than 16 ps ahead of the latest node
+  of its level takes one ``BUFx4f`` delay buffer per 16 ps at its input.
+- Every tree cell is SLVT, because at 0.63 V an LVT tree stage is about a quarter slower.
+- Clock nets route on M4 to M7 and are estimated at the M5 resistance.
+- Legalisation after the tree may move a cell by at most 20 um across and 10 um up or down. The
+  stage reports how many cells moved and the largest move.
+
+The budget at SS, from the placed block of the first trial on R10's placement (estimated wires):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Stage
+     - Delay, ps
+     - Arrival, ps
+   * - port and root buffer
+     - 45
+     - 45
+   * - level 0 (centre, long wires to the quadrants)
+     - 29
+     - 74
+   * - level 1
+     - 34
+     - 94 to 148
+   * - level 2
+     - 28
+     - 130 to 196
+   * - level 3
+     - 24
+     - 158 to 228
+   * - level 4
+     - 22
+     - 182 to 254
+   * - leaf buffer or clock gate, and the leaf wire
+     - 21 to 45
+     - 204 to 317
+
+The latest register then stands at about 317 ps, 333 ps with the 5% late derate, inside 350 ps.
+Before balancing, the spread of 102 ps comes about half from the top tree (48 ps at the inputs of
+level 4) and half from the gates, whose stage is 10 ps slower than a leaf buffer's, and from the
+leaf wires. Balancing pads the early branches up to the latest, so the spread left is what lies
+inside one bottom branch.
+
+SRAM clock pins
+~~~~~~~~~~~~~~~
+
+The SRAM clock pins stay on the root net while the tree is built and then join the tree buffer
+whose arrival is nearest to 60 ps before the mean arrival of the registers within 60 um, less 20
+ps for a ``BUFx8`` of their own beside the pins. With levels about 25 ps apart, the lead that a
+tap can give is coarse, so the run record states the lead reached and the hold budget of the
+macro inputs is read from the routed block.
+
+Clock gates (``clock_gate`` around ``ICGx1``, test enable on ``scan_en``) cover
 the FFT storage, the tracking sample buffer, the lane accumulators and idle units. They also clock
 the per-channel set-up fields, the tracking slot registers, the loop filter stages and the front
 end and lane stages. Each of these banks loads in a single known cycle and takes the registered
@@ -938,8 +999,9 @@ figure therefore leaves out the FFT, power unit and detector activity of a searc
 Vt plan
 -------
 
-Synthesis and repair use RVT and LVT. SLVT is allowed only on paths that fail with LVT and must
-stay at or under 35% of cells, for standby leakage.
+Synthesis uses RVT and LVT. From the floorplan on, SLVT is loaded as well. The clock tree is
+built from SLVT, and the repairs may use it on paths that fail with LVT. SLVT must stay at or
+under 35% of cells, for standby leakage.
 
 Scan plan
 ---------
@@ -1086,21 +1148,13 @@ RTL change needs a reason from a report, a review or a failing test, named in it
 Die area
 ~~~~~~~~
 
-The area goal is 56% utilization with the macros counted, on a 1.5:1 rectangle. The frozen RTL
-after its clock tree, functional and shift repair (build of commit abc6e92, stage 13) holds
-37,479 um2 of cells and macros. At 56% that is a core of 66,927 um2, 316.8 x 211.2 um, and with
-the 2.16 um margin a die of 321.2 x 215.5 um (69,227 um2). This die area is the goal that the
-frozen design is held to. Routing repair and the ECOs still add cells, so the final figure is
-measured again on the routed block. The floorplan stage still sizes the core at 56% of the
-synthesized area (304.9 x 203.3 um), which ends at 60% after the tree and repair, so the next
-pass sets the core from this goal instead. For comparison, run R07 on the earlier RTL ended global
-routing at 39,131 um2, which would give a die of 328.1 x 220.2 um.
-
-Run R10, the routed frozen RTL, ended at 36,871 um2 (23,388 um2 of cells and 13,483 um2 of
-macros, 59.5% of its 61,997 um2 core). At 56% that is a core of 65,841 um2, 314.3 x 209.5 um,
-and a die of 318.6 x 213.8 um, inside the goal. R10's floorplan still sized the core from the
-synthesized area, so its die (309.3 x 207.6 um) is smaller than the goal and its utilization
-higher than 56%.
+The die area goal is at most 64,300 um2. It follows from the specification's starting
+utilization of 56%, macros counted, measured at the floorplan on the frozen synthesized netlist
+in a 1.5:1 rectangle. On R10's netlist that is a core of 304.9 x 203.3 um and, with the 2.16 um
+margin, a die of 309.3 x 207.6 um (64,211 um2), which the floorplan stage sizes from
+``CORE_UTILIZATION`` and ``ASPECT_RATIO`` directly. The tree, the repairs and scan add cells
+after the floorplan, so the routed utilization is higher (59.5% on R10) and is reported beside
+the starting figure, not used to size the die.
 
 Open points
 -----------

@@ -8,10 +8,18 @@ LIB_DIR        = $(PLATFORM_DIR)/lib/NLDM
 THREADS       ?= 8
 
 # LIBRARIES
-# The first Vt gives the flip-flops and the clock buffers.
+# Synthesis maps to LVT and RVT, and its first Vt gives the flip-flops. From the floorplan on, SLVT is
+# loaded too: the clock tree is built from it, and the repairs may use it within the SLVT share.
 VT_LIST       ?= LVT RVT
+FLOW_VT_LIST  ?= $(VT_LIST) SLVT
 vt_tag         = $(patsubst %VT,%,$(1))
-STD_LIBS_SS    = $(foreach vt,$(VT_LIST),\
+SYNTH_LIBS_SS  = $(foreach vt,$(VT_LIST),\
+                   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+STD_LIBS_SS    = $(foreach vt,$(FLOW_VT_LIST),\
                    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
                    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
                    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
@@ -21,7 +29,7 @@ DFF_LIB        = $(LIB_DIR)/asap7sc7p5t_SEQ_$(word 1,$(VT_LIST))_SS_nldm_220123.
 MACRO_NAMES    = fakeram_256x128 fakeregfile_128x64
 MACRO_LIBS     = $(foreach m,$(MACRO_NAMES),$(LIB_DIR)/$(m).lib)
 TECH_LEF       = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-STD_LEFS       = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+STD_LEFS       = $(foreach vt,$(FLOW_VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
 MACRO_LEFS     = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
 
 # SYNTHESIS
@@ -56,11 +64,23 @@ STATE_MACROS     ?= *u_tracking*
 REGFILE_CHANNEL_WIDTH ?= 20.0
 
 # CLOCK TREE
-CTS_ROOT_BUFFER      ?= BUFx12f_ASAP7_75t_$(call vt_tag,$(word 1,$(VT_LIST)))
-CTS_BUFFERS          ?= $(foreach size,8 12f 16f,BUFx$(size)_ASAP7_75t_$(call vt_tag,$(word 1,$(VT_LIST))))
-# Run R08's leaves of 41 registers over up to 80 um gave 100 ps of clock slew at TT (limit 60).
-CTS_CLUSTER_SIZE     ?= 30
-CTS_CLUSTER_DIAMETER ?= 60
+# Every register is one stage below a top tree of equal depth, behind either a leaf buffer or a clock
+# gate; gates with more registers than a leaf are cloned. doc/plan.rst derives the sizes.
+CLOCK_TAG          = $(call vt_tag,SLVT)
+TREE_CLOCKS       ?= core_clk adc_clk fab_clk ref_clk
+TREE_ROOT_BUFFER  ?= BUFx16f_ASAP7_75t_$(CLOCK_TAG)
+TREE_BUFFER       ?= BUFx16f_ASAP7_75t_$(CLOCK_TAG)
+TREE_LEAF_BUFFER  ?= BUFx12f_ASAP7_75t_$(CLOCK_TAG)
+TREE_GATE         ?= ICGx4_ASAP7_75t_$(CLOCK_TAG)
+TREE_LEAF_SIZE    ?= 24
+TREE_GATE_SIZE    ?= 24
+TREE_BRANCHING    ?= 4
+TREE_LEAF_FANOUT  ?= 8
+TREE_LEAF_SPAN    ?= 40
+TREE_DISPLACEMENT ?= 20 10
+TREE_DELAY_BUFFER ?= BUFx4f_ASAP7_75t_$(CLOCK_TAG)
+TREE_BALANCE_STEP ?= 16
+CTS_BUFFERS          ?= BUFx8_ASAP7_75t_$(CLOCK_TAG)
 CTS_SRAM_LEAD        ?= 60
 # Delay of the buffer beside each macro's clock pins (BUFx8 at SS driving one macro)
 CTS_SRAM_BUFFER_DELAY ?= 20
@@ -77,6 +97,8 @@ SCAN_ENABLE_GROUP  ?= 16
 # setup margin stays 0.
 SETUP_MARGIN  ?= 0
 HOLD_MARGIN   ?= 35
+# Share of the slew and capacitance limits that the repair at global route keeps in hand, in percent
+SLEW_MARGIN   ?= 20
 
 # ECO AFTER DETAILED ROUTING
 # Hold margin of the timing ECO on the routed block

@@ -1,6 +1,5 @@
 source flow/common.tcl
-load_stage 9_detail_place
-read_constraints $::env(SDC_FILE)
+load_stage 10_tree
 set_wire_parasitics
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
@@ -9,36 +8,20 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
+set microns [$block getDbUnitsPerMicron]
 
-# ROOT BUFFERS
-# The ports are driven by a small buffer, so each clock port feeds one root buffer placed right under
-# its pin, and the tree starts from that buffer's output.
-set core [$block getCoreArea]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-foreach port {core_clk adc_clk fab_clk ref_clk} {
-    set bterm [$block findBTerm $port]
-    set net [$bterm getNet]
-    set pin [[lindex [$bterm getBPins] 0] getBBox]
-    set x [expr {max([$core xMin], min([$core xMax] - 2 * [$block getDbUnitsPerMicron], ([$pin xMin] + [$pin xMax]) / 2))}]
-    set y [expr {max([$core yMin], min([$core yMax] - 2 * $row_height, ([$pin yMin] + [$pin yMax]) / 2))}]
-    set root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] ${port}_root]
-    set tree [odb::dbNet_create $block ${port}_tree]
-    $tree setSigType CLOCK
-    foreach iterm [$net getITerms] {
-        $iterm disconnect
-        $iterm connect $tree
-    }
-    [$root findITerm A] connect $net
-    [$root findITerm Y] connect $tree
-    $root setLocation $x $y
-    $root setPlacementStatus PLACED
+# STARTING PLACE
+# Legalisation below may move only the tree cells and the cells that they push aside, and the report
+# gives how far.
+set start_location [dict create]
+foreach inst [$block getInsts] {
+    dict set start_location [$inst getName] [$inst getLocation]
 }
-detailed_placement -max_displacement {100 100}
 
 # SRAM CLOCK PINS
-# The macros leave the clock nets while the tree is built and join it again one level above the
-# register leaves. The tree builder would otherwise balance them against the registers, and the
-# SRAM pins need the earlier clock for hold on their inputs and for their long read paths.
+# The tree stage leaves the macro clock pins on the root nets. They move to taps higher in the tree
+# than the registers, since the SRAM pins need the earlier clock for hold on their inputs and for
+# their long read paths.
 set macro_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -55,17 +38,113 @@ foreach inst [$block getInsts] {
         $iterm disconnect
     }
 }
-puts "CTS took [llength $macro_clocks] SRAM clock pins off their nets"
+puts "CTS took [llength $macro_clocks] SRAM clock pins off the root nets"
 
-# TREE
-clock_tree_synthesis \
-    -buf_list $::env(CTS_BUFFERS) \
-    -root_buf [lindex $::env(CTS_BUFFERS) end] \
-    -sink_clustering_enable \
-    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-    -apply_ndr none \
-    -repair_clock_nets
+# BALANCING
+# The top tree cuts its drivers by count, so branches over the sparse parts of the core run longer
+# wires and come later. From level 1 down to the leaf drivers, each node whose latest register is
+# more than TREE_BALANCE_STEP ahead of the latest node of its level takes one delay buffer at its
+# input for each step, and the count is read again twice. A node's delay counts the buffers put in
+# above it.
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set delay_master [[ord::get_db] findMaster $::env(TREE_DELAY_BUFFER)]
+
+proc tree_children {inst} {
+    set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+    set children {}
+    set registers {}
+    foreach iterm [[[$inst findITerm $pin] getNet] getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set child [$iterm getInst]
+        if {[string match clkbuf_* [$child getName]] || [string match ICG* [[$child getMaster] getName]]} {
+            lappend children $child
+        } else {
+            lappend registers "[$child getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return [list $children $registers]
+}
+
+proc latest_register {inst} {
+    lassign [tree_children $inst] children registers
+    set latest 0.0
+    foreach name $registers {
+        if {[dict exists $::register_arrival $name]} {
+            set latest [expr {max($latest, [dict get $::register_arrival $name])}]
+        }
+    }
+    foreach child $children {
+        set latest [expr {max($latest, [latest_register $child])}]
+    }
+    return $latest
+}
+
+proc register_arrivals {} {
+    set ::register_arrival [dict create]
+    foreach pin [get_pins -of_objects [all_registers -cells] -filter "is_clock == 1"] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival] && $arrival < 1e5} {
+            set iterm [sta::sta_to_db_pin $pin]
+            dict set ::register_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $arrival
+        }
+    }
+}
+
+set delay_buffers 0
+foreach port $::env(TREE_CLOCKS) {
+    set root [$block findInst ${port}_root]
+    set levels [list [lindex [tree_children $root] 0]]
+    while {[llength [lindex $levels end]]} {
+        set next {}
+        foreach inst [lindex $levels end] {
+            lappend next {*}[lindex [tree_children $inst] 0]
+        }
+        lappend levels $next
+    }
+    foreach nodes [lrange $levels 1 end-1] {
+        set target ""
+        for {set pass 0} {$pass < 3} {incr pass} {
+            estimate_parasitics -placement
+            register_arrivals
+            set latest [dict create]
+            foreach inst $nodes {
+                dict set latest $inst [latest_register $inst]
+            }
+            if {$target eq ""} {
+                set target [tcl::mathfunc::max {*}[dict values $latest]]
+            }
+            set added 0
+            foreach inst $nodes {
+                set count [expr {int(($target - [dict get $latest $inst]) / $::env(TREE_BALANCE_STEP))}]
+                set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+                for {set number 0} {$number < $count} {incr number} {
+                    set input [$inst findITerm $pin]
+                    set net [$input getNet]
+                    incr delay_buffers
+                    set delay [odb::dbInst_create $block $delay_master clkbuf_delay_${port}_$delay_buffers]
+                    set delay_net [odb::dbNet_create $block clknet_delay_${port}_$delay_buffers]
+                    $delay_net setSigType CLOCK
+                    [$delay findITerm A] connect $net
+                    [$delay findITerm Y] connect $delay_net
+                    $input disconnect
+                    $input connect $delay_net
+                    $delay setLocation {*}[$inst getLocation]
+                    $delay setPlacementStatus PLACED
+                    incr added
+                }
+            }
+            puts [format "CTS balancing %s level of %d nodes: latest %.1f ps against %.1f ps, %d delay buffers added" \
+                $port [llength $nodes] [tcl::mathfunc::max {*}[dict values $latest]] $target $added]
+            if {$added == 0} {
+                break
+            }
+        }
+    }
+}
+puts "CTS balancing added $delay_buffers delay buffers"
 
 # SRAM CLOCK TAPS
 # Each SRAM pin joins the net of the tree buffer, among those below its former net, whose arrival
@@ -74,11 +153,7 @@ clock_tree_synthesis \
 # The taps lie up to tens of microns from the macro, and on run R08 the wire alone gave the macro
 # clock pins up to 181 ps of slew at TT (limit 60). So each macro gets a buffer of its own beside its
 # pins, fed from the tap, and the tap is chosen CTS_SRAM_BUFFER_DELAY earlier to allow for it.
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
 estimate_parasitics -placement
-set microns [$block getDbUnitsPerMicron]
-
 proc tree_buffers {net} {
     set found {}
     set pending [list $net]
@@ -173,12 +248,31 @@ foreach entry $macro_clocks {
 }
 
 # LEGALISATION
-detailed_placement -max_displacement {500 400}
+detailed_placement -max_displacement $::env(TREE_DISPLACEMENT)
 check_placement -verbose
+set moved 0
+set largest 0.0
+set largest_name ""
+foreach inst [$block getInsts] {
+    if {![dict exists $start_location [$inst getName]]} {
+        continue
+    }
+    lassign [dict get $start_location [$inst getName]] x y
+    lassign [$inst getLocation] new_x new_y
+    set distance [expr {(abs($new_x - $x) + abs($new_y - $y)) / double($microns)}]
+    if {$distance > 0} {
+        incr moved
+    }
+    if {$distance > $largest} {
+        set largest $distance
+        set largest_name [$inst getName]
+    }
+}
+puts [format "CTS legalisation moved %d cells that were placed before the tree, at most %.1f um (%s)" \
+    $moved $largest $largest_name]
 
 # REPORTS
 estimate_parasitics -placement
-report_cts -out_file [file join $::env(BUILD) reports 10_cts_tree.txt]
 tee -file [file join $::env(BUILD) reports 10_cts_skew.txt] {report_clock_skew}
 tee -file [file join $::env(BUILD) reports 10_cts_latency.txt] {report_clock_latency}
 save_stage 10_cts
