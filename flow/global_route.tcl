@@ -22,7 +22,9 @@ global_route -congestion_iterations 50 -congestion_report_file [file join $repor
 # again, and the changed nets are routed again incrementally.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+# Run R10 left 88 pins over the 320 ps slew limit at SS on extracted wires, where this repair had
+# seen none on the global routes, so it keeps a fifth of the limit in hand.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_passes 3
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5

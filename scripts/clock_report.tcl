@@ -144,7 +144,7 @@ source [file join [setting PLATFORM_DIR] setRC.tcl]
 set_wire_rc -clock -layer M5
 if {$spef eq "none"} {
     estimate_parasitics -placement
-    set parasitics "estimated from placement"
+    set parasitics "estimated from placement (clock wires at M5 RC)"
 } else {
     if {![file exists $spef]} {
         fail "missing SPEF $spef"
@@ -304,7 +304,7 @@ foreach clock [all_clocks] {
 set handle [open $report_path w]
 puts $handle "Clock tree of $database at the $corner corner"
 puts $handle "Libraries: [join [lmap library $libraries {file tail $library}] {, }]"
-puts $handle "Parasitics $parasitics (clock wires at M5 RC), propagated clocks, no derate, $tree_cells tree cells"
+puts $handle "Parasitics $parasitics, propagated clocks, no derate, $tree_cells tree cells"
 if {$moved ne ""} {
     puts $handle "Test input: $moved moved by $shift_x um in x and $shift_y um in y, in memory"
 }
