@@ -1,0 +1,628 @@
+Integration of gnss_baseband
+============================
+
+``gnss_baseband`` goes into the chip as one hard block. It is a flat ASAP7 layout with 12 SRAM
+macros, four asynchronous clocks, 135 signal pins on M4 and M5 at the die edge and its supply pins
+on M9, through which the chip grid feeds it from above. The memories have no layout in the kit, so
+the chip merges their GDS at its own stream-out. This note gives what the chip needs to place,
+supply, clock, reset and test the block.
+
+The figures are those of run R10 (commit ff35382, RTL frozen at 6f5a3e9), the last layout that was
+built, and each table gives the run and the report that it comes from. R10 is not signed off. Inside
+the block setup misses by 41.5 ps at SS and hold by 12.7 ps at FF, and 88 pins are over the slew
+limit at SS (README, Status). The clock tree has been rebuilt in the flow since R10 (plan, Tree
+structure) and no layout has been built with it yet. The closing run will therefore replace the
+figures, and each table that holds them carries the run in its title, so that it can be swapped
+whole. The budgets from the constraints do not change with the run.
+
+Outline and pins
+----------------
+
+.. list-table:: Outline, run R10 (``final.odb``)
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Value
+   * - die
+     - 309.258 x 207.630 um (64,211 um2), origin at the lower left corner
+   * - core
+     - 304.938 x 203.310 um (61,997 um2), 2.16 um inside the die on every side
+   * - utilization
+     - 59.5% routed, 23,388 um2 of standard cells and 13,483 um2 of macros
+   * - signal layers
+     - M2 to M7. Sign-off found no signal wire on M1, M8 or M9
+   * - supply layers
+     - M1 and M2 rails, M5 to M9 straps, block pins on M9
+
+Every signal pin is a 0.024 um wide shape reaching 0.200 um into the die from its edge, centred on a
+routing track (0.048 um grid, offset 0.012 um). Pins stand 0.384 um apart (eight tracks) on every
+side. Positions are the pin centres along the edge, from the die origin. The west and east groups
+are centred on the logic band above the macro row, and ``core_clk`` sits at the middle of the north
+edge over the root of the core tree.
+
+.. list-table:: Pin map, run R10 (``final.odb``)
+   :header-rows: 1
+   :widths: 9 8 7 22 54
+
+   * - Side
+     - Layer
+     - Pins
+     - Span (um)
+     - Order
+   * - west
+     - M4
+     - 10
+     - y 144.108 to 147.564
+     - from the south: ``adc_data[3]`` to ``adc_data[0]``, ``adc_rst_n``, ``adc_clk``,
+       ``adc_data[7]`` to ``adc_data[4]``
+   * - east
+     - M4
+     - 70
+     - y 132.588 to 159.084
+     - from the south: ``fab_out_ready``, ``fab_out_valid``, ``fab_out_data[31]`` to
+       ``fab_out_data[0]``, ``fab_rst_n``, ``fab_clk``, ``fab_in_data[31]`` to ``fab_in_data[0]``,
+       ``fab_in_ready``, ``fab_in_valid``
+   * - north
+     - M5
+     - 37
+     - x 154.620 to 168.444
+     - from the west: ``core_clk``, ``core_rst_n``, ``ref_clk``, ``ref_rst_n``, ``time_epoch``,
+       ``time_mark[0]`` to ``time_mark[31]``
+   * - south
+     - M5
+     - 18
+     - x 300.204 to 306.732
+     - from the west: ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``scan_in[7]``,
+       ``scan_out[0]`` to ``scan_out[7]``
+
+The hand-off abstract (``gnss_baseband_abstract.lef``, written by ``flow/abstract.py``) blocks M1 to
+M7 over the whole block, M8 only at the block's 20 supply straps and V8 at its 280 via arrays. It
+puts nothing on M9 besides the supply pins, so the chip can route M8 and M9 across the block between
+the straps.
+
+Supply
+------
+
+VDD and VSS each have 14 pin shapes on M9, one on every M9 strap of the block grid. The chip grid
+must land on them from above, because the block has no supply pin on its edges.
+
+.. list-table:: Supply pins, run R10 (``final.odb``)
+   :header-rows: 1
+   :widths: 10 8 8 40 12 22
+
+   * - Net
+     - Layer
+     - Shapes
+     - Centre x (um)
+     - Width (um)
+     - Extent y (um)
+   * - VDD
+     - M9
+     - 14
+     - 9.56 + 21.6 k for k = 0 to 13 (9.56 to 290.36)
+     - 1.6
+     - 2.151 to 205.479
+   * - VSS
+     - M9
+     - 14
+     - 7.56 + 21.6 k for k = 0 to 13 (7.56 to 288.36)
+     - 1.6
+     - 2.151 to 205.479
+
+Sign-off measures 101.1 mW at TT (0.70 V) over the window of the bench run ``test=power``, about 144
+mA on each rail. With a search running, the estimate on R10 is 111.1 mW, about 159 mA (record *Power
+and static IR drop with a search running*).
+
+Sign-off solves the static drop of the block alone, at TT and with ideal supplies at its 14 M9 pin
+shapes per net. In the chip the drop of the chip grid up to these pins adds to the block's, so the
+chip grid has only what the block leaves of the specification's 3% per rail, which is 21.0 mV at
+0.70 V.
+
+.. list-table:: Static IR drop per rail, run R10
+   :header-rows: 1
+   :widths: 10 26 28 36
+
+   * - Rail
+     - Sign-off, ``test=power``
+     - Estimate with a search
+     - Left for the chip grid
+   * - VDD
+     - 13.4 mV, 1.91%
+     - 13.3 mV, 1.904%
+     - 1.09% (7.6 mV)
+   * - VSS
+     - 13.1 mV, 1.87%
+     - 13.1 mV, 1.865%
+     - 1.13% (7.9 mV)
+
+The worst point of both rails is the tracking state register file ``u_tracking.u_state_a`` on the
+north edge, near (189.7, 188.8) um, and a search does not move it. The mean drop is 1.61 mV on VDD
+and 1.43 mV on VSS (R10 sign-off). The share left for the chip is taken from sign-off's figure, the
+larger of the two.
+
+Clocks
+------
+
+The four clocks are asynchronous to each other and every crossing is synchronised inside the block,
+so the chip need not keep any phase relation between them.
+
+.. list-table:: Clocks (``constraints/func.sdc``, ``constraints/shift.sdc``)
+   :header-rows: 1
+   :widths: 14 12 12 14 12 36
+
+   * - Clock
+     - Pin
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+     - Source
+   * - ``core_clk``
+     - north
+     - 1.000 ns
+     - 30 ps
+     - 10 ps
+     - chip PLL
+   * - ``adc_clk``
+     - west
+     - 15.273 ns
+     - 459 ps
+     - 10 ps
+     - forwarded by the RF front end with ``adc_data``
+   * - ``fab_clk``
+     - east
+     - 2.000 ns
+     - 60 ps
+     - 10 ps
+     - chip fabric
+   * - ``ref_clk``
+     - north
+     - 38.461 ns
+     - 1,154 ps
+     - 10 ps
+     - TCXO
+   * - ``test_clk``
+     - all four
+     - 10.000 ns
+     - 300 ps
+     - 10 ps
+     - tester, shift mode only
+
+Both modes derate cells and nets by 5% either way, and the SRAM arcs by 10%.
+
+Insertion is counted from the clock pin to the register clock pins. The block's own clock report
+gives the range over every register of a domain, on parasitics estimated from placement. Sign-off
+gives the mean arrival on its extracted parasitics, and this mean is the reference of the port
+budgets below. The registers at the ports lie within 1.8 ps (``adc_clk``, 8 registers), 2.9 ps
+(``fab_clk``, 95) and 5.0 ps (``ref_clk``, 33) of their domain's mean at SS.
+
+.. list-table:: Clock insertion, run R10 (own clock report ``reports/clock_*.txt`` and sign-off)
+   :header-rows: 1
+   :widths: 16 10 20 18 18 18
+
+   * - Clock
+     - Registers
+     - SS, own report (ps)
+     - TT, own report (ps)
+     - FF, own report (ps)
+     - Mean at SS / TT / FF, sign-off (ps)
+   * - ``core_clk``
+     - 26,223
+     - 407.3 to 528.3
+     - 299.3 to 403.1
+     - 238.6 to 341.4
+     - 457.8 / 344.7 / 282.4
+   * - ``core_clk``, 15 SRAM clock pins
+     -
+     - 427.4 to 499.4
+     - 324.0 to 382.8
+     - 266.6 to 317.9
+     -
+   * - ``adc_clk``
+     - 106
+     - 138.8 to 183.1
+     - 109.3 to 148.6
+     - 92.6 to 129.4
+     - 148.1 / 118.1 / 101.5
+   * - ``fab_clk``
+     - 654
+     - 123.2 to 141.1
+     - 92.1 to 106.0
+     - 75.0 to 86.1
+     - 128.5 / 96.5 / 78.9
+   * - ``ref_clk``
+     - 143
+     - 96.1 to 112.3
+     - 72.1 to 85.4
+     - 59.2 to 70.8
+     - 103.5 / 79.2 / 66.3
+   * - ``test_clk`` (shift)
+     -
+     -
+     -
+     -
+     - 446.8 / 336.4 / 275.6
+
+Port timing
+-----------
+
+Every input is timed with a ``BUFx2_ASAP7_75t_R`` driving it and every output with a 10 fF load, so
+the chip's drivers must be at least as strong and its loads no larger. The fabric and time base
+budgets count from the mean clock arrival of the block's registers. The hand-off SDC turns them into
+delays from the clock pin by adding the arrival of one reference register at SS (R10, ``fab_clk``
+116.6 ps early and 140.3 ps late, ``ref_clk`` 92.8 ps early and 114.3 ps late, ``test_clk`` 412.4 ps
+early and 481.1 ps late).
+
+.. list-table:: Port budgets (``constraints/func.sdc``) and at the clock pin, run R10 hand-off SDC
+   :header-rows: 1
+   :widths: 26 10 28 36
+
+   * - Ports
+     - Clock
+     - Budget in the SDC
+     - At the clock pin (hand-off SDC)
+   * - ``adc_data[7:0]`` in
+     - ``adc_clk``
+     - max 7,600 ps, min 300 ps, from the pin
+     - the same
+   * - ``fab_in_valid``, ``fab_in_data[31:0]``, ``fab_out_ready`` in
+     - ``fab_clk``
+     - max 900 ps, min 0, from the mean arrival
+     - max 1,040.3 ps, min 116.6 ps
+   * - ``fab_in_ready``, ``fab_out_valid``, ``fab_out_data[31:0]`` out
+     - ``fab_clk``
+     - max 1,000 ps, min 0, from the mean arrival
+     - max 859.7 ps, min -116.6 ps
+   * - ``time_epoch``, ``time_mark[31:0]`` out
+     - ``ref_clk``
+     - max 15,000 ps, min 0, from the mean arrival
+     - max 14,885.7 ps, min -92.8 ps
+   * - ``core_rst_n``, ``adc_rst_n``, ``fab_rst_n``, ``ref_rst_n`` in
+     - none
+     - asynchronous, at most 1,000 ps from the pin to the synchronisers without clock latency,
+       no hold
+     - the same
+   * - ``test_mode``, ``scan_en``, ``scan_in[7:0]`` in
+     - none
+     - held at 0 in the functional mode
+     - the same
+   * - ``scan_out[7:0]`` out
+     - none
+     - not timed in the functional mode
+     - the same
+
+In shift every input other than the clocks and ``test_mode``, which is held at 1, has max 5,000 ps
+and min 0 from the mean ``test_clk`` arrival, and every output the same (``constraints/shift.sdc``).
+At the clock pin that is max 5,481.1 ps and min 412.4 ps at the inputs and max 4,518.9 ps and min
+-412.4 ps at the outputs (R10 hand-off SDC).
+
+.. list-table:: Worst port slack, run R10 sign-off (functional mode, ``timing/func/*/sta.tsv``)
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Ports
+     - Setup at SS / TT / FF (ps)
+     - Hold at SS / TT / FF (ps)
+   * - ``adc_data[*]``
+     - 7,303.4 / 7,291.8 / 7,284.0
+     - 140.5 / 166.4 / 181.2
+   * - ``fab_in_data[*]``
+     - 840.1 / 906.3 / 942.9
+     - 68.1 / 42.0 / 24.9
+   * - ``fab_in_valid``
+     - 823.9 / 897.1 / 934.8
+     - 113.4 / 66.8 / 42.7
+   * - ``fab_out_ready``
+     - 550.8 / 707.9 / 791.2
+     - 51.4 / 28.4 / 17.0
+   * - ``fab_in_ready``
+     - 376.3 / 569.1 / 674.2
+     - 482.1 / 312.2 / 218.9
+   * - ``fab_out_valid``
+     - 332.2 / 537.8 / 651.5
+     - 500.2 / 327.8 / 232.7
+   * - ``fab_out_data[*]``
+     - 261.4 / 492.7 / 619.5
+     - 406.4 / 268.1 / 191.4
+   * - ``time_epoch``
+     - 21,700.3 / 21,912.4 / 22,028.1
+     - 505.7 / 330.1 / 233.4
+   * - ``time_mark[*]``
+     - 21,605.7 / 21,849.2 / 21,981.7
+     - 510.6 / 333.8 / 236.0
+   * - ``core_rst_n``
+     - 720.3 / 799.8 / 842.7
+     - not timed
+   * - ``adc_rst_n``
+     - 836.4 / 879.6 / 899.9
+     - not timed
+   * - ``fab_rst_n``
+     - 918.8 / 944.8 / 957.9
+     - not timed
+   * - ``ref_rst_n``
+     - 912.2 / 940.4 / 952.1
+     - not timed
+
+Every port that the functional mode times meets its budget at every corner. The smallest margin is
+the hold of ``fab_out_ready`` at FF, 17.0 ps.
+
+Resets
+------
+
+Each domain has an active-low reset pin and its own synchroniser (``reset_sync``), two flops with an
+asynchronous set. The domain reset therefore asserts as soon as the pin falls and is released on the
+second rising edge of the domain's clock after the pin rises. Every other register takes the reset
+synchronously, because no ASAP7 scan flop has an asynchronous reset, so each clock must run while
+its reset is low. The chip can drive the pins from any clock or none, without a timing relation.
+
+Each side of a crossing also watches the neighbour's reset pin through a plain two-flop synchroniser
+and closes its port by the 3rd rising edge of its own clock after either pin falls (interface note,
+Reset of one domain). A pulse must therefore cover the slowest clock of every crossing that it
+touches.
+
+.. list-table:: Reset per domain (interface note, Reset of one domain)
+   :header-rows: 1
+   :widths: 12 14 16 26 32
+
+   * - Pin
+     - Clock
+     - Minimum pulse
+     - Crossings touched
+     - After release
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 615 ns (16 ``ref_clk``)
+     - sample FIFO, both fabric FIFOs, time base handshakes
+     - registers 0, channels inactive, sample count from 0. Code memory keeps its contents
+   * - ``adc_rst_n``
+     - ``adc_clk``
+     - 245 ns (16 ``adc_clk``)
+     - sample FIFO
+     - first sample at the 4th rising ``adc_clk`` edge after the pin rises
+   * - ``fab_rst_n``
+     - ``fab_clk``
+     - 32 ns (16 ``fab_clk``)
+     - both fabric FIFOs
+     - first transfer at the 4th rising ``fab_clk`` edge after the later of ``core_rst_n`` and
+       ``fab_rst_n`` rises
+   * - ``ref_rst_n``
+     - ``ref_clk``
+     - 615 ns (16 ``ref_clk``)
+     - time base handshakes
+     - counter from 0, divider 0, no epoch until the next TB_DIVIDER write
+
+At power-up we hold all four pins low for at least 1 us with the clocks running, release
+``core_rst_n``, ``fab_rst_n`` and ``ref_rst_n`` together, and release ``adc_rst_n`` at least 1 us
+after ``core_rst_n``. Sample 0 is then exactly the ``adc_data`` value at the 4th rising ``adc_clk``
+edge after ``adc_rst_n`` rises, which the testbench relies on. A domain can also be reset alone, and
+the interface note describes what its ports then do.
+
+Test mode and scan
+------------------
+
+``test_mode`` is static. It is 0 in functional operation and 1 in test, where it bypasses the four
+reset synchronisers so that each domain reset comes straight from its pin. ``scan_en`` selects the
+scan input of every scan flop, opens every clock gate and is held at 0 in functional operation. In
+shift the tester drives all four clock pins at 100 MHz.
+
+Every flop is a mux-D ``SDFH`` scan flop except the 71 synchroniser flops, which stay on no chain
+(R10, stage ``3_scan``). ``scan_en`` drives a placed buffer tree of 2,185 buffers in four levels
+(R10, stage ``13_shift_repair``). A chain passes from one clock tree to another only through a
+``DLLx1`` lockup latch, clocked by the tree of the flop before it and open while that clock is low,
+so the latches add no shift cycle. Every chain starts and ends on ``core_clk``. Every ``SDFH``
+stores its input inverted, so a chain of n flops returns each bit after exactly n test clocks,
+inverted when n is odd.
+
+.. list-table:: Scan chains, run R10 (``reports/scan_chains.txt``)
+   :header-rows: 1
+   :widths: 8 22 10 10 34 16
+
+   * - Chain
+     - Ports
+     - Flops
+     - Lockups
+     - Segments from ``scan_in``
+     - At ``scan_out``
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - 3,381
+     - 2
+     - core 1,644, adc 94, core 1,643
+     - inverted
+   * - 1
+     - ``scan_in[1]``, ``scan_out[1]``
+     - 3,381
+     - 0
+     - core 3,381
+     - inverted
+   * - 2
+     - ``scan_in[2]``, ``scan_out[2]``
+     - 3,381
+     - 0
+     - core 3,381
+     - inverted
+   * - 3
+     - ``scan_in[3]``, ``scan_out[3]``
+     - 3,381
+     - 0
+     - core 3,381
+     - inverted
+   * - 4
+     - ``scan_in[4]``, ``scan_out[4]``
+     - 3,381
+     - 2
+     - core 1,625, ref 138, core 1,618
+     - inverted
+   * - 5
+     - ``scan_in[5]``, ``scan_out[5]``
+     - 3,381
+     - 0
+     - core 3,381
+     - inverted
+   * - 6
+     - ``scan_in[6]``, ``scan_out[6]``
+     - 3,381
+     - 0
+     - core 3,381
+     - inverted
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - 3,380
+     - 2
+     - core 1,376, fab 630, core 1,374
+     - true
+
+.. list-table:: Lockup latches, run R10 (``reports/scan_chains.txt``)
+   :header-rows: 1
+   :widths: 30 10 30 30
+
+   * - Latch
+     - Chain
+     - Between flops
+     - From, to
+   * - ``scan_lockup_0_0``
+     - 0
+     - 1,644 and 1,645
+     - ``core_clk``, ``adc_clk``
+   * - ``scan_lockup_0_1``
+     - 0
+     - 1,738 and 1,739
+     - ``adc_clk``, ``core_clk``
+   * - ``scan_lockup_4_0``
+     - 4
+     - 1,625 and 1,626
+     - ``core_clk``, ``ref_clk``
+   * - ``scan_lockup_4_1``
+     - 4
+     - 1,763 and 1,764
+     - ``ref_clk``, ``core_clk``
+   * - ``scan_lockup_7_0``
+     - 7
+     - 1,376 and 1,377
+     - ``core_clk``, ``fab_clk``
+   * - ``scan_lockup_7_1``
+     - 7
+     - 2,006 and 2,007
+     - ``fab_clk``, ``core_clk``
+
+Flop 1 is the one next to ``scan_in``. In all, 27,047 flops and 6 latches are on the chains.
+
+R10's sign-off gives the shift mode +3,549 ps of setup slack at SS. Its worst shift hold (-5.8 ps at
+SS, -12.7 ps at FF) lies on the same endpoints as in the functional mode. The scan shift simulation
+of the routed netlist returned every bit of the 8 chains with its polarity after exactly its chain
+length (``make scan-shift``), with 50 ps on flop outputs and no wire delay, so it shows order and
+polarity but not shift timing. The ``scan_out`` pins follow the last flop of their chain in
+functional operation too, so the chip must not use them there.
+
+Macros and hand-off views
+-------------------------
+
+.. list-table:: Macros, run R10 (``final.def``)
+   :header-rows: 1
+   :widths: 48 22 8 22
+
+   * - Instance
+     - Master
+     - Orient
+     - Origin (um)
+   * - ``u_acquisition.u_ring.g_macro[0].u_ring.u_macro``
+     - ``fakeram_256x128``
+     - FN
+     - 2.160, 2.160
+   * - ``u_acquisition.u_ring.g_macro[1].u_ring.u_macro``
+     - ``fakeram_256x128``
+     - N
+     - 35.880, 2.160
+   * - ``u_acquisition.u_ring.g_macro[2].u_ring.u_macro``
+     - ``fakeram_256x128``
+     - FN
+     - 52.600, 2.160
+   * - ``u_acquisition.u_ring.g_macro[3].u_ring.u_macro``
+     - ``fakeram_256x128``
+     - N
+     - 86.320, 2.160
+   * - ``u_acquisition.u_ring.g_macro[4].u_ring.u_macro``
+     - ``fakeram_256x128``
+     - FN
+     - 103.040, 2.160
+   * - ``u_code_memory.g_macro[0].u_sram.u_macro``
+     - ``fakeram_256x128``
+     - N
+     - 136.760, 2.160
+   * - ``u_code_memory.g_macro[1].u_sram.u_macro``
+     - ``fakeram_256x128``
+     - FN
+     - 153.480, 2.160
+   * - ``u_code_memory.g_macro[2].u_sram.u_macro``
+     - ``fakeram_256x128``
+     - N
+     - 187.200, 2.160
+   * - ``u_code_memory.g_macro[3].u_sram.u_macro``
+     - ``fakeram_256x128``
+     - FN
+     - 203.920, 2.160
+   * - ``u_acquisition.u_power.g_macro[0].u_power.u_macro``
+     - ``fakeregfile_128x64``
+     - N
+     - 91.982, 171.840
+   * - ``u_tracking.u_state_a.u_macro``
+     - ``fakeregfile_128x64``
+     - FN
+     - 185.544, 171.840
+   * - ``u_tracking.u_state_b.u_macro``
+     - ``fakeregfile_128x64``
+     - N
+     - 213.904, 171.840
+
+A ``fakeram_256x128`` is 16.72 x 84.00 um and a ``fakeregfile_128x64`` 8.36 x 33.60 um. Both have
+their pins and supply stripes on M4 and block M1 to M4, and the block grid reaches their stripes
+with M5 straps.
+
+The kit has no layout of either memory, so the block's GDS keeps each as an empty cell named after
+its master and placed as in the DEF (R10's ``final.gds`` holds 9 and 3 such placements, with a
+database unit of 0.25 nm). The chip reads the memory GDS into the same layout at its own stream-out,
+where the cells of the same name take the memory's shapes, and the chip's DRC and LVS then see them.
+Block sign-off treats the memories as black boxes. Their Liberty views are typical only (0.70 V, 25
+C), with a read of 218 ps and 50 ps of setup and hold on every input, and the block uses them at
+every corner under the 10% derate.
+
+The views to take are listed in the README, section Hand-off views: ``final.gds``, ``final.v``,
+``gnss_baseband_abstract.lef``, Liberty and SPEF at SS, TT and FF, and one SDC per mode. The final
+stage's own ``gnss_baseband.lef`` blocks every layer over the whole block, M8 and M9 over the supply
+pins included, and is not handed off.
+
+What is estimated
+-----------------
+
+- The SRAM timing is the typical view under a 10% derate at SS and FF, not a corner view.
+- The SRAM power is the Liberty clock-pin power plus the specification's fixed 1.5 mW per
+  ``fakeram_256x128`` and 0.8 mW per ``fakeregfile_128x64``, 15.9 mW for the 12 macros. Reads and
+  writes during a search are not modelled beyond that.
+- Sign-off's power and drop come from ``test=power``, in which no search runs. The search figures
+  (111.1 mW, 1.904% and 1.865%) are an estimate on R10 made beside sign-off, at TT, from one E1
+  search of 32 lane sets over a 15.6 us window. Both leave out glitch power. Neither covers
+  dynamic drop, electromigration or a corner other than TT. Solved in the same session as the
+  timer, with the same instance powers, the drop reads 3.51% on VDD and 3.45% on VSS at the same
+  macro for both workloads, and the cause of the difference from 1.9% has not been traced.
+- The own clock report's insertion ranges use placement estimates. Only the mean arrivals come
+  from sign-off's extraction.
+- The timing models are optimistic on every port against the flat block (README, Hand-off
+  views). The reset ports read 113 to 186 ps better, because the model takes off the clock
+  latency that their bound ignores. The other ports read 8 to 29 ps better, because the models
+  carry no derate inside the block, and at the outputs' hold also because they hold a single
+  clock-to-output table. The fast model's ``fab_clk`` tree is 66 to 80 ps, so with the SS
+  arrivals folded into the hand-off SDC the fabric inputs stand 40 to 50 ps later than they are at
+  FF, which is optimistic for a chip that times their hold at FF.
+- The kit has one set of extraction rules, so the three SPEF files hold the same extraction.
+
+Not yet available
+-----------------
+
+- A timing model written from ``shift.sdc``. The models come from the functional constraints, so
+  they have no arcs from ``scan_en``, ``scan_in`` or ``test_mode``.
+- Per-register insertion on extracted parasitics for R10, and any figure of the rebuilt clock
+  tree.
+- Power or drop at SS or FF, dynamic drop, peak supply current and electromigration limits.
+- Test patterns and fault coverage. Sign-off's fault check was not applicable on R10.
+- An antenna check, for which the kit has no rules.
+- DRC of the whole die. Sign-off ran its deck on 131 of the die's 651 windows.

@@ -12,6 +12,7 @@ one flat block with four clock domains (core, adc, fab, ref) and two modes (func
 The specification is [doc/plan.rst](doc/plan.rst), the port and packet specification is
 [doc/interface.rst](doc/interface.rst), and the review table is
 [doc/design_review.rst](doc/design_review.rst).
+The integration notes for the chip are [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
