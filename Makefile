@@ -139,7 +139,7 @@ $(BUILD)/final.odb: $(BUILD)/$(ROUTED_STAGE).odb FORCE
 	@STAGE_ENV="$(FINAL_ENV)" ROUTED_STAGE=$(ROUTED_STAGE) $(STAGE) $@ $(LOGS)/16_final.log $< flow/final.tcl $(SETTINGS) -- \
 	  $(OPENROAD) flow/final.tcl
 
-$(BUILD)/final.def $(BUILD)/final.v $(HANDOFF)/$(DESIGN).lef: $(BUILD)/final.odb
+$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
 	@test -f $@ || { echo "final: $@ was not written"; exit 1; }
 
 final: $(BUILD)/final.odb
@@ -165,9 +165,8 @@ STD_LIBS_slow    = $(STD_LIBS_SS)
 STD_LIBS_typical = $(subst _SS_,_TT_,$(STD_LIBS_SS))
 STD_LIBS_fast    = $(subst _SS_,_FF_,$(STD_LIBS_SS))
 SLOW_SPEF        = $(HANDOFF)/$(DESIGN)_slow.spef
-# The final stage's own abstract blocks every layer, M9 over the supply pins too, so the hand-off
-# takes this one.
-ABSTRACT         = $(HANDOFF)/$(DESIGN)_abstract.lef
+# The stock abstract blocks every layer, M9 over the supply pins too, so the hand-off writes its own.
+ABSTRACT         = $(HANDOFF)/$(DESIGN).lef
 
 $(ABSTRACT): $(BUILD)/final.odb FORCE
 	@STAGE_ENV="$(BASE_ENV) MAX_ROUTING_LAYER" $(STAGE) $@ $(LOGS)/18_views_abstract.log $< flow/abstract.py -- \
@@ -283,6 +282,7 @@ signoff: $(BUILD)/final.gds handoff
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) check-floorplan check-floorplan-reject CHECK_ODB=$(BUILD)/11_scan_stitch.odb || status=1; \
+	$(MAKE) handoff-check handoff-check-reject || status=1; \
 	$(MAKE) -k measure measure-reject || status=1; \
 	exit $$status
 

@@ -76,7 +76,7 @@ edge over the root of the core tree.
      - from the west: ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``scan_in[7]``,
        ``scan_out[0]`` to ``scan_out[7]``
 
-The hand-off abstract (``gnss_baseband_abstract.lef``, written by ``flow/abstract.py``) blocks M1 to
+The hand-off abstract (``gnss_baseband.lef``, written by ``flow/abstract.py``) blocks M1 to
 M7 over the whole block, M8 only at the block's 20 supply straps and V8 at its 280 via arrays. It
 puts nothing on M9 besides the supply pins, so the chip can route M8 and M9 across the block between
 the straps.
@@ -587,9 +587,7 @@ C), with a read of 218 ps and 50 ps of setup and hold on every input, and the bl
 every corner under the 10% derate.
 
 The views to take are listed in the README, section Hand-off views: ``final.gds``, ``final.v``,
-``gnss_baseband_abstract.lef``, Liberty and SPEF at SS, TT and FF, and one SDC per mode. The final
-stage's own ``gnss_baseband.lef`` blocks every layer over the whole block, M8 and M9 over the supply
-pins included, and is not handed off.
+``gnss_baseband.lef``, Liberty and SPEF at SS, TT and FF, and one SDC per mode.
 
 What is estimated
 -----------------

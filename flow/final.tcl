@@ -32,8 +32,3 @@ foreach inst [$block getInsts] {
     }
 }
 write_verilog -remove_cells $physical [file join $::env(BUILD) final.v]
-
-# ABSTRACT
-set handoff [file join $::env(BUILD) handoff]
-file mkdir $handoff
-write_abstract_lef -bloat_occupied_layers [file join $handoff $::env(DESIGN).lef]

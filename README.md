@@ -154,7 +154,7 @@ are `final.gds` and `final.v` in `build/gnss_baseband/`, and the others are in
 |---|---|
 | `final.gds` | layout, with the 9 `fakeram_256x128` and 3 `fakeregfile_128x64` as empty cells |
 | `final.v` | netlist without fill, decap and tap cells |
-| `gnss_baseband_abstract.lef` | outline, 135 signal pins, VDD and VSS on M9, obstructions per layer |
+| `gnss_baseband.lef` | outline, 135 signal pins, VDD and VSS on M9, obstructions per layer |
 | `gnss_baseband_slow.lib`, `_typical.lib`, `_fast.lib` | timing models at SS, TT and FF |
 | `gnss_baseband_slow.spef`, `_typical.spef`, `_fast.spef` | extracted parasitics |
 | `gnss_baseband_func.sdc`, `_shift.sdc` | constraints at the ports, one file per mode |
@@ -163,13 +163,12 @@ are `final.gds` and `final.v` in `build/gnss_baseband/`, and the others are in
   master and placed as in the DEF. The chip merges the memory layouts at its own stream-out by
   reading their GDS into the same layout, where the cells of the same name take the memory's
   shapes; its DRC and LVS then see them. Sign-off here takes them as black boxes.
-- The final stage also writes `gnss_baseband.lef` with `write_abstract_lef
-  -bloat_occupied_layers`, which blocks every layer that holds a shape over the whole block, M8
-  and M9 over the supply pins included, and the implant layers too. That file is not handed off.
-  `flow/abstract.py` writes the same pins (R10: 70 east and 10 west on M4, 37 north and 18 south
-  on M5), VDD and VSS as their 14 M9 straps each, M1 to M7 blocked whole, M8 blocked only at the
-  block's 20 straps and V8 at its 280 via arrays, and nothing on M9 besides the pins. The chip
-  can therefore route M8 and M9 between the straps.
+- `flow/abstract.py` writes the abstract, because OpenROAD's `write_abstract_lef
+  -bloat_occupied_layers` blocks every layer that holds a shape over the whole block, M8 and M9
+  over the supply pins included. The abstract has the pins (R10: 70 east and 10 west on M4, 37
+  north and 18 south on M5), VDD and VSS as their 14 M9 straps each, M1 to M7 blocked whole, M8
+  blocked only at the block's 20 straps and V8 at its 280 via arrays, and nothing on M9 besides
+  the pins. The chip can therefore route M8 and M9 between the straps.
 - Each corner's model is written in an OpenROAD session with only that corner's libraries (the
   SRAMs keep their typical view), from `func.sdc` without `set_driving_cell` and `set_load`.
   write_timing_model sets the port loads aside, but a net keeps the load that it was first timed
