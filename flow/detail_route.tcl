@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 # FILL
 # Decap and filler cells go in before detailed routing, so that the router sees their M1 shapes.
 set fillers {}
-foreach vt $::env(VT_LIST) {
+foreach vt $::env(FLOW_VT_LIST) {
     set tag [string map {VT ""} $vt]
     foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
         lappend fillers ${size}_ASAP7_75t_$tag

@@ -43,7 +43,7 @@ tee -file [file join $reports 16_eco_before.txt] -append {report_tns}
 
 # Fill and decap give their room back to the new cells, and are placed again at the end.
 set fillers {}
-foreach vt $::env(VT_LIST) {
+foreach vt $::env(FLOW_VT_LIST) {
     set tag [string map {VT ""} $vt]
     foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
         lappend fillers ${size}_ASAP7_75t_$tag
