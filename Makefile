@@ -1,7 +1,7 @@
 -include $(DEV_CONFIG)
 include flow/config.mk
 
-export FLOW_HOME DESIGN BUILD DESIGN_FILES THREADS VT_LIST FLOW_VT_LIST STD_LIBS_SS MACRO_LIBS DFF_LIB DONT_USE CLOCK_PERIOD
+export FLOW_HOME DESIGN BUILD DESIGN_FILES THREADS VT_LIST STD_LIBS_SS MACRO_LIBS DFF_LIB DONT_USE CLOCK_PERIOD
 export TIE_HI TIE_LO BUFFER_CELL TAP_CELL TECH_LEF STD_LEFS MACRO_LEFS PLATFORM_DIR SITE
 export CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN MACRO_HALO CHANNEL_WIDTH REGFILE_CHANNEL_WIDTH
 export RING_MACROS CODE_MACROS POWER_MACROS STATE_MACROS
@@ -116,7 +116,7 @@ $(BUILD)/14_global_route.odb: $(BUILD)/13_shift_repair.odb FORCE
 
 $(BUILD)/15_detail_route.odb: $(BUILD)/14_global_route.odb FORCE
 	@STAGE_ENV="$(DRT_ENV)" $(STAGE) $@ $(LOGS)/15_detail_route.log $< flow/detail_route.tcl $(SETTINGS) -- \
-	  openroad -no_init -no_splash -threads $(DROUTE_THREADS) -exit flow/detail_route.tcl
+	  env FLOW_VT_LIST="$(FLOW_VT_LIST)" openroad -no_init -no_splash -threads $(DROUTE_THREADS) -exit flow/detail_route.tcl
 
 route: $(BUILD)/15_detail_route.odb
 
@@ -125,7 +125,7 @@ route: $(BUILD)/15_detail_route.odb
 # then takes its database.
 $(BUILD)/16_eco.odb: $(BUILD)/15_detail_route.odb FORCE
 	@STAGE_ENV="$(ECO_ENV)" $(STAGE) $@ $(LOGS)/16_eco.log $< flow/eco.tcl $(SETTINGS) $(SDC_FILE) -- \
-	  env CORNERS="slow fast" openroad -no_init -no_splash -threads $(DROUTE_THREADS) -exit flow/eco.tcl
+	  env CORNERS="slow fast" FLOW_VT_LIST="$(FLOW_VT_LIST)" openroad -no_init -no_splash -threads $(DROUTE_THREADS) -exit flow/eco.tcl
 
 eco: $(BUILD)/16_eco.odb
 
