@@ -34,7 +34,7 @@ LOGS     = $(BUILD)/logs
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SETTINGS = flow/common.tcl
 
-.PHONY: all synth synth-odb floorplan place cts route eco final gds handoff routed-picture congestion picture early check-floorplan check-floorplan-reject test signoff clean-flow FORCE
+.PHONY: all synth synth-odb floorplan place cts route eco final gds handoff routed-picture congestion picture layout-picture early check-floorplan check-floorplan-reject test signoff clean-flow FORCE
 all: place
 
 # SYNTHESIS
@@ -424,6 +424,19 @@ PICTURE_STAGE ?= 9_detail_place
 picture: $(BUILD)/$(PICTURE_STAGE).odb
 	PICTURE_STAGE=$(PICTURE_STAGE) $(OPENROAD) flow/picture.tcl
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/$(PICTURE_STAGE).boxes $(BUILD)/$(PICTURE_STAGE).png
+
+# The layout picture of a database: macros, standard cells by unit and the upper levels of the
+# core_clk tree, 1600 pixels wide. LAYOUT_RUN names the run in the title.
+LAYOUT_ODB   ?= $(FINAL_ODB)
+LAYOUT_PNG   ?= $(BUILD)/layout.png
+LAYOUT_RUN   ?= $(shell git rev-parse --short HEAD)
+LAYOUT_WIDTH ?= 1600
+
+layout-picture: $(LAYOUT_ODB)
+	@mkdir -p $(dir $(LAYOUT_PNG))
+	openroad -python -no_splash -threads 1 flow/layout_boxes.py $(LAYOUT_ODB) $(basename $(LAYOUT_PNG)).boxes
+	$(PYTHON_EXE) flow/layout_picture.py $(basename $(LAYOUT_PNG)).boxes $(LAYOUT_PNG) \
+	  "$(DESIGN), run $(LAYOUT_RUN), $(LAYOUT_ODB)" $(LAYOUT_WIDTH)
 
 # The routed picture shows the signal layers of the final GDS.
 routed-picture: $(BUILD)/final.gds

@@ -139,6 +139,7 @@ folder.
 | `make early` | `signoff run --early` on the detailed-placement database |
 | `make synth-odb` | links the synthesized netlist into `final.odb`, so sign-off's logic checks (`--only rtl`) can judge a synthesis before any layout; `make final` overwrites it |
 | `make picture` | draws the layout picture of a stage's database |
+| `make layout-picture` | draws `LAYOUT_ODB` (default `final.odb`) with the macros named, the standard cells coloured by unit and the upper levels of the core_clk tree, into `LAYOUT_PNG` (default `build/gnss_baseband/layout.png`); `LAYOUT_RUN` names the run in the title |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, scan flops and layers of a placed database |
 | `python3 model/make_cases.py` | regenerates the bench cases in `tests/cases/` from the reference model |
 
