@@ -23,7 +23,7 @@ CTS_ENV       = $(PLACE_ENV) TREE_CLOCKS TREE_DISPLACEMENT TREE_DELAY_BUFFER TRE
 SHIFT_ENV     = $(PLACE_ENV) HOLD_MARGIN SCAN_ENABLE_BUFFER SCAN_ENABLE_ROOT SCAN_ENABLE_GROUP
 GRT_ENV       = $(PLACE_ENV) SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER
 DRT_ENV       = $(PLACE_ENV) DROUTE_END_ITER DROUTE_THREADS
-ECO_ENV       = $(PLACE_ENV) SETUP_MARGIN ECO_HOLD_MARGIN GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER DROUTE_END_ITER DROUTE_THREADS
+ECO_ENV       = $(PLACE_ENV) SETUP_MARGIN ECO_HOLD_MARGIN SLEW_MARGIN GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER DROUTE_END_ITER DROUTE_THREADS
 export SDC_FILE = constraints/func.sdc
 export SHIFT_SDC_FILE = constraints/shift.sdc
 
@@ -124,7 +124,7 @@ route: $(BUILD)/15_detail_route.odb
 # Setup and hold repair on the routed block with extracted parasitics; 'make final ROUTED_STAGE=16_eco'
 # then takes its database.
 $(BUILD)/16_eco.odb: $(BUILD)/15_detail_route.odb FORCE
-	@STAGE_ENV="$(ECO_ENV)" $(STAGE) $@ $(LOGS)/16_eco.log $< flow/eco.tcl $(SETTINGS) $(SDC_FILE) -- \
+	@STAGE_ENV="$(ECO_ENV)" $(STAGE) $@ $(LOGS)/16_eco.log $< flow/eco.tcl flow/eco_timing.tcl $(SETTINGS) $(SDC_FILE) -- \
 	  env CORNERS="slow fast" openroad -no_init -no_splash -threads $(DROUTE_THREADS) -exit flow/eco.tcl
 
 eco: $(BUILD)/16_eco.odb
