@@ -1,10 +1,9 @@
 source flow/common.tcl
 set reports [file join $::env(BUILD) reports]
 
-# Extraction and the slack figures run in sessions of their own, one for each corner as in
-# sign-off, so that no extracted RC is kept in the database that this stage writes. Two corners in
-# one session give the slow clock latency to fast-corner paths behind the clock gates. The SS
-# session extracts, and TT and FF then read its SPEF side by side.
+# Extraction and the slack figures run in sessions of their own, so that no extracted RC is kept
+# in the database that this stage writes. Each corner has a session, as in sign-off. The SS session
+# extracts, and TT and FF then read its SPEF side by side.
 proc timing_session {name corner libraries threads} {
     set ::env(ECO_TIMING_CORNER) $corner
     set ::env(ECO_TIMING_REPORT) [file join $::env(BUILD) reports ${name}_$corner.txt]
