@@ -107,6 +107,7 @@ extracted parasitics.
 Area is the standard cells and macros after repair. The records are ``r01_place_8_lanes.rst``,
 ``r02_place_4_lanes.rst``, ``r03_place_timing_fixes.rst``, ``r05_place_timing_met.rst``,
 ``r06_clock_tree_trials.rst``, ``r07_first_full_pass.rst``, ``r08_frozen_rtl_clock_tree.rst``,
-``r09_clean_signoff.rst`` and ``r10_clean_signoff.rst``; ``e01_eco_trial.rst`` records the first
-trial of the timing ECO stage, and ``rtl_check.rst`` the tracing of R10's RTL check failure.
+``r09_clean_signoff.rst`` and ``r10_clean_signoff.rst``; ``e01_eco_trial.rst`` and ``e02_eco.rst``
+record the trials of the timing ECO stage, and ``rtl_check.rst`` the tracing of R10's RTL check
+failure.
 R04 was stopped after synthesis (see R05).

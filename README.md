@@ -69,9 +69,10 @@ Known weaknesses, besides the pending list:
   leaves out the FFT, power unit and detector activity of a search.
 - Loop lock after pull-in is not shown in bench time; the pull-in trajectory is checked against
   the model dump by dump.
-- The timing ECO stage (`make eco`, `flow/eco.tcl`) is a draft and not part of `make signoff`:
-  its one trial stopped in detailed routing, which took every net as unrouted
-  (`runs/e01_eco_trial.rst`). R10's last setup and hold misses are therefore not repaired.
+- The timing ECO stage (`make eco`, `flow/eco.tcl`) is not part of `make signoff`. On R10's
+  routed database it repairs slew, hold and part of setup on extracted parasitics and gives only
+  the nets whose pins changed to the router (`runs/e02_eco.rst`). Sign-off has not been run on
+  its result, so R10's last setup and hold misses stand.
 - The clock tree gives the ring buffer's age comparison 118 ps of skew against it (launch at the
   west edge, far from the core clock root), and the flow has no useful-skew step.
 - The shift SDC takes hold off the crossings. `make check-exceptions` proves on the stitched
@@ -132,7 +133,7 @@ folder.
 | `make place` | synthesis through detailed placement, one database per stage in `build/gnss_baseband/` |
 | `make cts`, `make route`, `make gds`, `make handoff` | clock trees, scan stitching on the built trees and repairs; global and detailed routing; fill, final database and GDS; the hand-off views (GDS, netlist, LEF abstract, Liberty and SPEF at SS, TT and FF, SDC per mode) |
 | `make handoff-check`, `make handoff-check-reject` | reads the LEF, the SS model and the functional SDC back as the chip reads them and compares every port's slacks with the routed block's at SS; and its rejection case |
-| `make eco` | draft timing ECO on the routed database (stage 16); not yet working, and not part of `make signoff` |
+| `make eco` | timing ECO on the routed database (stage 16): slew, setup and hold repair on extracted parasitics, then routing of the changed nets only; not part of `make signoff` |
 | `make signoff` | everything through GDS and the views, then `signoff run` in both modes and every corner, the floorplan check and the own measurements, each with its rejection case |
 | `make measure`, `make measure-reject` | clock skew and insertion per domain and corner, hold-buffer share, threshold shares, utilization, the four-state check, the scan shift simulation and the proof of the shift-mode hold exceptions, and their rejection cases |
 | `make early` | `signoff run --early` on the detailed-placement database |
