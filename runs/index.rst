@@ -103,11 +103,20 @@ extracted parasitics.
      - 0
      - 0 router violations; sign-off DRC and LVS pass
      - 36,871
+   * - R11
+     - 9e9f8ee (RTL check fixes)
+     - sign-off; scripted clock tree
+     - -1.2 (extracted, 1 endpoint)
+     - -0.001
+     - met at SS, TT and FF
+     - 0
+     - 0 router violations after nine iterations
+     - 39,124 at global route
 
 Area is the standard cells and macros after repair. The records are ``r01_place_8_lanes.rst``,
 ``r02_place_4_lanes.rst``, ``r03_place_timing_fixes.rst``, ``r05_place_timing_met.rst``,
 ``r06_clock_tree_trials.rst``, ``r07_first_full_pass.rst``, ``r08_frozen_rtl_clock_tree.rst``,
-``r09_clean_signoff.rst`` and ``r10_clean_signoff.rst``; ``e01_eco_trial.rst`` and ``e02_eco.rst``
+``r09_clean_signoff.rst``, ``r10_clean_signoff.rst`` and ``r11_clock_tree.rst``; ``e01_eco_trial.rst`` and ``e02_eco.rst``
 record the trials of the timing ECO stage, and ``rtl_check.rst`` the tracing of R10's RTL check
 failure.
 R04 was stopped after synthesis (see R05).
