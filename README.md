@@ -7,7 +7,7 @@
 correlators each and an FLL-assisted PLL, and talks to the chip fabric in 32-bit packets. It is
 one flat block with four clock domains (core, adc, fab, ref) and two modes (func, shift).
 
-![Routed signal layers M2 to M7 of run R10 (frozen RTL): macro row on the south edge, power and channel-state register files on the north edge](doc/images/routed_r10.png)
+![Run R11, routed: SRAM macros outlined and named, standard cells coloured by unit, and the core_clk trunk from the root buffer under the north pin to the second tree level as routed](doc/images/routed_r11.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the port and packet specification is
 [doc/interface.rst](doc/interface.rst), and the review table is
@@ -16,21 +16,20 @@ The integration notes for the chip are [doc/integration.rst](doc/integration.rst
 
 ## Status
 
-The block is **not signed off**. The RTL was frozen at commit 6f5a3e9 (140,770 cells at
-`ACQ_LANES` = 4, 27,126 flip-flops, 132 clock gates). Run R10 took it from a clean checkout
-(commit ff35382, empty build folder) through `make signoff`: synthesis, placement, clock trees,
-scan chains, repairs, global and detailed routing, GDS, the hand-off views, sign-off in both
-modes at every corner and the project's own checks. Detailed routing ended with no violation,
-and sign-off passes routing, DRC, LVS, equivalence, gate-level simulation, crossings, power and
-IR drop. What it does not pass is setup by 41.5 ps and hold by 12.7 ps, 88 pins over the slew
-limit at SS, 7 clock pins over the clock slew limit at TT, and the register comparison of its
-RTL check. All but the last, and the clock skew, insertion and SRAM lead of the own clock
-report, stand in `signoff/pending` with their figures. The first verdict was FAIL only because
-the pending list still held rows of run R07 for checks that now pass; with the list renewed from
-R10, `make signoff` on the same build (every stage up to date) gives SIGNOFF OPEN. A third
-sign-off of that build with `--record` wrote `runs/signoff.csv`. The record of the run is
-`runs/r10_clean_signoff.rst`. After R10 the synthesis script and the RTL changed so that the RTL
-check passes on a fresh synthesis (`runs/rtl_check.rst`). No layout of them has been built yet.
+The block is **not signed off**. The RTL was frozen at commit 6f5a3e9 and changed after that only
+for the RTL check (`runs/rtl_check.rst`, 141,688 synthesized cells, 27,040 flip-flops, 132
+clock gates). Run R11 (`runs/r11_clock_tree.rst`) is the first layout of it and the first with
+the scripted clock tree of the plan: leaf buffers and cloned clock gates one stage above every
+register, a four-way top tree of equal depth in SLVT, balanced by delay buffers. It started `make
+signoff` in a worktree of commit 9c83710 with an empty build folder and finished it at commit
+9e9f8ee, after a fix to the fill list before detailed routing. Detailed routing ended with
+no violation after nine iterations. Sign-off's setup miss fell from R10's -41.5 ps on 80
+endpoints to -1.2 ps on one, hold is met at SS, TT and FF in both modes, and the clock-pin slew
+at TT passes. Eight pins on the test_mode tree stay over the slew limit. Sign-off's verdict was SIGNOFF FAIL:
+24 checks pass, RTL check, DRC, LVS, equivalence, gate-level simulation, power and IR drop among them, and slack and
+electrical stand open. The two failed checks are clocks, which passes on the design but still had
+R10's row in the pending list, and record, which compares with R10's recorded figures. The
+pending list is renewed from R11 for the next run.
 
 `ACQ_LANES` is 4: the first synthesis at 8 lanes gave 226,254 cells against a planned 50,000,
 so the smallest allowed value is the nearest (run R01). The block then has 12 macros.
@@ -72,10 +71,16 @@ Known weaknesses, besides the pending list:
   the model dump by dump.
 - The timing ECO stage (`make eco`, `flow/eco.tcl`) is not part of `make signoff`. On R10's
   routed database it repairs slew, hold and part of setup on extracted parasitics and gives only
-  the nets whose pins changed to the router (`runs/e02_eco.rst`). Sign-off has not been run on
-  its result, so R10's last setup and hold misses stand.
-- The clock tree gives the ring buffer's age comparison 118 ps of skew against it (launch at the
-  west edge, far from the core clock root), and the flow has no useful-skew step.
+  the nets whose pins changed to the router, but its detailed route was stopped by the kernel's
+  out-of-memory killer while another run shared the machine (`runs/e02_eco.rst`). It has not
+  run on R11, so R11's one setup endpoint (-1.2 ps) is not repaired.
+- The test_mode tree leaves its eight loads, the reset bypass gates at the four reset
+  synchronisers, on one root buffer at the pin, because its loads are fewer than a group. On R11
+  that net gives 701 ps of slew at SS. test_mode is constant in both modes, so no repair sees it.
+  A span limit on the groups was tried once and made the tree builder loop, since far-apart
+  buffers at the top stay far apart; it is not in the flow.
+- The flow's Vt list from the floorplan on (`FLOW_VT_LIST`) is not exported to the stages, so a
+  change of it does not change their stamps. Exporting it rebuilds every stage once.
 - The shift SDC takes hold off the crossings. `make check-exceptions` proves on the stitched
   chains of each build that no path it cuts ends on a scan input or lockup latch and that the
   chain links it cuts stay in one domain, hold-checked in func. The proof leans on the stitch
@@ -84,43 +89,43 @@ Known weaknesses, besides the pending list:
   delay, so it shows chain order and polarity, not shift timing; sign-off's shift mode times the
   chains.
 - DRC ran on 131 of the die's 651 windows, which sign-off draws; the others were not checked.
-- Sign-off's RTL check fails on R10, whose synthesis joined array words and recoded state
-  machines, and whose RTL held a copied register and constant register bits. With those fixed it
-  passes on a fresh synthesis (`runs/rtl_check.rst`), but it has not run on a routed layout of
-  the changed RTL. Seven RTL registers that nothing reads stay without a partner there.
+- Sign-off's RTL check failed on R10, whose synthesis joined array words and recoded state
+  machines, and whose RTL held a copied register and constant register bits
+  (`runs/rtl_check.rst`). Seven RTL registers that nothing reads stay without a partner. With those fixed the check passes on
+  R11's routed netlist, with 158 of 85,608 compare points resting on random cycles.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, `core_clk`, SS, 5% OCV, 3% uncertainty | slack >= 0 | -41.5 ps on 80 of 55,952 endpoints (TNS -1.71 ns), extracted; +241.8 ps at TT | R10 |
-| Setup, `fab_clk`, `adc_clk`, `ref_clk` | slack >= 0 | met (+246, +786, +521 ps at global route) | R10 |
-| Setup, shift | slack >= 0 | +3,549 ps at SS | R10 |
-| Hold at SS, TT and FF, both modes | slack >= 0 | -5.8 ps (5 endpoints) at SS, -4.3 ps (5) at TT, -12.7 ps (67, TNS -0.46 ns) at FF, the same in both modes | R10 |
-| Clock skew per domain (own script, final database) | 80 ps | slow corner: core 121.0, adc 44.3, fab 17.9, ref 16.2 ps | R10 |
-| Insertion delay per domain | 350 ps (adc 100 ps in the plan) | slow corner: core 407 to 528, adc 139 to 183, fab 123 to 141, ref 96 to 112 ps | R10 |
-| SRAM clock lead | 40 to 80 ps (plan: about 60) | 9.0 ps mean at the slow corner, -20.4 to 37.3 ps | R10 |
-| Clock pin slew at TT (sign-off) | 60 ps | 71.7 ps on 7 of 27,132 pins | R10 |
-| Slew, capacitance (sign-off) | Liberty's 320 ps | 88 pins over at SS (worst 451 ps), 6 at TT and FF | R10 |
-| Hold buffers, share of standard-cell area | under 10% | 2.78% (6,345 cells: functional 1.52%, scan links 0.73%, SRAM inputs 0.39%, ports 0.14%) | R10 |
-| SLVT share of cells | at most 35% | 0% (RVT 62.3%, LVT 37.7% of cells) | R10 |
-| Starting utilization | 56% | 56% at floorplan, 59.5% routed (23,388 um2 of cells and 13,483 um2 of macros in a 61,997 um2 core) | R10 |
-| Outline | rectangle, 1.5:1 | core 304.9 x 203.3 um; goal at 56% on the frozen cells: die 321.2 x 215.5 um | R10 |
-| Routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, supply mesh to M9; global route without overflow (23.6%), detailed route without violation after four iterations; sign-off routing, DRC and LVS pass | R10 |
-| Static IR drop per rail | 3% | VDD 1.91%, VSS 1.87%, fed at the M9 block pins, with the macro powers of the specification | R10 |
-| Power | figure only | 101.1 mW at TT over the `test=power` window (macros 57.9, internal 69.4, switching 14.2, leakage 1.7, clock 12.0 mW) | R10, `test=power` |
+| Setup, `core_clk`, SS, 5% OCV, 3% uncertainty | slack >= 0 | -1.2 ps on 1 of 56,687 endpoints (`u_acquisition.u_code` chunk data), extracted | R11 |
+| Setup, `fab_clk`, `adc_clk`, `ref_clk` | slack >= 0 | met at every corner (sign-off's `slack`) | R11 |
+| Setup, shift | slack >= 0 | +4,373 ps at SS | R11 |
+| Hold at SS, TT and FF, both modes | slack >= 0 | met at every corner in both modes (worst +27.4 ps) | R11 |
+| Clock skew per domain (own script, extracted) | 80 ps | SS: core 61.1, adc 15.5, fab 24.4, ref 9.7 ps; core 47.2 at TT and 40.4 at FF | R11 |
+| Insertion delay per domain | 350 ps | SS: core 239 to 300, adc 103 to 119, fab 115 to 140, ref 70 to 80 ps (the run's script still held adc to the plan's earlier 100 ps, since restated) | R11 |
+| SRAM clock lead | restated from R11: no lag, at most 80 ps lead (was 40 to 80 ps) | 23.7 ps mean at SS, 11.6 to 30.1 ps; hold met on every SRAM input | R11 |
+| Clock pin slew at TT (sign-off) | 60 ps | 41.3 ps worst over 27,046 pins | R11 |
+| Slew, capacitance (sign-off) | Liberty's 320 ps | 8 pins over at every corner, all on the test_mode tree (worst 701 ps at SS); capacitance met | R11 |
+| Hold buffers, share of standard-cell area | under 10% | 11.25% (28,123 cells: scan links 10.44%, functional 0.50%, SRAM inputs 0.22%, ports 0.09%) from the 35 ps hold margin; the margin is now 15 ps, not yet run | R11 |
+| SLVT share of cells | at most 35% | 1.92% of cells, 2.95% of cell area (the clock tree); RVT 66.7%, LVT 31.4% | R11 |
+| Starting utilization | 56% | 56.0% at floorplan, 63.1% routed (25,641 um2 of cells and 13,483 um2 of macros in a 61,975 um2 core) | R11 |
+| Outline | rectangle, 1.5:1; die at most 64,300 um2 | core 304.8 x 203.3 um, die 309.2 x 207.6 um (64,189 um2) | R11 (`goals`) |
+| Routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, supply mesh to M9; global route without overflow (24.8%), detailed route without violation after nine iterations; sign-off routing, DRC and LVS pass | R11 |
+| Static IR drop per rail | 3% | VDD 1.93%, VSS 1.89%, fed at the M9 block pins, with the macro powers of the specification | R11 |
+| Power | figure only | 107.4 mW at TT over the `test=power` window; with a search running, R10's estimate is 111.1 mW (`runs/power_search.rst`) | R11, `test=power` |
 | `bench_acq_cycles_per_period` | at most 256 | 256 | bench, `test=workload` |
 | `bench_track_load_pct` | at most 79.0 | 78.56 | bench, `test=workload` |
-| Size | about 50,000 placed cells, synthesized at most 150,000 without buffers and ties | 140,770 synthesized, 130,083 without buffers and ties | R10 (`size`) |
-| Bench | every run passes, under 40 s | 11 of 11, 29 s | R10 (`bench`) |
-| Coverage | 90% of lines and branches | 97.71% of lines, 96.20% of branches | R10 (`coverage`) |
-| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 17 of 20 | R10 (`mutants`) |
-| Gate-level bench | every run passes on both netlists | 11 of 11 runs on the synthesized and the final netlist, from three random starts and all ones | R10 (`gatesim`) |
-| Four-state outputs after each reset | none unknown | 6 outputs defined after each of five resets (Yosys netlist of the RTL in Icarus) | R10, `make xcheck` |
+| Size | about 50,000 placed cells, synthesized at most 150,000 without buffers and ties | 141,676 synthesized, 130,755 without buffers and ties | R11 (`size`) |
+| Bench | every run passes, under 40 s | 11 of 11 | R11 (`bench`) |
+| Coverage | 90% of lines and branches | 97.71% of lines, 96.21% of branches | R11 (`coverage`) |
+| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 17 of 20 | R11 (`mutants`) |
+| Gate-level bench | every run passes on both netlists | 11 of 11 runs on the synthesized and the final netlist, from three random starts and all ones | R11 (`gatesim`) |
+| Four-state outputs after each reset | none unknown | passes (Yosys netlist of the RTL in Icarus) | R11, `make xcheck` |
 | Scan shift | every chain shifts | 8 of 8 chains (3,380 and 3,381 flops) return every bit with its polarity after exactly their length, on the routed netlist with 50 ps flop outputs and no wire delays | R10, `make scan-shift` |
 | Shift-mode hold exceptions | proof or assertion | proved on the chains: 1,128 cut links inside one domain, none into a scan input | R10, `make check-exceptions` |
 
-Every figure above comes from run R10 (commit ff35382, RTL 6f5a3e9) unless the row names
-another. After R10 the flow's hold margin went from 10 to 35 ps, from R10's measured gap of
-22.7 ps between the flow's hold at global route and sign-off's; no run has used it yet.
+Each row names the run of its figure. R11 is commit 9e9f8ee (RTL check fixes after the freeze at
+6f5a3e9); R10 is commit ff35382. The own clock figures of R11 read sign-off's extracted
+parasitics; R10's read placement estimates.
 
 ## Build and test
 
