@@ -91,12 +91,13 @@ SCAN_ENABLE_ROOT   ?= BUFx12f_ASAP7_75t_$(call vt_tag,$(word 1,$(VT_LIST)))
 SCAN_ENABLE_GROUP  ?= 16
 
 # REPAIR AFTER THE TREE
-# Run R10 ended global route with hold met at the 10 ps margin in every domain, and sign-off then
-# read -12.7 ps at FF on extracted parasitics: a gap of 22.7 ps. The margin covers that gap with
-# about 10 ps to spare. Sign-off's setup was 17.6 ps better than the flow's at global route, so the
-# setup margin stays 0.
-SETUP_MARGIN  ?= 0
-HOLD_MARGIN   ?= 35
+# Run R10 read 22.7 ps worse hold at sign-off than at global route, which set a margin of 35 ps for
+# run R11. With R11's tree the gap was 7.1 ps (34.5 ps at global route, 27.4 ps at sign-off), but
+# the 35 ps margin put a delay cell on almost every scan link: 28,123 hold cells, 11.25% of the
+# cell area against 10%. The margin is now 15 ps, which leaves about 8 ps at sign-off. Setup at
+# sign-off read 0.4 ps worse than at global route and missed by 1.2 ps, so setup keeps 5 ps.
+SETUP_MARGIN  ?= 5
+HOLD_MARGIN   ?= 15
 # Share of the slew and capacitance limits that the repair at global route keeps in hand, in percent
 SLEW_MARGIN   ?= 20
 
