@@ -120,8 +120,8 @@ Known weaknesses, besides the pending list:
 | Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 17 of 20 | R11 (`mutants`) |
 | Gate-level bench | every run passes on both netlists | 11 of 11 runs on the synthesized and the final netlist, from three random starts and all ones | R11 (`gatesim`) |
 | Four-state outputs after each reset | none unknown | passes (Yosys netlist of the RTL in Icarus) | R11, `make xcheck` |
-| Scan shift | every chain shifts | 8 of 8 chains (3,380 and 3,381 flops) return every bit with its polarity after exactly their length, on the routed netlist with 50 ps flop outputs and no wire delays | R10, `make scan-shift` |
-| Shift-mode hold exceptions | proof or assertion | proved on the chains: 1,128 cut links inside one domain, none into a scan input | R10, `make check-exceptions` |
+| Scan shift | every chain shifts | 8 of 8 chains (3,370 and 3,371 flops) return every bit with its polarity after exactly their length, on the routed netlist with 50 ps flop outputs and no wire delays | R11, `make scan-shift` |
+| Shift-mode hold exceptions | proof or assertion | proved on the chains: 1,128 cut links inside one domain, none into a scan input | R11, `make check-exceptions` |
 
 Each row names the run of its figure. R11 is commit 9e9f8ee (RTL check fixes after the freeze at
 6f5a3e9); R10 is commit ff35382. The own clock figures of R11 read sign-off's extracted
