@@ -207,6 +207,13 @@ The clock report read sign-off's extracted parasitics, per corner.
      - 59.5%
      - 63.1%
 
+xcheck, the scan shift (8 chains, one of 3,371 flops and seven of 3,370), the shift-exception
+proof and the floorplan check pass, and every rejection case rejects. The hand-off read-back
+(``make handoff-check``, run after sign-off) reads the views of R11 back with 262 port checks;
+the largest difference, model minus flat, is 134.1 ps at ``fab_rst_n`` setup, where the model
+subtracts a clock latency that the reset ports' bound leaves out, and it rejects a LEF without
+``fab_out_valid``.
+
 Skew and insertion meet 80 ps and 350 ps in every domain at every corner. The report still held
 the adc tree to the plan's 100 ps and the SRAM lead to 40 to 80 ps, and marked both as misses.
 Since hold is met on adc_data and on every SRAM input at every corner, the plan and the report
@@ -230,6 +237,6 @@ Process notes
   read afterwards was written again by the same script and has the same size (20,168,853 bytes);
   it was not compared bit by bit with the first one. The floorplan check then read the rebuilt
   ``3_scan.odb``.
-- The own checks ran after sign-off with make's ``-o`` on the final and stitched databases, so
-  that nothing upstream was rebuilt.
+- The own checks and the hand-off read-back ran after sign-off with make's ``-o`` on the final
+  and stitched databases, so that nothing upstream was rebuilt.
 - ``make power-search`` was not run on R11.
