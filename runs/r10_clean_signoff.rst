@@ -74,7 +74,7 @@ renewed from this run, and sign-off was run again on the same build (last sectio
 
    PASS  size, placement, structure, design, grid, crossings, equiv, coverage, bench, macros,
          corners, exceptions, constrained, sdc, mutants, goals
-   N/A   rebuilt, frozen, lock (no ../shared/lock beside this checkout), antenna (no rules), levels, faults
+   N/A   rebuilt, frozen, lock (no lock folder beside this checkout), antenna (no rules), levels, faults
    OPEN  electrical   slew/func/SS: 88 pins over; worst u_acquisition.u_frontend.s1_threshold[12]$_DFF_P_/D 0.4513 ns (at most 0.32)
                       slew/func/TT and FF: 6 pins over; worst _206075_/A 0.3665 ns; the same in shift
    OPEN  slack        setup/func/SS: -0.041544 ns, u_sample_input.sample_count[18]$_SDFFE_PP0P_/QN to
