@@ -89,6 +89,9 @@ CTS_SRAM_BUFFER_DELAY ?= 20
 SCAN_ENABLE_BUFFER ?= BUFx4f_ASAP7_75t_$(call vt_tag,$(word 1,$(VT_LIST)))
 SCAN_ENABLE_ROOT   ?= BUFx12f_ASAP7_75t_$(call vt_tag,$(word 1,$(VT_LIST)))
 SCAN_ENABLE_GROUP  ?= 16
+# Test mode net: loads within TEST_MODE_CLUSTER um share a chain of repeaters, one every TEST_MODE_STEP um
+TEST_MODE_CLUSTER  ?= 20
+TEST_MODE_STEP     ?= 50
 
 # REPAIR AFTER THE TREE
 # Run R10 read 22.7 ps worse hold at sign-off than at global route, which set a margin of 35 ps for

@@ -1,5 +1,6 @@
 source flow/common.tcl
 set reports [file join $::env(BUILD) reports]
+file mkdir $reports [file join $::env(BUILD) logs]
 
 # Extraction and the slack figures run in sessions of their own, so that no extracted RC is kept
 # in the database that this stage writes. Each corner has a session, as in sign-off. The SS session
