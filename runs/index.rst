@@ -116,7 +116,8 @@ extracted parasitics.
 Area is the standard cells and macros after repair. The records are ``r01_place_8_lanes.rst``,
 ``r02_place_4_lanes.rst``, ``r03_place_timing_fixes.rst``, ``r05_place_timing_met.rst``,
 ``r06_clock_tree_trials.rst``, ``r07_first_full_pass.rst``, ``r08_frozen_rtl_clock_tree.rst``,
-``r09_clean_signoff.rst``, ``r10_clean_signoff.rst`` and ``r11_clock_tree.rst``; ``e01_eco_trial.rst`` and ``e02_eco.rst``
-record the trials of the timing ECO stage, and ``rtl_check.rst`` the tracing of R10's RTL check
+``r09_clean_signoff.rst``, ``r10_clean_signoff.rst`` and ``r11_clock_tree.rst``; ``e01_eco_trial.rst``, ``e02_eco.rst``
+and ``e03_eco_r11.rst`` record the trials of the timing ECO stage (E03: 74 buffers, 144 nets
+rerouted with no violation, R11's setup miss closed), and ``rtl_check.rst`` the tracing of R10's RTL check
 failure.
 R04 was stopped after synthesis (see R05).
