@@ -107,8 +107,8 @@ SLEW_MARGIN   ?= 20
 # ECO AFTER DETAILED ROUTING
 # Hold margin of the timing ECO on the routed block
 ECO_HOLD_MARGIN  ?= 5
-# Nets on cells this close to a changed cell in its row are routed again (DRT-1231 on R12)
-ECO_NEIGHBOUR_UM ?= 1.0
+# Detailed routes that the ECO may start, each after a DRT-1231 stop
+ECO_ROUTE_ATTEMPTS ?= 5
 
 # ROUTING
 GRT_ADJUST_M2    ?= 0.5

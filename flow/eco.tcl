@@ -200,44 +200,11 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
-# A new, resized or moved cell, and the fill that now surrounds it, can take the access points of a
-# neighbour's pins while that neighbour's nets keep their wires, and the router then stops with
-# DRT-1231 (run R12: the SE pin of a flop beside a new buffer). Every signal net on a cell within
-# ECO_NEIGHBOUR_UM of a changed cell in its row therefore loses its wire and is routed again.
-set dbu [$block getDbUnitsPerMicron]
-set reach [expr {int($::env(ECO_NEIGHBOUR_UM) * $dbu)}]
-set rows [dict create]
-foreach name [concat $added $resized $moved] {
-    set box [[$block findInst $name] getBBox]
-    dict lappend rows [$box yMin] [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
-}
-set neighbour_nets [dict create]
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {![dict exists $rows [$box yMin]]} {
-        continue
-    }
-    foreach span [dict get $rows [$box yMin]] {
-        lassign $span x0 x1
-        if {[$box xMax] >= $x0 && [$box xMin] <= $x1} {
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [signal_net $net] && [$net getWire] ne "NULL"} {
-                    dict set neighbour_nets [$net getName] $net
-                }
-            }
-            break
-        }
-    }
-}
-foreach net [dict values $neighbour_nets] {
-    odb::dbWire_destroy [$net getWire]
-}
-incr unwired [dict size $neighbour_nets]
-puts "ECO: [dict size $neighbour_nets] nets on cells beside a changed cell are routed again"
 
-# A pin can lose every access point to a new neighbour while its net keeps its wire, and the router
-# then stops with DRT-1231. That net loses its wire too, and routing starts again.
+# The incremental route computes access points only for the pins of the nets that it was given.
+# When it rips up an unchanged net beside a changed one, a pin of that net has none, and the router
+# stops with DRT-1231 (R12: the SE pin of a scan flop). That net then loses its wire too, and
+# routing starts again, up to ECO_ROUTE_ATTEMPTS times.
 set drc [file join $reports 16_eco_drc.rpt]
 set router_log [file join $::env(BUILD) logs 16_eco_route.log]
 set start [clock seconds]
@@ -251,23 +218,37 @@ for {set attempt 1} {1} {incr attempt} {
     if {!$failed} {
         break
     }
-    # The router's messages reach the stage log, not the Tcl log.
+    # The router's messages reach the stage log, not the Tcl log. The pin names keep their
+    # backslashes, as the database holds them, so they are taken by submatch and never as a list.
     set text [read_text $router_log]
     set stage_log [file join $::env(BUILD) logs 16_eco.log]
     if {[file exists $stage_log]} {
         append text [read_text $stage_log]
     }
-    set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} $text]]
-    set pins [concat {*}[lmap line $pins {list - [lindex $line 1]}]]
-    if {$attempt == 3 || ![llength $pins]} {
+    set pins {}
+    foreach {-> pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+        if {$pin ni $pins} {
+            lappend pins $pin
+        }
+    }
+    set pins [concat {*}[lmap pin $pins {list - $pin}]]
+    if {$attempt == $::env(ECO_ROUTE_ATTEMPTS) || ![llength $pins]} {
         error "detailed_route: $message"
     }
+    set cleared 0
     foreach {-> pin} $pins {
         set iterm [$block findITerm $pin]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+        if {$iterm eq "NULL"} {
+            error "detailed_route: $message, and the router's pin $pin is not in the database"
+        }
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
             puts "ECO: $pin has no access point, [[$iterm getNet] getName] is routed again"
             odb::dbWire_destroy [[$iterm getNet] getWire]
+            incr cleared
         }
+    }
+    if {!$cleared} {
+        error "detailed_route: $message, on pins whose nets were already routed again: [lmap {- p} $pins {set p}]"
     }
 }
 set route_seconds [expr {[clock seconds] - $start}]
@@ -294,7 +275,6 @@ puts $handle [format "%-28s %d" "cells moved" [llength $moved]]
 puts $handle [format "%-28s %d" "cells with new connections" [llength $rewired]]
 puts $handle [format "%-28s %d" "cells removed" $removed]
 puts $handle [format "%-28s %d" "nets to route" $unwired]
-puts $handle [format "%-28s %d" "  beside a changed cell" [dict size $neighbour_nets]]
 puts $handle [format "%-28s %d" "  on no changed cell" [llength $pulled]]
 puts $handle [format "%-28s %d" "detailed route seconds" $route_seconds]
 puts $handle [format "%-28s %d" "detailed route attempts" $attempt]
