@@ -122,9 +122,10 @@ route: $(BUILD)/15_detail_route.odb
 
 # TIMING ECO
 # Setup, hold and slew repair on the routed block with extracted parasitics, routing only the nets
-# that it changed. The final stage takes its database; 'make final ROUTED_STAGE=15_detail_route'
-# skips it. On R11's routed block it added 74 buffers, rerouted 144 nets in 22 minutes with no
-# violation, and closed the one setup miss (-1.2 ps at SS).
+# that it changed; 'make final ROUTED_STAGE=16_eco' takes its database. On R11's routed block it
+# added 74 buffers and rerouted 144 nets with no violation (runs/e03_eco_r11.rst). On R12's, the
+# router stopped with DRT-1231, and the attempt after it ended with 712 violations, so the final
+# stage takes the detailed route until the stage routes clean (runs/r12_closure.rst).
 $(BUILD)/16_eco.odb: $(BUILD)/15_detail_route.odb FORCE
 	@STAGE_ENV="$(ECO_ENV)" $(STAGE) $@ $(LOGS)/16_eco.log $< flow/eco.tcl flow/eco_timing.tcl $(SETTINGS) $(SDC_FILE) -- \
 	  env CORNERS="slow fast" FLOW_VT_LIST="$(FLOW_VT_LIST)" openroad -no_init -no_splash -threads $(DROUTE_THREADS) -exit flow/eco.tcl
@@ -133,7 +134,7 @@ eco: $(BUILD)/16_eco.odb
 
 # FINAL STAGE
 # Fill, supply connections and the database, DEF and netlist that sign-off and streaming read.
-ROUTED_STAGE ?= 16_eco
+ROUTED_STAGE ?= 15_detail_route
 HANDOFF       = $(BUILD)/handoff
 FINAL_ENV     = $(BASE_ENV) ROUTED_STAGE
 
