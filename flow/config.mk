@@ -107,6 +107,8 @@ SLEW_MARGIN   ?= 20
 # ECO AFTER DETAILED ROUTING
 # Hold margin of the timing ECO on the routed block
 ECO_HOLD_MARGIN  ?= 5
+# Slew ECO: drivers of pins within this percentage of the slew limit at SS move to SLVT
+VT_SWAP_MARGIN   ?= 5
 # Detailed routes that the ECO may start, each after a DRT-1231 stop
 ECO_ROUTE_ATTEMPTS ?= 5
 

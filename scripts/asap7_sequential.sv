@@ -31,3 +31,27 @@ module ICGx1_ASAP7_75t_R (output logic GCLK, input logic ENA, input logic SE, in
     always_latch if (!CLK) enable = ENA | SE;
     assign GCLK = CLK & enable;
 endmodule
+
+module ICGx2_ASAP7_75t_R (output logic GCLK, input logic ENA, input logic SE, input logic CLK);
+    logic enable;
+    always_latch if (!CLK) enable = ENA | SE;
+    assign GCLK = CLK & enable;
+endmodule
+
+module ICGx3_ASAP7_75t_R (output logic GCLK, input logic ENA, input logic SE, input logic CLK);
+    logic enable;
+    always_latch if (!CLK) enable = ENA | SE;
+    assign GCLK = CLK & enable;
+endmodule
+
+module ICGx4_ASAP7_75t_R (output logic GCLK, input logic ENA, input logic SE, input logic CLK);
+    logic enable;
+    always_latch if (!CLK) enable = ENA | SE;
+    assign GCLK = CLK & enable;
+endmodule
+
+module ICGx5_ASAP7_75t_R (output logic GCLK, input logic ENA, input logic SE, input logic CLK);
+    logic enable;
+    always_latch if (!CLK) enable = ENA | SE;
+    assign GCLK = CLK & enable;
+endmodule

@@ -69,16 +69,13 @@ Known weaknesses, besides the pending list:
   leaves out the FFT, power unit and detector activity of a search.
 - Loop lock after pull-in is not shown in bench time; the pull-in trajectory is checked against
   the model dump by dump.
-- The timing ECO stage (`make eco`, `flow/eco.tcl`) is not part of `make signoff`. On R10's
-  routed database it repairs slew, hold and part of setup on extracted parasitics and gives only
-  the nets whose pins changed to the router, but its detailed route was stopped by the kernel's
-  out-of-memory killer while another run shared the machine (`runs/e02_eco.rst`). It has not
-  run on R11, so R11's one setup endpoint (-1.2 ps) is not repaired.
-- The test_mode tree leaves its eight loads, the reset bypass gates at the four reset
-  synchronisers, on one root buffer at the pin, because its loads are fewer than a group. On R11
-  that net gives 701 ps of slew at SS. test_mode is constant in both modes, so no repair sees it.
-  A span limit on the groups was tried once and made the tree builder loop, since far-apart
-  buffers at the top stay far apart; it is not in the flow.
+- The timing ECO stage (`make eco`, `flow/eco.tcl`) is not part of `make signoff`. On R11's
+  routed block it added 74 buffers, rerouted only 144 nets with no violation and closed R11's
+  one setup miss (`runs/e03_eco_r11.rst`). On R12's it repaired slew only (timing was met
+  before it), but its router stopped with DRT-1231 on an untouched scan-enable net that it had
+  ripped up, and the second attempt in the same session ended with 712 violations
+  (`runs/r12_closure.rst`). Each attempt now runs in a session of its own from the database
+  written before routing; see the run record for whether that has routed clean.
 - The flow's Vt list from the floorplan on (`FLOW_VT_LIST`) is not exported to the stages, so a
   change of it does not change their stamps. Exporting it rebuilds every stage once.
 - The shift SDC takes hold off the crossings. `make check-exceptions` proves on the stitched
@@ -139,7 +136,7 @@ folder.
 | `make place` | synthesis through detailed placement, one database per stage in `build/gnss_baseband/` |
 | `make cts`, `make route`, `make gds`, `make handoff` | clock trees, scan stitching on the built trees and repairs; global and detailed routing; fill, final database and GDS; the hand-off views (GDS, netlist, LEF abstract, Liberty and SPEF at SS, TT and FF, SDC per mode) |
 | `make handoff-check`, `make handoff-check-reject` | reads the LEF, the SS model and the functional SDC back as the chip reads them and compares every port's slacks with the routed block's at SS; and its rejection case |
-| `make eco` | timing ECO on the routed database (stage 16): slew, setup and hold repair on extracted parasitics, then routing of the changed nets only; not part of `make signoff` |
+| `make eco` | timing ECO on the routed database (stage 16): slew, setup and hold repair on extracted parasitics, then routing of the changed nets only, each attempt in a session of its own; not part of `make signoff` (`make final ROUTED_STAGE=16_eco` takes it) |
 | `make signoff` | everything through GDS and the views, then `signoff run` in both modes and every corner, the floorplan check and the own measurements, each with its rejection case |
 | `make measure`, `make measure-reject` | clock skew and insertion per domain and corner, hold-buffer share, threshold shares, utilization, the four-state check, the scan shift simulation and the proof of the shift-mode hold exceptions, and their rejection cases |
 | `make early` | `signoff run --early` on the detailed-placement database |
