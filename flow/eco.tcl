@@ -203,65 +203,50 @@ check_placement -verbose
 
 # The incremental route computes access points only for the pins of the nets that it was given.
 # When it rips up an unchanged net beside a changed one, a pin of that net has none, and the router
-# stops with DRT-1231 (R12: the SE pin of a scan flop). That net then loses its wire too, and
-# routing starts again, up to ECO_ROUTE_ATTEMPTS times.
+# stops with DRT-1231 (R12: the SE pin of a scan flop). Routing again in the same session then left
+# 712 violations on R12, so each attempt is a session of its own (flow/eco_route.tcl) that starts
+# from the database written here, with the wires of every net named so far by DRT-1231 removed, up
+# to ECO_ROUTE_ATTEMPTS times.
+set preroute [file join $::env(BUILD) 16_eco_preroute.odb]
+write_db $preroute
 set drc [file join $reports 16_eco_drc.rpt]
-set router_log [file join $::env(BUILD) logs 16_eco_route.log]
+set cleared_file [file join $reports 16_eco_cleared.txt]
+set result_file [file join $reports 16_eco_route.txt]
+set cleared {}
 set start [clock seconds]
 for {set attempt 1} {1} {incr attempt} {
-    file delete $drc
-    log_begin $router_log
-    set failed [catch {
-        detailed_route -output_drc $drc -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
-    } message]
-    log_end
-    if {!$failed} {
+    set handle [open $cleared_file w]
+    puts -nonewline $handle [join $cleared "\n"]
+    close $handle
+    file delete $drc $result_file
+    set log [file join $::env(BUILD) logs 16_eco_route_$attempt.log]
+    set ::env(ECO_ROUTE_DB) $preroute
+    set ::env(ECO_ROUTE_CLEARED) $cleared_file
+    set ::env(ECO_ROUTE_DRC) $drc
+    set ::env(ECO_ROUTE_RESULT) $result_file
+    set failed [catch {exec openroad -no_init -no_splash -threads [thread_count] -exit flow/eco_route.tcl >& $log} message]
+    if {!$failed && [file exists $result_file]} {
         break
     }
-    # The router's messages reach the stage log, not the Tcl log. The pin names keep their
-    # backslashes, as the database holds them, so they are taken by submatch and never as a list.
-    set text [read_text $router_log]
-    set stage_log [file join $::env(BUILD) logs 16_eco.log]
-    if {[file exists $stage_log]} {
-        append text [read_text $stage_log]
-    }
-    set pins {}
-    foreach {-> pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-        if {$pin ni $pins} {
-            lappend pins $pin
+    # Pin names keep their backslashes, as the database holds them, so they are taken by submatch.
+    set found {}
+    foreach {-> pin} [regexp -all -inline {Pin (\S+) does not have access point} [read_text $log]] {
+        if {$pin ni $cleared && $pin ni $found} {
+            lappend found $pin
         }
     }
-    set pins [concat {*}[lmap pin $pins {list - $pin}]]
-    if {$attempt == $::env(ECO_ROUTE_ATTEMPTS) || ![llength $pins]} {
-        error "detailed_route: $message"
+    if {$attempt == $::env(ECO_ROUTE_ATTEMPTS) || ![llength $found]} {
+        error "detailed route, attempt $attempt: no result (see $log): $message"
     }
-    set cleared 0
-    foreach {-> pin} $pins {
-        set iterm [$block findITerm $pin]
-        if {$iterm eq "NULL"} {
-            error "detailed_route: $message, and the router's pin $pin is not in the database"
-        }
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-            puts "ECO: $pin has no access point, [[$iterm getNet] getName] is routed again"
-            odb::dbWire_destroy [[$iterm getNet] getWire]
-            incr cleared
-        }
-    }
-    if {!$cleared} {
-        error "detailed_route: $message, on pins whose nets were already routed again: [lmap {- p} $pins {set p}]"
-    }
+    puts "ECO: attempt $attempt stopped at DRT-1231 on [join $found {, }]; their nets are routed again"
+    set cleared [concat $cleared $found]
 }
 set route_seconds [expr {[clock seconds] - $start}]
-
-set violations [detailed_route_num_drvs]
-set open {}
-foreach net [$block getNets] {
-    if {[signal_net $net] && [$net getWire] eq "NULL"} {
-        lappend open [$net getName]
-    }
+if {![regexp -line {^violations (\d+)$} [read_text $result_file] -> violations] ||
+    ![regexp -line {^unrouted (\d+)$} [read_text $result_file] -> unrouted]} {
+    error "$result_file: no violation or unrouted count"
 }
-
-save_stage 16_eco
+regexp -line {^unrouted_names (.*)$} [read_text $result_file] -> open_names
 
 # TIMING AFTER
 set after_timing [routed_timing after]
@@ -278,8 +263,9 @@ puts $handle [format "%-28s %d" "nets to route" $unwired]
 puts $handle [format "%-28s %d" "  on no changed cell" [llength $pulled]]
 puts $handle [format "%-28s %d" "detailed route seconds" $route_seconds]
 puts $handle [format "%-28s %d" "detailed route attempts" $attempt]
+puts $handle [format "%-28s %d" "nets cleared after DRT-1231" [llength $cleared]]
 puts $handle [format "%-28s %d" "route violations" $violations]
-puts $handle [format "%-28s %d" "unrouted nets" [llength $open]]
+puts $handle [format "%-28s %d" "unrouted nets" $unrouted]
 puts $handle ""
 puts $handle [format "%-6s %-6s %10s %12s %9s %10s %12s %9s" corner check "WNS before" "TNS before" endpoints "WNS after" "TNS after" endpoints]
 foreach corner {SS TT FF} {
@@ -295,6 +281,6 @@ puts [read_text $report]
 if {$violations > 0} {
     error "detailed route left $violations violations (see $drc)"
 }
-if {[llength $open]} {
-    error "[llength $open] nets have no wires after detailed route: [lrange $open 0 9]"
+if {$unrouted} {
+    error "$unrouted nets have no wires after detailed route: $open_names"
 }
