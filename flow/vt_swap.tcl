@@ -7,11 +7,22 @@ file mkdir $reports
 # EXTRACTION
 # The routed block is timed at SS on its own extraction, which gives sign-off's figures. Repair at
 # global route kept 20% of the slew limit in hand, yet the routed wires of R12 left 11 pins on two
-# nets up to 19 ps over the 320 ps limit at SS.
+# nets up to 19 ps over the 320 ps limit at SS. Extraction reorders the wires in the database, and
+# a database saved after it streamed 84,000 more M1-M2 vias than its DEF held, so it runs in a
+# session of its own that writes only the SPEF.
 set spef [file join $::env(BUILD) 16_vt_swap.spef]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
-write_spef $spef
+if {[info exists ::env(VT_SWAP_EXTRACT)]} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
+    write_spef $spef
+    exit
+}
+file delete $spef
+set log [file join $::env(BUILD) logs 16_vt_swap_extract.log]
+exec env VT_SWAP_EXTRACT=1 openroad -no_init -no_splash -threads [thread_count] -exit flow/vt_swap.tcl >& $log
+if {![file exists $spef]} {
+    error "vt_swap: the extraction session wrote no SPEF (see $log)"
+}
 read_constraints $::env(SDC_FILE)
 read_spef $spef
 
