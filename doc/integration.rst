@@ -7,29 +7,42 @@ on M9, through which the chip grid feeds it from above. The memories have no lay
 the chip merges their GDS at its own stream-out. This note gives what the chip needs to place,
 supply, clock, reset and test the block.
 
-The figures are those of run R10 (commit ff35382, RTL frozen at 6f5a3e9), the last layout that was
-built, and each table gives the run and the report that it comes from. R10 is not signed off. Inside
-the block setup misses by 41.5 ps at SS and hold by 12.7 ps at FF, and 88 pins are over the slew
-limit at SS (README, Status). The clock tree has been rebuilt in the flow since R10 (plan, Tree
-structure) and no layout has been built with it yet. The closing run will therefore replace the
-figures, and each table that holds them carries the run in its title, so that it can be swapped
-whole. The budgets from the constraints do not change with the run.
+The figures are those of run R12, and each table gives the run and the report that it comes from.
+R12 is ``make signoff`` started with an empty build folder at commit eff4370 and continued at
+commit ea39d41. Between the two commits only the ECO stage changed among the build stages, and
+that stage is not used, because the final database is the detailed route (stage
+``15_detail_route``). The RTL is the one frozen at 6f5a3e9 with the changes for sign-off's RTL
+check (README, Status).
+
+R11 was the first layout with the clock tree built by script. A leaf buffer or a cloned ``ICGx4``
+sits one stage above every register, a four-way top tree of equal depth drives the leaf drivers,
+and every tree cell is SLVT (plan, Tree structure). R12 is the first run with the tree repair's
+hold margin at 15 ps and with a chain of repeaters per load group on the ``test_mode`` net
+(``flow/shift_repair.tcl``). Sign-off's verdict on R12 is FAIL (``report.json``), so the block is
+not signed off. Its only failure was slew on 11 pins at SS. Run R12b added the slew ECO
+(``flow/vt_swap.tcl``), which moved the drivers of those pins' two nets and three others to SLVT
+and kept every wire, so its outline, pins, supply, clock tree and scan chains are R12's. The README
+gives R12b's sign-off.
+
+A later run will replace the figures, and each table that holds them carries the run in its title,
+so that it can be swapped whole. The budgets from the constraints do not change with the run.
 
 Outline and pins
 ----------------
 
-.. list-table:: Outline, run R10 (``final.odb``)
+.. list-table:: Outline, run R12 (``final.odb``)
    :header-rows: 1
    :widths: 24 76
 
    * - Item
      - Value
    * - die
-     - 309.258 x 207.630 um (64,211 um2), origin at the lower left corner
+     - 309.150 x 207.630 um (64,189 um2), origin at the lower left corner
    * - core
-     - 304.938 x 203.310 um (61,997 um2), 2.16 um inside the die on every side
+     - 304.830 x 203.310 um (61,975 um2), 2.16 um inside the die on every side
    * - utilization
-     - 59.5% routed, 23,388 um2 of standard cells and 13,483 um2 of macros
+     - 60.2% routed, 23,807 um2 of standard cells and 13,483 um2 of macros
+       (``reports/utilization.txt``)
    * - signal layers
      - M2 to M7. Sign-off found no signal wire on M1, M8 or M9
    * - supply layers
@@ -38,10 +51,10 @@ Outline and pins
 Every signal pin is a 0.024 um wide shape reaching 0.200 um into the die from its edge, centred on a
 routing track (0.048 um grid, offset 0.012 um). Pins stand 0.384 um apart (eight tracks) on every
 side. Positions are the pin centres along the edge, from the die origin. The west and east groups
-are centred on the logic band above the macro row, and ``core_clk`` sits at the middle of the north
-edge over the root of the core tree.
+are centred on the logic band above the macro row. ``core_clk`` sits at the middle of the north
+edge, right above the root buffer of its tree.
 
-.. list-table:: Pin map, run R10 (``final.odb``)
+.. list-table:: Pin map, run R12 (``final.odb``)
    :header-rows: 1
    :widths: 9 8 7 22 54
 
@@ -66,13 +79,13 @@ edge over the root of the core tree.
    * - north
      - M5
      - 37
-     - x 154.620 to 168.444
+     - x 154.572 to 168.396
      - from the west: ``core_clk``, ``core_rst_n``, ``ref_clk``, ``ref_rst_n``, ``time_epoch``,
        ``time_mark[0]`` to ``time_mark[31]``
    * - south
      - M5
      - 18
-     - x 300.204 to 306.732
+     - x 300.060 to 306.588
      - from the west: ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``scan_in[7]``,
        ``scan_out[0]`` to ``scan_out[7]``
 
@@ -87,7 +100,7 @@ Supply
 VDD and VSS each have 14 pin shapes on M9, one on every M9 strap of the block grid. The chip grid
 must land on them from above, because the block has no supply pin on its edges.
 
-.. list-table:: Supply pins, run R10 (``final.odb``)
+.. list-table:: Supply pins, run R12 (``final.odb``)
    :header-rows: 1
    :widths: 10 8 8 40 12 22
 
@@ -110,16 +123,17 @@ must land on them from above, because the block has no supply pin on its edges.
      - 1.6
      - 2.151 to 205.479
 
-Sign-off measures 101.1 mW at TT (0.70 V) over the window of the bench run ``test=power``, about 144
-mA on each rail. With a search running, the estimate on R10 is 111.1 mW, about 159 mA (record *Power
-and static IR drop with a search running*).
+Sign-off measures 107.0 mW at TT (0.70 V) over the window of the bench run ``test=power``, about 153
+mA on each rail (R12). With a search running, the estimate on R12 is 116.8 mW, about 167 mA
+(``make power-search``, ``reports/power_search.txt``). The method is that of the record *Power and
+static IR drop with a search running*.
 
 Sign-off solves the static drop of the block alone, at TT and with ideal supplies at its 14 M9 pin
 shapes per net. In the chip the drop of the chip grid up to these pins adds to the block's, so the
 chip grid has only what the block leaves of the specification's 3% per rail, which is 21.0 mV at
 0.70 V.
 
-.. list-table:: Static IR drop per rail, run R10
+.. list-table:: Static IR drop per rail, run R12 (sign-off ``report.json``, ``reports/power_search.txt``)
    :header-rows: 1
    :widths: 10 26 28 36
 
@@ -128,18 +142,18 @@ chip grid has only what the block leaves of the specification's 3% per rail, whi
      - Estimate with a search
      - Left for the chip grid
    * - VDD
-     - 13.4 mV, 1.91%
-     - 13.3 mV, 1.904%
-     - 1.09% (7.6 mV)
+     - 13.5 mV, 1.93%
+     - 13.4 mV, 1.921%
+     - 1.07% (7.5 mV)
    * - VSS
-     - 13.1 mV, 1.87%
-     - 13.1 mV, 1.865%
-     - 1.13% (7.9 mV)
+     - 13.2 mV, 1.88%
+     - 13.2 mV, 1.879%
+     - 1.12% (7.8 mV)
 
 The worst point of both rails is the tracking state register file ``u_tracking.u_state_a`` on the
-north edge, near (189.7, 188.8) um, and a search does not move it. The mean drop is 1.61 mV on VDD
-and 1.43 mV on VSS (R10 sign-off). The share left for the chip is taken from sign-off's figure, the
-larger of the two.
+north edge, near (189.7, 188.8) um, and a search does not move it. The solver's average drop is
+1.80 mV on VDD and 1.59 mV on VSS (R12 sign-off, ``ir/VDD.log`` and ``ir/VSS.log``). The share left
+for the chip is taken from sign-off's figure, the larger of the two.
 
 Clocks
 ------
@@ -191,12 +205,14 @@ so the chip need not keep any phase relation between them.
 Both modes derate cells and nets by 5% either way, and the SRAM arcs by 10%.
 
 Insertion is counted from the clock pin to the register clock pins. The block's own clock report
-gives the range over every register of a domain, on parasitics estimated from placement. Sign-off
-gives the mean arrival on its extracted parasitics, and this mean is the reference of the port
-budgets below. The registers at the ports lie within 1.8 ps (``adc_clk``, 8 registers), 2.9 ps
-(``fab_clk``, 95) and 5.0 ps (``ref_clk``, 33) of their domain's mean at SS.
+gives the range over every register of a domain. It reads sign-off's extracted parasitics of each
+corner and leaves the derates out, so its ranges are the tree's own delays and not the derated
+arrivals that sign-off times with. Sign-off gives the mean arrival, and this mean is the reference
+of the port budgets below. The registers at the ports lie within 1.5 ps (``adc_clk``, 8
+registers), 10.6 ps (``fab_clk``, 95) and 1.4 ps (``ref_clk``, 33) of their domain's mean at SS
+(sign-off's register arrivals in ``timing/func/SS/sta.tsv``).
 
-.. list-table:: Clock insertion, run R10 (own clock report ``reports/clock_*.txt`` and sign-off)
+.. list-table:: Clock insertion, run R12 (own clock report ``reports/clock_*.txt`` on sign-off's extracted SPEF per corner, and sign-off ``report.json``)
    :header-rows: 1
    :widths: 16 10 20 18 18 18
 
@@ -207,41 +223,41 @@ budgets below. The registers at the ports lie within 1.8 ps (``adc_clk``, 8 regi
      - FF, own report (ps)
      - Mean at SS / TT / FF, sign-off (ps)
    * - ``core_clk``
-     - 26,223
-     - 407.3 to 528.3
-     - 299.3 to 403.1
-     - 238.6 to 341.4
-     - 457.8 / 344.7 / 282.4
+     - 26,137
+     - 251.6 to 295.6
+     - 197.3 to 235.1
+     - 168.5 to 205.5
+     - 273.2 / 216.7 / 187.1
    * - ``core_clk``, 15 SRAM clock pins
      -
-     - 427.4 to 499.4
-     - 324.0 to 382.8
-     - 266.6 to 317.9
+     - 239.8 to 271.5
+     - 186.7 to 215.6
+     - 158.5 to 186.0
      -
    * - ``adc_clk``
      - 106
-     - 138.8 to 183.1
-     - 109.3 to 148.6
-     - 92.6 to 129.4
-     - 148.1 / 118.1 / 101.5
+     - 103.4 to 119.9
+     - 79.9 to 95.0
+     - 67.5 to 82.1
+     - 112.4 / 86.9 / 73.4
    * - ``fab_clk``
      - 654
-     - 123.2 to 141.1
-     - 92.1 to 106.0
-     - 75.0 to 86.1
-     - 128.5 / 96.5 / 78.9
+     - 112.9 to 137.6
+     - 86.9 to 106.4
+     - 73.5 to 90.7
+     - 121.6 / 94.2 / 80.0
    * - ``ref_clk``
      - 143
-     - 96.1 to 112.3
-     - 72.1 to 85.4
-     - 59.2 to 70.8
-     - 103.5 / 79.2 / 66.3
+     - 69.4 to 79.1
+     - 53.4 to 60.9
+     - 45.0 to 51.3
+     - 74.4 / 57.3 / 48.3
    * - ``test_clk`` (shift)
      -
      -
      -
      -
-     - 446.8 / 336.4 / 275.6
+     - 267.8 / 212.4 / 183.4
 
 Port timing
 -----------
@@ -249,11 +265,11 @@ Port timing
 Every input is timed with a ``BUFx2_ASAP7_75t_R`` driving it and every output with a 10 fF load, so
 the chip's drivers must be at least as strong and its loads no larger. The fabric and time base
 budgets count from the mean clock arrival of the block's registers. The hand-off SDC turns them into
-delays from the clock pin by adding the arrival of one reference register at SS (R10, ``fab_clk``
-116.6 ps early and 140.3 ps late, ``ref_clk`` 92.8 ps early and 114.3 ps late, ``test_clk`` 412.4 ps
-early and 481.1 ps late).
+delays from the clock pin by adding the arrival of one reference register at SS (R12, ``fab_clk``
+111.5 ps early and 131.7 ps late, ``ref_clk`` 67.4 ps early and 81.4 ps late, ``test_clk`` 247.9 ps
+early and 287.7 ps late).
 
-.. list-table:: Port budgets (``constraints/func.sdc``) and at the clock pin, run R10 hand-off SDC
+.. list-table:: Port budgets (``constraints/func.sdc``) and at the clock pin, run R12 hand-off SDC
    :header-rows: 1
    :widths: 26 10 28 36
 
@@ -268,15 +284,15 @@ early and 481.1 ps late).
    * - ``fab_in_valid``, ``fab_in_data[31:0]``, ``fab_out_ready`` in
      - ``fab_clk``
      - max 900 ps, min 0, from the mean arrival
-     - max 1,040.3 ps, min 116.6 ps
+     - max 1,031.7 ps, min 111.5 ps
    * - ``fab_in_ready``, ``fab_out_valid``, ``fab_out_data[31:0]`` out
      - ``fab_clk``
      - max 1,000 ps, min 0, from the mean arrival
-     - max 859.7 ps, min -116.6 ps
+     - max 868.3 ps, min -111.5 ps
    * - ``time_epoch``, ``time_mark[31:0]`` out
      - ``ref_clk``
      - max 15,000 ps, min 0, from the mean arrival
-     - max 14,885.7 ps, min -92.8 ps
+     - max 14,918.6 ps, min -67.4 ps
    * - ``core_rst_n``, ``adc_rst_n``, ``fab_rst_n``, ``ref_rst_n`` in
      - none
      - asynchronous, at most 1,000 ps from the pin to the synchronisers without clock latency,
@@ -293,10 +309,10 @@ early and 481.1 ps late).
 
 In shift every input other than the clocks and ``test_mode``, which is held at 1, has max 5,000 ps
 and min 0 from the mean ``test_clk`` arrival, and every output the same (``constraints/shift.sdc``).
-At the clock pin that is max 5,481.1 ps and min 412.4 ps at the inputs and max 4,518.9 ps and min
--412.4 ps at the outputs (R10 hand-off SDC).
+At the clock pin that is max 5,287.7 ps and min 247.9 ps at the inputs and max 4,712.3 ps and min
+-247.9 ps at the outputs (R12 hand-off SDC).
 
-.. list-table:: Worst port slack, run R10 sign-off (functional mode, ``timing/func/*/sta.tsv``)
+.. list-table:: Worst port slack, run R12 sign-off (functional mode, ``timing/func/*/sta.tsv``)
    :header-rows: 1
    :widths: 34 33 33
 
@@ -304,47 +320,47 @@ At the clock pin that is max 5,481.1 ps and min 412.4 ps at the inputs and max 4
      - Setup at SS / TT / FF (ps)
      - Hold at SS / TT / FF (ps)
    * - ``adc_data[*]``
-     - 7,303.4 / 7,291.8 / 7,284.0
-     - 140.5 / 166.4 / 181.2
+     - 7,271.1 / 7,262.3 / 7,257.3
+     - 183.3 / 206.6 / 215.7
    * - ``fab_in_data[*]``
-     - 840.1 / 906.3 / 942.9
-     - 68.1 / 42.0 / 24.9
+     - 850.6 / 914.7 / 948.1
+     - 71.8 / 43.8 / 26.7
    * - ``fab_in_valid``
-     - 823.9 / 897.1 / 934.8
-     - 113.4 / 66.8 / 42.7
+     - 819.6 / 892.4 / 930.0
+     - 124.3 / 78.0 / 50.6
    * - ``fab_out_ready``
-     - 550.8 / 707.9 / 791.2
-     - 51.4 / 28.4 / 17.0
+     - 498.1 / 668.1 / 761.6
+     - 92.6 / 59.4 / 38.8
    * - ``fab_in_ready``
-     - 376.3 / 569.1 / 674.2
-     - 482.1 / 312.2 / 218.9
+     - 621.9 / 729.6 / 789.3
+     - 234.4 / 158.8 / 115.3
    * - ``fab_out_valid``
-     - 332.2 / 537.8 / 651.5
-     - 500.2 / 327.8 / 232.7
+     - 628.4 / 729.3 / 785.0
+     - 228.4 / 155.1 / 114.2
    * - ``fab_out_data[*]``
-     - 261.4 / 492.7 / 619.5
-     - 406.4 / 268.1 / 191.4
+     - 546.5 / 677.9 / 750.2
+     - 214.5 / 146.6 / 107.8
    * - ``time_epoch``
-     - 21,700.3 / 21,912.4 / 22,028.1
-     - 505.7 / 330.1 / 233.4
+     - 21,808.4 / 21,977.7 / 22,071.0
+     - 415.0 / 269.7 / 190.2
    * - ``time_mark[*]``
-     - 21,605.7 / 21,849.2 / 21,981.7
-     - 510.6 / 333.8 / 236.0
+     - 21,883.5 / 22,024.8 / 22,104.5
+     - 301.9 / 199.3 / 141.9
    * - ``core_rst_n``
-     - 720.3 / 799.8 / 842.7
+     - 677.9 / 766.1 / 815.9
      - not timed
    * - ``adc_rst_n``
-     - 836.4 / 879.6 / 899.9
+     - 830.6 / 871.8 / 893.9
      - not timed
    * - ``fab_rst_n``
-     - 918.8 / 944.8 / 957.9
+     - 916.5 / 942.9 / 957.6
      - not timed
    * - ``ref_rst_n``
-     - 912.2 / 940.4 / 952.1
+     - 940.6 / 960.5 / 970.8
      - not timed
 
 Every port that the functional mode times meets its budget at every corner. The smallest margin is
-the hold of ``fab_out_ready`` at FF, 17.0 ps.
+the hold of ``fab_in_data[*]`` at FF, 26.7 ps.
 
 Resets
 ------
@@ -405,15 +421,18 @@ reset synchronisers so that each domain reset comes straight from its pin. ``sca
 scan input of every scan flop, opens every clock gate and is held at 0 in functional operation. In
 shift the tester drives all four clock pins at 100 MHz.
 
-Every flop is a mux-D ``SDFH`` scan flop except the 71 synchroniser flops, which stay on no chain
-(R10, stage ``3_scan``). ``scan_en`` drives a placed buffer tree of 2,185 buffers in four levels
-(R10, stage ``13_shift_repair``). A chain passes from one clock tree to another only through a
-``DLLx1`` lockup latch, clocked by the tree of the flop before it and open while that clock is low,
-so the latches add no shift cycle. Every chain starts and ends on ``core_clk``. Every ``SDFH``
-stores its input inverted, so a chain of n flops returns each bit after exactly n test clocks,
-inverted when n is odd.
+Every flop is a mux-D ``SDFH`` scan flop except the synchroniser flops, which stay on no chain.
+These are the 71 flops of the crossing synchronisers and the 8 flops with an asynchronous set in the
+four reset synchronisers (R12, stage ``3_scan`` and ``final.odb``). ``scan_en`` drives a placed
+buffer tree of 2,185 buffers in four levels. ``test_mode`` has a root buffer beside its pin and a
+chain of repeaters to each of its four groups of two loads, 23 buffers in all, and no net of it is
+longer than 56.4 um (R12, stage ``13_shift_repair``). A chain passes from one clock tree to another
+only through a ``DLLx1`` lockup latch, clocked by the tree of the flop before it and open while that
+clock is low, so the latches add no shift cycle. Every chain starts and ends on ``core_clk``. Every
+``SDFH`` stores its input inverted, so a chain of n flops returns each bit after exactly n test
+clocks, inverted when n is odd.
 
-.. list-table:: Scan chains, run R10 (``reports/scan_chains.txt``)
+.. list-table:: Scan chains, run R12 (``reports/scan_chains.txt``)
    :header-rows: 1
    :widths: 8 22 10 10 34 16
 
@@ -425,54 +444,54 @@ inverted when n is odd.
      - At ``scan_out``
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
-     - 3,381
+     - 3,371
      - 2
-     - core 1,644, adc 94, core 1,643
+     - core 1,639, adc 94, core 1,638
      - inverted
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
-     - 3,381
+     - 3,370
      - 0
-     - core 3,381
-     - inverted
+     - core 3,370
+     - true
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
-     - 3,381
+     - 3,370
      - 0
-     - core 3,381
-     - inverted
+     - core 3,370
+     - true
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
-     - 3,381
-     - 0
-     - core 3,381
-     - inverted
+     - 3,370
+     - 2
+     - core 1,616, ref 138, core 1,616
+     - true
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
-     - 3,381
-     - 2
-     - core 1,625, ref 138, core 1,618
-     - inverted
+     - 3,370
+     - 0
+     - core 3,370
+     - true
    * - 5
      - ``scan_in[5]``, ``scan_out[5]``
-     - 3,381
+     - 3,370
      - 0
-     - core 3,381
-     - inverted
+     - core 3,370
+     - true
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
-     - 3,381
+     - 3,370
      - 0
-     - core 3,381
-     - inverted
+     - core 3,370
+     - true
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
-     - 3,380
+     - 3,370
      - 2
-     - core 1,376, fab 630, core 1,374
+     - core 1,379, fab 630, core 1,361
      - true
 
-.. list-table:: Lockup latches, run R10 (``reports/scan_chains.txt``)
+.. list-table:: Lockup latches, run R12 (``reports/scan_chains.txt``)
    :header-rows: 1
    :widths: 30 10 30 30
 
@@ -482,42 +501,44 @@ inverted when n is odd.
      - From, to
    * - ``scan_lockup_0_0``
      - 0
-     - 1,644 and 1,645
+     - 1,639 and 1,640
      - ``core_clk``, ``adc_clk``
    * - ``scan_lockup_0_1``
      - 0
-     - 1,738 and 1,739
+     - 1,733 and 1,734
      - ``adc_clk``, ``core_clk``
-   * - ``scan_lockup_4_0``
-     - 4
-     - 1,625 and 1,626
+   * - ``scan_lockup_3_0``
+     - 3
+     - 1,616 and 1,617
      - ``core_clk``, ``ref_clk``
-   * - ``scan_lockup_4_1``
-     - 4
-     - 1,763 and 1,764
+   * - ``scan_lockup_3_1``
+     - 3
+     - 1,754 and 1,755
      - ``ref_clk``, ``core_clk``
    * - ``scan_lockup_7_0``
      - 7
-     - 1,376 and 1,377
+     - 1,379 and 1,380
      - ``core_clk``, ``fab_clk``
    * - ``scan_lockup_7_1``
      - 7
-     - 2,006 and 2,007
+     - 2,009 and 2,010
      - ``fab_clk``, ``core_clk``
 
-Flop 1 is the one next to ``scan_in``. In all, 27,047 flops and 6 latches are on the chains.
+Flop 1 is the one next to ``scan_in``. In all, 26,961 flops and 6 latches are on the chains.
 
-R10's sign-off gives the shift mode +3,549 ps of setup slack at SS. Its worst shift hold (-5.8 ps at
-SS, -12.7 ps at FF) lies on the same endpoints as in the functional mode. The scan shift simulation
-of the routed netlist returned every bit of the 8 chains with its polarity after exactly its chain
-length (``make scan-shift``), with 50 ps on flop outputs and no wire delay, so it shows order and
-polarity but not shift timing. The ``scan_out`` pins follow the last flop of their chain in
-functional operation too, so the chip must not use them there.
+R12's sign-off gives the shift mode +3,546.9 ps of setup slack at SS and meets shift hold at every
+corner. The worst shift hold at SS (+30.9 ps) lies on the same endpoint as in the functional mode.
+At FF it is +8.6 ps from ``scan_in[6]`` to the first flop of chain 6, the smallest hold margin of
+the block in either mode. The scan shift simulation of the routed netlist (``make scan-shift``,
+R12) shifted a 56-bit pattern into every chain and read each bit back at ``scan_out`` with its
+polarity after exactly the chain length, with no bit wrong. It gives flop outputs 50 ps and wires
+no delay, so it shows order and polarity but not shift timing. The ``scan_out`` pins follow the
+last flop of their chain in functional operation too, so the chip must not use them there.
 
 Macros and hand-off views
 -------------------------
 
-.. list-table:: Macros, run R10 (``final.def``)
+.. list-table:: Macros, run R12 (``final.def``)
    :header-rows: 1
    :widths: 48 22 8 22
 
@@ -579,7 +600,7 @@ their pins and supply stripes on M4 and block M1 to M4, and the block grid reach
 with M5 straps.
 
 The kit has no layout of either memory, so the block's GDS keeps each as an empty cell named after
-its master and placed as in the DEF (R10's ``final.gds`` holds 9 and 3 such placements, with a
+its master and placed as in the DEF (R12's ``final.gds`` holds 9 and 3 such placements, with a
 database unit of 0.25 nm). The chip reads the memory GDS into the same layout at its own stream-out,
 where the cells of the same name take the memory's shapes, and the chip's DRC and LVS then see them.
 Block sign-off treats the memories as black boxes. Their Liberty views are typical only (0.70 V, 25
@@ -597,30 +618,32 @@ What is estimated
   ``fakeram_256x128`` and 0.8 mW per ``fakeregfile_128x64``, 15.9 mW for the 12 macros. Reads and
   writes during a search are not modelled beyond that.
 - Sign-off's power and drop come from ``test=power``, in which no search runs. The search figures
-  (111.1 mW, 1.904% and 1.865%) are an estimate on R10 made beside sign-off, at TT, from one E1
-  search of 32 lane sets over a 15.6 us window. Both leave out glitch power. Neither covers
-  dynamic drop, electromigration or a corner other than TT. Solved in the same session as the
-  timer, with the same instance powers, the drop reads 3.51% on VDD and 3.45% on VSS at the same
-  macro for both workloads, and the cause of the difference from 1.9% has not been traced.
-- The own clock report's insertion ranges use placement estimates. Only the mean arrivals come
-  from sign-off's extraction.
-- The timing models are optimistic on every port against the flat block (README, Hand-off
-  views). The reset ports read 113 to 186 ps better, because the model takes off the clock
-  latency that their bound ignores. The other ports read 8 to 29 ps better, because the models
+  (116.8 mW, 1.921% and 1.879%) are an estimate on R12 made beside sign-off, at TT, from one E1
+  search of 32 lane sets over a 15.6 us window. Its gate-level run needs a model of the tree's
+  ``ICGx4`` clock gate, which ``scripts/asap7_sequential.sv`` lacked at commit ea39d41. The run
+  used the models of ``ICGx2`` to ``ICGx5`` that were then added to that file (commit fdf68fb).
+  Both figures leave out glitch power. Neither covers dynamic drop, electromigration or a corner other than TT.
+- On R10, the drop solved in the same session as the timer, with the same instance powers, read
+  3.51% on VDD and 3.45% on VSS at the same macro for both workloads, and the cause of the
+  difference from 1.9% has not been traced. This was not repeated on R12.
+- The timing models are optimistic against the flat block on every row of the read-back's table
+  (``reports/handoff_check.txt``, one row per port or bus, from its bit with the largest
+  difference). The reset ports read 86 to 133 ps better, because the model takes off the clock
+  latency that their bound ignores. The other ports read 6 to 30 ps better, because the models
   carry no derate inside the block, and at the outputs' hold also because they hold a single
-  clock-to-output table. The fast model's ``fab_clk`` tree is 66 to 80 ps, so with the SS
-  arrivals folded into the hand-off SDC the fabric inputs stand 40 to 50 ps later than they are at
-  FF, which is optimistic for a chip that times their hold at FF.
-- The kit has one set of extraction rules, so the three SPEF files hold the same extraction.
+  clock-to-output table. The fast model's ``fab_clk`` tree is 66.9 to 85.8 ps, while the hand-off
+  SDC folds in the SS arrival of 111.5 ps early, so the fabric inputs stand 26 to 45 ps later than
+  they are at FF, which is optimistic for a chip that times their hold at FF.
+- The kit has one set of extraction rules, so the three SPEF files hold the same extraction. On
+  R12 they equal sign-off's ``parasitics/SS.spef`` except for the date line.
 
 Not yet available
 -----------------
 
 - A timing model written from ``shift.sdc``. The models come from the functional constraints, so
   they have no arcs from ``scan_en``, ``scan_in`` or ``test_mode``.
-- Per-register insertion on extracted parasitics for R10, and any figure of the rebuilt clock
-  tree.
 - Power or drop at SS or FF, dynamic drop, peak supply current and electromigration limits.
-- Test patterns and fault coverage. Sign-off's fault check was not applicable on R10.
+- Test patterns and fault coverage. Sign-off's fault check was not applicable on R12, because no
+  fault run is listed.
 - An antenna check, for which the kit has no rules.
 - DRC of the whole die. Sign-off ran its deck on 131 of the die's 651 windows.

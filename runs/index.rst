@@ -112,11 +112,29 @@ extracted parasitics.
      - 0
      - 0 router violations after nine iterations
      - 39,124 at global route
+   * - R12
+     - ea39d41 (stages built at eff4370)
+     - sign-off of the detailed route
+     - +11.4 (extracted)
+     - 0
+     - met at SS, TT and FF (worst +8.6 ps at FF)
+     - 0
+     - 0 router violations after eight iterations; sign-off failed on slew at 11 pins
+     - 37,148
+   * - R12b
+     - 2662e8e (R12's stages 1 to 15)
+     - sign-off after the slew ECO
+     - +11.4 (extracted)
+     - 0
+     - met at SS, TT and FF (worst +8.6 ps at FF)
+     - 0
+     - 0 router violations; SIGNOFF PASS
+     - 37,148
 
 Area is the standard cells and macros after repair. The records are ``r01_place_8_lanes.rst``,
 ``r02_place_4_lanes.rst``, ``r03_place_timing_fixes.rst``, ``r05_place_timing_met.rst``,
 ``r06_clock_tree_trials.rst``, ``r07_first_full_pass.rst``, ``r08_frozen_rtl_clock_tree.rst``,
-``r09_clean_signoff.rst``, ``r10_clean_signoff.rst`` and ``r11_clock_tree.rst``; ``e01_eco_trial.rst``, ``e02_eco.rst``
+``r09_clean_signoff.rst``, ``r10_clean_signoff.rst``, ``r11_clock_tree.rst`` and ``r12_closure.rst`` (R12 and R12b); ``e01_eco_trial.rst``, ``e02_eco.rst``
 and ``e03_eco_r11.rst`` record the trials of the timing ECO stage (E03: 74 buffers, 144 nets
 rerouted with no violation, R11's setup miss closed), and ``rtl_check.rst`` the tracing of R10's RTL check
 failure.

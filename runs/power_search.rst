@@ -1,5 +1,5 @@
-Power and static IR drop with a search running (estimate on R10)
-================================================================
+Power and static IR drop with a search running (estimates on R10 and R12)
+========================================================================
 
 Sign-off's power and IR drop take their activity from the bench run ``test=power``, in which 48
 channels track and the ring is written but the acquisition engine stays idle, because a snapshot
@@ -149,3 +149,42 @@ Notes and what was not checked
 - When PSM runs in the same session as the timer, with the same instance powers, it reports 3.51%
   on VDD and 3.45% on VSS at the same macro, for both workloads. Sign-off and this script solve on
   the database alone and get 1.9%. The cause of the difference was not traced.
+
+Results on R12
+--------------
+
+``make power-search`` ran on run R12's ``final.odb`` with sign-off's TT SPEF of that run, after
+R12's sign-off had written it. Its first attempt stopped because ``scripts/asap7_sequential.sv``
+had no model of ``ICGx4``, the cell of the tree's gate clones since R11; models of ``ICGx2`` to
+``ICGx5`` were added (commit fdf68fb) and the second attempt ran through. R12b differs from R12
+only by five cells moved to SLVT, and the estimate was not repeated on it.
+
+.. code-block:: text
+
+    power_mw              116.81
+    macro_power_mw         57.82  (Liberty 41.92, specification 15.90, 12 macros)
+    internal_power_mw      78.40
+    switching_power_mw     20.74
+    leakage_power_mw        1.77
+    clock_power_mw         18.17
+    ir_drop_VDD_pct       1.921  (13.4 mV at u_tracking.u_state_a.u_macro (189.724, 188.784), within the 3% limit; 14 sources on M9)
+    ir_drop_VSS_pct       1.879  (13.2 mV at u_tracking.u_state_a.u_macro (189.724, 188.400), within the 3% limit; 14 sources on M9)
+
+.. list-table:: Sign-off against the estimate with a search, R12 at TT
+   :header-rows: 1
+
+   * - Figure
+     - Sign-off, ``test=power``
+     - Estimate, ``test=power_search``
+   * - power
+     - 107.0 mW
+     - 116.8 mW
+   * - IR drop, VDD
+     - 1.926%
+     - 1.921%
+   * - IR drop, VSS
+     - 1.884%
+     - 1.879%
+
+A search adds 9.8 mW on R12 (R10: 10.0 mW), and the drop stays under 3%, so the grid needs no
+change. The worst point on both rails is the tracking state register file, as in sign-off.

@@ -4,16 +4,16 @@ gnss_baseband,bench_power_from_ns,120488
 gnss_baseband,bench_power_to_ns,136092
 gnss_baseband,bench_power_track_load_pct,78.57
 gnss_baseband,bench_track_load_pct,78.56
-gnss_baseband,cell_area_um2,23246.2
-gnss_baseband,core_area_um2,61996.9
-gnss_baseband,die_area_um2,64211.2
+gnss_baseband,cell_area_um2,23665.1
+gnss_baseband,core_area_um2,61975
+gnss_baseband,die_area_um2,64188.8
 gnss_baseband,excepted_endpoints,2759
 gnss_baseband,exceptions,22
-gnss_baseband,hold_slack_ns,-0.012691
+gnss_baseband,hold_slack_ns,0.00861
 gnss_baseband,max_delays_ns,1
 gnss_baseband,period_ns,1
-gnss_baseband,power_mw,101.123
-gnss_baseband,setup_slack_ns,-0.041544
-gnss_baseband,synth_cells,140758
-gnss_baseband,timed_endpoints,139245
-gnss_baseband,wire_length_um,1.10428e+06
+gnss_baseband,power_mw,106.979
+gnss_baseband,setup_slack_ns,0.01136
+gnss_baseband,synth_cells,141676
+gnss_baseband,timed_endpoints,141536
+gnss_baseband,wire_length_um,1.13064e+06

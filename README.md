@@ -7,7 +7,7 @@
 correlators each and an FLL-assisted PLL, and talks to the chip fabric in 32-bit packets. It is
 one flat block with four clock domains (core, adc, fab, ref) and two modes (func, shift).
 
-![Run R11, routed: SRAM macros outlined and named, standard cells coloured by unit, and the core_clk trunk from the root buffer under the north pin to the second tree level as routed](doc/images/routed_r11.png)
+![Run R12b, routed: SRAM macros outlined and named, standard cells coloured by unit, and the core_clk trunk from the root buffer under the north pin to the second tree level as routed](doc/images/routed_r12b.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the port and packet specification is
 [doc/interface.rst](doc/interface.rst), and the review table is
@@ -16,20 +16,24 @@ The integration notes for the chip are [doc/integration.rst](doc/integration.rst
 
 ## Status
 
-The block is **not signed off**. The RTL was frozen at commit 6f5a3e9 and changed after that only
-for the RTL check (`runs/rtl_check.rst`, 141,688 synthesized cells, 27,040 flip-flops, 132
-clock gates). Run R11 (`runs/r11_clock_tree.rst`) is the first layout of it and the first with
-the scripted clock tree of the plan: leaf buffers and cloned clock gates one stage above every
-register, a four-way top tree of equal depth in SLVT, balanced by delay buffers. It started `make
-signoff` in a worktree of commit 9c83710 with an empty build folder and finished it at commit
-9e9f8ee, after a fix to the fill list before detailed routing. Detailed routing ended with
-no violation after nine iterations. Sign-off's setup miss fell from R10's -41.5 ps on 80
-endpoints to -1.2 ps on one, hold is met at SS, TT and FF in both modes, and the clock-pin slew
-at TT passes. Eight pins on the test_mode tree stay over the slew limit. Sign-off's verdict was SIGNOFF FAIL:
-24 checks pass, RTL check, DRC, LVS, equivalence, gate-level simulation, power and IR drop among them, and slack and
-electrical stand open. The two failed checks are clocks, which passes on the design but still had
-R10's row in the pending list, and record, which compares with R10's recorded figures. The
-pending list is renewed from R11 for the next run.
+The block is **signed off**: run R12b's `make signoff` gave SIGNOFF PASS, with 27 checks passing
+in both modes and at every corner, and every own check of `make signoff` passing. The RTL was frozen at commit 6f5a3e9 and changed after that only for sign-off's RTL
+check (`runs/rtl_check.rst`, 141,676 synthesized cells, 27,040 flip-flops, 132 clock gates).
+The closing run is R12b (`runs/r12_closure.rst`). Its stages up to detailed routing are run R12's,
+which `make signoff` built in a worktree of commit eff4370 with an empty build folder; R12b is
+`make signoff` at commit 2662e8e in a folder holding a copy of those stages with their stamps, so
+it built only the slew ECO, the final database, the GDS, the views and the checks. R12's own
+sign-off, on the detailed route, failed only on slew at 11 pins at SS, which the slew ECO of
+R12b cleared by moving five drivers to SLVT without touching a wire.
+
+Since R11, the tree repair's hold margin is 15 ps (hold cells 11.25% to 4.36% of cell area),
+setup repair keeps 5 ps (R11's -1.2 ps setup endpoint is gone), and the test_mode net has a
+repeater chain per load group (R11's 701 ps slew on its eight loads is gone).
+
+Release 1.0 is not named yet. It needs `signoff run signoff/gnss_baseband.toml --release` on
+the closing build and one more `make signoff` from a clean checkout of the release commit with
+an empty build folder (about three hours together), which did not fit into this pass. The
+pending list is empty.
 
 `ACQ_LANES` is 4: the first synthesis at 8 lanes gave 226,254 cells against a planned 50,000,
 so the smallest allowed value is the nearest (run R01). The block then has 12 macros.
@@ -75,7 +79,12 @@ Known weaknesses, besides the pending list:
   before it), but its router stopped with DRT-1231 on an untouched scan-enable net that it had
   ripped up, and the second attempt in the same session ended with 712 violations
   (`runs/r12_closure.rst`). Each attempt now runs in a session of its own from the database
-  written before routing; see the run record for whether that has routed clean.
+  written before routing; that version has not run yet. The closing run's last slew misses were
+  fixed by the slew ECO (`flow/vt_swap.tcl`), which swaps Vt only and keeps every wire.
+- R12b's hold margin is thin: +8.6 ps at FF in shift mode and +9.6 ps in func mode. The
+  tree repair's 15 ps margin at placement estimates came to that after routing.
+- The slew ECO times only SS, where its misses were. It changed five cells to SLVT, and sign-off
+  judged hold at TT and FF after it; the stage itself does not.
 - The flow's Vt list from the floorplan on (`FLOW_VT_LIST`) is not exported to the stages, so a
   change of it does not change their stamps. Exporting it rebuilds every stage once.
 - The shift SDC takes hold off the crossings. `make check-exceptions` proves on the stitched
@@ -89,40 +98,40 @@ Known weaknesses, besides the pending list:
 - Sign-off's RTL check failed on R10, whose synthesis joined array words and recoded state
   machines, and whose RTL held a copied register and constant register bits
   (`runs/rtl_check.rst`). Seven RTL registers that nothing reads stay without a partner. With those fixed the check passes on
-  R11's routed netlist, with 158 of 85,608 compare points resting on random cycles.
+  R11's and R12b's routed netlists.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, `core_clk`, SS, 5% OCV, 3% uncertainty | slack >= 0 | -1.2 ps on 1 of 56,687 endpoints (`u_acquisition.u_code` chunk data), extracted | R11 |
-| Setup, `fab_clk`, `adc_clk`, `ref_clk` | slack >= 0 | met at every corner (sign-off's `slack`) | R11 |
-| Setup, shift | slack >= 0 | +4,373 ps at SS | R11 |
-| Hold at SS, TT and FF, both modes | slack >= 0 | met at every corner in both modes (worst +27.4 ps) | R11 |
-| Clock skew per domain (own script, extracted) | 80 ps | SS: core 61.1, adc 15.5, fab 24.4, ref 9.7 ps; core 47.2 at TT and 40.4 at FF | R11 |
-| Insertion delay per domain | 350 ps | SS: core 239 to 300, adc 103 to 119, fab 115 to 140, ref 70 to 80 ps (the run's script still held adc to the plan's earlier 100 ps, since restated) | R11 |
-| SRAM clock lead | restated from R11: no lag, at most 80 ps lead (was 40 to 80 ps) | 23.7 ps mean at SS, 11.6 to 30.1 ps; hold met on every SRAM input | R11 |
-| Clock pin slew at TT (sign-off) | 60 ps | 41.3 ps worst over 27,046 pins | R11 |
-| Slew, capacitance (sign-off) | Liberty's 320 ps | 8 pins over at every corner, all on the test_mode tree (worst 701 ps at SS); capacitance met | R11 |
-| Hold buffers, share of standard-cell area | under 10% | 11.25% (28,123 cells: scan links 10.44%, functional 0.50%, SRAM inputs 0.22%, ports 0.09%) from the 35 ps hold margin; the margin is now 15 ps, not yet run | R11 |
-| SLVT share of cells | at most 35% | 1.92% of cells, 2.95% of cell area (the clock tree); RVT 66.7%, LVT 31.4% | R11 |
-| Starting utilization | 56% | 56.0% at floorplan, 63.1% routed (25,641 um2 of cells and 13,483 um2 of macros in a 61,975 um2 core) | R11 |
-| Outline | rectangle, 1.5:1; die at most 64,300 um2 | core 304.8 x 203.3 um, die 309.2 x 207.6 um (64,189 um2) | R11 (`goals`) |
-| Routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, supply mesh to M9; global route without overflow (24.8%), detailed route without violation after nine iterations; sign-off routing, DRC and LVS pass | R11 |
-| Static IR drop per rail | 3% | VDD 1.93%, VSS 1.89%, fed at the M9 block pins, with the macro powers of the specification | R11 |
-| Power | figure only | 107.4 mW at TT over the `test=power` window; with a search running, R10's estimate is 111.1 mW (`runs/power_search.rst`) | R11, `test=power` |
+| Setup, `core_clk`, SS, 5% OCV, 3% uncertainty | slack >= 0 | +11.4 ps (core reset synchroniser into the code generator), extracted | R12b |
+| Setup, `fab_clk`, `adc_clk`, `ref_clk` | slack >= 0 | met at every corner (sign-off's `slack`) | R12b |
+| Setup, shift | slack >= 0 | +3,546.5 ps at SS | R12b |
+| Hold at SS, TT and FF, both modes | slack >= 0 | met at every corner in both modes, worst +8.6 ps (shift, FF, `scan_in[6]` into chain 6) and +9.6 ps in func at FF | R12b |
+| Clock skew per domain (own script, extracted) | 80 ps | SS: core 44.0, adc 16.5, fab 24.8, ref 9.6 ps; core 37.8 at TT and 37.1 at FF | R12b |
+| Insertion delay per domain | 350 ps | SS: core 251.6 to 295.6, adc 103.4 to 119.9, fab 112.9 to 137.6, ref 69.4 to 79.1 ps | R12b |
+| SRAM clock lead | restated from R11: no lag, at most 80 ps lead | 23.8 ps mean at SS, 12.2 to 29.6 ps over 15 pins; hold met on every SRAM input | R12b |
+| Clock pin slew at TT (sign-off) | 60 ps | 40.9 ps worst over 27,046 pins | R12b |
+| Slew, capacitance (sign-off) | Liberty's 320 ps | met at every corner in both modes, worst 298.7 ps at SS; capacitance met | R12b |
+| Hold buffers, share of standard-cell area | under 10% | 4.36% (10,114 cells: scan links 3.78%, functional 0.42%, SRAM inputs 0.10%, ports 0.06%) | R12b |
+| SLVT share of cells | at most 35% | 2.21% of cells, 3.24% of cell area; RVT 62.9%, LVT 34.9% | R12b |
+| Starting utilization | 56% | 56.0% at floorplan, 60.2% routed (23,665 um2 of cells and 13,483 um2 of macros in a 61,975 um2 core) | R12b |
+| Outline | rectangle, 1.5:1; die at most 64,300 um2 | core 304.8 x 203.3 um, die 309.2 x 207.6 um (64,189 um2) | R12b (`goals`) |
+| Routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, supply mesh to M9; global route without overflow (24.2%), detailed route without violation after eight iterations; sign-off routing, DRC and LVS pass | R12, R12b |
+| Static IR drop per rail | 3% | VDD 1.93%, VSS 1.88%, fed at the M9 block pins, with the macro powers of the specification | R12b |
+| Power | figure only | 107.0 mW at TT over the `test=power` window; with a search running, 116.8 mW and 1.92% / 1.88% drop (estimate on R12, `runs/power_search.rst`) | R12b, `test=power` |
 | `bench_acq_cycles_per_period` | at most 256 | 256 | bench, `test=workload` |
 | `bench_track_load_pct` | at most 79.0 | 78.56 | bench, `test=workload` |
-| Size | about 50,000 placed cells, synthesized at most 150,000 without buffers and ties | 141,676 synthesized, 130,755 without buffers and ties | R11 (`size`) |
-| Bench | every run passes, under 40 s | 11 of 11 | R11 (`bench`) |
-| Coverage | 90% of lines and branches | 97.71% of lines, 96.21% of branches | R11 (`coverage`) |
-| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 17 of 20 | R11 (`mutants`) |
-| Gate-level bench | every run passes on both netlists | 11 of 11 runs on the synthesized and the final netlist, from three random starts and all ones | R11 (`gatesim`) |
-| Four-state outputs after each reset | none unknown | passes (Yosys netlist of the RTL in Icarus) | R11, `make xcheck` |
-| Scan shift | every chain shifts | 8 of 8 chains (3,370 and 3,371 flops) return every bit with its polarity after exactly their length, on the routed netlist with 50 ps flop outputs and no wire delays | R11, `make scan-shift` |
-| Shift-mode hold exceptions | proof or assertion | proved on the chains: 1,128 cut links inside one domain, none into a scan input | R11, `make check-exceptions` |
+| Size | about 50,000 placed cells, synthesized at most 150,000 without buffers and ties | 141,676 synthesized, 130,755 without buffers and ties; 159,983 placed | R12b (`size`) |
+| Bench | every run passes, under 40 s | 17 of 17 items | R12b (`bench`) |
+| Coverage | 90% of lines and branches | 97.71% of lines, 96.21% of branches | R12b (`coverage`) |
+| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 17 of 20 | R12b (`mutants`) |
+| Gate-level bench | every run passes on both netlists | 22 of 22 items (11 runs on the synthesized and the final netlist, from three random starts and all ones) | R12b (`gatesim`) |
+| Four-state outputs after each reset | none unknown | passes after power-up and each of the four resets (Yosys netlist of the RTL in Icarus) | R12b, `make xcheck` |
+| Scan shift | every chain shifts | 8 of 8 chains (3,370 and 3,371 flops) return every bit with its polarity after exactly their length, on the routed netlist with 50 ps flop outputs and no wire delays | R12b, `make scan-shift` |
+| Shift-mode hold exceptions | proof or assertion | proved on the chains: 1,128 cut links inside one domain, none into a scan input | R12b, `make check-exceptions` |
 
-Each row names the run of its figure. R11 is commit 9e9f8ee (RTL check fixes after the freeze at
-6f5a3e9); R10 is commit ff35382. The own clock figures of R11 read sign-off's extracted
-parasitics; R10's read placement estimates.
+Each row names the run of its figure. R12b is `make signoff` at commit 2662e8e on R12's stages,
+which were built from an empty build folder at commit eff4370 (`runs/r12_closure.rst`). The own
+clock figures read sign-off's extracted parasitics.
 
 ## Build and test
 
@@ -197,30 +206,30 @@ from `final.odb`, the slow SPEF and `constraints/func.sdc`, and writes
 `build/gnss_baseband/reports/handoff_check.txt`. It fails if a view cannot be read, if a port of
 the block is missing from the LEF or the model, if a pin lies on another layer or side, or if a
 check is timed on one side only. `make handoff-check-reject` shows it failing on a copy of the LEF
-without `fab_out_valid`. On R10's views (worst bit of each bus, in ps; the clock ports, the
-ports that the func mode holds constant, the `scan_out` outputs and the reset ports' hold are
-untimed on both sides):
+without `fab_out_valid`. On R12b's views (per port or bus, the bit with the largest model minus
+flat difference, in ps; the clock ports, the ports that the func mode holds constant, the
+`scan_out` outputs and the reset ports' hold are untimed on both sides):
 
 | Port | Check | Model | Flat | Model - flat |
 |---|---|---|---|---|
-| `adc_data[*]` | setup / hold | 7,312.5 / 153.9 | 7,304.7 / 141.6 | 7.8 / 12.3 |
-| `fab_in_data[*]` | setup / hold | 851.8 / 109.5 | 840.1 / 93.0 | 11.7 / 16.5 |
-| `fab_in_valid` | setup / hold | 836.4 / 131.0 | 823.9 / 113.4 | 12.5 / 17.6 |
-| `fab_out_ready` | setup / hold | 576.8 / 66.4 | 550.8 / 51.4 | 26.0 / 15.0 |
-| `fab_in_ready` | setup / hold | 384.0 / 500.6 | 376.3 / 482.1 | 7.7 / 18.5 |
-| `fab_out_valid` | setup / hold | 339.8 / 529.3 | 332.2 / 500.2 | 7.6 / 29.1 |
-| `fab_out_data[*]` | setup / hold | 289.8 / 561.6 | 281.8 / 536.3 | 8.0 / 25.3 |
-| `time_epoch` | setup / hold | 21,707.8 / 529.0 | 21,700.3 / 505.7 | 7.5 / 23.3 |
-| `time_mark[*]` | setup / hold | 21,636.2 / 538.4 | 21,628.6 / 512.7 | 7.6 / 25.7 |
-| `core_rst_n` | setup | 845.2 | 720.3 | 124.9 |
-| `fab_rst_n` | setup | 1,052.9 | 918.8 | 134.1 |
-| `ref_rst_n` | setup | 1,024.9 | 912.2 | 112.7 |
-| `adc_rst_n` | setup | 1,022.2 | 836.4 | 185.8 |
+| `adc_data[*]` | setup / hold | 7,278.2 / 193.0 | 7,271.3 / 183.5 | 6.9 / 9.5 |
+| `fab_in_data[*]` | setup / hold | 862.7 / 98.7 | 850.8 / 84.5 | 11.9 / 14.2 |
+| `fab_in_valid` | setup / hold | 833.0 / 140.4 | 819.6 / 124.3 | 13.4 / 16.1 |
+| `fab_out_ready` | setup / hold | 528.3 / 108.0 | 498.1 / 92.6 | 30.2 / 15.4 |
+| `fab_in_ready` | setup / hold | 628.6 / 246.8 | 621.9 / 234.4 | 6.7 / 12.4 |
+| `fab_out_valid` | setup / hold | 635.1 / 252.7 | 628.4 / 228.4 | 6.7 / 24.3 |
+| `fab_out_data[*]` | setup / hold | 639.3 / 341.9 | 632.5 / 321.1 | 6.8 / 20.8 |
+| `time_epoch` | setup / hold | 21,814.5 / 432.7 | 21,808.4 / 415.0 | 6.1 / 17.7 |
+| `time_mark[*]` | setup / hold | 21,943.6 / 349.0 | 21,937.3 / 330.8 | 6.3 / 18.2 |
+| `core_rst_n` | setup | 802.0 | 677.9 | 124.1 |
+| `fab_rst_n` | setup | 1,049.2 | 916.5 | 132.7 |
+| `ref_rst_n` | setup | 1,026.6 | 940.6 | 86.0 |
+| `adc_rst_n` | setup | 963.2 | 830.6 | 132.6 |
 
 The model is optimistic on every port. The reset ports' bound of one core period counts without
 the clock latency inside the block (`set_max_delay -ignore_clock_latency`), and a model's setup
-arc always takes that latency off, so these ports read 113 to 186 ps better. On the other ports
-the 8 to 29 ps come from the derates that the models lack inside the block, and at the outputs'
+arc always takes that latency off, so these ports read 86 to 133 ps better. On the other ports
+the 6 to 30 ps come from the derates that the models lack inside the block, and at the outputs'
 hold also from the single clock-to-output table of OpenSTA's models, which holds the late delay.
 
 ## Layout of the repository
