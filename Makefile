@@ -9,7 +9,7 @@ export PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export SCAN_ENABLE_BUFFER SCAN_ENABLE_ROOT SCAN_ENABLE_GROUP TEST_MODE_CLUSTER TEST_MODE_STEP
 export TREE_CLOCKS TREE_ROOT_BUFFER TREE_BUFFER TREE_LEAF_BUFFER TREE_GATE TREE_LEAF_SIZE TREE_GATE_SIZE TREE_BRANCHING TREE_LEAF_FANOUT TREE_LEAF_SPAN TREE_DISPLACEMENT TREE_DELAY_BUFFER TREE_BALANCE_STEP
 export CTS_BUFFERS CTS_SRAM_LEAD CTS_SRAM_BUFFER_DELAY SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN
-export VT_SWAP_MARGIN GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER DROUTE_END_ITER DROUTE_THREADS ECO_HOLD_MARGIN ECO_ROUTE_ATTEMPTS
+export VT_SWAP_MARGIN VT_SWAP_FROM GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER DROUTE_END_ITER DROUTE_THREADS ECO_HOLD_MARGIN ECO_ROUTE_ATTEMPTS
 export STD_LIBS = $(STD_LIBS_SS)
 # Each stage's stamp holds the settings that its own script reads; upstream settings reach it
 # through the content of the database it loads.
@@ -122,10 +122,9 @@ route: $(BUILD)/15_detail_route.odb
 
 # TIMING ECO
 # Setup, hold and slew repair on the routed block with extracted parasitics, routing only the nets
-# that it changed; 'make final ROUTED_STAGE=16_eco' takes its database. On R11's routed block it
-# added 74 buffers and rerouted 144 nets with no violation (runs/e03_eco_r11.rst). On R12's, the
-# router stopped with DRT-1231, and the attempt after it ended with 712 violations, so the final
-# stage takes the slew ECO below until this stage routes clean (runs/r12_closure.rst).
+# that it changed, each detailed-route attempt in a session of its own. On R11's routed block it
+# added 74 buffers and rerouted 144 nets with no violation (runs/e03_eco_r11.rst); on R12's it
+# routed clean in its per-session form (runs/e04_eco_r12.rst).
 $(BUILD)/16_eco.odb: $(BUILD)/15_detail_route.odb FORCE
 	@STAGE_ENV="$(ECO_ENV)" $(STAGE) $@ $(LOGS)/16_eco.log $< flow/eco.tcl flow/eco_route.tcl flow/eco_timing.tcl $(SETTINGS) $(SDC_FILE) -- \
 	  env CORNERS="slow fast" FLOW_VT_LIST="$(FLOW_VT_LIST)" openroad -no_init -no_splash -threads $(DROUTE_THREADS) -exit flow/eco.tcl
@@ -134,14 +133,15 @@ eco: $(BUILD)/16_eco.odb
 
 # SLEW ECO
 # Drivers of the pins that the routed wires put over the slew limit at SS move to SLVT, which
-# keeps every wire; 'make final ROUTED_STAGE=15_detail_route' skips it.
-$(BUILD)/16_vt_swap.odb: $(BUILD)/15_detail_route.odb FORCE
-	@STAGE_ENV="$(BASE_ENV) VT_SWAP_MARGIN" $(STAGE) $@ $(LOGS)/16_vt_swap.log $< flow/vt_swap.tcl $(SETTINGS) $(SDC_FILE) -- \
+# keeps every wire. It reads the timing ECO's database; 'make final ROUTED_STAGE=16_eco' skips it,
+# and VT_SWAP_FROM=15_detail_route runs it without the timing ECO.
+$(BUILD)/17_vt_swap.odb: $(BUILD)/$(VT_SWAP_FROM).odb FORCE
+	@STAGE_ENV="$(BASE_ENV) VT_SWAP_MARGIN VT_SWAP_FROM" $(STAGE) $@ $(LOGS)/17_vt_swap.log $< flow/vt_swap.tcl $(SETTINGS) $(SDC_FILE) -- \
 	  env CORNERS= STD_LIBS="$(STD_LIBS_SS)" $(OPENROAD) flow/vt_swap.tcl
 
 # FINAL STAGE
 # Fill, supply connections and the database, DEF and netlist that sign-off and streaming read.
-ROUTED_STAGE ?= 16_vt_swap
+ROUTED_STAGE ?= 17_vt_swap
 HANDOFF       = $(BUILD)/handoff
 FINAL_ENV     = $(BASE_ENV) ROUTED_STAGE
 

@@ -109,6 +109,8 @@ SLEW_MARGIN   ?= 20
 ECO_HOLD_MARGIN  ?= 5
 # Slew ECO: drivers of pins within this percentage of the slew limit at SS move to SLVT
 VT_SWAP_MARGIN   ?= 5
+# Stage that the slew ECO reads: the timing ECO's database
+VT_SWAP_FROM     ?= 16_eco
 # Detailed routes that the ECO may start, each after a DRT-1231 stop
 ECO_ROUTE_ATTEMPTS ?= 5
 

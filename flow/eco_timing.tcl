@@ -19,13 +19,14 @@ read_spef $::env(ECO_TIMING_SPEF)
 
 # SLACK
 set handle [open $::env(ECO_TIMING_REPORT) w]
+# The worst slack is the block's own, met or not; the total and the count are over the endpoints
+# that miss.
 foreach {delay check} {max setup min hold} {
-    set worst 0.0
+    set worst [worst_slack -$delay]
     set total 0.0
     set count 0
     foreach path [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
         set slack [get_property $path slack]
-        set worst [expr {min($worst, $slack)}]
         set total [expr {$total + $slack}]
         incr count
     }

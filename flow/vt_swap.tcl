@@ -1,5 +1,5 @@
 source flow/common.tcl
-load_stage 15_detail_route
+load_stage $::env(VT_SWAP_FROM)
 set ::clock_tree_built 1
 set reports [file join $::env(BUILD) reports]
 file mkdir $reports
@@ -10,7 +10,7 @@ file mkdir $reports
 # nets up to 19 ps over the 320 ps limit at SS. Extraction reorders the wires in the database, and
 # a database saved after it streamed 84,000 more M1-M2 vias than its DEF held, so it runs in a
 # session of its own that writes only the SPEF.
-set spef [file join $::env(BUILD) 16_vt_swap.spef]
+set spef [file join $::env(BUILD) 17_vt_swap.spef]
 if {[info exists ::env(VT_SWAP_EXTRACT)]} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
@@ -18,7 +18,7 @@ if {[info exists ::env(VT_SWAP_EXTRACT)]} {
     exit
 }
 file delete $spef
-set log [file join $::env(BUILD) logs 16_vt_swap_extract.log]
+set log [file join $::env(BUILD) logs 17_vt_swap_extract.log]
 exec env VT_SWAP_EXTRACT=1 openroad -no_init -no_splash -threads [thread_count] -exit flow/vt_swap.tcl >& $log
 if {![file exists $spef]} {
     error "vt_swap: the extraction session wrote no SPEF (see $log)"
@@ -98,7 +98,7 @@ set after [slew_violators]
 set hold_after [worst_hold]
 
 # REPORT
-set handle [open [file join $reports 16_vt_swap.txt] w]
+set handle [open [file join $reports 17_vt_swap.txt] w]
 puts $handle [format "pins over the limit before  %d" [dict size $before]]
 dict for {pin figures} $before {
     puts $handle [format "  %-50s %s ps, limit %s ps" $pin [lindex $figures 1] [lindex $figures 0]]
@@ -113,9 +113,9 @@ dict for {pin figures} $after {
 }
 puts $handle [format "worst hold at SS            %s ps before, %s ps after" $hold_before $hold_after]
 close $handle
-puts [read_text [file join $reports 16_vt_swap.txt]]
+puts [read_text [file join $reports 17_vt_swap.txt]]
 
 if {[dict size $after]} {
     error "vt_swap: [dict size $after] pins stay over the slew limit at SS"
 }
-save_stage 16_vt_swap
+save_stage 17_vt_swap

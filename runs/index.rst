@@ -134,8 +134,9 @@ extracted parasitics.
 Area is the standard cells and macros after repair. The records are ``r01_place_8_lanes.rst``,
 ``r02_place_4_lanes.rst``, ``r03_place_timing_fixes.rst``, ``r05_place_timing_met.rst``,
 ``r06_clock_tree_trials.rst``, ``r07_first_full_pass.rst``, ``r08_frozen_rtl_clock_tree.rst``,
-``r09_clean_signoff.rst``, ``r10_clean_signoff.rst``, ``r11_clock_tree.rst`` and ``r12_closure.rst`` (R12 and R12b); ``e01_eco_trial.rst``, ``e02_eco.rst``
-and ``e03_eco_r11.rst`` record the trials of the timing ECO stage (E03: 74 buffers, 144 nets
-rerouted with no violation, R11's setup miss closed), and ``rtl_check.rst`` the tracing of R10's RTL check
+``r09_clean_signoff.rst``, ``r10_clean_signoff.rst``, ``r11_clock_tree.rst`` and ``r12_closure.rst`` (R12 and R12b); ``e01_eco_trial.rst``, ``e02_eco.rst``,
+``e03_eco_r11.rst`` and ``e04_eco_r12.rst`` record the trials of the timing ECO stage (E03: 74 buffers, 144 nets
+rerouted with no violation, R11's setup miss closed; E04: per-session routing on R12's block,
+clean after one DRT-1231 stop), and ``rtl_check.rst`` the tracing of R10's RTL check
 failure.
 R04 was stopped after synthesis (see R05).

@@ -74,14 +74,12 @@ Known weaknesses, besides the pending list:
   leaves out the FFT, power unit and detector activity of a search.
 - Loop lock after pull-in is not shown in bench time; the pull-in trajectory is checked against
   the model dump by dump.
-- The timing ECO stage (`make eco`, `flow/eco.tcl`) is not part of `make signoff`. On R11's
-  routed block it added 74 buffers, rerouted only 144 nets with no violation and closed R11's
-  one setup miss (`runs/e03_eco_r11.rst`). On R12's it repaired slew only (timing was met
-  before it), but its router stopped with DRT-1231 on an untouched scan-enable net that it had
-  ripped up, and the second attempt in the same session ended with 712 violations
-  (`runs/r12_closure.rst`). Each attempt now runs in a session of its own from the database
-  written before routing; that version has not run yet. The closing run's last slew misses were
-  fixed by the slew ECO (`flow/vt_swap.tcl`), which swaps Vt only and keeps every wire.
+- The timing ECO stage (`make eco`, `flow/eco.tcl`) is part of `make signoff` since E04, but
+  R12b, the run that signed off before it, did not take it. On R12's routed block it repaired
+  slew only (timing was met before it): 80 buffers on 47 nets. Its first detailed-route attempt
+  stopped with DRT-1231 on an untouched scan-enable net that it had ripped up; the second, in a
+  session of its own with that net's wires removed, routed clean (`runs/e04_eco_r12.rst`). The
+  slew ECO (`flow/vt_swap.tcl`) that follows it then found nothing to do.
 - R12b's hold margin is thin: +8.6 ps at FF in shift mode and +9.6 ps in func mode. The
   tree repair's 15 ps margin at placement estimates came to that after routing.
 - The slew ECO times only SS, where its misses were. It changed five cells to SLVT, and sign-off
@@ -146,7 +144,7 @@ folder.
 | `make place` | synthesis through detailed placement, one database per stage in `build/gnss_baseband/` |
 | `make cts`, `make route`, `make gds`, `make handoff` | clock trees, scan stitching on the built trees and repairs; global and detailed routing; fill, final database and GDS; the hand-off views (GDS, netlist, LEF abstract, Liberty and SPEF at SS, TT and FF, SDC per mode) |
 | `make handoff-check`, `make handoff-check-reject` | reads the LEF, the SS model and the functional SDC back as the chip reads them and compares every port's slacks with the routed block's at SS; and its rejection case |
-| `make eco` | timing ECO on the routed database (stage 16): slew, setup and hold repair on extracted parasitics, then routing of the changed nets only, each attempt in a session of its own; not part of `make signoff` (`make final ROUTED_STAGE=16_eco` takes it) |
+| `make eco` | timing ECO on the routed database (stage 16): slew, setup and hold repair on extracted parasitics, then routing of the changed nets only, each attempt in a session of its own; in `make signoff`, followed by the slew ECO (stage 17, `flow/vt_swap.tcl`), which moves drivers of pins near the slew limit to SLVT |
 | `make signoff` | everything through GDS and the views, then `signoff run` in both modes and every corner, the floorplan check and the own measurements, each with its rejection case |
 | `make measure`, `make measure-reject` | clock skew and insertion per domain and corner, hold-buffer share, threshold shares, utilization, the four-state check, the scan shift simulation and the proof of the shift-mode hold exceptions, and their rejection cases |
 | `make early` | `signoff run --early` on the detailed-placement database |
