@@ -24,6 +24,14 @@ not signed off. Its only failure was slew on 11 pins at SS. Run R12b added the s
 and kept every wire, so its outline, pins, supply, clock tree and scan chains are R12's. The README
 gives R12b's sign-off.
 
+Release 1.0 is run R14 (``runs/r14_release.rst``): ``make signoff`` in a clean clone of commit
+9954b39 with an empty build folder. Its global and detailed routes are byte for byte R12's. Its
+routed stage then runs the timing ECO, which added 80 buffers on 47 signal nets for slew and
+routed 132 nets again, keeping every other wire; the slew ECO after it changed nothing. The
+outline, pin map, supply pins, scan chains, lockup latches and macros below are therefore R14's
+as well. The clock, power, IR-drop and port-slack figures are R12's, and their tables name it; the
+README gives R14's sign-off figures and its hand-off read-back.
+
 A later run will replace the figures, and each table that holds them carries the run in its title,
 so that it can be swapped whole. The budgets from the constraints do not change with the run.
 

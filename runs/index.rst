@@ -130,11 +130,21 @@ extracted parasitics.
      - 0
      - 0 router violations; SIGNOFF PASS
      - 37,148
+   * - R14
+     - 9954b39 (v1.0), clean clone, empty build folder
+     - release sign-off after the timing ECO and the slew ECO
+     - +11.3 (extracted)
+     - 0
+     - met at SS, TT and FF (worst +8.5 ps at FF)
+     - 0
+     - 0 router violations; SIGNOFF PASS under the release bars
+     - 37,160
 
 Area is the standard cells and macros after repair. The records are ``r01_place_8_lanes.rst``,
 ``r02_place_4_lanes.rst``, ``r03_place_timing_fixes.rst``, ``r05_place_timing_met.rst``,
 ``r06_clock_tree_trials.rst``, ``r07_first_full_pass.rst``, ``r08_frozen_rtl_clock_tree.rst``,
-``r09_clean_signoff.rst``, ``r10_clean_signoff.rst``, ``r11_clock_tree.rst`` and ``r12_closure.rst`` (R12 and R12b); ``e01_eco_trial.rst``, ``e02_eco.rst``,
+``r09_clean_signoff.rst``, ``r10_clean_signoff.rst``, ``r11_clock_tree.rst``, ``r12_closure.rst`` (R12 and R12b)
+and ``r14_release.rst`` (release 1.0); ``e01_eco_trial.rst``, ``e02_eco.rst``,
 ``e03_eco_r11.rst`` and ``e04_eco_r12.rst`` record the trials of the timing ECO stage (E03: 74 buffers, 144 nets
 rerouted with no violation, R11's setup miss closed; E04: per-session routing on R12's block,
 clean after one DRT-1231 stop), and ``rtl_check.rst`` the tracing of R10's RTL check

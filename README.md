@@ -7,7 +7,7 @@
 correlators each and an FLL-assisted PLL, and talks to the chip fabric in 32-bit packets. It is
 one flat block with four clock domains (core, adc, fab, ref) and two modes (func, shift).
 
-![Run R12b, routed: SRAM macros outlined and named, standard cells coloured by unit, and the core_clk trunk from the root buffer under the north pin to the second tree level as routed](doc/images/routed_r12b.png)
+![Run R14 (release 1.0), routed: SRAM macros outlined and named, standard cells coloured by unit, and the core_clk trunk from the root buffer under the north pin to the second tree level as routed](doc/images/routed_r14.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the port and packet specification is
 [doc/interface.rst](doc/interface.rst), and the review table is
@@ -16,24 +16,25 @@ The integration notes for the chip are [doc/integration.rst](doc/integration.rst
 
 ## Status
 
-The block is **signed off**: run R12b's `make signoff` gave SIGNOFF PASS, with 27 checks passing
-in both modes and at every corner, and every own check of `make signoff` passing. The RTL was frozen at commit 6f5a3e9 and changed after that only for sign-off's RTL
-check (`runs/rtl_check.rst`, 141,676 synthesized cells, 27,040 flip-flops, 132 clock gates).
-The closing run is R12b (`runs/r12_closure.rst`). Its stages up to detailed routing are run R12's,
-which `make signoff` built in a worktree of commit eff4370 with an empty build folder; R12b is
-`make signoff` at commit 2662e8e in a folder holding a copy of those stages with their stamps, so
-it built only the slew ECO, the final database, the GDS, the views and the checks. R12's own
-sign-off, on the detailed route, failed only on slew at 11 pins at SS, which the slew ECO of
-R12b cleared by moving five drivers to SLVT without touching a wire.
+**Release 1.0** is commit 9954b39, tagged `v1.0`. The block is **signed off** there: run R14,
+`make signoff THREADS=8 SIGNOFF_FLAGS=--release` in a clean clone of that commit with an empty
+build folder, gave SIGNOFF PASS under the release bars, with 29 checks passing in both modes and
+at every corner (the lock check among them, against the specification's locked limits), and every own
+check of `make signoff` passed (`runs/r14_release.rst`). The run took 3 h 30 min (12,594 s) on
+8 threads, with the machine running nothing else but the drawing of the layout picture. The RTL was frozen at commit 6f5a3e9 and changed after that only for
+sign-off's RTL check (`runs/rtl_check.rst`, 141,676 synthesized cells, 27,040 flip-flops, 132
+clock gates).
+
+R14 is the first run whose routed stage is the timing ECO (`16_eco`) followed by the slew ECO
+(`17_vt_swap`). Its global and detailed routes are byte for byte those of run R12. The timing
+ECO added 80 buffers on 47 nets for slew (timing was met before it), routed the 131 nets of the
+changed cells and one scan-enable net cleared after a DRT-1231 stop again, and kept every other
+wire; the slew ECO then found no pin within 5% of the limit. Before R14, run R12b signed off
+R12's detailed route with the slew ECO alone (`runs/r12_closure.rst`).
 
 Since R11, the tree repair's hold margin is 15 ps (hold cells 11.25% to 4.36% of cell area),
 setup repair keeps 5 ps (R11's -1.2 ps setup endpoint is gone), and the test_mode net has a
 repeater chain per load group (R11's 701 ps slew on its eight loads is gone).
-
-Release 1.0 is not named yet. It needs `signoff run signoff/gnss_baseband.toml --release` on
-the closing build and one more `make signoff` from a clean checkout of the release commit with
-an empty build folder (about three hours together), which did not fit into this pass. The
-pending list is empty.
 
 `ACQ_LANES` is 4: the first synthesis at 8 lanes gave 226,254 cells against a planned 50,000,
 so the smallest allowed value is the nearest (run R01). The block then has 12 macros.
@@ -74,16 +75,18 @@ Known weaknesses, besides the pending list:
   leaves out the FFT, power unit and detector activity of a search.
 - Loop lock after pull-in is not shown in bench time; the pull-in trajectory is checked against
   the model dump by dump.
-- The timing ECO stage (`make eco`, `flow/eco.tcl`) is part of `make signoff` since E04, but
-  R12b, the run that signed off before it, did not take it. On R12's routed block it repaired
-  slew only (timing was met before it): 80 buffers on 47 nets. Its first detailed-route attempt
-  stopped with DRT-1231 on an untouched scan-enable net that it had ripped up; the second, in a
-  session of its own with that net's wires removed, routed clean (`runs/e04_eco_r12.rst`). The
-  slew ECO (`flow/vt_swap.tcl`) that follows it then found nothing to do.
-- R12b's hold margin is thin: +8.6 ps at FF in shift mode and +9.6 ps in func mode. The
-  tree repair's 15 ps margin at placement estimates came to that after routing.
-- The slew ECO times only SS, where its misses were. It changed five cells to SLVT, and sign-off
-  judged hold at TT and FF after it; the stage itself does not.
+- The timing ECO stage (`make eco`, `flow/eco.tcl`) has been exercised on two routed blocks only
+  (R11 and R12, whose detailed route R14 repeats), and each time it had little to do: on R11
+  one setup endpoint and slew, on R12 slew only (80 buffers on 47 nets). On R12 its first
+  detailed-route attempt stopped with DRT-1231 on an untouched scan-enable net that it had
+  ripped up; the second, in a session of its own with that net's wires removed, routed clean
+  (`runs/e04_eco_r12.rst`, R14). A block with many misses has not been through it.
+- Hold margin is thin: +8.5 ps at FF in shift mode and +9.6 ps in func mode (R14). The tree
+  repair's 15 ps margin at placement estimates came to that after routing, and the timing ECO's
+  5 ps hold margin found nothing to repair.
+- The slew ECO times only SS, where R12's misses were. In R14 it changed nothing; in R12b it
+  changed five cells to SLVT, and sign-off judged hold at TT and FF after it; the stage itself
+  does not.
 - The flow's Vt list from the floorplan on (`FLOW_VT_LIST`) is not exported to the stages, so a
   change of it does not change their stamps. Exporting it rebuilds every stage once.
 - The shift SDC takes hold off the crossings. `make check-exceptions` proves on the stitched
@@ -97,40 +100,40 @@ Known weaknesses, besides the pending list:
 - Sign-off's RTL check failed on R10, whose synthesis joined array words and recoded state
   machines, and whose RTL held a copied register and constant register bits
   (`runs/rtl_check.rst`). Seven RTL registers that nothing reads stay without a partner. With those fixed the check passes on
-  R11's and R12b's routed netlists.
+  R11's, R12b's and R14's routed netlists.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, `core_clk`, SS, 5% OCV, 3% uncertainty | slack >= 0 | +11.4 ps (core reset synchroniser into the code generator), extracted | R12b |
-| Setup, `fab_clk`, `adc_clk`, `ref_clk` | slack >= 0 | met at every corner (sign-off's `slack`) | R12b |
-| Setup, shift | slack >= 0 | +3,546.5 ps at SS | R12b |
-| Hold at SS, TT and FF, both modes | slack >= 0 | met at every corner in both modes, worst +8.6 ps (shift, FF, `scan_in[6]` into chain 6) and +9.6 ps in func at FF | R12b |
-| Clock skew per domain (own script, extracted) | 80 ps | SS: core 44.0, adc 16.5, fab 24.8, ref 9.6 ps; core 37.8 at TT and 37.1 at FF | R12b |
-| Insertion delay per domain | 350 ps | SS: core 251.6 to 295.6, adc 103.4 to 119.9, fab 112.9 to 137.6, ref 69.4 to 79.1 ps | R12b |
-| SRAM clock lead | restated from R11: no lag, at most 80 ps lead | 23.8 ps mean at SS, 12.2 to 29.6 ps over 15 pins; hold met on every SRAM input | R12b |
-| Clock pin slew at TT (sign-off) | 60 ps | 40.9 ps worst over 27,046 pins | R12b |
-| Slew, capacitance (sign-off) | Liberty's 320 ps | met at every corner in both modes, worst 298.7 ps at SS; capacitance met | R12b |
-| Hold buffers, share of standard-cell area | under 10% | 4.36% (10,114 cells: scan links 3.78%, functional 0.42%, SRAM inputs 0.10%, ports 0.06%) | R12b |
-| SLVT share of cells | at most 35% | 2.21% of cells, 3.24% of cell area; RVT 62.9%, LVT 34.9% | R12b |
-| Starting utilization | 56% | 56.0% at floorplan, 60.2% routed (23,665 um2 of cells and 13,483 um2 of macros in a 61,975 um2 core) | R12b |
-| Outline | rectangle, 1.5:1; die at most 64,300 um2 | core 304.8 x 203.3 um, die 309.2 x 207.6 um (64,189 um2) | R12b (`goals`) |
-| Routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, supply mesh to M9; global route without overflow (24.2%), detailed route without violation after eight iterations; sign-off routing, DRC and LVS pass | R12, R12b |
-| Static IR drop per rail | 3% | VDD 1.93%, VSS 1.88%, fed at the M9 block pins, with the macro powers of the specification | R12b |
-| Power | figure only | 107.0 mW at TT over the `test=power` window; with a search running, 116.8 mW and 1.92% / 1.88% drop (estimate on R12, `runs/power_search.rst`) | R12b, `test=power` |
+| Setup, `core_clk`, SS, 5% OCV, 3% uncertainty | slack >= 0 | +11.3 ps (core reset synchroniser into the code generator), extracted | R14 |
+| Setup, `fab_clk`, `adc_clk`, `ref_clk` | slack >= 0 | met at every corner (sign-off's `slack`) | R14 |
+| Setup, shift | slack >= 0 | +3,545.6 ps at SS | R14 |
+| Hold at SS, TT and FF, both modes | slack >= 0 | met at every corner in both modes, worst +8.5 ps (shift, FF, `scan_in[6]` into chain 6) and +9.6 ps in func at FF | R14 |
+| Clock skew per domain (own script, extracted) | 80 ps | SS: core 44.0, adc 16.5, fab 24.8, ref 9.6 ps; core 37.5 at TT and 37.0 at FF | R14 |
+| Insertion delay per domain | 350 ps | SS: core 251.6 to 295.5, adc 103.4 to 119.9, fab 112.9 to 137.6, ref 69.4 to 79.0 ps | R14 |
+| SRAM clock lead | restated from R11: no lag, at most 80 ps lead | 23.6 ps mean at SS, 11.5 to 29.6 ps over 15 pins; hold met on every SRAM input | R14 |
+| Clock pin slew at TT (sign-off) | 60 ps | 40.9 ps worst over 27,046 pins | R14 |
+| Slew, capacitance (sign-off) | Liberty's 320 ps | met at every corner in both modes, worst 257.8 ps at SS; capacitance worst 11.3 fF against 23.0 fF | R14 |
+| Hold buffers, share of standard-cell area | under 10% | 4.36% (10,114 cells: scan links 3.78%, functional 0.42%, SRAM inputs 0.10%, ports 0.06%) | R14 |
+| SLVT share of cells | at most 35% | 2.21% of cells, 3.23% of cell area; RVT 62.9%, LVT 34.9% | R14 |
+| Starting utilization | 56% | 56.0% at floorplan, 60.2% routed (23,819 um2 of cells with taps and 13,483 um2 of macros in a 61,975 um2 core) | R14 |
+| Outline | rectangle, 1.5:1; die at most 64,300 um2 | core 304.8 x 203.3 um, die 309.2 x 207.6 um (64,189 um2) | R14 (`goals`) |
+| Routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, supply mesh to M9; global route without overflow (24.2%), detailed route without violation after eight iterations, the ECO's route without violation; sign-off routing, DRC and LVS pass | R14 |
+| Static IR drop per rail | 3% | VDD 1.93%, VSS 1.88%, fed at the M9 block pins, with the macro powers of the specification | R14 |
+| Power | figure only | 107.0 mW at TT over the `test=power` window; with a search running, 116.8 mW and 1.92% / 1.88% drop (estimate on R12, `runs/power_search.rst`) | R14, `test=power` |
 | `bench_acq_cycles_per_period` | at most 256 | 256 | bench, `test=workload` |
 | `bench_track_load_pct` | at most 79.0 | 78.56 | bench, `test=workload` |
-| Size | about 50,000 placed cells, synthesized at most 150,000 without buffers and ties | 141,676 synthesized, 130,755 without buffers and ties; 159,983 placed | R12b (`size`) |
-| Bench | every run passes, under 40 s | 17 of 17 items | R12b (`bench`) |
-| Coverage | 90% of lines and branches | 97.71% of lines, 96.21% of branches | R12b (`coverage`) |
-| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 17 of 20 | R12b (`mutants`) |
-| Gate-level bench | every run passes on both netlists | 22 of 22 items (11 runs on the synthesized and the final netlist, from three random starts and all ones) | R12b (`gatesim`) |
-| Four-state outputs after each reset | none unknown | passes after power-up and each of the four resets (Yosys netlist of the RTL in Icarus) | R12b, `make xcheck` |
-| Scan shift | every chain shifts | 8 of 8 chains (3,370 and 3,371 flops) return every bit with its polarity after exactly their length, on the routed netlist with 50 ps flop outputs and no wire delays | R12b, `make scan-shift` |
-| Shift-mode hold exceptions | proof or assertion | proved on the chains: 1,128 cut links inside one domain, none into a scan input | R12b, `make check-exceptions` |
+| Size | about 50,000 placed cells, synthesized at most 150,000 without buffers and ties | 141,676 synthesized, 130,755 without buffers and ties; 160,063 placed | R14 (`size`) |
+| Bench | every run passes, under 40 s | 17 of 17 items | R14 (`bench`) |
+| Coverage | 90% of lines and branches | 97.71% of lines, 96.21% of branches | R14 (`coverage`) |
+| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 17 of 20 | R14 (`mutants`) |
+| Gate-level bench | every run passes on both netlists | 22 of 22 items (11 runs on the synthesized and the final netlist, from three random starts and all ones) | R14 (`gatesim`) |
+| Four-state outputs after each reset | none unknown | passes after power-up and each of the four resets (Yosys netlist of the RTL in Icarus) | R14, `make xcheck` |
+| Scan shift | every chain shifts | 8 of 8 chains (3,370 and 3,371 flops) return every bit with its polarity after exactly their length, on the routed netlist with 50 ps flop outputs and no wire delays | R14, `make scan-shift` |
+| Shift-mode hold exceptions | proof or assertion | proved on the chains: 1,128 cut links inside one domain, none into a scan input | R14, `make check-exceptions` |
 
-Each row names the run of its figure. R12b is `make signoff` at commit 2662e8e on R12's stages,
-which were built from an empty build folder at commit eff4370 (`runs/r12_closure.rst`). The own
-clock figures read sign-off's extracted parasitics.
+Each row names the run of its figure. R14 is `make signoff THREADS=8 SIGNOFF_FLAGS=--release`
+in a clean clone of commit 9954b39 (tag `v1.0`) with an empty build folder
+(`runs/r14_release.rst`). The own clock figures read sign-off's extracted parasitics.
 
 ## Build and test
 
@@ -205,7 +208,7 @@ from `final.odb`, the slow SPEF and `constraints/func.sdc`, and writes
 `build/gnss_baseband/reports/handoff_check.txt`. It fails if a view cannot be read, if a port of
 the block is missing from the LEF or the model, if a pin lies on another layer or side, or if a
 check is timed on one side only. `make handoff-check-reject` shows it failing on a copy of the LEF
-without `fab_out_valid`. On R12b's views (per port or bus, the bit with the largest model minus
+without `fab_out_valid`. On R14's views (per port or bus, the bit with the largest model minus
 flat difference, in ps; the clock ports, the ports that the func mode holds constant, the
 `scan_out` outputs and the reset ports' hold are untimed on both sides):
 
@@ -218,9 +221,9 @@ flat difference, in ps; the clock ports, the ports that the func mode holds cons
 | `fab_in_ready` | setup / hold | 628.6 / 246.8 | 621.9 / 234.4 | 6.7 / 12.4 |
 | `fab_out_valid` | setup / hold | 635.1 / 252.7 | 628.4 / 228.4 | 6.7 / 24.3 |
 | `fab_out_data[*]` | setup / hold | 639.3 / 341.9 | 632.5 / 321.1 | 6.8 / 20.8 |
-| `time_epoch` | setup / hold | 21,814.5 / 432.7 | 21,808.4 / 415.0 | 6.1 / 17.7 |
-| `time_mark[*]` | setup / hold | 21,943.6 / 349.0 | 21,937.3 / 330.8 | 6.3 / 18.2 |
-| `core_rst_n` | setup | 802.0 | 677.9 | 124.1 |
+| `time_epoch` | setup / hold | 21,814.6 / 432.7 | 21,808.4 / 414.9 | 6.2 / 17.8 |
+| `time_mark[*]` | setup / hold | 21,915.3 / 348.9 | 21,908.8 / 330.7 | 6.5 / 18.2 |
+| `core_rst_n` | setup | 803.2 | 679.2 | 124.0 |
 | `fab_rst_n` | setup | 1,049.2 | 916.5 | 132.7 |
 | `ref_rst_n` | setup | 1,026.6 | 940.6 | 86.0 |
 | `adc_rst_n` | setup | 963.2 | 830.6 | 132.6 |
