@@ -18,19 +18,20 @@ R11 was the first layout with the clock tree built by script. A leaf buffer or a
 sits one stage above every register, a four-way top tree of equal depth drives the leaf drivers,
 and every tree cell is SLVT (plan, Tree structure). R12 is the first run with the tree repair's
 hold margin at 15 ps and with a chain of repeaters per load group on the ``test_mode`` net
-(``flow/shift_repair.tcl``). Sign-off's verdict on R12 is FAIL (``report.json``), so the block is
-not signed off. Its only failure was slew on 11 pins at SS. Run R12b added the slew ECO
+(``flow/shift_repair.tcl``). Sign-off's verdict on R12 itself is FAIL (``report.json``); its only
+failure was slew on 11 pins at SS. Run R12b added the slew ECO
 (``flow/vt_swap.tcl``), which moved the drivers of those pins' two nets and three others to SLVT
-and kept every wire, so its outline, pins, supply, clock tree and scan chains are R12's. The README
-gives R12b's sign-off.
+and kept every wire, so its outline, pins, supply, clock tree and scan chains are R12's. R12b
+gave SIGNOFF PASS (``runs/r12_closure.rst``).
 
 Release 1.0 is run R14 (``runs/r14_release.rst``): ``make signoff`` in a clean clone of commit
 9954b39 with an empty build folder. Its global and detailed routes are byte for byte R12's. Its
 routed stage then runs the timing ECO, which added 80 buffers on 47 signal nets for slew and
 routed 132 nets again, keeping every other wire; the slew ECO after it changed nothing. The
 outline, pin map, supply pins, scan chains, lockup latches and macros below are therefore R14's
-as well. The clock, power, IR-drop and port-slack figures are R12's, and their tables name it; the
-README gives R14's sign-off figures and its hand-off read-back.
+as well. The clock insertion and IR-drop tables give R14's figures. The port budgets at the clock
+pin and the worst port slacks are R12's, and their tables name it; the README gives R14's sign-off
+figures and its hand-off read-back.
 
 A later run will replace the figures, and each table that holds them carries the run in its title,
 so that it can be swapped whole. The budgets from the constraints do not change with the run.
@@ -132,7 +133,7 @@ must land on them from above, because the block has no supply pin on its edges.
      - 2.151 to 205.479
 
 Sign-off measures 107.0 mW at TT (0.70 V) over the window of the bench run ``test=power``, about 153
-mA on each rail (R12). With a search running, the estimate on R12 is 116.8 mW, about 167 mA
+mA on each rail (R12 and R14). With a search running, the estimate on R12 is 116.8 mW, about 167 mA
 (``make power-search``, ``reports/power_search.txt``). The method is that of the record *Power and
 static IR drop with a search running*.
 
@@ -141,7 +142,7 @@ shapes per net. In the chip the drop of the chip grid up to these pins adds to t
 chip grid has only what the block leaves of the specification's 3% per rail, which is 21.0 mV at
 0.70 V.
 
-.. list-table:: Static IR drop per rail, run R12 (sign-off ``report.json``, ``reports/power_search.txt``)
+.. list-table:: Static IR drop per rail, run R14 (sign-off ``report.json``) and run R12 (estimate, ``reports/power_search.txt``)
    :header-rows: 1
    :widths: 10 26 28 36
 
@@ -160,7 +161,7 @@ chip grid has only what the block leaves of the specification's 3% per rail, whi
 
 The worst point of both rails is the tracking state register file ``u_tracking.u_state_a`` on the
 north edge, near (189.7, 188.8) um, and a search does not move it. The solver's average drop is
-1.80 mV on VDD and 1.59 mV on VSS (R12 sign-off, ``ir/VDD.log`` and ``ir/VSS.log``). The share left
+1.80 mV on VDD and 1.59 mV on VSS (R12 and R14 sign-off, ``ir/VDD.log`` and ``ir/VSS.log``). The share left
 for the chip is taken from sign-off's figure, the larger of the two.
 
 Clocks
@@ -218,9 +219,9 @@ corner and leaves the derates out, so its ranges are the tree's own delays and n
 arrivals that sign-off times with. Sign-off gives the mean arrival, and this mean is the reference
 of the port budgets below. The registers at the ports lie within 1.5 ps (``adc_clk``, 8
 registers), 10.6 ps (``fab_clk``, 95) and 1.4 ps (``ref_clk``, 33) of their domain's mean at SS
-(sign-off's register arrivals in ``timing/func/SS/sta.tsv``).
+(sign-off's register arrivals in ``timing/func/SS/sta.tsv``, R12 and R14).
 
-.. list-table:: Clock insertion, run R12 (own clock report ``reports/clock_*.txt`` on sign-off's extracted SPEF per corner, and sign-off ``report.json``)
+.. list-table:: Clock insertion, run R14 (own clock report ``reports/clock_*.txt`` on sign-off's extracted SPEF per corner, and sign-off ``report.json``)
    :header-rows: 1
    :widths: 16 10 20 18 18 18
 
@@ -232,15 +233,15 @@ registers), 10.6 ps (``fab_clk``, 95) and 1.4 ps (``ref_clk``, 33) of their doma
      - Mean at SS / TT / FF, sign-off (ps)
    * - ``core_clk``
      - 26,137
-     - 251.6 to 295.6
-     - 197.3 to 235.1
-     - 168.5 to 205.5
-     - 273.2 / 216.7 / 187.1
+     - 251.6 to 295.5
+     - 197.3 to 234.8
+     - 168.5 to 205.6
+     - 273.1 / 216.7 / 187.1
    * - ``core_clk``, 15 SRAM clock pins
      -
      - 239.8 to 271.5
      - 186.7 to 215.6
-     - 158.5 to 186.0
+     - 158.5 to 186.1
      -
    * - ``adc_clk``
      - 106
@@ -256,7 +257,7 @@ registers), 10.6 ps (``fab_clk``, 95) and 1.4 ps (``ref_clk``, 33) of their doma
      - 121.6 / 94.2 / 80.0
    * - ``ref_clk``
      - 143
-     - 69.4 to 79.1
+     - 69.4 to 79.0
      - 53.4 to 60.9
      - 45.0 to 51.3
      - 74.4 / 57.3 / 48.3
@@ -265,7 +266,7 @@ registers), 10.6 ps (``fab_clk``, 95) and 1.4 ps (``ref_clk``, 33) of their doma
      -
      -
      -
-     - 267.8 / 212.4 / 183.4
+     - 267.7 / 212.4 / 183.3
 
 Port timing
 -----------
