@@ -65,10 +65,10 @@ Known weaknesses, besides the pending list:
   machine. The two ring fills of the workload at the fastest allowed sample rate are 1.48 ms of
   it and cannot shrink while the search at a new centre rate has to skip four complete periods
   of the old setting. CI runs the mutants and coverage too, side by side with the flow to global
-  placement. `.ci/run` in a clean clone of commit 2662e8e with an empty build folder took 834 s
-  (13.9 minutes, aim 20) while R12b's own checks shared the machine, with the function checks on
-  7 cores and the flow on 8 threads. The function checks were its longest part at 831 s, and the
-  flow part took 555 s.
+  placement. `.ci/run` in a clean clone of commit 3f1020f with an empty build folder and an empty
+  HOME took 1,009 s (16.8 minutes, aim 20) on an otherwise idle machine, with the function checks
+  on 7 cores and the flow on 8 threads. The function checks were its longest part at 1,006 s,
+  and the flow part took 658 s. A clean clone of 2662e8e had taken 834 s.
 - Sign-off's power and IR drop take their activity from the run `test=power`, which keeps every
   clock at its signed-off period and tracks 48 channels while the ring is written. No search
   runs in its window (a snapshot needs 8 ms at the signed-off sample period), so the figure
