@@ -84,6 +84,8 @@ Known weaknesses, besides the pending list:
 - Hold margin is thin: +8.5 ps at FF in shift mode and +9.6 ps in func mode (R14). The tree
   repair's 15 ps margin at placement estimates came to that after routing, and the timing ECO's
   5 ps hold margin found nothing to repair.
+- The power and IR-drop estimate with a search running (`make power-search`) was made on R12
+  and not repeated on R14, which differs from R12 by the timing ECO's 80 buffers.
 - The slew ECO times only SS, where R12's misses were. In R14 it changed nothing; in R12b it
   changed five cells to SLVT, and sign-off judged hold at TT and FF after it; the stage itself
   does not.
