@@ -131,7 +131,7 @@ extracted parasitics.
      - 0 router violations; SIGNOFF PASS
      - 37,148
    * - R14
-     - 9954b39 (v1.0), clean clone, empty build folder
+     - 9954b39 (release 1.0), clean clone, empty build folder
      - release sign-off after the timing ECO and the slew ECO
      - +11.3 (extracted)
      - 0

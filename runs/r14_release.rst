@@ -1,7 +1,7 @@
 R14: release 1.0, make signoff from a clean checkout
 ====================================================
 
-R14 is the release run of ``gnss_baseband`` 1.0. It ran on commit 9954b39, tagged ``v1.0``.
+R14 is the release run of ``gnss_baseband`` 1.0. It ran on commit 9954b39.
 A clean clone of that commit, with an empty build folder, ran::
 
     make signoff THREADS=8 SIGNOFF_FLAGS=--release

@@ -16,7 +16,7 @@ The integration notes for the chip are [doc/integration.rst](doc/integration.rst
 
 ## Status
 
-**Release 1.0** is commit 9954b39, tagged `v1.0`. The block is **signed off** there: run R14,
+**Release 1.0** is commit 9954b39. The block is **signed off** there: run R14,
 `make signoff THREADS=8 SIGNOFF_FLAGS=--release` in a clean clone of that commit with an empty
 build folder, gave SIGNOFF PASS under the release bars, with 29 checks passing in both modes and
 at every corner (the lock check among them, against the specification's locked limits), and every own
@@ -134,7 +134,7 @@ Known weaknesses, besides the pending list:
 | Shift-mode hold exceptions | proof or assertion | proved on the chains: 1,128 cut links inside one domain, none into a scan input | R14, `make check-exceptions` |
 
 Each row names the run of its figure. R14 is `make signoff THREADS=8 SIGNOFF_FLAGS=--release`
-in a clean clone of commit 9954b39 (tag `v1.0`) with an empty build folder
+in a clean clone of commit 9954b39 with an empty build folder
 (`runs/r14_release.rst`). The own clock figures read sign-off's extracted parasitics.
 
 ## Build and test
