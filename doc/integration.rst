@@ -133,7 +133,7 @@ must land on them from above, because the block has no supply pin on its edges.
      - 2.151 to 205.479
 
 Sign-off measures 107.0 mW at TT (0.70 V) over the window of the bench run ``test=power``, about 153
-mA on each rail (R12 and R14). With a search running, the estimate on R12 is 116.8 mW, about 167 mA
+mA on each rail (R12 and R14). With a search running, the estimate on R14 is 116.8 mW, about 167 mA
 (``make power-search``, ``reports/power_search.txt``). The method is that of the record *Power and
 static IR drop with a search running*.
 
@@ -142,7 +142,7 @@ shapes per net. In the chip the drop of the chip grid up to these pins adds to t
 chip grid has only what the block leaves of the specification's 3% per rail, which is 21.0 mV at
 0.70 V.
 
-.. list-table:: Static IR drop per rail, run R14 (sign-off ``report.json``) and run R12 (estimate, ``reports/power_search.txt``)
+.. list-table:: Static IR drop per rail, run R14 (sign-off ``report.json``, estimate ``reports/power_search.txt``)
    :header-rows: 1
    :widths: 10 26 28 36
 
@@ -627,14 +627,15 @@ What is estimated
   ``fakeram_256x128`` and 0.8 mW per ``fakeregfile_128x64``, 15.9 mW for the 12 macros. Reads and
   writes during a search are not modelled beyond that.
 - Sign-off's power and drop come from ``test=power``, in which no search runs. The search figures
-  (116.8 mW, 1.921% and 1.879%) are an estimate on R12 made beside sign-off, at TT, from one E1
-  search of 32 lane sets over a 15.6 us window. Its gate-level run needs a model of the tree's
-  ``ICGx4`` clock gate, which ``scripts/asap7_sequential.sv`` lacked at commit ea39d41. The run
-  used the models of ``ICGx2`` to ``ICGx5`` that were then added to that file (commit fdf68fb).
-  Both figures leave out glitch power. Neither covers dynamic drop, electromigration or a corner other than TT.
-- On R10, the drop solved in the same session as the timer, with the same instance powers, read
-  3.51% on VDD and 3.45% on VSS at the same macro for both workloads, and the cause of the
-  difference from 1.9% has not been traced. This was not repeated on R12.
+  (116.8 mW, 1.921% and 1.879%) are an estimate on R14 made beside sign-off, at TT, from one E1
+  search of 32 lane sets over a 15.6 us window. Both figures leave out glitch power. Neither
+  covers dynamic drop, electromigration or a corner other than TT.
+- A drop solved in the same session as the timer reads 3.61% on VDD and 3.53% on VSS on R14
+  (3.51% and 3.45% on R10). PSM then adds the timer's own power of every cell to the power that it
+  is given, so each instance draws twice, while its report shows the given power only. Sign-off and
+  the estimate solve on the database alone, and the estimate stops if its solver session holds a
+  Liberty file or draws other than the instance table's power. The record *Power and static IR
+  drop with a search running* gives the experiment.
 - The timing models are optimistic against the flat block on every row of the read-back's table
   (``reports/handoff_check.txt``, one row per port or bus, from its bit with the largest
   difference). The reset ports read 86 to 133 ps better, because the model takes off the clock

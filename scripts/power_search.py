@@ -365,7 +365,7 @@ environment.update({
     "POWER_LOAD_PF": "%g" % (load_ff / 1000), "POWER_SOURCE_LAYER": source_layer,
     "POWER_MACRO_MW": " ".join("%s %g" % (name, macro_mw[name]) for name in design["macros"]),
     "POWER_LAYER_OHMS": " ".join(layer_ohms)})
-for name in ["instances.tsv"] + [net + ".voltage.csv" for net in NETS]:
+for name in ["instances.tsv"] + [net + suffix for net in NETS for suffix in [".voltage.csv", ".sp"]]:
     if os.path.exists(os.path.join(work, name)):
         os.remove(os.path.join(work, name))
 power_log = os.path.join(work, "power.log")
@@ -439,6 +439,17 @@ internal, switching, leakage, cells_total = groups["Total"]
 total = cells_total + spec_mw
 macro_total = groups["Macro"][3] + spec_mw
 
+# The table that the solvers read must hold the power run's total, each macro's figure once.
+table_mw = 0.0
+with open(os.path.join(work, "instances.tsv")) as handle:
+    for line in handle:
+        try:
+            table_mw += 1e3 * float(line.rstrip("\n").split("\t")[1])
+        except (IndexError, ValueError):
+            fail("unparsed line in instances.tsv: %s" % line.strip())
+if abs(table_mw - total) > 0.002 * total:
+    fail("the instance table holds %.2f mW, the power run %.2f mW" % (table_mw, total))
+
 drops = {}
 for name in NETS:
     report = re.search(r"Net\s*:\s*%s\b(.*?)######" % name, ir_text[name], re.S)
@@ -469,7 +480,24 @@ for name in NETS:
     pct = 100 * worst[0] / volts
     if abs(pct - tool_pct) > 0.02:
         fail("%s drop %.3f%% from the map, %.3f%% from the solver" % (name, pct, tool_pct))
-    drops[name] = (pct, worst, int(sources.group(1)), sources.group(2), over)
+
+    # The solver's report gives the table's total even when it draws more, so its sinks are summed.
+    deck = os.path.join(work, name + ".sp")
+    if not os.path.isfile(deck):
+        fail("no SPICE deck of the %s solver" % name)
+    amperes = 0.0
+    with open(deck) as handle:
+        for line in handle:
+            if line.startswith("I"):
+                try:
+                    amperes += float(line.split()[-1])
+                except ValueError:
+                    fail("unparsed sink in %s: %s" % (deck, line.strip()))
+    os.remove(deck)
+    drawn_mw = 1e3 * abs(amperes) * volts
+    if abs(drawn_mw - table_mw) > 0.005 * table_mw:
+        fail("the %s solver draws %.2f mW, the instance table holds %.2f mW" % (name, drawn_mw, table_mw))
+    drops[name] = (pct, worst, int(sources.group(1)), sources.group(2), over, drawn_mw)
 
 # REPORT
 odb_name = os.path.relpath(odb_path)
@@ -488,6 +516,8 @@ lines = [
         annotated_pct, unparasitic),
     "macros     Liberty power of the window plus %s" % ", ".join("%s %g mW" % (name, macro_mw[name])
                                                                for name in design["macros"]),
+    "drawn      %s at the solvers' current sinks, for %.2f mW of instance powers" % (
+        " and ".join("%s %.2f mW" % (name, drops[name][5]) for name in NETS), table_mw),
     "",
     "power_mw            %8.2f" % total,
     "macro_power_mw      %8.2f  (Liberty %.2f, specification %.2f, %d macros)" % (macro_total, groups["Macro"][3],
@@ -505,7 +535,7 @@ lines = [
 ]
 status = "within"
 for name in NETS:
-    pct, worst, shapes, layer, over = drops[name]
+    pct, worst, shapes, layer, over, drawn_mw = drops[name]
     verdict = "within" if pct <= ir_limit else "OVER"
     if verdict == "OVER":
         status = "OVER"

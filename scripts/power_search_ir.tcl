@@ -4,6 +4,10 @@ proc fail {message} {
 }
 
 # The database alone, with each instance's power from the power run, as sign-off solves it.
+# The solver adds the timer's own power of every instance that has a Liberty cell to the power set
+# here, and its report shows only the latter. So a Liberty file in this session would count every
+# instance twice.
+if {[llength [get_libs -quiet *]] > 0} { fail "Liberty is loaded, so every instance would draw its power twice" }
 read_db $::env(POWER_ODB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -14,12 +18,16 @@ while {[gets $table line] >= 0} {
     dict set powers $name $watts
 }
 close $table
+
+# Instances without power get 0 W, because the SPICE writer needs a current at every cell's pins.
 set count 0
 foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
     if {[dict exists $powers $name]} {
         set_pdnsim_inst_power -inst [$inst getName] -power [dict get $powers $name]
         incr count
+    } else {
+        set_pdnsim_inst_power -inst [$inst getName] -power 0
     }
 }
 if {$count != [dict size $powers]} { fail "$count of [dict size $powers] instances of the power table found" }
@@ -62,4 +70,7 @@ foreach source $sources { odb::dbBox_create $pin {*}$source }
 $pin setPlacementStatus FIRM
 puts "SOURCES $name [llength $sources] $::env(POWER_SOURCE_LAYER)"
 analyze_power_grid -net $name -voltage_file $::env(POWER_WORK)/$name.voltage.csv
+
+# The deck's current sinks give what the solver drew, for the script to hold against the table.
+write_pg_spice -net $name $::env(POWER_WORK)/$name.sp
 puts "IR DONE"
