@@ -34,6 +34,7 @@ LOGS     = $(BUILD)/logs
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SETTINGS = flow/common.tcl
 
+.PHONY: signoff-release10
 .PHONY: all synth synth-odb floorplan place cts route eco final gds handoff routed-picture congestion picture layout-picture early check-floorplan check-floorplan-reject test signoff clean-flow FORCE
 all: place
 
@@ -258,7 +259,7 @@ check-floorplan-reject: $(CHECK_ODB)
 # TESTS
 # The parts share no file, so they run side by side, each into its own log. A failed part fails the
 # test, and $(TEST_LOGS)/results.txt holds one line for each part, which CI counts.
-TEST_PARTS = model function flow
+TEST_PARTS = model function flow eco1
 TEST_LOGS  = $(BUILD)/test
 # The function checks take the cores that the flow's threads leave of the machine's 15.
 TEST_JOBS ?= 7
@@ -290,7 +291,19 @@ test-flow:
 SIGNOFF_JOBS ?= 8
 # --record renews runs/signoff.csv from a full run; --release applies the release bars
 SIGNOFF_FLAGS ?=
+# Release 1.1 is release 1.0 with ECO 1: once 1.0's views are written, its sign-off and the ECO's
+# build and sign-off run side by side, each into its own log.
 signoff: $(BUILD)/final.gds handoff
+	@mkdir -p $(LOGS)
+	@$(MAKE) --no-print-directory signoff-release10 >$(LOGS)/signoff_release10.log 2>&1; echo $$? >$(LOGS)/signoff_release10.status & \
+	$(MAKE) --no-print-directory signoff-eco1 >$(LOGS)/signoff_eco1.log 2>&1; echo $$? >$(LOGS)/signoff_eco1.status & \
+	wait
+	@status=0; for part in release10 eco1; do \
+	  sed "s/^/$$part: /" $(LOGS)/signoff_$$part.log; \
+	  test "$$(cat $(LOGS)/signoff_$$part.status)" = 0 || { echo "$$part: FAILED"; status=1; }; \
+	done; exit $$status
+
+signoff-release10: $(BUILD)/final.gds handoff
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-floorplan check-floorplan-reject CHECK_ODB=$(BUILD)/11_scan_stitch.odb || status=1; \
@@ -382,8 +395,9 @@ check-utilization-reject: $(FINAL_ODB)
 	  { echo "utilization failed for another reason"; cat $(REJECT)/utilization.log; exit 1; }
 	@echo "utilization rejects settings without CORE_UTILIZATION as it should"
 
+XCHECK_DESIGN ?= design.json
 xcheck:
-	@python3 scripts/xcheck.py --work $(BUILD)/xcheck
+	@python3 scripts/xcheck.py --design $(XCHECK_DESIGN) --work $(BUILD)/xcheck
 
 # The check must reject a copy of the time base whose time_mark register has lost its reset.
 xcheck-reject:
@@ -475,3 +489,5 @@ power-search-reject: $(POWER_ODB)
 	@grep -q "empty activity window: the run test=errors prints no figure errors_from_ns" $(REJECT)/power_search.log || \
 	  { echo "search power rejected test=errors for another reason"; cat $(REJECT)/power_search.log; exit 1; }
 	@echo "search power rejects a run without an activity window as it should"
+
+include eco/eco1.mk

@@ -459,7 +459,8 @@ Registers are written by WRITE_REG and cannot be read back. All of them except T
    * - 0x03
      - TB_DIVIDER
      - [31:0]
-     - epoch interval D in ``ref_clk`` cycles, 2 or more. 0 stops the epochs
+     - epoch interval D in ``ref_clk`` cycles, 2 or more. 0 stops the epochs and 1 is rejected
+       with error 7
    * - 0x04
      - LOOP_GAINS_SHORT
      - [31:0]
@@ -710,7 +711,8 @@ Error codes
 An ERROR report has no payload. Its index is the error code and its tag is that of the
 rejected command. Every command is consumed whole by its length field, whatever the outcome,
 and a rejected command has no other effect. The checks are made in the order of the table and
-only the first failing one is reported.
+only the first failing one is reported. Code 7 is checked after code 3 and ahead of code 4, so it
+stands between them in the table.
 
 .. list-table::
    :header-rows: 1
@@ -730,6 +732,10 @@ only the first failing one is reported.
      - bad length
      - length other than the table under `Commands`_, or a LOAD_CODE word range outside the
        code area of its macro
+   * - 7
+     - bad value
+     - SETUP or SEARCH with system 3, or with system 0 and an E1 slot above 23, or a WRITE_REG
+       of 1 to TB_DIVIDER
    * - 4
      - code busy
      - LOAD_CODE into words that an active channel or the running search uses
@@ -740,6 +746,9 @@ only the first failing one is reported.
    * - 6
      - search busy
      - SEARCH while a search is running
+
+Code 7 is new in release 1.1. Release 1.0 (commit 9954b39) takes these values without a check.
+Every other value is handled as before, and a TB_DIVIDER of 0 still stops the epochs.
 
 Words in use for code 4 are the 32 words of E1 slot s (macro s/8, words 32 x (s mod 8) to
 +31) for every active channel or running search with system 0 and that slot, and words 0 to 159
@@ -978,12 +987,10 @@ Values the block does not check
 The following values must not be sent. The block does not reject them and its behaviour with
 them is not specified or tested:
 
-- system 3, or an E1 slot above 23,
 - a Weil index or point outside the range of the system's ICD, or a chip index at or above the
   code length,
 - a carrier rate that does not fit in 24 bits or a code rate offset that does not fit in 18
   bits,
 - a first code phase c0 at or above the code length,
 - a ``dump_chips`` of 1, or one for which the code length modulo ``dump_chips`` is 1, because two
-  epochs could then fall in one 64-sample block,
-- a TB_DIVIDER of 1.
+  epochs could then fall in one 64-sample block.

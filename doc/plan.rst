@@ -1162,6 +1162,62 @@ margin, a die of 309.3 x 207.6 um (64,211 um2), which the floorplan stage sizes 
 after the floorplan, so the routed utilization is higher (59.5% on R10) and is reported beside
 the starting figure, not used to size the die.
 
+Functional ECO 1
+----------------
+
+Release 1.1 adds error code 7 (bad value) to the command parser: a SETUP or SEARCH with system 3,
+or with system 0 and an E1 slot above 23, and a TB_DIVIDER write of 1 are rejected (interface
+note, `Error codes`). Release 1.0 (commit 9954b39) is signed off and routed, so the change is made
+as a functional ECO on its final database, and 1.0's RTL, scripts and sign-off configuration stay
+as they are.
+
+The RTL, model and bench change is ``eco/eco1.patch``, which make applies to a copy of the
+sources in the build folder. The ECO then runs as follows (``eco/eco1.mk``):
+
+#. The patched RTL is synthesised with 1.0's synthesis script.
+#. ``flow/eco_cones.py`` finds the register, clock-gate and macro inputs whose next-state
+   function changed. Synthesis numbers its internal objects over the whole design, so a change
+   in one unit moves the mapping of others, and 10,816 of 27,467 such inputs differ in
+   structure. Of these, 49 differ in function, found by simulation on random values and, for
+   the 1,269 that read the command parser and simulate alike, by the Z3 solver. The new cones
+   of those 49 need 259 cells beyond what the released netlist already has.
+#. ``flow/eco_apply.py`` adds these cells to 1.0's ``final.odb``, moves the changed inputs to
+   them and removes the cells that then drive nothing. The new logic alone is repaired for
+   slew, setup and hold, with every start cell held, and is legalised with every start cell
+   locked. Fill and decap give way only around the new cells.
+#. Only the nets that the patch touched are routed again, each detailed-route attempt in a
+   session of its own, and every other wire is kept. Fill, the final database, GDS and views
+   then come from 1.0's own rules.
+
+Release 1.0 has no spare cells, so the ECO uses the base layers. The patch adds no register,
+because a new flop would change the clock tree and the scan chains.
+
+.. list-table:: Targets of ECO 1, set before its first run
+   :header-rows: 1
+   :widths: 50 25
+
+   * - Figure
+     - Target
+   * - changed register and gate inputs
+     - 49
+   * - cells added (patch and repair)
+     - at most 400
+   * - cells removed
+     - at most 400
+   * - start cells moved
+     - 0
+   * - nets rerouted
+     - at most 1,000
+   * - setup and hold slack, every corner and mode
+     - not negative
+   * - detailed-route violations
+     - 0
+
+The sign-off configuration ``signoff/gnss_baseband_eco1.toml`` includes the specification's
+limits, reads the patched RTL and its synthesis for the logic checks, and freezes the ports, pin
+shapes and order, the outline, the clock tree and the place of every start cell. Cells that the
+ECO removes are listed there by name, each with the reason.
+
 Open points
 -----------
 
