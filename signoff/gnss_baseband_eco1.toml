@@ -20,6 +20,23 @@ gds = "build/gnss_baseband/eco1/final.gds"
 [frozen]
 start = "build/gnss_baseband/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+# The 101 cells of the old cones that drive nothing once the changed inputs read the new logic,
+# which flow/eco_apply.py removes (reports/eco1_placed.txt). No other start cell is removed or moved.
+except = [
+    "_185871_", "_185879_", "_185883_", "_185884_", "_185885_", "_185886_", "_185934_", "_185935_",
+    "_185936_", "_185939_", "_185940_", "_185941_", "_185944_", "_185945_", "_185946_", "_185948_",
+    "_185949_", "_185951_", "_185952_", "_185953_", "_185954_", "_185955_", "_186096_", "_186097_",
+    "_186098_", "_186099_", "_186100_", "_186101_", "_186102_", "_186103_", "_186104_", "_186105_",
+    "_186106_", "_186107_", "_186109_", "_186110_", "_186111_", "_186113_", "_186114_", "_186115_",
+    "_186116_", "_186117_", "_186119_", "_186124_", "_186129_", "_186130_", "_186131_", "_186134_",
+    "_186135_", "_186136_", "_187178_", "_187179_", "_187180_", "_187181_", "_187182_", "_187183_",
+    "_187184_", "_187185_", "_187186_", "_187187_", "_187188_", "_187190_", "_187192_", "_187193_",
+    "_187194_", "_187684_", "_187685_", "_187686_", "_187706_", "_212227_", "_212230_", "_212233_",
+    "_212236_", "_212239_", "_212242_", "_212246_", "_212249_", "_212253_", "_212257_", "_212260_",
+    "_212263_", "_212266_", "_212269_", "_212272_", "_212275_", "_212279_", "_212282_", "_212286_",
+    "_212290_", "_212293_", "_212296_", "_212299_", "_212302_", "_212305_", "_212308_", "_212311_",
+    "_212314_", "_212317_", "_212320_", "_212323_", "_212901_"
+]
 reason = "functional ECO 1 on release 1.0: the bad-value check of the command parser"
 
 # MODES
