@@ -167,67 +167,134 @@ $(BUILD)/final.gds: $(BUILD)/final.def FORCE
 gds: $(BUILD)/final.gds
 
 # HAND-OFF VIEWS
-# Each corner has a session of its own with only its libraries loaded. Each mode's constraints are
-# written in a session of their own, at the slow corner with its parasitics.
-VIEW_CORNERS     = slow typical fast
-VIEW_MODES       = func shift
-STD_LIBS_slow    = $(STD_LIBS_SS)
-STD_LIBS_typical = $(subst _SS_,_TT_,$(STD_LIBS_SS))
-STD_LIBS_fast    = $(subst _SS_,_FF_,$(STD_LIBS_SS))
-SLOW_SPEF        = $(HANDOFF)/$(DESIGN)_slow.spef
+# Every view session loads one corner's libraries only. The slow session extracts the parasitics and
+# the other corners copy them, because the kit's extraction rules hold one process model. For each
+# mode and corner, a ports session writes the mode's constraints at the ports and the slews that the
+# integration driver gives each input, and a model session then writes the late and early models.
+VIEW_THREADS     ?= 4
+VIEW_OPENROAD     = openroad -no_init -no_splash -threads $(VIEW_THREADS) -exit
+VIEW_CORNERS      = slow typical fast
+SHIFT_CORNERS     = slow fast
+STD_LIBS_slow     = $(STD_LIBS_SS)
+STD_LIBS_typical  = $(subst _SS_,_TT_,$(STD_LIBS_SS))
+STD_LIBS_fast     = $(subst _SS_,_FF_,$(STD_LIBS_SS))
+SLOW_SPEF         = $(HANDOFF)/$(DESIGN)_slow.spef
 # The stock abstract blocks every layer, M9 over the supply pins too, so the hand-off writes its own.
-ABSTRACT         = $(HANDOFF)/$(DESIGN).lef
+ABSTRACT          = $(HANDOFF)/$(DESIGN).lef
+VIEW_PAIRS        = $(addprefix func:,$(VIEW_CORNERS)) $(addprefix shift:,$(SHIFT_CORNERS))
+pair_mode         = $(word 1,$(subst :, ,$(1)))
+pair_corner       = $(word 2,$(subst :, ,$(1)))
+# The functional models and the slow constraints keep the names of release 1.0.
+view_sdc          = $(HANDOFF)/$(DESIGN)_$(1)$(if $(filter-out slow,$(2)),_$(2)).sdc
+view_lib          = $(HANDOFF)/$(DESIGN)_$(if $(filter shift,$(1)),shift_)$(2).lib
+view_early        = $(basename $(call view_lib,$(1),$(2)))_early.lib
+view_slews        = $(BUILD)/reports/views_$(1)_$(2)_slews.tcl
+view_spef         = $(HANDOFF)/$(DESIGN)_$(1).spef
+HANDOFF_VIEWS     = $(foreach corner,$(VIEW_CORNERS),$(call view_spef,$(corner))) \
+  $(foreach pair,$(VIEW_PAIRS),$(call view_sdc,$(call pair_mode,$(pair)),$(call pair_corner,$(pair))) \
+    $(call view_lib,$(call pair_mode,$(pair)),$(call pair_corner,$(pair))) \
+    $(call view_early,$(call pair_mode,$(pair)),$(call pair_corner,$(pair))))
 
 $(ABSTRACT): $(BUILD)/final.odb FORCE
 	@STAGE_ENV="$(BASE_ENV) MAX_ROUTING_LAYER" $(STAGE) $@ $(LOGS)/18_views_abstract.log $< flow/abstract.py -- \
 	  $(ODBPY) flow/abstract.py --odb $< --lef $@ --signal-top $(MAX_ROUTING_LAYER)
 
-$(HANDOFF)/$(DESIGN)_%.lib: $(BUILD)/final.odb FORCE
-	@STAGE_ENV="$(BASE_ENV)" $(STAGE) $@ $(LOGS)/18_views_$*.log $< flow/views.tcl $(SETTINGS) $(SDC_FILE) -- \
-	  env CORNERS= STD_LIBS="$(STD_LIBS_$*)" VIEW_CORNER=$* $(OPENROAD) flow/views.tcl
+$(SLOW_SPEF): $(BUILD)/final.odb FORCE
+	@STAGE_ENV="$(BASE_ENV)" $(STAGE) $@ $(LOGS)/18_views_extract.log $< flow/views.tcl $(SETTINGS) -- \
+	  env CORNERS= STD_LIBS="$(STD_LIBS_slow)" VIEW_STEP=extract VIEW_CORNER=slow VIEW_SPEF=$@ $(VIEW_OPENROAD) flow/views.tcl
 
-$(HANDOFF)/$(DESIGN)_%.spef: $(HANDOFF)/$(DESIGN)_%.lib
-	@test -f $@ || { echo "views: $@ was not written"; exit 1; }
+$(filter-out $(SLOW_SPEF),$(foreach corner,$(VIEW_CORNERS),$(call view_spef,$(corner)))): $(SLOW_SPEF)
+	cp $< $@
 
-$(HANDOFF)/$(DESIGN)_%.sdc: $(BUILD)/final.odb $(SLOW_SPEF) constraints/%.sdc FORCE
-	@STAGE_ENV="$(BASE_ENV)" $(STAGE) $@ $(LOGS)/18_views_$*.log $< $(SLOW_SPEF) flow/views.tcl $(SETTINGS) constraints/$*.sdc -- \
-	  env CORNERS= VIEW_CORNER=slow VIEW_SDC=constraints/$*.sdc $(OPENROAD) flow/views.tcl
+# One mode at one corner: its ports session, then its model session
+define VIEW_RULES
+$(call view_sdc,$(1),$(2)): $(BUILD)/final.odb $(call view_spef,$(2)) constraints/$(1).sdc FORCE
+	@STAGE_ENV="$(BASE_ENV)" $(STAGE) $$@ $(LOGS)/18_views_$(1)_$(2)_ports.log $(BUILD)/final.odb $(call view_spef,$(2)) \
+	  flow/views.tcl $(SETTINGS) constraints/$(1).sdc -- \
+	  env CORNERS= STD_LIBS="$(STD_LIBS_$(2))" VIEW_STEP=ports VIEW_CORNER=$(2) VIEW_SDC=constraints/$(1).sdc \
+	  VIEW_SPEF=$(call view_spef,$(2)) VIEW_PORT_SDC=$$@ VIEW_SLEWS=$(call view_slews,$(1),$(2)) $(VIEW_OPENROAD) flow/views.tcl
 
-handoff: $(BUILD)/final.gds $(ABSTRACT) $(BUILD)/final.v \
-  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef) \
-  $(foreach mode,$(VIEW_MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc)
+$(call view_slews,$(1),$(2)): $(call view_sdc,$(1),$(2))
+	@test -f $$@ || { echo "views: $$@ was not written"; exit 1; }
+
+$(call view_lib,$(1),$(2)): $(BUILD)/final.odb $(call view_spef,$(2)) $(call view_slews,$(1),$(2)) constraints/$(1).sdc FORCE
+	@STAGE_ENV="$(BASE_ENV)" $(STAGE) $$@ $(LOGS)/18_views_$(1)_$(2).log $(BUILD)/final.odb $(call view_spef,$(2)) \
+	  $(call view_slews,$(1),$(2)) flow/views.tcl $(SETTINGS) constraints/$(1).sdc -- \
+	  env CORNERS= STD_LIBS="$(STD_LIBS_$(2))" VIEW_STEP=model VIEW_CORNER=$(2) VIEW_SDC=constraints/$(1).sdc \
+	  VIEW_SPEF=$(call view_spef,$(2)) VIEW_SLEWS=$(call view_slews,$(1),$(2)) VIEW_LIB=$$@ \
+	  VIEW_EARLY_LIB=$(call view_early,$(1),$(2)) $(VIEW_OPENROAD) flow/views.tcl
+
+$(call view_early,$(1),$(2)): $(call view_lib,$(1),$(2))
+	@test -f $$@ || { echo "views: $$@ was not written"; exit 1; }
+endef
+$(foreach pair,$(VIEW_PAIRS),$(eval $(call VIEW_RULES,$(call pair_mode,$(pair)),$(call pair_corner,$(pair)))))
+
+handoff: $(BUILD)/final.gds $(ABSTRACT) $(BUILD)/final.v $(HANDOFF_VIEWS)
 
 # READ-BACK
-# The views are read as the chip reads them: the LEF macro and its slow model in a wrapper with the
-# block's ports, under the functional constraints for integration. Each port's slacks are set against
-# the routed block's, timed flat with the same parasitics.
+# The views are read as the chip reads them: the LEF macro and a mode's late and early models at one
+# corner in a wrapper with the block's ports, under that mode's constraints at the ports. Each port's
+# slacks are set against the routed block's, timed flat at the same corner with the same parasitics.
+# A model must never read better than the block by more than HANDOFF_TOLERANCE ps, at setup or hold
+# (doc/integration.rst derives the tolerance).
 .PHONY: handoff-check handoff-check-reject
-FLAT_TABLE = $(BUILD)/reports/handoff_flat.txt
-READ_BACK  = env CORNERS= HANDOFF_CORNER=SS HANDOFF_SPEF=$(SLOW_SPEF) FLAT_TABLE=$(FLAT_TABLE)
+HANDOFF_TOLERANCE = 2.0
+CHECK_PAIRS       = func:slow func:fast shift:slow shift:fast
+corner_name       = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+flat_table        = $(BUILD)/reports/handoff_flat_$(1)_$(2).txt
+check_report      = $(BUILD)/reports/handoff_check_$(1)_$(2).txt
+# mode, corner, LEF, late model, early model, report
+read_model        = env CORNERS= STD_LIBS="$(STD_LIBS_$(2))" MACRO_LIBS= HANDOFF_CORNER=$(call corner_name,$(2)) \
+  HANDOFF_SPEF=$(call view_spef,$(2)) FLAT_TABLE=$(call flat_table,$(1),$(2)) CHECK_SDC=constraints/$(1).sdc \
+  HANDOFF_LEF=$(3) HANDOFF_LIB=$(4) HANDOFF_EARLY_LIB=$(5) HANDOFF_SDC=$(call view_sdc,$(1),$(2)) HANDOFF_REPORT=$(6) \
+  HANDOFF_TOLERANCE=$(HANDOFF_TOLERANCE) CHECK_SIDE=model $(VIEW_OPENROAD) scripts/handoff_check.tcl
 
-$(FLAT_TABLE): $(BUILD)/final.odb $(SLOW_SPEF) FORCE
-	@STAGE_ENV="$(BASE_ENV)" $(STAGE) $@ $(LOGS)/19_handoff_flat.log $< $(SLOW_SPEF) scripts/handoff_check.tcl $(SETTINGS) $(SDC_FILE) -- \
-	  $(READ_BACK) CHECK_SIDE=flat $(OPENROAD) scripts/handoff_check.tcl
+define CHECK_RULES
+$(call flat_table,$(1),$(2)): $(BUILD)/final.odb $(call view_spef,$(2)) FORCE
+	@STAGE_ENV="$(BASE_ENV)" $(STAGE) $$@ $(LOGS)/19_handoff_flat_$(1)_$(2).log $(BUILD)/final.odb $(call view_spef,$(2)) \
+	  scripts/handoff_check.tcl $(SETTINGS) constraints/$(1).sdc -- \
+	  env CORNERS= STD_LIBS="$(STD_LIBS_$(2))" HANDOFF_CORNER=$(call corner_name,$(2)) HANDOFF_SPEF=$(call view_spef,$(2)) \
+	  CHECK_SDC=constraints/$(1).sdc FLAT_TABLE=$$@ CHECK_SIDE=flat $(VIEW_OPENROAD) scripts/handoff_check.tcl
 
-READ_MODEL = $(READ_BACK) CHECK_SIDE=model MACRO_LIBS= HANDOFF_LIB=$(HANDOFF)/$(DESIGN)_slow.lib \
-  HANDOFF_SDC=$(HANDOFF)/$(DESIGN)_func.sdc $(OPENROAD) scripts/handoff_check.tcl
+.PHONY: handoff-check-$(1)-$(2)
+handoff-check-$(1)-$(2): handoff $(call flat_table,$(1),$(2))
+	@$(call read_model,$(1),$(2),$(ABSTRACT),$(call view_lib,$(1),$(2)),$(call view_early,$(1),$(2)),$(call check_report,$(1),$(2))) \
+	  >$(LOGS)/handoff_check_$(1)_$(2).log 2>&1 || \
+	  { if [ -f $(call check_report,$(1),$(2)) ]; then cat $(call check_report,$(1),$(2)); else tail -n 30 $(LOGS)/handoff_check_$(1)_$(2).log; fi; exit 1; }
+	@cat $(call check_report,$(1),$(2))
+endef
+$(foreach pair,$(CHECK_PAIRS),$(eval $(call CHECK_RULES,$(call pair_mode,$(pair)),$(call pair_corner,$(pair)))))
 
-handoff-check: handoff $(FLAT_TABLE)
-	@HANDOFF_LEF=$(ABSTRACT) HANDOFF_REPORT=$(BUILD)/reports/handoff_check.txt $(READ_MODEL) \
-	  >$(LOGS)/handoff_check.log 2>&1 || { tail -n 30 $(LOGS)/handoff_check.log; exit 1; }
-	@cat $(BUILD)/reports/handoff_check.txt
+handoff-check: $(foreach pair,$(CHECK_PAIRS),handoff-check-$(call pair_mode,$(pair))-$(call pair_corner,$(pair)))
 
-# The read-back must reject a LEF that has lost the pin fab_out_valid.
-handoff-check-reject: handoff $(FLAT_TABLE)
+# The read-back must reject a LEF that has lost the pin fab_out_valid, and models whose setup and hold
+# arcs at fab_in_valid are 5 ps smaller than written, which read 5 ps better than the block.
+SLOW_LIB   = $(call view_lib,func,slow)
+SLOW_EARLY = $(call view_early,func,slow)
+handoff-check-reject: handoff $(call flat_table,func,slow)
 	@mkdir -p $(REJECT)
 	@sed '/^  PIN fab_out_valid$$/,/^  END fab_out_valid$$/d' $(ABSTRACT) >$(REJECT)/no_pin.lef
 	@grep -q "PIN fab_out_valid$$" $(ABSTRACT) && ! grep -q "PIN fab_out_valid$$" $(REJECT)/no_pin.lef || \
 	  { echo "the pin fab_out_valid was not found in $(ABSTRACT)"; exit 1; }
-	@if HANDOFF_LEF=$(REJECT)/no_pin.lef HANDOFF_REPORT=$(REJECT)/handoff_no_pin.txt $(READ_MODEL) \
+	@if $(call read_model,func,slow,$(REJECT)/no_pin.lef,$(SLOW_LIB),$(SLOW_EARLY),$(REJECT)/handoff_no_pin.txt) \
 	  >$(REJECT)/handoff_no_pin.log 2>&1; then echo "hand-off read-back accepted a LEF without fab_out_valid"; exit 1; fi
 	@grep -q "^FAIL port fab_out_valid is missing from $(REJECT)/no_pin.lef" $(REJECT)/handoff_no_pin.txt || \
 	  { echo "hand-off read-back rejected the LEF for another reason"; tail -n 20 $(REJECT)/handoff_no_pin.log; exit 1; }
 	@echo "hand-off read-back rejects a LEF without fab_out_valid as it should"
+	@for lib in $(SLOW_LIB) $(SLOW_EARLY); do \
+	  awk '/^    pin\("fab_in_valid"\) \{$$/ { inside = 1 } inside && /^    \}$$/ { inside = 0 } \
+	    inside && /constraint\(scalar\)/ { check = 1 } \
+	    check && match($$0, /values\("[-0-9.]+"\)/) { value = substr($$0, RSTART + 8, RLENGTH - 10); \
+	      sub(/values\("[-0-9.]+"\)/, sprintf("values(\"%.5f\")", value - 5)); check = 0; moved++ } \
+	    { print } END { if (!moved) exit 1 }' $$lib >$(REJECT)/$$(basename $$lib) || \
+	  { echo "no check arc of fab_in_valid was found in $$lib"; exit 1; }; done
+	@if $(call read_model,func,slow,$(ABSTRACT),$(REJECT)/$(notdir $(SLOW_LIB)),$(REJECT)/$(notdir $(SLOW_EARLY)),$(REJECT)/handoff_optimistic.txt) \
+	  >$(REJECT)/handoff_optimistic.log 2>&1; then echo "hand-off read-back accepted models 5 ps better at fab_in_valid"; exit 1; fi
+	@grep -q "^FAIL setup at fab_in_valid reads" $(REJECT)/handoff_optimistic.txt && \
+	  grep -q "^FAIL hold at fab_in_valid reads" $(REJECT)/handoff_optimistic.txt && \
+	  [ $$(grep -c "^FAIL" $(REJECT)/handoff_optimistic.txt) -eq 2 ] || \
+	  { echo "hand-off read-back rejected the models for another reason"; tail -n 20 $(REJECT)/handoff_optimistic.log; exit 1; }
+	@echo "hand-off read-back rejects models 5 ps better than the block at fab_in_valid as it should"
 
 congestion: $(BUILD)/9_detail_place.odb
 	$(OPENROAD) flow/congestion.tcl 2>&1 | tee $(LOGS)/congestion.log | grep -E "GRT-|overflow|Total"

@@ -31,7 +31,7 @@ routed 132 nets again, keeping every other wire; the slew ECO after it changed n
 outline, pin map, supply pins, scan chains, lockup latches and macros below are therefore R14's
 as well. The clock insertion and IR-drop tables give R14's figures. The port budgets at the clock
 pin and the worst port slacks are R12's, and their tables name it; the README gives R14's sign-off
-figures and its hand-off read-back.
+figures, and section Timing models the read-back of the views that run H01 wrote from R14.
 
 A later run will replace the figures, and each table that holds them carries the run in its title,
 so that it can be swapped whole. The budgets from the constraints do not change with the run.
@@ -273,10 +273,10 @@ Port timing
 
 Every input is timed with a ``BUFx2_ASAP7_75t_R`` driving it and every output with a 10 fF load, so
 the chip's drivers must be at least as strong and its loads no larger. The fabric and time base
-budgets count from the mean clock arrival of the block's registers. The hand-off SDC turns them into
-delays from the clock pin by adding the arrival of one reference register at SS (R12, ``fab_clk``
-111.5 ps early and 131.7 ps late, ``ref_clk`` 67.4 ps early and 81.4 ps late, ``test_clk`` 247.9 ps
-early and 287.7 ps late).
+budgets count from the mean clock arrival of the block's registers. Each hand-off SDC turns them
+into delays from the clock pin by adding the arrival of one reference register at its own corner
+(section Timing models). At SS the arrivals are 111.5 ps early and 131.7 ps late for ``fab_clk``,
+67.4 ps and 81.4 ps for ``ref_clk`` and 247.9 ps and 287.7 ps for ``test_clk`` (R12).
 
 .. list-table:: Port budgets (``constraints/func.sdc``) and at the clock pin, run R12 hand-off SDC
    :header-rows: 1
@@ -616,8 +616,208 @@ Block sign-off treats the memories as black boxes. Their Liberty views are typic
 C), with a read of 218 ps and 50 ps of setup and hold on every input, and the block uses them at
 every corner under the 10% derate.
 
-The views to take are listed in the README, section Hand-off views: ``final.gds``, ``final.v``,
-``gnss_baseband.lef``, Liberty and SPEF at SS, TT and FF, and one SDC per mode.
+The views to take are ``final.gds``, ``final.v``, ``gnss_baseband.lef``, the SPEF at SS, TT and
+FF, and the timing models and port constraints of the next section.
+
+Timing models
+-------------
+
+Each mode has a pair of Liberty models at each corner, written from ``final.odb`` in an OpenROAD
+session that loads that corner's libraries only. The late model times max paths and the early model
+min paths, so the chip reads both, with ``read_liberty -max`` and ``read_liberty -min``, together
+with the port constraints of the same mode and corner. The two models differ only in their
+clock-to-output tables. A chip that reads the late model alone times hold at the outputs with the
+late delays, which is optimistic by 16 to 28 ps at SS (run H01).
+
+.. list-table:: Timing models and port constraints (``build/gnss_baseband/handoff/``)
+   :header-rows: 1
+   :widths: 10 10 28 32 30
+
+   * - Mode
+     - Corner
+     - Late model
+     - Early model
+     - Port constraints
+   * - func
+     - SS
+     - ``gnss_baseband_slow.lib``
+     - ``gnss_baseband_slow_early.lib``
+     - ``gnss_baseband_func.sdc``
+   * - func
+     - TT
+     - ``gnss_baseband_typical.lib``
+     - ``gnss_baseband_typical_early.lib``
+     - ``gnss_baseband_func_typical.sdc``
+   * - func
+     - FF
+     - ``gnss_baseband_fast.lib``
+     - ``gnss_baseband_fast_early.lib``
+     - ``gnss_baseband_func_fast.sdc``
+   * - shift
+     - SS
+     - ``gnss_baseband_shift_slow.lib``
+     - ``gnss_baseband_shift_slow_early.lib``
+     - ``gnss_baseband_shift.sdc``
+   * - shift
+     - FF
+     - ``gnss_baseband_shift_fast.lib``
+     - ``gnss_baseband_shift_fast_early.lib``
+     - ``gnss_baseband_shift_fast.sdc``
+
+The functional models and the SS constraints keep their names of release 1.0. The shift models come
+from ``constraints/shift.sdc``, so they have arcs from ``scan_en``, ``scan_in`` and the reset pins
+against ``test_clk`` on all four clock pins, and hold ``test_mode`` at 1.
+
+``flow/views.tcl`` writes each model with OpenSTA's ``write_timing_model`` and then corrects it
+where that command departs from the block's timing:
+
+- Derates. ``write_timing_model`` sets the derates of the constraints aside. A check arc (setup or
+  hold of an input against a clock edge) is the worst of data delay, clock latency and check time
+  over the registers that the input reaches, so the derates move it by exactly what they take off
+  the port's worst slack to that clock edge. The session finds these slacks with and without the
+  mode's derates and adds the difference to each arc, so the check arcs carry the block's 5% and
+  the SRAMs' 10%. A timer never derates check arcs, so the chip must not add ``-cell_check``
+  derates to the model.
+- Clock to output. The hand-off SDC keeps the global derates (0.95 early, 1.05 late), and a timer
+  applies them to the model's delay arcs like to any cell's. Each clock-to-output table therefore
+  holds the block's derated arrival divided by that derate, the late arrival in the late model and
+  the early arrival in the early model. The load slope of the table comes from the output driver
+  and is derated by the chip as well.
+- Reset inputs. Their bound of one core period counts without clock latency
+  (``set_max_delay -ignore_clock_latency``), but ``write_timing_model`` still takes the capture
+  clock latency off the setup arc. This made the reset ports of 1.0's models 86 to 133 ps
+  optimistic. The setup arcs of every port under such a bound now come from a second model written
+  with ideal clocks, whose latency is 0. The flops' check times are then taken at an ideal clock
+  edge, which reads 3 to 8 ps pessimistic.
+- Port slews and loads. The model is written without ``set_driving_cell``, because
+  ``write_timing_model`` would add the driver to every arc. Each input instead takes the slews that
+  the ``BUFx2_ASAP7_75t_R`` of the constraints gives its port in the block, early and late, and
+  each input pin of the model carries the early and late capacitance of its port net
+  (``rise_capacitance_range``), so that the chip's driver sees the block's load at either side.
+
+Every port constraint file is written at its own corner, with the arrivals of the reference
+registers at that corner. The fabric inputs' min delay is 111.5 ps at SS and 73.7 ps at FF, and the
+shift inputs' 246.5 ps and 170.0 ps (run H01). The SS files used at FF would thus put these inputs
+38 and 77 ps late, which is optimistic for hold.
+
+Read-back
+~~~~~~~~~
+
+``make handoff-check`` reads the technology LEF, the abstract and both models of a mode into
+OpenROAD, places the block in a wrapper with the same ports and reads that mode's port constraints
+on the wrapper. It compares every port's worst setup and hold slack with the routed block's, timed
+flat from ``final.odb`` with the same SPEF and the mode's own constraints, for the functional and
+the shift mode at SS and FF. It fails if a view cannot be read, if a port is missing from the LEF
+or a model, if a pin lies on another layer or side, if a check is timed on one side only, or if a
+model reads better than the block at any port, setup or hold, by more than the tolerance of
+2.0 ps. ``make handoff-check-reject`` shows it failing on a LEF without ``fab_out_valid`` and on
+models whose setup and hold arcs at ``fab_in_valid`` are 5 ps smaller than written.
+
+The tolerance comes from the wires that the wrapper does not have. At an output the model holds the
+block's net from the output driver to the pin as capacitance only, so the external load does not
+see that net's resistance as it does in the block. At an input the chip's driver sees the port net
+as a lumped capacitance, without the resistance that shields part of it in the block. In both
+cases the model can read better by at most the Elmore delay of the port net with its load,
+R (C\ :sub:`net` + C\ :sub:`load`), with R the net's total resistance in the SPEF and
+C\ :sub:`load` the 10 fF budget at outputs and 0 at inputs. Over the 135 port nets of R14 the
+largest is 1.80 ps (``time_mark[2]``, 174.6 ohm, 0.30 fF and 10 fF), and no input net exceeds
+0.11 ps. The kit has one extraction for every corner, so the same bound holds at SS and FF, and the
+tolerance is 2.0 ps. A chip load above 10 fF adds R times the excess, up to 1.7 ps per 10 fF.
+
+Run H01 wrote the views of R14's ``final.odb`` and read them back (``runs/h01_handoff_views.rst``).
+No port reads better in a model than in the block by more than 0.7 ps. The thinnest margins are
+kept: the functional hold at FF is 26.7 ps at ``fab_in_data[31]`` on both sides, and the shift
+hold at FF at ``scan_in[6]`` is 8.5 ps in the block and 7.9 ps in the model.
+
+.. list-table:: Read-back of run H01, model minus flat in ps, setup / hold, from the most optimistic bit (``reports/handoff_check_*.txt``)
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Ports
+     - func SS
+     - func FF
+     - shift SS
+     - shift FF
+   * - ``adc_data[*]``
+     - 0.0 / 0.0
+     - 0.0 / 0.0
+     - -0.3 / -1.2
+     - -0.1 / -0.5
+   * - ``fab_in_data[*]``
+     - -0.1 / 0.0
+     - 0.1 / 0.0
+     - -1.3 / 0.0
+     - -0.5 / 0.0
+   * - ``fab_in_valid``
+     - -0.1 / 0.0
+     - 0.0 / 0.0
+     - -1.4 / 0.0
+     - -0.6 / 0.0
+   * - ``fab_out_ready``
+     - -0.1 / 0.0
+     - 0.0 / -0.1
+     - -1.3 / 0.0
+     - -0.6 / -0.1
+   * - ``fab_in_ready``
+     - 0.5 / -0.5
+     - 0.5 / -0.5
+     - 0.5 / -1.8
+     - 0.5 / -1.0
+   * - ``fab_out_valid``
+     - 0.5 / -0.5
+     - 0.5 / -0.4
+     - 0.5 / -1.8
+     - 0.5 / -1.0
+   * - ``fab_out_data[*]``
+     - 0.6 / -0.4
+     - 0.5 / -0.4
+     - 0.6 / -1.7
+     - 0.5 / -1.0
+   * - ``time_epoch``
+     - 0.4 / -0.5
+     - 0.5 / -0.5
+     - -1.0 / -0.6
+     - -0.2 / -0.4
+   * - ``time_mark[*]``
+     - 0.7 / -0.4
+     - 0.7 / -0.5
+     - -0.8 / -0.5
+     - 0.1 / -0.5
+   * - ``core_rst_n``
+     - -7.6 / untimed
+     - -3.2 / untimed
+     - -0.2 / -1.3
+     - 0.0 / -0.6
+   * - ``adc_rst_n``
+     - -6.9 / untimed
+     - -3.6 / untimed
+     - -0.3 / -1.2
+     - -0.2 / -0.5
+   * - ``fab_rst_n``
+     - -4.0 / untimed
+     - -5.7 / untimed
+     - -1.3 / -0.1
+     - -0.5 / -0.1
+   * - ``ref_rst_n``
+     - -7.5 / untimed
+     - -6.5 / untimed
+     - 0.0 / -1.4
+     - 0.0 / -0.6
+   * - ``scan_en``
+     - held at 0
+     - held at 0
+     - -0.1 / -1.3
+     - -0.1 / -0.6
+   * - ``scan_in[*]``
+     - held at 0
+     - held at 0
+     - -0.2 / -1.3
+     - 0.0 / -0.5
+   * - ``scan_out[*]``
+     - untimed
+     - untimed
+     - -0.6 / -0.7
+     - 0.2 / -0.6
 
 What is estimated
 -----------------
@@ -635,22 +835,17 @@ What is estimated
 - On R10, the drop solved in the same session as the timer, with the same instance powers, read
   3.51% on VDD and 3.45% on VSS at the same macro for both workloads, and the cause of the
   difference from 1.9% has not been traced. This was not repeated on R12.
-- The timing models are optimistic against the flat block on every row of the read-back's table
-  (``reports/handoff_check.txt``, one row per port or bus, from its bit with the largest
-  difference). The reset ports read 86 to 133 ps better, because the model takes off the clock
-  latency that their bound ignores. The other ports read 6 to 30 ps better, because the models
-  carry no derate inside the block, and at the outputs' hold also because they hold a single
-  clock-to-output table. The fast model's ``fab_clk`` tree is 66.9 to 85.8 ps, while the hand-off
-  SDC folds in the SS arrival of 111.5 ps early, so the fabric inputs stand 26 to 45 ps later than
-  they are at FF, which is optimistic for a chip that times their hold at FF.
-- The kit has one set of extraction rules, so the three SPEF files hold the same extraction. On
-  R12 they equal sign-off's ``parasitics/SS.spef`` except for the date line.
+- The timing models match the flat block within the tolerance of the read-back only for loads up
+  to the 10 fF budget and for the ``BUFx2_ASAP7_75t_R`` drivers of the constraints. Their check
+  arcs are single values, so a slower driver in the chip does not slow the block's first cells.
+  The TT models are not read back.
+- The kit has one set of extraction rules, so the slow session extracts once and the TT and FF
+  SPEF files are copies. On R14 (run H01) the extraction equals sign-off's ``parasitics/SS.spef``
+  except for the date line.
 
 Not yet available
 -----------------
 
-- A timing model written from ``shift.sdc``. The models come from the functional constraints, so
-  they have no arcs from ``scan_en``, ``scan_in`` or ``test_mode``.
 - Power or drop at SS or FF, dynamic drop, peak supply current and electromigration limits.
 - Test patterns and fault coverage. Sign-off's fault check was not applicable on R12, because no
   fault run is listed.

@@ -8,8 +8,14 @@ proc port_slacks {port direction} {
     set slacks {}
     foreach delay {max min} {
         set side [expr {$direction eq "INPUT" ? "-from" : "-to"}]
-        set path [find_timing_paths $side [get_ports $port] -path_delay $delay -group_path_count 1]
-        lappend slacks [expr {$path eq "" ? "-" : [format %.1f [get_property $path slack]]}]
+        set worst "-"
+        foreach path [find_timing_paths $side [get_ports $port] -path_delay $delay -group_path_count 1] {
+            set slack [get_property $path slack]
+            if {$worst eq "-" || $slack < $worst} {
+                set worst $slack
+            }
+        }
+        lappend slacks [expr {$worst eq "-" ? "-" : [format %.1f $worst]}]
     }
     return $slacks
 }
@@ -49,11 +55,11 @@ proc finish {lines problems} {
 }
 
 # FLAT BLOCK
-# The routed block with the slow corner's parasitics and the functional constraints, as sign-off reads it
+# The routed block with the corner's parasitics and the mode's constraints, as sign-off reads it
 if {$::env(CHECK_SIDE) eq "flat"} {
     read_db [file join $::env(BUILD) final.odb]
     read_spef $::env(HANDOFF_SPEF)
-    read_constraints $::env(SDC_FILE)
+    read_constraints $::env(CHECK_SDC)
     set block [ord::get_db_block]
     set die [$block getDieArea]
     set clocks [clock_ports]
@@ -89,7 +95,13 @@ foreach line [split [string trim [read_text $flat_table]] "\n"] {
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(HANDOFF_LEF)
-read_liberty $::env(HANDOFF_LIB)
+# The early model gives the hold side its clock-to-output delays.
+if {[info exists ::env(HANDOFF_EARLY_LIB)]} {
+    read_liberty -max $::env(HANDOFF_LIB)
+    read_liberty -min $::env(HANDOFF_EARLY_LIB)
+} else {
+    read_liberty $::env(HANDOFF_LIB)
+}
 set master [[ord::get_db] findMaster $design]
 if {$master eq "NULL"} {
     error "handoff: $::env(HANDOFF_LEF) has no macro $design"
@@ -128,8 +140,9 @@ foreach mterm [$master getMTerms] {
     }
 }
 
-set title [list "Hand-off read-back of $design at $::env(HANDOFF_CORNER): LEF $::env(HANDOFF_LEF), model $::env(HANDOFF_LIB)" \
-               "and $::env(HANDOFF_SDC), against the routed block with [file tail $::env(HANDOFF_SPEF)] and $::env(SDC_FILE)."]
+set models [expr {[info exists ::env(HANDOFF_EARLY_LIB)] ? "models $::env(HANDOFF_LIB) (late) and $::env(HANDOFF_EARLY_LIB) (early)" : "model $::env(HANDOFF_LIB)"}]
+set title [list "Hand-off read-back of $design at $::env(HANDOFF_CORNER): LEF $::env(HANDOFF_LEF), $models" \
+               "and $::env(HANDOFF_SDC), against the routed block with [file tail $::env(HANDOFF_SPEF)] and $::env(CHECK_SDC)."]
 if {[llength $problems]} {
     finish $title $problems
 }
@@ -173,9 +186,13 @@ foreach port [dict keys $buses] {
 read_constraints $::env(HANDOFF_SDC)
 
 # SLACKS
+# A model may read worse than the block, never better by more than the tolerance, at setup and hold alike.
+set tolerance $::env(HANDOFF_TOLERANCE)
 set clocks [clock_ports]
 set rows {}
 set worst 0.0
+set better -
+set optimistic {}
 dict for {port facts} $ports {
     if {[dict get $facts setup] in {supply clock}} {
         continue
@@ -194,13 +211,19 @@ dict for {port facts} $ports {
         if {$difference ne "-" && abs($difference) > abs($worst)} {
             set worst $difference
         }
+        if {$difference ne "-" && ($better eq "-" || $difference > $better)} {
+            set better $difference
+        }
+        if {$difference ne "-" && $difference > $tolerance} {
+            lappend optimistic [list $difference $port $check $model $flat]
+        }
         regexp {^([^\[]+)} $port -> base
         lappend rows [list $base $port $check $model $flat $difference]
     }
 }
 
 # REPORT
-# One row for each port or bus and check, from its bit with the largest difference. Slacks in ps.
+# One row for each port or bus and check, from its most optimistic bit. Slacks in ps.
 set lines [concat $title [list "" \
                [format "| %-16s | %-5s | %11s | %11s | %10s |" Port Check Model Flat Difference] \
                "|------------------|-------|-------------|-------------|------------|"]]
@@ -208,7 +231,7 @@ set groups {}
 foreach row $rows {
     lassign $row base port check model flat difference
     set key [list $base $check]
-    set size [expr {$difference eq "-" ? -1 : abs($difference)}]
+    set size [expr {$difference eq "-" ? -inf : $difference}]
     if {![dict exists $groups $key] || $size > [lindex [dict get $groups $key] 0]} {
         dict set groups $key [list $size $port $model $flat $difference]
     }
@@ -219,5 +242,22 @@ foreach key [lsort -index 0 [dict keys $groups]] {
     lappend lines [format "| %-16s | %-5s | %11s | %11s | %10s |" $name [lindex $key 1] $model $flat $difference]
 }
 lappend lines "" "Largest difference: $worst ps over [llength $rows] port checks, model minus flat."
+foreach check {setup hold} {
+    set thinnest {}
+    foreach row $rows {
+        lassign $row base port kind model flat difference
+        if {$kind eq $check && $flat ne "-" && (![llength $thinnest] || $flat < [lindex $thinnest 2])} {
+            set thinnest [list $port $model $flat]
+        }
+    }
+    if {[llength $thinnest]} {
+        lappend lines "Smallest $check slack: [lindex $thinnest 0], [lindex $thinnest 2] ps in the block and [lindex $thinnest 1] ps in the model."
+    }
+}
+lappend lines "Most optimistic: $better ps, model minus flat, against a tolerance of $tolerance ps."
+foreach entry [lsort -real -decreasing -index 0 $optimistic] {
+    lassign $entry difference port check model flat
+    lappend problems "$check at $port reads $difference ps better in the model ($model ps) than in the block ($flat ps)"
+}
 finish $lines $problems
 puts "handoff: views read back, [dict size $ports] ports"
