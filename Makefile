@@ -358,9 +358,13 @@ test-flow:
 SIGNOFF_JOBS ?= 8
 # --record renews runs/signoff.csv from a full run; --release applies the release bars
 SIGNOFF_FLAGS ?=
-# Release 1.1 is release 1.0 with ECO 1: once 1.0's views are written, its sign-off and the ECO's
-# build and sign-off run side by side, each into its own log.
-signoff: $(BUILD)/final.gds handoff
+# Release 1.1 is release 1.0 with ECO 1. Once 1.0's GDS is written, its views are made one session
+# at a time beside the ECO up to its routed database, because the ECO's detailed route takes 28 GB.
+# 1.0's sign-off and the rest of the ECO with its sign-off then run side by side, each into its
+# own log.
+VIEW_JOBS ?= 3
+signoff: $(BUILD)/final.gds
+	@$(MAKE) --no-print-directory -j2 handoff $(ECO1)/eco1_routed.odb
 	@mkdir -p $(LOGS)
 	@$(MAKE) --no-print-directory signoff-release10 >$(LOGS)/signoff_release10.log 2>&1; echo $$? >$(LOGS)/signoff_release10.status & \
 	$(MAKE) --no-print-directory signoff-eco1 >$(LOGS)/signoff_eco1.log 2>&1; echo $$? >$(LOGS)/signoff_eco1.status & \

@@ -1180,11 +1180,14 @@ sources in the build folder. The ECO then runs as follows (``eco/eco1.mk``):
    in one unit moves the mapping of others, and 10,816 of 27,467 such inputs differ in
    structure. Of these, 49 differ in function, found by simulation on random values and, for
    the 1,269 that read the command parser and simulate alike, by the Z3 solver. The new cones
-   of those 49 need 259 cells beyond what the released netlist already has.
+   of those 49 take a net of the released netlist where it has the same structure, or the same
+   simulated values and a proof of equality by the solver, and new cells elsewhere.
 #. ``flow/eco_apply.py`` adds these cells to 1.0's ``final.odb``, moves the changed inputs to
-   them and removes the cells that then drive nothing. The new logic alone is repaired for
-   slew, setup and hold, with every start cell held, and is legalised with every start cell
-   locked. Fill and decap give way only around the new cells.
+   them and removes the cells that then drive nothing. A released net whose new loads lie far
+   from its driver gets a buffer beside the driver, so that released paths keep their load. The
+   new logic alone is repaired for slew, setup and hold on placement estimates, with every start
+   cell held, and is legalised with every start cell locked. Fill and decap give way only around
+   the new cells.
 #. Only the nets that the patch touched are routed again, each detailed-route attempt in a
    session of its own, and every other wire is kept. Fill, the final database, GDS and views
    then come from 1.0's own rules.

@@ -338,21 +338,26 @@ def smt_cones(cells, drivers, nets, prefix, symbols, lines, done):
             stack.pop()
 
 
-undecided = []
-if suspects:
+def solve(pairs, name):
+    """For each (old net, new net) pair: unsat when the two are equal, sat when not, or unknown."""
     symbols = {}
     lines = ["(set-option :timeout 20000)"]
     done = {}
-    smt_cones(old_cells, old_drivers, [old_sinks[s] for s in suspects], "o", symbols, lines, done)
-    smt_cones(new_cells, new_drivers, [new_sinks[s] for s in suspects], "n", symbols, lines, done)
-    for sink in suspects:
-        lines += ["(push)", "(assert (not (= %s %s)))" % (done[("o", old_sinks[sink])], done[("n", new_sinks[sink])]),
-                  "(check-sat)", "(pop)"]
-    query = args.work + "/eco1_suspects.smt2"
+    smt_cones(old_cells, old_drivers, [old for old, _ in pairs], "o", symbols, lines, done)
+    smt_cones(new_cells, new_drivers, [new for _, new in pairs], "n", symbols, lines, done)
+    for old, new in pairs:
+        lines += ["(push)", "(assert (not (= %s %s)))" % (done[("o", old)], done[("n", new)]), "(check-sat)", "(pop)"]
+    query = "%s/%s.smt2" % (args.work, name)
     open(query, "w").write("\n".join(lines) + "\n")
     answer = subprocess.run(["z3", query], capture_output=True, text=True, timeout=3600).stdout.split()
-    if len(answer) != len(suspects) or any(a not in ("sat", "unsat", "unknown") for a in answer):
-        fail("the solver gave %d answers for %d sinks: %s" % (len(answer), len(suspects), " ".join(answer[:10])))
+    if len(answer) != len(pairs) or any(a not in ("sat", "unsat", "unknown") for a in answer):
+        fail("the solver gave %d answers for %d pairs: %s" % (len(answer), len(pairs), " ".join(answer[:10])))
+    return answer
+
+
+undecided = []
+if suspects:
+    answer = solve([(old_sinks[s], new_sinks[s]) for s in suspects], "eco1_suspects")
     for sink, result in zip(suspects, answer):
         if result == "sat":
             differ.add(sink)
@@ -377,37 +382,63 @@ for net, bits in old_values.items():
     if WIDTH // 100 < ones < WIDTH - WIDTH // 100 and old_drivers.get(net, ("port",))[0] != "port":
         by_value.setdefault(bits, net)
 
-new_nets = {}
-reused = {}
-logic = {}
-stack = [new_sinks[s] for s in changed]
-while stack:
-    net = stack.pop()
-    if net in new_nets or net in reused:
-        continue
-    driver = new_drivers.get(net)
-    if driver is None:
-        fail("net %s of the new cone has no driver" % net)
-    name, pin = driver
-    old_net = by_digest.get(new_digest[net]) or by_value.get(new_values.get(net))
-    if name == "port":
-        reused[net] = {"port": pin}
-        continue
-    master, pins = new_cells[name]
-    if SEQUENTIAL.match(master):
-        if odb_name(name) not in placed:
-            fail("register or macro %s is not in %s" % (name, args.odb))
-        reused[net] = {"inst": name, "pin": pin}
-        continue
-    old_driver = old_drivers.get(old_net, ("port", None)) if old_net is not None else ("port", None)
-    if old_driver[0] != "port" and kept(old_driver[0], old_cells[old_driver[0]][0]):
-        reused[net] = {"net": old_net, "driver": old_driver[0], "pin": old_driver[1]}
-        continue
-    new_nets[net] = "eco1_net_%d" % len(new_nets)
-    logic[name] = (master, pins)
-    for input_pin, input_net in pins.items():
-        if directions[master].get(input_pin) != "OUTPUT":
-            stack.append(input_net)
+# A net taken by its simulated values alone must be proved equal by the solver too, since the
+# patterns may miss a rare condition (a TB_DIVIDER of exactly 1). A net that fails is built anew.
+def walk(refused):
+    new_nets = {}
+    reused = {}
+    logic = {}
+    by_values = {}
+    stack = [new_sinks[s] for s in changed]
+    while stack:
+        net = stack.pop()
+        if net in new_nets or net in reused:
+            continue
+        driver = new_drivers.get(net)
+        if driver is None:
+            fail("net %s of the new cone has no driver" % net)
+        name, pin = driver
+        if name == "port":
+            reused[net] = {"port": pin}
+            continue
+        master, pins = new_cells[name]
+        if SEQUENTIAL.match(master):
+            if odb_name(name) not in placed:
+                fail("register or macro %s is not in %s" % (name, args.odb))
+            reused[net] = {"inst": name, "pin": pin}
+            continue
+        old_net = by_digest.get(new_digest[net])
+        if old_net is None and net not in refused:
+            old_net = by_value.get(new_values.get(net))
+            if old_net is not None:
+                by_values[net] = old_net
+        old_driver = old_drivers.get(old_net, ("port", None)) if old_net is not None else ("port", None)
+        if old_driver[0] != "port" and kept(old_driver[0], old_cells[old_driver[0]][0]):
+            reused[net] = {"net": old_net, "driver": old_driver[0], "pin": old_driver[1]}
+            continue
+        by_values.pop(net, None)
+        new_nets[net] = "eco1_net_%d" % len(new_nets)
+        logic[name] = (master, pins)
+        for input_pin, input_net in pins.items():
+            if directions[master].get(input_pin) != "OUTPUT":
+                stack.append(input_net)
+    return new_nets, reused, logic, by_values
+
+
+refused = set()
+proved = set()
+rounds = 0
+while True:
+    new_nets, reused, logic, by_values = walk(refused)
+    unproved = sorted((old, new) for new, old in by_values.items() if (old, new) not in proved)
+    if not unproved:
+        break
+    rounds += 1
+    for (old, new), result in zip(unproved, solve(unproved, "eco1_reuse_%d" % rounds)):
+        if result == "unsat":
+            proved.add((old, new))
+        else:
+            refused.add(new)
 
 cells = []
 for index, (name, (master, pins)) in enumerate(sorted(logic.items())):
@@ -438,7 +469,9 @@ lines.append("  left undecided, and patched %d" % len(undecided))
 lines.append("changed sinks %d" % len(changed))
 lines += ["  " + s for s in changed]
 lines.append("new cells %d" % len(cells))
-lines.append("nets taken from the released netlist %d" % sum(1 for r in reused.values() if "net" in r))
+lines.append("nets taken from the released netlist %d, of which %d by simulated values, proved equal" % (
+    sum(1 for r in reused.values() if "net" in r), len(by_values)))
+lines.append("nets refused after the solver found them different %d, in %d rounds" % (len(refused), rounds))
 lines.append("register, gate and macro outputs read %d" % sum(1 for r in reused.values() if "inst" in r))
 lines.append("ports read %d" % sum(1 for r in reused.values() if "port" in r))
 open(args.report, "w").write("\n".join(lines) + "\n")
