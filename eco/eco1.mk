@@ -131,3 +131,10 @@ eco1-bench-release10: eco1-source
 	  { echo "the patched bench did not run on release 1.0's RTL"; tail -n 20 $(REJECT)/eco1_bench_release10.log; exit 1; }
 	@python3 scripts/bench_failures.py $(ECO1_BENCH_OUT)_release10/report.json --expect run/test=bad_values
 	@echo "the patched bench fails on release 1.0's RTL as it should"
+
+# SEARCH POWER
+# The estimate of power and drop with a search running, on the ECO's database and sign-off's
+# extraction of it.
+.PHONY: eco1-power-search
+eco1-power-search: eco1-final
+	@$(ECO1_MAKE) power-search POWER_SPEF=build/signoff/$(DESIGN)_eco1/parasitics/TT.spef

@@ -139,6 +139,15 @@ extracted parasitics.
      - 0
      - 0 router violations; SIGNOFF PASS under the release bars
      - 37,160
+   * - E05
+     - 1.0 with ``eco/eco1.patch`` (ECO 1), on R14's ``final.odb``
+     - functional ECO, routed, sign-off of the ECO's configuration
+     - see ``e05_eco1.rst``
+     - see ``e05_eco1.rst``
+     - see ``e05_eco1.rst``
+     - not run (changed nets only)
+     - 0 router violations
+     - see ``e05_eco1.rst``
 
 Area is the standard cells and macros after repair. The records are ``r01_place_8_lanes.rst``,
 ``r02_place_4_lanes.rst``, ``r03_place_timing_fixes.rst``, ``r05_place_timing_met.rst``,
@@ -148,5 +157,7 @@ and ``r14_release.rst`` (release 1.0); ``e01_eco_trial.rst``, ``e02_eco.rst``,
 ``e03_eco_r11.rst`` and ``e04_eco_r12.rst`` record the trials of the timing ECO stage (E03: 74 buffers, 144 nets
 rerouted with no violation, R11's setup miss closed; E04: per-session routing on R12's block,
 clean after one DRT-1231 stop), and ``rtl_check.rst`` the tracing of R10's RTL check
-failure.
+failure. ``e05_eco1.rst`` records functional ECO 1 on R14's routed block, and
+``h01_handoff_views.rst`` the hand-off views written again from R14's block with models no better
+than the flat block and shift-mode models.
 R04 was stopped after synthesis (see R05).

@@ -16,6 +16,26 @@ The integration notes for the chip are [doc/integration.rst](doc/integration.rst
 
 ## Status
 
+**Release 1.1** is release 1.0 with ECO 1 (error code 7, bad value; `doc/interface.rst`,
+*Error codes*) and the fixes of the review of 1.0 to the hand-off views and the search power
+estimate. It is **not named yet and not signed off as a release**: the one `make signoff` with
+`--release` from a clean checkout with an empty build folder, which rebuilds 1.0 and the ECO and
+signs off both configurations, has not run. Its parts have run on run R14's routed block:
+
+- ECO 1 (run E05, `runs/e05_eco1.rst`) was made by `make eco1-final` on a copy of R14's stages.
+  It changes 49 register inputs, adds 483 cells (371 from the patched netlist and 112 buffers that
+  keep new loads off released nets), removes 192, moves no start cell and routes 838 nets again
+  with no violation. SIGNOFF_E05
+- The hand-off views now read no better than the flat block by more than 2.0 ps at any port, in
+  func and shift at SS and FF, and shift-mode models exist (run H01, `runs/h01_handoff_views.rst`);
+  release 1.0's views fail that rule on 222 checks.
+- The 3.5% drop that the project's own solve once read beside the timer was PSM counting each
+  instance's power twice; the estimate now guards against it (`runs/power_search.rst`).
+
+The ECO's cell count misses its own target of at most 400 (483) and stands in `signoff/pending`.
+The picture above is R14's; the ECO's cells, 1.4% of the placed cells and spread over the command
+parser and the time base, cannot be told apart at its scale.
+
 **Release 1.0** is commit 9954b39. The block is **signed off** there: run R14,
 `make signoff THREADS=8 SIGNOFF_FLAGS=--release` in a clean clone of that commit with an empty
 build folder, gave SIGNOFF PASS under the release bars, with 29 checks passing in both modes and
@@ -61,7 +81,7 @@ Known weaknesses, besides the pending list:
     last slot of a block, but the write-back and the dump capture have taken that slot's
     values before the first extra update, as they must before a following slot, and every
     slot starts from a load.
-- The eleven bench runs take 2.93 ms of simulated time, 29 s together on a loaded 15-core
+- Release 1.0's eleven bench runs take 2.93 ms of simulated time, 29 s together on a loaded 15-core
   machine. The two ring fills of the workload at the fastest allowed sample rate are 1.48 ms of
   it and cannot shrink while the search at a new centre rate has to skip four complete periods
   of the old setting. CI runs the mutants and coverage too, side by side with the flow to global
@@ -84,8 +104,20 @@ Known weaknesses, besides the pending list:
 - Hold margin is thin: +8.5 ps at FF in shift mode and +9.6 ps in func mode (R14). The tree
   repair's 15 ps margin at placement estimates came to that after routing, and the timing ECO's
   5 ps hold margin found nothing to repair.
-- The power and IR-drop estimate with a search running (`make power-search`) was made on R12
-  and not repeated on R14, which differs from R12 by the timing ECO's 80 buffers.
+- The power and IR-drop estimate with a search running (`make power-search`) was repeated on
+  R14 (116.82 mW, 1.921% on VDD and 1.879% on VSS) after the 3.5% that a solve beside the timer
+  had read was traced to PSM counting each instance twice (`runs/power_search.rst`). It has not
+  been made on ECO 1's database.
+- ECO 1 adds 483 cells against the target of at most 400 that `doc/plan.rst` set before its first
+  run: 371 come from the patched netlist once every net taken by simulated values alone needs the
+  solver's proof, and 112 are buffers that keep new loads off released nets more than 10 um from
+  the new logic. With 25 um the placement added 422, which also misses.
+- ECO 1's detailed route stops with DRT-1231 on an untouched scan net beside the changed nets and
+  needs a session per stop (two on trials 1 and 2, three on trial 3), about 17 minutes each.
+- `flow/eco_cones.py` takes a sink as unchanged when it differs only in structure and either
+  reads no command parser register or is proved equal by Z3. A change that reaches a sink
+  through another unit's logic without reading a parser register would need the unit listed in
+  `ECO1_UNITS`; sign-off's equivalence check is what proves the patch.
 - The slew ECO times only SS, where R12's misses were. In R14 it changed nothing; in R12b it
   changed five cells to SLVT, and sign-off judged hold at TT and FF after it; the stage itself
   does not.
@@ -121,7 +153,7 @@ Known weaknesses, besides the pending list:
 | Outline | rectangle, 1.5:1; die at most 64,300 um2 | core 304.8 x 203.3 um, die 309.2 x 207.6 um (64,189 um2) | R14 (`goals`) |
 | Routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, supply mesh to M9; global route without overflow (24.2%), detailed route without violation after eight iterations, the ECO's route without violation; sign-off routing, DRC and LVS pass | R14 |
 | Static IR drop per rail | 3% | VDD 1.93%, VSS 1.88%, fed at the M9 block pins, with the macro powers of the specification | R14 |
-| Power | figure only | 107.0 mW at TT over the `test=power` window; with a search running, 116.8 mW and 1.92% / 1.88% drop (estimate on R12, `runs/power_search.rst`) | R14, `test=power` |
+| Power | figure only | 107.0 mW at TT over the `test=power` window; with a search running, 116.8 mW and 1.92% / 1.88% drop (estimate on R14, `runs/power_search.rst`) | R14, `test=power` |
 | `bench_acq_cycles_per_period` | at most 256 | 256 | bench, `test=workload` |
 | `bench_track_load_pct` | at most 79.0 | 78.56 | bench, `test=workload` |
 | Size | about 50,000 placed cells, synthesized at most 150,000 without buffers and ties | 141,676 synthesized, 130,755 without buffers and ties; 160,063 placed | R14 (`size`) |
@@ -145,12 +177,14 @@ folder.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command, three parts side by side with a log each in `build/gnss_baseband/test/`: the model tests; `signoff run signoff/gnss_baseband.toml --only lock,design,bench,mutants,coverage` on 7 cores; the flow through global placement, `signoff run --early` on the placed database and the floorplan check with its rejection case |
+| `make test` | the test command, four parts side by side with a log each in `build/gnss_baseband/test/`: the model tests; `signoff run signoff/gnss_baseband.toml --only lock,design,bench,mutants,coverage` on 7 cores; the flow through global placement, `signoff run --early` on the placed database and the floorplan check with its rejection case; and ECO 1's patched model tests and bench (`make test-eco1`) |
 | `make place` | synthesis through detailed placement, one database per stage in `build/gnss_baseband/` |
-| `make cts`, `make route`, `make gds`, `make handoff` | clock trees, scan stitching on the built trees and repairs; global and detailed routing; fill, final database and GDS; the hand-off views (GDS, netlist, LEF abstract, Liberty and SPEF at SS, TT and FF, SDC per mode) |
-| `make handoff-check`, `make handoff-check-reject` | reads the LEF, the SS model and the functional SDC back as the chip reads them and compares every port's slacks with the routed block's at SS; and its rejection case |
+| `make cts`, `make route`, `make gds`, `make handoff` | clock trees, scan stitching on the built trees and repairs; global and detailed routing; fill, final database and GDS; the hand-off views (GDS, netlist, LEF abstract, late and early Liberty per mode and corner, SPEF at SS, TT and FF, SDC per mode and corner) |
+| `make handoff-check`, `make handoff-check-reject` | reads the LEF and each mode's models back as the chip reads them, for func and shift at SS and FF, and fails on a port whose model reads more than 2.0 ps better than the routed block; and its rejection cases |
 | `make eco` | timing ECO on the routed database (stage 16): slew, setup and hold repair on extracted parasitics, then routing of the changed nets only, each attempt in a session of its own; in `make signoff`, followed by the slew ECO (stage 17, `flow/vt_swap.tcl`), which moves drivers of pins near the slew limit to SLVT |
-| `make signoff` | everything through GDS and the views, then `signoff run` in both modes and every corner, the floorplan check and the own measurements, each with its rejection case |
+| `make signoff` | release 1.1: release 1.0 through GDS and the views, then, side by side, 1.0's sign-off (`signoff run` in both modes and every corner, the floorplan check, the read-back and the own measurements, each with its rejection case) and ECO 1's build, its own sign-off, read-back and measurements; a log each in `build/gnss_baseband/logs/signoff_release10.log` and `signoff_eco1.log` |
+| `make eco1-final`, `make eco1-handoff`, `make eco1-signoff`, `make eco1-power-search` | functional ECO 1 on release 1.0's `final.odb` (`eco/eco1.mk`): patched sources, synthesis, changed cones (`flow/eco_cones.py`), patch, repair and legalisation of the new logic (`flow/eco_apply.py`), routing of the touched nets (`flow/eco1_route.tcl`), then the final database and GDS, the views, and `signoff run signoff/gnss_baseband_eco1.toml` with the own checks, and the search power estimate, in `build/gnss_baseband/eco1/` |
+| `make test-eco1` | the patched model tests, the patched bench (`make eco1-bench`) and the patched bench on release 1.0's RTL, where `test=bad_values` alone must fail (`make eco1-bench-release10`) |
 | `make measure`, `make measure-reject` | clock skew and insertion per domain and corner, hold-buffer share, threshold shares, utilization, the four-state check, the scan shift simulation and the proof of the shift-mode hold exceptions, and their rejection cases |
 | `make early` | `signoff run --early` on the detailed-placement database |
 | `make synth-odb` | links the synthesized netlist into `final.odb`, so sign-off's logic checks (`--only rtl`) can judge a synthesis before any layout; `make final` overwrites it |
@@ -164,77 +198,41 @@ folder.
 ## Hand-off views
 
 `make handoff` writes the views of the routed block from `final.odb`. The GDS and the netlist
-are `final.gds` and `final.v` in `build/gnss_baseband/`, and the others are in
-`build/gnss_baseband/handoff/`.
+are `final.gds` and `final.v` in `build/gnss_baseband/` (the ECO's in
+`build/gnss_baseband/eco1/`), and the others are in `handoff/` beside them.
 
 | File | Contents |
 |---|---|
 | `final.gds` | layout, with the 9 `fakeram_256x128` and 3 `fakeregfile_128x64` as empty cells |
 | `final.v` | netlist without fill, decap and tap cells |
 | `gnss_baseband.lef` | outline, 135 signal pins, VDD and VSS on M9, obstructions per layer |
-| `gnss_baseband_slow.lib`, `_typical.lib`, `_fast.lib` | timing models at SS, TT and FF |
+| `gnss_baseband_slow.lib`, `_typical.lib`, `_fast.lib` and their `_early.lib` | func timing models at SS, TT and FF, late and early |
+| `gnss_baseband_shift_slow.lib`, `_shift_fast.lib` and their `_early.lib` | shift timing models at SS and FF, late and early |
 | `gnss_baseband_slow.spef`, `_typical.spef`, `_fast.spef` | extracted parasitics |
-| `gnss_baseband_func.sdc`, `_shift.sdc` | constraints at the ports, one file per mode |
+| `gnss_baseband_func.sdc`, `_func_typical.sdc`, `_func_fast.sdc`, `_shift.sdc`, `_shift_fast.sdc` | constraints at the ports, one file per mode and corner |
 
 - The SRAMs have no layout in the kit, so the GDS keeps each as an empty cell named after its
-  master and placed as in the DEF. The chip merges the memory layouts at its own stream-out by
-  reading their GDS into the same layout, where the cells of the same name take the memory's
-  shapes; its DRC and LVS then see them. Sign-off here takes them as black boxes.
-- `flow/abstract.py` writes the abstract, because OpenROAD's `write_abstract_lef
-  -bloat_occupied_layers` blocks every layer that holds a shape over the whole block, M8 and M9
-  over the supply pins included. The abstract has the pins (R10: 70 east and 10 west on M4, 37
-  north and 18 south on M5), VDD and VSS as their 14 M9 straps each, M1 to M7 blocked whole, M8
-  blocked only at the block's 20 straps and V8 at its 280 via arrays, and nothing on M9 besides
-  the pins. The chip can therefore route M8 and M9 between the straps.
-- Each corner's model is written in an OpenROAD session with only that corner's libraries (the
-  SRAMs keep their typical view), from `func.sdc` without `set_driving_cell` and `set_load`.
-  write_timing_model sets the port loads aside, but a net keeps the load that it was first timed
-  with, so the R10 model written with `set_load` counted the 10 fF twice and was 93 ps slow on
-  `fab_out_valid`. OpenSTA also sets the derates aside, so the models carry none. The func
-  constraints hold `scan_en`, `scan_in` and `test_mode` at 0, so the models have no arcs from
-  these ports: the shift SDC reads on them, but no scan input is timed. Shift at the chip needs a
-  model written from `shift.sdc`, which the flow does not write yet.
-- The kit has one set of extraction rules, so the three SPEF files hold the same extraction. For
-  R10 the slow one equals sign-off's `parasitics/SS.spef` except for its date line.
-- A mode's SDC keeps the clocks, uncertainties, case analysis, drivers, loads, derates and the
-  exceptions on ports. A port delay that counts from the mean register arrival
-  (`at_mean_arrival`) becomes a delay from the clock port with the reference register's arrival
-  at SS added (R10, `fab_clk`: 116.6 ps early, 140.3 ps late). The fast model's `fab_clk` tree
-  is 66 to 80 ps, so at FF these delays put the fabric inputs 40 to 50 ps later than they are,
-  which is optimistic for a chip that times their hold at FF with this SDC.
+  master and placed as in the DEF. The chip merges the memory layouts at its own stream-out.
+  Sign-off here takes them as black boxes.
+- `flow/abstract.py` writes the abstract: M1 to M7 blocked whole, M8 only at the block's 20
+  straps and V8 at its 280 via arrays, and nothing on M9 besides the pins, so the chip can route
+  M8 and M9 between the straps.
+- The chip reads both models of a mode and corner (`read_liberty -max` the late one, `-min` the
+  early one) with the port constraints of the same mode and corner. The models carry the
+  block's derates in their check arcs and clock-to-output tables, and the reset ports' check arcs
+  come from a model written with ideal clocks. `doc/integration.rst` (*Timing models*) gives the
+  method, and `runs/h01_handoff_views.rst` the causes of release 1.0's optimism and the fixes.
 
-`make handoff-check` reads the technology LEF, the abstract and the slow model into OpenROAD,
-places the block in a wrapper with the same ports and reads `gnss_baseband_func.sdc` on the
-wrapper. It compares every port's worst setup and hold slack with the routed block's, timed flat
-from `final.odb`, the slow SPEF and `constraints/func.sdc`, and writes
-`build/gnss_baseband/reports/handoff_check.txt`. It fails if a view cannot be read, if a port of
-the block is missing from the LEF or the model, if a pin lies on another layer or side, or if a
-check is timed on one side only. `make handoff-check-reject` shows it failing on a copy of the LEF
-without `fab_out_valid`. On R14's views (per port or bus, the bit with the largest model minus
-flat difference, in ps; the clock ports, the ports that the func mode holds constant, the
-`scan_out` outputs and the reset ports' hold are untimed on both sides):
-
-| Port | Check | Model | Flat | Model - flat |
-|---|---|---|---|---|
-| `adc_data[*]` | setup / hold | 7,278.2 / 193.0 | 7,271.3 / 183.5 | 6.9 / 9.5 |
-| `fab_in_data[*]` | setup / hold | 862.7 / 98.7 | 850.8 / 84.5 | 11.9 / 14.2 |
-| `fab_in_valid` | setup / hold | 833.0 / 140.4 | 819.6 / 124.3 | 13.4 / 16.1 |
-| `fab_out_ready` | setup / hold | 528.3 / 108.0 | 498.1 / 92.6 | 30.2 / 15.4 |
-| `fab_in_ready` | setup / hold | 628.6 / 246.8 | 621.9 / 234.4 | 6.7 / 12.4 |
-| `fab_out_valid` | setup / hold | 635.1 / 252.7 | 628.4 / 228.4 | 6.7 / 24.3 |
-| `fab_out_data[*]` | setup / hold | 639.3 / 341.9 | 632.5 / 321.1 | 6.8 / 20.8 |
-| `time_epoch` | setup / hold | 21,814.6 / 432.7 | 21,808.4 / 414.9 | 6.2 / 17.8 |
-| `time_mark[*]` | setup / hold | 21,915.3 / 348.9 | 21,908.8 / 330.7 | 6.5 / 18.2 |
-| `core_rst_n` | setup | 803.2 | 679.2 | 124.0 |
-| `fab_rst_n` | setup | 1,049.2 | 916.5 | 132.7 |
-| `ref_rst_n` | setup | 1,026.6 | 940.6 | 86.0 |
-| `adc_rst_n` | setup | 963.2 | 830.6 | 132.6 |
-
-The model is optimistic on every port. The reset ports' bound of one core period counts without
-the clock latency inside the block (`set_max_delay -ignore_clock_latency`), and a model's setup
-arc always takes that latency off, so these ports read 86 to 133 ps better. On the other ports
-the 6 to 30 ps come from the derates that the models lack inside the block, and at the outputs'
-hold also from the single clock-to-output table of OpenSTA's models, which holds the late delay.
+`make handoff-check` reads the technology LEF, the abstract and each mode's models back into
+OpenROAD in a wrapper with the block's ports, for func and shift at SS and FF, and compares every
+port's worst setup and hold slack with the routed block's, timed flat with the same parasitics and
+constraints. It fails if a view cannot be read, if a port is missing from the LEF or a model, if a
+pin lies on another layer or side, if a check is timed on one side only, or if a model reads more
+than 2.0 ps better than the flat block (the tolerance is the largest port net's Elmore delay with
+its load, derived in `doc/integration.rst`). `make handoff-check-reject` shows it failing on a LEF
+without `fab_out_valid` and on models with 5 ps taken off `fab_in_valid`'s check arcs. Release
+1.0's views fail the tolerance on 222 checks (up to 132.7 ps at `fab_rst_n` setup); the views
+written again from R14's block read at most 0.7 ps better than flat (run H01).
 
 ## Layout of the repository
 
@@ -247,5 +245,6 @@ hold also from the single clock-to-output table of OpenSTA's models, which holds
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | synthesis and OpenROAD stages |
 | `scripts/` | own checks |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `signoff/` | sign-off configurations of release 1.0 and of ECO 1, locked limits and the pending list |
+| `eco/` | ECO 1: the RTL, model and bench patch, its design descriptions and its make rules |
 | `runs/` | table of runs and records of the runs that decided something |
