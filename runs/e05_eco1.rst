@@ -120,3 +120,102 @@ on ``u_tracking.u_buffer.buffer_block[0][25]$_DFFE_PP_/SE``, two untouched scan 
 about 15 minutes. Attempt 3, with both nets' wires removed, routed clean with 3786, 442, 339, 17, 1, 0
 violations in turn (peak 26.5 GB). Setup at SS lost 3.5 ps against 1.0.
 
+
+Checks on the ECO
+-----------------
+
+Sign-off of the ECO's own configuration ran as ``signoff run signoff/gnss_baseband_eco1.toml -j
+10 --record`` on trial 3's database, beside the view sessions and the search estimate, and took
+4,361 s (72 minutes). It gave ``SIGNOFF PASS gnss_baseband_eco1: 29 passed; not applicable:
+antenna, rebuilt, levels, faults, record``, the record check being N/A because this run wrote the
+ECO's 18 figures to ``runs/signoff.csv``. The frozen check passed its seven items with the 192 listed removals (``note:
+placement: frozen.except allows 192 changes``); its figures are ``cells_added=483 cells_removed=192 cells_resized=0
+cells_moved=0 nets_rerouted=1224``. Equivalence with
+the patched synthesis passed 6 of 6 items, and setup and hold passed in both modes at every corner
+(``slack``, 45 of 45 items).
+
+The project's checks ran on the ECO's database through the rules of release 1.0, with
+``BUILD=build/gnss_baseband/eco1``, and each passed with its rejection case:
+
+.. list-table:: Own checks on ECO 1 (trial 3) and on release 1.0 (R14)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - ECO 1
+     - R14
+   * - core skew at SS, TT, FF
+     - 43.9, 37.6, 37.2 ps
+     - 44.0, 37.5, 37.0 ps
+   * - core insertion at SS
+     - 251.9 to 295.8 ps
+     - 251.6 to 295.5 ps
+   * - SRAM lead at SS
+     - 23.6 ps mean, 11.5 to 29.6 ps
+     - 23.6 ps mean, 11.5 to 29.6 ps
+   * - hold cells
+     - 4.35% of cell area
+     - 4.36%
+   * - SLVT
+     - 2.22% of cells
+     - 2.21%
+   * - utilization
+     - 60.2%
+     - 60.2%
+   * - four-state check (patched RTL)
+     - 6 outputs defined after each reset
+     - passed
+   * - scan shift
+     - 8 chains, every bit with its polarity
+     - 8 chains, every bit with its polarity
+   * - shift exceptions
+     - proved, 1,128 cut links in one domain
+     - proved, 1,128 cut links in one domain
+   * - hand-off read-back, most optimistic
+     - 0.7 ps func SS and FF, 0.5 ps shift SS, 0.6 ps shift FF (tolerance 2.0)
+     - H01: 0.7 ps
+
+The search estimate (``make eco1-power-search``) on the ECO gives 116.82 mW with 1.921% on VDD and
+1.879% on VSS, the same as on R14 to the second decimal.
+
+Targets
+-------
+
+.. list-table:: Targets of ``doc/plan.rst`` against trial 3
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Target
+     - Trial 3
+   * - changed register and gate inputs
+     - 49
+     - 49
+   * - cells added (patch and repair)
+     - at most 400
+     - 483, missed
+   * - cells removed
+     - at most 400
+     - 192
+   * - start cells moved
+     - 0
+     - 0
+   * - nets rerouted
+     - at most 1,000
+     - 1,224, missed
+   * - setup and hold slack, every corner and mode
+     - not negative
+     - met, SS setup +7.8 ps, FF hold +9.6 ps (func)
+   * - detailed-route violations
+     - 0
+     - 0
+
+The added cells miss: 371 come from the patched netlist and 112 are taps. The rerouted nets miss
+too: sign-off counts 1,224 nets whose wires changed, against the 838 nets that the patch left
+without wires, so the router also rerouted about 386 neighbours while it cleared violations.
+Both misses stand in ``signoff/pending`` with their causes. Not tried: taps only on released nets that the repair finds
+critical, and a search for released nets equal to a refused one elsewhere in the netlist.
+
+Not run: the clean-checkout ``make signoff`` with ``--release`` that rebuilds 1.0 and the ECO, and
+``make signoff``'s own sequencing of the two configurations side by side. The stages above ran one
+at a time, by hand, in the order that ``make signoff`` gives them.

@@ -141,13 +141,13 @@ extracted parasitics.
      - 37,160
    * - E05
      - 1.0 with ``eco/eco1.patch`` (ECO 1), on R14's ``final.odb``
-     - functional ECO, routed, sign-off of the ECO's configuration
-     - see ``e05_eco1.rst``
-     - see ``e05_eco1.rst``
-     - see ``e05_eco1.rst``
+     - functional ECO (trial 3), routed, sign-off of the ECO's configuration
+     - +7.8 (extracted)
+     - 0
+     - met at SS, TT and FF (worst +8.4 ps at FF in shift)
      - not run (changed nets only)
-     - 0 router violations
-     - see ``e05_eco1.rst``
+     - 0 router violations; SIGNOFF PASS of the ECO's configuration
+     - 37,192
 
 Area is the standard cells and macros after repair. The records are ``r01_place_8_lanes.rst``,
 ``r02_place_4_lanes.rst``, ``r03_place_timing_fixes.rst``, ``r05_place_timing_met.rst``,

@@ -25,14 +25,18 @@ signs off both configurations, has not run. Its parts have run on run R14's rout
 - ECO 1 (run E05, `runs/e05_eco1.rst`) was made by `make eco1-final` on a copy of R14's stages.
   It changes 49 register inputs, adds 483 cells (371 from the patched netlist and 112 buffers that
   keep new loads off released nets), removes 192, moves no start cell and routes 838 nets again
-  with no violation. SIGNOFF_E05
+  with no violation. Setup and hold are met at every corner in both modes (SS setup +7.8 ps, hold
+  +8.4 ps at FF in shift). Its own configuration gave SIGNOFF PASS with 29 checks, frozen and
+  equivalence with the patched synthesis among them, and every own check passed with its
+  rejection case, the read-back included (most optimistic port 0.7 ps against 2.0 ps).
 - The hand-off views now read no better than the flat block by more than 2.0 ps at any port, in
   func and shift at SS and FF, and shift-mode models exist (run H01, `runs/h01_handoff_views.rst`);
   release 1.0's views fail that rule on 222 checks.
 - The 3.5% drop that the project's own solve once read beside the timer was PSM counting each
   instance's power twice; the estimate now guards against it (`runs/power_search.rst`).
 
-The ECO's cell count misses its own target of at most 400 (483) and stands in `signoff/pending`.
+The ECO misses two of its own targets, which stand in `signoff/pending`: 483 cells added against
+at most 400, and 1,224 nets rerouted against at most 1,000.
 The picture above is R14's; the ECO's cells, 1.4% of the placed cells and spread over the command
 parser and the time base, cannot be told apart at its scale.
 
@@ -111,7 +115,8 @@ Known weaknesses, besides the pending list:
 - ECO 1 adds 483 cells against the target of at most 400 that `doc/plan.rst` set before its first
   run: 371 come from the patched netlist once every net taken by simulated values alone needs the
   solver's proof, and 112 are buffers that keep new loads off released nets more than 10 um from
-  the new logic. With 25 um the placement added 422, which also misses.
+  the new logic. With 25 um the placement added 422, which also misses. It also reroutes 1,224
+  nets against the target of 1,000, because the router rips up neighbours of the 838 unwired nets.
 - ECO 1's detailed route stops with DRT-1231 on an untouched scan net beside the changed nets and
   needs a session per stop (two on trials 1 and 2, three on trial 3), about 17 minutes each.
 - `flow/eco_cones.py` takes a sink as unchanged when it differs only in structure and either
