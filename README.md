@@ -89,8 +89,10 @@ Known weaknesses, besides the pending list:
   machine. The two ring fills of the workload at the fastest allowed sample rate are 1.48 ms of
   it and cannot shrink while the search at a new centre rate has to skip four complete periods
   of the old setting. CI runs the mutants and coverage too, side by side with the flow to global
-  placement. `.ci/run` in a clean clone of commit 3f1020f with an empty build folder and an empty
-  HOME took 1,009 s (16.8 minutes, aim 20) on an otherwise idle machine, with the function checks
+  placement, and ECO 1's patched model and bench. `.ci/run` in a clean clone of commit c180825 with
+  an empty build folder and an empty HOME took 1,434 s (23.9 minutes, over the aim of 20) with its
+  four parts passing: the function checks 1,429 s, ECO 1's part 1,266 s and the flow 993 s, side
+  by side. Before ECO 1's part, a clean clone of commit 3f1020f took 1,009 s (16.8 minutes) on an otherwise idle machine, with the function checks
   on 7 cores and the flow on 8 threads. The function checks were its longest part at 1,006 s,
   and the flow part took 658 s. A clean clone of 2662e8e had taken 834 s.
 - Sign-off's power and IR drop take their activity from the run `test=power`, which keeps every
