@@ -1179,11 +1179,20 @@ sources in the build folder. The ECO then runs as follows (``eco/eco1.mk``):
    function changed. Synthesis numbers its internal objects over the whole design, so a change
    in one unit moves the mapping of others, and 10,816 of 27,467 such inputs differ in
    structure. Of these, 49 differ in function, found by simulation on random values and, for
-   the 1,269 that read the command parser and simulate alike, by the Z3 solver. The new cones
-   of those 49 take a net of the released netlist where it has the same structure, or the same
-   simulated values and a proof of equality by the solver, and new cells elsewhere.
+   the 1,269 that read the command parser and simulate alike, by the Z3 solver.
+#. Where a net between units keeps its RTL name in both syntheses and changed function
+   (``tb_config_valid``), the new function drives the released net in place, so that its loads
+   and wires stay. The solver must prove that every input that reads the net then equals the
+   patched netlist; the 34 time base inputs are so mended and need no cone of their own.
+#. A changed input whose new function equals its released one wherever some net p of its new
+   cone is 0, and a constant wherever p is 1, takes one gate beside it (p ? constant : its
+   released input), proved by the solver; the released cone stays and only p's cone is new.
+#. The remaining cones take a net of the released netlist where it has the same structure, or
+   the same simulated values and a proof of equality by the solver, and new cells elsewhere. No
+   released net behind a net driven anew is taken, since its function changes with it.
 #. ``flow/eco_apply.py`` adds these cells to 1.0's ``final.odb``, moves the changed inputs to
-   them and removes the cells that then drive nothing. A released net whose new loads lie far
+   them, gives each net driven anew its new driver at the old driver's place, and removes the
+   cells that then drive nothing. A released net whose new loads lie far
    from its driver gets a buffer beside the driver, so that released paths keep their load. The
    new logic alone is repaired for slew, setup and hold on placement estimates, with every start
    cell held, and is legalised with every start cell locked. Fill and decap give way only around

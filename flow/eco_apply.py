@@ -28,6 +28,11 @@ def fail(message):
     sys.exit("eco apply: FAILED, " + message)
 
 
+def centre(inst):
+    box = inst.getBBox()
+    return ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
+
+
 tcl("source flow/common.tcl")
 tcl("read_db %s" % start)
 block = design.getBlock()
@@ -103,8 +108,38 @@ def source_net(source):
         return bterm.getNet()
     if "net" in source:
         return output_net(find_inst(source["driver"]), source["pin"])
+    if "sink" in source:
+        # the released net on a changed sink's pin, before the pin is reconnected
+        name, pin = source["sink"].rsplit("/", 1)
+        iterm = find_inst(name).findITerm(pin)
+        if iterm is None or iterm.getNet() is None:
+            fail("changed sink %s has no net" % source["sink"])
+        return iterm.getNet()
     return output_net(find_inst(source["inst"]), source["pin"])
 
+
+# NETS DRIVEN ANEW
+# A released net between units whose function changed keeps its loads and wires and takes the new
+# logic as its driver. Its old driver is left on a net of its own with no load, so that it goes
+# with the dead logic below.
+released = []
+driven = []
+anchor = {}
+for index, drive in enumerate(patch.get("drives", [])):
+    net = block.findNet(odb_name(drive["net"]))
+    if net is None:
+        fail("net %s is not in %s" % (drive["net"], start))
+    drivers = [t for t in net.getITerms() if t.isOutputSignal()]
+    if len(drivers) != 1 or drivers[0].getInst().getName() != odb_name(drive["driver"]) \
+            or drivers[0].getMTerm().getName() != drive["pin"]:
+        fail("net %s is not driven by %s/%s alone" % (drive["net"], drive["driver"], drive["pin"]))
+    anchor[net.getName()] = centre(drivers[0].getInst())
+    dead = odb.dbNet_create(block, "eco1_dead_%d" % index)
+    drivers[0].disconnect()
+    drivers[0].connect(dead)
+    released.append(dead)
+    new_nets[drive["source"]["new"]] = net
+    driven.append(net.getName())
 
 # NEW CELLS
 added = []
@@ -125,7 +160,6 @@ for cell in patch["cells"]:
 
 # CHANGED SINKS
 # A clock gate's clones take the new enable with it.
-released = []
 rewired = []
 for sink in patch["sinks"]:
     if sink["inst"] == "port":
@@ -182,11 +216,6 @@ while pending:
 # PLACES
 # A new cell starts at the mean of the cells that it connects to, the new ones among them taken
 # from the previous pass, and the legaliser then finds it a free site nearby.
-def centre(inst):
-    box = inst.getBBox()
-    return ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
-
-
 fixed_centre = {}
 new_names = {inst.getName() for inst in added}
 position = {}
@@ -205,8 +234,17 @@ core = block.getCoreArea()
 middle = ((core.xMin() + core.xMax()) / 2, (core.yMin() + core.yMax()) / 2)
 guess = {name: (sum(p[0] for p in pts) / len(pts), sum(p[1] for p in pts) / len(pts)) if pts else middle
          for name, pts in position.items()}
+# The new driver of a net driven anew starts where the old one stood, so that the net keeps its wire.
+anchored = set()
+for name, point in anchor.items():
+    for iterm in block.findNet(name).getITerms():
+        if iterm.isOutputSignal() and iterm.getInst().getName() in new_names:
+            guess[iterm.getInst().getName()] = point
+            anchored.add(iterm.getInst().getName())
 for _ in range(10):
     for inst in added:
+        if inst.getName() in anchored:
+            continue
         points = list(position[inst.getName()])
         for iterm in inst.getITerms():
             net = iterm.getNet()
@@ -366,14 +404,16 @@ lines = [
     "cells resized                %d" % len(resized),
     "start cells moved            %d" % len(moved),
     "pins reconnected             %d" % len(rewired),
+    "nets driven anew             %d" % len(driven),
     "released nets tapped         %d" % len(tapped),
     "fill and decap cleared       %d" % len(cleared),
     "nets to route                %d" % len(open_nets),
     "  on no changed cell         %d" % len(pulled),
     "",
     "reconnected pins:",
-] + ["  " + name for name in rewired] + ["removed cells:"] + ["  " + name for name in sorted(removed)]
+] + ["  " + name for name in rewired] + ["nets driven anew:"] + ["  " + name for name in driven] + \
+    ["removed cells:"] + ["  " + name for name in sorted(removed)]
 if pulled:
     lines += ["nets taken up on no changed cell:"] + ["  " + name for name in pulled[:50]]
 open(report_path, "w").write("\n".join(lines) + "\n")
-print("\n".join(lines[:11]))
+print("\n".join(lines[:12]))

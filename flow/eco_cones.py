@@ -368,6 +368,111 @@ changed = sorted(differ)
 if not changed:
     fail("no register, gate, macro or port input changed")
 
+# NAMED NETS DRIVEN ANEW
+# Synthesis keeps the names of the nets between units. Where such a net changed function, the new
+# function can drive the released net in place: its loads, buffers and wires stay, and only the
+# logic behind it is new. A net is so taken when the solver proves that, with the new function on
+# it, every sink that reads it in the released netlist equals the patched netlist. A changed sink
+# so mended needs no cone of its own. Released nets behind a net driven anew change function, so
+# none of them is taken for new logic.
+GENERATED = re.compile(r"^_\d+_$")
+CARE_OR = "OR2x2_ASAP7_75t_L"
+CARE_AND = "AND2x2_ASAP7_75t_L"
+CARE_INVERTER = "INVx1_ASAP7_75t_L"
+old_loads = {}
+for name, (master, pins) in old_cells.items():
+    if SEQUENTIAL.match(master):
+        continue
+    for pin, net in pins.items():
+        if directions[master].get(pin) != "OUTPUT":
+            old_loads.setdefault(net, set()).add(name)
+sinks_by_net = {}
+for sink, net in old_sinks.items():
+    sinks_by_net.setdefault(net, []).append(sink)
+
+
+def fanout(starts):
+    """Released nets behind the given nets, and the sinks that read any of them."""
+    nets = set()
+    stack = list(starts)
+    while stack:
+        net = stack.pop()
+        if net in nets:
+            continue
+        nets.add(net)
+        for name in old_loads.get(net, ()):
+            master, pins = old_cells[name]
+            stack += [n for p, n in pins.items() if directions[master].get(p) == "OUTPUT"]
+    return nets, sorted({s for n in nets for s in sinks_by_net.get(n, ())})
+
+
+def combinational(cells, drivers, net):
+    driver = drivers.get(net)
+    return driver is not None and driver[0] != "port" and not SEQUENTIAL.match(cells[driver[0]][0])
+
+
+block_nets = {}
+for net in database.getChip().getBlock().getNets():
+    drivers = [t for t in net.getITerms() if t.isOutputSignal()]
+    if len(drivers) == 1:
+        block_nets[net.getName()] = drivers[0].getInst().getName()
+named = sorted(n for n in old_drivers if not GENERATED.match(n) and n in new_drivers
+               and combinational(old_cells, old_drivers, n) and combinational(new_cells, new_drivers, n)
+               and new_reach.get(n, False) and old_digest.get(n) != new_digest.get(n)
+               and kept(old_drivers[n][0], old_cells[old_drivers[n][0]][0])
+               and block_nets.get(odb_name(n)) == odb_name(old_drivers[n][0]))
+named_differ = [n for n in named if value(old_values, n) != value(new_values, n)]
+named_alike = [n for n in named if n not in named_differ]
+if named_alike:
+    for net, result in zip(named_alike, solve([(n, n) for n in named_alike], "eco1_named")):
+        if result != "unsat":
+            named_differ.append(net)
+
+
+def solve_cut(cuts, sinks, name):
+    """For each sink: unsat when the released cone, with the cut nets driven by their new functions,
+    equals the patched netlist's."""
+    symbols = {}
+    lines = ["(set-option :timeout 20000)"]
+    done = {}
+    smt_cones(new_cells, new_drivers, sorted(cuts) + [new_sinks[s] for s in sinks], "n", symbols, lines, done)
+    for net in cuts:
+        done[("c", net)] = done[("n", net)]
+    smt_cones(old_cells, old_drivers, [old_sinks[s] for s in sinks], "c", symbols, lines, done)
+    for sink in sinks:
+        lines += ["(push)", "(assert (not (= %s %s)))" % (done[("c", old_sinks[sink])], done[("n", new_sinks[sink])]),
+                  "(check-sat)", "(pop)"]
+    query = "%s/%s.smt2" % (args.work, name)
+    open(query, "w").write("\n".join(lines) + "\n")
+    answer = subprocess.run(["z3", query], capture_output=True, text=True, timeout=3600).stdout.split()
+    if len(answer) != len(sinks) or any(a not in ("sat", "unsat", "unknown") for a in answer):
+        fail("the solver gave %d answers for %d sinks: %s" % (len(answer), len(sinks), " ".join(answer[:10])))
+    return dict(zip(sinks, answer))
+
+
+# A cut that breaks a sink which did not change is dropped, with every cut behind which that sink
+# lies, and so is a cut that mends no changed sink; the rest is proved again until nothing moves.
+cuts = set(named_differ)
+mended = set()
+cut_rounds = 0
+while cuts:
+    cut_rounds += 1
+    _, reached = fanout(cuts)
+    answer = solve_cut(cuts, reached, "eco1_cuts_%d" % cut_rounds)
+    broken = [s for s in reached if answer[s] != "unsat" and s not in differ]
+    mended = {s for s in reached if answer[s] == "unsat" and s in differ}
+    keep = set()
+    for net in cuts:
+        _, own = fanout([net])
+        if not any(s in broken for s in own) and any(s in mended for s in own):
+            keep.add(net)
+    if keep == cuts:
+        break
+    cuts = keep
+    mended = set()
+cut_nets, _ = fanout(cuts)
+changed_at_sinks = [s for s in changed if s not in mended]
+
 # NEW LOGIC
 # The new cones are walked back from the changed sinks. A net whose cone the released netlist
 # already has is taken from there, by the name of that net and its driver in the database.
@@ -375,21 +480,23 @@ if not changed:
 # 1% and 99% of the patterns) is taken from there as well.
 by_digest = {}
 for net, digest in old_digest.items():
-    by_digest.setdefault(digest, net)
+    if net not in cut_nets:
+        by_digest.setdefault(digest, net)
 by_value = {}
 for net, bits in old_values.items():
     ones = bin(bits).count("1")
-    if WIDTH // 100 < ones < WIDTH - WIDTH // 100 and old_drivers.get(net, ("port",))[0] != "port":
+    if WIDTH // 100 < ones < WIDTH - WIDTH // 100 and old_drivers.get(net, ("port",))[0] != "port" \
+            and net not in cut_nets:
         by_value.setdefault(bits, net)
 
 # A net taken by its simulated values alone must be proved equal by the solver too, since the
 # patterns may miss a rare condition (a TB_DIVIDER of exactly 1). A net that fails is built anew.
-def walk(refused):
+def walk(refused, starts):
     new_nets = {}
     reused = {}
     logic = {}
     by_values = {}
-    stack = [new_sinks[s] for s in changed]
+    stack = list(starts)
     while stack:
         net = stack.pop()
         if net in new_nets or net in reused:
@@ -428,17 +535,91 @@ def walk(refused):
 refused = set()
 proved = set()
 rounds = 0
-while True:
-    new_nets, reused, logic, by_values = walk(refused)
-    unproved = sorted((old, new) for new, old in by_values.items() if (old, new) not in proved)
-    if not unproved:
-        break
-    rounds += 1
-    for (old, new), result in zip(unproved, solve(unproved, "eco1_reuse_%d" % rounds)):
+
+
+def build(starts):
+    global rounds
+    while True:
+        new_nets, reused, logic, by_values = walk(refused, starts)
+        unproved = sorted((old, new) for new, old in by_values.items() if (old, new) not in proved)
+        if not unproved:
+            return new_nets, reused, logic, by_values
+        rounds += 1
+        for (old, new), result in zip(unproved, solve(unproved, "eco1_reuse_%d" % rounds)):
+            if result == "unsat":
+                proved.add((old, new))
+            else:
+                refused.add(new)
+
+
+new_nets, reused, logic, by_values = build([new_sinks[s] for s in changed_at_sinks] + sorted(cuts))
+
+
+# CONDITIONS AT THE SINK
+# A changed sink whose new function equals the released one wherever some net p of its new cone is
+# 0, and equals a constant v wherever p is 1, takes p ? v : (its released input) from one gate
+# beside it. The released cone then stays, and only p's cone is new. Candidates are screened on the
+# simulated patterns and each taken one is proved by the solver; the smallest set of conditions
+# that covers the most sinks is taken, and a sink with none keeps its whole new cone.
+def new_cone(net, inside):
+    found = set()
+    stack = [net]
+    while stack:
+        net = stack.pop()
+        if net in found or net not in inside:
+            continue
+        found.add(net)
+        master, pins = new_cells[new_drivers[net][0]]
+        stack += [n for p, n in pins.items() if directions[master].get(p) != "OUTPUT"]
+    return found
+
+
+care_options = {}
+screened = []
+for sink in changed_at_sinks:
+    old_bits = value(old_values, old_sinks[sink])
+    new_bits = value(new_values, new_sinks[sink])
+    for net in sorted(new_cone(new_sinks[sink], new_nets)):
+        if net == new_sinks[sink]:
+            continue
+        bits = value(new_values, net)
+        if bits in (0, MASK) or ~bits & (old_bits ^ new_bits) & MASK:
+            continue
+        for constant in (0, 1):
+            if bits & (new_bits ^ (MASK if constant else 0)) == 0:
+                screened.append((sink, net, constant))
+if screened:
+    symbols = {}
+    lines = ["(set-option :timeout 20000)"]
+    done = {}
+    smt_cones(old_cells, old_drivers, sorted({old_sinks[s] for s, _, _ in screened}), "o", symbols, lines, done)
+    smt_cones(new_cells, new_drivers, sorted({new_sinks[s] for s, _, _ in screened} | {n for _, n, _ in screened}),
+              "n", symbols, lines, done)
+    for sink, net, constant in screened:
+        o, n, p = done[("o", old_sinks[sink])], done[("n", new_sinks[sink])], done[("n", net)]
+        lines += ["(push)", "(assert (or (and (not %s) (not (= %s %s))) (and %s (not (= %s %s)))))" % (
+            p, o, n, p, n, "true" if constant else "false"), "(check-sat)", "(pop)"]
+    query = "%s/eco1_care.smt2" % args.work
+    open(query, "w").write("\n".join(lines) + "\n")
+    answer = subprocess.run(["z3", query], capture_output=True, text=True, timeout=3600).stdout.split()
+    if len(answer) != len(screened) or any(a not in ("sat", "unsat", "unknown") for a in answer):
+        fail("the solver gave %d answers for %d conditions" % (len(answer), len(screened)))
+    for (sink, net, constant), result in zip(screened, answer):
         if result == "unsat":
-            proved.add((old, new))
-        else:
-            refused.add(new)
+            care_options.setdefault(net, {})[sink] = constant
+care = {}
+cost = {net: len(new_cone(net, new_nets)) for net in care_options}
+while True:
+    left = {net: {s: v for s, v in sinks.items() if s not in care} for net, sinks in care_options.items()}
+    left = {net: sinks for net, sinks in left.items() if sinks}
+    if not left:
+        break
+    net = min(left, key=lambda n: (-len(left[n]), cost[n], n))
+    for sink, constant in left[net].items():
+        care[sink] = (net, constant)
+conditions = sorted({net for net, _ in care.values()})
+whole = [s for s in changed_at_sinks if s not in care]
+new_nets, reused, logic, by_values = build([new_sinks[s] for s in whole] + sorted(cuts) + conditions)
 
 cells = []
 for index, (name, (master, pins)) in enumerate(sorted(logic.items())):
@@ -456,18 +637,54 @@ for index, (name, (master, pins)) in enumerate(sorted(logic.items())):
     cells.append({"name": "eco1_cell_%d" % index, "synth_name": name, "master": master, "pins": connections})
 
 sinks = []
-for sink in changed:
+for sink in whole:
     name, pin = sink.rsplit("/", 1)
     net = new_sinks[sink]
     source = {"new": new_nets[net]} if net in new_nets else reused[net]
     sinks.append({"inst": name, "pin": pin, "source": source})
 
-json.dump({"cells": cells, "sinks": sinks}, open(args.patch, "w"), indent=1)
+
+def source_of(net):
+    return {"new": new_nets[net]} if net in new_nets else reused[net]
+
+
+inverted = {}
+for sink in sorted(care):
+    net, constant = care[sink]
+    condition = source_of(net)
+    if not constant:
+        if net not in inverted:
+            inverted[net] = "eco1_care_not_%d" % len(inverted)
+            cells.append({"name": "eco1_care_inv_%d" % len(inverted), "synth_name": None, "master": CARE_INVERTER,
+                          "pins": {"A": condition, "Y": {"new": inverted[net]}}})
+        condition = {"new": inverted[net]}
+    output = "eco1_care_net_%d" % len(sinks)
+    cells.append({"name": "eco1_care_%d" % len(sinks), "synth_name": None,
+                  "master": CARE_OR if constant else CARE_AND,
+                  "pins": {"A": {"sink": sink}, "B": condition, "Y": {"new": output}}})
+    name, pin = sink.rsplit("/", 1)
+    sinks.append({"inst": name, "pin": pin, "source": {"new": output}})
+
+drives = []
+for net in sorted(cuts):
+    if net not in new_nets:
+        fail("the new function of %s is a released net, which this ECO does not handle" % net)
+    name, pin = old_drivers[net]
+    drives.append({"net": net, "driver": name, "pin": pin, "source": {"new": new_nets[net]}})
+
+json.dump({"cells": cells, "sinks": sinks, "drives": drives}, open(args.patch, "w"), indent=1)
 lines = ["sinks %d, of which %d differ in structure and %d in function" % (len(new_sinks), len(restructured), len(changed))]
 lines.append("sinks that reach a patched unit and simulate alike, given to the solver %d" % len(suspects))
 lines.append("  left undecided, and patched %d" % len(undecided))
 lines.append("changed sinks %d" % len(changed))
 lines += ["  " + s for s in changed]
+lines.append("named nets between units whose function changed %d, driven anew %d, in %d rounds" % (
+    len(named_differ), len(cuts), cut_rounds))
+lines += ["  " + n for n in sorted(cuts)]
+lines.append("changed sinks mended by them %d, patched at the sink %d" % (len(mended), len(changed_at_sinks)))
+lines.append("conditions proved at the sink %d, taken %d for %d sinks, whole new cones %d" % (
+    sum(len(v) for v in care_options.values()), len(conditions), len(care), len(whole)))
+lines += ["  %s: %s when %s" % (s, care[s][1], care[s][0]) for s in sorted(care)]
 lines.append("new cells %d" % len(cells))
 lines.append("nets taken from the released netlist %d, of which %d by simulated values, proved equal" % (
     sum(1 for r in reused.values() if "net" in r), len(by_values)))

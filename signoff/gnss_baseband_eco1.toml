@@ -20,34 +20,21 @@ gds = "build/gnss_baseband/eco1/final.gds"
 [frozen]
 start = "build/gnss_baseband/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-# The 192 cells of the old cones that drive nothing once the changed inputs read the new logic,
-# which flow/eco_apply.py removes (reports/eco1_placed.txt). No other start cell is removed or moved.
+# The 73 cells of the old cones that drive nothing once the changed inputs and the named net read
+# the new logic, which flow/eco_apply.py removes; the list is its report's (reports/eco1_placed.txt).
+# No other start cell is removed or moved.
 except = [
-    "_185871_", "_185879_", "_185883_", "_185884_", "_185885_", "_185886_", "_185934_", "_185935_",
-    "_185936_", "_185939_", "_185940_", "_185941_", "_185944_", "_185945_", "_185946_", "_185948_",
-    "_185949_", "_185951_", "_185952_", "_185953_", "_185954_", "_185955_", "_186079_", "_186094_",
-    "_186096_", "_186097_", "_186098_", "_186099_", "_186100_", "_186101_", "_186102_", "_186103_",
-    "_186104_", "_186105_", "_186106_", "_186107_", "_186109_", "_186110_", "_186111_", "_186113_",
-    "_186114_", "_186115_", "_186116_", "_186117_", "_186119_", "_186124_", "_186129_", "_186130_",
-    "_186131_", "_186134_", "_186135_", "_186136_", "_187176_", "_187177_", "_187178_", "_187179_",
-    "_187180_", "_187181_", "_187182_", "_187183_", "_187184_", "_187185_", "_187186_", "_187187_",
-    "_187188_", "_187190_", "_187192_", "_187193_", "_187194_", "_187371_", "_187638_", "_187684_",
-    "_187685_", "_187686_", "_187706_", "_212219_", "_212220_", "_212221_", "_212222_", "_212223_",
-    "_212226_", "_212227_", "_212228_", "_212229_", "_212230_", "_212231_", "_212232_", "_212233_",
-    "_212234_", "_212235_", "_212236_", "_212237_", "_212238_", "_212239_", "_212240_", "_212241_",
-    "_212242_", "_212243_", "_212244_", "_212245_", "_212246_", "_212247_", "_212248_", "_212249_",
-    "_212250_", "_212251_", "_212252_", "_212253_", "_212254_", "_212255_", "_212256_", "_212257_",
-    "_212258_", "_212259_", "_212260_", "_212261_", "_212262_", "_212263_", "_212264_", "_212265_",
-    "_212266_", "_212267_", "_212268_", "_212269_", "_212270_", "_212271_", "_212272_", "_212273_",
-    "_212274_", "_212275_", "_212276_", "_212277_", "_212278_", "_212279_", "_212280_", "_212281_",
-    "_212282_", "_212283_", "_212284_", "_212285_", "_212286_", "_212287_", "_212288_", "_212289_",
-    "_212290_", "_212291_", "_212292_", "_212293_", "_212294_", "_212295_", "_212296_", "_212297_",
-    "_212298_", "_212299_", "_212300_", "_212301_", "_212302_", "_212303_", "_212304_", "_212305_",
-    "_212306_", "_212307_", "_212308_", "_212309_", "_212310_", "_212311_", "_212312_", "_212313_",
-    "_212314_", "_212315_", "_212316_", "_212317_", "_212318_", "_212319_", "_212320_", "_212321_",
-    "_212322_", "_212323_", "_212865_", "_212866_", "_212899_", "_212900_", "_212901_", "_212904_",
-    "wire13109", "wire13110", "wire13111", "wire13112", "wire13113", "wire13114", "wire13115",
-    "wire13116"
+    "_185871_", "_185879_", "_185883_", "_185884_", "_185886_", "_185934_", "_185935_",
+    "_185936_", "_185939_", "_185940_", "_185941_", "_185944_", "_185945_", "_185946_",
+    "_185948_", "_185949_", "_185951_", "_185952_", "_185953_", "_185954_", "_185955_",
+    "_186079_", "_186094_", "_186096_", "_186097_", "_186098_", "_186099_", "_186100_",
+    "_186101_", "_186102_", "_186103_", "_186104_", "_186105_", "_186106_", "_186107_",
+    "_186109_", "_186110_", "_186111_", "_186113_", "_186114_", "_186115_", "_186116_",
+    "_186117_", "_186119_", "_186124_", "_186129_", "_186130_", "_186131_", "_186134_",
+    "_186135_", "_186136_", "_187176_", "_187177_", "_187178_", "_187179_", "_187180_",
+    "_187181_", "_187182_", "_187183_", "_187184_", "_187185_", "_187186_", "_187187_",
+    "_187188_", "_187190_", "_187192_", "_187193_", "_187194_", "_187371_", "_187638_",
+    "_187684_", "_187685_", "_187686_"
 ]
 reason = "functional ECO 1 on release 1.0: the bad-value check of the command parser"
 
