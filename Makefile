@@ -366,8 +366,10 @@ VIEW_JOBS ?= 3
 signoff: $(BUILD)/final.gds
 	@$(MAKE) --no-print-directory -j2 handoff $(ECO1)/eco1_routed.odb
 	@mkdir -p $(LOGS)
-	@$(MAKE) --no-print-directory signoff-release10 >$(LOGS)/signoff_release10.log 2>&1; echo $$? >$(LOGS)/signoff_release10.status & \
-	$(MAKE) --no-print-directory signoff-eco1 >$(LOGS)/signoff_eco1.log 2>&1; echo $$? >$(LOGS)/signoff_eco1.status & \
+	@{ $(MAKE) --no-print-directory signoff-release10 >$(LOGS)/signoff_release10.log 2>&1; \
+	  echo $$? >$(LOGS)/signoff_release10.status; } & \
+	{ $(MAKE) --no-print-directory signoff-eco1 >$(LOGS)/signoff_eco1.log 2>&1; \
+	  echo $$? >$(LOGS)/signoff_eco1.status; } & \
 	wait
 	@status=0; for part in release10 eco1; do \
 	  sed "s/^/$$part: /" $(LOGS)/signoff_$$part.log; \

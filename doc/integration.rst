@@ -33,11 +33,13 @@ as well. The clock insertion and IR-drop tables give R14's figures. The port bud
 pin and the worst port slacks are R12's, and their tables name it; the README gives R14's sign-off
 figures, and section Timing models the read-back of the views that run H01 wrote from R14.
 
-Release 1.1 adds ECO 1 to R14's block (``runs/e05_eco1.rst``): 483 logic cells in the command
-parser and time base, 192 removed, no start cell moved, and the same ports, pins, outline, clock
-tree and scan chains, which sign-off's frozen check holds. Its views are written by the same rules
-into ``build/gnss_baseband/eco1/handoff/``, and their read-back (run E05) reads at most 0.7 ps
-better than the flat block in func at SS and FF, 0.5 ps in shift at SS and 0.6 ps in shift at FF.
+Release 1.1 adds ECO 1 to R14's block (``runs/e06_eco1.rst``): 319 logic cells (265 of the patched
+command parser's logic and 54 buffers), 73 removed, no start cell moved, the net
+``tb_config_valid`` driven by new logic in place, and the same ports, pins, outline, clock tree and
+scan chains, which sign-off's frozen check holds. Its views are written by the same rules into
+``build/gnss_baseband/eco1/handoff/``, and their read-back (run E06) reads at most 0.7 ps better
+than the flat block in func at SS and FF, 0.6 ps in shift at SS and 0.5 ps in shift at FF. The
+smallest hold slack at a port is 8.2 ps at ``scan_in[6]`` in shift at FF (R14: 8.5 ps).
 Release 1.1 itself is not named yet, so the tables below keep the runs that they name.
 
 A later run will replace the figures, and each table that holds them carries the run in its title,

@@ -1225,6 +1225,11 @@ because a new flop would change the clock tree and the scan chains.
    * - detailed-route violations
      - 0
 
+Run E05 built every changed input's cone anew and missed the cells added (483) and the nets
+rerouted (1,224); run E06, with the net driven anew and the condition at the sink, met every
+target: 319 cells added, 73 removed, none moved, 777 nets rerouted, slack met, no violation
+(``runs/e06_eco1.rst``).
+
 The sign-off configuration ``signoff/gnss_baseband_eco1.toml`` includes the specification's
 limits, reads the patched RTL and its synthesis for the logic checks, and freezes the ports, pin
 shapes and order, the outline, the clock tree and the place of every start cell. Cells that the

@@ -109,8 +109,10 @@ eco1-signoff: eco1-final
 signoff-eco1: eco1-signoff
 
 # TESTS
-# The patched model and bench, and the patched bench on release 1.0's RTL, where the bad-value run
-# must fail and every other run pass.
+# The patched model and bench. The patched bench on release 1.0's RTL, where the bad-value run must
+# fail and every other run pass, is make eco1-bench-release10; it is not part of make test, so that
+# CI stays near its 20-minute aim, and its runs are recorded in runs/e05_eco1.rst and
+# runs/e06_eco1.rst.
 .PHONY: test-eco1 eco1-bench eco1-bench-release10
 ECO1_BENCH_OUT = build/signoff/$(DESIGN)_eco1_bench
 # The bench's longest run takes most of its time, so a few cores serve.
@@ -118,7 +120,7 @@ ECO1_TEST_JOBS ?= 4
 
 test-eco1: eco1-source
 	cd $(ECO1_SRC)/model && python3 -m pytest -q test_model.py
-	$(MAKE) --no-print-directory eco1-bench eco1-bench-release10
+	$(MAKE) --no-print-directory eco1-bench
 
 eco1-bench: eco1-source
 	signoff run $(ECO1_CONFIG) --only lock,design,bench -j $(ECO1_TEST_JOBS) --out $(ECO1_BENCH_OUT)

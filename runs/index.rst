@@ -148,6 +148,15 @@ extracted parasitics.
      - not run (changed nets only)
      - 0 router violations; SIGNOFF PASS of the ECO's configuration
      - 37,192
+   * - E06
+     - 1.0 with ``eco/eco1.patch`` (ECO 1), on R14's ``final.odb``
+     - functional ECO (third attempt: a net driven anew), routed, sign-off of both configurations
+     - +11.6 (extracted)
+     - 0
+     - met at SS, TT and FF (worst +8.2 ps at FF in shift)
+     - not run (changed nets only)
+     - 0 router violations; SIGNOFF PASS of both configurations
+     - 37,186
 
 Area is the standard cells and macros after repair. The records are ``r01_place_8_lanes.rst``,
 ``r02_place_4_lanes.rst``, ``r03_place_timing_fixes.rst``, ``r05_place_timing_met.rst``,
@@ -157,7 +166,8 @@ and ``r14_release.rst`` (release 1.0); ``e01_eco_trial.rst``, ``e02_eco.rst``,
 ``e03_eco_r11.rst`` and ``e04_eco_r12.rst`` record the trials of the timing ECO stage (E03: 74 buffers, 144 nets
 rerouted with no violation, R11's setup miss closed; E04: per-session routing on R12's block,
 clean after one DRT-1231 stop), and ``rtl_check.rst`` the tracing of R10's RTL check
-failure. ``e05_eco1.rst`` records functional ECO 1 on R14's routed block, and
+failure. ``e05_eco1.rst`` records functional ECO 1 on R14's routed block and ``e06_eco1.rst`` its
+third attempt, which meets the plan's targets, and
 ``h01_handoff_views.rst`` the hand-off views written again from R14's block with models no better
 than the flat block and shift-mode models.
 R04 was stopped after synthesis (see R05).

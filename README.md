@@ -20,25 +20,30 @@ The integration notes for the chip are [doc/integration.rst](doc/integration.rst
 *Error codes*) and the fixes of the review of 1.0 to the hand-off views and the search power
 estimate. It is **not named yet and not signed off as a release**: the one `make signoff` with
 `--release` from a clean checkout with an empty build folder, which rebuilds 1.0 and the ECO and
-signs off both configurations, has not run. Its parts have run on run R14's routed block:
+signs off both configurations, has not run. Everything after 1.0's GDS has run as `make signoff`
+on a copy of run R14's stages (run E06):
 
-- ECO 1 (run E05, `runs/e05_eco1.rst`) was made by `make eco1-final` on a copy of R14's stages.
-  It changes 49 register inputs, adds 483 cells (371 from the patched netlist and 112 buffers that
-  keep new loads off released nets), removes 192, moves no start cell and routes 838 nets again
-  with no violation. Setup and hold are met at every corner in both modes (SS setup +7.8 ps, hold
-  +8.4 ps at FF in shift). Its own configuration gave SIGNOFF PASS with 29 checks, frozen and
-  equivalence with the patched synthesis among them, and every own check passed with its
-  rejection case, the read-back included (most optimistic port 0.7 ps against 2.0 ps).
+- ECO 1 (run E06, `runs/e06_eco1.rst`, the third attempt at its targets) changes 49 register
+  inputs. The net `tb_config_valid` between the command parser and the time base is driven anew
+  in place, which mends the 34 time base inputs, and `search_start` takes one gate beside its
+  register; the other 14 parser inputs take new cones. It adds 319 cells (265 from the patched
+  netlist and 54 buffers that keep new loads off released nets), removes 73, moves no start cell,
+  and reroutes 777 nets (sign-off's frozen figure) with no violation. All of the plan's ECO
+  targets are met. Setup and hold are met at every corner in both modes (SS setup +11.6 ps, hold
+  +8.2 ps at FF in shift). Its own configuration gave SIGNOFF PASS with 29 checks, frozen and
+  equivalence with the patched synthesis among them, in a `--record` run, and every own check
+  passed with its rejection case, the read-back included (most optimistic port 0.7 ps against
+  2.0 ps). Release 1.0's configuration gave SIGNOFF PASS with 28 checks in the same run.
+- The first complete ECO, run E05 (`runs/e05_eco1.rst`), built every changed input's cone anew
+  and missed two targets: 483 cells added and 1,224 nets rerouted.
 - The hand-off views now read no better than the flat block by more than 2.0 ps at any port, in
   func and shift at SS and FF, and shift-mode models exist (run H01, `runs/h01_handoff_views.rst`);
   release 1.0's views fail that rule on 222 checks.
 - The 3.5% drop that the project's own solve once read beside the timer was PSM counting each
   instance's power twice; the estimate now guards against it (`runs/power_search.rst`).
 
-The ECO misses two of its own targets, which stand in `signoff/pending`: 483 cells added against
-at most 400, and 1,224 nets rerouted against at most 1,000.
-The picture above is R14's; the ECO's cells, 1.4% of the placed cells and spread over the command
-parser and the time base, cannot be told apart at its scale.
+The picture above is R14's; the ECO's 319 cells, 0.2% of the placed cells, cannot be told apart
+at its scale.
 
 **Release 1.0** is commit 9954b39. The block is **signed off** there: run R14,
 `make signoff THREADS=8 SIGNOFF_FLAGS=--release` in a clean clone of that commit with an empty
@@ -114,13 +119,19 @@ Known weaknesses, besides the pending list:
   R14 (116.82 mW, 1.921% on VDD and 1.879% on VSS) after the 3.5% that a solve beside the timer
   had read was traced to PSM counting each instance twice (`runs/power_search.rst`). It has not
   been made on ECO 1's database.
-- ECO 1 adds 483 cells against the target of at most 400 that `doc/plan.rst` set before its first
-  run: 371 come from the patched netlist once every net taken by simulated values alone needs the
-  solver's proof, and 112 are buffers that keep new loads off released nets more than 10 um from
-  the new logic. With 25 um the placement added 422, which also misses. It also reroutes 1,224
-  nets against the target of 1,000, because the router rips up neighbours of the 838 unwired nets.
-- ECO 1's detailed route stops with DRT-1231 on an untouched scan net beside the changed nets and
-  needs a session per stop (two on trials 1 and 2, three on trial 3), about 17 minutes each.
+- ECO 1's 14 command parser inputs other than `search_start` still take whole new cones from the
+  patched netlist (about 250 of the 319 cells), since no single net of that netlist holds the
+  rejection condition alone; the condition search found candidates for two of the 15 inputs and
+  the solver proved one.
+- ECO 1's detailed route stops once with DRT-1231 on `u_tracking.u_buffer.buffer_block[0][25]`'s
+  scan-enable pin, which the patch does not touch, and routes clean in a second session with that
+  net's wires removed (about 18 minutes lost; the same pin stopped R14's timing ECO and E04 and
+  E05). The first attempt could remove that net's wires up front.
+- `make signoff` ran 1.0's sign-off and the ECO's one after the other in run E06, because the
+  recipe's shell ran the first in the foreground. The outer make was stopped 25 minutes into
+  1.0's sign-off, the ECO's part was started by hand with the same command beside it, and the
+  recipe now groups each part before sending it to the background (tried on a small makefile; the
+  fixed recipe has not run on the block).
 - `flow/eco_cones.py` takes a sink as unchanged when it differs only in structure and either
   reads no command parser register or is proved equal by Z3. A change that reaches a sink
   through another unit's logic without reading a parser register would need the unit listed in
@@ -189,9 +200,10 @@ folder.
 | `make cts`, `make route`, `make gds`, `make handoff` | clock trees, scan stitching on the built trees and repairs; global and detailed routing; fill, final database and GDS; the hand-off views (GDS, netlist, LEF abstract, late and early Liberty per mode and corner, SPEF at SS, TT and FF, SDC per mode and corner) |
 | `make handoff-check`, `make handoff-check-reject` | reads the LEF and each mode's models back as the chip reads them, for func and shift at SS and FF, and fails on a port whose model reads more than 2.0 ps better than the routed block; and its rejection cases |
 | `make eco` | timing ECO on the routed database (stage 16): slew, setup and hold repair on extracted parasitics, then routing of the changed nets only, each attempt in a session of its own; in `make signoff`, followed by the slew ECO (stage 17, `flow/vt_swap.tcl`), which moves drivers of pins near the slew limit to SLVT |
-| `make signoff` | release 1.1: release 1.0 through GDS and the views, then, side by side, 1.0's sign-off (`signoff run` in both modes and every corner, the floorplan check, the read-back and the own measurements, each with its rejection case) and ECO 1's build, its own sign-off, read-back and measurements; a log each in `build/gnss_baseband/logs/signoff_release10.log` and `signoff_eco1.log` |
+| `make signoff` | release 1.1: release 1.0 through GDS, then 1.0's views beside ECO 1's build up to its routed database, then, side by side, 1.0's sign-off (`signoff run` in both modes and every corner, the floorplan check, the read-back and the own measurements, each with its rejection case) and ECO 1's final database, GDS and views, its own sign-off, read-back and measurements; a log each in `build/gnss_baseband/logs/signoff_release10.log` and `signoff_eco1.log` |
 | `make eco1-final`, `make eco1-handoff`, `make eco1-signoff`, `make eco1-power-search` | functional ECO 1 on release 1.0's `final.odb` (`eco/eco1.mk`): patched sources, synthesis, changed cones (`flow/eco_cones.py`), patch, repair and legalisation of the new logic (`flow/eco_apply.py`), routing of the touched nets (`flow/eco1_route.tcl`), then the final database and GDS, the views, and `signoff run signoff/gnss_baseband_eco1.toml` with the own checks, and the search power estimate, in `build/gnss_baseband/eco1/` |
-| `make test-eco1` | the patched model tests, the patched bench (`make eco1-bench`) and the patched bench on release 1.0's RTL, where `test=bad_values` alone must fail (`make eco1-bench-release10`) |
+| `make test-eco1` | the patched model tests and the patched bench (`make eco1-bench`) |
+| `make eco1-bench-release10` | the patched bench on release 1.0's RTL, where `test=bad_values` alone must fail; not in `make test` (runs E05 and E06) |
 | `make measure`, `make measure-reject` | clock skew and insertion per domain and corner, hold-buffer share, threshold shares, utilization, the four-state check, the scan shift simulation and the proof of the shift-mode hold exceptions, and their rejection cases |
 | `make early` | `signoff run --early` on the detailed-placement database |
 | `make synth-odb` | links the synthesized netlist into `final.odb`, so sign-off's logic checks (`--only rtl`) can judge a synthesis before any layout; `make final` overwrites it |
