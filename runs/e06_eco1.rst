@@ -173,6 +173,9 @@ The project's checks on the ECO's database, each with its rejection case:
      - 0.7 ps func SS and FF, 0.6 ps shift SS, 0.5 ps shift FF (tolerance 2.0)
      - H01: 0.7 ps
 
+The search estimate (``make eco1-power-search``) on E06's database gives 116.82 mW with 1.921% on
+VDD and 1.879% on VSS, as on R14 and E05.
+
 Targets
 -------
 
@@ -216,6 +219,11 @@ Targets
 Every target is met, and the two rows of ``signoff/pending`` are removed. Nets rerouted: the patch
 left 578 nets without wires, and the router rerouted about 199 neighbours as it cleared
 violations (E05: 838 and about 386).
+
+``make eco1-bench-release10`` at commit f79e0fc ran the patched bench on release 1.0's RTL in
+245 s: ``run/test=bad_values`` failed and the other 11 runs passed, as they must. It is no longer
+part of ``make test``; CI at f79e0fc (``.ci/run`` in a clean clone, empty HOME) then took 631 s
+with four parts passing.
 
 Not run: the clean-checkout ``make signoff`` with ``--release``, which rebuilds 1.0 before these
 steps, and the fixed recipe that runs the two sign-offs side by side.

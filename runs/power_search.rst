@@ -360,6 +360,10 @@ PSM's report still gave 117 mW. The third added 1.5 mW to the table entry of
      - 1.93%
      - 1.88%
 
+On ECO 1's database (run E06, ``make eco1-power-search`` with the TT SPEF of the ECO's sign-off)
+the estimate reads 116.82 mW, 1.921% on VDD and 1.879% on VSS, the same as on R14, with the worst
+point on both rails at ``u_tracking.u_state_a.u_macro``.
+
 On three cores, the first run on R14 took 16 min 37 s: RTL bench build 167 s and run 9 s,
 gate-level Verilator 195 s plus 314 s of compilation, gate-level run 167 s, power 77 s and the two
 rails 63 s. Later runs reused the builds and the SAIF and took 146 to 171 s, of which 64 to 76 s

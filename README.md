@@ -94,12 +94,12 @@ Known weaknesses, besides the pending list:
   machine. The two ring fills of the workload at the fastest allowed sample rate are 1.48 ms of
   it and cannot shrink while the search at a new centre rate has to skip four complete periods
   of the old setting. CI runs the mutants and coverage too, side by side with the flow to global
-  placement, and ECO 1's patched model and bench. `.ci/run` in a clean clone of commit c180825 with
-  an empty build folder and an empty HOME took 1,434 s (23.9 minutes, over the aim of 20) with its
-  four parts passing: the function checks 1,429 s, ECO 1's part 1,266 s and the flow 993 s, side
-  by side. Before ECO 1's part, a clean clone of commit 3f1020f took 1,009 s (16.8 minutes) on an otherwise idle machine, with the function checks
-  on 7 cores and the flow on 8 threads. The function checks were its longest part at 1,006 s,
-  and the flow part took 658 s. A clean clone of 2662e8e had taken 834 s.
+  placement, and ECO 1's patched model and bench. `.ci/run` in a clean clone of commit f79e0fc
+  with an empty build folder and an empty HOME took 631 s (10.5 minutes) with its four parts
+  passing: the function checks 628 s, the flow 389 s and ECO 1's part 254 s, side by side, while
+  the search power estimate ran on the same machine for its first six minutes. The patched bench
+  on release 1.0's RTL (`make eco1-bench-release10`, 245 s) left `make test` at that commit; with
+  it, a clean clone of c180825 had taken 1,434 s.
 - Sign-off's power and IR drop take their activity from the run `test=power`, which keeps every
   clock at its signed-off period and tracks 48 channels while the ring is written. No search
   runs in its window (a snapshot needs 8 ms at the signed-off sample period), so the figure
@@ -112,13 +112,14 @@ Known weaknesses, besides the pending list:
   detailed-route attempt stopped with DRT-1231 on an untouched scan-enable net that it had
   ripped up; the second, in a session of its own with that net's wires removed, routed clean
   (`runs/e04_eco_r12.rst`, R14). A block with many misses has not been through it.
-- Hold margin is thin: +8.5 ps at FF in shift mode and +9.6 ps in func mode (R14). The tree
+- Hold margin is thin: +8.5 ps at FF in shift mode and +9.6 ps in func mode (R14), and +8.2 ps
+  in shift on ECO 1 (E06). The tree
   repair's 15 ps margin at placement estimates came to that after routing, and the timing ECO's
   5 ps hold margin found nothing to repair.
 - The power and IR-drop estimate with a search running (`make power-search`) was repeated on
   R14 (116.82 mW, 1.921% on VDD and 1.879% on VSS) after the 3.5% that a solve beside the timer
-  had read was traced to PSM counting each instance twice (`runs/power_search.rst`). It has not
-  been made on ECO 1's database.
+  had read was traced to PSM counting each instance twice (`runs/power_search.rst`). On ECO 1's
+  database (E06, `make eco1-power-search`) it reads the same to the second decimal.
 - ECO 1's 14 command parser inputs other than `search_start` still take whole new cones from the
   patched netlist (about 250 of the 319 cells), since no single net of that netlist holds the
   rejection condition alone; the condition search found candidates for two of the 15 inputs and
