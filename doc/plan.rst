@@ -1189,7 +1189,7 @@ sources in the build folder. The ECO then runs as follows (``eco/eco1.mk``):
    released input), proved by the solver; the released cone stays and only p's cone is new.
 #. The remaining cones take a net of the released netlist where it has the same structure, or
    the same simulated values and a proof of equality by the solver, and new cells elsewhere. No
-   released net behind a net driven anew is taken, since its function changes with it.
+   released net in the fan-out of a net driven anew is taken, since its function changes with it.
 #. ``flow/eco_apply.py`` adds these cells to 1.0's ``final.odb``, moves the changed inputs to
    them, gives each net driven anew its new driver at the old driver's place, and removes the
    cells that then drive nothing. A released net whose new loads lie far

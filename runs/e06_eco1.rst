@@ -32,8 +32,8 @@ Method
   solver then compares every register, gate or macro input that reads it in the released
   netlist, with the candidates carrying their new functions, against the patched netlist. A
   candidate that breaks an input which did not change, or mends none, is dropped, and the rest
-  is proved again. Released nets behind a net driven anew change function, so none of them is
-  taken for new logic.
+  is proved again. Released nets in the fan-out of a net driven anew change function, so none of
+  them is taken for new logic.
 - A changed input whose new function equals its released one wherever some net p of its new
   cone is 0, and a constant wherever p is 1, takes one gate beside it (p ? constant : its
   released input). Candidates are screened on the simulated patterns and proved by the solver.
@@ -225,5 +225,11 @@ violations (E05: 838 and about 386).
 part of ``make test``; CI at f79e0fc (``.ci/run`` in a clean clone, empty HOME) then took 631 s
 with four parts passing.
 
+The fixed recipe then ran as ``make signoff`` (no flags) at commit e58091d in the same folder,
+with every stage up to date: the two sign-offs ran side by side from 07:05 to 07:58 and 08:03,
+and gave ``SIGNOFF PASS gnss_baseband: 29 passed`` and ``SIGNOFF PASS gnss_baseband_eco1: 30
+passed``, the record check passing 20 of 20 items against the figures above in each, with every
+own check and rejection case passing and both status files 0.
+
 Not run: the clean-checkout ``make signoff`` with ``--release``, which rebuilds 1.0 before these
-steps, and the fixed recipe that runs the two sign-offs side by side.
+steps.
