@@ -18,10 +18,15 @@ The integration notes for the chip are [doc/integration.rst](doc/integration.rst
 
 **Release 1.1** is release 1.0 with ECO 1 (error code 7, bad value; `doc/interface.rst`,
 *Error codes*) and the fixes of the review of 1.0 to the hand-off views and the search power
-estimate. It is **not named yet and not signed off as a release**: the one `make signoff` with
-`--release` from a clean checkout with an empty build folder, which rebuilds 1.0 and the ECO and
-signs off both configurations, has not run. Everything after 1.0's GDS has run as `make signoff`
-on a copy of run R14's stages (run E06):
+estimate. It is **not named and not signed off as a release**. Run R15 (`runs/r15_release.rst`), the
+`make signoff THREADS=8 SIGNOFF_FLAGS=--release` of commit a1be3f7 in a clean clone with an empty
+build folder, rebuilt 1.0 and the ECO in 19,773 s; 1.0's configuration gave SIGNOFF PASS (29
+checks, record included) with every own check passing, and the ECO's gave SIGNOFF FAIL on the RTL
+check alone (746 registers and 242 macro inputs not matched). That check's solver ran at a
+conflict limit of 100 in R15 against 3000 in E06, where the same database passed it; a separate
+`--only rtl` run on R15's build folder afterwards passed 7 of 7 (a partial run, which signs
+nothing off). Why the effort changed is not traced, and the release run is to be repeated. Before
+R15, everything after 1.0's GDS had run as `make signoff` on a copy of run R14's stages (run E06):
 
 - ECO 1 (run E06, `runs/e06_eco1.rst`, the third attempt at its targets) changes 49 register
   inputs. The net `tb_config_valid` between the command parser and the time base is driven anew
