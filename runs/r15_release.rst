@@ -14,7 +14,9 @@ Verdicts, from ``logs/signoff_release10.log`` and ``logs/signoff_eco1.log``::
 
 Release 1.0's part passed, the record check (20 of 20) and every own check of ``make signoff``
 with its rejection case included (status 0). The ECO's part failed on sign-off's RTL check alone
-(status 2); its record check passed 20 of 20.
+(status 2); its record check passed 20 of 20, and the hand-off read-back and the own checks on the ECO's
+database ran after the sign-off; a search of its log for 'fail' and 'error' finds only the RTL
+check and the make error that it caused (the lines were searched, not each figure read).
 
 What was built
 --------------
