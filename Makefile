@@ -358,15 +358,23 @@ test-flow:
 SIGNOFF_JOBS ?= 8
 # --record renews runs/signoff.csv from a full run; --release applies the release bars
 SIGNOFF_FLAGS ?=
-# Release 1.1 is release 1.0 with ECO 1. Once 1.0's GDS is written, its views are made one session
-# at a time beside the ECO up to its routed database, because the ECO's detailed route takes 28 GB.
+# Release 1.1 is release 1.0 with ECO 1. The ECO's synthesis needs only the patched sources, so it
+# runs beside 1.0's stages. Once 1.0's GDS is written, its views are made one session at a time
+# beside the ECO up to its routed database, because the ECO's detailed route takes 28 GB.
 # 1.0's sign-off and the rest of the ECO with its sign-off then run side by side, each into its
-# own log.
+# own log, with the cores shared out: the ECO's sign-off has SIGNOFF_JOBS and its views
+# ECO1_VIEW_JOBS, and 1.0's sign-off has SIGNOFF10_JOBS, so that together they do not ask for more
+# cores than the machine has. The RTL check of a sign-off ends its register search after a fixed
+# time and its solver calls at signoff's time-outs, which patience scales, so a loaded machine can
+# leave points undecided that an idle one proves: in release run R15 (runs/r15_release.rst) the
+# ECO's RTL check failed so, on 15 cores asked for 16 sign-off jobs and more.
 VIEW_JOBS ?= 3
-signoff: $(BUILD)/final.gds
+SIGNOFF10_JOBS ?= 5
+signoff:
+	@$(MAKE) --no-print-directory -j2 $(BUILD)/final.gds eco1-synth
 	@$(MAKE) --no-print-directory -j2 handoff $(ECO1)/eco1_routed.odb
 	@mkdir -p $(LOGS)
-	@{ $(MAKE) --no-print-directory signoff-release10 >$(LOGS)/signoff_release10.log 2>&1; \
+	@{ $(MAKE) --no-print-directory signoff-release10 SIGNOFF_JOBS=$(SIGNOFF10_JOBS) >$(LOGS)/signoff_release10.log 2>&1; \
 	  echo $$? >$(LOGS)/signoff_release10.status; } & \
 	{ $(MAKE) --no-print-directory signoff-eco1 >$(LOGS)/signoff_eco1.log 2>&1; \
 	  echo $$? >$(LOGS)/signoff_eco1.status; } & \
