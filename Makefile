@@ -34,7 +34,7 @@ LOGS     = $(BUILD)/logs
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SETTINGS = flow/common.tcl
 
-.PHONY: signoff-release10
+.PHONY: signoff-release10 signoff-release10-run signoff-release10-own
 .PHONY: all synth synth-odb floorplan place cts route eco final gds handoff routed-picture congestion picture layout-picture early check-floorplan check-floorplan-reject test signoff clean-flow FORCE
 all: place
 
@@ -360,33 +360,47 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 # Release 1.1 is release 1.0 with ECO 1. The ECO's synthesis needs only the patched sources, so it
 # runs beside 1.0's stages. Once 1.0's GDS is written, its views are made one session at a time
-# beside the ECO up to its routed database, because the ECO's detailed route takes 28 GB.
-# 1.0's sign-off and the rest of the ECO with its sign-off then run side by side, each into its
-# own log, with the cores shared out: the ECO's sign-off has SIGNOFF_JOBS and its views
-# ECO1_VIEW_JOBS, and 1.0's sign-off has SIGNOFF10_JOBS, so that together they do not ask for more
-# cores than the machine has. The RTL check of a sign-off ends its register search after a fixed
-# time and its solver calls at signoff's time-outs, which patience scales, so a loaded machine can
-# leave points undecided that an idle one proves: in release run R15 (runs/r15_release.rst) the
-# ECO's RTL check failed so, on 15 cores asked for 16 sign-off jobs and more.
+# beside the ECO up to its routed database, because the ECO's detailed route takes 28 GB. Then
+# 1.0's sign-off runs beside the ECO's final database, GDS and views, and after it the ECO's
+# sign-off and own checks beside 1.0's own checks, each part into its own log.
+# The two sign-offs run one after the other, each with a pool of the machine's cores
+# (SIGNOFF_POOL). signoff hands each tool run a core from its run's pool, and the RTL check's
+# register search, which ends after a fixed time, waits in that pool for every solver call: in
+# release run R16 (runs/r16_release.rst) both RTL checks failed so, with pools of 5 and 8 cores
+# held by the bench, coverage, mutants and gate-level runs side by side; an --only run of the RTL
+# check with the bench, coverage, LVS and gate-level checks on the same database took 1,111 s with
+# a pool of 15 and 2,114 s with a pool of 5.
 VIEW_JOBS ?= 3
-SIGNOFF10_JOBS ?= 5
+SIGNOFF_POOL ?= $(shell nproc)
 signoff:
 	@$(MAKE) --no-print-directory -j2 $(BUILD)/final.gds eco1-synth
 	@$(MAKE) --no-print-directory -j2 handoff $(ECO1)/eco1_routed.odb
 	@mkdir -p $(LOGS)
-	@{ $(MAKE) --no-print-directory signoff-release10 SIGNOFF_JOBS=$(SIGNOFF10_JOBS) >$(LOGS)/signoff_release10.log 2>&1; \
-	  echo $$? >$(LOGS)/signoff_release10.status; } & \
-	{ $(MAKE) --no-print-directory signoff-eco1 >$(LOGS)/signoff_eco1.log 2>&1; \
-	  echo $$? >$(LOGS)/signoff_eco1.status; } & \
+	@{ $(MAKE) --no-print-directory signoff-release10-run SIGNOFF_JOBS=$(SIGNOFF_POOL) >$(LOGS)/signoff_release10.log 2>&1; \
+	  echo $$? >$(LOGS)/release10_run.status; } & \
+	{ $(MAKE) --no-print-directory eco1-handoff >$(LOGS)/eco1_handoff.log 2>&1; \
+	  echo $$? >$(LOGS)/eco1_handoff.status; } & \
 	wait
-	@status=0; for part in release10 eco1; do \
-	  sed "s/^/$$part: /" $(LOGS)/signoff_$$part.log; \
-	  test "$$(cat $(LOGS)/signoff_$$part.status)" = 0 || { echo "$$part: FAILED"; status=1; }; \
+	@{ $(MAKE) --no-print-directory signoff-release10-own >>$(LOGS)/signoff_release10.log 2>&1; \
+	  echo $$? >$(LOGS)/release10_own.status; } & \
+	{ $(MAKE) --no-print-directory signoff-eco1 SIGNOFF_JOBS=$(SIGNOFF_POOL) >$(LOGS)/signoff_eco1.log 2>&1; \
+	  echo $$? >$(LOGS)/eco1.status; } & \
+	wait
+	@status=0; for part in release10 eco1; do sed "s/^/$$part: /" $(LOGS)/signoff_$$part.log; done; \
+	for part in release10_run eco1_handoff release10_own eco1; do \
+	  test "$$(cat $(LOGS)/$$part.status)" = 0 || \
+	    { echo "$$part: FAILED"; status=1; }; \
 	done; exit $$status
 
-signoff-release10: $(BUILD)/final.gds handoff
+# 1.0's sign-off, and the project's checks on its database, which read the sign-off's parasitics.
+signoff-release10: signoff-release10-run
+	@$(MAKE) --no-print-directory signoff-release10-own
+
+signoff-release10-run: $(BUILD)/final.gds handoff
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-release10-own:
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-floorplan check-floorplan-reject CHECK_ODB=$(BUILD)/11_scan_stitch.odb || status=1; \
 	$(MAKE) handoff-check handoff-check-reject || status=1; \
 	$(MAKE) -k measure measure-reject || status=1; \

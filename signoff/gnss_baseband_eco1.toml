@@ -1,9 +1,6 @@
 include = "signoff/gnss_baseband.limits.toml"
 name = "gnss_baseband_eco1"
-# Release 1.0's configuration has 4. The ECO's RTL check failed in release run R15 on a loaded
-# machine with its solver at the first of its two efforts, and passed 7 of 7 on the same database
-# when run alone; its solver's time-outs scale with patience.
-patience = 12
+patience = 4
 design = "eco/design_$rtl.json"
 
 # The ECO's logic checks read the patched RTL (eco/design_eco1.json) and its synthesis. With

@@ -18,14 +18,20 @@ The integration notes for the chip are [doc/integration.rst](doc/integration.rst
 
 **Release 1.1** is release 1.0 with ECO 1 (error code 7, bad value; `doc/interface.rst`,
 *Error codes*) and the fixes of the review of 1.0 to the hand-off views and the search power
-estimate. It is **not named and not signed off as a release**. Run R15 (`runs/r15_release.rst`), the
-`make signoff THREADS=8 SIGNOFF_FLAGS=--release` of commit a1be3f7 in a clean clone with an empty
-build folder, rebuilt 1.0 and the ECO in 19,773 s; 1.0's configuration gave SIGNOFF PASS (29
-checks, record included) with every own check passing, and the ECO's gave SIGNOFF FAIL on the RTL
-check alone (746 registers and 242 macro inputs not matched). That check's solver ran at a
-conflict limit of 100 in R15 against 3000 in E06, where the same database passed it; a separate
-`--only rtl` run on R15's build folder afterwards passed 7 of 7 (a partial run, which signs
-nothing off). Why the effort changed is not traced, and the release run is to be repeated. Before
+estimate. It is **not named and not signed off as a release**. Two release runs have failed on
+sign-off's RTL check alone, with every other check passing. Run R16 (`runs/r16_release.rst`), the
+`make signoff THREADS=8 SIGNOFF_FLAGS=--release` of commit 2b02759 in a clean clone with an empty
+build folder, rebuilt 1.0's `final.odb` byte for byte and ECO 1 with the same route figures as
+before, and both configurations gave SIGNOFF FAIL on the RTL check alone (1.0: 28 checks passed,
+ECO: 29, frozen and the record check among them); the ECO's own checks and read-back passed. The
+check's register search ends after a fixed 30 minutes and waits for a core of its run's pool for
+each solver call; with pools of 5 and 8 held by the bench, coverage, mutants and gate-level runs,
+it ran out of time and left about 525 RTL registers without a partner. `--only` runs of the RTL
+check with the bench, coverage, LVS and gate-level checks on R16's 1.0 database passed it in 1,111 s
+with a pool of 15 and in 2,114 s with a pool of 5 (partial runs, without the mutants).
+`make signoff` now runs the two sign-offs one after the other, each with a pool of the machine's
+cores; that recipe has not run yet. Run R15 (`runs/r15_release.rst`, commit a1be3f7) had failed
+the ECO's RTL check the same way, while 1.0's passed. Before
 R15, everything after 1.0's GDS had run as `make signoff` on a copy of run R14's stages (run E06):
 
 - ECO 1 (run E06, `runs/e06_eco1.rst`, the third attempt at its targets) changes 49 register
@@ -207,7 +213,7 @@ folder.
 | `make cts`, `make route`, `make gds`, `make handoff` | clock trees, scan stitching on the built trees and repairs; global and detailed routing; fill, final database and GDS; the hand-off views (GDS, netlist, LEF abstract, late and early Liberty per mode and corner, SPEF at SS, TT and FF, SDC per mode and corner) |
 | `make handoff-check`, `make handoff-check-reject` | reads the LEF and each mode's models back as the chip reads them, for func and shift at SS and FF, and fails on a port whose model reads more than 2.0 ps better than the routed block; and its rejection cases |
 | `make eco` | timing ECO on the routed database (stage 16): slew, setup and hold repair on extracted parasitics, then routing of the changed nets only, each attempt in a session of its own; in `make signoff`, followed by the slew ECO (stage 17, `flow/vt_swap.tcl`), which moves drivers of pins near the slew limit to SLVT |
-| `make signoff` | release 1.1: release 1.0 through GDS, then 1.0's views beside ECO 1's build up to its routed database, then, side by side, 1.0's sign-off (`signoff run` in both modes and every corner, the floorplan check, the read-back and the own measurements, each with its rejection case) and ECO 1's final database, GDS and views, its own sign-off, read-back and measurements; a log each in `build/gnss_baseband/logs/signoff_release10.log` and `signoff_eco1.log` |
+| `make signoff` | release 1.1: release 1.0 through GDS with ECO 1's synthesis beside it, then 1.0's views beside ECO 1's build up to its routed database, then 1.0's sign-off (`signoff run` in both modes and every corner on a pool of all cores, `SIGNOFF_POOL`) beside ECO 1's final database, GDS and views, and then ECO 1's sign-off on a pool of all cores, read-back and measurements beside 1.0's own checks (the floorplan check, the read-back and the measurements, each with its rejection case); a log each in `build/gnss_baseband/logs/signoff_release10.log` and `signoff_eco1.log` |
 | `make eco1-final`, `make eco1-handoff`, `make eco1-signoff`, `make eco1-power-search` | functional ECO 1 on release 1.0's `final.odb` (`eco/eco1.mk`): patched sources, synthesis, changed cones (`flow/eco_cones.py`), patch, repair and legalisation of the new logic (`flow/eco_apply.py`), routing of the touched nets (`flow/eco1_route.tcl`), then the final database and GDS, the views, and `signoff run signoff/gnss_baseband_eco1.toml` with the own checks, and the search power estimate, in `build/gnss_baseband/eco1/` |
 | `make test-eco1` | the patched model tests and the patched bench (`make eco1-bench`) |
 | `make eco1-bench-release10` | the patched bench on release 1.0's RTL, where `test=bad_values` alone must fail; not in `make test` (runs E05 and E06) |
