@@ -107,6 +107,17 @@ the same checks beside it; the mutants, whose runs held the release run's pools 
 and more, were not in these runs, so the failure itself was not reproduced. These are partial runs
 and sign nothing off.
 
+After R16, a full ``signoff run signoff/gnss_baseband.toml -j 15 --release`` of 1.0's configuration
+on R16's build folder (into a folder of its own), started at 01:48 beside a ``make test`` of commit
+095925b in a clean clone (passed, 1,037 s) for its first 17 minutes, passed the RTL check 7 of 7 at 1,900 s, after
+the mutants (1,797 s) and the gate-level bench (1,832 s) in the same run. It ended after 2,048 s
+(R16's 1.0 sign-off: 5,446 s) with::
+
+    SIGNOFF PASS gnss_baseband: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+This is 1.0's configuration alone, not the release run, which needs both; it is the condition
+that the new recipe gives each sign-off.
+
 What follows
 ------------
 
@@ -117,4 +128,5 @@ sign-off then has the machine to itself, as 1.0's had in R14, where the check pa
 three times R16's smallest. This keeps the check's search from waiting behind the other
 sign-off's runs; within its own run it can still wait behind the mutants, so it is a better
 chance and not a cure, and the check's fixed search time stays a weakness of the release run.
-The recipe has not run yet. Release 1.1 is not named.
+The recipe has not run yet as a whole; with the sign-off times above, a release run should take
+about 4 h 10 min. Release 1.1 is not named.

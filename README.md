@@ -30,7 +30,8 @@ it ran out of time and left about 525 RTL registers without a partner. `--only` 
 check with the bench, coverage, LVS and gate-level checks on R16's 1.0 database passed it in 1,111 s
 with a pool of 15 and in 2,114 s with a pool of 5 (partial runs, without the mutants).
 `make signoff` now runs the two sign-offs one after the other, each with a pool of the machine's
-cores; that recipe has not run yet. Run R15 (`runs/r15_release.rst`, commit a1be3f7) had failed
+cores; that recipe has not run yet as a whole, but 1.0's full `--release` sign-off on R16's build
+folder with a pool of 15 gave SIGNOFF PASS, its RTL check included, in 2,048 s. Run R15 (`runs/r15_release.rst`, commit a1be3f7) had failed
 the ECO's RTL check the same way, while 1.0's passed. Before
 R15, everything after 1.0's GDS had run as `make signoff` on a copy of run R14's stages (run E06):
 
