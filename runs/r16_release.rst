@@ -109,9 +109,9 @@ and sign nothing off.
 
 After R16, a full ``signoff run signoff/gnss_baseband.toml -j 15 --release`` of 1.0's configuration
 on R16's build folder (into a folder of its own), started at 01:48 beside a ``make test`` of commit
-095925b in a clean clone (passed, 1,037 s) for its first 17 minutes, passed the RTL check 7 of 7 at 1,900 s, after
-the mutants (1,797 s) and the gate-level bench (1,832 s) in the same run. It ended after 2,048 s
-(R16's 1.0 sign-off: 5,446 s) with::
+095925b in a clean clone (passed, 1,037 s) for its first 17 minutes, passed the RTL check 7 of 7 at
+1,900 s, after the mutants (1,797 s) and the gate-level bench (1,832 s) in the same run. It ended
+after 2,048 s (R16's 1.0 sign-off: 5,446 s) with::
 
     SIGNOFF PASS gnss_baseband: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
