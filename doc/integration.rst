@@ -33,14 +33,23 @@ as well. The clock insertion and IR-drop tables give R14's figures. The port bud
 pin and the worst port slacks are R12's, and their tables name it; the README gives R14's sign-off
 figures, and section Timing models the read-back of the views that run H01 wrote from R14.
 
-Release 1.1 adds ECO 1 to R14's block (``runs/e06_eco1.rst``): 319 logic cells (265 of the patched
-command parser's logic and 54 buffers), 73 removed, no start cell moved, the net
-``tb_config_valid`` driven by new logic in place, and the same ports, pins, outline, clock tree and
-scan chains, which sign-off's frozen check holds. Its views are written by the same rules into
-``build/gnss_baseband/eco1/handoff/``, and their read-back (run E06) reads at most 0.7 ps better
-than the flat block in func at SS and FF, 0.6 ps in shift at SS and 0.5 ps in shift at FF. The
-smallest hold slack at a port is 8.2 ps at ``scan_in[6]`` in shift at FF (R14: 8.5 ps).
-Release 1.1 itself is not named yet, so the tables below keep the runs that they name.
+Release 1.1 is commit ef02f7a, signed off in run R17 (``runs/r17_release.rst``): ``make signoff``
+with ``--release`` in a clean clone with an empty build folder, which rebuilt R14's ``final.odb``
+byte for byte and ECO 1 on it (``runs/e06_eco1.rst`` describes the ECO). ECO 1 adds 319 logic
+cells (265 of the patched command parser's logic and 54 buffers), removes 73, moves no start
+cell, drives the net ``tb_config_valid`` by new logic in place, and keeps the ports, pins, outline,
+clock tree and scan chains, which sign-off's frozen check holds (7 of 7 in R17). Release 1.1's
+views are the ECO's, written by the same rules as 1.0's into ``build/gnss_baseband/eco1/handoff/``
+with the file names of the hand-off table in the README: the LEF abstract, late and early models
+for func at SS, TT and FF and for shift at SS and FF, SPEF at SS, TT and FF, and the port SDC per
+mode and corner. Their read-back in R17 reads at most 0.7 ps better than the flat block in func at
+SS and FF, 0.6 ps in shift at SS and 0.5 ps in shift at FF, against the 2.0 ps tolerance derived in
+section Timing models. The smallest hold slack at a port is 8.2 ps in the block and 7.7 ps in the
+model at ``scan_in[6]`` in shift at FF (R14: 8.5 ps), and the smallest setup slack 498.1 ps in the
+block and 498.0 ps in the model at ``fab_out_ready`` in func at SS. The tables below keep the runs
+that they name; where they name R14, R17's 1.0 database is the same, and the ECO moved no cell and
+changed no clock wire of it, while R17's own clock report on the ECO reads the core insertion
+0.1 ps later (251.7 to 295.7 ps at SS).
 
 A later run will replace the figures, and each table that holds them carries the run in its title,
 so that it can be swapped whole. The budgets from the constraints do not change with the run.

@@ -175,12 +175,21 @@ extracted parasitics.
      - 0
      - 0 router violations; 1.0 and ECO SIGNOFF FAIL on the RTL check alone (search out of time in a busy core pool)
      - 37,186
+   * - R17
+     - ef02f7a (release 1.1), clean clone, empty build folder
+     - release sign-off of 1.0 and ECO 1, one after the other on pools of 15 cores
+     - +11.6 (extracted, ECO)
+     - 0
+     - met at SS, TT and FF (worst +8.2 ps at FF in shift)
+     - 0
+     - 0 router violations; 1.0 and ECO SIGNOFF PASS
+     - 37,186
 
 Area is the standard cells and macros after repair. The records are ``r01_place_8_lanes.rst``,
 ``r02_place_4_lanes.rst``, ``r03_place_timing_fixes.rst``, ``r05_place_timing_met.rst``,
 ``r06_clock_tree_trials.rst``, ``r07_first_full_pass.rst``, ``r08_frozen_rtl_clock_tree.rst``,
 ``r09_clean_signoff.rst``, ``r10_clean_signoff.rst``, ``r11_clock_tree.rst``, ``r12_closure.rst`` (R12 and R12b)
-``r14_release.rst`` (release 1.0), ``r15_release.rst`` and ``r16_release.rst`` (release runs of 1.1); ``e01_eco_trial.rst``, ``e02_eco.rst``,
+``r14_release.rst`` (release 1.0), ``r15_release.rst``, ``r16_release.rst`` and ``r17_release.rst`` (release runs of 1.1; R17 signs 1.1 off); ``e01_eco_trial.rst``, ``e02_eco.rst``,
 ``e03_eco_r11.rst`` and ``e04_eco_r12.rst`` record the trials of the timing ECO stage (E03: 74 buffers, 144 nets
 rerouted with no violation, R11's setup miss closed; E04: per-session routing on R12's block,
 clean after one DRT-1231 stop), and ``rtl_check.rst`` the tracing of R10's RTL check

@@ -16,24 +16,22 @@ The integration notes for the chip are [doc/integration.rst](doc/integration.rst
 
 ## Status
 
-**Release 1.1** is release 1.0 with ECO 1 (error code 7, bad value; `doc/interface.rst`,
-*Error codes*) and the fixes of the review of 1.0 to the hand-off views and the search power
-estimate. It is **not named and not signed off as a release**. Two release runs have failed on
-sign-off's RTL check alone, with every other check passing. Run R16 (`runs/r16_release.rst`), the
-`make signoff THREADS=8 SIGNOFF_FLAGS=--release` of commit 2b02759 in a clean clone with an empty
-build folder, rebuilt 1.0's `final.odb` byte for byte and ECO 1 with the same route figures as
-before, and both configurations gave SIGNOFF FAIL on the RTL check alone (1.0: 28 checks passed,
-ECO: 29, frozen and the record check among them); the ECO's own checks and read-back passed. The
-check's register search ends after a fixed 30 minutes and waits for a core of its run's pool for
-each solver call; with pools of 5 and 8 held by the bench, coverage, mutants and gate-level runs,
-it ran out of time and left about 525 RTL registers without a partner. `--only` runs of the RTL
-check with the bench, coverage, LVS and gate-level checks on R16's 1.0 database passed it in 1,111 s
-with a pool of 15 and in 2,114 s with a pool of 5 (partial runs, without the mutants).
-`make signoff` now runs the two sign-offs one after the other, each with a pool of the machine's
-cores; that recipe has not run yet as a whole, but 1.0's full `--release` sign-off on R16's build
-folder with a pool of 15 gave SIGNOFF PASS, its RTL check included, in 2,048 s. Run R15 (`runs/r15_release.rst`, commit a1be3f7) had failed
-the ECO's RTL check the same way, while 1.0's passed. Before
-R15, everything after 1.0's GDS had run as `make signoff` on a copy of run R14's stages (run E06):
+**Release 1.1** is commit ef02f7a: release 1.0 with ECO 1 (error code 7, bad value;
+`doc/interface.rst`, *Error codes*) and the fixes of the review of 1.0 to the hand-off views and
+the search power estimate. The block is **signed off** there: run R17 (`runs/r17_release.rst`),
+`make signoff THREADS=8 SIGNOFF_FLAGS=--release` in a clean clone of that commit with an empty
+build folder, rebuilt 1.0's `final.odb` byte for byte and ECO 1 on it, and gave SIGNOFF PASS for
+both configurations under the release bars, in both modes and at every corner: 1.0's with 29
+checks, the ECO's with 30 (equivalence with the patched synthesis, the RTL check against the
+patched RTL, frozen and the record check among them). Every own check of both parts passed with
+its rejection case, the hand-off read-back included (most optimistic port 0.7 ps against 2.0 ps).
+The run took 4 h 44 min (17,033 s) on a machine that ran nothing else but a logger of its memory and load. The two release runs
+before it, R15 (`runs/r15_release.rst`, commit a1be3f7) and R16 (`runs/r16_release.rst`, commit
+2b02759), failed sign-off's RTL check alone, whose register search ends after a fixed 30 minutes
+and waited for cores in pools held by the other checks' runs; `make signoff` now runs the two
+sign-offs one after the other, each with a pool of all the machine's cores. What 1.1 holds, from
+the runs that built it before R17 (run E06 ran everything after 1.0's GDS as `make signoff` on a
+copy of run R14's stages):
 
 - ECO 1 (run E06, `runs/e06_eco1.rst`, the third attempt at its targets) changes 49 register
   inputs. The net `tb_config_valid` between the command parser and the time base is driven anew
@@ -85,6 +83,12 @@ exists.
 
 Known weaknesses, besides the pending list:
 
+- Sign-off's RTL check pairs renamed registers by a search that ends after a fixed 30 minutes
+  and waits for a core of its run's pool for each solver call. It failed both configurations in
+  R16 with pools of 5 and 8 cores held by the other checks, and passed both in R17, 39 and 40
+  minutes into sign-offs of their own on pools of 15; its margin against the search time is not
+  measured, so a slower or busier machine can fail it again. The release run takes 4 h 44 min
+  (R17), which leaves little of a six-hour window for a second attempt.
 - Four mutants survive the bench (`signoff --only mutants`, 29 of 30 and 17 of 20 caught on the
   frozen RTL), and none of them can change a port:
   - `second_older` inverted in the sample buffer. Both buffers are full only if a block
@@ -125,7 +129,7 @@ Known weaknesses, besides the pending list:
   ripped up; the second, in a session of its own with that net's wires removed, routed clean
   (`runs/e04_eco_r12.rst`, R14). A block with many misses has not been through it.
 - Hold margin is thin: +8.5 ps at FF in shift mode and +9.6 ps in func mode (R14), and +8.2 ps
-  in shift on ECO 1 (E06). The tree
+  in shift on ECO 1 (E06 and R17). The tree
   repair's 15 ps margin at placement estimates came to that after routing, and the timing ECO's
   5 ps hold margin found nothing to repair.
 - The power and IR-drop estimate with a search running (`make power-search`) was repeated on
@@ -170,36 +174,38 @@ Known weaknesses, besides the pending list:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, `core_clk`, SS, 5% OCV, 3% uncertainty | slack >= 0 | +11.3 ps (core reset synchroniser into the code generator), extracted | R14 |
-| Setup, `fab_clk`, `adc_clk`, `ref_clk` | slack >= 0 | met at every corner (sign-off's `slack`) | R14 |
-| Setup, shift | slack >= 0 | +3,545.6 ps at SS | R14 |
-| Hold at SS, TT and FF, both modes | slack >= 0 | met at every corner in both modes, worst +8.5 ps (shift, FF, `scan_in[6]` into chain 6) and +9.6 ps in func at FF | R14 |
-| Clock skew per domain (own script, extracted) | 80 ps | SS: core 44.0, adc 16.5, fab 24.8, ref 9.6 ps; core 37.5 at TT and 37.0 at FF | R14 |
-| Insertion delay per domain | 350 ps | SS: core 251.6 to 295.5, adc 103.4 to 119.9, fab 112.9 to 137.6, ref 69.4 to 79.0 ps | R14 |
-| SRAM clock lead | restated from R11: no lag, at most 80 ps lead | 23.6 ps mean at SS, 11.5 to 29.6 ps over 15 pins; hold met on every SRAM input | R14 |
-| Clock pin slew at TT (sign-off) | 60 ps | 40.9 ps worst over 27,046 pins | R14 |
-| Slew, capacitance (sign-off) | Liberty's 320 ps | met at every corner in both modes, worst 257.8 ps at SS; capacitance worst 11.3 fF against 23.0 fF | R14 |
-| Hold buffers, share of standard-cell area | under 10% | 4.36% (10,114 cells: scan links 3.78%, functional 0.42%, SRAM inputs 0.10%, ports 0.06%) | R14 |
-| SLVT share of cells | at most 35% | 2.21% of cells, 3.23% of cell area; RVT 62.9%, LVT 34.9% | R14 |
-| Starting utilization | 56% | 56.0% at floorplan, 60.2% routed (23,819 um2 of cells with taps and 13,483 um2 of macros in a 61,975 um2 core) | R14 |
-| Outline | rectangle, 1.5:1; die at most 64,300 um2 | core 304.8 x 203.3 um, die 309.2 x 207.6 um (64,189 um2) | R14 (`goals`) |
-| Routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, supply mesh to M9; global route without overflow (24.2%), detailed route without violation after eight iterations, the ECO's route without violation; sign-off routing, DRC and LVS pass | R14 |
-| Static IR drop per rail | 3% | VDD 1.93%, VSS 1.88%, fed at the M9 block pins, with the macro powers of the specification | R14 |
-| Power | figure only | 107.0 mW at TT over the `test=power` window; with a search running, 116.8 mW and 1.92% / 1.88% drop (estimate on R14, `runs/power_search.rst`) | R14, `test=power` |
-| `bench_acq_cycles_per_period` | at most 256 | 256 | bench, `test=workload` |
-| `bench_track_load_pct` | at most 79.0 | 78.56 | bench, `test=workload` |
-| Size | about 50,000 placed cells, synthesized at most 150,000 without buffers and ties | 141,676 synthesized, 130,755 without buffers and ties; 160,063 placed | R14 (`size`) |
-| Bench | every run passes, under 40 s | 17 of 17 items | R14 (`bench`) |
-| Coverage | 90% of lines and branches | 97.71% of lines, 96.21% of branches | R14 (`coverage`) |
-| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 17 of 20 | R14 (`mutants`) |
-| Gate-level bench | every run passes on both netlists | 22 of 22 items (11 runs on the synthesized and the final netlist, from three random starts and all ones) | R14 (`gatesim`) |
-| Four-state outputs after each reset | none unknown | passes after power-up and each of the four resets (Yosys netlist of the RTL in Icarus) | R14, `make xcheck` |
-| Scan shift | every chain shifts | 8 of 8 chains (3,370 and 3,371 flops) return every bit with its polarity after exactly their length, on the routed netlist with 50 ps flop outputs and no wire delays | R14, `make scan-shift` |
-| Shift-mode hold exceptions | proof or assertion | proved on the chains: 1,128 cut links inside one domain, none into a scan input | R14, `make check-exceptions` |
+| Setup, `core_clk`, SS, 5% OCV, 3% uncertainty | slack >= 0 | +11.6 ps, extracted (R14: +11.3 ps, core reset synchroniser into the code generator) | R17 |
+| Setup, `fab_clk`, `adc_clk`, `ref_clk` | slack >= 0 | met at every corner (sign-off's `slack`) | R17 |
+| Setup, shift | slack >= 0 | +3,547.6 ps at SS | R17 |
+| Hold at SS, TT and FF, both modes | slack >= 0 | met at every corner in both modes, worst +8.2 ps (shift, FF, `scan_in[6]` into chain 6) and +9.6 ps in func at FF | R17 |
+| Clock skew per domain (own script, extracted) | 80 ps | SS: core 44.0, adc 16.5, fab 24.8, ref 9.6 ps; core 38.3 at TT and 37.4 at FF | R17 |
+| Insertion delay per domain | 350 ps | SS: core 251.7 to 295.7, adc 103.4 to 119.9, fab 112.9 to 137.6, ref 69.4 to 79.0 ps | R17 |
+| SRAM clock lead | restated from R11: no lag, at most 80 ps lead | 23.7 ps mean at SS, 11.5 to 29.6 ps over 15 pins; hold met on every SRAM input | R17 |
+| Clock pin slew at TT (sign-off) | 60 ps | 40.9 ps | R17 |
+| Slew, capacitance (sign-off) | Liberty's 320 ps | met at every corner in both modes, worst 262.5 ps at SS; capacitance worst 11.3 fF at SS against 23.0 fF | R17 |
+| Hold buffers, share of standard-cell area | under 10% | 4.35% (10,114 cells: scan links 3.78%, functional 0.42%, SRAM inputs 0.10%, ports 0.06%) | R17 |
+| SLVT share of cells | at most 35% | 2.21% of cells, 3.23% of cell area; RVT 62.8%, LVT 35.0% | R17 |
+| Starting utilization | 56% | 56.0% at floorplan, 60.2% routed (23,845 um2 of cells with taps and 13,483 um2 of macros in a 61,975 um2 core) | R17 |
+| Outline | rectangle, 1.5:1; die at most 64,300 um2 | core 304.8 x 203.3 um, die 309.2 x 207.6 um (64,189 um2); frozen by the ECO | R17 (`goals`, `frozen`) |
+| Routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, supply mesh to M9; 1.0's global route without overflow (24.2%) and detailed route without violation, the ECO's route of 777 nets without violation; sign-off routing, DRC and LVS pass | R17 |
+| Static IR drop per rail | 3% | 1.93% on the worse rail (R14: VDD 1.93%, VSS 1.88%), fed at the M9 block pins, with the macro powers of the specification | R17 |
+| Power | figure only | 107.0 mW at TT over the `test=power` window; with a search running, 116.8 mW and 1.92% / 1.88% drop (estimate on R14, `runs/power_search.rst`; the same to the second decimal on E06's ECO database) | R17, `test=power` |
+| `bench_acq_cycles_per_period` | at most 256 | 256 | R17 (`bench`, `test=workload`) |
+| `bench_track_load_pct` | at most 79.0 | 78.56 | R17 (`bench`, `test=workload`) |
+| Size | about 50,000 placed cells, synthesized at most 150,000 without buffers and ties | 141,476 synthesized, 130,655 without buffers and ties; 160,309 placed | R17 (`size`) |
+| Bench | every run passes, under 40 s | 18 of 18 items on the patched RTL, `test=bad_values` among them | R17 (`bench`) |
+| Coverage | 90% of lines and branches | 97.79% of lines, 96.32% of branches on the patched RTL | R17 (`coverage`) |
+| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 17 of 20 on the patched RTL | R17 (`mutants`) |
+| Gate-level bench | every run passes on both netlists | 24 of 24 items (12 runs on the patched synthesis and the ECO's final netlist, from three random starts and all ones) | R17 (`gatesim`) |
+| Four-state outputs after each reset | none unknown | passes after power-up and each of the four resets (Yosys netlist of the patched RTL in Icarus) | R17, `make eco1-signoff` |
+| Scan shift | every chain shifts | 8 of 8 chains (3,370 and 3,371 flops) return every bit with its polarity after exactly their length, on the ECO's routed netlist with 50 ps flop outputs and no wire delays | R17, `make eco1-signoff` |
+| Shift-mode hold exceptions | proof or assertion | proved on the chains: 1,128 cut links inside one domain, none into a scan input | R17, `make eco1-signoff` |
 
-Each row names the run of its figure. R14 is `make signoff THREADS=8 SIGNOFF_FLAGS=--release`
-in a clean clone of commit 9954b39 with an empty build folder
-(`runs/r14_release.rst`). The own clock figures read sign-off's extracted parasitics.
+Each row names the run of its figure; the figures are those of ECO 1's database, release 1.1.
+R17 is `make signoff THREADS=8 SIGNOFF_FLAGS=--release` in a clean clone of commit ef02f7a with an
+empty build folder (`runs/r17_release.rst`), and R14 the same of commit 9954b39
+(`runs/r14_release.rst`, release 1.0, whose figures R17 repeats for 1.0's database). The own
+clock figures read sign-off's extracted parasitics.
 
 ## Build and test
 
