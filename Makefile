@@ -7,8 +7,8 @@ export CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN MACRO_HALO CHANNEL_WIDTH REGFIL
 export RING_MACROS CODE_MACROS POWER_MACROS STATE_MACROS
 export PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export SCAN_ENABLE_BUFFER SCAN_ENABLE_ROOT SCAN_ENABLE_GROUP TEST_MODE_CLUSTER TEST_MODE_STEP
-export TREE_CLOCKS TREE_ROOT_BUFFER TREE_BUFFER TREE_LEAF_BUFFER TREE_GATE TREE_LEAF_SIZE TREE_GATE_SIZE TREE_BRANCHING TREE_LEAF_FANOUT TREE_LEAF_SPAN TREE_DISPLACEMENT TREE_DELAY_BUFFER TREE_BALANCE_STEP
-export CTS_BUFFERS CTS_SRAM_LEAD CTS_SRAM_BUFFER_DELAY SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN
+export TREE_CLOCKS TREE_ROOT_BUFFER TREE_BUFFER TREE_LEAF_BUFFER TREE_GATE TREE_SRAM_GATE TREE_LEAF_SIZE TREE_GATE_SIZE TREE_BRANCHING TREE_LEAF_FANOUT TREE_LEAF_SPAN TREE_DISPLACEMENT TREE_DELAY_BUFFER TREE_BALANCE_STEP
+export CTS_BUFFERS CTS_SRAM_LEAD CTS_SRAM_BUFFER_DELAY CTS_SRAM_GATE_DELAY SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN
 export VT_SWAP_MARGIN VT_SWAP_FROM GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER DROUTE_END_ITER DROUTE_THREADS ECO_HOLD_MARGIN ECO_ROUTE_ATTEMPTS
 export STD_LIBS = $(STD_LIBS_SS)
 # Each stage's stamp holds the settings that its own script reads; upstream settings reach it
@@ -18,8 +18,8 @@ SYNTH_ENV     = $(BASE_ENV) DESIGN_FILES
 FLOORPLAN_ENV = $(BASE_ENV) CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN SITE MACRO_HALO CHANNEL_WIDTH \
   REGFILE_CHANNEL_WIDTH RING_MACROS CODE_MACROS POWER_MACROS STATE_MACROS
 PLACE_ENV     = $(BASE_ENV) PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-TREE_ENV      = $(PLACE_ENV) TREE_CLOCKS TREE_ROOT_BUFFER TREE_BUFFER TREE_LEAF_BUFFER TREE_GATE TREE_LEAF_SIZE TREE_GATE_SIZE TREE_BRANCHING TREE_LEAF_FANOUT TREE_LEAF_SPAN
-CTS_ENV       = $(PLACE_ENV) TREE_CLOCKS TREE_DISPLACEMENT TREE_DELAY_BUFFER TREE_BALANCE_STEP CTS_BUFFERS CTS_SRAM_LEAD CTS_SRAM_BUFFER_DELAY SETUP_MARGIN HOLD_MARGIN
+TREE_ENV      = $(PLACE_ENV) TREE_CLOCKS TREE_ROOT_BUFFER TREE_BUFFER TREE_LEAF_BUFFER TREE_GATE TREE_SRAM_GATE TREE_LEAF_SIZE TREE_GATE_SIZE TREE_BRANCHING TREE_LEAF_FANOUT TREE_LEAF_SPAN
+CTS_ENV       = $(PLACE_ENV) TREE_CLOCKS TREE_DISPLACEMENT TREE_DELAY_BUFFER TREE_BALANCE_STEP CTS_BUFFERS CTS_SRAM_LEAD CTS_SRAM_BUFFER_DELAY CTS_SRAM_GATE_DELAY SETUP_MARGIN HOLD_MARGIN
 SHIFT_ENV     = $(PLACE_ENV) HOLD_MARGIN SCAN_ENABLE_BUFFER SCAN_ENABLE_ROOT SCAN_ENABLE_GROUP TEST_MODE_CLUSTER TEST_MODE_STEP
 GRT_ENV       = $(PLACE_ENV) SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER
 DRT_ENV       = $(PLACE_ENV) DROUTE_END_ITER DROUTE_THREADS
@@ -34,7 +34,7 @@ LOGS     = $(BUILD)/logs
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SETTINGS = flow/common.tcl
 
-.PHONY: signoff-release10 signoff-release10-run signoff-release10-own
+.PHONY: signoff-run signoff-own
 .PHONY: all synth synth-odb floorplan place cts route eco final gds handoff routed-picture congestion picture layout-picture early check-floorplan check-floorplan-reject test signoff clean-flow FORCE
 all: place
 
@@ -317,16 +317,16 @@ check-floorplan: $(CHECK_ODB)
 
 # The check must reject a known bad floorplan, here an adc pin moved down beside ring macro 0.
 check-floorplan-reject: $(CHECK_ODB)
-	@if $(FLOORPLAN_CHECK) --placed $(CHECK_ODB) --move-pin tests/cases/moved_pin.json >$(BUILD)/reports/moved_pin.txt 2>&1; then \
-	  echo "floorplan check accepted tests/cases/moved_pin.json"; exit 1; fi
+	@if $(FLOORPLAN_CHECK) --placed $(CHECK_ODB) --move-pin tests/checks/moved_pin.json >$(BUILD)/reports/moved_pin.txt 2>&1; then \
+	  echo "floorplan check accepted tests/checks/moved_pin.json"; exit 1; fi
 	@grep -q "FAIL port adc_data\[0\] on M4 faces" $(BUILD)/reports/moved_pin.txt || \
-	  { echo "floorplan check rejected tests/cases/moved_pin.json for another reason"; cat $(BUILD)/reports/moved_pin.txt; exit 1; }
-	@echo "floorplan check rejects tests/cases/moved_pin.json as it should"
+	  { echo "floorplan check rejected tests/checks/moved_pin.json for another reason"; cat $(BUILD)/reports/moved_pin.txt; exit 1; }
+	@echo "floorplan check rejects tests/checks/moved_pin.json as it should"
 
 # TESTS
 # The parts share no file, so they run side by side, each into its own log. A failed part fails the
 # test, and $(TEST_LOGS)/results.txt holds one line for each part, which CI counts.
-TEST_PARTS = model function flow eco1
+TEST_PARTS = model function flow
 TEST_LOGS  = $(BUILD)/test
 # The function checks take the cores that the flow's threads leave of the machine's 15.
 TEST_JOBS ?= 7
@@ -358,48 +358,29 @@ test-flow:
 SIGNOFF_JOBS ?= 8
 # --record renews runs/signoff.csv from a full run; --release applies the release bars
 SIGNOFF_FLAGS ?=
-# Release 1.1 is release 1.0 with ECO 1. The ECO's synthesis needs only the patched sources, so it
-# runs beside 1.0's stages. Once 1.0's GDS is written, its views are made one session at a time
-# beside the ECO up to its routed database, because the ECO's detailed route takes 28 GB. Then
-# 1.0's sign-off runs beside the ECO's final database, GDS and views, and after it the ECO's
-# sign-off and own checks beside 1.0's own checks, each part into its own log.
-# The two sign-offs run one after the other, each with a pool of the machine's cores
-# (SIGNOFF_POOL). signoff hands each tool run a core from its run's pool, and the RTL check's
-# register search, which ends after a fixed time, waits in that pool for every solver call: in
-# release run R16 (runs/r16_release.rst) both RTL checks failed so, with pools of 5 and 8 cores
-# held by the bench, coverage, mutants and gate-level runs side by side; an --only run of the RTL
-# check with the bench, coverage, LVS and gate-level checks on the same database took 1,111 s with
-# a pool of 15 and 2,114 s with a pool of 5.
+# The GDS and the views are built first, one view session at a time beside nothing else, and then
+# signoff runs with a pool of all the machine's cores (SIGNOFF_POOL). signoff hands each tool run a
+# core from its pool, and the RTL check's register search, which ends after a fixed time, waits in
+# that pool for every solver call: in release run R16 (runs/r16_release.rst) both RTL checks failed
+# so, with pools of 5 and 8 cores held by the bench, coverage, mutants and gate-level runs side by
+# side, and in R17 they passed on pools of 15. The own checks follow, since they read sign-off's
+# parasitics.
 VIEW_JOBS ?= 3
 SIGNOFF_POOL ?= $(shell nproc)
 signoff:
-	@$(MAKE) --no-print-directory -j2 $(BUILD)/final.gds eco1-synth
-	@$(MAKE) --no-print-directory -j2 handoff $(ECO1)/eco1_routed.odb
+	@$(MAKE) --no-print-directory $(BUILD)/final.gds
+	@$(MAKE) --no-print-directory -j$(VIEW_JOBS) handoff
 	@mkdir -p $(LOGS)
-	@{ $(MAKE) --no-print-directory signoff-release10-run SIGNOFF_JOBS=$(SIGNOFF_POOL) >$(LOGS)/signoff_release10.log 2>&1; \
-	  echo $$? >$(LOGS)/release10_run.status; } & \
-	{ $(MAKE) --no-print-directory eco1-handoff >$(LOGS)/eco1_handoff.log 2>&1; \
-	  echo $$? >$(LOGS)/eco1_handoff.status; } & \
-	wait
-	@{ $(MAKE) --no-print-directory signoff-release10-own >>$(LOGS)/signoff_release10.log 2>&1; \
-	  echo $$? >$(LOGS)/release10_own.status; } & \
-	{ $(MAKE) --no-print-directory signoff-eco1 SIGNOFF_JOBS=$(SIGNOFF_POOL) >$(LOGS)/signoff_eco1.log 2>&1; \
-	  echo $$? >$(LOGS)/eco1.status; } & \
-	wait
-	@status=0; for part in release10 eco1; do sed "s/^/$$part: /" $(LOGS)/signoff_$$part.log; done; \
-	for part in release10_run eco1_handoff release10_own eco1; do \
-	  test "$$(cat $(LOGS)/$$part.status)" = 0 || \
-	    { echo "$$part: FAILED"; status=1; }; \
-	done; exit $$status
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-run SIGNOFF_JOBS=$(SIGNOFF_POOL) || status=1; \
+	$(MAKE) --no-print-directory signoff-own || status=1; \
+	exit $$status
 
-# 1.0's sign-off, and the project's checks on its database, which read the sign-off's parasitics.
-signoff-release10: signoff-release10-run
-	@$(MAKE) --no-print-directory signoff-release10-own
-
-signoff-release10-run: $(BUILD)/final.gds handoff
+signoff-run: $(BUILD)/final.gds handoff
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff-release10-own:
+# The project's checks on the signed-off database, which read the sign-off's parasitics.
+signoff-own:
 	@status=0; \
 	$(MAKE) check-floorplan check-floorplan-reject CHECK_ODB=$(BUILD)/11_scan_stitch.odb || status=1; \
 	$(MAKE) handoff-check handoff-check-reject || status=1; \
@@ -585,4 +566,3 @@ power-search-reject: $(POWER_ODB)
 	  { echo "search power rejected test=errors for another reason"; cat $(REJECT)/power_search.log; exit 1; }
 	@echo "search power rejects a run without an activity window as it should"
 
-include eco/eco1.mk

@@ -117,6 +117,7 @@
             "+test=reset_ref",
             "+test=channel_reassign",
             "+test=errors",
+            "+test=bad_values",
             "+test=track_pull_in",
             "+test=power"
         ],

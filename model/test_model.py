@@ -6,6 +6,10 @@ import pytest
 from acquisition import BINS, dif_transform, search
 from codes import (B1C, B1C_PRIME, E1, L1C, L1C_INSERT, L1C_PRIME, WEIL_LENGTH, CodeDescriptor,
                    legendre, legendre_image, weil, weil_from_image)
+from commands import (ACQ_POWER_SHIFT, ACQ_THRESHOLD, BAD_INDEX, BAD_LENGTH, BAD_TYPE, BAD_VALUE,
+                      CHANNEL_STATUS, CODE_BUSY, COUNTERS, ERROR, LOAD_CODE, READ_CHANNEL,
+                      READ_COUNTERS, SEARCH, SEARCH_BUSY, SETUP, SETUP_LATE, TB_DIVIDER, WRITE_REG,
+                      CommandParser, header)
 from frontend import SAMPLES_PER_PERIOD, FrontEnd, chip_accumulators
 from loop_filter import GAINS_LONG, GAINS_SHORT, code_discriminator, cordic_angle
 from synth import STRONGEST_CN0, Satellite, sample_stream, true_position, true_rates
@@ -267,3 +271,131 @@ def test_pull_in_fails_with_period_dumps(pull_in_stream):
 def test_gain_registers():
     assert GAINS_SHORT != GAINS_LONG
     assert GAINS_SHORT >> 31 == 0 and GAINS_LONG >> 31 == 0
+
+
+# COMMAND CHECKS
+
+def setup_packet(channel, system, e1_slot, tag, sample=4096):
+    descriptor = CodeDescriptor(system, e1_slot, 3000, 1)
+    return [header(SETUP, channel, 6, tag), descriptor.setup_word1(2), descriptor.setup_word2(),
+            40000, 26, 0, sample]
+
+
+def search_packet(system, e1_slot, tag, index=0):
+    descriptor = CodeDescriptor(system, e1_slot, 3000, 1)
+    return [header(SEARCH, index, 4, tag), descriptor.setup_word1(), descriptor.setup_word2(), 0, 0]
+
+
+def load_packet(macro, first, tag):
+    return [header(LOAD_CODE, macro, 5, tag), first, 1, 2, 3, 4]
+
+
+def register_packet(address, value, tag):
+    return [header(WRITE_REG, address, 1, tag), value]
+
+
+def tracking_parser():
+    parser = CommandParser()
+    parser.receive(setup_packet(3, E1, 5, 0x003))
+    assert parser.reports == []
+    return parser
+
+
+@pytest.mark.parametrize("system, e1_slot, code", [
+    (E1, 23, 0), (E1, 24, BAD_VALUE), (E1, 31, BAD_VALUE), (L1C, 24, 0), (B1C, 0, 0), (B1C, 31, 0),
+    (3, 0, BAD_VALUE), (3, 31, BAD_VALUE)])
+def test_system_and_slot_values(system, e1_slot, code):
+    setup = CommandParser()
+    setup.receive(setup_packet(7, system, e1_slot, 0x321))
+    search = CommandParser()
+    search.receive(search_packet(system, e1_slot, 0x322))
+    if code:
+        assert setup.reports == [(ERROR, code, 0x321)]
+        assert search.reports == [(ERROR, code, 0x322)]
+        assert not setup.channels[7].active and setup.channels[7].generation == 0
+        assert search.search is None
+    else:
+        assert setup.reports == [] and search.reports == []
+        assert setup.channels[7].active and setup.channels[7].generation == 1
+        assert search.search == (system, e1_slot)
+
+
+@pytest.mark.parametrize("address, value, code", [
+    (TB_DIVIDER, 1, BAD_VALUE), (TB_DIVIDER, 2, 0), (TB_DIVIDER, 0, 0), (TB_DIVIDER, 0x80000001, 0),
+    (ACQ_THRESHOLD, 1, 0), (ACQ_POWER_SHIFT, 0x11, 0)])
+def test_register_values(address, value, code):
+    parser = CommandParser()
+    parser.receive(register_packet(TB_DIVIDER, 26000, 0x0A4))
+    before = dict(parser.registers)
+    parser.receive(register_packet(address, value, 0x0A5))
+    if code:
+        assert parser.reports == [(ERROR, code, 0x0A5)]
+        assert parser.registers == before
+    else:
+        assert parser.reports == []
+        assert parser.registers[address] == value & (0xF if address == ACQ_POWER_SHIFT else 0xFFFFFFFF)
+
+
+def test_value_check_order():
+    # Index and length come first, late set-up and search busy after the value
+    parser = tracking_parser()
+    parser.next_sample = 100000
+    short_setup = setup_packet(3, 3, 0, 0x402)[:-1]
+    short_setup[0] = header(SETUP, 3, 5, 0x402)
+    cases = [
+        ([header(0x9, 0, 0, 0x400)], BAD_TYPE),
+        (setup_packet(48, 3, 0, 0x401), BAD_INDEX),
+        (short_setup, BAD_LENGTH),
+        (search_packet(3, 0, 0x403, index=1), BAD_INDEX),
+        ([header(WRITE_REG, TB_DIVIDER, 2, 0x404), 1, 1], BAD_LENGTH),
+        (setup_packet(4, 3, 0, 0x405, sample=64), BAD_VALUE),
+        (setup_packet(4, E1, 24, 0x406, sample=100000 + (1 << 22)), BAD_VALUE),
+        (setup_packet(4, E1, 23, 0x407, sample=64), SETUP_LATE),
+        (search_packet(E1, 6, 0x408), 0),
+        (search_packet(3, 0, 0x409), BAD_VALUE),
+        (search_packet(E1, 31, 0x40A), BAD_VALUE),
+        (search_packet(E1, 23, 0x40B), SEARCH_BUSY),
+        (load_packet(0, 200, 0x40C), CODE_BUSY),
+    ]
+    for packet, code in cases:
+        parser.reports = []
+        parser.receive(packet)
+        assert parser.reports == ([(ERROR, code, packet[0] & 0xFFF)] if code else []), hex(packet[0])
+    assert parser.search == (E1, 6)
+    assert not parser.channels[4].active
+
+
+@pytest.mark.parametrize("system, e1_slot", [(3, 0), (E1, 24), (E1, 31)])
+def test_rejected_setup_keeps_channel(system, e1_slot):
+    parser = tracking_parser()
+    before = vars(parser.channels[3]).copy()
+    parser.receive(setup_packet(3, system, e1_slot, 0x501) + [header(READ_CHANNEL, 3, 0, 0x502)])
+    assert parser.reports == [(ERROR, BAD_VALUE, 0x501), (CHANNEL_STATUS, 3, 0x502)]
+    assert vars(parser.channels[3]) == before
+
+    # Slot 5 stays in use, while slot 6 and the Legendre words stay free
+    parser.reports = []
+    parser.receive(load_packet(0, 170, 0x503) + load_packet(0, 200, 0x504) + load_packet(3, 0, 0x505))
+    assert parser.reports == [(ERROR, CODE_BUSY, 0x503)]
+    assert (0, 200) in parser.memory and (3, 0) in parser.memory and (0, 170) not in parser.memory
+
+
+def test_rejection_consumes_whole_packet():
+    # Payload words shaped as headers must go with the rejected command
+    parser = CommandParser()
+    packet = setup_packet(20, 3, 0, 0x601)
+    packet[3:7] = [header(READ_COUNTERS, 0, 0, 0x6F0 + k) for k in range(4)]
+    parser.receive(packet + [header(READ_COUNTERS, 0, 0, 0x602)])
+    assert parser.reports == [(ERROR, BAD_VALUE, 0x601), (COUNTERS, 0, 0x602)]
+    assert not parser.channels[20].active
+
+
+def test_rejected_search_starts_nothing():
+    parser = CommandParser()
+    parser.receive(search_packet(E1, 31, 0x701) + search_packet(E1, 24, 0x702) + search_packet(3, 0, 0x703)
+                   + search_packet(E1, 23, 0x704))
+    assert parser.reports == [(ERROR, BAD_VALUE, tag) for tag in (0x701, 0x702, 0x703)]
+    assert parser.search == (E1, 23)
+    parser.reports = []
+    parser.receive(load_packet(2, 230, 0x705) + load_packet(3, 0, 0x706))
+    assert parser.reports == [(ERROR, CODE_BUSY, 0x705)]

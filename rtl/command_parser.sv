@@ -111,6 +111,7 @@ module command_parser (
     localparam logic [7:0] ERROR_CODE_BUSY = 8'd4;
     localparam logic [7:0] ERROR_SETUP_LATE = 8'd5;
     localparam logic [7:0] ERROR_SEARCH_BUSY = 8'd6;
+    localparam logic [7:0] ERROR_BAD_VALUE = 8'd7;
 
     localparam logic [7:0] REG_FE_THRESHOLD = 8'h00;
     localparam logic [7:0] REG_ACQ_THRESHOLD = 8'h01;
@@ -165,6 +166,8 @@ module command_parser (
     logic          e1_busy;
     logic          weil_busy;
     logic          load_busy;
+    logic          system_bad;
+    logic          divider_bad;
 
     // HEADER CHECK
     // Type first, then index, then length.
@@ -229,6 +232,12 @@ module command_parser (
     assign e1_busy = (touched_slots & (trk_e1_slots_used | search_slots)) != 24'd0;
     assign weil_busy = trk_weil_used | (search_active & !search_stopping & (search_system_used != 2'd0));
     assign load_busy = (command_index[1:0] == 2'd3) ? weil_busy : e1_busy;
+
+    // VALUE CHECK
+    // System 3 and E1 slots 24 to 31 would address the Legendre codes of macro 3.
+    assign system_bad = (payload[0][31:30] == 2'd3) ||
+                        (payload[0][31:30] == 2'd0 && payload[0][26:22] > 5'd23);
+    assign divider_bad = (command_index == REG_TB_DIVIDER) && (payload[0] == 32'd1);
 
     // PARSER
     assign load_write_slot = slot_cycle >= 4'd12;
@@ -314,24 +323,42 @@ module command_parser (
                 P_EXECUTE: begin
                     case (command_type)
                         CMD_WRITE_REG: begin
-                            case (command_index)
-                                REG_FE_THRESHOLD: fe_threshold <= payload[0][12:0];
-                                REG_ACQ_THRESHOLD: acq_threshold <= payload[0][15:0];
-                                REG_ACQ_POWER_SHIFT: acq_power_shift <= payload[0][3:0];
-                                REG_LOOP_GAINS_SHORT: loop_gains_short <= payload[0];
-                                REG_LOOP_GAINS_LONG: loop_gains_long <= payload[0];
-                                default: ;
-                            endcase
-                            if (command_index != REG_TB_DIVIDER || tb_config_ready) begin
-                                state <= P_HEADER;
+                            if (divider_bad) begin
+                                error_code <= ERROR_BAD_VALUE;
+                                skip_count <= 8'd0;
+                                state <= P_ERROR;
+                            end else begin
+                                case (command_index)
+                                    REG_FE_THRESHOLD: fe_threshold <= payload[0][12:0];
+                                    REG_ACQ_THRESHOLD: acq_threshold <= payload[0][15:0];
+                                    REG_ACQ_POWER_SHIFT: acq_power_shift <= payload[0][3:0];
+                                    REG_LOOP_GAINS_SHORT: loop_gains_short <= payload[0];
+                                    REG_LOOP_GAINS_LONG: loop_gains_long <= payload[0];
+                                    default: ;
+                                endcase
+                                if (command_index != REG_TB_DIVIDER || tb_config_ready) begin
+                                    state <= P_HEADER;
+                                end
                             end
                         end
-                        CMD_SETUP: state <= P_SETUP;
+                        CMD_SETUP: begin
+                            if (system_bad) begin
+                                error_code <= ERROR_BAD_VALUE;
+                                skip_count <= 8'd0;
+                                state <= P_ERROR;
+                            end else begin
+                                state <= P_SETUP;
+                            end
+                        end
                         CMD_STOP: state <= P_STOP;
                         CMD_SEARCH: begin
                             // An aborted search takes a few cycles to wind down and no longer
                             // counts as running, so a SEARCH waits for it instead of failing.
-                            if (search_ready) begin
+                            if (system_bad) begin
+                                error_code <= ERROR_BAD_VALUE;
+                                skip_count <= 8'd0;
+                                state <= P_ERROR;
+                            end else if (search_ready) begin
                                 search_start <= 1'b1;
                                 state <= P_HEADER;
                             end else if (!search_stopping) begin
@@ -486,7 +513,7 @@ module command_parser (
 
     // HANDSHAKE OUTPUTS
     assign tb_config_valid = (state == P_EXECUTE) & (command_type == CMD_WRITE_REG) &
-                             (command_index == REG_TB_DIVIDER);
+                             (command_index == REG_TB_DIVIDER) & !divider_bad;
     assign tb_config_divider = payload[0];
     assign counters_read = (state == P_EXECUTE) & (command_type == CMD_READ_COUNTERS);
     assign counters_tag = command_tag;

@@ -92,3 +92,16 @@ max = 79.0
 [[goal]]
 figure = "die_area_um2"
 max = 64300
+
+# POWER
+# Power recovery for release 2.0, as sign-off measures it over the test=power window at TT. Release
+# 1.1 (run R17) gives 107.0 mW in all and 49.1 mW in standard cells; the macro figure includes the
+# specification's 1.5 and 0.8 mW per macro.
+[[goal]]
+figure = "power_mw"
+max = 75.0
+
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 43.0

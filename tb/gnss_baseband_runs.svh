@@ -1005,6 +1005,177 @@ task automatic run_errors();
     expect_quiet("errors");
 endtask
 
+// BAD VALUES
+// Channels 3 and 10 track E1 slots 5 and 22 through measurement epochs while set-ups and searches
+// with system 3 or an E1 slot above 23, and a TB_DIVIDER of 1, are sent among their accepted
+// neighbours. The divider goes to 2 only at the end, because the monitor cannot follow the epochs
+// of a divider of 2 that are still on their way when a new divider is written.
+localparam logic [1:0]  BAD_SYSTEM = 2'd3;
+localparam logic [31:0] TRAFFIC_DIVIDER = 32'd2000;   // two blocks at the fast reference
+localparam logic [31:0] SHORTEST_DIVIDER = 32'd2;
+
+function automatic void drop_measurements();
+    int ch;
+    while (measurements.size() != 0) begin
+        ch = int'(header_index(measurements[0].word[0]));
+        if (ch < CHANNELS && !channel_active[ch]) begin
+            fail($sformatf("MEASUREMENT from inactive channel %0d", ch));
+        end
+        void'(measurements.pop_front());
+    end
+endfunction
+
+task automatic quiet_point(input logic [11:0] tag, input string where);
+    synchronise(tag);
+    drop_measurements();
+    expect_quiet(where);
+endtask
+
+task automatic run_bad_values();
+    logic [31:0] payload [$];
+    longint      start_sample;
+    int          epochs;
+    int          batch;
+
+    start(15.273, REF_FAST_PERIOD);
+    write_reg(REG_TB_DIVIDER, TRAFFIC_DIVIDER, 12'h001);
+    synchronise(12'hF01);
+    release_adc();
+    start_sample = next_block(256);
+    setup_channel(3, SYSTEM_E1, 5, 0, 24'sd40000, 14'd100, 32'h8000_0000, start_sample);
+    setup_channel(10, SYSTEM_E1, 22, 0, -24'sd90000, 14'd2000, 32'h4000_0000, start_sample + 128);
+    synchronise(12'hF02);
+    wait_sample(start_sample + 64 * 4);
+
+    // Index and length are checked ahead of the value
+    send_setup(48, BAD_SYSTEM, 0, 0, 24'sd0, 18'sd0, 14'd0, 32'd0, next_block(256), 12'h101);
+    expect_error(ERR_BAD_INDEX, 12'h101);
+    payload = '{setup_word1(BAD_SYSTEM, 3'd0, 5'd0, 12'd0), 32'd0, 32'd0, 32'd0, 32'(next_block(256))};
+    send_packet(CMD_SETUP, 8'd3, 12'h102, payload);
+    expect_error(ERR_BAD_LENGTH, 12'h102);
+    payload = '{setup_word1(SYSTEM_E1, 3'd0, 5'd24, 12'd0), 32'd0, 32'd0, 32'd0};
+    send_packet(CMD_SEARCH, 8'd1, 12'h103, payload);
+    expect_error(ERR_BAD_INDEX, 12'h103);
+
+    // Set-ups of tracking channel 3, each read back at once
+    send_setup(3, BAD_SYSTEM, 0, 0, 24'sd77777, 18'sd50, 14'd1234, 32'd0, next_block(256), 12'h111);
+    check_channel(3, 12'h112);
+    expect_error(ERR_BAD_VALUE, 12'h111);
+    send_setup(3, SYSTEM_E1, 24, 0, 24'sd77777, 18'sd50, 14'd1234, 32'd0, next_block(256), 12'h113);
+    check_channel(3, 12'h114);
+    expect_error(ERR_BAD_VALUE, 12'h113);
+    send_setup(3, SYSTEM_E1, 31, 0, 24'sd77777, 18'sd50, 14'd1234, 32'd0, next_block(256), 12'h115);
+    check_channel(3, 12'h116);
+    expect_error(ERR_BAD_VALUE, 12'h115);
+
+    // Late and far set-ups with a bad value report the value
+    send_setup(4, BAD_SYSTEM, 0, 0, 24'sd0, 18'sd0, 14'd0, 32'd0, next_block(0) - 6400, 12'h117);
+    expect_error(ERR_BAD_VALUE, 12'h117);
+    send_setup(4, SYSTEM_E1, 24, 0, 24'sd0, 18'sd0, 14'd0, 32'd0, next_block(0) + (1 << 21) + 8192, 12'h118);
+    expect_error(ERR_BAD_VALUE, 12'h118);
+
+    // Idle channel 20; payload words shaped as headers go with the rejected command
+    payload = '{setup_word1(BAD_SYSTEM, 3'd2, 5'd0, 12'd0), setup_word2(14'd3000, 14'd1),
+                header(CMD_READ_COUNTERS, 8'd0, 8'd0, 12'h1F0), header(CMD_READ_COUNTERS, 8'd0, 8'd0, 12'h1F1),
+                header(CMD_READ_COUNTERS, 8'd0, 8'd0, 12'h1F2), header(CMD_READ_COUNTERS, 8'd0, 8'd0, 12'h1F3)};
+    send_packet(CMD_SETUP, 8'd20, 12'h119, payload);
+    check_channel(20, 12'h11A);
+    expect_error(ERR_BAD_VALUE, 12'h119);
+    check_channel(4, 12'h11B);
+
+    // Slot 5 is still in use by channel 3; slot 6 and the Legendre words are free
+    load_code(0, 170, 1, 12'h121);
+    expect_error(ERR_CODE_BUSY, 12'h121);
+    load_code(0, 200, 1, 12'h122);
+    load_code(3, 0, 1, 12'h123);
+    quiet_point(12'hF03, "bad_values set-ups of a tracking channel");
+
+    // Rejected searches start nothing, so the one behind them is taken
+    send_search(SYSTEM_E1, 31, 32'd0, 0, 1, 12'h201);
+    send_search(SYSTEM_E1, 24, 32'd0, 0, 1, 12'h202);
+    send_search(BAD_SYSTEM, 0, 32'd0, 0, 1, 12'h203);
+    send_search(SYSTEM_E1, 23, 32'd0, 0, 1, 12'h204);
+    expect_error(ERR_BAD_VALUE, 12'h201);
+    expect_error(ERR_BAD_VALUE, 12'h202);
+    expect_error(ERR_BAD_VALUE, 12'h203);
+    load_code(2, 230, 1, 12'h205);
+    expect_error(ERR_CODE_BUSY, 12'h205);
+    load_code(3, 0, 1, 12'h206);
+
+    // The value comes ahead of search busy, and ahead of the wait for an aborted search
+    send_search(BAD_SYSTEM, 0, 32'd0, 0, 1, 12'h207);
+    expect_error(ERR_BAD_VALUE, 12'h207);
+    send_search(SYSTEM_E1, 1, 32'd0, 0, 1, 12'h208);
+    expect_error(ERR_SEARCH_BUSY, 12'h208);
+    send_bare(CMD_ABORT_SEARCH, 8'd0, 12'h209);
+    send_search(SYSTEM_E1, 24, 32'd0, 0, 1, 12'h20A);
+    send_search(SYSTEM_B1C, 31, 32'd0, 0, 1, 12'h20B);
+    expect_error(ERR_BAD_VALUE, 12'h20A);
+    load_code(3, 0, 1, 12'h20C);
+    expect_error(ERR_CODE_BUSY, 12'h20C);
+    load_code(2, 230, 1, 12'h20D);
+    send_bare(CMD_ABORT_SEARCH, 8'd0, 12'h20E);
+    quiet_point(12'hF04, "bad_values searches");
+
+    // Idle channels 21 and 22 take their accepted set-ups right behind the rejected ones
+    start_sample = next_block(256);
+    send_setup(21, SYSTEM_E1, 31, 0, 24'sd77777, 18'sd50, 14'd1234, 32'd0, start_sample, 12'h301);
+    send_setup(21, SYSTEM_E1, 24, 0, 24'sd77777, 18'sd50, 14'd1234, 32'd0, start_sample, 12'h302);
+    setup_channel(21, SYSTEM_E1, 23, 0, 24'sd123456, 14'd3000, 32'h2000_0000, start_sample);
+    send_setup(22, BAD_SYSTEM, 0, 0, 24'sd77777, 18'sd50, 14'd1234, 32'd0, start_sample + 128, 12'h303);
+    setup_channel(22, SYSTEM_B1C, 0, 0, -24'sd55555, 14'd9000, 32'h6000_0000, start_sample + 128);
+    expect_error(ERR_BAD_VALUE, 12'h301);
+    expect_error(ERR_BAD_VALUE, 12'h302);
+    expect_error(ERR_BAD_VALUE, 12'h303);
+    load_code(2, 230, 1, 12'h304);
+    expect_error(ERR_CODE_BUSY, 12'h304);
+    load_code(3, 100, 1, 12'h305);
+    expect_error(ERR_CODE_BUSY, 12'h305);
+    load_code(0, 170, 1, 12'h306);
+    expect_error(ERR_CODE_BUSY, 12'h306);
+    load_code(0, 200, 1, 12'h307);
+    wait_sample(start_sample + 64 * 6);
+    check_channel(3, 12'h310);
+    check_channel(10, 12'h311);
+    check_channel(20, 12'h312);
+    check_channel(21, 12'h313);
+    check_channel(22, 12'h314);
+    quiet_point(12'hF05, "bad_values accepted set-ups");
+
+    if (monitor.epoch_count < 8) begin
+        fail($sformatf("only %0d epochs while the set-ups and searches were sent", monitor.epoch_count));
+    end
+
+    // A divider of 1 leaves the epochs at their interval, and 1 is a plain value elsewhere
+    wait_epoch();
+    payload = '{32'd1};
+    send_packet(CMD_WRITE_REG, REG_TB_DIVIDER, 12'h401, payload);
+    write_reg(REG_ACQ_THRESHOLD, 32'd1, 12'h402);
+    expect_error(ERR_BAD_VALUE, 12'h401);
+    epochs = monitor.epoch_count;
+    repeat (3 * TRAFFIC_DIVIDER) @(posedge ref_clk);
+    if (monitor.epoch_count - epochs != 3) begin
+        fail($sformatf("%0d epochs in three intervals after a rejected divider", monitor.epoch_count - epochs));
+    end
+
+    // A divider of 2 brings a measurement batch in every block
+    write_reg(REG_TB_DIVIDER, SHORTEST_DIVIDER, 12'h403);
+    drop_measurements();
+    epochs = monitor.epoch_count;
+    repeat (1000) @(posedge ref_clk);
+    if (monitor.epoch_count - epochs < 400) begin
+        fail($sformatf("%0d epochs in 1000 ref cycles at a divider of 2", monitor.epoch_count - epochs));
+    end
+    wait_sample(pin_sample + 64 * 6);
+    batch = measurements.size();
+    if (batch < 4 * 4) begin
+        fail($sformatf("%0d MEASUREMENT reports in six blocks at a divider of 2", batch));
+    end
+    check_channel(3, 12'h404);
+    check_channel(21, 12'h405);
+    quiet_point(12'hF06, "bad_values");
+endtask
+
 // PULL-IN ON SHORT DUMPS
 // Channel 0 starts off in frequency on 64-chip dumps. Channel 1 is set up at input shift 0 once
 // the samples turn full scale, so its correlators saturate in every dump. Each channel is read

@@ -408,6 +408,7 @@ module gnss_baseband_tb;
     function automatic void check_measurement(packet_t packet);
         int     ch;
         longint block_sample;
+        bit     off_course = 0;
         ch = int'(header_index(packet.word[0]));
         block_sample = longint'(packet.word[3]);
         if (ch >= CHANNELS) begin
@@ -428,10 +429,17 @@ module gnss_baseband_tb;
         if (packet.word[1] !== expected_code(ch, block_sample)) begin
             fail($sformatf("MEASUREMENT channel %0d sample %0d code %h, expected %h", ch, block_sample,
                            packet.word[1], expected_code(ch, block_sample)));
+            off_course = 1;
         end
         if (packet.word[2] !== expected_carrier(ch, block_sample)) begin
             fail($sformatf("MEASUREMENT channel %0d sample %0d carrier %h, expected %h", ch,
                            block_sample, packet.word[2], expected_carrier(ch, block_sample)));
+            off_course = 1;
+        end
+
+        // A channel off its course is reported once, so that its later epochs leave room in the log
+        if (off_course) begin
+            channel_known[ch] = 0;
         end
     endfunction
 
@@ -973,6 +981,7 @@ module gnss_baseband_tb;
             "reset_ref":        run_reset_ref();
             "channel_reassign": run_channel_reassign();
             "errors":           run_errors();
+            "bad_values":       run_bad_values();
             "track_pull_in":    run_track_pull_in();
             "power":            run_power();
             "power_search":     run_power_search();

@@ -39,6 +39,7 @@ package gnss_baseband_tb_pkg;
     localparam logic [7:0] ERR_CODE_BUSY   = 8'd4;
     localparam logic [7:0] ERR_SETUP_LATE  = 8'd5;
     localparam logic [7:0] ERR_SEARCH_BUSY = 8'd6;
+    localparam logic [7:0] ERR_BAD_VALUE   = 8'd7;
 
     // STATUS CODES
     localparam logic [7:0] STATUS_ABORT        = 8'd1;

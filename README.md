@@ -16,161 +16,15 @@ The integration notes for the chip are [doc/integration.rst](doc/integration.rst
 
 ## Status
 
-**Release 1.1** is commit ef02f7a: release 1.0 with ECO 1 (error code 7, bad value;
-`doc/interface.rst`, *Error codes*) and the fixes of the review of 1.0 to the hand-off views and
-the search power estimate. The block is **signed off** there: run R17 (`runs/r17_release.rst`),
-`make signoff THREADS=8 SIGNOFF_FLAGS=--release` in a clean clone of that commit with an empty
-build folder, rebuilt 1.0's `final.odb` byte for byte and ECO 1 on it, and gave SIGNOFF PASS for
-both configurations under the release bars, in both modes and at every corner: 1.0's with 29
-checks, the ECO's with 30 (equivalence with the patched synthesis, the RTL check against the
-patched RTL, frozen and the record check among them). Every own check of both parts passed with
-its rejection case, the hand-off read-back included (most optimistic port 0.7 ps against 2.0 ps).
-The run took 4 h 44 min (17,033 s) on a machine that ran nothing else but a logger of its memory and load. The two release runs
-before it, R15 (`runs/r15_release.rst`, commit a1be3f7) and R16 (`runs/r16_release.rst`, commit
-2b02759), failed sign-off's RTL check alone, whose register search ends after a fixed 30 minutes
-and waited for cores in pools held by the other checks' runs; `make signoff` now runs the two
-sign-offs one after the other, each with a pool of all the machine's cores. What 1.1 holds, from
-the runs that built it before R17 (run E06 ran everything after 1.0's GDS as `make signoff` on a
-copy of run R14's stages):
+**Release 2.0 is in progress** on main: release 1.1's function with ECO 1 folded into the RTL,
+the clocks of idle SRAMs and units gated, implemented again from the RTL. It is not signed off.
+The open items are listed in `tb/pending` (the specification's two power goals). The plan of the
+change and its power tables are in `doc/plan.rst` (*Clock gating, release 2.0*).
 
-- ECO 1 (run E06, `runs/e06_eco1.rst`, the third attempt at its targets) changes 49 register
-  inputs. The net `tb_config_valid` between the command parser and the time base is driven anew
-  in place, which mends the 34 time base inputs, and `search_start` takes one gate beside its
-  register; the other 14 parser inputs take new cones. It adds 319 cells (265 from the patched
-  netlist and 54 buffers that keep new loads off released nets), removes 73, moves no start cell,
-  and reroutes 777 nets (sign-off's frozen figure) with no violation. All of the plan's ECO
-  targets are met. Setup and hold are met at every corner in both modes (SS setup +11.6 ps, hold
-  +8.2 ps at FF in shift). Its own configuration gave SIGNOFF PASS with 29 checks, frozen and
-  equivalence with the patched synthesis among them, in a `--record` run, and every own check
-  passed with its rejection case, the read-back included (most optimistic port 0.7 ps against
-  2.0 ps). Release 1.0's configuration gave SIGNOFF PASS with 28 checks in the same run.
-- The first complete ECO, run E05 (`runs/e05_eco1.rst`), built every changed input's cone anew
-  and missed two targets: 483 cells added and 1,224 nets rerouted.
-- The hand-off views now read no better than the flat block by more than 2.0 ps at any port, in
-  func and shift at SS and FF, and shift-mode models exist (run H01, `runs/h01_handoff_views.rst`);
-  release 1.0's views fail that rule on 222 checks.
-- The 3.5% drop that the project's own solve once read beside the timer was PSM counting each
-  instance's power twice; the estimate now guards against it (`runs/power_search.rst`).
-
-The picture above is R14's; the ECO's 319 cells, 0.2% of the placed cells, cannot be told apart
-at its scale.
-
-**Release 1.0** is commit 9954b39. The block is **signed off** there: run R14,
-`make signoff THREADS=8 SIGNOFF_FLAGS=--release` in a clean clone of that commit with an empty
-build folder, gave SIGNOFF PASS under the release bars, with 29 checks passing in both modes and
-at every corner (the lock check among them, against the specification's locked limits), and every own
-check of `make signoff` passed (`runs/r14_release.rst`). The run took 3 h 30 min (12,594 s) on
-8 threads, with the machine running nothing else but the drawing of the layout picture. The RTL was frozen at commit 6f5a3e9 and changed after that only for
-sign-off's RTL check (`runs/rtl_check.rst`, 141,676 synthesized cells, 27,040 flip-flops, 132
-clock gates).
-
-R14 is the first run whose routed stage is the timing ECO (`16_eco`) followed by the slew ECO
-(`17_vt_swap`). Its global and detailed routes are byte for byte those of run R12. The timing
-ECO added 80 buffers on 47 nets for slew (timing was met before it), routed the 131 nets of the
-changed cells and one scan-enable net cleared after a DRT-1231 stop again, and kept every other
-wire; the slew ECO then found no pin within 5% of the limit. Before R14, run R12b signed off
-R12's detailed route with the slew ECO alone (`runs/r12_closure.rst`).
-
-Since R11, the tree repair's hold margin is 15 ps (hold cells 11.25% to 4.36% of cell area),
-setup repair keeps 5 ps (R11's -1.2 ps setup endpoint is gone), and the test_mode net has a
-repeater chain per load group (R11's 701 ps slew on its eight loads is gone).
-
-`ACQ_LANES` is 4: the first synthesis at 8 lanes gave 226,254 cells against a planned 50,000,
-so the smallest allowed value is the nearest (run R01). The block then has 12 macros.
-
-The block is flat, so sign-off's timing is already flat timing; no separate flat-timing script
-exists.
-
-Known weaknesses, besides the pending list:
-
-- Sign-off's RTL check pairs renamed registers by a search that ends after a fixed 30 minutes
-  and waits for a core of its run's pool for each solver call. It failed both configurations in
-  R16 with pools of 5 and 8 cores held by the other checks, and passed both in R17, 39 and 40
-  minutes into sign-offs of their own on pools of 15; its margin against the search time is not
-  measured, so a slower or busier machine can fail it again. The release run takes 4 h 44 min
-  (R17), which leaves little of a six-hour window for a second attempt.
-- Four mutants survive the bench (`signoff --only mutants`, 29 of 30 and 17 of 20 caught on the
-  frozen RTL), and none of them can change a port:
-  - `second_older` inverted in the sample buffer. Both buffers are full only if a block
-    completes while the other waits untaken, but an idle engine takes a waiting block at the
-    next slot end and a busy one takes it two slots before it releases its own. The coverage
-    run never reaches that select.
-  - The fab side's far-close synchroniser stuck at 1, which resets the fab-side pointers as
-    soon as that side closes. This differs only in a fab reset, and there the core side closes
-    by its 3rd core edge, at least one core cycle before the reset pointer can pass the core's
-    pointer synchroniser at the 1 ns and 2 ns clock periods.
-  - `configure` stuck at 1 for `first_offset` in the code generator. Its inputs are registers
-    of the search control that change only when a search starts, so it is reloaded with the
-    value it already holds.
-  - `m_valid` stuck at 1 in the tracking datapath. The correlators then also run after the
-    last slot of a block, but the write-back and the dump capture have taken that slot's
-    values before the first extra update, as they must before a following slot, and every
-    slot starts from a load.
-- Release 1.0's eleven bench runs take 2.93 ms of simulated time, 29 s together on a loaded 15-core
-  machine. The two ring fills of the workload at the fastest allowed sample rate are 1.48 ms of
-  it and cannot shrink while the search at a new centre rate has to skip four complete periods
-  of the old setting. CI runs the mutants and coverage too, side by side with the flow to global
-  placement, and ECO 1's patched model and bench. `.ci/run` in a clean clone of commit f79e0fc
-  with an empty build folder and an empty HOME took 631 s (10.5 minutes) with its four parts
-  passing: the function checks 628 s, the flow 389 s and ECO 1's part 254 s, side by side, while
-  the search power estimate ran on the same machine for its first six minutes. The patched bench
-  on release 1.0's RTL (`make eco1-bench-release10`, 245 s) left `make test` at that commit; with
-  it, a clean clone of c180825 had taken 1,434 s.
-- Sign-off's power and IR drop take their activity from the run `test=power`, which keeps every
-  clock at its signed-off period and tracks 48 channels while the ring is written. No search
-  runs in its window (a snapshot needs 8 ms at the signed-off sample period), so the figure
-  leaves out the FFT, power unit and detector activity of a search.
-- Loop lock after pull-in is not shown in bench time; the pull-in trajectory is checked against
-  the model dump by dump.
-- The timing ECO stage (`make eco`, `flow/eco.tcl`) has been exercised on two routed blocks only
-  (R11 and R12, whose detailed route R14 repeats), and each time it had little to do: on R11
-  one setup endpoint and slew, on R12 slew only (80 buffers on 47 nets). On R12 its first
-  detailed-route attempt stopped with DRT-1231 on an untouched scan-enable net that it had
-  ripped up; the second, in a session of its own with that net's wires removed, routed clean
-  (`runs/e04_eco_r12.rst`, R14). A block with many misses has not been through it.
-- Hold margin is thin: +8.5 ps at FF in shift mode and +9.6 ps in func mode (R14), and +8.2 ps
-  in shift on ECO 1 (E06 and R17). The tree
-  repair's 15 ps margin at placement estimates came to that after routing, and the timing ECO's
-  5 ps hold margin found nothing to repair.
-- The power and IR-drop estimate with a search running (`make power-search`) was repeated on
-  R14 (116.82 mW, 1.921% on VDD and 1.879% on VSS) after the 3.5% that a solve beside the timer
-  had read was traced to PSM counting each instance twice (`runs/power_search.rst`). On ECO 1's
-  database (E06, `make eco1-power-search`) it reads the same to the second decimal.
-- ECO 1's 14 command parser inputs other than `search_start` still take whole new cones from the
-  patched netlist (about 250 of the 319 cells), since no single net of that netlist holds the
-  rejection condition alone; the condition search found candidates for two of the 15 inputs and
-  the solver proved one.
-- ECO 1's detailed route stops once with DRT-1231 on `u_tracking.u_buffer.buffer_block[0][25]`'s
-  scan-enable pin, which the patch does not touch, and routes clean in a second session with that
-  net's wires removed (about 18 minutes lost; the same pin stopped R14's timing ECO and E04 and
-  E05). The first attempt could remove that net's wires up front.
-- `make signoff` ran 1.0's sign-off and the ECO's one after the other in run E06, because the
-  recipe's shell ran the first in the foreground. The outer make was stopped 25 minutes into
-  1.0's sign-off, the ECO's part was started by hand with the same command beside it, and the
-  recipe now groups each part before sending it to the background. The fixed recipe then ran on
-  the same stages: the two sign-offs side by side in 58 minutes, both SIGNOFF PASS with the record
-  check passing.
-- `flow/eco_cones.py` takes a sink as unchanged when it differs only in structure and either
-  reads no command parser register or is proved equal by Z3. A change that reaches a sink
-  through another unit's logic without reading a parser register would need the unit listed in
-  `ECO1_UNITS`; sign-off's equivalence check is what proves the patch.
-- The slew ECO times only SS, where R12's misses were. In R14 it changed nothing; in R12b it
-  changed five cells to SLVT, and sign-off judged hold at TT and FF after it; the stage itself
-  does not.
-- The flow's Vt list from the floorplan on (`FLOW_VT_LIST`) is not exported to the stages, so a
-  change of it does not change their stamps. Exporting it rebuilds every stage once.
-- The shift SDC takes hold off the crossings. `make check-exceptions` proves on the stitched
-  chains of each build that no path it cuts ends on a scan input or lockup latch and that the
-  chain links it cuts stay in one domain, hold-checked in func. The proof leans on the stitch
-  script's check that every scan flop's enable comes from `scan_en`.
-- The scan shift simulation gives flop and latch outputs 50 ps and every other cell and wire no
-  delay, so it shows chain order and polarity, not shift timing; sign-off's shift mode times the
-  chains.
-- DRC ran on 131 of the die's 651 windows, which sign-off draws; the others were not checked.
-- Sign-off's RTL check failed on R10, whose synthesis joined array words and recoded state
-  machines, and whose RTL held a copied register and constant register bits
-  (`runs/rtl_check.rst`). Seven RTL registers that nothing reads stay without a partner. With those fixed the check passes on
-  R11's, R12b's and R14's routed netlists.
+**Release 1.1** is commit ef02f7a, **signed off** by run R17 (`runs/r17_release.rst`):
+`make signoff THREADS=8 SIGNOFF_FLAGS=--release` in a clean clone with an empty build folder gave
+SIGNOFF PASS for release 1.0's database (29 checks) and for ECO 1 on it (30 checks), with every
+own check passing. The table below holds its figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -189,7 +43,9 @@ Known weaknesses, besides the pending list:
 | Outline | rectangle, 1.5:1; die at most 64,300 um2 | core 304.8 x 203.3 um, die 309.2 x 207.6 um (64,189 um2); frozen by the ECO | R17 (`goals`, `frozen`) |
 | Routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, supply mesh to M9; 1.0's global route without overflow (24.2%) and detailed route without violation, the ECO's route of 777 nets without violation; sign-off routing, DRC and LVS pass | R17 |
 | Static IR drop per rail | 3% | 1.93% on the worse rail (R14: VDD 1.93%, VSS 1.88%), fed at the M9 block pins, with the macro powers of the specification | R17 |
-| Power | figure only | 107.0 mW at TT over the `test=power` window; with a search running, 116.8 mW and 1.92% / 1.88% drop (estimate on R14, `runs/power_search.rst`; the same to the second decimal on E06's ECO database) | R17, `test=power` |
+| Power, `test=power` window at TT (sign-off) | at most 75.0 mW | 107.0 mW, not met (release 2.0's clock gates are under way) | R17 |
+| Standard-cell power, the same less the macros | at most 43.0 mW | 49.1 mW, not met | R17 |
+| Power with a search running (own estimate) | figure only | 116.8 mW, drop 1.92% on VDD and 1.88% on VSS (`runs/power_search.rst`) | R14 |
 | `bench_acq_cycles_per_period` | at most 256 | 256 | R17 (`bench`, `test=workload`) |
 | `bench_track_load_pct` | at most 79.0 | 78.56 | R17 (`bench`, `test=workload`) |
 | Size | about 50,000 placed cells, synthesized at most 150,000 without buffers and ties | 141,476 synthesized, 130,655 without buffers and ties; 160,309 placed | R17 (`size`) |
@@ -201,11 +57,47 @@ Known weaknesses, besides the pending list:
 | Scan shift | every chain shifts | 8 of 8 chains (3,370 and 3,371 flops) return every bit with its polarity after exactly their length, on the ECO's routed netlist with 50 ps flop outputs and no wire delays | R17, `make eco1-signoff` |
 | Shift-mode hold exceptions | proof or assertion | proved on the chains: 1,128 cut links inside one domain, none into a scan input | R17, `make eco1-signoff` |
 
-Each row names the run of its figure; the figures are those of ECO 1's database, release 1.1.
-R17 is `make signoff THREADS=8 SIGNOFF_FLAGS=--release` in a clean clone of commit ef02f7a with an
-empty build folder (`runs/r17_release.rst`), and R14 the same of commit 9954b39
-(`runs/r14_release.rst`, release 1.0, whose figures R17 repeats for 1.0's database). The own
-clock figures read sign-off's extracted parasitics.
+Each row names the run of its figure. R17 is `make signoff THREADS=8 SIGNOFF_FLAGS=--release` in
+a clean clone of commit ef02f7a with an empty build folder, and the figures are those of ECO 1's
+database. The own clock figures read sign-off's extracted parasitics.
+
+## Releases
+
+| Release | Commit | Sign-off | What it holds |
+|---|---|---|---|
+| 2.0 | main, in progress | not signed off | 1.1's function from the RTL, with SRAM and unit clock gates |
+| 1.1 | ef02f7a | run R17, SIGNOFF PASS under `--release` | 1.0 with ECO 1, error code 7 (bad value), as a functional ECO on 1.0's routed database (run E06) |
+| 1.0 | 9954b39 | run R14, SIGNOFF PASS under `--release` | first release |
+
+Release 1.1 is rebuilt by `make signoff` at commit ef02f7a, which builds 1.0's database and the
+ECO on it (4 h 44 min in R17). Since then the specification has locked the testbench as 1.1's
+patched bench and added two power goals, so sign-off's `lock` check now fails at that commit;
+every other check is as R17 recorded it. Release 1.0 is rebuilt the same way at commit 9954b39.
+
+## Known weaknesses
+
+Details are in the run records named.
+
+- Sign-off's RTL check ends its register search after a fixed 30 minutes and waits for a core of
+  its run's pool for each solver call. It failed in R15 and R16 with shared pools and passed in
+  R17 on pools of 15 cores; its margin against that time is not measured (`runs/r16_release.rst`).
+- Four mutants survived release 1.1's bench, none able to change a port (`runs/m01_mutants.rst`).
+- Sign-off's power workload, `test=power`, runs no search, so the FFT, power unit and detector
+  activity of a search is only in the own estimate (`runs/power_search.rst`).
+- Loop lock after pull-in is not shown in bench time; the pull-in trajectory is checked against
+  the model dump by dump.
+- The timing ECO (`make eco`) has had little to do on every routed block so far, and its first
+  detailed route stopped with DRT-1231 on the scan-enable pin of
+  `u_tracking.u_buffer.buffer_block[0][25]` in R14, E04, E05 and E06; a second session routed clean
+  (`runs/e04_eco_r12.rst`). The cause was not found.
+- Hold at FF is thin: +8.2 ps in shift at `scan_in[6]` and +9.6 ps in func (R17).
+- The shift SDC takes hold off the crossings; `make check-exceptions` proves on the stitched chains
+  that no cut path ends on a scan input and that every cut chain link stays in one domain.
+- The scan shift simulation gives flop outputs 50 ps and wires no delay, so it shows chain order
+  and polarity, not shift timing, which sign-off's shift mode times.
+- DRC ran on 131 of the die's 651 windows, which sign-off draws.
+- The slew ECO times SS only, and the flow's Vt list (`FLOW_VT_LIST`) is not part of the stages'
+  stamps.
 
 ## Build and test
 
@@ -215,15 +107,12 @@ folder.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command, four parts side by side with a log each in `build/gnss_baseband/test/`: the model tests; `signoff run signoff/gnss_baseband.toml --only lock,design,bench,mutants,coverage` on 7 cores; the flow through global placement, `signoff run --early` on the placed database and the floorplan check with its rejection case; and ECO 1's patched model tests and bench (`make test-eco1`) |
+| `make test` | the test command, three parts side by side with a log each in `build/gnss_baseband/test/`: the model tests; `signoff run signoff/gnss_baseband.toml --only lock,design,bench,mutants,coverage` on 7 cores; and the flow through global placement, `signoff run --early` on the placed database and the floorplan check with its rejection case |
 | `make place` | synthesis through detailed placement, one database per stage in `build/gnss_baseband/` |
 | `make cts`, `make route`, `make gds`, `make handoff` | clock trees, scan stitching on the built trees and repairs; global and detailed routing; fill, final database and GDS; the hand-off views (GDS, netlist, LEF abstract, late and early Liberty per mode and corner, SPEF at SS, TT and FF, SDC per mode and corner) |
 | `make handoff-check`, `make handoff-check-reject` | reads the LEF and each mode's models back as the chip reads them, for func and shift at SS and FF, and fails on a port whose model reads more than 2.0 ps better than the routed block; and its rejection cases |
 | `make eco` | timing ECO on the routed database (stage 16): slew, setup and hold repair on extracted parasitics, then routing of the changed nets only, each attempt in a session of its own; in `make signoff`, followed by the slew ECO (stage 17, `flow/vt_swap.tcl`), which moves drivers of pins near the slew limit to SLVT |
-| `make signoff` | release 1.1: release 1.0 through GDS with ECO 1's synthesis beside it, then 1.0's views beside ECO 1's build up to its routed database, then 1.0's sign-off (`signoff run` in both modes and every corner on a pool of all cores, `SIGNOFF_POOL`) beside ECO 1's final database, GDS and views, and then ECO 1's sign-off on a pool of all cores, read-back and measurements beside 1.0's own checks (the floorplan check, the read-back and the measurements, each with its rejection case); a log each in `build/gnss_baseband/logs/signoff_release10.log` and `signoff_eco1.log` |
-| `make eco1-final`, `make eco1-handoff`, `make eco1-signoff`, `make eco1-power-search` | functional ECO 1 on release 1.0's `final.odb` (`eco/eco1.mk`): patched sources, synthesis, changed cones (`flow/eco_cones.py`), patch, repair and legalisation of the new logic (`flow/eco_apply.py`), routing of the touched nets (`flow/eco1_route.tcl`), then the final database and GDS, the views, and `signoff run signoff/gnss_baseband_eco1.toml` with the own checks, and the search power estimate, in `build/gnss_baseband/eco1/` |
-| `make test-eco1` | the patched model tests and the patched bench (`make eco1-bench`) |
-| `make eco1-bench-release10` | the patched bench on release 1.0's RTL, where `test=bad_values` alone must fail; not in `make test` (runs E05 and E06) |
+| `make signoff` | everything through GDS and the hand-off views, then `signoff run signoff/gnss_baseband.toml` in both modes and every corner on a pool of all cores (`SIGNOFF_POOL`), then the own checks: the floorplan check, the read-back and the measurements, each with its rejection case |
 | `make measure`, `make measure-reject` | clock skew and insertion per domain and corner, hold-buffer share, threshold shares, utilization, the four-state check, the scan shift simulation and the proof of the shift-mode hold exceptions, and their rejection cases |
 | `make early` | `signoff run --early` on the detailed-placement database |
 | `make synth-odb` | links the synthesized netlist into `final.odb`, so sign-off's logic checks (`--only rtl`) can judge a synthesis before any layout; `make final` overwrites it |
@@ -237,8 +126,7 @@ folder.
 ## Hand-off views
 
 `make handoff` writes the views of the routed block from `final.odb`. The GDS and the netlist
-are `final.gds` and `final.v` in `build/gnss_baseband/` (the ECO's in
-`build/gnss_baseband/eco1/`), and the others are in `handoff/` beside them.
+are `final.gds` and `final.v` in `build/gnss_baseband/`, and the others are in `handoff/` beside them.
 
 | File | Contents |
 |---|---|
@@ -278,12 +166,12 @@ written again from R14's block read at most 0.7 ps better than flat (run H01).
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, top `gnss_baseband` |
-| `tb/` | top-level testbench and the SRAM models |
+| `tb/` | top-level testbench and the SRAM models (locked), and the list of open items, `tb/pending` |
 | `model/` | bit-exact Python reference model and its tests |
-| `tests/cases/` | bench cases generated by `model/make_cases.py`, and check inputs |
+| `tests/cases/` | bench cases generated by `model/make_cases.py` (locked) |
+| `tests/checks/` | inputs of the own checks' rejection cases |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | synthesis and OpenROAD stages |
 | `scripts/` | own checks |
-| `signoff/` | sign-off configurations of release 1.0 and of ECO 1, locked limits and the pending list |
-| `eco/` | ECO 1: the RTL, model and bench patch, its design descriptions and its make rules |
+| `signoff/` | sign-off configuration and the specification's locked limits |
 | `runs/` | table of runs and records of the runs that decided something |
