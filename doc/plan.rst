@@ -1162,78 +1162,184 @@ margin, a die of 309.3 x 207.6 um (64,211 um2), which the floorplan stage sizes 
 after the floorplan, so the routed utilization is higher (59.5% on R10) and is reported beside
 the starting figure, not used to size the die.
 
-Functional ECO 1
-----------------
+Release 1.1 and ECO 1
+---------------------
 
-Release 1.1 adds error code 7 (bad value) to the command parser: a SETUP or SEARCH with system 3,
-or with system 0 and an E1 slot above 23, and a TB_DIVIDER write of 1 are rejected (interface
-note, `Error codes`). Release 1.0 (commit 9954b39) is signed off and routed, so the change is made
-as a functional ECO on its final database, and 1.0's RTL, scripts and sign-off configuration stay
-as they are.
+Release 1.1 (commit ef02f7a) is release 1.0 with error code 7 (bad value) in the command parser:
+a SETUP or SEARCH with system 3, or with system 0 and an E1 slot above 23, and a TB_DIVIDER
+write of 1 are rejected (interface note, `Error codes`). It was made as a functional ECO on 1.0's
+routed database (run E06, ``runs/e06_eco1.rst``): 319 cells added, 73 removed, none moved, 777
+nets rerouted, with the RTL, model and bench change kept as a patch beside 1.0's sources.
+Release 2.0 folds that patch into ``rtl/``, ``model/`` and ``tb/`` and is implemented again from
+the RTL, so the ECO's scripts and configuration have left the tree; release 1.1 stays buildable
+at its commit.
 
-The RTL, model and bench change is ``eco/eco1.patch``, which make applies to a copy of the
-sources in the build folder. The ECO then runs as follows (``eco/eco1.mk``):
+Clock gating, release 2.0
+-------------------------
 
-#. The patched RTL is synthesised with 1.0's synthesis script.
-#. ``flow/eco_cones.py`` finds the register, clock-gate and macro inputs whose next-state
-   function changed. Synthesis numbers its internal objects over the whole design, so a change
-   in one unit moves the mapping of others, and 10,816 of 27,467 such inputs differ in
-   structure. Of these, 49 differ in function, found by simulation on random values and, for
-   the 1,269 that read the command parser and simulate alike, by the Z3 solver.
-#. Where a net between units keeps its RTL name in both syntheses and changed function
-   (``tb_config_valid``), the new function drives the released net in place, so that its loads
-   and wires stay. The solver must prove that every input that reads the net then equals the
-   patched netlist; the 34 time base inputs are so mended and need no cone of their own.
-#. A changed input whose new function equals its released one wherever some net p of its new
-   cone is 0, and a constant wherever p is 1, takes one gate beside it (p ? constant : its
-   released input), proved by the solver; the released cone stays and only p's cone is new.
-#. The remaining cones take a net of the released netlist where it has the same structure, or
-   the same simulated values and a proof of equality by the solver, and new cells elsewhere. No
-   released net in the fan-out of a net driven anew is taken, since its function changes with it.
-#. ``flow/eco_apply.py`` adds these cells to 1.0's ``final.odb``, moves the changed inputs to
-   them, gives each net driven anew its new driver at the old driver's place, and removes the
-   cells that then drive nothing. A released net whose new loads lie far
-   from its driver gets a buffer beside the driver, so that released paths keep their load. The
-   new logic alone is repaired for slew, setup and hold on placement estimates, with every start
-   cell held, and is legalised with every start cell locked. Fill and decap give way only around
-   the new cells.
-#. Only the nets that the patch touched are routed again, each detailed-route attempt in a
-   session of its own, and every other wire is kept. Fill, the final database, GDS and views
-   then come from 1.0's own rules.
+Release 1.1 draws 107.0 mW at TT over the ``test=power`` window (sign-off's ``power`` check, run
+R17). The specification's goals for 2.0 are at most 75.0 mW in all and at most 43.0 mW in
+standard cells (``power_mw - macro_power_mw``). Every macro clock pin toggles on every core
+cycle, because the wrappers pass ``clk`` straight to the macro, and the acquisition's registers
+are clocked while no search runs. The RTL therefore changes after its freeze for this reason,
+sign-off's power report of release 1.1.
 
-Release 1.0 has no spare cells, so the ECO uses the base layers. The patch adds no register,
-because a new flop would change the clock tree and the scan chains.
+Power before the change
+~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Targets of ECO 1, set before its first run
+From sign-off's ``power/instances.tsv`` of run R17 (release 1.1, ECO 1's database), grouped by
+``scripts/power_units.py``. Synthesis flattens the logic, so registers and clock gates keep their
+unit's name and the combinational cells do not; those are one row. The specification's macro
+figures (1.5 mW per ``fakeram_256x128``, 0.8 mW per ``fakeregfile_128x64``, 15.9 mW for the 12)
+are in sign-off's ``macro_power_mw`` and not in the instance file.
+
+.. list-table:: Power at TT over the test=power window, release 1.1 (run R17), mW
    :header-rows: 1
-   :widths: 50 25
+   :widths: 46 14 40
+
+   * - Group
+     - Power
+     - Expected after the change
+   * - ring macros (5), clock pins
+     - 14.10
+     - about 0.1: one write every 7,800 cycles at the signed-off sample period, no read
+   * - code memory macros (4), clock pins
+     - 11.30
+     - about 1.5: each macro is addressed in about 2 of every 16 cycles
+   * - power unit register file (1), clock pins
+     - 5.51
+     - about 0.1: not used without a search
+   * - tracking state register files (2), clock pins
+     - 11.06
+     - about 4: read and write pins clocked only on their accesses
+   * - macros, specification's figures
+     - 15.90
+     - 15.90, unchanged
+   * - core_clk tree buffers (1,513)
+     - 15.91
+     - about 13: the leaf nets of gated registers stop; gate cells replace leaf buffers
+   * - acquisition registers: FFT, code generator, power unit, detector, control, ring
+     - 9.39
+     - about 1: the acquisition is clocked only around a search
+   * - tracking, loop filter, front end, search control and other core registers
+     - 11.52
+     - about 11.5 unless a tracking gate is built
+   * - other standard cells (logic, hold and scan buffers)
+     - 11.92
+     - about 11.5
+   * - fab, adc and ref trees
+     - 0.40
+     - unchanged
+   * - total (sign-off's ``power_mw``)
+     - 107.0
+     - about 58, of which about 37 in standard cells
+
+The macro rows are Liberty's internal energy on the clock pins alone, 1.345 pJ on each rise and
+each fall of each clock pin whatever the chip enable, so a pin that is gated draws nothing on its
+idle cycles. Sign-off's ``macro_power_mw`` holds these rows and the specification's figures
+(57.9 mW in R17), and the specification's cell figure is ``power_mw - macro_power_mw`` (49.1 mW in
+R17). Sign-off takes every pin's activity, clock pins and gated clocks included, from the bench
+simulation of the final netlist, so the gated pins are charged only for the edges they get.
+About 35 mW of the expected saving is macro clock-pin energy and rests on that model, so it is an
+estimate: a real SRAM already draws far less on a cycle with chip enable low, and on silicon the
+macro share of the saving would be smaller.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+- Each wrapper gates its macro's clock pins with ``clock_gate`` (``ICGx1`` in the RTL, sized by
+  the tree stage): ``sram_256x128`` gates ``clk`` with its chip enable, ``regfile_128x64`` gates
+  ``rclk`` with its read enable and ``wclk`` with its write enable. The enable is the access
+  request itself, so the macro sees a rising edge exactly on the cycles in which its enable is
+  high, as before, and no edge otherwise. The macro models update nothing on an edge with enable
+  low, so the ports see the same transfers in the same cycles.
+- The test enable of every gate is ``scan_en``, as for the existing gates: in shift every macro is
+  clocked on every cycle, as in release 1.1.
+- Timing. The gate's latch is open while its clock is low, so the request must settle before the
+  rising edge at the gate's clock pin. That pin is one gate delay ahead of the macro pin, which
+  itself leads the registers around it (23.7 ps mean at SS in R17). The request is a few gates
+  from its flops, as ``ce_in`` is in release 1.1, where it meets the macro's 50 ps setup; the gate
+  check is timed at SS in every mode and corner by sign-off's ``slack`` (gating checks) and by
+  the flow's repairs.
+- Tree. The gate sits beside the macro's pins and takes the place of the ``BUFx8`` that release
+  1.1 put there: ``flow/clock_tree.py`` leaves a gate that drives only macro clock pins on the
+  root net, and ``flow/cts.tcl`` joins its clock pin to the tree buffer whose arrival is nearest
+  to ``CTS_SRAM_LEAD`` plus the gate's delay before the registers around the macro, as it did
+  for the buffer. The macro keeps its lead of 0 to 80 ps, and the gate's clock pin is a leaf of
+  the designed tree, counted in its insertion delay.
+- Hold at the macro inputs while a gate is closed needs nothing: a closed gate gives no edge, so
+  no input is captured, and an open gate gives the edge at the time release 1.1 gave it.
+- The first access after an idle cycle: the enable rises after the edge before the access, the
+  latch passes it while the clock is low, and the access edge is the first edge the macro sees.
+  The SRAM models need no edge before an access.
+
+Unit clock gates
+~~~~~~~~~~~~~~~~
+
+- Acquisition. With no search, the code generator, the Doppler transform, the power unit, the
+  detector, the acquisition's own pipeline registers and the ring's read side hold their values
+  but are clocked on every cycle (9.4 mW of registers in R17). They take one enable,
+  ``acq_clock_enable``, from the search control's state: high from the cycle of a search start
+  until the search machine is idle, the transform, power pipeline and detector are empty and the
+  search report has been taken, and while the command parser may write a register that these
+  units copy. The front end, the ring's write side and the search control stay on the free
+  clock, since the ring is written whether or not a search runs. Inside the gated units the
+  existing gates AND their enables with ``acq_clock_enable``, so no gate drives another.
+- Tracking between blocks. The engine idles for 209 of every 977.5 cycles at the nominal sample
+  rate (21.4%). A gate on the tracking datapath, code window and loop filter stages is built only
+  if the first measured run leaves the cell goal within 2 mW, since each gate must serve a
+  measured saving.
+- Each gated unit's enable must be high in every cycle in which any of its registers would load a
+  new value in release 1.1. The locked bench, the gate-level bench and the mutants check this on
+  the function; the per-unit argument for each enable is in the RTL beside it.
+- The tree stage clones a unit gate with more registers than a leaf holds, one ``ICGx4`` copy
+  per cluster of 24 registers, at the same depth as the leaf buffers, so gated and free registers
+  keep one stage below the top tree and the skew and insertion budgets hold through the gates.
+- Resets. Every gated register that has a synchronous reset must see its reset edge. The
+  enables are forced high while the unit's reset is asserted, so a core reset reaches every
+  register as in release 1.1.
+
+Checks of the gates
+~~~~~~~~~~~~~~~~~~~
+
+The locked bench checks the ports. What it cannot see is checked in the RTL by assertions in the
+wrappers, which run in every bench run and stop it:
+
+- every cycle with an access (enable high) gives the macro clock pin a rising edge;
+- the first access after one or more closed cycles gives that edge;
+- a closed gate (enable and ``scan_en`` low) gives no edge.
+
+``make gate-check-reject`` runs one bench run with each wrapper's enable delayed by a cycle and
+must see the first assertion stop it.
+
+Targets of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Power targets, set before the first run
+   :header-rows: 1
+   :widths: 50 25 25
 
    * - Figure
-     - Target
-   * - changed register and gate inputs
-     - 49
-   * - cells added (patch and repair)
-     - at most 400
-   * - cells removed
-     - at most 400
-   * - start cells moved
-     - 0
-   * - nets rerouted
-     - at most 1,000
-   * - setup and hold slack, every corner and mode
-     - not negative
-   * - detailed-route violations
-     - 0
+     - Release 1.1 (R17)
+     - Target for 2.0
+   * - ``power_mw``, sign-off, ``test=power`` window at TT
+     - 107.0
+     - at most 75.0 (specification's goal)
+   * - ``cell_power_mw``, the same less the macros
+     - 49.1
+     - at most 43.0 (specification's goal)
+   * - search estimate, ``make power-search``
+     - 116.8 (R14)
+     - lower than 1.1's; reported, no bound
+   * - starting utilization
+     - 56.0%
+     - 56.0% to 56.2% in release 1.1's outline (die 64,189 um2), else a new outline at 56%
 
-Run E05 built every changed input's cone anew and missed the cells added (483) and the nets
-rerouted (1,224); run E06, with the net driven anew and the condition at the sink, met every
-target: 319 cells added, 73 removed, none moved, 777 nets rerouted, slack met, no violation
-(``runs/e06_eco1.rst``).
-
-The sign-off configuration ``signoff/gnss_baseband_eco1.toml`` includes the specification's
-limits, reads the patched RTL and its synthesis for the logic checks, and freezes the ports, pin
-shapes and order, the outline, the clock tree and the place of every start cell. Cells that the
-ECO removes are listed there by name, each with the reason.
+Every other target of release 1.1 holds: setup and hold in both modes at every corner, skew 80
+ps and insertion 350 ps per domain, clock pin slew, hold buffers under 10% of cell area, SLVT at
+most 35% of cells, die at most 64,300 um2, signals on M1 to M7, IR drop 3% per rail, the
+throughput goals, coverage, mutants and the gate-level bench, the four-state check, the scan
+shift simulation, the shift exception proof and the hand-off read-back.
 
 Open points
 -----------

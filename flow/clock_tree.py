@@ -33,6 +33,7 @@ buffer_master = master(settings["TREE_BUFFER"])
 leaf_master = master(settings["TREE_LEAF_BUFFER"])
 root_master = master(settings["TREE_ROOT_BUFFER"])
 gate_master = master(settings["TREE_GATE"])
+sram_gate_master = master(settings["TREE_SRAM_GATE"])
 leaf_size = int(settings["TREE_LEAF_SIZE"])
 gate_size = int(settings["TREE_GATE_SIZE"])
 branching = int(settings["TREE_BRANCHING"])
@@ -162,6 +163,7 @@ for port in settings["TREE_CLOCKS"].split():
     free = []
     gates = 0
     clones = 0
+    sram_gates = 0
     for iterm in sinks:
         inst = iterm.getInst()
         if is_sram(iterm):
@@ -169,16 +171,27 @@ for port in settings["TREE_CLOCKS"].split():
         if not clock_gate.match(inst.getMaster().getName()):
             free.append(iterm)
             continue
-        gates += 1
         gated_net = inst.findITerm("GCLK").getNet()
-        loads = [i for i in gated_net.getITerms() if i.getIoType() == "INPUT"]
+        loads = [i for i in gated_net.getITerms() if i.getIoType() == "INPUT"] if gated_net else []
+        if not loads:
+            fail("clock gate %s drives nothing" % inst.getName())
         if any(clock_gate.match(i.getInst().getMaster().getName()) for i in loads):
             fail("clock gate %s drives another clock gate" % inst.getName())
         registers = [i for i in loads if not is_sram(i)]
         srams = [i for i in loads if is_sram(i)]
+
+        # An SRAM gate stays on the root net with the macro pins, and the tree stage taps it
+        # beside its macro like a macro pin, earlier by its own delay.
+        if srams and not registers:
+            inst.swapMaster(sram_gate_master)
+            sram_gates += 1
+            continue
+        if srams:
+            fail("clock gate %s drives both registers and SRAM clock pins" % inst.getName())
+        gates += 1
         inputs = {m.getName(): inst.findITerm(m.getName()).getNet() for m in inst.getMaster().getMTerms()
                   if m.getIoType() == "INPUT"}
-        groups = clusters(registers, pin_point, gate_size) if registers else [[]]
+        groups = clusters(registers, pin_point, gate_size)
         inst.swapMaster(gate_master)
         for number, group in enumerate(groups):
             if number == 0:
@@ -194,13 +207,9 @@ for port in settings["TREE_CLOCKS"].split():
                     load.disconnect()
                     load.connect(out)
                 clones += 1
-            point = centroid([pin_point(i) for i in group]) if group else pin_point(srams[0])
+            point = centroid([pin_point(i) for i in group])
             place(copy, *point)
             drivers.append(copy.findITerm("CLK"))
-        # An SRAM clock behind a gate would need the gate's own early tap: not in this design.
-        if srams:
-            fail("SRAM clock pin %s/%s is behind clock gate %s" % (
-                srams[0].getInst().getName(), srams[0].getMTerm().getName(), inst.getName()))
 
     leaves = 0
     for group in clusters(free, pin_point, leaf_size):
@@ -232,9 +241,9 @@ for port in settings["TREE_CLOCKS"].split():
     top = build(drivers, 0) if drivers else None
     if top is not None:
         top.connect(root_net)
-    report.append("%s: %d sinks, %d leaf buffers, %d clock gates with %d clones, %d leaf drivers, "
+    report.append("%s: %d sinks, %d leaf buffers, %d clock gates with %d clones, %d SRAM gates, %d leaf drivers, "
                   "top tree of %d levels (%s buffers)" % (
-                      port, len(sinks), leaves, gates, clones, len(drivers), depth + 1,
+                      port, len(sinks), leaves, gates, clones, sram_gates, len(drivers), depth + 1,
                       " ".join(str(c) for c in level_counts)))
 
 with open(report_path, "w") as handle:

@@ -72,6 +72,8 @@ TREE_ROOT_BUFFER  ?= BUFx16f_ASAP7_75t_$(CLOCK_TAG)
 TREE_BUFFER       ?= BUFx16f_ASAP7_75t_$(CLOCK_TAG)
 TREE_LEAF_BUFFER  ?= BUFx12f_ASAP7_75t_$(CLOCK_TAG)
 TREE_GATE         ?= ICGx4_ASAP7_75t_$(CLOCK_TAG)
+# Gate beside each macro clock pin, in place of release 1.1's BUFx8
+TREE_SRAM_GATE    ?= ICGx4_ASAP7_75t_$(CLOCK_TAG)
 TREE_LEAF_SIZE    ?= 24
 TREE_GATE_SIZE    ?= 24
 TREE_BRANCHING    ?= 4
@@ -84,6 +86,8 @@ CTS_BUFFERS          ?= BUFx8_ASAP7_75t_$(CLOCK_TAG)
 CTS_SRAM_LEAD        ?= 60
 # Delay of the buffer beside each macro's clock pins (BUFx8 at SS driving one macro)
 CTS_SRAM_BUFFER_DELAY ?= 20
+# Clock to gated clock of that gate at SS driving one macro pin
+CTS_SRAM_GATE_DELAY   ?= 25
 
 # SCAN ENABLE TREE
 SCAN_ENABLE_BUFFER ?= BUFx4f_ASAP7_75t_$(call vt_tag,$(word 1,$(VT_LIST)))

@@ -34,11 +34,24 @@ foreach inst [$block getInsts] {
         if {[[$iterm getMTerm] getName] ni $clock_ports || [$iterm getNet] eq "NULL"} {
             continue
         }
-        lappend macro_clocks [list $iterm [$iterm getNet]]
+        # A gated pin stays on its gate, and the gate's clock pin comes off the root net instead.
+        set gate ""
+        foreach source [[$iterm getNet] getITerms] {
+            if {[$source getIoType] eq "OUTPUT" && [string match ICG* [[[$source getInst] getMaster] getName]]} {
+                set gate [$source getInst]
+            }
+        }
+        if {$gate ne ""} {
+            set gate_clock [$gate findITerm CLK]
+            lappend macro_clocks [list $gate_clock [$gate_clock getNet] $iterm]
+            $gate_clock disconnect
+            continue
+        }
+        lappend macro_clocks [list $iterm [$iterm getNet] $iterm]
         $iterm disconnect
     }
 }
-puts "CTS took [llength $macro_clocks] SRAM clock pins off the root nets"
+puts "CTS took [llength $macro_clocks] SRAM clock pins and gates off the root nets"
 
 # BALANCING
 # The top tree cuts its drivers by count, so branches over the sparse parts of the core run longer
@@ -184,16 +197,19 @@ foreach pin [get_pins -of_objects [all_registers -cells] -filter "is_clock == 1"
     lappend registers [list {*}[[[sta::sta_to_db_pin $pin] getInst] getLocation] $arrival]
 }
 
+# A gate beside the pins takes the place of the macro's own buffer, and its tap is chosen earlier by
+# the gate's delay.
 set sram_buffers [dict create]
 set sram_buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 0]]
 foreach entry $macro_clocks {
-    lassign $entry iterm net
-    set key "[[$iterm getInst] getName] [$net getName]"
-    if {[dict exists $sram_buffers $key]} {
+    lassign $entry iterm net macro_pin
+    set gated [expr {$iterm ne $macro_pin}]
+    set key "[[$macro_pin getInst] getName] [$net getName]"
+    if {!$gated && [dict exists $sram_buffers $key]} {
         $iterm connect [dict get $sram_buffers $key]
         continue
     }
-    set pin [$iterm getBBox]
+    set pin [$macro_pin getBBox]
     set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
     set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
     set total 0.0
@@ -206,9 +222,10 @@ foreach entry $macro_clocks {
         }
     }
     if {$count == 0} {
-        error "SRAM pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no register within 60 um"
+        error "SRAM pin [[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName] has no register within 60 um"
     }
-    set target [expr {$total / $count - $::env(CTS_SRAM_LEAD) - $::env(CTS_SRAM_BUFFER_DELAY)}]
+    set local_delay [expr {$gated ? $::env(CTS_SRAM_GATE_DELAY) : $::env(CTS_SRAM_BUFFER_DELAY)}]
+    set target [expr {$total / $count - $::env(CTS_SRAM_LEAD) - $local_delay}]
     set best ""
     set best_cost 1e18
     foreach buffer [tree_buffers $net] {
@@ -231,7 +248,16 @@ foreach entry $macro_clocks {
         }
     }
     if {$best eq ""} {
-        error "SRAM pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] finds no tree buffer below [$net getName]"
+        error "SRAM pin [[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName] finds no tree buffer below [$net getName]"
+    }
+    if {$gated} {
+        $iterm connect [[$best findITerm Y] getNet]
+        [$iterm getInst] setLocation $x $y
+        [$iterm getInst] setPlacementStatus PLACED
+        puts [format "CTS gate %s of %s/%s on the output of %s: %.0f ps against a target of %.0f ps, %.0f um away" \
+            [[$iterm getInst] getName] [[$macro_pin getInst] getName] [[$macro_pin getMTerm] getName] [$best getName] \
+            $best_arrival $target $best_distance]
+        continue
     }
     set index [dict size $sram_buffers]
     set local [odb::dbInst_create $block $sram_buffer_master sram_clock_buffer_$index]

@@ -293,6 +293,7 @@ module acquisition #(
     ) u_power (
         .clk           (clk),
         .rst           (rst),
+        .scan_en       (scan_en),
         .begin_search  (begin_search),
         .discard       (discard),
         .passes        (passes),

@@ -99,6 +99,7 @@ module code_memory (
     for (genvar m = 0; m < 4; m++) begin : g_macro
         sram_256x128 u_sram (
             .clk        (clk),
+            .scan_en    (scan_en),
             .enable     (access_req & (access_addr[9:8] == 2'(m))),
             .write      (access_write),
             .address    (access_addr[7:0]),

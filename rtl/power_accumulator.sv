@@ -4,6 +4,7 @@ module power_accumulator #(
 ) (
     input  logic                       clk,
     input  logic                       rst,
+    input  logic                       scan_en,
 
     input  logic                       begin_search,
     input  logic                       discard,
@@ -304,6 +305,7 @@ module power_accumulator #(
     for (genvar g = 0; g < GROUPS; g++) begin : g_macro
         regfile_128x64 u_power (
             .clk           (clk),
+            .scan_en       (scan_en),
             .read_enable   (read_enable),
             .read_address  (read_address),
             .read_data     (macro_read[g]),

@@ -278,6 +278,7 @@ module ring_buffer (
     for (genvar m = 0; m < MACROS; m++) begin : g_macro
         sram_256x128 u_ring (
             .clk        (clk),
+            .scan_en    (scan_en),
             .enable     (macro_enable[m]),
             .write      (macro_write[m]),
             .address    (macro_address[m]),

@@ -764,6 +764,7 @@ module tracking (
 
     regfile_128x64 u_state_a (
         .clk           (clk),
+        .scan_en       (scan_en),
         .read_enable   (file_a_read),
         .read_address  (file_a_read_address),
         .read_data     (file_a_read_data),
@@ -775,6 +776,7 @@ module tracking (
 
     regfile_128x64 u_state_b (
         .clk           (clk),
+        .scan_en       (scan_en),
         .read_enable   (file_b_read),
         .read_address  (file_b_read_address),
         .read_data     (file_b_read_data),
