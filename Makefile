@@ -344,6 +344,7 @@ test:
 
 test-model:
 	cd model && python3 -m pytest -q test_model.py
+	$(MAKE) --no-print-directory gate-check gate-check-reject
 
 test-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(TEST_JOBS)
@@ -566,3 +567,5 @@ power-search-reject: $(POWER_ODB)
 	  { echo "search power rejected test=errors for another reason"; cat $(REJECT)/power_search.log; exit 1; }
 	@echo "search power rejects a run without an activity window as it should"
 
+# SRAM GATE CHECKS
+include scripts/gate_check.mk
