@@ -43,6 +43,9 @@ TAP_CELL       = TAPCELL_ASAP7_75t_$(call vt_tag,$(word 1,$(VT_LIST)))
 
 # FLOORPLAN
 CORE_UTILIZATION ?= 0.56
+# Release 1.1's core (um), kept up to 0.2 points above the target
+CORE_KEEP        ?= 304.83 203.31
+CORE_KEEP_RANGE  ?= 0.002
 ASPECT_RATIO     ?= 1.5
 CORE_MARGIN      ?= 2.16
 SITE             ?= asap7sc7p5t

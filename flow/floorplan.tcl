@@ -55,6 +55,21 @@ set row_height 0.270
 set site_width 0.054
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+
+# Release 1.1's core is kept while the netlist fills it to within CORE_KEEP_RANGE of the target
+# utilization, so that a small netlist change does not move the outline by a row.
+if {[info exists ::env(CORE_KEEP)] && $::env(CORE_KEEP) ne ""} {
+    lassign $::env(CORE_KEEP) keep_width keep_height
+    set kept [expr {($macro_area + $cell_area) / ($keep_width * $keep_height)}]
+    if {$kept >= $::env(CORE_UTILIZATION) && $kept <= $::env(CORE_UTILIZATION) + $::env(CORE_KEEP_RANGE)} {
+        set core_width $keep_width
+        set core_height $keep_height
+        puts [format "FLOORPLAN kept core %.2f x %.2f um at %.2f%% utilization" $core_width $core_height [expr {100 * $kept}]]
+    } else {
+        puts [format "FLOORPLAN core %.2f x %.2f um would be %.2f%% full, so the core is sized afresh" \
+            $keep_width $keep_height [expr {100 * $kept}]]
+    }
+}
 set margin $::env(CORE_MARGIN)
 puts [format "FLOORPLAN cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, south macro row %.1f um" \
     $cell_area $macro_area $core_width $core_height $macro_row_width]
