@@ -344,7 +344,7 @@ test:
 
 test-model:
 	cd model && python3 -m pytest -q test_model.py
-	$(MAKE) --no-print-directory gate-check gate-check-reject
+	$(MAKE) --no-print-directory gate-check gate-check-reject acq-gate-check acq-gate-reject
 
 test-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(TEST_JOBS)
@@ -569,3 +569,13 @@ power-search-reject: $(POWER_ODB)
 
 # SRAM GATE CHECKS
 include scripts/gate_check.mk
+
+# ACQUISITION GATE CHECKS
+# Random searches and aborts through the gated acquisition in lockstep with its ungated copy, and
+# the lockstep check stopping two broken enables in bench runs through sign-off.
+.PHONY: acq-gate-check acq-gate-reject
+acq-gate-check:
+	scripts/acq_gate_random.sh 1 300
+
+acq-gate-reject:
+	scripts/acq_gate_reject.sh

@@ -192,3 +192,129 @@ they cover the whole case.
 
 Static IR drop was not checked in either round, because the plan gave no strap pitch. The first
 power grid run measures it.
+
+Clock gating, release 2.0
+-------------------------
+
+The change of release 2.0 (plan, *Clock gating, release 2.0*) was checked before its RTL by a
+fresh review that worked from the requirements, the plan and the change alone. Findings C1 to C13
+follow. Where a finding rests on a figure that only a routed run gives, the status names the run
+that will settle it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 27 24 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C1
+     - The gate's clock pin is one gate delay ahead of the macro pin, so the access request
+       loses that delay plus the gate's setup against the macro's 50 ps, and the code memory's
+       decoded request could miss it.
+     - High
+     - The request stays the enable, and the gate is tapped like the macro pin it replaces the
+       buffer of. The enable slack is read at every stage.
+     - ENA slack of the 15 SRAM gates at SS after shift repair, placement estimates: 55.0 ps
+       (ring) to 637.5 ps, hold 78.9 ps and more; sign-off's ``slack``
+     - fixed, routed figure open
+   * - C2
+     - A gate slower than allowed for makes the macro lag its registers, which fails hold on
+       the macro inputs at FF.
+     - Medium
+     - The tree stage swaps every SRAM gate to ``ICGx4`` SLVT before the tap is chosen, and the
+       tap allows ``CTS_SRAM_GATE_DELAY`` (25 ps) for it.
+     - own clock report: lead 13.4 to 34.0 ps at SS (mean 25.9) over 15 pins after shift repair;
+       sign-off's hold at FF
+     - fixed, routed figure open
+   * - C3
+     - The SRAM gates' clock pins are early endpoints and could inflate the register skew.
+     - Medium
+     - The own report counts flip-flop clock pins as registers and the macro pins apart; the
+       gates are neither.
+     - own clock report: 26,137 registers, skew 46.0 ps at SS after shift repair
+     - fixed
+   * - C4
+     - A wrapper on the acquisition's gated clock would put a gate behind a gate, and a ring
+       gated with the acquisition would stop the front end's writes.
+     - Medium
+     - Every wrapper takes the free core clock; the tree stage stops on a gate that drives a gate.
+     - ``flow/clock_tree.py``; test=workload and the acquisition lockstep check
+     - fixed, covered
+   * - C5
+     - A gate that closes on a request, valid or report held high freezes it, and the code
+       memory or the report path sees it for the whole idle time.
+     - Medium
+     - The enable stays high while any request, valid or pending report leaves the gated units.
+     - lockstep check (``FUNCTIONAL``): a request, report or finish pending behind a closed gate
+       stops the run; ``scripts/acq_gate_reject.sh`` case report
+     - fixed, covered
+   * - C6
+     - Gated registers that load every cycle or follow free-running state (slot phase, sample
+       count) go stale behind a closed gate.
+     - High
+     - No gated register copies ``slot_cycle``, ``sample_count`` or a parser register. The
+       transform's read position, which runs on every cycle in release 1.1, freezes, and what it
+       carries is marked invalid until a held pass restarts it.
+     - lockstep check of the gated acquisition against an ungated copy in every bench run;
+       ``scripts/acq_gate_random.sh`` (random searches and aborts in every state)
+     - fixed, covered
+   * - C7
+     - A copy of a parser register behind the gate misses a write made while it is closed.
+     - High
+     - ``acq_threshold`` and ``acq_power_shift`` are read where they are used and not copied.
+     - ``scripts/acq_gate_random.sh`` (threshold and shift writes while the gate is closed)
+     - fixed, covered
+   * - C8
+     - Tags, held set and age compare behind the read-side gate would stop aging a held
+       snapshot, and the front end would keep writing one macro.
+     - Medium
+     - Only ``read_pending`` and the read data register are gated; the ring's write side, tags,
+       held set and age compare stay on the free clock.
+     - test=workload; lockstep check
+     - fixed, covered
+   * - C9
+     - A combinational enable from the start decision drives several hundred gate inputs at
+       1 GHz.
+     - Medium
+     - The enable is one register on the free clock, set in the cycle after ``search_start``;
+       the flow's repair buffers its fanout.
+     - sign-off's ``slack`` on the gate inputs
+     - fixed, routed figure open
+   * - C10
+     - A tracking gate across the gap between blocks would put the loop filter out of step with
+       ``slot_cycle`` and stop work that runs in the gap.
+     - Medium
+     - No tracking gate is built in release 2.0.
+     - not applicable
+     - not built
+   * - C11
+     - Checks written against the enable pass a broken enable, and only the first check was to
+       be shown failing.
+     - Medium
+     - The wrapper checks compare the macro's own enable pins with the edges at its clock pins,
+       both ways, and each gate kind is shown failing.
+     - ``make gate-check-reject``: delayed enable, enable tied high, write gate on the read
+       enable. The checks count edges in the high phase only, and the gate-level bench does not
+       run them.
+     - fixed, covered in part
+   * - C12
+     - The cell goal was read as ``power_mw`` less the specification's macro figures only.
+     - High
+     - Sign-off's ``macro_power_mw`` holds the macros' Liberty clock-pin energy and the
+       specification's figures (57.9 mW in R17), so the cell figure of R17 is 49.1 mW. The plan's
+       note on the model was wrong and now says that the energy comes on every clock edge
+       whatever the enable.
+     - sign-off's ``power`` figures of R17
+     - plan corrected
+   * - C13
+     - A power tool that took clock activity from the clock definition would charge gated pins
+       at 1 GHz.
+     - Medium
+     - Sign-off takes every pin's activity, gated clocks included, from the bench simulation of
+       the final netlist.
+     - sign-off's ``power``, ``power/instances.tsv`` per macro
+     - routed figure open

@@ -16,6 +16,7 @@ module acq_code_generator #(
     input  logic                 stop,
     output logic                 configured,
     output logic                 quiet,
+    output logic                 busy,
     output logic                 primed,
     output logic [13:0]          code_length,
     output logic [13:0]          first_base,
@@ -457,5 +458,9 @@ module acq_code_generator #(
     assign window_valid = fifo_count >= 7'(WINDOW);
     assign primed = fifo_count >= 7'(PRIMED_CHIPS);
     assign window = fifo[WINDOW-1:0];
+
+    // A read waiting for its slot counts too, since the read window follows slot_cycle and not
+    // the search.
+    assign busy = !quiet || (configured && (request_ready != 2'b00)) || pass_active || chunk_valid;
 
 endmodule

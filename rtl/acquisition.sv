@@ -1,6 +1,7 @@
 // Acquisition path from the front end and sample ring to the search report.
 module acquisition #(
-    parameter int ACQ_LANES = 8
+    parameter int ACQ_LANES    = 8,
+    parameter bit CLOCK_GATING = 1     // 0 holds the acquisition gate open
 ) (
     input  logic         clk,
     input  logic         rst,
@@ -44,6 +45,67 @@ module acquisition #(
         assert (ACQ_LANES == 4 || ACQ_LANES == 8 || ACQ_LANES == 12)
         else $fatal(1, "ACQ_LANES must be 4, 8 or 12");
     end
+
+    // ACQUISITION CLOCK
+    // Sign-off's power report shows these registers clocked on every cycle while no search
+    // runs, so everything below the search sequence takes a clock gated around each search.
+    //
+    // Free: the search sequence and front-end settings, which take the commands; the front end
+    // and the ring's write side with its tags, held set and age compare, which fill and age the
+    // ring whether or not a search runs; the SRAM wrappers, which gate their own macros. No
+    // gated register copies sample_count, slot_cycle or a parser register: the code generator
+    // decodes slot_cycle as it comes, and acq_threshold and acq_power_shift are used where they
+    // are read, so nothing goes stale behind a closed gate.
+    //
+    // The enable is registered. It rises in the cycle after search_start, the first in which a
+    // gated register loads (the configure pulse), and falls one cycle after the last busy term.
+    // While every term is low and the sequence is idle, each gated unit holds:
+    //   code generator  no read in flight or waiting for its slot, no pass being formed
+    //   lane alignment  no read issued, and the read address and code window hold
+    //   lanes           every stage valid low, so the stage gates stay closed
+    //   transform       no pass filling or held, no store shift, no valid tag or bin
+    //   power unit      no sweep running or due, pipeline valids and macro enables low
+    //   detector        compare tree empty, result machine idle or done, report taken
+    //   ring read side  no read pending; the data register clears in the cycle after
+    // The one exception is the transform's read position, which runs on every free cycle, and
+    // the data registers downstream of it. All they carry is marked invalid while no pass is
+    // held, and the first held pass of a search restarts the position.
+    //
+    // Reset reaches the enable through its register, so a reset that finds the gate closed lands
+    // one edge later than on the free clock. The outputs are then at rest, and a core reset lasts
+    // at least 615 cycles.
+    logic acq_clk;
+    logic acq_busy;
+    logic acq_clock_enable;              // drives the acquisition gate
+    logic inner_clock_enable;            // ANDed into the gates inside the units
+    logic code_busy;
+    logic lanes_busy;
+    logic fft_busy;
+    logic power_busy;
+    logic detector_busy;
+    logic ring_read_busy;
+
+    assign acq_busy = search_active || code_busy || lanes_busy || fft_busy || power_busy || detector_busy ||
+                      ring_read_busy;
+
+    // One register: sign-off's RTL check pairs registers by their next state, and synthesis would
+    // merge a copy.
+    if (CLOCK_GATING) begin : g_enable
+        always_ff @(posedge clk) begin
+            acq_clock_enable <= rst || search_start || acq_busy;
+        end
+    end else begin : g_no_enable
+        assign acq_clock_enable = 1'b1;
+    end
+
+    assign inner_clock_enable = acq_clock_enable;
+
+    clock_gate u_acq_gate (
+        .clk         (clk),
+        .enable      (acq_clock_enable),
+        .test_enable (scan_en),
+        .gated_clk   (acq_clk)
+    );
 
     // SEARCH CONTROL
     logic [12:0]          front_threshold;
@@ -89,6 +151,7 @@ module acquisition #(
         .ACQ_LANES (ACQ_LANES)
     ) u_search_control (
         .clk                 (clk),
+        .acq_clk             (acq_clk),
         .rst                 (rst),
         .search_start        (search_start),
         .search_system       (search_system),
@@ -167,6 +230,7 @@ module acquisition #(
 
     ring_buffer u_ring (
         .clk                   (clk),
+        .acq_clk               (acq_clk),
         .rst                   (rst),
         .scan_en               (scan_en),
         .word_valid            (word_valid),
@@ -183,14 +247,15 @@ module acquisition #(
         .read_enable           (ring_read),
         .read_period           (ring_period),
         .read_word             (ring_word),
-        .read_data             (ring_data)
+        .read_data             (ring_data),
+        .read_busy             (ring_read_busy)
     );
 
     // LOCAL CODE
     acq_code_generator #(
         .ACQ_LANES (ACQ_LANES)
     ) u_code (
-        .clk             (clk),
+        .clk             (acq_clk),
         .rst             (rst),
         .slot_cycle      (slot_cycle),
         .configure       (code_configure),
@@ -203,6 +268,7 @@ module acquisition #(
         .stop            (code_stop),
         .configured      (code_configured),
         .quiet           (code_quiet),
+        .busy            (code_busy),
         .primed          (code_primed),
         .code_length     (code_length),
         .first_base      (first_base),
@@ -228,6 +294,8 @@ module acquisition #(
         .ACQ_LANES (ACQ_LANES)
     ) u_lanes (
         .clk                (clk),
+        .acq_clk            (acq_clk),
+        .clock_enable       (inner_clock_enable),
         .rst                (rst),
         .scan_en            (scan_en),
         .word_valid         (lane_valid),
@@ -241,7 +309,8 @@ module acquisition #(
         .segment_pass_first (segment_pass_first),
         .segment_pass_last  (segment_pass_last),
         .segment_re         (segment_re),
-        .segment_im         (segment_im)
+        .segment_im         (segment_im),
+        .busy               (lanes_busy)
     );
 
     // DOPPLER TRANSFORM
@@ -257,6 +326,8 @@ module acquisition #(
         .ACQ_LANES (ACQ_LANES)
     ) u_fft (
         .clk            (clk),
+        .acq_clk        (acq_clk),
+        .clock_enable   (inner_clock_enable),
         .rst            (rst),
         .scan_en        (scan_en),
         .in_valid       (segment_valid),
@@ -267,6 +338,7 @@ module acquisition #(
         .in_im          (segment_im),
         .in_abort       (fft_abort),
         .idle           (fft_idle),
+        .busy           (fft_busy),
         .out_valid      (bin_valid),
         .out_sequence   (bin_sequence),
         .out_bin        (bin_pair),
@@ -292,6 +364,7 @@ module acquisition #(
         .ACQ_LANES (ACQ_LANES)
     ) u_power (
         .clk           (clk),
+        .acq_clk       (acq_clk),
         .rst           (rst),
         .scan_en       (scan_en),
         .begin_search  (begin_search),
@@ -314,13 +387,14 @@ module acquisition #(
         .cells_pair    (cells_pair),
         .cells_base    (cells_base),
         .cells_set     (cells_set),
-        .cells_final   (cells_final)
+        .cells_final   (cells_final),
+        .busy          (power_busy)
     );
 
     detector #(
         .ACQ_LANES (ACQ_LANES)
     ) u_detector (
-        .clk                 (clk),
+        .clk                 (acq_clk),
         .rst                 (rst),
         .begin_search        (begin_search),
         .cancel              (discard),
@@ -338,10 +412,84 @@ module acquisition #(
         .report_first_sample (snapshot_first_sample),
         .report_pass_cycles  (pass_cycles),
         .finished            (result_finished),
+        .busy                (detector_busy),
         .search_report_valid (search_report_valid),
         .search_report_len   (search_report_len),
         .search_report_words (search_report_words),
         .search_report_ready (search_report_ready)
     );
+
+`ifdef FUNCTIONAL
+    // LOCKSTEP CHECK
+    // An ungated copy runs on the same inputs and must drive the same outputs on every cycle. The
+    // code address is compared while its request is high, the report while it is valid, the
+    // rest always. No request or report may be pending while the gate is closed.
+    if (CLOCK_GATING) begin : g_lockstep
+        logic         ungated_ready;
+        logic         ungated_active;
+        logic [1:0]   ungated_system_used;
+        logic [4:0]   ungated_e1_slot_used;
+        logic         ungated_code_req;
+        logic [9:0]   ungated_code_addr;
+        logic         ungated_report_valid;
+        logic [2:0]   ungated_report_len;
+        logic [223:0] ungated_report_words;
+        int unsigned  cycles = 0;
+
+        acquisition #(
+            .ACQ_LANES    (ACQ_LANES),
+            .CLOCK_GATING (0)
+        ) u_ungated (
+            .clk                 (clk),
+            .rst                 (rst),
+            .scan_en             (scan_en),
+            .slot_cycle          (slot_cycle),
+            .sample_valid        (sample_valid),
+            .sample_data         (sample_data),
+            .sample_count        (sample_count),
+            .fe_threshold        (fe_threshold),
+            .acq_threshold       (acq_threshold),
+            .acq_power_shift     (acq_power_shift),
+            .search_start        (search_start),
+            .search_system       (search_system),
+            .search_e1_slot      (search_e1_slot),
+            .search_weil_w       (search_weil_w),
+            .search_point_p      (search_point_p),
+            .search_rate         (search_rate),
+            .search_c0           (search_c0),
+            .search_lane_sets_m1 (search_lane_sets_m1),
+            .search_tag          (search_tag),
+            .search_abort        (search_abort),
+            .search_ready        (ungated_ready),
+            .search_active       (ungated_active),
+            .search_system_used  (ungated_system_used),
+            .search_e1_slot_used (ungated_e1_slot_used),
+            .acq_code_req        (ungated_code_req),
+            .acq_code_addr       (ungated_code_addr),
+            .acq_code_rdata      (acq_code_rdata),
+            .acq_code_rvalid     (acq_code_rvalid),
+            .search_report_valid (ungated_report_valid),
+            .search_report_len   (ungated_report_len),
+            .search_report_words (ungated_report_words),
+            .search_report_ready (search_report_ready)
+        );
+
+        always @(posedge clk) cycles <= cycles + 1;
+
+        // The gate's latch holds no known value before the first low phase of the clock.
+        always @(negedge clk) if (cycles > 2) begin
+            if ({search_ready, search_active, search_system_used, search_e1_slot_used} !==
+                {ungated_ready, ungated_active, ungated_system_used, ungated_e1_slot_used})
+                $fatal(1, "%m: lockstep, search state differs from the ungated acquisition");
+            if ((acq_code_req !== ungated_code_req) || (acq_code_req && (acq_code_addr !== ungated_code_addr)))
+                $fatal(1, "%m: lockstep, code memory request differs from the ungated acquisition");
+            if ((search_report_valid !== ungated_report_valid) || (search_report_valid &&
+                ({search_report_len, search_report_words} !== {ungated_report_len, ungated_report_words})))
+                $fatal(1, "%m: lockstep, search report differs from the ungated acquisition");
+            if (!acq_clock_enable && (acq_code_req || search_report_valid || result_finished))
+                $fatal(1, "%m: lockstep, request or report pending behind a closed gate");
+        end
+    end
+`endif
 
 endmodule

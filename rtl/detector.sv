@@ -23,6 +23,7 @@ module detector #(
     input  logic [31:0]             report_first_sample,
     input  logic [31:0]             report_pass_cycles,
     output logic                    finished,
+    output logic                    busy,
 
     output logic                    search_report_valid,
     output logic [2:0]              search_report_len,
@@ -273,5 +274,10 @@ module detector #(
     end
 
     assign search_report_len = 3'd6;
+
+    // The report counts until the arbiter has taken it.
+    assign busy = (tree_valid != '0) || over_carry || finished || search_report_valid ||
+                  ((result_state != RESULT_IDLE) && (result_state != RESULT_DONE)) ||
+                  ((result_state == RESULT_IDLE) && sweep_done);
 
 endmodule

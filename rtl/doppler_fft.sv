@@ -3,6 +3,8 @@ module doppler_fft #(
     parameter int ACQ_LANES = 8
 ) (
     input  logic                             clk,
+    input  logic                             acq_clk,        // gated acquisition clock
+    input  logic                             clock_enable,   // enable of acq_clk, for the store gates
     input  logic                             rst,
     input  logic                             scan_en,
 
@@ -17,6 +19,7 @@ module doppler_fft #(
     input  logic [ACQ_LANES*4*10-1:0]        in_im,
     input  logic                             in_abort,
     output logic                             idle,           // no pass held, a pass may start at any time
+    output logic                             busy,           // a pass or bin still in the transform
 
     // Bins out_bin and out_bin+1 of sequence 16g + out_sequence for every group g
     output logic                             out_valid,
@@ -88,7 +91,7 @@ module doppler_fft #(
     assign round_end    = shift & ~restart & (shift_index == 4'd15);
     assign idle         = ~held_valid;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge acq_clk) begin
         if (rst || in_abort) begin
             shift_index   <= 4'd0;
             filling_valid <= 1'b0;
@@ -104,7 +107,7 @@ module doppler_fft #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge acq_clk) begin
         if (in_valid && in_segment == 4'd0) begin
             filling_first <= in_pass_first;
             filling_last  <= in_pass_last;
@@ -116,6 +119,7 @@ module doppler_fft #(
     end
 
     // SEGMENT SPACING CHECK
+    // The check stays on the free clock, so its count runs on while the acquisition gate is closed.
     logic [4:0] segment_gap;
 
     always_ff @(posedge clk) begin
@@ -137,7 +141,7 @@ module doppler_fft #(
 
     // The stores shift one cycle after the request, and the read side
     // changes direction on that same edge.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge acq_clk) begin
         if (rst) begin
             vertical        <= 1'b0;
             store_shift     <= 1'b0;
@@ -151,7 +155,7 @@ module doppler_fft #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge acq_clk) begin
         if (shift) begin
             store_vertical   <= vertical;
             store_horizontal <= ~vertical;
@@ -167,7 +171,7 @@ module doppler_fft #(
 
     assign next_position = (rst || (store_shift && store_round_end)) ? 4'd0 : position + 4'd1;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge acq_clk) begin
         position <= next_position;
     end
 
@@ -199,7 +203,7 @@ module doppler_fft #(
 
     // The span-16 twiddle is looked up a cycle ahead and copied in every
     // multiplier, because a table output register would be merged with its twins.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge acq_clk) begin
         {cosine_lookup16, sine_lookup16} <= twiddle(next_position);
     end
 
@@ -230,7 +234,7 @@ module doppler_fft #(
         // driving all the multipliers. The keep attribute stops synthesis from
         // merging the copies again.
         (* keep *)
-        always_ff @(posedge clk) begin
+        always_ff @(posedge acq_clk) begin
             even_rotation_span8 <= rotation_span8;
             odd_rotation_span8  <= rotation_span8;
         end
@@ -255,6 +259,8 @@ module doppler_fft #(
             .WIDTH (9)
         ) u_transpose (
             .clk           (clk),
+            .acq_clk       (acq_clk),
+            .clock_enable  (clock_enable),
             .scan_en       (scan_en),
             .load          (in_valid),
             .in_re         (half_re),
@@ -272,7 +278,7 @@ module doppler_fft #(
         assign read_im = {stored_im, 1'b0};
 
         // Span 16 with zero padding: the sum is the input itself
-        always_ff @(posedge clk) begin
+        always_ff @(posedge acq_clk) begin
             upper_delay_re[0] <= read_re;
             upper_delay_im[0] <= read_im;
             upper_delay_re[1] <= upper_delay_re[0];
@@ -286,7 +292,7 @@ module doppler_fft #(
             .WIDTH_IN  (10),
             .WIDTH_OUT (11)
         ) u_twiddle16 (
-            .clk    (clk),
+            .clk    (acq_clk),
             .in_re  (read_re),
             .in_im  (read_im),
             .cosine (cosine_lookup16),
@@ -296,7 +302,7 @@ module doppler_fft #(
         );
 
         fft_half_transform u_even (
-            .clk            (clk),
+            .clk            (acq_clk),
             .half_span8     (half_span8),
             .rotation_span8 (even_rotation_span8),
             .half_span4     (half_span4),
@@ -311,7 +317,7 @@ module doppler_fft #(
         );
 
         fft_half_transform u_odd (
-            .clk            (clk),
+            .clk            (acq_clk),
             .half_span8     (half_span8),
             .rotation_span8 (odd_rotation_span8),
             .half_span4     (half_span4),
@@ -341,7 +347,12 @@ module doppler_fft #(
 
     assign out_tag = (position >= 4'd9) ? previous_tag : older_tag;
 
-    always_ff @(posedge clk) begin
+    // Only the valid bits of the tags count. Position and the data registers change on every
+    // cycle even with no pass held, and the tags mark all they give as invalid.
+    assign busy = held_valid || filling_valid || store_shift || window_tag[6] || previous_tag[6] ||
+                  older_tag[6] || out_valid;
+
+    always_ff @(posedge acq_clk) begin
         if (rst || in_abort) begin
             window_tag   <= '0;
             previous_tag <= '0;
@@ -357,7 +368,7 @@ module doppler_fft #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge acq_clk) begin
         if (rst || in_abort) begin
             out_valid      <= 1'b0;
             out_pass_start <= 1'b0;
@@ -369,7 +380,7 @@ module doppler_fft #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge acq_clk) begin
         out_pass_first <= out_tag[5];
         out_pass_last  <= out_tag[4];
         out_sequence   <= out_tag[3:0];

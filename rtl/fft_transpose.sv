@@ -3,6 +3,8 @@ module fft_transpose #(
     parameter int WIDTH = 10
 ) (
     input  logic                    clk,
+    input  logic                    acq_clk,        // gated acquisition clock, read port only
+    input  logic                    clock_enable,   // enable of acq_clk, ANDed into the cell gates
     input  logic                    scan_en,
     input  logic                    load,
     input  logic [16*WIDTH-1:0]     in_re,
@@ -29,7 +31,7 @@ module fft_transpose #(
 
     clock_gate u_load_gate (
         .clk         (clk),
-        .enable      (load),
+        .enable      (load & clock_enable),
         .test_enable (scan_en),
         .gated_clk   (load_clk)
     );
@@ -52,7 +54,7 @@ module fft_transpose #(
     for (genvar row = 0; row < 16; row++) begin : g_row
         clock_gate u_gate (
             .clk         (clk),
-            .enable      (shift),
+            .enable      (shift & clock_enable),
             .test_enable (scan_en),
             .gated_clk   (row_clock[row])
         );
@@ -93,7 +95,7 @@ module fft_transpose #(
         assign border[i] = (read_vertical ? store[0][i] : store[i][0]) ^ {2*WIDTH{i % 2 == 1}};
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge acq_clk) begin
         read_re <= border[read_index][2*WIDTH-1:WIDTH];
         read_im <= border[read_index][WIDTH-1:0];
     end

@@ -3,6 +3,8 @@ module pco_lanes #(
     parameter int ACQ_LANES = 8
 ) (
     input  logic                       clk,
+    input  logic                       acq_clk,            // gated acquisition clock
+    input  logic                       clock_enable,       // enable of acq_clk, for the stage gates
     input  logic                       rst,
     input  logic                       scan_en,
 
@@ -18,7 +20,8 @@ module pco_lanes #(
     output logic                       segment_pass_first,
     output logic                       segment_pass_last,
     output logic [ACQ_LANES*40-1:0]    segment_re,
-    output logic [ACQ_LANES*40-1:0]    segment_im
+    output logic [ACQ_LANES*40-1:0]    segment_im,
+    output logic                       busy
 );
 
     localparam int SEQUENCES = ACQ_LANES * 4;
@@ -35,18 +38,19 @@ module pco_lanes #(
     logic [3:0] a_negative_large [SEQUENCES][2];
 
     // Each stage is clocked through a gate enabled by the valid flag of its input, so the
-    // data registers need no hold select.
+    // data registers need no hold select. The acquisition enable is ANDed in rather than put
+    // ahead of these gates, since no gate may drive another.
     logic count_clk;
     logic sum_clk;
 
     clock_gate u_count_gate (
         .clk         (clk),
-        .enable      (word_valid),
+        .enable      (word_valid & clock_enable),
         .test_enable (scan_en),
         .gated_clk   (count_clk)
     );
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge acq_clk) begin
         if (rst) begin
             a_valid <= 1'b0;
         end else begin
@@ -107,12 +111,12 @@ module pco_lanes #(
 
     clock_gate u_sum_gate (
         .clk         (clk),
-        .enable      (a_valid),
+        .enable      (a_valid & clock_enable),
         .test_enable (scan_en),
         .gated_clk   (sum_clk)
     );
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge acq_clk) begin
         if (rst) begin
             b_valid <= 1'b0;
         end else begin
@@ -137,7 +141,7 @@ module pco_lanes #(
 
     clock_gate u_accumulator_gate (
         .clk         (clk),
-        .enable      (b_valid),
+        .enable      (b_valid & clock_enable),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
     );
@@ -156,7 +160,7 @@ module pco_lanes #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge acq_clk) begin
         if (rst) begin
             segment_valid <= 1'b0;
         end else begin
@@ -169,6 +173,8 @@ module pco_lanes #(
         segment_pass_first <= b_pass_first;
         segment_pass_last <= b_pass_last;
     end
+
+    assign busy = a_valid || b_valid || segment_valid;
 
     always_comb begin
         for (int s = 0; s < SEQUENCES; s++) begin

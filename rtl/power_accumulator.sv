@@ -2,7 +2,8 @@
 module power_accumulator #(
     parameter int ACQ_LANES = 8
 ) (
-    input  logic                       clk,
+    input  logic                       clk,             // free clock, power macros only
+    input  logic                       acq_clk,         // gated acquisition clock
     input  logic                       rst,
     input  logic                       scan_en,
 
@@ -28,7 +29,8 @@ module power_accumulator #(
     output logic [4:0]                 cells_pair,
     output logic [13:0]                cells_base,
     output logic [13:0]                cells_set,
-    output logic                       cells_final
+    output logic                       cells_final,
+    output logic                       busy
 );
 
     logic [15:0] passes_out;
@@ -47,6 +49,7 @@ module power_accumulator #(
     logic [13:0] detect_set;
     logic        base_wrap;
     logic        sweeping;
+    logic        sweep_ready;            // the last pass is out and no sweep has run
     logic [7:0]  sweep_cycle;
     logic        feed_valid;
     logic        feed_first;
@@ -54,13 +57,14 @@ module power_accumulator #(
     logic [3:0]  feed_sequence;
     logic [4:0]  feed_pair;
 
+    assign sweep_ready = !sweeping && !sweep_done && (passes_out == passes) && (passes != 16'd0);
     assign feed_valid = (bin_valid && !discard) || sweeping;
     assign feed_first = sweeping || bin_pass_first;
     assign feed_detect = sweeping || (bin_pass_first && later_set);
     assign feed_sequence = sweeping ? sweep_cycle[7:4] : bin_sequence;
     assign feed_pair = sweeping ? {sweep_cycle[3:0], 1'b0} : bin_pair;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge acq_clk) begin
         if (rst || begin_search) begin
             period <= '0;
             later_set <= 1'b0;
@@ -92,7 +96,7 @@ module power_accumulator #(
                     set_base <= set_base - code_length;
                 end
             end
-            if (!discard && !sweeping && !sweep_done && (passes_out == passes) && (passes != 16'd0)) begin
+            if (!discard && sweep_ready) begin
                 sweeping <= 1'b1;
             end
             if (sweeping) begin
@@ -117,7 +121,7 @@ module power_accumulator #(
         return value[14] ? 15'(-value) : value;
     endfunction
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge acq_clk) begin
         if (rst) begin
             p1_valid <= 1'b0;
         end else begin
@@ -144,7 +148,7 @@ module power_accumulator #(
     logic [14:0] p2_cross [BINS][2];
     logic [15:0] p2_low [BINS][2];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge acq_clk) begin
         if (rst) begin
             p2_valid <= 1'b0;
         end else begin
@@ -170,7 +174,7 @@ module power_accumulator #(
     logic        p3_final;
     logic [29:0] p3_square [BINS][2];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge acq_clk) begin
         if (rst) begin
             p3_valid <= 1'b0;
         end else begin
@@ -195,7 +199,7 @@ module power_accumulator #(
     logic        p4_final;
     logic [30:0] p4_total [BINS];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge acq_clk) begin
         if (rst) begin
             p4_valid <= 1'b0;
         end else begin
@@ -224,7 +228,7 @@ module power_accumulator #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge acq_clk) begin
         if (rst) begin
             p5_valid <= 1'b0;
         end else begin
@@ -273,7 +277,7 @@ module power_accumulator #(
     end
 
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge acq_clk) begin
         for (int g = 0; g < GROUPS; g++) begin
             macro_read_hold[g] <= macro_read[g];
         end
@@ -301,6 +305,10 @@ module power_accumulator #(
         cells_set <= detect_set;
         cells_final <= p5_final;
     end
+
+    // A sweep may still start, or run, after an aborted search has gone idle.
+    assign busy = sweeping || sweep_ready || base_wrap || p1_valid || p2_valid || p3_valid || p4_valid ||
+                  p5_valid || write_enable || cells_valid;
 
     for (genvar g = 0; g < GROUPS; g++) begin : g_macro
         regfile_128x64 u_power (

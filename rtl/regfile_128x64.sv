@@ -43,7 +43,6 @@ module regfile_128x64 (
 `ifdef FUNCTIONAL
     // GATE CHECK
     // As in sram_256x128, for each clock pin against its own enable pin.
-    /* verilator coverage_off */
     int unsigned cycles = 0;
     int unsigned read_edges = 0;
     int unsigned write_edges = 0;
@@ -74,7 +73,6 @@ module regfile_128x64 (
         if (!write_access && write_edges != write_at_rise)
             $fatal(1, "%m: write clock edge on a cycle without a write");
     end
-    /* verilator coverage_on */
 `endif
 
 endmodule

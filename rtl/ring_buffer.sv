@@ -1,6 +1,7 @@
 // Five-period sample ring with period tags, snapshot selection and hold.
 module ring_buffer (
     input  logic         clk,
+    input  logic         acq_clk,           // gated acquisition clock, read side only
     input  logic         rst,
     input  logic         scan_en,
 
@@ -20,7 +21,8 @@ module ring_buffer (
     input  logic         read_enable,
     input  logic [1:0]   read_period,
     input  logic [7:0]   read_word,
-    output logic [127:0] read_data
+    output logic [127:0] read_data,
+    output logic         read_busy
 );
 
     localparam int MACROS = 5;
@@ -290,6 +292,9 @@ module ring_buffer (
     // READ SELECT
     // The macro outputs are selected by AND-OR straight into one register. A 218 ps read plus
     // derate and a 5:1 select fit the 1 ns cycle, so no register per macro is needed.
+    // Only these read registers take the acquisition's gated clock. The tags, the held set, the
+    // snapshot period and the age compare stay on the free clock with the write side, so a held
+    // snapshot still ages out while no search runs.
     logic [127:0] read_select;
 
     always_comb begin
@@ -299,7 +304,9 @@ module ring_buffer (
         end
     end
 
-    always_ff @(posedge clk) begin
+    assign read_busy = read_pending != '0;
+
+    always_ff @(posedge acq_clk) begin
         if (rst) begin
             read_pending <= '0;
         end else begin

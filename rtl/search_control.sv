@@ -3,6 +3,7 @@ module search_control #(
     parameter int ACQ_LANES = 8
 ) (
     input  logic                 clk,
+    input  logic                 acq_clk,        // gated acquisition clock, lane alignment only
     input  logic                 rst,
 
     input  logic                 search_start,
@@ -245,14 +246,16 @@ module search_control #(
     assign ring_word = word_index;
 
     // LANE ALIGNMENT
-    // Ring data comes back two cycles after the read, so the code window waits as long.
+    // Ring data comes back two cycles after the read, so the code window waits as long. These
+    // registers feed only the lanes and take the acquisition's gated clock; the sequence and the
+    // front-end settings above stay on the free clock.
     logic [1:0]           delay_valid;
     logic [ACQ_LANES+6:0] delay_window [2];
     logic [7:0]           delay_word [2];
     logic [1:0]           delay_first;
     logic [1:0]           delay_last;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge acq_clk) begin
         if (rst) begin
             delay_valid <= '0;
         end else begin

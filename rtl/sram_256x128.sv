@@ -31,7 +31,6 @@ module sram_256x128 (
     // GATE CHECK
     // Edges at the macro pin are counted, and at each falling core edge the count must have
     // moved by one exactly when the macro's chip enable or scan enable was high at the rising one.
-    /* verilator coverage_off */
     int unsigned cycles = 0;
     int unsigned macro_edges = 0;
     int unsigned edges_at_rise = 0;
@@ -52,7 +51,6 @@ module sram_256x128 (
         if (!access && macro_edges != edges_at_rise)
             $fatal(1, "%m: macro clock edge on a cycle without access");
     end
-    /* verilator coverage_on */
 `endif
 
 endmodule

@@ -107,7 +107,7 @@ folder.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command, three parts side by side with a log each in `build/gnss_baseband/test/`: the model tests; `signoff run signoff/gnss_baseband.toml --only lock,design,bench,mutants,coverage` on 7 cores; and the flow through global placement, `signoff run --early` on the placed database and the floorplan check with its rejection case |
+| `make test` | the test command, three parts side by side with a log each in `build/gnss_baseband/test/`: the model tests with the SRAM gate check and its rejection cases; `signoff run signoff/gnss_baseband.toml --only lock,design,bench,mutants,coverage` on 7 cores; and the flow through global placement, `signoff run --early` on the placed database and the floorplan check with its rejection case |
 | `make place` | synthesis through detailed placement, one database per stage in `build/gnss_baseband/` |
 | `make cts`, `make route`, `make gds`, `make handoff` | clock trees, scan stitching on the built trees and repairs; global and detailed routing; fill, final database and GDS; the hand-off views (GDS, netlist, LEF abstract, late and early Liberty per mode and corner, SPEF at SS, TT and FF, SDC per mode and corner) |
 | `make handoff-check`, `make handoff-check-reject` | reads the LEF and each mode's models back as the chip reads them, for func and shift at SS and FF, and fails on a port whose model reads more than 2.0 ps better than the routed block; and its rejection cases |
@@ -118,6 +118,7 @@ folder.
 | `make synth-odb` | links the synthesized netlist into `final.odb`, so sign-off's logic checks (`--only rtl`) can judge a synthesis before any layout; `make final` overwrites it |
 | `make picture` | draws the layout picture of a stage's database |
 | `make layout-picture` | draws `LAYOUT_ODB` (default `final.odb`) with the macros named, the standard cells coloured by unit and the upper levels of the core_clk tree, into `LAYOUT_PNG` (default `build/gnss_baseband/layout.png`); `LAYOUT_RUN` names the run in the title |
+| `make gate-check`, `make gate-check-reject` | a Verilator bench of both SRAM wrappers under random accesses with the wrappers' own gate checks, and the checks stopping a delayed enable, an enable tied high and a write gate on the read enable |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, scan flops and layers of a placed database |
 | `python3 model/make_cases.py` | regenerates the bench cases in `tests/cases/` from the reference model |
 
