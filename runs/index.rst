@@ -184,12 +184,21 @@ extracted parasitics.
      - 0
      - 0 router violations; 1.0 and ECO SIGNOFF PASS
      - 37,186
+   * - R18
+     - eca651a (SRAM gates), copy of the commit, empty build folder
+     - detailed route, then sign-off's power, IR, slack, electrical and clocks
+     - +16.3 (extracted)
+     - 0
+     - met at SS, TT and FF (worst +9.3 ps at FF)
+     - 0
+     - 0 router violations; electrical 4 pins over slew (no ECO run)
+     - 37,248 (global route)
 
 Area is the standard cells and macros after repair. The records are ``r01_place_8_lanes.rst``,
 ``r02_place_4_lanes.rst``, ``r03_place_timing_fixes.rst``, ``r05_place_timing_met.rst``,
 ``r06_clock_tree_trials.rst``, ``r07_first_full_pass.rst``, ``r08_frozen_rtl_clock_tree.rst``,
 ``r09_clean_signoff.rst``, ``r10_clean_signoff.rst``, ``r11_clock_tree.rst``, ``r12_closure.rst`` (R12 and R12b)
-``r14_release.rst`` (release 1.0), ``r15_release.rst``, ``r16_release.rst`` and ``r17_release.rst`` (release runs of 1.1; R17 signs 1.1 off); ``e01_eco_trial.rst``, ``e02_eco.rst``,
+``r14_release.rst`` (release 1.0), ``r15_release.rst``, ``r16_release.rst`` and ``r17_release.rst`` (release runs of 1.1; R17 signs 1.1 off); ``r18_sram_gates.rst`` (the SRAM clock gates alone); ``e01_eco_trial.rst``, ``e02_eco.rst``,
 ``e03_eco_r11.rst`` and ``e04_eco_r12.rst`` record the trials of the timing ECO stage (E03: 74 buffers, 144 nets
 rerouted with no violation, R11's setup miss closed; E04: per-session routing on R12's block,
 clean after one DRT-1231 stop), and ``rtl_check.rst`` the tracing of R10's RTL check

@@ -1,6 +1,7 @@
 import argparse
 import collections
 import csv
+import re
 import sys
 
 parser = argparse.ArgumentParser()
@@ -36,11 +37,13 @@ def group_of(name, cell):
             if name.startswith(prefix):
                 return group
         fail("macro %s belongs to no group" % name)
-    if name.startswith(("clkbuf_", "sram_clock_buffer")) or name.endswith("_root"):
+    if name.startswith(("clkbuf_", "sram_clock_buffer")) or name.endswith("_clk_root"):
         for domain in DOMAINS:
             if domain in name:
                 return "tree: " + domain
-        return "tree: SRAM buffers"
+        return "tree: SRAM buffers (release 1.1)"
+    if re.search(r"(g_macro\[\d+\]\.u_(sram|ring|power)|u_state_[ab])\.u_(clock|read|write)_gate\.u_icg$", name):
+        return "tree: SRAM gates"
     if cell.startswith(SEQUENTIAL):
         unit = unit_of(name)
         if unit in ACQUISITION:

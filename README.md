@@ -98,6 +98,19 @@ Details are in the run records named.
 - DRC ran on 131 of the die's 651 windows, which sign-off draws.
 - The slew ECO times SS only, and the flow's Vt list (`FLOW_VT_LIST`) is not part of the stages'
   stamps.
+- The SRAM wrappers' gate checks count macro clock edges in the high phase of the core clock
+  only, so a glitch in the low phase would pass them (the real gate cannot make one); they and the
+  acquisition's lockstep check run in the RTL bench, not in the gate-level bench.
+- The acquisition's lockstep copy makes the bench slower: the twelve runs took 46 s together
+  (slowest 29.7 s) against 33.8 s before, and sign-off notes that over 40 s slows its gate-level
+  and mutant runs.
+- An enable that is stuck high changes no port, so a mutant of a gate enable can only be caught
+  by the gate checks, and a gate open too long is a power loss that no check bounds.
+- The acquisition gate's enable takes reset through its register, so a reset that finds the gate
+  closed reaches the gated registers one edge late (a core reset lasts at least 615 cycles).
+- At `ACQ_LANES` = 8, which is not built, the random acquisition bench finds searches whose code
+  window runs dry at a pass boundary, in release 1.1's RTL too; at 4 lanes seed 1 found none in
+  300 searches.
 
 ## Build and test
 
