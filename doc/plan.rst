@@ -1244,6 +1244,76 @@ About 35 mW of the expected saving is macro clock-pin energy and rests on that m
 estimate: a real SRAM already draws far less on a cycle with chip enable low, and on silicon the
 macro share of the saving would be smaller.
 
+Power after the change
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's ``power`` on the routed blocks of runs R18 (SRAM gates alone, commit eca651a) and R19
+(SRAM and acquisition gates, commit 132d55b), both read from the detailed route before the timing
+ECO, grouped by ``scripts/power_units.py``:
+
+.. list-table:: Power at TT over the test=power window, mW
+   :header-rows: 1
+   :widths: 46 14 14 14
+
+   * - Group
+     - R17 (1.1)
+     - R18
+     - R19
+   * - ring macros (5)
+     - 14.10
+     - 0.65
+     - 0.65
+   * - code memory macros (4)
+     - 11.30
+     - 0.93
+     - 0.93
+   * - power unit register file (1)
+     - 5.51
+     - 0.13
+     - 0.13
+   * - tracking state register files (2)
+     - 11.06
+     - 1.62
+     - 1.62
+   * - macros, specification's figures
+     - 15.90
+     - 15.90
+     - 15.90
+   * - core_clk tree, SRAM buffers or gates
+     - 15.91
+     - 15.93
+     - 13.57
+   * - acquisition registers and gates
+     - 9.39
+     - 9.40
+     - 1.07
+   * - other core registers and gates
+     - 11.52
+     - 11.53
+     - 11.67
+   * - other standard cells
+     - 11.92
+     - 12.02
+     - 5.90
+   * - fab, adc and ref trees
+     - 0.40
+     - 0.31
+     - 0.30
+   * - ``power_mw``
+     - 107.0
+     - 68.4
+     - 51.7
+   * - ``power_mw - macro_power_mw``
+     - 49.1
+     - 49.2
+     - 32.5
+
+The macro rows after the change are almost all leakage (0.13 mW a macro): the ring and the power
+unit saw no clock edge in the window. Of the 55.3 mW saved, 38.7 mW is macro clock-pin energy and
+rests on the typical-only SRAM models. The acquisition gate saved more than its registers: the
+transform's datapath, which toggled on every cycle behind its free-running read position, stops
+with them, and the other standard cells fell by 6.1 mW.
+
 SRAM clock gates
 ~~~~~~~~~~~~~~~~
 
@@ -1330,7 +1400,7 @@ Targets of release 2.0
      - at most 43.0 (specification's goal)
    * - search estimate, ``make power-search``
      - 116.8 (R14)
-     - lower than 1.1's; reported, no bound
+     - lower than 1.1's; reported, no bound (R19: the estimate stopped, no figure yet)
    * - starting utilization
      - 56.0%
      - 56.0% to 56.2% in release 1.1's outline (die 64,189 um2), else a new outline at 56%

@@ -193,12 +193,21 @@ extracted parasitics.
      - 0
      - 0 router violations; electrical 4 pins over slew (no ECO run)
      - 37,248 (global route)
+   * - R19
+     - 132d55b (SRAM and acquisition gates), copy of the tree, empty build folder
+     - GDS, then a full sign-off without ``--release``
+     - +8.2 (ECO, extracted)
+     - 0
+     - met at SS, TT and FF (worst +7.3 ps at FF in shift)
+     - 0
+     - 0 router violations; sign-off 25 passed, failed coverage (pragmas), goals (stale pending rows), record
+     - 37,282 (global route)
 
 Area is the standard cells and macros after repair. The records are ``r01_place_8_lanes.rst``,
 ``r02_place_4_lanes.rst``, ``r03_place_timing_fixes.rst``, ``r05_place_timing_met.rst``,
 ``r06_clock_tree_trials.rst``, ``r07_first_full_pass.rst``, ``r08_frozen_rtl_clock_tree.rst``,
 ``r09_clean_signoff.rst``, ``r10_clean_signoff.rst``, ``r11_clock_tree.rst``, ``r12_closure.rst`` (R12 and R12b)
-``r14_release.rst`` (release 1.0), ``r15_release.rst``, ``r16_release.rst`` and ``r17_release.rst`` (release runs of 1.1; R17 signs 1.1 off); ``r18_sram_gates.rst`` (the SRAM clock gates alone); ``e01_eco_trial.rst``, ``e02_eco.rst``,
+``r14_release.rst`` (release 1.0), ``r15_release.rst``, ``r16_release.rst`` and ``r17_release.rst`` (release runs of 1.1; R17 signs 1.1 off); ``r18_sram_gates.rst`` (the SRAM clock gates alone), ``r19_acquisition_gate.rst`` (SRAM and acquisition gates, release 2.0's RTL); ``e01_eco_trial.rst``, ``e02_eco.rst``,
 ``e03_eco_r11.rst`` and ``e04_eco_r12.rst`` record the trials of the timing ECO stage (E03: 74 buffers, 144 nets
 rerouted with no violation, R11's setup miss closed; E04: per-session routing on R12's block,
 clean after one DRT-1231 stop), and ``rtl_check.rst`` the tracing of R10's RTL check

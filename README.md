@@ -17,9 +17,14 @@ The integration notes for the chip are [doc/integration.rst](doc/integration.rst
 ## Status
 
 **Release 2.0 is in progress** on main: release 1.1's function with ECO 1 folded into the RTL,
-the clocks of idle SRAMs and units gated, implemented again from the RTL. It is not signed off.
-The open items are listed in `tb/pending` (the specification's two power goals). The plan of the
-change and its power tables are in `doc/plan.rst` (*Clock gating, release 2.0*).
+every SRAM clock pin gated by its access request and the acquisition's clock gated around each
+search, implemented again from the RTL. It is not signed off: its release run from a clean
+checkout has not been made. Run R19 (`runs/r19_acquisition_gate.rst`) built it to GDS, and
+sign-off's power over the `test=power` window reads 51.7 mW (specification: at most 75.0), of
+which 32.5 mW in standard cells (at most 43.0), against release 1.1's 107.0 and 49.1 mW. About
+38.7 mW of the saving is macro clock-pin energy, which rests on the typical-only SRAM models and
+is an estimate. The plan of the change and its power tables are in `doc/plan.rst` (*Clock
+gating, release 2.0*), and its review in `doc/design_review.rst` (C1 to C13).
 
 **Release 1.1** is commit ef02f7a, **signed off** by run R17 (`runs/r17_release.rst`):
 `make signoff THREADS=8 SIGNOFF_FLAGS=--release` in a clean clone with an empty build folder gave
@@ -43,8 +48,8 @@ own check passing. The table below holds its figures.
 | Outline | rectangle, 1.5:1; die at most 64,300 um2 | core 304.8 x 203.3 um, die 309.2 x 207.6 um (64,189 um2); frozen by the ECO | R17 (`goals`, `frozen`) |
 | Routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, supply mesh to M9; 1.0's global route without overflow (24.2%) and detailed route without violation, the ECO's route of 777 nets without violation; sign-off routing, DRC and LVS pass | R17 |
 | Static IR drop per rail | 3% | 1.93% on the worse rail (R14: VDD 1.93%, VSS 1.88%), fed at the M9 block pins, with the macro powers of the specification | R17 |
-| Power, `test=power` window at TT (sign-off) | at most 75.0 mW | 107.0 mW, not met (release 2.0's clock gates are under way) | R17 |
-| Standard-cell power, the same less the macros | at most 43.0 mW | 49.1 mW, not met | R17 |
+| Power, `test=power` window at TT (sign-off) | at most 75.0 mW (goal of 2.0) | 107.0 mW on 1.1; 51.7 mW on 2.0 (R19) | R17, R19 |
+| Standard-cell power, the same less the macros | at most 43.0 mW (goal of 2.0) | 49.1 mW on 1.1; 32.5 mW on 2.0 (R19) | R17, R19 |
 | Power with a search running (own estimate) | figure only | 116.8 mW, drop 1.92% on VDD and 1.88% on VSS (`runs/power_search.rst`) | R14 |
 | `bench_acq_cycles_per_period` | at most 256 | 256 | R17 (`bench`, `test=workload`) |
 | `bench_track_load_pct` | at most 79.0 | 78.56 | R17 (`bench`, `test=workload`) |
@@ -89,8 +94,10 @@ Details are in the run records named.
 - The timing ECO (`make eco`) has had little to do on every routed block so far, and its first
   detailed route stopped with DRT-1231 on the scan-enable pin of
   `u_tracking.u_buffer.buffer_block[0][25]` in R14, E04, E05 and E06; a second session routed clean
-  (`runs/e04_eco_r12.rst`). The cause was not found.
-- Hold at FF is thin: +8.2 ps in shift at `scan_in[6]` and +9.6 ps in func (R17).
+  (`runs/e04_eco_r12.rst`). The cause was not found. On 2.0's new placement (R19) the timing ECO
+  rerouted 66 nets in one attempt with no such stop.
+- Hold at FF is thin: +8.2 ps in shift at `scan_in[6]` and +9.6 ps in func (R17), and thinner on
+  2.0's first layout, +7.3 ps in shift and +8.4 ps in func (R19), whose paths were not traced yet.
 - The shift SDC takes hold off the crossings; `make check-exceptions` proves on the stitched chains
   that no cut path ends on a scan input and that every cut chain link stays in one domain.
 - The scan shift simulation gives flop outputs 50 ps and wires no delay, so it shows chain order
