@@ -7,7 +7,7 @@
 correlators each and an FLL-assisted PLL, and talks to the chip fabric in 32-bit packets. It is
 one flat block with four clock domains (core, adc, fab, ref) and two modes (func, shift).
 
-![Run R14 (release 1.0), routed: SRAM macros outlined and named, standard cells coloured by unit, and the core_clk trunk from the root buffer under the north pin to the second tree level as routed](doc/images/routed_r14.png)
+![Run R19 (release 2.0 in progress, not signed off), routed: SRAM macros outlined and named, standard cells coloured by unit, and the core_clk trunk from the root buffer under the north pin to the second tree level as routed](doc/images/routed_r19.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the port and packet specification is
 [doc/interface.rst](doc/interface.rst), and the review table is
