@@ -1400,7 +1400,7 @@ Targets of release 2.0
      - at most 43.0 (specification's goal)
    * - search estimate, ``make power-search``
      - 116.8 (R14)
-     - lower than 1.1's; reported, no bound (R19: the estimate stopped, no figure yet)
+     - lower than 1.1's; reported, no bound (R19: 86.2)
    * - starting utilization
      - 56.0%
      - 56.0% to 56.2% in release 1.1's outline (die 64,189 um2), else a new outline at 56%

@@ -104,8 +104,12 @@ Hold at FF is thinner than release 1.1's by 0.9 ps in shift and 1.2 ps in func, 
 by 3.4 ps. The paths were not traced in this run.
 
 The search power estimate (``make power-search`` on this database with sign-off's TT
-parasitics) stopped on four loaded drivers without parasitics in that SPEF, first
-``rebuffer2864/Y``, so it gave no figure; the cause was not traced.
+parasitics) first stopped on four drivers without parasitics, first ``rebuffer2864/Y``. Each is a
+repair buffer whose output net has no load in the written netlist, so the SPEF has nothing for it;
+the script took only the tree's dummy loads for such drivers. It now accepts a driver whose net
+has no load and still fails on any loaded one. Run again, it read 86.2 mW with a search running
+(R14: 116.8 mW), 27.4 mW of it in the macros, and a static drop of 1.02% on VDD and 0.98% on VSS.
+The four buffers are dead cells that the layout keeps; sign-off's checks passed with them.
 
 Not run here
 ------------

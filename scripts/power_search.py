@@ -418,7 +418,20 @@ listed = re.search(r"Found \d+ unannotated drivers\.\n((?: \S+\n)*)", text)
 drivers = listed.group(1).split() if listed else []
 if len(drivers) != unparasitic:
     fail("%d drivers without parasitics, %d listed" % (unparasitic, len(drivers)))
-others = [name for name in drivers if not re.fullmatch(r"clkload\d+/Y", name)]
+# A repair buffer whose output net has no load (left by a rebuffering) has nothing to annotate
+# either; any other driver without parasitics fails.
+netlist_text = open(netlist).read()
+
+
+def loaded(driver):
+    instance, pin = driver.rsplit("/", 1)
+    match = re.search(r"\s%s\s*\((?:[^;]*?)\.%s\((\S+?)\)" % (re.escape(instance), pin), netlist_text)
+    if match is None:
+        fail("driver %s is not in the written netlist" % driver)
+    return len(re.findall(r"\(%s\)" % re.escape(match.group(1)), netlist_text)) > 1
+
+
+others = [name for name in drivers if not re.fullmatch(r"clkload\d+/Y", name) and loaded(name)]
 if others:
     fail("%d loaded drivers without parasitics, first %s" % (len(others), others[0]))
 groups = {}
@@ -512,7 +525,7 @@ lines = [
                                                                             from_ns, to_ns),
     "corner     %s, %.2f V, Liberty of %s and the macros; clocks %s" % (
         CORNER, volts, ", ".join(vt_names[flavour] for flavour in flavours), ", ".join("%s %g ns" % clock for clock in clocks)),
-    "annotated  %.1f%% of pins from the SAIF; parasitics on every driver but %d clock tree dummy loads" % (
+    "annotated  %.1f%% of pins from the SAIF; parasitics on every driver but %d without a load" % (
         annotated_pct, unparasitic),
     "macros     Liberty power of the window plus %s" % ", ".join("%s %g mW" % (name, macro_mw[name])
                                                                for name in design["macros"]),

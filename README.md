@@ -50,7 +50,7 @@ own check passing. The table below holds its figures.
 | Static IR drop per rail | 3% | 1.93% on the worse rail (R14: VDD 1.93%, VSS 1.88%), fed at the M9 block pins, with the macro powers of the specification | R17 |
 | Power, `test=power` window at TT (sign-off) | at most 75.0 mW (goal of 2.0) | 107.0 mW on 1.1; 51.7 mW on 2.0 (R19) | R17, R19 |
 | Standard-cell power, the same less the macros | at most 43.0 mW (goal of 2.0) | 49.1 mW on 1.1; 32.5 mW on 2.0 (R19) | R17, R19 |
-| Power with a search running (own estimate) | figure only | 116.8 mW, drop 1.92% on VDD and 1.88% on VSS (`runs/power_search.rst`) | R14 |
+| Power with a search running (own estimate) | figure only | 116.8 mW on 1.0, drop 1.92% on VDD and 1.88% on VSS (`runs/power_search.rst`); 86.2 mW on 2.0, drop 1.02% and 0.98% | R14, R19 |
 | `bench_acq_cycles_per_period` | at most 256 | 256 | R17 (`bench`, `test=workload`) |
 | `bench_track_load_pct` | at most 79.0 | 78.56 | R17 (`bench`, `test=workload`) |
 | Size | about 50,000 placed cells, synthesized at most 150,000 without buffers and ties | 141,476 synthesized, 130,655 without buffers and ties; 160,309 placed | R17 (`size`) |
