@@ -344,7 +344,7 @@ test:
 
 test-model:
 	cd model && python3 -m pytest -q test_model.py
-	$(MAKE) --no-print-directory gate-check gate-check-reject acq-gate-check acq-gate-reject
+	$(MAKE) --no-print-directory gate-check gate-check-reject acq-gate-check acq-gate-reject bench-random-start
 
 test-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(TEST_JOBS)
@@ -579,3 +579,8 @@ acq-gate-check:
 
 acq-gate-reject:
 	scripts/acq_gate_reject.sh
+
+# The chip bench from random power-up states, with the RTL's own checks compiled in
+.PHONY: bench-random-start
+bench-random-start:
+	scripts/bench_random_start.sh

@@ -423,7 +423,8 @@ module acquisition #(
     // LOCKSTEP CHECK
     // An ungated copy runs on the same inputs and must drive the same outputs on every cycle. The
     // code address is compared while its request is high, the report while it is valid, the
-    // rest always. No request or report may be pending while the gate is closed.
+    // search's system and slot while it is active, the rest always. No request or report may be
+    // pending while the gate is closed.
     if (CLOCK_GATING) begin : g_lockstep
         logic         ungated_ready;
         logic         ungated_active;
@@ -434,7 +435,7 @@ module acquisition #(
         logic         ungated_report_valid;
         logic [2:0]   ungated_report_len;
         logic [223:0] ungated_report_words;
-        int unsigned  cycles = 0;
+        int unsigned  reset_cycles = 0;
 
         acquisition #(
             .ACQ_LANES    (ACQ_LANES),
@@ -474,12 +475,18 @@ module acquisition #(
             .search_report_ready (search_report_ready)
         );
 
-        always @(posedge clk) cycles <= cycles + 1;
+        bit          reset_seen = 1'b0;
 
-        // The gate's latch holds no known value before the first low phase of the clock.
-        always @(negedge clk) if (cycles > 2) begin
-            if ({search_ready, search_active, search_system_used, search_e1_slot_used} !==
-                {ungated_ready, ungated_active, ungated_system_used, ungated_e1_slot_used})
+        always @(posedge clk) begin
+            reset_cycles <= rst ? reset_cycles + 1 : 0;
+            if (rst && reset_cycles >= 2) reset_seen <= 1'b1;
+        end
+
+        // Both copies hold their power-up state until a reset has reached the gated one, which a
+        // closed gate delays by an edge.
+        always @(negedge clk) if (reset_seen) begin
+            if ({search_ready, search_active} !== {ungated_ready, ungated_active} || (search_active &&
+                ({search_system_used, search_e1_slot_used} !== {ungated_system_used, ungated_e1_slot_used})))
                 $fatal(1, "%m: lockstep, search state differs from the ungated acquisition");
             if ((acq_code_req !== ungated_code_req) || (acq_code_req && (acq_code_addr !== ungated_code_addr)))
                 $fatal(1, "%m: lockstep, code memory request differs from the ungated acquisition");
