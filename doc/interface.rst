@@ -232,8 +232,9 @@ Commands
 
 Commands are executed one at a time in the order they arrive. A command that has no report of
 its own gives no answer when it succeeds. A SETUP holds the command stream until it is applied
-or rejected, which can take up to 2^21 samples (32 ms), so ``fab_in_ready`` falls once the
-command FIFO fills behind it.
+or rejected, which can take up to 2^21 samples (32 ms). A STOP holds it until it is applied in
+the channel's slot of the next block, also for an inactive channel. ``fab_in_ready`` falls once
+the command FIFO fills behind either.
 
 .. list-table::
    :header-rows: 1
@@ -369,8 +370,8 @@ SETUP
   channel can later be set up again with dump_chips = 0 for full-period epochs.
 
 STOP
-  Stops the channel in its own slot of the next block. A STOP of an inactive channel has no
-  effect.
+  Stops the channel in its own slot of the next block. A STOP of an inactive channel leaves it
+  inactive.
 
 SEARCH
   Starts a search over ``lane sets`` x ``ACQ_LANES`` code phases, each at four quarter-chip
@@ -469,6 +470,9 @@ Registers are written by WRITE_REG and cannot be read back. All of them except T
      - LOOP_GAINS_LONG
      - [31:0]
      - loop gains for channels that dump only at the code period end
+
+A search reads ACQ_THRESHOLD and ACQ_POWER_SHIFT as it processes its cells, so they must be
+written only while no search is running.
 
 Both loop gain registers have the same fields. Each shift divides its term by a power of two,
 and a cleared enable bit removes the term. With all three enable bits clear the loops are open.
@@ -710,9 +714,10 @@ Error codes
 
 An ERROR report has no payload. Its index is the error code and its tag is that of the
 rejected command. Every command is consumed whole by its length field, whatever the outcome,
-and a rejected command has no other effect. The checks are made in the order of the table and
-only the first failing one is reported. Code 7 is checked after code 3 and ahead of code 4, so it
-stands between them in the table.
+and a rejected command has no other effect. The ERROR report can leave before the rest of the
+rejected command has been taken. The checks are made in the order of the table and only the
+first failing one is reported. Code 7 is checked after code 3 and ahead of code 4, so it stands
+between them in the table.
 
 .. list-table::
    :header-rows: 1
@@ -753,8 +758,9 @@ Every other value is handled as before, and a TB_DIVIDER of 0 still stops the ep
 Words in use for code 4 are the 32 words of E1 slot s (macro s/8, words 32 x (s mod 8) to
 +31) for every active channel or running search with system 0 and that slot, and words 0 to 159
 of macro 3 for every active channel or running search with system 1 or 2. A search is running
-from the moment its SEARCH is accepted, through the wait for fresh periods, until its last pass
-ends or it is aborted.
+from the moment its SEARCH is accepted until its result is complete or it is aborted. A result
+completes only once the previous result has been taken by the report path, so a search can run
+on after its last pass.
 
 A set-up is late, error 5, if sample S has already reached the core when the set-up is passed
 to the tracking engine, or S is more than 2^21 samples ahead. With n the number of the next
@@ -795,8 +801,10 @@ A STATUS report carries one detail word.
      - when a block is dropped by the tracking engine
      - sample number of the dropped block
 
-Further events of the same code while a STATUS report of that code is waiting are merged into
-it, and the detail keeps the first event, except for code 4, which gives the latest count.
+An event of a code that has no report waiting to be offered to the arbiter makes one, and
+further events of that code are merged into it. The detail keeps the first of them, except for
+code 4, which gives the latest count. A report already offered is sent as it is, so two reports
+of one code can wait at once.
 
 Report order
 ~~~~~~~~~~~~
@@ -953,6 +961,8 @@ Core reset
   All core state is reset: channels become inactive, the running search is dropped, registers
   return to 0 and ``fe_rate``, ``fe_phase`` and the sample count restart at 0. Code memory keeps
   its contents. The time base keeps running with its divider and epochs go on at the ref pins.
+  A TB_DIVIDER write that meets a core reset is either taken or lost, so the time base goes on
+  with the new or the previous divider.
   On the fabric side, words of a command packet that was cut are dropped by count once
   ``fab_in_ready`` returns, so the first word after them is taken as a header. A report that was
   cut is padded with zero words to its length and followed by a STATUS report (report abort),
@@ -960,7 +970,8 @@ Core reset
   fabric accepted. A word that was presented but not taken when the port closed is withdrawn and
   sent as a zero word, so no word of the report is repeated. A report whose header was not taken
   is lost whole. Command words and whole reports held in the fabric FIFOs are lost. The first
-  sample that enters the sample FIFO after it reopens is sample 0.
+  sample that enters the sample FIFO after it reopens is sample 0. No STATUS report (sample gap)
+  is sent for the samples lost while the core is in reset.
 
 adc reset
   The sample FIFO closes and samples are lost while it is closed. The core sends a STATUS report

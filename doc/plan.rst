@@ -140,7 +140,8 @@ Ring tags and snapshot
 
 Every ring macro carries a tag: period P (15 bits), setting generation, complete flag and mixed
 flag. The generation counts changes of ``fe_rate`` and ``fe_threshold``, and a period that sees a
-change is marked mixed.
+change is marked mixed. A period sees a change made while any of its words is formed, up to
+sample 47 of the next period.
 
 - A search takes the newest run of four consecutive complete periods P to P + 3 with none mixed
   and all written under its setting generation, provided P + 3 completed no more than four
@@ -427,11 +428,11 @@ For sample n of the block, with carrier phase theta and code position (chip, fra
 
 - the raw sample is mixed with table index ``theta[31:28]``,
 - five replicas at -1/2, -1/4, 0, +1/4 and +1/2 chip (VE, E, P, L, VL) are the code chip at
-  position + offset (a quarter chip is 2^30 on the fraction) times the subcarrier, which is +1
-  when bit 31 of the position's fraction is 0,
+  position + offset (a quarter chip is 2^30 on the fraction) times the subcarrier at that
+  shifted position, +1 when bit 31 of the fraction of position + offset is 0,
 - each correlator accumulates replica x (Im, Qm),
-- theta advances by the sign-extended carrier rate and the carry out of bit 31 steps the cycle
-  count, up for a positive rate and down for a negative one,
+- theta advances by the sign-extended carrier rate, and the cycle count steps up when theta
+  wraps past 2^32 and down when it wraps below 0,
 - the code position advances by 2^26 + offset, with the chip index wrapping at the code length.
 
 Per cycle the 4 products that belong to the current accumulation are summed, divided by
@@ -445,10 +446,12 @@ Epochs
 An epoch falls where the prompt enters chip 0, or where the dump counter reaches ``dump_chips``
 (when not 0). The counter counts prompt chip transitions and restarts at every epoch. The sample
 at which the prompt enters the new chip opens the new accumulation, and the samples before it
-close the dump. The ten values go to the loop filter at the end of the slot. There is at most one
-epoch per block. A block spans slightly more than one chip when the code rate offset is positive,
-so ``dump_chips`` must not be 1 and two epochs must never fall one chip apart (the code length
-modulo ``dump_chips`` must not be 1).
+close the dump. If the prompt enters the new chip with the advance after the last sample of a
+block, the dump closes in that block's slot and the new accumulation opens at the first sample
+of the next block. The ten values go to the loop filter at the end of the slot. There is at most
+one epoch per block. A block spans slightly more than one chip when the code rate offset is
+positive, so ``dump_chips`` must not be 1 and two epochs must never fall one chip apart (the code
+length modulo ``dump_chips`` must not be 1).
 
 A pull-in channel starts with ``dump_chips`` = 1023 (1 ms, four epochs per E1 period and ten per
 L1C or B1C period). The two-quadrant FLL discriminator then holds +-250 Hz, which covers the
@@ -605,8 +608,12 @@ cycle 4 of that slot. Angles are in units of 2^-16 cycle.
   sign-magnitude on a 24-bit normalised denominator, D has 13 fraction bits and is limited to
   +-2.
 - Code loop: carrier-aided first-order DLL. The code rate offset is
-  ``carrier_rate / 1540 - (D >> dll_shift)``, saturated to 18 bits, with the aiding computed as
+  ``carrier_rate / 1540 - (D >> dll_shift)``, saturated to 18 bits, with ``carrier_rate`` the
+  new carrier rate of the same update and the aiding computed as
   ``((carrier_rate >> 6) x 87154 + 2^20) >> 21``.
+
+The arctangents lie within 4.2 units of 2^-16 cycle and D within 1.001 units of 2^-13 of the
+exact values, with the exact D also limited to +-2.
 
 A record of another generation, or none since reset, restarts the loop from the channel's rate
 with no frequency error. The gain fields and their reset values are given with the registers in
