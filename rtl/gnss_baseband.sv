@@ -410,6 +410,8 @@ module gnss_baseband #(
         .slot_cycle               (slot_cycle),
         .meas_block_done          (meas_block_done),
         .meas_active_mask         (meas_active_mask),
+        .mwr_req                  (mwr_req),
+        .mwr_addr                 (mwr_addr),
         .mrd_req                  (mrd_req),
         .mrd_addr                 (mrd_addr),
         .mrd_rdata                (mrd_rdata),

@@ -5,6 +5,10 @@ module measurement_drain (
     input  logic [3:0]   slot_cycle,
     input  logic         meas_block_done,
     input  logic [47:0]  meas_active_mask,
+    input  logic         mwr_req,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [9:0]   mwr_addr,        // macro select and the constant top bits of the word
+    /* verilator lint_on UNUSEDSIGNAL */
     output logic         mrd_req,
     output logic [9:0]   mrd_addr,
     /* verilator lint_off UNUSEDSIGNAL */
@@ -21,6 +25,7 @@ module measurement_drain (
 
     localparam logic [3:0] MEASUREMENT_TYPE = 4'h9;
     localparam logic [3:0] READ_SLOT_CYCLE = 4'd10;
+    localparam logic [3:0] WRITE_SLOT_CYCLE = 4'd11;
     localparam logic [7:0] RECORD_BASE = 8'd208;
 
     typedef enum logic [2:0] {
@@ -38,6 +43,11 @@ module measurement_drain (
     logic [7:0]   group_bits;
     logic [2:0]   lowest_bit;
     logic [5:0]   channel;
+    logic         written;
+    logic [5:0]   written_channel;
+    logic         overwritten;
+    logic [3:0]   left_count [6];
+    logic [5:0]   lost;
 
     // NEXT CHANNEL
     // The lowest pending channel is found in two registered steps, group of eight first, to
@@ -66,9 +76,21 @@ module measurement_drain (
         end
     end
 
+    // RECORD WRITES
+    // Records are at words 208 to 255, so the channel is the word less 208.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            written <= 1'b0;
+        end else begin
+            written <= mwr_req && slot_cycle == WRITE_SLOT_CYCLE;
+        end
+        written_channel <= {mwr_addr[5:4] - 2'd1, mwr_addr[3:0]};
+    end
+
     // DRAIN SEQUENCE
-    // A channel's pending bit is cleared when its record is read, so a record written by the
-    // next epoch after that read is drained again.
+    // A channel's pending bit is cleared when its record is read in slot cycle 10, or when the
+    // next measurement block writes the record in slot cycle 11 before that. The write comes
+    // after the read of the same slot, so a record being read is always the older one.
     always_ff @(posedge clk) begin
         if (rst) begin
             state <= DRAIN_IDLE;
@@ -77,11 +99,8 @@ module measurement_drain (
             mrd_req <= 1'b0;
             mrd_addr <= 10'd0;
             measurement_report_valid <= 1'b0;
-            overrun <= 1'b0;
-            overrun_count <= 32'd0;
         end else begin
             mrd_req <= 1'b0;
-            overrun <= 1'b0;
 
             case (state)
                 DRAIN_IDLE: begin
@@ -102,10 +121,14 @@ module measurement_drain (
 
                 DRAIN_WAIT: begin
                     if (slot_cycle == READ_SLOT_CYCLE - 4'd1) begin
-                        mrd_req <= 1'b1;
-                        mrd_addr <= {2'd3, RECORD_BASE + {2'd0, channel}};
-                        pending[channel] <= 1'b0;
-                        state <= DRAIN_READ;
+                        if (pending[channel]) begin
+                            mrd_req <= 1'b1;
+                            mrd_addr <= {2'd3, RECORD_BASE + {2'd0, channel}};
+                            pending[channel] <= 1'b0;
+                            state <= DRAIN_READ;
+                        end else begin
+                            state <= DRAIN_IDLE;
+                        end
                     end
                 end
 
@@ -128,14 +151,51 @@ module measurement_drain (
                 end
             endcase
 
-            // A new block replaces whatever was not read yet.
+            if (written) begin
+                pending[written_channel] <= 1'b0;
+            end
+
+            // The search starts again from the lowest channel of the new set. The block ends in
+            // slot cycle 0, so it never meets the read request of cycle 9.
             if (meas_block_done) begin
                 pending <= meas_active_mask;
-                if (pending != 48'd0) begin
-                    overrun <= 1'b1;
-                    overrun_count <= overrun_count + 32'd1;
+                if (state != DRAIN_READ && state != DRAIN_PRESENT) begin
+                    state <= DRAIN_IDLE;
                 end
             end
+        end
+    end
+
+    // LOST RECORDS
+    // A pending record that tracking writes again is lost. Records that the new block did not
+    // write, of channels stopped in it, are dropped with the old set when the block ends, and
+    // their count is summed in two registered steps.
+    function automatic logic [3:0] ones(input logic [7:0] bits);
+        ones = 4'd0;
+        for (int i = 0; i < 8; i++) begin
+            ones = ones + {3'd0, bits[i]};
+        end
+    endfunction
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            overwritten <= 1'b0;
+            for (int g = 0; g < 6; g++) begin
+                left_count[g] <= 4'd0;
+            end
+            lost <= 6'd0;
+            overrun <= 1'b0;
+            overrun_count <= 32'd0;
+        end else begin
+            overwritten <= written && pending[written_channel];
+            for (int g = 0; g < 6; g++) begin
+                left_count[g] <= meas_block_done ? ones(pending[8*g +: 8]) : 4'd0;
+            end
+            lost <= {5'd0, overwritten} + {2'd0, left_count[0]} + {2'd0, left_count[1]}
+                  + {2'd0, left_count[2]} + {2'd0, left_count[3]} + {2'd0, left_count[4]}
+                  + {2'd0, left_count[5]};
+            overrun <= lost != 6'd0;
+            overrun_count <= overrun_count + {26'd0, lost};
         end
     end
 

@@ -1152,6 +1152,7 @@ task automatic run_bad_values();
     send_packet(CMD_WRITE_REG, REG_TB_DIVIDER, 12'h401, payload);
     write_reg(REG_ACQ_THRESHOLD, 32'd1, 12'h402);
     expect_error(ERR_BAD_VALUE, 12'h401);
+    join_stall_channels();
     epochs = monitor.epoch_count;
     repeat (3 * TRAFFIC_DIVIDER) @(posedge ref_clk);
     if (monitor.epoch_count - epochs != 3) begin
@@ -1159,6 +1160,7 @@ task automatic run_bad_values();
     end
 
     // A divider of 2 brings a measurement batch in every block
+    synchronise(12'h406);
     write_reg(REG_TB_DIVIDER, SHORTEST_DIVIDER, 12'h403);
     drop_measurements();
     epochs = monitor.epoch_count;
@@ -1173,7 +1175,134 @@ task automatic run_bad_values();
     end
     check_channel(3, 12'h404);
     check_channel(21, 12'h405);
+    measurement_stalls();
     quiet_point(12'hF06, "bad_values");
+endtask
+
+// MEASUREMENTS ACROSS STALLS
+// Six more channels join, and with every block a measurement block the report stream is held
+// for one to five blocks at a time. Every record must come at most once, in block and channel
+// order, and the records that never came must be the ones counted as lost.
+localparam int STALLS = 3;
+localparam int STALL_BLOCKS [STALLS] = '{1, 3, 5};
+localparam int FREE_BLOCKS [STALLS] = '{1, 2, 3};
+localparam int JOINING = 6;
+localparam int JOINING_CHANNELS [JOINING] = '{0, 15, 33, 40, 45, 47};
+
+// Set-ups two blocks apart, so that each is taken before the next is due
+task automatic join_stall_channels();
+    longint start_sample;
+    start_sample = next_block(256);
+    for (int i = 0; i < JOINING; i++) begin
+        setup_channel(JOINING_CHANNELS[i], SYSTEM_E1, 8 + i, 0, 24'(60000 - 23000 * i), 14'(97 + 701 * i),
+                      32'h2000_0000 * i, start_sample + 128 * i);
+    end
+endtask
+
+task automatic measurement_stalls();
+    packet_t     packet;
+    longint      first_block;
+    longint      block;
+    longint      newest;
+    longint      previous_block;
+    int          previous_ch;
+    int          ch;
+    int          sent [longint];
+    bit          seen [longint];
+    int          faults;
+    int          expected;
+    longint      lost;
+    int          status_reports;
+    logic [31:0] detail;
+    logic [31:0] cycles;
+    logic [31:0] busy;
+    logic [31:0] overrun_before;
+    logic [31:0] overrun_after;
+
+    read_counters(12'h407, cycles, busy, overrun_before);
+    drop_measurements();
+    first_block = next_block(128);
+
+    // Each stall ends at another point of its block
+    wait_sample(first_block + 64 * 2);
+    for (int i = 0; i < STALLS; i++) begin
+        fabric.hold_ready_low = 1;
+        wait_sample(pin_sample + 64 * STALL_BLOCKS[i] + 13 * i);
+        fabric.hold_ready_low = 0;
+        wait_sample(pin_sample + 64 * FREE_BLOCKS[i]);
+    end
+    read_counters(12'h408, cycles, busy, overrun_after);
+
+    // Order and repeats
+    faults = 0;
+    newest = -1;
+    previous_block = -1;
+    previous_ch = -1;
+    while (measurements.size() != 0) begin
+        packet = measurements.pop_front();
+        ch = int'(header_index(packet.word[0]));
+        block = longint'(packet.word[3]);
+        if (block < previous_block || (block == previous_block && ch <= previous_ch)) begin
+            faults++;
+            if (faults <= 4) begin
+                fail($sformatf("MEASUREMENT of channel %0d block %0d after channel %0d block %0d", ch,
+                               block, previous_ch, previous_block));
+            end
+        end
+        if (seen.exists(64 * block + ch)) begin
+            faults++;
+            if (faults <= 4) begin
+                fail($sformatf("record of channel %0d block %0d sent twice", ch, block));
+            end
+        end
+        seen[64 * block + ch] = 1;
+        if (block >= first_block) begin
+            sent[block] = sent.exists(block) ? sent[block] + 1 : 1;
+        end
+        newest = (block > newest) ? block : newest;
+        previous_block = block;
+        previous_ch = ch;
+    end
+    if (faults > 4) begin
+        fail($sformatf("%0d MEASUREMENT reports out of order or repeated across the stalls", faults));
+    end
+
+    // Losses; the newest block may still be in the drain
+    lost = 0;
+    for (block = first_block; block < newest; block += 64) begin
+        expected = 0;
+        for (int c = 0; c < CHANNELS; c++) begin
+            if (channel_active[c] && channel_start[c] <= block) begin
+                expected++;
+            end
+        end
+        lost += expected - (sent.exists(block) ? sent[block] : 0);
+    end
+    if (lost == 0) begin
+        fail("no measurement record lost across the stalls");
+    end
+    if (longint'(overrun_after - overrun_before) != lost) begin
+        fail($sformatf("COUNTERS word 3 rose by %0d across the stalls, %0d records were not sent",
+                       overrun_after - overrun_before, lost));
+    end
+
+    // The latest overrun status gives the count
+    status_reports = 0;
+    for (int i = pending.size() - 1; i >= 0; i--) begin
+        if (header_type(pending[i].word[0]) == REP_STATUS && header_index(pending[i].word[0]) == STATUS_OVERRUN) begin
+            if (status_reports == 0) begin
+                detail = pending[i].word[1];
+            end
+            status_reports++;
+            pending.delete(i);
+        end
+    end
+    if (status_reports == 0) begin
+        fail("no measurement overrun status across the stalls");
+    end else if (longint'(detail) != longint'(overrun_before) + lost) begin
+        fail($sformatf("measurement overrun status detail %0d, %0d records lost in all", detail,
+                       longint'(overrun_before) + lost));
+    end
 endtask
 
 // PULL-IN ON SHORT DUMPS
