@@ -706,7 +706,7 @@ in the slot that answers. For an inactive channel only the active bit has a mean
      - measurement overrun
      - measurement records lost since the core reset
 
-The two cycle counters restart when READ_COUNTERS is executed and wrap at 2^32. The ratio of
+The two cycle counters restart when READ_COUNTERS is executed, and all three wrap at 2^32. The ratio of
 word 2 to word 1 is the tracking load, 78.6% with 48 channels at the nominal sample rate.
 
 Error codes
@@ -794,7 +794,7 @@ A STATUS report carries one detail word.
      - 0
    * - 4
      - measurement overrun
-     - when a measurement record is overwritten before it was sent
+     - when a measurement record is lost before it was sent
      - overrun count since the core reset
    * - 5
      - tracking overrun
@@ -818,8 +818,8 @@ When several sources are waiting the arbiter takes them in this priority order:
 #. SEARCH_RESULT
 #. MEASUREMENT
 
-No report is dropped, except a measurement record that the next epoch overwrites before it was
-sent, and reports lost to a reset as described below.
+No report is dropped, except a measurement record lost as described under `Requests that
+meet`_, and reports lost to a reset as described below.
 
 Time base
 ---------
@@ -911,8 +911,9 @@ Requests that meet
   that follow each other quickly therefore reuse one snapshot, which shows in the snapshot sample
   of their reports.
 - **Epoch against an unsent measurement.** Records of the previous epoch that have not been sent
-  when the next measurement block overwrites them are lost and counted. Every MEASUREMENT packet
-  comes from a single record.
+  when the next measurement block overwrites them are lost and counted, and so is the unsent
+  record of a channel that is stopped in that block. Every MEASUREMENT packet comes from a single
+  record.
 - **Reports against each other.** Priority as under `Report order`_.
 
 Reset of one domain
