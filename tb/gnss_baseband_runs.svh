@@ -591,6 +591,98 @@ task automatic run_track_dumps();
     expect_quiet("track_dumps");
 endtask
 
+// EPOCHS ACROSS A BLOCK START
+// Epochs 1955 ns apart move by less than 0.2 ns in their block from one to the next, and come
+// three cycles later in the 16-cycle slot. Placed just after the last sample of a block, one of
+// any 16 in a row reaches the core in the cycle in which the engine takes that block. Every epoch
+// must still give exactly one measurement block. Two epochs this far apart never share a block,
+// because the engine starts a block at least every 992 cycles.
+localparam realtime     SWEEP_REF_PERIOD = 3.910;
+localparam logic [31:0] SWEEP_DIVIDER = 32'd500;
+localparam int          SWEEP_EPOCHS = 18;
+localparam realtime     SWEEP_LAG = 26.0;     // strobe after the adc edge of a block's last sample
+
+realtime adc_edge_time = 0;
+
+always @(posedge adc_clk) begin
+    adc_edge_time = $realtime;
+end
+
+// Time from the adc edge of the last sample of a block to the strobe of the next epoch
+task automatic epoch_lag(output realtime lag);
+    realtime sample_edge;
+    longint  number;
+    do begin
+        @(negedge ref_clk);
+    end while (!time_epoch);
+    sample_edge = adc_edge_time;
+    number = pin_sample;
+    if (sample_edge > ref_rise_time) begin
+        sample_edge -= adc_period;
+        number--;
+    end
+    lag = ref_rise_time - sample_edge + adc_period * real'((number + 1) % 64);
+endtask
+
+task automatic epoch_sweep(input int count);
+    realtime lag;
+    realtime block_time;
+    realtime stretch;
+    int      first;
+    longint  block_sample;
+    longint  blocks [$];
+    string   list;
+
+    ref_period = SWEEP_REF_PERIOD;
+    first = monitor.epoch_count;
+    write_reg(REG_TB_DIVIDER, SWEEP_DIVIDER, 12'h002);
+    epoch_lag(lag);
+
+    // One longer low phase of the ref clock moves the next epoch to its place
+    block_time = 64 * adc_period;
+    stretch = SWEEP_LAG - lag - (real'(SWEEP_DIVIDER) * SWEEP_REF_PERIOD - 2 * block_time);
+    while (stretch < 0) begin
+        stretch += block_time;
+    end
+    @(posedge ref_clk);
+    #0.1;
+    ref_period = SWEEP_REF_PERIOD + 2 * stretch;
+    @(negedge ref_clk);
+    #0.1;
+    ref_period = SWEEP_REF_PERIOD;
+
+    for (int i = 1; i < SWEEP_EPOCHS; i++) begin
+        epoch_lag(lag);
+    end
+    write_reg(REG_TB_DIVIDER, 32'd0, 12'h003);
+    ref_period = REF_FAST_PERIOD;
+
+    // The last batch is sent within about two blocks of its epoch
+    wait_sample(pin_sample + 64 * 4);
+    while (measurements.size() >= count) begin
+        expect_batch(count, 0.0, block_sample);
+        blocks.push_back(block_sample);
+    end
+    if (measurements.size() != 0) begin
+        fail($sformatf("%0d MEASUREMENT reports left over from the epoch sweep", measurements.size()));
+        measurements.delete();
+    end
+    if (blocks.size() != SWEEP_EPOCHS) begin
+        foreach (blocks[i]) begin
+            list = {list, $sformatf(" %0d", blocks[i] / 64)};
+        end
+        fail($sformatf("%0d epochs gave %0d measurement blocks:%s", SWEEP_EPOCHS, blocks.size(), list));
+        return;
+    end
+    foreach (blocks[i]) begin
+        if (blocks[i] < monitor.epoch_samples[first + i] - 192
+            || blocks[i] > monitor.epoch_samples[first + i] + 128) begin
+            fail($sformatf("measurement block %0d for an epoch at sample %0d", blocks[i],
+                           monitor.epoch_samples[first + i]));
+        end
+    end
+endtask
+
 // ALIGNED EPOCHS
 // Every channel reaches its code period end in the same block. With the loops disabled the dump
 // only moves the code rate offset from 0 to its carrier-aided value, from the next block on.
@@ -603,6 +695,16 @@ task automatic run_epoch_aligned();
     start(15.273, REF_FAST_PERIOD);
     synchronise(12'hF01);
     release_adc();
+
+    // Channels 0 and 47 through the epoch sweep
+    start_sample = next_block(256);
+    setup_channel(0, SYSTEM_E1, 0, 0, 24'sd50000, 14'd100, 32'h8000_0000, start_sample);
+    setup_channel(47, SYSTEM_E1, 23, 0, -24'sd80000, 14'd4000, 32'h4000_0000, start_sample + 128);
+    synchronise(12'hF03);
+    epoch_sweep(2);
+    expect_quiet("epoch_aligned sweep");
+
+    // All channels reach their period end together
     first_sample = next_block(256);
     end_block = first_sample / 64 + 2 * CHANNELS + 4;
     for (int ch = 0; ch < CHANNELS; ch++) begin
@@ -863,6 +965,31 @@ task automatic run_reset_ref();
 endtask
 
 // CHANNEL RE-ASSIGNMENT
+// The SETUP holds the READ_CHANNEL and READ_COUNTERS sent behind it, so the channel is read a few
+// cycles after the set-up applies and must show the set-up's rates and code position.
+task automatic setup_read_back(input int ch, input int slot, input logic signed [23:0] rate,
+                               input logic [13:0] chip, input logic [31:0] fraction, input longint start,
+                               input logic [11:0] tag);
+    packet_t     packet;
+    bit          found;
+    logic [31:0] expected [1:4];
+    setup_channel(ch, SYSTEM_E1, slot, 0, rate, chip, fraction, start);
+    send_bare(CMD_READ_CHANNEL, 8'(ch), tag);
+    send_bare(CMD_READ_COUNTERS, 8'd0, tag + 1);
+    wait_report(REP_CHANNEL_STATUS, tag, 100000.0, packet, found);
+    expected[1] = 32'(rate);
+    expected[2] = 32'(carrier_aid(rate));
+    expected[3] = code_word(chip, fraction);
+    expected[4] = {1'b1, 27'd0, channel_generation[ch]};
+    for (int w = 1; w <= 4 && found; w++) begin
+        if (packet.word[w] !== expected[w]) begin
+            fail($sformatf("channel %0d read right behind its set-up: status word %0d is %h, the set-up gives %h",
+                           ch, w, packet.word[w], expected[w]));
+        end
+    end
+    wait_report(REP_COUNTERS, tag + 1, 100000.0, packet, found);
+endtask
+
 task automatic run_channel_reassign();
     longint dump_block;
     longint stop_block;
@@ -900,8 +1027,15 @@ task automatic run_channel_reassign();
     wait_sample(pin_sample + 64 * 8);
     check_channel(9, 12'h706);
 
+    // Idle channel 31 starts 20 blocks ahead, then channel 9 starts over from its running state
+    setup_read_back(31, 6, 24'sd1032, 14'd2500, 32'h3000_0000, next_block(64 * 20), 12'h710);
+    setup_read_back(9, 3, -24'sd45000, 14'd4000, 32'hC000_0000, next_block(256), 12'h712);
+    wait_sample(pin_sample + 128);
+    check_channel(31, 12'h714);
+    check_channel(9, 12'h715);
+
     write_reg(REG_TB_DIVIDER, QUICK_DIVIDER, 12'h707);
-    epoch_batch(2);
+    epoch_batch(3);
     synchronise(12'hF05);
     expect_quiet("channel_reassign");
 endtask
