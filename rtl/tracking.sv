@@ -87,6 +87,7 @@ module tracking (
     //   cycle 6: B reads W1 (lead), write-back of W0 and W1
     //   cycle 7: write-back of W2 and W3
     //   cycle 8: write-back of W4
+    //   cycle 9: set-up values to W0 and W1 (lead)
     // No channel is between its W1 read and its W0 read in cycle 4, so a rate write never
     // splits the words of a channel being fetched.
 
@@ -216,10 +217,11 @@ module tracking (
             wb_valid <= 1'b0;
             measure_pending <= 1'b0;
         end else begin
-            if (meas_epoch) begin
-                measure_pending <= 1'b1;
-            end else if (round_take) begin
+            // An epoch in the cycle of the take goes with the block taken, so the clear wins.
+            if (round_take) begin
                 measure_pending <= 1'b0;
+            end else if (meas_epoch) begin
+                measure_pending <= 1'b1;
             end
             if (slot_last) begin
                 wb_valid <= proc_valid;
@@ -841,6 +843,13 @@ module tracking (
     end
 
     // Write requests. Outside a set-up the write-back leaves the rate fields to the loop filter.
+    // A set-up also writes its W0 and W1 in the lead slot, so that a READ_CHANNEL behind it never
+    // sees the old state before the write-back three slots later. lead_setup holds through idle
+    // slots, so lead_valid qualifies it.
+    logic setup_store;
+
+    assign setup_store = lead_valid && lead_setup;
+
     always_ff @(posedge clk) begin
         file_a_write <= 1'b0;
         file_b_write <= 1'b0;
@@ -879,6 +888,15 @@ module tracking (
             file_b_write <= wb_store && wb_ch[5];
             file_b_write_address <= {1'b0, 2'b11, wb_ch[3:0]};
             file_b_write_data <= {wb_end_counter, final_correlators[179:128]};
+            file_b_write_mask <= {64{1'b1}};
+        end else if (at_cycle[8]) begin
+            file_a_write <= setup_store;
+            file_a_write_address <= {1'b0, lead_ch};
+            file_a_write_data <= {8'd0, lead_setup_carrier_rate, 32'd0};
+            file_a_write_mask <= {64{1'b1}};
+            file_b_write <= setup_store;
+            file_b_write_address <= {1'b0, lead_ch};
+            file_b_write_data <= {lead_setup_code_rate, lead_setup_chip, lead_setup_fraction};
             file_b_write_mask <= {64{1'b1}};
         end
     end
