@@ -836,8 +836,8 @@ The counter is held at 0 while the reset synchroniser releases. If the rising ed
 ``time_mark`` is k - 2. With ``test_mode`` at 1 it is k.
 
 Each epoch also crosses to the core, where it arrives within 6 ``core_clk`` cycles of the
-strobe. The measurement block is the next 64-sample block that the tracking engine starts after
-the epoch reaches the core. At the nominal sample rate its first sample lies no more than 128
+strobe. The measurement block is the first 64-sample block that the tracking engine starts in or
+after the cycle in which the epoch reaches the core. At the nominal sample rate its first sample lies no more than 128
 samples before and 64 samples after the sample taken at the adc pins at the strobe. In its own
 slot of that block every active channel records its code phase, carrier phase and carrier cycle
 count at the block start, and a MEASUREMENT report is sent for each of them in channel order. A channel set up in its slot

@@ -623,12 +623,13 @@ the interface note. Short gains suit 1 ms dumps (about 12 Hz PLL bandwidth) and 
 Measurement and reports
 -----------------------
 
-When an epoch reaches the core, the next block that the engine starts is the measurement block.
-Every active channel writes its record in slot cycle 11 of its slot. After the block, the drain
-reads the records of the channels that wrote one, in channel order, in slot cycle 10, and
-presents each as a MEASUREMENT packet. A fabric stall delays the records instead of losing them,
-and only an epoch that comes before all are sent overwrites them. At the minimum epoch interval
-of 1 ms the drain has over a thousand blocks to send 48 packets of 4 words.
+When an epoch reaches the core, the first block that the engine starts from that cycle on is the
+measurement block. Every active channel writes its record in slot cycle 11 of its slot. After the
+block, the drain reads the records of the channels that wrote one, in channel order, in slot
+cycle 10, and presents each as a MEASUREMENT packet. A fabric stall delays the records instead of
+losing them, until the next measurement block writes a channel's record over an unsent one. That
+record leaves the drain's list in the cycle after the write and is counted as lost. At the
+minimum epoch interval of 1 ms the drain has over a thousand blocks to send 48 packets of 4 words.
 
 Report sources present a whole packet of up to 7 words and hold it until the arbiter has copied
 all of it into the report FIFO, so packets never interleave and a waiting source loses nothing.
