@@ -715,6 +715,54 @@ task automatic run_reset_core();
     epoch_batch_of(epochs, 1);
     synchronise(12'hF03);
     expect_quiet("reset_core");
+    reset_after_divider_write();
+endtask
+
+// CORE RESET AFTER A DIVIDER WRITE
+// At the nominal reference a TB_DIVIDER write needs up to three ref cycles to reach the ref side.
+// A core reset that falls in that time, or just before or after it, must leave the epochs running
+// with the new or the previous divider. The same divider is written again, so that the monitor
+// can follow either. Each write is sent right after an epoch, so no epoch of the old phase falls
+// between the write and the reset.
+localparam logic [31:0] SWEEP_DIVIDER = 32'd64;
+
+task automatic reset_after_divider_write();
+    logic [31:0] payload [$];
+    longint      words;
+    int          epochs;
+
+    send_bare(CMD_STOP, 8'd5, 12'h310);
+    channel_active[5] = 0;
+    synchronise(12'hF04);
+    @(negedge ref_clk);
+    ref_period = 38.461;
+    write_reg(REG_TB_DIVIDER, SWEEP_DIVIDER, 12'h311);
+    wait_epoch();
+    wait_epoch();
+
+    // The reset falls 20 to 110 ns after the last word of the write is taken
+    payload = '{SWEEP_DIVIDER};
+    for (int delay = 20; delay <= 110; delay += 30) begin
+        words = fabric.words_sent;
+        send_packet(CMD_WRITE_REG, REG_TB_DIVIDER, 12'h312, payload);
+        wait_sent_words(words + 2);
+        monitor.set_divider_or_keep(SWEEP_DIVIDER);
+        #(real'(delay));
+        core_rst_n = 0;
+        clear_channels();
+        #(RESET_PULSE);
+        core_rst_n = 1;
+        epochs = monitor.epoch_count;
+        for (int cycle = 0; cycle < 3 * SWEEP_DIVIDER && monitor.epoch_count < epochs + 2; cycle++) begin
+            @(posedge ref_clk);
+        end
+        if (monitor.epoch_count < epochs + 2) begin
+            fail($sformatf("%0d epochs in %0d ref cycles after a core reset %0d ns after a TB_DIVIDER write",
+                           monitor.epoch_count - epochs, 3 * SWEEP_DIVIDER, delay));
+        end
+    end
+    synchronise(12'hF05);
+    expect_quiet("reset_core after divider writes");
 endtask
 
 // FAB RESET
@@ -900,10 +948,56 @@ task automatic run_channel_reassign();
     wait_sample(pin_sample + 64 * 8);
     check_channel(9, 12'h706);
 
+    loop_restart_after_wrap();
+
     write_reg(REG_TB_DIVIDER, QUICK_DIVIDER, 12'h707);
     epoch_batch(2);
     synchronise(12'hF05);
     expect_quiet("channel_reassign");
+endtask
+
+// SEVENTEENTH SET-UP
+// Channel 33 tracks on short dumps with the PLL and FLL on and is then set up 16 more times, each
+// set-up replaced by the next before its first epoch. The 17th has the generation of the first,
+// and its first dump must still restart the loop from its own rate. From a restart one dump moves
+// the rate by no more than the two PLL terms of a quarter-cycle phase error.
+localparam logic [31:0] RESTART_GAINS = 32'h3000_0882;   // PLL and FLL on, shifts 2, 4 and 2
+localparam int          RESTART_RATE = 300000;
+
+task automatic loop_restart_after_wrap();
+    packet_t packet;
+    longint  start_sample;
+    longint  dump_block;
+    int      rate;
+    int      bound;
+
+    write_reg(REG_LOOP_GAINS_SHORT, RESTART_GAINS, 12'h710);
+    setup_channel(33, SYSTEM_E1, 6, 4, 24'(RESTART_RATE), 14'd1000, 32'h8000_0000, next_block(256), 0);
+    start_sample = transition_block(33, 8) + 128;
+    for (int k = 2; k < 17; k++) begin
+        setup_channel(33, SYSTEM_E1, 6, 40, 24'(RESTART_RATE), 14'd1000, 32'h8000_0000, start_sample, 0);
+        start_sample += 128;
+    end
+    setup_channel(33, SYSTEM_E1, 6, 4, -24'(RESTART_RATE), 14'd1000, 32'h8000_0000, start_sample, 0);
+    synchronise(12'hF06);
+
+    dump_block = transition_block(33, 4);
+    wait_sample(dump_block + 128);
+    read_channel(33, 12'h711, packet);
+    rate = int'(packet.word[1]);
+    bound = (16384 >>> RESTART_GAINS[9:5]) + (16384 >>> RESTART_GAINS[4:0]) + 1;
+    if (packet.word[4][3:0] != channel_generation[33]) begin
+        fail($sformatf("channel 33 generation %0d after 17 set-ups", packet.word[4][3:0]));
+    end
+    if (rate < -RESTART_RATE - bound || rate > -RESTART_RATE + bound) begin
+        fail($sformatf("17th set-up of channel 33 at rate %0d has rate %0d after its first dump", -RESTART_RATE,
+                       rate));
+    end
+
+    send_bare(CMD_STOP, 8'd33, 12'h712);
+    channel_active[33] = 0;
+    write_reg(REG_LOOP_GAINS_SHORT, 32'd0, 12'h713);
+    synchronise(12'hF07);
 endtask
 
 // ERRORS

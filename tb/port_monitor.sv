@@ -100,10 +100,22 @@ module port_monitor (
     bit     epoch_last = 0;
     longint epoch_samples [$];
 
+    // A write that a core reset may cut off. Its first epoch may instead follow the last one at
+    // the previous divider, which then stays in force.
+    logic [31:0] kept_divider = 0;
+    bit     may_keep = 0;
+
     function automatic void set_divider(logic [31:0] value);
         divider = value;
         divider_write_count = ref_count;
         epochs_since_write = 0;
+        may_keep = 0;
+    endfunction
+
+    function automatic void set_divider_or_keep(logic [31:0] value);
+        kept_divider = divider;
+        set_divider(value);
+        may_keep = 1;
     endfunction
 
     always @(negedge ref_rst_n) begin
@@ -111,6 +123,7 @@ module port_monitor (
         offset_known = 0;
         divider = 0;
         epochs_since_write = 0;
+        may_keep = 0;
     end
 
     always @(posedge ref_clk) begin
@@ -142,6 +155,12 @@ module port_monitor (
         if (ref_rst_n && time_epoch) begin
             epoch_count++;
             epoch_samples.push_back(pin_sample);
+            if (may_keep && epochs_since_write == 0 && epoch_count > 1
+                && ref_count - last_epoch_count == longint'(kept_divider)) begin
+                divider = kept_divider;
+                epochs_since_write = 1;
+            end
+            may_keep = 0;
             if (divider == 0) begin
                 fail("epoch without a divider");
             end else if (epochs_since_write == 0) begin
