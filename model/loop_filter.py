@@ -194,12 +194,16 @@ class LoopFilter:
     def __init__(self):
         self.records = {}
 
+    # A set-up drops the record, because the generation wraps after 16 set-ups without a dump
+    def restart(self, channel):
+        self.records.pop(channel, None)
+
     def update(self, channel, generation, short, correlators, carrier_rate, code_rate,
                gains_short=GAINS_SHORT, gains_long=GAINS_LONG, detail=None):
         gains = unpack_gains(gains_short if short else gains_long)
         prompt_i, prompt_q = correlators[4], correlators[5]
 
-        # Record of another generation, or none since reset, starts the loop afresh
+        # Record of another generation, or none since the set-up, starts the loop afresh
         record = self.records.get(channel)
         fresh = record is None
         if not fresh:

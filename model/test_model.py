@@ -11,7 +11,7 @@ from commands import (ACQ_POWER_SHIFT, ACQ_THRESHOLD, BAD_INDEX, BAD_LENGTH, BAD
                       READ_COUNTERS, SEARCH, SEARCH_BUSY, SETUP, SETUP_LATE, TB_DIVIDER, WRITE_REG,
                       CommandParser, header)
 from frontend import SAMPLES_PER_PERIOD, FrontEnd, chip_accumulators
-from loop_filter import GAINS_LONG, GAINS_SHORT, code_discriminator, cordic_angle
+from loop_filter import GAINS_LONG, GAINS_SHORT, code_discriminator, cordic_angle, pack_gains
 from synth import STRONGEST_CN0, Satellite, sample_stream, true_position, true_rates
 import tracking
 from tracking import ACCUMULATOR_HIGH, ACCUMULATOR_LOW, Tracking, shift_down
@@ -266,6 +266,24 @@ def test_pull_in_fails_with_period_dumps(pull_in_stream):
     dumps, errors = pull_in(pull_in_stream, 0)
     print("10 ms dumps: frequency error after %d dumps %.1f Hz" % (len(dumps), errors[-5:].mean()))
     assert abs(errors[-5:].mean()) > 50.0
+
+
+def test_restart_after_generation_wrap():
+    # The 17th set-up has the generation of the first, whose record the loop filter still holds
+    descriptor = CodeDescriptor(E1, 2)
+    satellite = Satellite(descriptor.chips(), 500.0, 0.0, 50.0)
+    data = sample_stream([satellite], 64 * 80, 4)
+    gains = pack_gains(2, 4, 2, 0, pll_enable=1, fll_enable=1, dll_enable=0)
+    model = Tracking(gains_short=gains)
+    model.setup(0, descriptor, 300000, 195, 1000, 1 << 31, 64, 16, 2)
+    for index in range(15):
+        model.setup(0, descriptor, 300000, 195, 1000, 1 << 31, 64 * (36 + 2 * index), 40, 2)
+    model.setup(0, descriptor, -300000, -195, 1000, 1 << 31, 64 * 66, 4, 2)
+    dumps = model.run(data)
+    assert [dump.generation for dump in dumps if dump.block < 36] == [1, 1]
+    first = [dump for dump in dumps if dump.block >= 66][0]
+    assert first.generation == 1
+    assert abs(first.new_carrier_rate + 300000) <= (1 << 14 >> 4) + (1 << 14 >> 2)
 
 
 def test_gain_registers():

@@ -118,6 +118,7 @@ class Tracking:
         state.dump_counter = 0
         state.saturated = False
         state.pending_rates = None
+        self.loop_filter.restart(state.number)
 
     # PROCESSING
 

@@ -580,6 +580,8 @@ module gnss_baseband #(
         .rst               (core_rst),
         .scan_en           (scan_en),
         .slot_cycle        (slot_cycle),
+        .setup_done        (setup_done),
+        .setup_ch          (setup_ch),
         .dump_valid        (dump_valid),
         .dump_ch           (dump_ch),
         .dump_generation   (dump_generation),

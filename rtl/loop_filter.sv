@@ -5,6 +5,10 @@ module loop_filter (
     input  logic         scan_en,
     input  logic [3:0]   slot_cycle,
 
+    // Set-up applied by tracking
+    input  logic         setup_done,
+    input  logic [5:0]   setup_ch,
+
     // Dumps from tracking
     input  logic         dump_valid,
     input  logic [5:0]   dump_ch,
@@ -278,7 +282,8 @@ module loop_filter (
         end
     end
 
-    // A record of another generation, or none since reset, restarts the loop
+    // A record of another generation, or none since the channel's last set-up, restarts the loop.
+    // The generation alone cannot tell, because it wraps after 16 set-ups without a dump.
     logic s1_fresh;
 
     assign s1_fresh = ~record_present[s1_ch] | ~s1_record[80] | (s1_record[79:76] != s1_generation);
@@ -540,6 +545,9 @@ module loop_filter (
             lfw_req    <= s4_valid && at[8];
             if (s4_valid && at[8]) begin
                 record_present[s4_ch] <= 1'b1;
+            end
+            if (setup_done) begin
+                record_present[setup_ch] <= 1'b0;
             end
         end
     end
