@@ -85,7 +85,8 @@ set_false_path -hold -from [get_cells {u_sample_input.u_fifo.storage*}] -to [get
 set_false_path -hold -from [get_cells {u_fabric_bridge.u_command_fifo.storage*}] -to [get_clocks core_clk]
 set_false_path -hold -from [get_cells {u_fabric_bridge.u_report_fifo.storage*}] -to [get_clocks fab_clk]
 
-# The divider value is held in the core from the request toggle until the acknowledge returns.
+# The divider value is held in the core from the request toggle until the acknowledge returns, and a
+# reset clears it only once both sides of the crossing have closed.
 set_max_delay 1000 -ignore_clock_latency -from [get_cells {u_time_base.config_hold*}] -to [get_clocks ref_clk]
 # The held value does not change while the ref side may sample it.
 set_false_path -hold -from [get_cells {u_time_base.config_hold*}] -to [get_clocks ref_clk]

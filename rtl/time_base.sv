@@ -73,7 +73,9 @@ module time_base (
 
     // CONFIGURATION REQUEST
     // The divider value is held in the core until the acknowledge returns, so the ref side
-    // can sample it once the request toggle has passed its synchroniser.
+    // can sample it once the request toggle has passed its synchroniser. A core reset may fall
+    // while the toggle crosses, so the held value is cleared only with the pointers, once both
+    // sides have closed.
     assign config_ready = !config_busy & !core_close;
     assign config_request = config_valid & config_ready;
 
@@ -88,7 +90,7 @@ module time_base (
     end
 
     always_ff @(posedge core_clk) begin
-        if (core_rst) begin
+        if (core_pointer_reset) begin
             config_hold <= 32'd0;
         end else if (config_request) begin
             config_hold <= config_divider;
