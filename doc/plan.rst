@@ -615,8 +615,8 @@ cycle 4 of that slot. Angles are in units of 2^-16 cycle.
 The arctangents lie within 4.2 units of 2^-16 cycle and D within 1.001 units of 2^-13 of the
 exact values, with the exact D also limited to +-2.
 
-A record of another generation, or none since reset, restarts the loop from the channel's rate
-with no frequency error. The gain fields and their reset values are given with the registers in
+A record of another generation, or none since the channel's last set-up, restarts the loop from
+the channel's rate with no frequency error. The gain fields and their reset values are given with the registers in
 the interface note. Short gains suit 1 ms dumps (about 12 Hz PLL bandwidth) and long gains suit
 4 ms and 10 ms periods (about 6 Hz).
 

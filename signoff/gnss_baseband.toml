@@ -69,7 +69,7 @@ reason = "FIFO words are written before the write pointer that announces them is
 [[crossing]]
 scheme = "qualified"
 from = ["*config_hold*"]
-reason = "the time base divider is held in the core until the acknowledge toggle returns, and the ref side samples it after the request toggle"
+reason = "the time base divider is held in the core until the acknowledge toggle returns or both sides have closed, and the ref side samples it after the request toggle"
 
 # SCAN
 [[allow]]
