@@ -945,8 +945,8 @@ Testbenches use 1 us for every reset.
 Each side of a crossing closes its port while its own reset or the neighbour's reset is
 asserted. It sees the neighbour's reset pin through a plain two-flop synchroniser, so the port
 closes and reopens on its own clock edge, never asynchronously. The crossing's pointers,
-toggles and held divider are reset only once both sides have closed, and the state behind the crossing is reset
-only by its own domain. At the ports this means:
+toggles and held divider are reset only once both sides have closed, and the state behind the
+crossing is reset only by its own domain. At the ports this means:
 
 - a port closes by the 3rd rising edge of its own clock after either reset pin falls,
 - no port accepts or presents a transfer while it is closed, and
