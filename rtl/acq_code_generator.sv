@@ -34,8 +34,7 @@ module acq_code_generator #(
 
     localparam int PASS_CHIPS = 2047 + ACQ_LANES;
     localparam int WINDOW = ACQ_LANES + 7;
-    localparam int FIFO_CHIPS = 96;
-    localparam int PRIMED_CHIPS = 80;                      // ten words ahead of the first read
+    localparam int FIFO_CHIPS = 192;                       // 24 words, for the short segments at a pass boundary
     localparam logic [6:0] INSERTED_CHIPS = 7'b0010110;   // 0110100, first chip in bit 0
 
     // CONFIGURATION
@@ -245,6 +244,7 @@ module acq_code_generator #(
     logic [1:0]   head_insertion;
     logic [15:0]  stream_chips [2];
     logic [1:0]   stream_busy;
+    logic [1:0]   stream_full;
     logic         take;
     logic         take_from_streams;
     logic [4:0]   take_size;
@@ -277,6 +277,7 @@ module acq_code_generator #(
             .head_insertion  (head_insertion[s]),
             .chips           (stream_chips[s]),
             .busy            (stream_busy[s]),
+            .full            (stream_full[s]),
             .take            (take_from_streams),
             .take_size       (take_size),
             .take_pass_end   (take_pass_end)
@@ -332,7 +333,7 @@ module acq_code_generator #(
     logic [11:0] pass_left;
     logic [2:0]  insertion_left;
     logic [2:0]  insertion_position;
-    logic [6:0]  fifo_free;
+    logic [7:0]  fifo_free;
     logic [4:0]  size_allowed;
     logic [4:0]  chunk_chips;
     logic [15:0] chunk_bits;
@@ -340,8 +341,8 @@ module acq_code_generator #(
     logic        chunk_valid;
     logic [4:0]  chunk_count;
     logic [15:0] chunk_data;
-    logic [6:0]  fifo_count;
-    logic [6:0]  fifo_count_next;
+    logic [7:0]  fifo_count;
+    logic [7:0]  fifo_count_next;
     logic [FIFO_CHIPS-1:0] fifo;
     logic [4:0]  take_mask;
     logic [4:0]  pass_left_is;           // bit i: pass_left == 2**i
@@ -350,7 +351,7 @@ module acq_code_generator #(
     // and the largest size is found without a priority chain.
     always_comb begin
         for (int i = 0; i < 5; i++) begin
-            size_allowed[i] = (pass_left >= 12'(1 << i)) && (fifo_free >= 7'(1 << i));
+            size_allowed[i] = (pass_left >= 12'(1 << i)) && (fifo_free >= 8'(1 << i));
             if (insertion_left != 3'd0) begin
                 size_allowed[i] = size_allowed[i] && (i < 3) && (insertion_left >= 3'(1 << i));
             end else begin
@@ -416,26 +417,26 @@ module acq_code_generator #(
     // CHIP FIFO
     // fifo_free counts the chips in flight as used. The pop arrives late, so every count is
     // worked out for the three pop sizes from registers and the pop only selects. The chunk
-    // lands below bit 96 because fifo_free never lets the FIFO overfill.
-    localparam logic [6:0] POP_CHIPS [3] = '{7'd0, 7'd8, 7'(WINDOW)};
+    // lands below bit FIFO_CHIPS because fifo_free never lets the FIFO overfill.
+    localparam logic [7:0] POP_CHIPS [3] = '{8'd0, 8'd8, 8'(WINDOW)};
 
-    logic [6:0]  count_merged;
-    logic [6:0]  count_options [3];
-    logic [6:0]  free_options [3];
+    logic [7:0]  count_merged;
+    logic [7:0]  count_options [3];
+    logic [7:0]  free_options [3];
     logic [FIFO_CHIPS-1:0] fifo_merged;
     logic [FIFO_CHIPS-1:0] fifo_options [3];
     logic [1:0]  pop_select;
 
-    assign count_merged = fifo_count + (chunk_valid ? 7'(chunk_count) : 7'd0);
+    assign count_merged = fifo_count + (chunk_valid ? 8'(chunk_count) : 8'd0);
     assign fifo_merged = chunk_valid ? fifo | (FIFO_CHIPS'(chunk_data) << fifo_count) : fifo;
 
     always_comb begin
         for (int j = 0; j < 3; j++) begin
             count_options[j] = count_merged - POP_CHIPS[j];
             fifo_options[j] = fifo_merged >> POP_CHIPS[j];
-            free_options[j] = (fifo_free + POP_CHIPS[j]) & {7{!take}};
+            free_options[j] = (fifo_free + POP_CHIPS[j]) & {8{!take}};
             for (int i = 0; i < 5; i++) begin
-                free_options[j] = free_options[j] | ((fifo_free + POP_CHIPS[j] - 7'(1 << i)) & {7{take_mask[i]}});
+                free_options[j] = free_options[j] | ((fifo_free + POP_CHIPS[j] - 8'(1 << i)) & {8{take_mask[i]}});
             end
         end
     end
@@ -446,7 +447,7 @@ module acq_code_generator #(
     always_ff @(posedge clk) begin
         if (rst || clear || stop) begin
             fifo_count <= '0;
-            fifo_free <= 7'(FIFO_CHIPS);
+            fifo_free <= 8'(FIFO_CHIPS);
             fifo <= '0;
         end else begin
             fifo_count <= fifo_count_next;
@@ -455,8 +456,11 @@ module acq_code_generator #(
         end
     end
 
-    assign window_valid = fifo_count >= 7'(WINDOW);
-    assign primed = fifo_count >= 7'(PRIMED_CHIPS);
+    // The first read of a search waits for a full FIFO and full word queues, so a code end or a
+    // wrap early in the first pass finds the same reserve as one later on. Nothing is taken from
+    // the streams while the FIFO is full, so primed stays high until that read.
+    assign window_valid = fifo_count >= 8'(WINDOW);
+    assign primed = (fifo_free == 8'd0) && stream_full[0] && (stream_full[1] || !weil);
     assign window = fifo[WINDOW-1:0];
 
     // A read waiting for its slot counts too, since the read window follows slot_cycle and not

@@ -29,12 +29,15 @@ module acq_code_stream #(
     output logic         head_insertion,
     output logic [15:0]  chips,
     output logic         busy,
+    output logic         full,               // every queue entry holds its word
     input  logic         take,
     input  logic [4:0]   take_size,
     input  logic         take_pass_end
 );
 
-    localparam int DEPTH = 4;
+    // A pass that starts or ends next to a code end, an insertion or a sequence wrap can need
+    // several short segments at once, so the queue holds six words to read them ahead.
+    localparam int DEPTH = 6;
 
     // FETCH SEQUENCER
     typedef enum logic [3:0] {
@@ -224,6 +227,7 @@ module acq_code_stream #(
     assign spill_chips = take_chips - entry_remaining[0];
     assign pop = drop_pending || (take && (take_pass_end || ((take_size & head_fits) != 5'd0)));
     assign busy = drop_pending;
+    assign full = entry_filled[DEPTH-1];
     assign head_insertion = entry_inserts[0];
     assign chips = 16'({entry_data[1], entry_data[0]} >> entry_offset[0]);
 

@@ -145,6 +145,7 @@ task automatic run_workload();
     load_all_slots(2);
     wait_sample(4 * PERIOD_SAMPLES);
     run_case_searches(32'd0, 12'h100);
+    code_end_searches();
     searches = case_searches.size() / 18;
     if (searches == 0) begin
         fail("no search completed");
@@ -245,6 +246,43 @@ task automatic run_workload();
     wait (follow_done);
     synchronise(12'hF16);
     expect_quiet("workload");
+endtask
+
+// SEARCHES NEAR A CODE END
+// L1C and B1C searches on the snapshot of the case whose first or third pass starts one to 21
+// chips before a code end, two of them next to the L1C insertion. The code window must keep up
+// with the lanes, so each result comes after exactly 1,024 pass cycles a lane set.
+localparam int CODE_END_SEARCHES = 3;
+localparam int CODE_END_SETS = 1;
+localparam int CODE_END_SEARCH [CODE_END_SEARCHES][4] = '{
+    '{2, 2317, 4245, 8178},
+    '{1, 2572, 10217, 6133},
+    '{1, 2385, 2, 10209}
+};
+
+task automatic code_end_searches();
+    packet_t     packet;
+    bit          found;
+    logic [11:0] tag;
+    logic [31:0] payload [$];
+    for (int i = 0; i < CODE_END_SEARCHES; i++) begin
+        tag = 12'(12'h180 + i);
+        payload = '{setup_word1(2'(CODE_END_SEARCH[i][0]), 3'd0, 5'd0, 12'd0),
+                    setup_word2(14'(CODE_END_SEARCH[i][1]), 14'(CODE_END_SEARCH[i][2])), 32'd0,
+                    {14'(CODE_END_SEARCH[i][3]), 4'd0, 14'(CODE_END_SETS - 1)}};
+        send_packet(CMD_SEARCH, 8'd0, tag, payload);
+        wait_report(REP_SEARCH_RESULT, tag, 20000.0, packet, found);
+        if (!found) begin
+            send_bare(CMD_ABORT_SEARCH, 8'd0, 12'(12'h188 + i));
+            continue;
+        end
+        check_search(packet, CODE_END_SEARCH[i][3], CODE_END_SETS, code_length(2'(CODE_END_SEARCH[i][0])));
+        if (packet.word[6] != 32'(1024 * CODE_END_SETS)) begin
+            fail($sformatf("search with w %0d, p %0d, c0 %0d took %0d pass cycles for %0d lane sets",
+                           CODE_END_SEARCH[i][1], CODE_END_SEARCH[i][2], CODE_END_SEARCH[i][3], packet.word[6],
+                           CODE_END_SETS));
+        end
+    end
 endtask
 
 // POWER

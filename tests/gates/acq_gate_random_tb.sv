@@ -7,12 +7,16 @@
 // writes while the gate is closed, and a reset in the middle of a search. It also compares the
 // control registers of both copies and counts how often the gate was closed.
 //
-// The transform's segment spacing assertion is switched off. With some L1C and B1C codes, phases
-// and lane sets the code window runs dry at a pass boundary, in the ungated copy as in the gated
-// one, and the bench counts those stalls instead of stopping on them.
-module acq_gate_random_tb;
+// Part of the searches are L1C and B1C searches drawn so that a pass starts or ends a few chips
+// from a code end, an L1C insertion or a Legendre sequence wrap, alone or close together, and the
+// searches listed in CODE END SEARCHES run first. Every search that reports must have taken
+// exactly 1,024 pass cycles a lane set, and the code window must never run dry within a pass.
+module acq_gate_random_tb #(
+    parameter int ACQ_LANES = 4
+);
 
-    localparam int ACQ_LANES = 4;                 // as built
+    localparam int CODE_LENGTH = 10230;
+    localparam int PASS_CHIPS = 2047 + ACQ_LANES;
 
     // CLOCK AND SCHEDULE
     logic        clk = 1'b0;
@@ -20,6 +24,7 @@ module acq_gate_random_tb;
     logic [3:0]  slot_cycle = '0;
     int unsigned searches = 300;
     int unsigned seed = 1;
+    int unsigned code_end_percent = 30;
     logic [2:0]  systems = 3'b111;           // bit s allows system s
     longint      cycle = 0;
 
@@ -177,10 +182,20 @@ module acq_gate_random_tb;
     int unsigned ready_percent = 100;
     int unsigned reports = 0;
 
+    int unsigned search_sets [int unsigned];
+    string       search_text [int unsigned];
+    int unsigned current_search = 0;
+    int unsigned wrong_cycles = 0;
+
     always_ff @(posedge clk) begin
         search_report_ready <= ($urandom % 100) < ready_percent;
         if (!rst && search_report_valid && search_report_ready) begin
             reports <= reports + 1;
+            if (search_report_words[223:192] != 32'(1024 * search_sets[search_report_words[11:0]])) begin
+                wrong_cycles <= wrong_cycles + 1;
+                $display("acq gate random: search %s took %0d pass cycles", search_text[search_report_words[11:0]],
+                         search_report_words[223:192]);
+            end
         end
     end
 
@@ -250,6 +265,8 @@ module acq_gate_random_tb;
     longint idle = 0;
     longint late_sweep = 0;
     longint stalls = 0;
+    longint stalls_reported = 0;
+    int unsigned code_ends = 0;
     int unsigned lost = 0;
     int unsigned aborted [8];
 
@@ -257,6 +274,11 @@ module acq_gate_random_tb;
         if (!rst) begin
             if ((u_acquisition.u_search_control.state == 3'd3) && u_acquisition.u_search_control.started &&
                 u_acquisition.u_search_control.pass_open && !u_acquisition.u_search_control.issue) begin
+                if (stalls == stalls_reported) begin
+                    $display("acq gate random: code window dry at cycle %0d in pass %0d word %0d of search %s", cycle,
+                             u_acquisition.u_search_control.pass_index, u_acquisition.u_search_control.word_index,
+                             search_text[current_search]);
+                end
                 stalls++;
             end
             if (!search_active) begin
@@ -271,24 +293,121 @@ module acq_gate_random_tb;
         end
     end
 
+    // CODE END SEARCHES
+    // System, w, p, c0 and lane sets of searches whose pass starts a few chips before a code end,
+    // an L1C insertion or a sequence wrap
+    localparam int LISTED = 8;
+    localparam int LISTED_SEARCHES [LISTED][5] = '{
+        '{2, 2317, 4245, 8178, 2},
+        '{1, 2572, 10217, 6133, 2},
+        '{1, 2385, 2, 10209, 2},
+        '{2, 2956, 4144, 10189, 2},
+        '{2, 2217, 4597, 6115, 2},
+        '{1, 1, 3445, 1378, 2},
+        '{1, 1, 4509, 398, 2},
+        '{2, 8571, 16, 4070, 3}
+    };
+
+    function automatic int modulo(input int value, input int length);
+        return ((value % length) + length) % length;
+    endfunction
+
+    // Code chip of a sequence step, behind the seven inserted chips of L1C
+    function automatic int step_chip(input int system, input int point, input int step);
+        return (system == 1 && step >= point - 1) ? step + 7 : step;
+    endfunction
+
+    // A Weil search with a pass start drawn near a chip where the code, the insertion or one of
+    // the two Legendre streams changes place. Sometimes p or w is drawn as well to put a second
+    // such chip close to the first.
+    task automatic draw_code_end(output int system, output int weil, output int point, output int c0,
+                                 output int sets);
+        int sequence_length;
+        int first_offset;
+        int wrap_step;
+        int target;
+        int distance;
+        int set;
+        int period;
+
+        system = 1 + $urandom % 2;
+        sequence_length = (system == 2) ? 10243 : 10223;
+        weil = 1 + $urandom % (sequence_length - 1);
+        point = 1 + $urandom % ((system == 2) ? 10243 : 10224);
+        case ($urandom % 4)
+            0: point = (system == 2) ? 1 + $urandom % 48 : ((($urandom % 2) == 0) ? 1 + $urandom % 8 : 10216 + $urandom % 9);
+            1: point = (system == 2) ? 10180 + $urandom % 64 : 1 + $urandom % 10224;
+            default: begin
+            end
+        endcase
+        first_offset = (system == 2) ? point - 1 : 0;
+
+        // Second stream wraps close to the code end or the insertion
+        if ($urandom % 3 == 0) begin
+            target = ((system == 1) && ($urandom % 2 == 0)) ? point - 1 : ((system == 2) ? 10230 : 10223);
+            wrap_step = modulo(target + int'($urandom % 33) - 16, sequence_length);
+            weil = modulo(sequence_length - wrap_step - first_offset, sequence_length);
+            weil = (weil == 0) ? 1 : weil;
+        end
+
+        case ($urandom % 5)
+            0: target = 0;
+            1: target = (system == 1) ? step_chip(system, point, point - 1) : 0;
+            2: target = (system == 1) ? point + 6 : 0;
+            3: target = step_chip(system, point, modulo(sequence_length - first_offset, sequence_length));
+            default: target = step_chip(system, point, modulo(sequence_length - modulo(first_offset + weil, sequence_length),
+                                                              sequence_length));
+        endcase
+        target = modulo(target, CODE_LENGTH);
+        distance = ($urandom % 4 == 0) ? int'($urandom % (PASS_CHIPS + 16)) - 8 : int'($urandom % 48) - 8;
+        sets = 1 + $urandom % 3;
+        set = $urandom % sets;
+        period = $urandom % 4;
+        c0 = modulo(target - distance - ACQ_LANES * set - 2048 * period, CODE_LENGTH);
+    endtask
+
     // SEARCHES
     task automatic wait_cycles(input int unsigned count);
         repeat (count) @(posedge clk);
     endtask
 
-    task automatic start_search(input int unsigned number);
+    task automatic start_search(input int unsigned number, output bit code_end);
         int unsigned system;
+        int          weil;
+        int          point;
+        int          c0;
+        int          sets;
         while (!search_ready) @(posedge clk);
-        do begin
-            system = $urandom % 3;
-        end while (!systems[system]);
+        code_end = number < LISTED || (($urandom % 100) < code_end_percent);
+        code_ends += int'(code_end);
+        if (number < LISTED) begin
+            system = LISTED_SEARCHES[number][0];
+            weil = LISTED_SEARCHES[number][1];
+            point = LISTED_SEARCHES[number][2];
+            c0 = LISTED_SEARCHES[number][3];
+            sets = LISTED_SEARCHES[number][4];
+        end else if (code_end) begin
+            draw_code_end(system, weil, point, c0, sets);
+        end else begin
+            do begin
+                system = $urandom % 3;
+            end while (!systems[system]);
+            weil = 1 + $urandom % ((system == 2) ? 10242 : 10222);
+            point = 1 + $urandom % ((system == 2) ? 10243 : 10224);
+            c0 = $urandom % ((system == 0) ? 4092 : 10230);
+            sets = ($urandom % 8 == 0) ? 1 + $urandom % 6 : 1 + $urandom % 2;
+        end
+        search_sets[number % 4096] = sets;
+        search_text[number % 4096] = $sformatf("%0d (system %0d, w %0d, p %0d, c0 %0d, %0d lane sets)", number, system,
+                                               weil, point, c0, sets);
+        current_search = number % 4096;
         search_start <= 1'b1;
         search_system <= 2'(system);
         search_e1_slot <= 5'($urandom % 24);
-        search_weil_w <= 14'(1 + $urandom % ((system == 2) ? 10242 : 10222));
-        search_point_p <= 14'(1 + $urandom % ((system == 2) ? 10243 : 10224));
-        search_c0 <= 14'($urandom % ((system == 0) ? 4092 : 10230));
-        search_lane_sets_m1 <= 14'(($urandom % 8 == 0) ? $urandom % 6 : $urandom % 2);
+        search_weil_w <= 14'(weil);
+        search_point_p <= 14'(point);
+        search_c0 <= 14'(c0);
+        search_lane_sets_m1 <= 14'(sets - 1);
         search_tag <= 12'(number);
         @(posedge clk);
         search_start <= 1'b0;
@@ -306,13 +425,13 @@ module acq_gate_random_tb;
         bit          early;
         int unsigned elapsed;
         int unsigned working;
-        longint      stalls_before;
+        bit          code_end;
 
         void'($value$plusargs("searches=%d", searches));
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("systems=%b", systems));
+        void'($value$plusargs("code_ends=%d", code_end_percent));
         void'($urandom(seed));
-        $assertoff;
         wait_cycles(700);
         rst <= 1'b0;
 
@@ -325,7 +444,7 @@ module acq_gate_random_tb;
                 acq_power_shift <= 4'($urandom);
             end
             ready_percent = ($urandom % 4 == 0) ? 1 + $urandom % 10 : (($urandom % 2 == 0) ? 100 : 30);
-            start_search(number);
+            start_search(number, code_end);
 
             // Abort in a random state, or let the search report. Waits for ring periods in the
             // snapshot state count only towards an early abort.
@@ -337,21 +456,22 @@ module acq_gate_random_tb;
             if (early) begin
                 abort_at = 1 + $urandom % 40;
             end
+            if (code_end) begin
+                abort_at = 0;
+                early = 0;
+            end
             elapsed = 0;
             working = 0;
-            stalls_before = stalls;
+            stalls_reported = stalls;
             while (search_active && (abort_at == 0 || (early ? elapsed : working) < abort_at)) begin
                 @(posedge clk);
                 elapsed++;
                 if (u_acquisition.u_search_control.state != 3'd2) begin
                     working++;
                 end
-                // A pass that the transform drops never gives its bins, so such a search waits for
-                // its result until it is aborted.
-                if (working > 200000) begin
-                    if (stalls == stalls_before) begin
-                        $fatal(1, "acq gate random: search %0d hung in state %0d", number, u_acquisition.u_search_control.state);
-                    end
+                if (working > 100000) begin
+                    $display("acq gate random: search %s hung in state %0d", search_text[number % 4096],
+                             u_acquisition.u_search_control.state);
                     lost++;
                     break;
                 end
@@ -361,7 +481,7 @@ module acq_gate_random_tb;
             end
             if (number == searches - 1) begin
                 // A core reset in the middle of the last search
-                start_search(number + 1);
+                start_search(number + 1, code_end);
                 wait_cycles(100 + $urandom % 1500);
                 rst <= 1'b1;
                 wait_cycles(700);
@@ -374,10 +494,13 @@ module acq_gate_random_tb;
                  searches, reports, aborted[1], aborted[2], aborted[3], aborted[4]);
         $display("acq gate random: %0d cycles, %0d idle, gate closed on %0d, sweeps after an abort ran on %0d idle cycles",
                  cycle, idle, closed, late_sweep);
-        $display("acq gate random: the code window ran dry within a pass on %0d cycles, and %0d searches hung after it",
-                 stalls, lost);
+        $display("acq gate random: %0d lanes, %0d searches near a code end, the code window ran dry within a pass on %0d cycles, %0d reports with other pass cycles, %0d searches hung",
+                 ACQ_LANES, code_ends, stalls, wrong_cycles, lost);
         if (reports == 0 || aborted[1] + aborted[2] == 0 || aborted[3] == 0 || aborted[4] == 0 || late_sweep == 0) begin
             $fatal(1, "acq gate random: a case was not reached");
+        end
+        if (stalls != 0 || wrong_cycles != 0 || lost != 0) begin
+            $fatal(1, "acq gate random: a search lost pass cycles");
         end
         $display("ACQ GATE RANDOM PASS");
         $finish;
