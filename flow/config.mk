@@ -43,9 +43,10 @@ TAP_CELL       = TAPCELL_ASAP7_75t_$(call vt_tag,$(word 1,$(VT_LIST)))
 
 # FLOORPLAN
 CORE_UTILIZATION ?= 0.56
-# Release 1.1's core (um), kept up to 0.2 points above the target
+# Release 1.1's core (um), kept up to 1.1 points above the target. At 56% the netlist of 2.0
+# (21,849 um2 of cells) would need a die of 65,362 um2, over the specification's 64,300.
 CORE_KEEP        ?= 304.83 203.31
-CORE_KEEP_RANGE  ?= 0.002
+CORE_KEEP_RANGE  ?= 0.011
 ASPECT_RATIO     ?= 1.5
 CORE_MARGIN      ?= 2.16
 SITE             ?= asap7sc7p5t

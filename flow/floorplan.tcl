@@ -57,7 +57,7 @@ set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 
 # Release 1.1's core is kept while the netlist fills it to within CORE_KEEP_RANGE of the target
-# utilization, so that a small netlist change does not move the outline by a row.
+# utilization, so that the outline and the die stay those of release 1.1.
 if {[info exists ::env(CORE_KEEP)] && $::env(CORE_KEEP) ne ""} {
     lassign $::env(CORE_KEEP) keep_width keep_height
     set kept [expr {($macro_area + $cell_area) / ($keep_width * $keep_height)}]
