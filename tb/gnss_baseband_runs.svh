@@ -864,7 +864,7 @@ endtask
 // with the new or the previous divider. The same divider is written again, so that the monitor
 // can follow either. Each write is sent right after an epoch, so no epoch of the old phase falls
 // between the write and the reset.
-localparam logic [31:0] RESET_DIVIDER = 32'd64;
+localparam logic [31:0] REWRITE_DIVIDER = 32'd64;
 
 task automatic reset_after_divider_write();
     logic [31:0] payload [$];
@@ -876,29 +876,29 @@ task automatic reset_after_divider_write();
     synchronise(12'hF04);
     @(negedge ref_clk);
     ref_period = 38.461;
-    write_reg(REG_TB_DIVIDER, RESET_DIVIDER, 12'h311);
+    write_reg(REG_TB_DIVIDER, REWRITE_DIVIDER, 12'h311);
     wait_epoch();
     wait_epoch();
 
     // The reset falls 20 to 110 ns after the last word of the write is taken
-    payload = '{RESET_DIVIDER};
+    payload = '{REWRITE_DIVIDER};
     for (int delay = 20; delay <= 110; delay += 30) begin
         words = fabric.words_sent;
         send_packet(CMD_WRITE_REG, REG_TB_DIVIDER, 12'h312, payload);
         wait_sent_words(words + 2);
-        monitor.set_divider_or_keep(RESET_DIVIDER);
+        monitor.set_divider_or_keep(REWRITE_DIVIDER);
         #(real'(delay));
         core_rst_n = 0;
         clear_channels();
         #(RESET_PULSE);
         core_rst_n = 1;
         epochs = monitor.epoch_count;
-        for (int cycle = 0; cycle < 3 * RESET_DIVIDER && monitor.epoch_count < epochs + 2; cycle++) begin
+        for (int cycle = 0; cycle < 3 * REWRITE_DIVIDER && monitor.epoch_count < epochs + 2; cycle++) begin
             @(posedge ref_clk);
         end
         if (monitor.epoch_count < epochs + 2) begin
             fail($sformatf("%0d epochs in %0d ref cycles after a core reset %0d ns after a TB_DIVIDER write",
-                           monitor.epoch_count - epochs, 3 * RESET_DIVIDER, delay));
+                           monitor.epoch_count - epochs, 3 * REWRITE_DIVIDER, delay));
         end
     end
     synchronise(12'hF05);
