@@ -338,8 +338,12 @@ its cycle, and read data returns registered two cycles later.
 - Tracking needs the chips around the code position for five offsets spanning one chip. For the
   Weil codes it needs L at two positions (t and t + w) and each can straddle a word boundary,
   so 4 reads per slot cover the worst case.
-- Acquisition consumes 128 chips per 16 cycles. For a Weil code that is two Legendre streams of
-  128 bits, each with one extra read at a code or sequence wrap, so 4 reads suffice.
+- Acquisition consumes 128 chips per 16 cycles. For a Weil code that is one read of each
+  Legendre stream, which leaves two reads a window for the extra words at a code end, an L1C
+  insertion, a sequence wrap or a pass start. Several of these can fall together at a pass
+  boundary, so each stream reads up to six words ahead, and a 192-chip FIFO feeds the lanes
+  until the words arrive. The first read of a search waits until the FIFO and the word queues
+  are full.
 - The loop filter and the measurement path each need one read and one write per slot, because
   at most one dump and one record are handled per slot.
 - Code loads get 4 writes per 16 cycles. A macro word takes 4 fabric words, which arrive at most
