@@ -108,16 +108,28 @@ Details are in the run records named.
 - The SRAM wrappers' gate checks count macro clock edges in the high phase of the core clock
   only, so a glitch in the low phase would pass them (the real gate cannot make one); they and the
   acquisition's lockstep check run in the RTL bench, not in the gate-level bench.
-- The acquisition's lockstep copy makes the bench slower: the twelve runs took 46 s together
-  (slowest 29.7 s) against 33.8 s before, and sign-off notes that over 40 s slows its gate-level
-  and mutant runs.
+- The bench is slow: the twelve runs of release 2.0 take about 56 s together on an idle machine
+  (`workload` 34.6 s), over the 40 s under which sign-off's gate-level and mutant runs stay quick.
+  The acquisition's lockstep copy and the checks of the design faults mended in 2.0 add to it.
 - An enable that is stuck high changes no port, so a mutant of a gate enable can only be caught
   by the gate checks, and a gate open too long is a power loss that no check bounds.
 - The acquisition gate's enable takes reset through its register, so a reset that finds the gate
   closed reaches the gated registers one edge late (a core reset lasts at least 615 cycles).
-- At `ACQ_LANES` = 8, which is not built, the random acquisition bench finds searches whose code
-  window runs dry at a pass boundary, in release 1.1's RTL too; at 4 lanes seed 1 found none in
-  300 searches.
+- The acquisition's word queues (six words a stream) and chip FIFO (192 chips) were sized by
+  random searches near code ends, insertions and sequence wraps, not by a derived bound. With 160
+  chips one search at 12 lanes still ran dry (B1C w 8571 p 16 c0 4070, 3 lane sets); with 192,
+  seed 1 (300 searches) ran clean at 4, 8 and 12 lanes, and six more runs of 400 at 8 and 12.
+- The epoch sweep of `test=epoch_aligned` places its epochs 26 ns after a block's last sample at
+  the adc pins so that 16 of them step through the block take cycle; a large change of the
+  crossing delays could make it miss that cycle and pass without testing it.
+- The main bench does not show the drain dropping the unsent record of a channel stopped in the
+  next measurement block; the bench cannot tell from the ports in which block a STOP applies.
+- A core reset whose clearing edge falls in the setup window of the ref edge that samples the held
+  divider cannot be shown in RTL simulation. The held divider is reset only with the
+  crossing's pointers, two core cycles or more after the last ref edge that can sample it.
+- The mended netlist fills release 1.1's core to 57.0% at floorplan, against the specification's
+  starting utilization of 56%. At 56% it would need a die of 65,362 um2, over the specification's
+  64,300 um2, so the outline of 1.1 is kept.
 
 ## Build and test
 
@@ -127,7 +139,7 @@ folder.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command, three parts side by side with a log each in `build/gnss_baseband/test/`: the model tests with the SRAM gate check and its rejection cases; `signoff run signoff/gnss_baseband.toml --only lock,design,bench,mutants,coverage` on 7 cores; and the flow through global placement, `signoff run --early` on the placed database and the floorplan check with its rejection case |
+| `make test` | the test command, three parts side by side with a log each in `build/gnss_baseband/test/`: the model tests, the SRAM and acquisition gate checks with their rejection cases and the chip bench from random power-up states; `signoff run signoff/gnss_baseband.toml --only lock,design,bench,mutants,coverage` on 7 cores; and the flow through global placement, `signoff run --early` on the placed database and the floorplan check with its rejection case |
 | `make place` | synthesis through detailed placement, one database per stage in `build/gnss_baseband/` |
 | `make cts`, `make route`, `make gds`, `make handoff` | clock trees, scan stitching on the built trees and repairs; global and detailed routing; fill, final database and GDS; the hand-off views (GDS, netlist, LEF abstract, late and early Liberty per mode and corner, SPEF at SS, TT and FF, SDC per mode and corner) |
 | `make handoff-check`, `make handoff-check-reject` | reads the LEF and each mode's models back as the chip reads them, for func and shift at SS and FF, and fails on a port whose model reads more than 2.0 ps better than the routed block; and its rejection cases |
@@ -139,6 +151,8 @@ folder.
 | `make picture` | draws the layout picture of a stage's database |
 | `make layout-picture` | draws `LAYOUT_ODB` (default `final.odb`) with the macros named, the standard cells coloured by unit and the upper levels of the core_clk tree, into `LAYOUT_PNG` (default `build/gnss_baseband/layout.png`); `LAYOUT_RUN` names the run in the title |
 | `make gate-check`, `make gate-check-reject` | a Verilator bench of both SRAM wrappers under random accesses with the wrappers' own gate checks, and the checks stopping a delayed enable, an enable tied high and a write gate on the read enable |
+| `make acq-gate-check`, `make acq-gate-reject` | random searches, aborts and report stalls through the gated acquisition in lockstep with its ungated copy, with a share of L1C and B1C searches near code ends, insertions and sequence wraps (`ACQ_LANES` from the environment, 4 by default), each search held to 1,024 pass cycles a lane set; and the lockstep check stopping a late enable and an early close |
+| `make bench-random-start` | the chip bench with the RTL's own checks, runs `errors` and `reset_core` from three random power-up states |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, scan flops and layers of a placed database |
 | `python3 model/make_cases.py` | regenerates the bench cases in `tests/cases/` from the reference model |
 
@@ -187,9 +201,9 @@ written again from R14's block read at most 0.7 ps better than flat (run H01).
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, top `gnss_baseband` |
-| `tb/` | top-level testbench and the SRAM models (locked), and the list of open items, `tb/pending` |
+| `tb/` | top-level testbench, the SRAM and clock-gate models (locked), and the list of open items, `tb/pending` (locked list) |
 | `model/` | bit-exact Python reference model and its tests |
-| `tests/cases/` | bench cases generated by `model/make_cases.py` (locked) |
+| `tests/cases/` | bench cases generated by `model/make_cases.py` |
 | `tests/checks/` | inputs of the own checks' rejection cases |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | synthesis and OpenROAD stages |
