@@ -887,7 +887,8 @@ task automatic reset_after_divider_write();
         send_packet(CMD_WRITE_REG, REG_TB_DIVIDER, 12'h312, payload);
         wait_sent_words(words + 2);
         monitor.set_divider_or_keep(REWRITE_DIVIDER);
-        #(real'(delay));
+        // Off the clock edges, so that the monitor and the core see the reset in one order
+        #(real'(delay) + 0.25);
         core_rst_n = 0;
         clear_channels();
         #(RESET_PULSE);
