@@ -202,6 +202,15 @@ extracted parasitics.
      - 0
      - 0 router violations; sign-off 25 passed, failed coverage (pragmas), goals (stale pending rows), record
      - 37,282 (global route)
+   * - R20
+     - 9a196ca (eight design faults mended), clean clone, empty build folder
+     - GDS, views, full sign-off with ``--record`` and the own checks
+     - +4.2 (sign-off, extracted)
+     - 0
+     - met at SS, TT and FF (worst +4.2 ps at FF in shift, ``core_rst_n`` into its synchroniser)
+     - 0
+     - 0 router violations; SIGNOFF PASS, 28 passed; every own check passed
+     - 38,042 (global route)
 
 Area is the standard cells and macros after repair. The records are ``r01_place_8_lanes.rst``,
 ``r02_place_4_lanes.rst``, ``r03_place_timing_fixes.rst``, ``r05_place_timing_met.rst``,

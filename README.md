@@ -7,7 +7,7 @@
 correlators each and an FLL-assisted PLL, and talks to the chip fabric in 32-bit packets. It is
 one flat block with four clock domains (core, adc, fab, ref) and two modes (func, shift).
 
-![Run R19 (release 2.0 in progress, not signed off), routed: SRAM macros outlined and named, standard cells coloured by unit, and the core_clk trunk from the root buffer under the north pin to the second tree level as routed](doc/images/routed_r19.png)
+![Run R20 (release 2.0), routed: SRAM macros outlined and named, standard cells coloured by unit, and the core_clk trunk from the root buffer under the north pin to the second tree level as routed](doc/images/routed_r20.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the port and packet specification is
 [doc/interface.rst](doc/interface.rst), and the review table is
@@ -16,61 +16,59 @@ The integration notes for the chip are [doc/integration.rst](doc/integration.rst
 
 ## Status
 
-**Release 2.0 is in progress** on main: release 1.1's function with ECO 1 folded into the RTL,
-every SRAM clock pin gated by its access request and the acquisition's clock gated around each
-search, implemented again from the RTL. It is not signed off: its release run from a clean
-checkout has not been made. Run R19 (`runs/r19_acquisition_gate.rst`) built it to GDS, and
-sign-off's power over the `test=power` window reads 51.7 mW (specification: at most 75.0), of
-which 32.5 mW in standard cells (at most 43.0), against release 1.1's 107.0 and 49.1 mW. About
-38.7 mW of the saving is macro clock-pin energy, which rests on the typical-only SRAM models and
-is an estimate. The plan of the change and its power tables are in `doc/plan.rst` (*Clock
-gating, release 2.0*), and its review in `doc/design_review.rst` (C1 to C13).
+**Release 2.0** is main at the commit that records run R20 (RTL of 9a196ca): release 1.1's
+function with ECO 1 folded into the RTL, every SRAM clock pin gated by its access request, the
+acquisition's clock gated around each search, and eight design faults mended (the acquisition's
+code window near code ends, the state read behind a SETUP, a second measurement block for an
+epoch in the block take cycle, mixed and repeated measurement records, the overrun count, the
+loop restart after 16 set-ups, the divider through a core reset, and the lockstep check from a
+random start). Run R20 (`runs/r20_design_faults.rst`) laid it out once from a clean clone and gave
+**SIGNOFF PASS** (28 checks, both modes, every corner) with every own check passing, under
+`--record`. The `--release` run of 2.0 has not been made. About 38.7 mW of the power saving is
+macro clock-pin energy, which rests on the typical-only SRAM models and is an estimate.
 
-**Release 1.1** is commit ef02f7a, **signed off** by run R17 (`runs/r17_release.rst`):
-`make signoff THREADS=8 SIGNOFF_FLAGS=--release` in a clean clone with an empty build folder gave
-SIGNOFF PASS for release 1.0's database (29 checks) and for ECO 1 on it (30 checks), with every
-own check passing. The table below holds its figures.
+**Release 1.1** is commit ef02f7a, **signed off** by run R17 (`runs/r17_release.rst`) under
+`--release`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, `core_clk`, SS, 5% OCV, 3% uncertainty | slack >= 0 | +11.6 ps, extracted (R14: +11.3 ps, core reset synchroniser into the code generator) | R17 |
-| Setup, `fab_clk`, `adc_clk`, `ref_clk` | slack >= 0 | met at every corner (sign-off's `slack`) | R17 |
-| Setup, shift | slack >= 0 | +3,547.6 ps at SS | R17 |
-| Hold at SS, TT and FF, both modes | slack >= 0 | met at every corner in both modes, worst +8.2 ps (shift, FF, `scan_in[6]` into chain 6) and +9.6 ps in func at FF | R17 |
-| Clock skew per domain (own script, extracted) | 80 ps | SS: core 44.0, adc 16.5, fab 24.8, ref 9.6 ps; core 38.3 at TT and 37.4 at FF | R17 |
-| Insertion delay per domain | 350 ps | SS: core 251.7 to 295.7, adc 103.4 to 119.9, fab 112.9 to 137.6, ref 69.4 to 79.0 ps | R17 |
-| SRAM clock lead | restated from R11: no lag, at most 80 ps lead | 23.7 ps mean at SS, 11.5 to 29.6 ps over 15 pins; hold met on every SRAM input | R17 |
-| Clock pin slew at TT (sign-off) | 60 ps | 40.9 ps | R17 |
-| Slew, capacitance (sign-off) | Liberty's 320 ps | met at every corner in both modes, worst 262.5 ps at SS; capacitance worst 11.3 fF at SS against 23.0 fF | R17 |
-| Hold buffers, share of standard-cell area | under 10% | 4.35% (10,114 cells: scan links 3.78%, functional 0.42%, SRAM inputs 0.10%, ports 0.06%) | R17 |
-| SLVT share of cells | at most 35% | 2.21% of cells, 3.23% of cell area; RVT 62.8%, LVT 35.0% | R17 |
-| Starting utilization | 56% | 56.0% at floorplan, 60.2% routed (23,845 um2 of cells with taps and 13,483 um2 of macros in a 61,975 um2 core) | R17 |
-| Outline | rectangle, 1.5:1; die at most 64,300 um2 | core 304.8 x 203.3 um, die 309.2 x 207.6 um (64,189 um2); frozen by the ECO | R17 (`goals`, `frozen`) |
-| Routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, supply mesh to M9; 1.0's global route without overflow (24.2%) and detailed route without violation, the ECO's route of 777 nets without violation; sign-off routing, DRC and LVS pass | R17 |
-| Static IR drop per rail | 3% | 1.93% on the worse rail (R14: VDD 1.93%, VSS 1.88%), fed at the M9 block pins, with the macro powers of the specification | R17 |
-| Power, `test=power` window at TT (sign-off) | at most 75.0 mW (goal of 2.0) | 107.0 mW on 1.1; 51.7 mW on 2.0 (R19) | R17, R19 |
-| Standard-cell power, the same less the macros | at most 43.0 mW (goal of 2.0) | 49.1 mW on 1.1; 32.5 mW on 2.0 (R19) | R17, R19 |
-| Power with a search running (own estimate) | figure only | 116.8 mW on 1.0, drop 1.92% on VDD and 1.88% on VSS (`runs/power_search.rst`); 86.2 mW on 2.0, drop 1.02% and 0.98% | R14, R19 |
-| `bench_acq_cycles_per_period` | at most 256 | 256 | R17 (`bench`, `test=workload`) |
-| `bench_track_load_pct` | at most 79.0 | 78.56 | R17 (`bench`, `test=workload`) |
-| Size | about 50,000 placed cells, synthesized at most 150,000 without buffers and ties | 141,476 synthesized, 130,655 without buffers and ties; 160,309 placed | R17 (`size`) |
-| Bench | every run passes, under 40 s | 18 of 18 items on the patched RTL, `test=bad_values` among them | R17 (`bench`) |
-| Coverage | 90% of lines and branches | 97.79% of lines, 96.32% of branches on the patched RTL | R17 (`coverage`) |
-| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 17 of 20 on the patched RTL | R17 (`mutants`) |
-| Gate-level bench | every run passes on both netlists | 24 of 24 items (12 runs on the patched synthesis and the ECO's final netlist, from three random starts and all ones) | R17 (`gatesim`) |
-| Four-state outputs after each reset | none unknown | passes after power-up and each of the four resets (Yosys netlist of the patched RTL in Icarus) | R17, `make eco1-signoff` |
-| Scan shift | every chain shifts | 8 of 8 chains (3,370 and 3,371 flops) return every bit with its polarity after exactly their length, on the ECO's routed netlist with 50 ps flop outputs and no wire delays | R17, `make eco1-signoff` |
-| Shift-mode hold exceptions | proof or assertion | proved on the chains: 1,128 cut links inside one domain, none into a scan input | R17, `make eco1-signoff` |
+| Setup, `core_clk`, SS, 5% OCV, 3% uncertainty | slack >= 0 | +4.2 ps, extracted (1.1: +11.6 ps) | R20 |
+| Setup, `fab_clk`, `adc_clk`, `ref_clk` | slack >= 0 | met at every corner (sign-off's `slack`) | R20 |
+| Setup, shift | slack >= 0 | +3,660.5 ps at SS | R20 |
+| Hold at SS, TT and FF, both modes | slack >= 0 | met at every corner in both modes, worst +4.2 ps (shift, FF, `core_rst_n` into its synchroniser) and +7.3 ps in func at FF | R20 |
+| Clock skew per domain (own script, extracted) | 80 ps | SS: core 57.1, adc 11.7, fab 16.8, ref 9.2 ps; core 40.5 at TT and 36.2 at FF | R20 |
+| Insertion delay per domain | 350 ps | SS: core 238.1 to 295.2, adc 76.0 to 87.7, fab 109.5 to 126.3, ref 68.0 to 77.2 ps | R20 |
+| SRAM clock lead | no lag, at most 80 ps lead | 26.3 ps mean at SS, 9.5 to 38.1 ps over 15 pins; hold met on every SRAM input | R20 |
+| Clock pin slew at TT (sign-off) | 60 ps | 59.2 ps | R20 |
+| Slew, capacitance (sign-off) | Liberty's limits | met at every corner in both modes (sign-off's `electrical`) | R20 |
+| Hold buffers, share of standard-cell area | under 10% | 4.36% (10,425 cells: scan links 3.81%, functional 0.40%, ports 0.08%, SRAM inputs 0.06%) | R20 |
+| SLVT share of cells | at most 35% | 2.46% of cells, 3.53% of cell area; RVT 62.6%, LVT 35.0% | R20 |
+| Starting utilization | 56% | **57.0%, missed**: release 1.1's core is kept so that the die stays within 64,300 um2 (56% would need 65,362 um2); 61.4% routed | R20 |
+| Outline | rectangle, 1.5:1; die at most 64,300 um2 | core 304.8 x 203.3 um, die 309.2 x 207.6 um (64,189 um2), as release 1.1 | R20 (`goals`) |
+| Routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, supply mesh to M9; global route without overflow (24.7%), detailed route and the ECO's route without violation; sign-off routing, DRC and LVS pass | R20 |
+| Static IR drop per rail | 3% | 0.92% on the worse rail | R20 |
+| Power, `test=power` window at TT (sign-off) | at most 75.0 mW | 53.0 mW (1.1: 107.0) | R20 |
+| Standard-cell power, the same less the macros | at most 43.0 mW | 33.8 mW (1.1: 49.1) | R20 |
+| Power with a search running (own estimate) | figure only | 86.2 mW on R19 (1.0: 116.8 mW); not run on R20 | R19 |
+| `bench_acq_cycles_per_period` | at most 256 | 256 | R20 |
+| `bench_track_load_pct` | at most 79.0 | 78.55 | R20 |
+| Size | about 50,000 placed cells, synthesized at most 150,000 without buffers and ties | 146,538 synthesized, 135,154 logic cells; 165,568 placed | R20 (`size`) |
+| Bench | every run passes, under 40 s | 18 of 18 items; the runs take 57.5 s in all | R20 (`bench`) |
+| Coverage | 90% of lines and branches | 98.04% of lines, 96.60% of branches | R20 (`coverage`) |
+| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 17 of 20 | R20 (`mutants`) |
+| Gate-level bench | every run passes on both netlists | 24 of 24 items | R20 (`gatesim`) |
+| Four-state outputs after each reset | none unknown | passes after power-up and each reset (Yosys netlist of the RTL in Icarus) | R20 |
+| Scan shift | every chain shifts | 8 of 8 chains (3,460 and 3,461 flops) | R20 |
+| Shift-mode hold exceptions | proof or assertion | proved on the chains | R20 |
 
-Each row names the run of its figure. R17 is `make signoff THREADS=8 SIGNOFF_FLAGS=--release` in
-a clean clone of commit ef02f7a with an empty build folder, and the figures are those of ECO 1's
-database. The own clock figures read sign-off's extracted parasitics.
+Each row names the run of its figure. R20 is `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a
+clean clone with an empty build folder; the own clock figures read sign-off's extracted parasitics.
 
 ## Releases
 
 | Release | Commit | Sign-off | What it holds |
 |---|---|---|---|
-| 2.0 | main, in progress | not signed off | 1.1's function from the RTL, with SRAM and unit clock gates |
+| 2.0 | main | run R20, SIGNOFF PASS under `--record`; no `--release` run yet | 1.1's function from the RTL, with SRAM and unit clock gates and eight design faults mended |
 | 1.1 | ef02f7a | run R17, SIGNOFF PASS under `--release` | 1.0 with ECO 1, error code 7 (bad value), as a functional ECO on 1.0's routed database (run E06) |
 | 1.0 | 9954b39 | run R14, SIGNOFF PASS under `--release` | first release |
 
@@ -96,8 +94,9 @@ Details are in the run records named.
   `u_tracking.u_buffer.buffer_block[0][25]` in R14, E04, E05 and E06; a second session routed clean
   (`runs/e04_eco_r12.rst`). The cause was not found. On 2.0's new placement (R19) the timing ECO
   rerouted 66 nets in one attempt with no such stop.
-- Hold at FF is thin: +8.2 ps in shift at `scan_in[6]` and +9.6 ps in func (R17), and thinner on
-  2.0's first layout, +7.3 ps in shift and +8.4 ps in func (R19), whose paths were not traced yet.
+- Hold at FF is thin: +8.2 ps in shift and +9.6 ps in func on 1.1 (R17), and +4.2 ps in shift
+  (`core_rst_n` into the core reset synchroniser) and +7.3 ps in func on 2.0 (R20). Setup at SS
+  is +4.2 ps on 2.0. The paths were not traced further.
 - The shift SDC takes hold off the crossings; `make check-exceptions` proves on the stitched chains
   that no cut path ends on a scan input and that every cut chain link stays in one domain.
 - The scan shift simulation gives flop outputs 50 ps and wires no delay, so it shows chain order
