@@ -24,7 +24,9 @@ epoch in the block take cycle, mixed and repeated measurement records, the overr
 loop restart after 16 set-ups, the divider through a core reset, and the lockstep check from a
 random start). Run R20 (`runs/r20_design_faults.rst`) laid it out once from a clean clone and gave
 **SIGNOFF PASS** (28 checks, both modes, every corner) with every own check passing, under
-`--record`. The `--release` run of 2.0 has not been made. About 38.7 mW of the power saving is
+`--record`. It misses one target, the starting utilization (57.0% against 56%, since at 56% the
+mended netlist would need a die over the specification's 64,300 um2), so 2.0 is not signed off as
+a release, and its `--release` run has not been made. About 38.7 mW of the power saving is
 macro clock-pin energy, which rests on the typical-only SRAM models and is an estimate.
 
 **Release 1.1** is commit ef02f7a, **signed off** by run R17 (`runs/r17_release.rst`) under
