@@ -1415,7 +1415,7 @@ Targets of release 2.0
      - lower than 1.1's; reported, no bound (R19: 86.2)
    * - starting utilization
      - 56.0%
-     - 56% in a die of at most 64,300 um2; release 1.1's outline is kept up to 57.1% (R20: 57.0%)
+     - 56% in a die of at most 64,300 um2; release 1.1's outline is kept up to 57.1% (R20: 57.0%, missed and open in ``tb/pending``; the die holds at most 21,284 um2 of cells at 56%)
 
 Every other target of release 1.1 holds: setup and hold in both modes at every corner, skew 80
 ps and insertion 350 ps per domain, clock pin slew, hold buffers under 10% of cell area, SLVT at

@@ -211,12 +211,30 @@ extracted parasitics.
      - 0
      - 0 router violations; SIGNOFF PASS, 28 passed; every own check passed
      - 38,042 (global route)
+   * - R21
+     - 9a196ca with word queues of 3 to 5 words and chip FIFOs of 192 to 248 chips
+     - floorplan (two variants); acquisition random gate bench
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run; the code window runs dry at 8 and 12 lanes
+     - 35,043 and 34,782 (floorplan, 56.54% and 56.12%)
+   * - R22
+     - 9a196ca, mapped with the area script
+     - floorplan; stopped in global placement
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 35,289 (floorplan, 56.94%)
 
 Area is the standard cells and macros after repair. The records are ``r01_place_8_lanes.rst``,
 ``r02_place_4_lanes.rst``, ``r03_place_timing_fixes.rst``, ``r05_place_timing_met.rst``,
 ``r06_clock_tree_trials.rst``, ``r07_first_full_pass.rst``, ``r08_frozen_rtl_clock_tree.rst``,
 ``r09_clean_signoff.rst``, ``r10_clean_signoff.rst``, ``r11_clock_tree.rst``, ``r12_closure.rst`` (R12 and R12b)
-``r14_release.rst`` (release 1.0), ``r15_release.rst``, ``r16_release.rst`` and ``r17_release.rst`` (release runs of 1.1; R17 signs 1.1 off); ``r18_sram_gates.rst`` (the SRAM clock gates alone), ``r19_acquisition_gate.rst`` (SRAM and acquisition gates, release 2.0's RTL); ``e01_eco_trial.rst``, ``e02_eco.rst``,
+``r14_release.rst`` (release 1.0), ``r15_release.rst``, ``r16_release.rst`` and ``r17_release.rst`` (release runs of 1.1; R17 signs 1.1 off); ``r18_sram_gates.rst`` (the SRAM clock gates alone), ``r19_acquisition_gate.rst`` (SRAM and acquisition gates, release 2.0's RTL), ``r20_design_faults.rst`` (the eight design faults mended, laid out once), ``r21_utilization.rst`` (R21 and R22, two attempts at the starting utilization judged at the floorplan); ``e01_eco_trial.rst``, ``e02_eco.rst``,
 ``e03_eco_r11.rst`` and ``e04_eco_r12.rst`` record the trials of the timing ECO stage (E03: 74 buffers, 144 nets
 rerouted with no violation, R11's setup miss closed; E04: per-session routing on R12's block,
 clean after one DRT-1231 stop), and ``rtl_check.rst`` the tracing of R10's RTL check
