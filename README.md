@@ -216,3 +216,4 @@ written again from R14's block read at most 0.7 ps better than flat (run H01).
 | `scripts/` | own checks |
 | `signoff/` | sign-off configuration and the specification's locked limits |
 | `runs/` | table of runs and records of the runs that decided something |
+| `eco/` | functional ECO 1's scripts, patch and configuration, which release 2.0 no longer needs; they run at commit ef02f7a (release 1.1), not on main, and are outside the build and CI (`eco/README.rst`) |
