@@ -122,6 +122,7 @@ Details are in the run records named.
   random searches near code ends, insertions and sequence wraps, not by a derived bound. With 160
   chips one search at 12 lanes still ran dry (B1C w 8571 p 16 c0 4070, 3 lane sets); with 192,
   seed 1 (300 searches) ran clean at 4, 8 and 12 lanes, and six more runs of 400 at 8 and 12.
+  Queues of 3 to 5 words, with FIFOs of up to 248 chips, each ran dry at 12 lanes (run R21).
 - The epoch sweep of `test=epoch_aligned` places its epochs 26 ns after a block's last sample at
   the adc pins so that 16 of them step through the block take cycle; a large change of the
   crossing delays could make it miss that cycle and pass without testing it.
