@@ -632,8 +632,10 @@ measurement block. Every active channel writes its record in slot cycle 11 of it
 block, the drain reads the records of the channels that wrote one, in channel order, in slot
 cycle 10, and presents each as a MEASUREMENT packet. A fabric stall delays the records instead of
 losing them, until the next measurement block writes a channel's record over an unsent one. That
-record leaves the drain's list in the cycle after the write and is counted as lost. At the
-minimum epoch interval of 1 ms the drain has over a thousand blocks to send 48 packets of 4 words.
+record leaves the drain's list in the cycle after the write and is counted as lost. The unsent
+record of a channel that is stopped in that block is dropped and counted as lost when the block
+ends. At the minimum epoch interval of 1 ms the drain has over a thousand blocks to send 48
+packets of 4 words.
 
 Report sources present a whole packet of up to 7 words and hold it until the arbiter has copied
 all of it into the report FIFO, so packets never interleave and a waiting source loses nothing.
@@ -1183,8 +1185,8 @@ write of 1 are rejected (interface note, `Error codes`). It was made as a functi
 routed database (run E06, ``runs/e06_eco1.rst``): 319 cells added, 73 removed, none moved, 777
 nets rerouted, with the RTL, model and bench change kept as a patch beside 1.0's sources.
 Release 2.0 folds that patch into ``rtl/``, ``model/`` and ``tb/`` and is implemented again from
-the RTL, so the ECO's scripts and configuration have left the tree; release 1.1 stays buildable
-at its commit.
+the RTL, so 2.0 no longer needs the ECO's scripts, patch and configuration. They are kept in
+``eco/release11/``, outside the build and CI, and run at commit ef02f7a.
 
 Clock gating, release 2.0
 -------------------------
