@@ -119,7 +119,8 @@
             "+test=errors",
             "+test=bad_values",
             "+test=track_pull_in",
-            "+test=power"
+            "+test=power",
+            "+test=search_abort"
         ],
         "timescale": "1ns/1ps"
     },

@@ -285,6 +285,95 @@ task automatic code_end_searches();
     end
 endtask
 
+// SEARCHES RIGHT BEHIND AN ABORT
+// A search of two lane sets on the case's snapshot is aborted at points ABORT_STEP core cycles
+// apart, from its command to 128 cycles before the time that its report took when it ran out, and
+// the case search of two lane sets, with another code, follows each abort at once. So the aborts
+// fall in every pass, in the transform after the last pass and in the final sweep, and the
+// aborted search's pass count reaches that of the search behind it. The aborted search must send
+// no report, and the search behind it must give the model's result.
+localparam int ABORT_STEP = 61;
+
+task automatic searches_after_abort();
+    packet_t     packet;
+    bit          found;
+    int          behind = -1;
+    int          aborted = -1;
+    int          aborts = 0;
+    logic [31:0] words [$];
+    logic [11:0] tag;
+    realtime     sent;
+    realtime     span;
+    for (int i = 0; i < case_searches.size(); i += 9) begin
+        if (case_searches[i + 4] == 32'd0 && case_searches[i + 3][13:0] == 14'd1 && behind < 0) begin
+            behind = i;
+        end
+    end
+    for (int i = 0; i < case_searches.size(); i += 9) begin
+        if (behind >= 0 && case_searches[i + 4] == 32'd0 && case_searches[i] != case_searches[behind]
+            && aborted < 0) begin
+            aborted = i;
+        end
+    end
+    if (behind < 0 || aborted < 0) begin
+        fail("acquisition case without a search of two lane sets and another code");
+        return;
+    end
+    words = '{case_searches[aborted], case_searches[aborted + 1], case_searches[aborted + 2],
+              {case_searches[aborted + 3][31:14], 14'd1}};
+
+    // The search to be aborted, run out once for the length of the sweep
+    send_packet(CMD_SEARCH, 8'd0, 12'h600, words);
+    fabric.wait_sent();
+    sent = $realtime;
+    wait_report(REP_SEARCH_RESULT, 12'h600, 20000.0, packet, found);
+    if (!found) begin
+        return;
+    end
+    check_search(packet, int'(words[3][31:18]), 2, code_length(words[0][31:30]));
+    span = packet.arrival - sent;
+
+    for (int k = 1; real'(k * ABORT_STEP) * core_period < span - 128.0 * core_period && k < 128; k++) begin
+        tag = 12'(12'h600 + k);
+        send_packet(CMD_SEARCH, 8'd0, tag, words);
+        fabric.wait_sent();
+        #(real'(k * ABORT_STEP) * core_period);
+        send_bare(CMD_ABORT_SEARCH, 8'd0, 12'(12'h700 + k));
+        send_packet(CMD_SEARCH, 8'd0, 12'(12'h680 + k), '{case_searches[behind], case_searches[behind + 1],
+                                                          case_searches[behind + 2], case_searches[behind + 3]});
+        wait_report(REP_SEARCH_RESULT, 12'(12'h680 + k), 20000.0, packet, found);
+        if (!found) begin
+            return;
+        end
+        check_case_result(behind, packet);
+        if (take_report(REP_SEARCH_RESULT, tag, packet)) begin
+            fail($sformatf("search aborted %0d cycles after its command sent a report", k * ABORT_STEP));
+        end
+        aborts++;
+    end
+    $display("searches after abort: %0d aborts over %0.0f ns", aborts, span);
+endtask
+
+// The ring fills with the acquisition case at the fast sample rate, as in the workload, and the
+// searches above run on its snapshot of periods 0 to 3. The workload cannot hold them, since its
+// search at a new centre rate must come inside the window that the case lists.
+task automatic run_search_abort();
+    if (!read_case("acquisition")) begin
+        return;
+    end
+    start(ADC_FAST_PERIOD, ref_period);
+    overrun_expected = 1;
+    write_case_registers();
+    synchronise(12'hF01);
+    release_adc();
+    load_case_codes();
+    wait_sample(4 * PERIOD_SAMPLES);
+    searches_after_abort();
+    synchronise(12'hF02);
+    end_overrun();
+    expect_quiet("search_abort");
+endtask
+
 // POWER
 // Every clock at its signed-off period from reset on: 48 channels of the three systems are set up
 // one a block apart and then tracked over LOAD_BLOCKS whole blocks on noise samples, while the ring

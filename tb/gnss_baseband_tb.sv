@@ -908,7 +908,6 @@ module gnss_baseband_tb;
     task automatic run_case_searches(input logic [31:0] snapshot, input logic [11:0] first_tag);
         packet_t     packet;
         bit          found;
-        bit          matched;
         logic [11:0] tag;
         logic [31:0] payload [$];
         tag = first_tag;
@@ -923,29 +922,35 @@ module gnss_baseband_tb;
             if (!found) begin
                 continue;
             end
-            check_search(packet, int'(case_searches[i + 3][31:18]), int'(case_searches[i + 3][13:0]) + 1,
-                         code_length(case_searches[i][31:30]));
             pass_cycles += longint'(packet.word[6]);
             lane_sets += int'(case_searches[i + 3][13:0]) + 1;
-            matched = 0;
-            for (int j = 0; j < case_searches.size(); j += 9) begin
-                if (case_searches[j] == case_searches[i] && case_searches[j + 1] == case_searches[i + 1]
-                    && case_searches[j + 3] == case_searches[i + 3] && case_searches[j + 4] == packet.word[1]) begin
-                    matched = 1;
-                    for (int w = 1; w <= 5; w++) begin
-                        if (packet.word[w] !== case_searches[j + 3 + w]) begin
-                            fail($sformatf("search %h word %0d is %h, model %h", case_searches[i + 3], w,
-                                           packet.word[w], case_searches[j + 3 + w]));
-                        end
+            check_case_result(i, packet);
+        end
+    endtask
+
+    // A result of case search i against the model's result for the snapshot that it reports
+    function automatic void check_case_result(int i, packet_t packet);
+        bit matched;
+        check_search(packet, int'(case_searches[i + 3][31:18]), int'(case_searches[i + 3][13:0]) + 1,
+                     code_length(case_searches[i][31:30]));
+        matched = 0;
+        for (int j = 0; j < case_searches.size(); j += 9) begin
+            if (case_searches[j] == case_searches[i] && case_searches[j + 1] == case_searches[i + 1]
+                && case_searches[j + 3] == case_searches[i + 3] && case_searches[j + 4] == packet.word[1]) begin
+                matched = 1;
+                for (int w = 1; w <= 5; w++) begin
+                    if (packet.word[w] !== case_searches[j + 3 + w]) begin
+                        fail($sformatf("search %h word %0d is %h, model %h", case_searches[i + 3], w,
+                                       packet.word[w], case_searches[j + 3 + w]));
                     end
                 end
             end
-            if (!matched) begin
-                fail($sformatf("search %h reports snapshot sample %h, which the model does not list",
-                               case_searches[i + 3], packet.word[1]));
-            end
         end
-    endtask
+        if (!matched) begin
+            fail($sformatf("search %h reports snapshot sample %h, which the model does not list",
+                           case_searches[i + 3], packet.word[1]));
+        end
+    endfunction
 
     // RUNS
     `include "gnss_baseband_runs.svh"
@@ -957,7 +962,7 @@ module gnss_baseband_tb;
         string name;
         realtime limit;
         void'($value$plusargs("test=%s", name));
-        limit = (name == "workload" || name == "power_search") ? 2000000.0 : 1000000.0;
+        limit = (name == "workload" || name == "power_search" || name == "search_abort") ? 2000000.0 : 1000000.0;
         #(limit);
         fail("watchdog");
         finish_run();
@@ -985,6 +990,7 @@ module gnss_baseband_tb;
             "track_pull_in":    run_track_pull_in();
             "power":            run_power();
             "power_search":     run_power_search();
+            "search_abort":     run_search_abort();
             default:            fail({"unknown run ", test_name});
         endcase
         finish_run();
