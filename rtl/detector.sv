@@ -61,8 +61,9 @@ module detector #(
         return (power > other_power) || ((power == other_power) && (number < other_number));
     endfunction
 
+    // Cells still in the tree when a search is discarded are dropped.
     always_ff @(posedge clk) begin
-        if (rst || begin_search) begin
+        if (rst || begin_search || cancel) begin
             tree_valid <= '0;
         end else begin
             tree_valid <= {tree_valid[LEVELS-1:0], cells_valid};

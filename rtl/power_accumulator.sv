@@ -41,6 +41,8 @@ module power_accumulator #(
     // PASS TRACKING
     // Passes come out in issue order, so the lane set and period of every bin follow from a
     // count. One extra sweep after the last pass reads the final totals.
+    // Discard ends the sweep and empties the pipeline. Nothing is counted, fed or swept again
+    // until the next begin_search, so no cell of an aborted search reaches a later one.
     logic [1:0]  period;
     logic        later_set;
     logic [13:0] set_base;
@@ -48,6 +50,8 @@ module power_accumulator #(
     logic [13:0] set_count;
     logic [13:0] detect_set;
     logic        base_wrap;
+    logic        owned;                  // begun and not discarded
+    logic        accept;                 // owned, and discard is low
     logic        sweeping;
     logic        sweep_ready;            // the last pass is out and no sweep has run
     logic [7:0]  sweep_cycle;
@@ -57,8 +61,9 @@ module power_accumulator #(
     logic [3:0]  feed_sequence;
     logic [4:0]  feed_pair;
 
-    assign sweep_ready = !sweeping && !sweep_done && (passes_out == passes) && (passes != 16'd0);
-    assign feed_valid = (bin_valid && !discard) || sweeping;
+    assign accept = owned && !discard;
+    assign sweep_ready = owned && !sweeping && !sweep_done && (passes_out == passes) && (passes != 16'd0);
+    assign feed_valid = (bin_valid || sweeping) && accept;
     assign feed_first = sweeping || bin_pass_first;
     assign feed_detect = sweeping || (bin_pass_first && later_set);
     assign feed_sequence = sweeping ? sweep_cycle[7:4] : bin_sequence;
@@ -66,6 +71,7 @@ module power_accumulator #(
 
     always_ff @(posedge acq_clk) begin
         if (rst || begin_search) begin
+            owned <= !rst;
             period <= '0;
             later_set <= 1'b0;
             passes_out <= '0;
@@ -77,8 +83,12 @@ module power_accumulator #(
             set_count <= '0;
             detect_set <= '0;
             base_wrap <= 1'b0;
+        end else if (discard) begin
+            owned <= 1'b0;
+            sweeping <= 1'b0;
+            sweep_done <= 1'b0;
         end else begin
-            if (bin_valid && bin_pass_end) begin
+            if (bin_valid && bin_pass_end && owned) begin
                 passes_out <= passes_out + 16'd1;
                 period <= period + 2'd1;
                 if (period == 2'd3) begin
@@ -96,7 +106,7 @@ module power_accumulator #(
                     set_base <= set_base - code_length;
                 end
             end
-            if (!discard && sweep_ready) begin
+            if (sweep_ready) begin
                 sweeping <= 1'b1;
             end
             if (sweeping) begin
@@ -122,7 +132,7 @@ module power_accumulator #(
     endfunction
 
     always_ff @(posedge acq_clk) begin
-        if (rst) begin
+        if (rst || discard) begin
             p1_valid <= 1'b0;
         end else begin
             p1_valid <= feed_valid;
@@ -149,7 +159,7 @@ module power_accumulator #(
     logic [15:0] p2_low [BINS][2];
 
     always_ff @(posedge acq_clk) begin
-        if (rst) begin
+        if (rst || discard) begin
             p2_valid <= 1'b0;
         end else begin
             p2_valid <= p1_valid;
@@ -175,7 +185,7 @@ module power_accumulator #(
     logic [29:0] p3_square [BINS][2];
 
     always_ff @(posedge acq_clk) begin
-        if (rst) begin
+        if (rst || discard) begin
             p3_valid <= 1'b0;
         end else begin
             p3_valid <= p2_valid;
@@ -200,7 +210,7 @@ module power_accumulator #(
     logic [30:0] p4_total [BINS];
 
     always_ff @(posedge acq_clk) begin
-        if (rst) begin
+        if (rst || discard) begin
             p4_valid <= 1'b0;
         end else begin
             p4_valid <= p3_valid;
@@ -229,7 +239,7 @@ module power_accumulator #(
     end
 
     always_ff @(posedge acq_clk) begin
-        if (rst) begin
+        if (rst || discard) begin
             p5_valid <= 1'b0;
         end else begin
             p5_valid <= p4_valid;
@@ -286,7 +296,7 @@ module power_accumulator #(
         // sits ahead of the adders.
         add_upper <= p4_slot[1] && !p4_first;
         add_lower <= !p4_slot[1] && !p4_first;
-        if (rst) begin
+        if (rst || discard) begin
             write_enable <= 1'b0;
             cells_valid <= 1'b0;
         end else begin
@@ -306,7 +316,7 @@ module power_accumulator #(
         cells_final <= p5_final;
     end
 
-    // A sweep may still start, or run, after an aborted search has gone idle.
+    // Busy while a sweep is due or running, or any stage holds a cell.
     assign busy = sweeping || sweep_ready || base_wrap || p1_valid || p2_valid || p3_valid || p4_valid ||
                   p5_valid || write_enable || cells_valid;
 

@@ -3,9 +3,9 @@
 
 // The acquisition's own lockstep check compares its outputs with an ungated copy on every cycle.
 // This bench drives it through the cases the chip bench does not reach: aborts in every search
-// state, sweeps that run on after an abort, reports held back by the arbiter, threshold and shift
-// writes while the gate is closed, and a reset in the middle of a search. It also compares the
-// control registers of both copies and counts how often the gate was closed.
+// state, reports held back by the arbiter, threshold and shift writes while the gate is closed,
+// and a reset in the middle of a search. It also compares the control registers of both copies,
+// counts how often the gate was closed, and fails on a sweep that runs with no search active.
 //
 // Part of the searches are L1C and B1C searches drawn so that a pass starts or ends a few chips
 // from a code end, an L1C insertion or a Legendre sequence wrap, alone or close together, and the
@@ -492,12 +492,15 @@ module acq_gate_random_tb #(
         wait_cycles(3000);
         $display("acq gate random: %0d searches, %0d reports taken, aborts in configure %0d, snapshot %0d, passes %0d, result %0d",
                  searches, reports, aborted[1], aborted[2], aborted[3], aborted[4]);
-        $display("acq gate random: %0d cycles, %0d idle, gate closed on %0d, sweeps after an abort ran on %0d idle cycles",
+        $display("acq gate random: %0d cycles, %0d idle, gate closed on %0d, a sweep ran on %0d idle cycles",
                  cycle, idle, closed, late_sweep);
         $display("acq gate random: %0d lanes, %0d searches near a code end, the code window ran dry within a pass on %0d cycles, %0d reports with other pass cycles, %0d searches hung",
                  ACQ_LANES, code_ends, stalls, wrong_cycles, lost);
-        if (reports == 0 || aborted[1] + aborted[2] == 0 || aborted[3] == 0 || aborted[4] == 0 || late_sweep == 0) begin
+        if (reports == 0 || aborted[1] + aborted[2] == 0 || aborted[3] == 0 || aborted[4] == 0) begin
             $fatal(1, "acq gate random: a case was not reached");
+        end
+        if (late_sweep != 0) begin
+            $fatal(1, "acq gate random: a sweep ran on after its search had ended");
         end
         if (stalls != 0 || wrong_cycles != 0 || lost != 0) begin
             $fatal(1, "acq gate random: a search lost pass cycles");
