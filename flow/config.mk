@@ -43,10 +43,11 @@ TAP_CELL       = TAPCELL_ASAP7_75t_$(call vt_tag,$(word 1,$(VT_LIST)))
 
 # FLOORPLAN
 CORE_UTILIZATION ?= 0.56
-# Release 1.1's core (um), kept up to 1.1 points above the target. At 56% the netlist of 2.0
-# (21,849 um2 of cells) would need a die of 65,362 um2, over the specification's 64,300.
+# Release 1.1's core (um), kept up to 1.3 points above the target. At 56% the netlist of 2.1
+# (21,986 um2 of cells, 57.23% of this core) would need a core of 308.23 x 205.74 um and a die
+# over the specification's 64,300 um2.
 CORE_KEEP        ?= 304.83 203.31
-CORE_KEEP_RANGE  ?= 0.011
+CORE_KEEP_RANGE  ?= 0.013
 ASPECT_RATIO     ?= 1.5
 CORE_MARGIN      ?= 2.16
 SITE             ?= asap7sc7p5t
