@@ -682,8 +682,9 @@ cells per lane set.
      - generation
      - set-up count of the channel, wraps
 
-The CHANNEL_STATUS values are those of the channel at the start of the block that it processes
-in the slot that answers. For an inactive channel only the active bit has a meaning.
+A CHANNEL_STATUS gives the position at the start of the first block that the channel has not
+yet finished, and the rates last written by its set-up or by the loop filter. For an inactive
+channel only the active bit has a meaning.
 
 .. list-table:: COUNTERS payload
    :header-rows: 1
@@ -897,8 +898,10 @@ Requests that meet
 - **Set-up against a pending loop filter result.** A set-up increments the channel's generation.
   A loop filter result carrying an older generation is dropped, so the channel starts exactly at
   the commanded rates.
-- **READ_CHANNEL against a rate update.** Whether the reported rate is the one before or after
-  an update in the same block is free.
+- **READ_CHANNEL against a rate update.** A channel stores its position after a block in the slot
+  that follows its own slot, and the loop filter writes the new rates of a dump five slots later.
+  A READ_CHANNEL served in the four slots in between gives the position after that block with
+  the rates from before the update.
 - **SEARCH against a waiting result.** A SEARCH is accepted while the previous result waits for
   the report path. The new search can run its passes but does not complete until the previous
   result has been taken.
