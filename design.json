@@ -119,8 +119,7 @@
             "+test=errors",
             "+test=bad_values",
             "+test=track_pull_in",
-            "+test=power",
-            "+test=search_abort"
+            "+test=power"
         ],
         "timescale": "1ns/1ps"
     },

@@ -92,7 +92,8 @@ endfunction
 // periods 0 to 3. A search at a new centre rate then waits for periods 5 to 8, still at the fast
 // rate, and channel 0 is set up from its result. At the nominal rate 47 more channels join, the
 // tracking load is measured and the report stream is held across a measurement epoch, while
-// channel 0 is followed through three dumps of the model.
+// channel 0 is followed through three dumps of the model. Searches behind aborts follow on the
+// snapshot of the search at the new rate.
 localparam int LOAD_BLOCKS = 16;
 localparam int BIN_RATE = 16400;         // 250 Hz in carrier rate units
 localparam int FOLLOW_DUMPS = 3;
@@ -242,6 +243,7 @@ task automatic run_workload();
     write_reg(REG_TB_DIVIDER, 32'd0, 12'h007);
     @(negedge ref_clk);
     ref_period = 38.461;
+    searches_after_abort();
     search_after_search();
     wait (follow_done);
     synchronise(12'hF16);
@@ -286,92 +288,88 @@ task automatic code_end_searches();
 endtask
 
 // SEARCHES RIGHT BEHIND AN ABORT
-// A search of two lane sets on the case's snapshot is aborted at points ABORT_STEP core cycles
-// apart, from its command to 128 cycles before the time that its report took when it ran out, and
-// the case search of two lane sets, with another code, follows each abort at once. So the aborts
-// fall in every pass, in the transform after the last pass and in the final sweep, and the
-// aborted search's pass count reaches that of the search behind it. The aborted search must send
-// no report, and the search behind it must give the model's result.
-localparam int ABORT_STEP = 61;
+// Searches at the new centre rate, on the snapshot of the search at that rate but with c0 moved
+// by ABORT_C0_SHIFT chips, are aborted, and the search at the new rate (three lane sets) follows
+// each abort at once. The aborted search must send no report, and the search behind it must give
+// the result that matched the model.
+// - A search of three lane sets is aborted at points ABORT_STEP core cycles apart, from its command
+//   to 128 cycles before the time that its report took when it ran out, so the aborts fall in
+//   every pass, after the last pass and in the final sweep.
+// - A search of four lane sets is aborted at points ABORT_FINE_STEP apart where its twelfth pass
+//   leaves the transform, so its pass count can reach twelve after the abort.
+localparam int ABORT_STEP = 97;
+localparam int ABORT_FINE_STEP = 7;
+localparam int ABORT_FINE_FROM = 480;    // cycles before the report of three lane sets
+localparam int ABORT_FINE_TO = 300;
+localparam int ABORT_C0_SHIFT = 5000;
 
 task automatic searches_after_abort();
     packet_t     packet;
     bit          found;
-    int          behind = -1;
-    int          aborted = -1;
-    int          aborts = 0;
-    logic [31:0] words [$];
+    int          cycles;
+    int          offsets [$];
+    int          sets [$];
+    int          length;
+    logic [31:0] aborted [$];
+    logic [31:0] behind [$];
     logic [11:0] tag;
     realtime     sent;
-    realtime     span;
-    for (int i = 0; i < case_searches.size(); i += 9) begin
-        if (case_searches[i + 4] == 32'd0 && case_searches[i + 3][13:0] == 14'd1 && behind < 0) begin
-            behind = i;
-        end
-    end
-    for (int i = 0; i < case_searches.size(); i += 9) begin
-        if (behind >= 0 && case_searches[i + 4] == 32'd0 && case_searches[i] != case_searches[behind]
-            && aborted < 0) begin
-            aborted = i;
-        end
-    end
-    if (behind < 0 || aborted < 0) begin
-        fail("acquisition case without a search of two lane sets and another code");
-        return;
-    end
-    words = '{case_searches[aborted], case_searches[aborted + 1], case_searches[aborted + 2],
-              {case_searches[aborted + 3][31:14], 14'd1}};
 
-    // The search to be aborted, run out once for the length of the sweep
-    send_packet(CMD_SEARCH, 8'd0, 12'h600, words);
+    length = code_length(rate_words[0][31:30]);
+    behind = '{rate_words[0], rate_words[1], rate_words[2], rate_words[3]};
+    aborted = behind;
+    aborted[3][31:18] = 14'((int'(rate_words[3][31:18]) + ABORT_C0_SHIFT) % length);
+
+    // The search of three lane sets, run out once for the length of the sweep
+    send_packet(CMD_SEARCH, 8'd0, 12'h600, aborted);
     fabric.wait_sent();
     sent = $realtime;
     wait_report(REP_SEARCH_RESULT, 12'h600, 20000.0, packet, found);
     if (!found) begin
         return;
     end
-    check_search(packet, int'(words[3][31:18]), 2, code_length(words[0][31:30]));
-    span = packet.arrival - sent;
+    if (packet.word[1] !== rate_result.word[1]) begin
+        fail($sformatf("search to be aborted took snapshot %h, the search at the new rate %h", packet.word[1],
+                       rate_result.word[1]));
+    end
+    check_search(packet, int'(aborted[3][31:18]), 3, length);
+    cycles = int'((packet.arrival - sent) / core_period);
+    for (int at = ABORT_STEP; at < cycles - 128; at += ABORT_STEP) begin
+        offsets.push_back(at);
+        sets.push_back(3);
+    end
+    for (int at = cycles - ABORT_FINE_FROM; at <= cycles - ABORT_FINE_TO; at += ABORT_FINE_STEP) begin
+        offsets.push_back(at);
+        sets.push_back(4);
+    end
+    if (offsets.size() > 127) begin
+        fail($sformatf("search to be aborted took %0d cycles, too long for the tags", cycles));
+        return;
+    end
 
-    for (int k = 1; real'(k * ABORT_STEP) * core_period < span - 128.0 * core_period && k < 128; k++) begin
-        tag = 12'(12'h600 + k);
-        send_packet(CMD_SEARCH, 8'd0, tag, words);
+    foreach (offsets[k]) begin
+        tag = 12'(12'h601 + k);
+        aborted[3][13:0] = 14'(sets[k] - 1);
+        send_packet(CMD_SEARCH, 8'd0, tag, aborted);
         fabric.wait_sent();
-        #(real'(k * ABORT_STEP) * core_period);
-        send_bare(CMD_ABORT_SEARCH, 8'd0, 12'(12'h700 + k));
-        send_packet(CMD_SEARCH, 8'd0, 12'(12'h680 + k), '{case_searches[behind], case_searches[behind + 1],
-                                                          case_searches[behind + 2], case_searches[behind + 3]});
-        wait_report(REP_SEARCH_RESULT, 12'(12'h680 + k), 20000.0, packet, found);
+        #(real'(offsets[k]) * core_period);
+        send_bare(CMD_ABORT_SEARCH, 8'd0, 12'(12'h701 + k));
+        send_packet(CMD_SEARCH, 8'd0, 12'(12'h681 + k), behind);
+        wait_report(REP_SEARCH_RESULT, 12'(12'h681 + k), 20000.0, packet, found);
         if (!found) begin
             return;
         end
-        check_case_result(behind, packet);
-        if (take_report(REP_SEARCH_RESULT, tag, packet)) begin
-            fail($sformatf("search aborted %0d cycles after its command sent a report", k * ABORT_STEP));
+        for (int w = 1; w <= 5; w++) begin
+            if (packet.word[w] !== rate_result.word[w]) begin
+                fail($sformatf("search behind an abort %0d cycles into %0d lane sets: word %0d is %h, model %h",
+                               offsets[k], sets[k], w, packet.word[w], rate_result.word[w]));
+            end
         end
-        aborts++;
+        if (take_report(REP_SEARCH_RESULT, tag, packet)) begin
+            fail($sformatf("search aborted %0d cycles into %0d lane sets sent a report", offsets[k], sets[k]));
+        end
     end
-    $display("searches after abort: %0d aborts over %0.0f ns", aborts, span);
-endtask
-
-// The ring fills with the acquisition case at the fast sample rate, as in the workload, and the
-// searches above run on its snapshot of periods 0 to 3. The workload cannot hold them, since its
-// search at a new centre rate must come inside the window that the case lists.
-task automatic run_search_abort();
-    if (!read_case("acquisition")) begin
-        return;
-    end
-    start(ADC_FAST_PERIOD, ref_period);
-    overrun_expected = 1;
-    write_case_registers();
-    synchronise(12'hF01);
-    release_adc();
-    load_case_codes();
-    wait_sample(4 * PERIOD_SAMPLES);
-    searches_after_abort();
-    synchronise(12'hF02);
-    end_overrun();
-    expect_quiet("search_abort");
+    $display("searches after abort: %0d aborts, three lane sets took %0d cycles", offsets.size(), cycles);
 endtask
 
 // POWER

@@ -962,7 +962,7 @@ module gnss_baseband_tb;
         string name;
         realtime limit;
         void'($value$plusargs("test=%s", name));
-        limit = (name == "workload" || name == "power_search" || name == "search_abort") ? 2000000.0 : 1000000.0;
+        limit = (name == "workload" || name == "power_search") ? 3000000.0 : 1000000.0;
         #(limit);
         fail("watchdog");
         finish_run();
@@ -990,7 +990,6 @@ module gnss_baseband_tb;
             "track_pull_in":    run_track_pull_in();
             "power":            run_power();
             "power_search":     run_power_search();
-            "search_abort":     run_search_abort();
             default:            fail({"unknown run ", test_name});
         endcase
         finish_run();
