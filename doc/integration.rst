@@ -51,13 +51,14 @@ that they name; where they name R14, R17's 1.0 database is the same, and the ECO
 changed no clock wire of it, while R17's own clock report on the ECO reads the core insertion
 0.1 ps later (251.7 to 295.7 ps at SS).
 
-Release 2.0 on main is implemented again from the RTL with ECO 1 folded in, the clocks of idle
-SRAMs and of the acquisition gated (plan, *Clock gating, release 2.0*) and eight design faults
-mended. Its ports, pin names and packets are release 1.1's. The outline is release 1.1's (core
-304.83 x 203.31 um, die 309.15 x 207.63 um, 64,189 um2), which the mended netlist fills to 57.0%
-at floorplan. Pins are placed by the same rules. Sign-off's power over the ``test=power`` window
-at TT falls from 107.0 mW to 53.0 mW, of which 19.2 mW in the macros (run R20,
-``runs/r20_design_faults.rst``), and the static drop to 0.92% on the worse rail.
+Release 2.1 on main is implemented again from the RTL with ECO 1 folded in, the clocks of idle
+SRAMs and of the acquisition gated (plan, *Clock gating, release 2.0*), eight design faults and
+the abort fault of the acquisition mended. Its ports, pin names and packets are release 1.1's.
+The outline is release 1.1's (core 304.83 x 203.31 um, die 309.15 x 207.63 um, 64,189 um2),
+which the netlist fills to 57.2% at floorplan. Pins are placed by the same rules. Sign-off's
+power over the ``test=power`` window at TT falls from 107.0 mW to 52.9 mW, of which 19.2 mW in
+the macros (run R23, ``runs/r23_abort_mend.rst``), and the static drop to 0.71% on the worse
+rail.
 Its views are written by the same rules into ``build/gnss_baseband/handoff/``. The tables below
 are still release 1.0's and 1.1's.
 

@@ -229,12 +229,21 @@ extracted parasitics.
      - not run
      - not run
      - 35,289 (floorplan, 56.94%)
+   * - R23
+     - 3181dd7 (abort mend), clean clone, empty build folder
+     - GDS, views, full sign-off with ``--record`` and the own checks
+     - +11.8 (sign-off, extracted)
+     - 0
+     - met at SS, TT and FF (worst +6.5 ps at FF in both modes, a scan link in ``u_tracking.u_config``)
+     - 0
+     - 0 router violations; SIGNOFF PASS, 27 passed, ``lock`` not applicable in the clone and passed alone; every own check passed
+     - 38,116 (global route)
 
 Area is the standard cells and macros after repair. The records are ``r01_place_8_lanes.rst``,
 ``r02_place_4_lanes.rst``, ``r03_place_timing_fixes.rst``, ``r05_place_timing_met.rst``,
 ``r06_clock_tree_trials.rst``, ``r07_first_full_pass.rst``, ``r08_frozen_rtl_clock_tree.rst``,
 ``r09_clean_signoff.rst``, ``r10_clean_signoff.rst``, ``r11_clock_tree.rst``, ``r12_closure.rst`` (R12 and R12b)
-``r14_release.rst`` (release 1.0), ``r15_release.rst``, ``r16_release.rst`` and ``r17_release.rst`` (release runs of 1.1; R17 signs 1.1 off); ``r18_sram_gates.rst`` (the SRAM clock gates alone), ``r19_acquisition_gate.rst`` (SRAM and acquisition gates, release 2.0's RTL), ``r20_design_faults.rst`` (the eight design faults mended, laid out once), ``r21_utilization.rst`` (R21 and R22, two attempts at the starting utilization judged at the floorplan); ``e01_eco_trial.rst``, ``e02_eco.rst``,
+``r14_release.rst`` (release 1.0), ``r15_release.rst``, ``r16_release.rst`` and ``r17_release.rst`` (release runs of 1.1; R17 signs 1.1 off); ``r18_sram_gates.rst`` (the SRAM clock gates alone), ``r19_acquisition_gate.rst`` (SRAM and acquisition gates, release 2.0's RTL), ``r20_design_faults.rst`` (the eight design faults mended, laid out once), ``r21_utilization.rst`` (R21 and R22, two attempts at the starting utilization judged at the floorplan), ``r23_abort_mend.rst`` (the abort mend, laid out once); ``e01_eco_trial.rst``, ``e02_eco.rst``,
 ``e03_eco_r11.rst`` and ``e04_eco_r12.rst`` record the trials of the timing ECO stage (E03: 74 buffers, 144 nets
 rerouted with no violation, R11's setup miss closed; E04: per-session routing on R12's block,
 clean after one DRT-1231 stop), and ``rtl_check.rst`` the tracing of R10's RTL check

@@ -4,20 +4,20 @@ gnss_baseband,bench_power_from_ns,120488
 gnss_baseband,bench_power_to_ns,136092
 gnss_baseband,bench_power_track_load_pct,78.57
 gnss_baseband,bench_track_load_pct,78.55
-gnss_baseband,cell_area_um2,24426.2
-gnss_baseband,cell_power_mw,33.7603
+gnss_baseband,cell_area_um2,24499.5
+gnss_baseband,cell_power_mw,33.6407
 gnss_baseband,core_area_um2,61975
 gnss_baseband,die_area_um2,64188.8
 gnss_baseband,excepted_endpoints,2759
 gnss_baseband,exceptions,22
-gnss_baseband,hold_slack_ns,0.004215
+gnss_baseband,hold_slack_ns,0.006501
 gnss_baseband,max_delays_ns,1
 gnss_baseband,period_ns,1
-gnss_baseband,power_mw,52.9865
-gnss_baseband,setup_slack_ns,0.004198
-gnss_baseband,synth_cells,146538
-gnss_baseband,timed_endpoints,146070
-gnss_baseband,wire_length_um,1.15549e+06
+gnss_baseband,power_mw,52.8677
+gnss_baseband,setup_slack_ns,0.011819
+gnss_baseband,synth_cells,146794
+gnss_baseband,timed_endpoints,146069
+gnss_baseband,wire_length_um,1.15216e+06
 gnss_baseband_eco1,bench_acq_cycles_per_period,256
 gnss_baseband_eco1,bench_power_from_ns,120488
 gnss_baseband_eco1,bench_power_to_ns,136092

@@ -7,7 +7,7 @@
 correlators each and an FLL-assisted PLL, and talks to the chip fabric in 32-bit packets. It is
 one flat block with four clock domains (core, adc, fab, ref) and two modes (func, shift).
 
-![Run R20 (release 2.0), routed: SRAM macros outlined and named, standard cells coloured by unit, and the core_clk trunk from the root buffer under the north pin to the second tree level as routed](doc/images/routed_r20.png)
+![Run R23 (release 2.1), routed: SRAM macros outlined and named, standard cells coloured by unit, and the core_clk trunk from the root buffer under the north pin to the second tree level as routed](doc/images/routed_r23.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the port and packet specification is
 [doc/interface.rst](doc/interface.rst), and the review table is
@@ -16,63 +16,67 @@ The integration notes for the chip are [doc/integration.rst](doc/integration.rst
 
 ## Status
 
-**Release 2.0** is main at the commit that records run R20 (RTL of 9a196ca): release 1.1's
-function with ECO 1 folded into the RTL, every SRAM clock pin gated by its access request, the
-acquisition's clock gated around each search, and eight design faults mended (the acquisition's
-code window near code ends, the state read behind a SETUP, a second measurement block for an
-epoch in the block take cycle, mixed and repeated measurement records, the overrun count, the
-loop restart after 16 set-ups, the divider through a core reset, and the lockstep check from a
-random start). Run R20 (`runs/r20_design_faults.rst`) laid it out once from a clean clone and gave
-**SIGNOFF PASS** (28 checks, both modes, every corner) with every own check passing, under
-`--record`. It misses one target, the starting utilization (57.0% against 56%, since at 56% the
-mended netlist would need a die over the specification's 64,300 um2). Two more attempts, shorter
-word queues with a larger chip FIFO (R21) and area-oriented mapping (R22), did not meet it
-(`runs/r21_utilization.rst`), so the miss stands open in `tb/pending` with its cause, 2.0 is not
-signed off as a release, and its `--release` run has not been made. About 38.7 mW of the power saving is
-macro clock-pin energy, which rests on the typical-only SRAM models and is an estimate.
+**Release 2.1** is main at the commit that records run R23 (RTL of 3181dd7): release 2.0 with the
+mend of a SEARCH right behind ABORT_SEARCH, which could report cells of the aborted search. The
+bench's `test=workload` checks 63 searches behind aborts against the model. Run R23
+(`runs/r23_abort_mend.rst`) laid it out once from a clean clone and gave **SIGNOFF PASS** (27
+checks, both modes, every corner; `lock` was not applicable in the clone and passed alone) with
+every own check passing, under `--record`. It misses one target, the starting utilization (57.2%
+against 56%, since at 56% the netlist would need a die over the specification's 64,300 um2). Two
+attempts on 2.0's RTL, shorter word queues with a larger chip FIFO (R21) and area-oriented mapping
+(R22), did not meet it (`runs/r21_utilization.rst`), so the miss stands open in `tb/pending` with
+its cause, 2.1 is not signed off as a release, and its `--release` run has not been made. About
+38.7 mW of the power saving is macro clock-pin energy, which rests on the typical-only SRAM models
+and is an estimate.
+
+**Release 2.0** is commit e99c133 (RTL of 9a196ca): release 1.1's function with ECO 1 folded into
+the RTL, every SRAM clock pin gated by its access request, the acquisition's clock gated around
+each search, and eight design faults mended. Run R20 (`runs/r20_design_faults.rst`) gave SIGNOFF
+PASS under `--record` with the starting utilization at 57.0%; it had no `--release` run.
 
 **Release 1.1** is commit ef02f7a, **signed off** by run R17 (`runs/r17_release.rst`) under
 `--release`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, `core_clk`, SS, 5% OCV, 3% uncertainty | slack >= 0 | +4.2 ps, extracted (1.1: +11.6 ps) | R20 |
-| Setup, `fab_clk`, `adc_clk`, `ref_clk` | slack >= 0 | met at every corner (sign-off's `slack`) | R20 |
-| Setup, shift | slack >= 0 | +3,660.5 ps at SS | R20 |
-| Hold at SS, TT and FF, both modes | slack >= 0 | met at every corner in both modes, worst +4.2 ps (shift, FF, `core_rst_n` into its synchroniser) and +7.3 ps in func at FF | R20 |
-| Clock skew per domain (own script, extracted) | 80 ps | SS: core 57.1, adc 11.7, fab 16.8, ref 9.2 ps; core 40.5 at TT and 36.2 at FF | R20 |
-| Insertion delay per domain | 350 ps | SS: core 238.1 to 295.2, adc 76.0 to 87.7, fab 109.5 to 126.3, ref 68.0 to 77.2 ps | R20 |
-| SRAM clock lead | no lag, at most 80 ps lead | 26.3 ps mean at SS, 9.5 to 38.1 ps over 15 pins; hold met on every SRAM input | R20 |
-| Clock pin slew at TT (sign-off) | 60 ps | 59.2 ps | R20 |
-| Slew, capacitance (sign-off) | Liberty's limits | met at every corner in both modes (sign-off's `electrical`) | R20 |
-| Hold buffers, share of standard-cell area | under 10% | 4.36% (10,425 cells: scan links 3.81%, functional 0.40%, ports 0.08%, SRAM inputs 0.06%) | R20 |
-| SLVT share of cells | at most 35% | 2.46% of cells, 3.53% of cell area; RVT 62.6%, LVT 35.0% | R20 |
-| Starting utilization | 56% | **57.0%, missed, open in `tb/pending`**: release 1.1's core is kept so that the die stays within 64,300 um2 (56% would need 65,362 um2); 61.4% routed. R21 (4-word queues, 56.54%) fails the acquisition bench at 8 and 12 lanes; R22 (area mapping) gives 56.94% | R20, R21, R22 |
-| Outline | rectangle, 1.5:1; die at most 64,300 um2 | core 304.8 x 203.3 um, die 309.2 x 207.6 um (64,189 um2), as release 1.1 | R20 (`goals`) |
-| Routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, supply mesh to M9; global route without overflow (24.7%), detailed route and the ECO's route without violation; sign-off routing, DRC and LVS pass | R20 |
-| Static IR drop per rail | 3% | 0.92% on the worse rail | R20 |
-| Power, `test=power` window at TT (sign-off) | at most 75.0 mW | 53.0 mW (1.1: 107.0) | R20 |
-| Standard-cell power, the same less the macros | at most 43.0 mW | 33.8 mW (1.1: 49.1) | R20 |
-| Power with a search running (own estimate) | figure only | 86.2 mW on R19 (1.0: 116.8 mW); not run on R20 | R19 |
-| `bench_acq_cycles_per_period` | at most 256 | 256 | R20 |
-| `bench_track_load_pct` | at most 79.0 | 78.55 | R20 |
-| Size | about 50,000 placed cells, synthesized at most 150,000 without buffers and ties | 146,538 synthesized, 135,154 logic cells; 165,568 placed | R20 (`size`) |
-| Bench | every run passes, under 40 s | 18 of 18 items; the runs take 57.5 s in all | R20 (`bench`) |
-| Coverage | 90% of lines and branches | 98.04% of lines, 96.60% of branches | R20 (`coverage`) |
-| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 17 of 20 | R20 (`mutants`) |
-| Gate-level bench | every run passes on both netlists | 24 of 24 items | R20 (`gatesim`) |
-| Four-state outputs after each reset | none unknown | passes after power-up and each reset (Yosys netlist of the RTL in Icarus) | R20 |
+| Setup, `core_clk`, SS, 5% OCV, 3% uncertainty | slack >= 0 | +11.8 ps, extracted (2.0: +4.2 ps) | R23 |
+| Setup, `fab_clk`, `adc_clk`, `ref_clk` | slack >= 0 | met at every corner (sign-off's `slack`) | R23 |
+| Setup, shift | slack >= 0 | +3,672.7 ps at SS | R23 |
+| Hold at SS, TT and FF, both modes | slack >= 0 | met at every corner in both modes, worst +6.5 ps at FF in both (a scan link into `u_tracking.u_config`) | R23 |
+| Clock skew per domain (own script, extracted) | 80 ps | SS: core 57.3, adc 22.1, fab 16.6, ref 8.7 ps; core 40.3 at TT and 36.7 at FF | R23 |
+| Insertion delay per domain | 350 ps | SS: core 248.3 to 305.6, adc 107.4 to 129.6, fab 98.4 to 115.0, ref 68.0 to 76.8 ps | R23 |
+| SRAM clock lead | no lag, at most 80 ps lead | 26.5 ps mean at SS, 11.3 to 35.4 ps over 15 pins; hold met on every SRAM input | R23 |
+| Clock pin slew at TT (sign-off) | 60 ps | 56.1 ps | R23 |
+| Slew, capacitance (sign-off) | Liberty's limits | met at every corner in both modes (sign-off's `electrical`) | R23 |
+| Hold buffers, share of standard-cell area | under 10% | 4.10% (9,844 cells: scan links 3.56%, functional 0.39%, ports 0.08%, SRAM inputs 0.07%) | R23 |
+| SLVT share of cells | at most 35% | 2.14% of cells, 3.30% of cell area; RVT 61.7%, LVT 36.2% | R23 |
+| Starting utilization | 56% | **57.2%, missed, open in `tb/pending`**: release 1.1's core is kept so that the die stays within 64,300 um2 (56% would need 65,654 um2); 61.5% routed. On 2.0's RTL, R21 (4-word queues, 56.54%) fails the acquisition bench at 8 and 12 lanes and R22 (area mapping) gives 56.94% | R23, R21, R22 |
+| Outline | rectangle, 1.5:1; die at most 64,300 um2 | core 304.8 x 203.3 um, die 309.2 x 207.6 um (64,189 um2), as release 1.1 | R23 (`goals`) |
+| Routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, supply mesh to M9; global route without overflow (24.6%), detailed route and the ECO's route without violation; sign-off routing, DRC and LVS pass | R23 |
+| Static IR drop per rail | 3% | 0.71% on the worse rail | R23 |
+| Power, `test=power` window at TT (sign-off) | at most 75.0 mW | 52.9 mW (1.1: 107.0) | R23 |
+| Standard-cell power, the same less the macros | at most 43.0 mW | 33.6 mW (1.1: 49.1) | R23 |
+| Power with a search running (own estimate) | figure only | 86.2 mW on R19 (1.0: 116.8 mW); not run on R20 or R23 | R19 |
+| `bench_acq_cycles_per_period` | at most 256 | 256 | R23 |
+| `bench_track_load_pct` | at most 79.0 | 78.55 | R23 |
+| Size | about 50,000 placed cells, synthesized at most 150,000 without buffers and ties | 146,794 synthesized, 135,286 logic cells; 165,180 placed | R23 (`size`) |
+| Bench | every run passes, under 40 s | 18 of 18 items; the runs take 77 s in all | R23 (`bench`) |
+| Coverage | 90% of lines and branches | 98.32% of lines, 96.95% of branches | R23 (`coverage`) |
+| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 17 of 20 | R23 (`mutants`) |
+| Gate-level bench | every run passes on both netlists | 24 of 24 items | R23 (`gatesim`) |
+| Four-state outputs after each reset | none unknown | passes after power-up and each reset (Yosys netlist of the RTL in Icarus) | R23 |
 | Scan shift | every chain shifts | 8 of 8 chains (3,460 and 3,461 flops) | R20 |
 | Shift-mode hold exceptions | proof or assertion | proved on the chains | R20 |
 
-Each row names the run of its figure. R20 is `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a
+Each row names the run of its figure. R23 is `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a
 clean clone with an empty build folder; the own clock figures read sign-off's extracted parasitics.
 
 ## Releases
 
 | Release | Commit | Sign-off | What it holds |
 |---|---|---|---|
-| 2.0 | main | run R20, SIGNOFF PASS under `--record`; no `--release` run yet | 1.1's function from the RTL, with SRAM and unit clock gates and eight design faults mended |
+| 2.1 | main | run R23, SIGNOFF PASS under `--record`; no `--release` run yet | 2.0 with the abort mend of the acquisition |
+| 2.0 | e99c133 | run R20, SIGNOFF PASS under `--record`; no `--release` run | 1.1's function from the RTL, with SRAM and unit clock gates and eight design faults mended |
 | 1.1 | ef02f7a | run R17, SIGNOFF PASS under `--release` | 1.0 with ECO 1, error code 7 (bad value), as a functional ECO on 1.0's routed database (run E06) |
 | 1.0 | 9954b39 | run R14, SIGNOFF PASS under `--release` | first release |
 
@@ -97,10 +101,12 @@ Details are in the run records named.
   detailed route stopped with DRT-1231 on the scan-enable pin of
   `u_tracking.u_buffer.buffer_block[0][25]` in R14, E04, E05 and E06; a second session routed clean
   (`runs/e04_eco_r12.rst`). The cause was not found. On 2.0's new placement (R19) the timing ECO
-  rerouted 66 nets in one attempt with no such stop.
-- Hold at FF is thin: +8.2 ps in shift and +9.6 ps in func on 1.1 (R17), and +4.2 ps in shift
-  (`core_rst_n` into the core reset synchroniser) and +7.3 ps in func on 2.0 (R20). Setup at SS
-  is +4.2 ps on 2.0. The paths were not traced further.
+  rerouted 66 nets in one attempt with no such stop. In R20 and R23 it stopped once more, on other
+  scan-enable pins (in R23 a transpose flop of the FFT), and the second attempt routed clean.
+- Hold at FF is thin: +8.2 ps in shift and +9.6 ps in func on 1.1 (R17), +4.2 ps on 2.0 (R20),
+  and +6.5 ps on 2.1 in both modes, a scan link from `u_tracking.u_config.stop_write[5]` into a
+  chain input (R23). Setup at SS is +11.8 ps on 2.1 (+4.2 ps on 2.0). The paths were not traced
+  further.
 - The shift SDC takes hold off the crossings; `make check-exceptions` proves on the stitched chains
   that no cut path ends on a scan input and that every cut chain link stays in one domain.
 - The scan shift simulation gives flop outputs 50 ps and wires no delay, so it shows chain order
@@ -111,9 +117,11 @@ Details are in the run records named.
 - The SRAM wrappers' gate checks count macro clock edges in the high phase of the core clock
   only, so a glitch in the low phase would pass them (the real gate cannot make one); they and the
   acquisition's lockstep check run in the RTL bench, not in the gate-level bench.
-- The bench is slow: the twelve runs of release 2.0 take about 56 s together on an idle machine
-  (`workload` 34.6 s), over the 40 s under which sign-off's gate-level and mutant runs stay quick.
-  The acquisition's lockstep copy and the checks of the design faults mended in 2.0 add to it.
+- The bench is slow: the twelve runs of release 2.1 took 77 s together in R23 (`workload` 50.6
+  s), over the 40 s under which sign-off's gate-level and mutant runs stay quick. The
+  acquisition's lockstep copy, the checks of the design faults mended in 2.0 and the 63 aborts,
+  each with a search behind it, add to it, and the gate-level workload on the routed netlist takes about 30
+  minutes a run.
 - An enable that is stuck high changes no port, so a mutant of a gate enable can only be caught
   by the gate checks, and a gate open too long is a power loss that no check bounds.
 - The acquisition gate's enable takes reset through its register, so a reset that finds the gate
@@ -131,11 +139,21 @@ Details are in the run records named.
 - A core reset whose clearing edge falls in the setup window of the ref edge that samples the held
   divider cannot be shown in RTL simulation. The held divider is reset only with the
   crossing's pointers, two core cycles or more after the last ref edge that can sample it.
-- The mended netlist fills release 1.1's core to 57.0% at floorplan, against the specification's
-  starting utilization of 56%. At 56% it would need a die of 65,362 um2, over the specification's
-  64,300 um2, so the outline of 1.1 is kept. The die holds at most 21,284 um2 of cells at 56%;
-  the mends take 672 um2 against 107 of room, 410 of it in the acquisition's two extra queue words
-  a stream, which R21 showed the code window needs (`runs/r21_utilization.rst`).
+- The netlist of 2.1 fills release 1.1's core to 57.2% at floorplan, against the
+  specification's starting utilization of 56%. At 56% it would need a die of 65,654 um2, over the
+  specification's 64,300 um2, so the outline of 1.1 is kept. The die holds at most 21,284 um2 of
+  cells at 56%. 2.0's mends took 672 um2 against 107 of room, 410 of it in the acquisition's two
+  extra queue words a stream, which R21 showed the code window needs (`runs/r21_utilization.rst`).
+  Synthesis gives 2.1 another 137 um2, 142 of it in the acquisition, more than its abort mend
+  accounts for; the unchanged loop filter moved by -5.6 um2 between the same two runs (R23).
+- The searches behind aborts are checked against the model in the chip bench at 4 lanes only,
+  on one snapshot and one pair of searches. At 8 and 12 lanes only the acquisition gate bench
+  aborts searches, and it compares the gated copy with the ungated one and fails on a sweep with
+  no search active, without checking results.
+- Mutant 107 of sign-off's control set (`cells_valid` set instead of cleared in reset and on a
+  discard) survives. By reading the RTL we find that it cannot reach a port: the detector clears
+  its compare tree on the discard, and the one cell that the mutant lets through after it is
+  cleared by the next `begin_search` before any result is formed. No test was written for it.
 
 ## Build and test
 
@@ -157,7 +175,7 @@ folder.
 | `make picture` | draws the layout picture of a stage's database |
 | `make layout-picture` | draws `LAYOUT_ODB` (default `final.odb`) with the macros named, the standard cells coloured by unit and the upper levels of the core_clk tree, into `LAYOUT_PNG` (default `build/gnss_baseband/layout.png`); `LAYOUT_RUN` names the run in the title |
 | `make gate-check`, `make gate-check-reject` | a Verilator bench of both SRAM wrappers under random accesses with the wrappers' own gate checks, and the checks stopping a delayed enable, an enable tied high and a write gate on the read enable |
-| `make acq-gate-check`, `make acq-gate-reject` | random searches, aborts and report stalls through the gated acquisition in lockstep with its ungated copy, with a share of L1C and B1C searches near code ends, insertions and sequence wraps (`ACQ_LANES` from the environment, 4 by default), each search held to 1,024 pass cycles a lane set; and the lockstep check stopping a late enable and an early close |
+| `make acq-gate-check`, `make acq-gate-reject` | random searches, aborts and report stalls through the gated acquisition in lockstep with its ungated copy, with a share of L1C and B1C searches near code ends, insertions and sequence wraps (`ACQ_LANES` from the environment, 4 by default), each search held to 1,024 pass cycles a lane set and no sweep running without a search; and the lockstep check stopping a late enable and an early close |
 | `make bench-random-start` | the chip bench with the RTL's own checks, runs `errors` and `reset_core` from three random power-up states |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, scan flops and layers of a placed database |
 | `python3 model/make_cases.py` | regenerates the bench cases in `tests/cases/` from the reference model |
