@@ -8,8 +8,8 @@ folder, and signed it off with the renewal of the record::
 
 The testbench and the interface note are those of b262e1c, pulled into the clone before sign-off
 started; they change no input of the flow. The whole run took 15,898 s (4 h 25 min), with 2,616 s
-in detailed route and 2,424 s in the timing ECO. Two CI runs beside it, from synthesis into detailed route, slowed the
-routing stages.
+in detailed route and 2,424 s in the timing ECO. Two CI runs beside it, from synthesis into
+detailed route, slowed those stages.
 
 Cause and fix
 -------------
